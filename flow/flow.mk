@@ -69,13 +69,13 @@ SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/link_slice/$(SLICE_VARIANT)
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/link_slice/$(SLICE_VARIANT)
 SLICE_STAMP = $(FLOW_WORK)/stamps/slice-$(SLICE_VARIANT)
 SLICE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/link_slice/config.mk WORK_HOME=$(SLICE_WORK) $(VARIANT_$(SLICE_VARIANT))
-SLICE_SCRIPTS = flow/flow.mk flow/link_slice/config.mk constraints/link_slice.func.sdc \
-  $(wildcard flow/lib/*.tcl) $(wildcard flow/link_slice/*.tcl)
+SLICE_SCRIPTS = flow/link_slice/config.mk constraints/link_slice.func.sdc \
+  flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/link_slice/*.tcl)
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-picture slice-ci floorplan-check-test
 
 slice-synth:
-	$(call run_stage,slice-$(SLICE_VARIANT)-synth,sha256sum $(SLICE_RTL) flow/flow.mk; \
+	$(call run_stage,slice-$(SLICE_VARIANT)-synth,sha256sum $(SLICE_RTL); \
 	  $(call synthesis_settings,flow/link_slice/config.mk),$(SLICE_RESULTS)/1_synth.odb,\
 	  $(SLICE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -92,7 +92,8 @@ slice-global-place: slice-floorplan
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 slice-place: slice-global-place
-	$(call run_stage,slice-$(SLICE_VARIANT)-place,cat $(SLICE_STAMP)-global-place,\
+	$(call run_stage,slice-$(SLICE_VARIANT)-place,cat $(SLICE_STAMP)-global-place; \
+	  sha256sum flow/lib/place_repair.tcl flow/lib/report.tcl,\
 	  $(SLICE_RESULTS)/3_place.odb,\
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -14 $(SLICE_REPORTS)/3_placed_summary.txt
@@ -113,7 +114,7 @@ slice-ci:
 
 .PHONY: slice-ci-place
 slice-ci-place:
-	$(call run_stage,slice-ci-place,cat $(SLICE_STAMP)-synth; sha256sum $(SLICE_SCRIPTS),\
+	$(call run_stage,slice-ci-place,cat $(SLICE_STAMP)-synth; sha256sum $(SLICE_SCRIPTS) flow/lib/ci_place.tcl,\
 	  $(SLICE_RESULTS)/3_3_place_gp.odb,\
 	  rm -f $(SLICE_RESULTS)/3_3_place_gp.odb && \
 	  cp constraints/link_slice.func.sdc $(SLICE_RESULTS)/1_synth.sdc && \
@@ -160,13 +161,13 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/fabric_ingress/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/fabric_ingress/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/fabric_ingress/base
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fabric_ingress/config.mk WORK_HOME=$(TOP_WORK)
-TOP_SCRIPTS = flow/flow.mk flow/fabric_ingress/config.mk constraints/fabric_ingress.func.sdc \
-  $(wildcard flow/lib/*.tcl) $(wildcard flow/fabric_ingress/*.tcl)
+TOP_SCRIPTS = flow/fabric_ingress/config.mk constraints/fabric_ingress.func.sdc \
+  flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/fabric_ingress/*.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-picture
 
 top-synth: slice-views
-	$(call run_stage,top-synth,cat $(FLOW_WORK)/stamps/slice-views; sha256sum $(TOP_RTL) flow/flow.mk; \
+	$(call run_stage,top-synth,cat $(FLOW_WORK)/stamps/slice-views; sha256sum $(TOP_RTL); \
 	  $(call synthesis_settings,flow/fabric_ingress/config.mk),$(TOP_RESULTS)/1_synth.odb,\
 	  $(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
@@ -177,7 +178,8 @@ top-floorplan: top-synth
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
 
 top-place: top-floorplan
-	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-floorplan,$(TOP_RESULTS)/3_place.odb,\
+	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-floorplan; \
+	  sha256sum flow/lib/place_repair.tcl flow/lib/report.tcl,$(TOP_RESULTS)/3_place.odb,\
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -12 $(TOP_REPORTS)/3_placed_summary.txt

@@ -29,12 +29,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
   $inst setPlacementStatus FIRM
 }
 
-# The channels between slices stay plain: no cell is placed there.
+# The channels between slices stay plain: global placement keeps logic out,
+# and repair may still put repeaters there. A hard blockage, and one at 20%
+# density, each left 71 repair buffers that detailed placement could not
+# legalize (DPL-0036).
 for {set slice 0} {$slice < 8} {incr slice} {
   if {$slice % 4 == 3} continue
   set x [expr {$x0 + $west_column + ($slice % 4 + 1) * $slice_width + ($slice % 4) * $channel}]
   set y [expr {$slice < 4 ? $north_y : $south_y}]
-  odb::dbBlockage_create [ord::get_db_block] [dbu $x] [dbu $y] [dbu [expr {$x + $channel}]] [dbu [expr {$y + $slice_height}]]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x] [dbu $y] [dbu [expr {$x + $channel}]] [dbu [expr {$y + $slice_height}]]]
+  $blockage setSoft
 }
 
 source [file join [file dirname [info script]] pins.tcl]

@@ -34,8 +34,9 @@ place_pins_along [concat [pipe_ports 2] [pipe_ports 3]] west [expr {$middle + 3}
 place_pins_along [ports_named status_valid status_data*] west [expr {$middle + 153}] [expr {$middle + 180}]
 place_pins_along [ports_named scan_in* scan_out*] west [expr {$middle + 185}] [expr {$middle + 222}]
 
-# east edge
-place_pins_along [ports_named pass_in_valid pass_in_control* pass_in_data*] east [expr {$middle - 115}] [expr {$middle + 115}]
+# east edge, level with the spine, so that the wire to stage 2 never runs
+# over a slice, where no buffer can go
+place_pins_along [ports_named pass_in_valid pass_in_control* pass_in_data*] east [expr {$middle - 55}] [expr {$middle + 55}]
 
 # Adapter pins stand on the die edge straight out from the slice's own pins.
 foreach name [ports_named adapter_*] {

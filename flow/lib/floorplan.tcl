@@ -170,7 +170,7 @@ proc port_of_flop {inst} {
 
 # Fix the flops whose names match a pattern in the rows beside their ports on
 # the west or east edge, filling each row inwards from the edge and skipping
-# cells that are already fixed there.
+# cells that are already placed there (taps and end caps).
 proc place_flops_by_ports {pattern edge} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -190,7 +190,7 @@ proc place_flops_by_ports {pattern edge} {
   }
   set taken {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} continue
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
     set box [$inst getBBox]
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }

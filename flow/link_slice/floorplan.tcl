@@ -9,7 +9,7 @@ set height 84.0
 # The band starts above the writer's rows. The south macros are flipped so
 # that every read port faces the middle of the band, where the read data is
 # captured before it goes north to the rotator.
-set south_band 46.0
+set south_band 48.0
 set south_y [expr {$y0 + $south_band}]
 set north_y [expr {$south_y + $height + 0.5}]
 
