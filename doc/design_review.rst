@@ -111,9 +111,10 @@ from our own work.
        waiting merge's idle cycle and retired with the merge, so a packet
        puts at most one bank cycle per beat on any bank (every length and
        tail offset counted), and a search of every feed pattern and cell
-       reaches at most 7 entries.
+       reaches at most 8 entries.
      - ``stress`` (the case itself, every byte checked) and ``merges``; RTL
-       assertion of no buffer overflow; slice pipeline model
+       assertion of no buffer overflow; slice pipeline model; write buffer
+       search in ``make model``
    * - 11
      - A destination selected while the link waits for credit gets its
        cell long after its xoff, with no bound the fabric can size for.

@@ -268,15 +268,24 @@ beat on any bank, apart from one extra cycle for a merge on its first beat,
 so back-to-back packets bring at most n+1 bank cycles in any n cycles.
 Second, with early writes a buffer of two or more entries does one unit of
 work in every cycle that no cell takes. We then searched the states of a
-cycle model of one bank's buffer, written from the RTL, against every feed
-pattern (lengths 60 to 300 bytes at any tail, with idle cycles) and every
-cell (1 to 8 beats, one or two lines in its first beat, charged at any
+cycle model of one bank's buffer, written from the RTL
+(``model/write_buffer/search.py``, run by ``make model``), against every
+feed pattern (lengths 60 to 600 bytes at any tail, with idle cycles) and
+every cell (1 to 8 beats, one or two lines in its first beat, charged at any
 cycle the rules allow). With busy at 3 and full at 4 a buffer reaches at
-most 7 entries, so eight leave one spare. Longer packets only add runs of
-one line per bank every four beats, and lengths up to 600 give the same
-result. With entries written strictly in order the same search finds no
-bound. Busy at 2 and full at 3 would need seven entries, which cost almost
-as much as eight, and hold the link back much more.
+most 8 entries, which is the depth, with no spare. The same search at a
+depth of 7 fails, and ``make model`` requires that failure.
+
+The buffer has one read port on its entries. A plain write, an early write
+and the merge all read through it, which is possible because merge data only
+arrives for the head or the entry behind it, and never in the cycle of an
+early write. When the next entry's merge data arrives while the head is a
+plain line, the head's write waits one cycle. This wait raised the searched
+fill from 7 to 8 entries, and it cut the four buffers from about 72,000 to
+about 30,000 generic gates. The earlier two-port buffer was also searched
+with entries written strictly in order, and then passed 16 entries, the
+search's limit. Busy at 2 and full at 3 needed seven entries in that
+search, and hold the link back much more.
 
 The rule costs link throughput when short packets arrive with aligned
 tails, because the merges then keep one bank busy. The interface gives the
@@ -685,8 +694,9 @@ and the floorplan follows the placed cell count.
      - ``CREDIT_MAX`` is at most 255, and a return adds at most 15
    * - bank write buffer
      - 8 entries, busy at 3, full at 4
-     - at most 7 entries reachable in the search of one bank's buffer, see
-       the write path (highest seen 5)
+     - at most 8 entries reachable in the search of one bank's buffer, see
+       the write path (highest seen in the bench 5, before the one-port
+       buffer)
    * - completion queue
      - 16 entries
      - not derived yet, see the write path (highest seen 5)

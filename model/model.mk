@@ -4,13 +4,23 @@ MODEL_BUILD := build/model
 MODEL_NAMES := link_messages slice_pipeline
 MODEL_THREADS := 2
 MODEL_SECONDS := 300
+PYTHON ?= python3
 MODEL_RUNS := $(addprefix model-,$(MODEL_NAMES))
 MODEL_SOURCES := $(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(MODEL_NAMES)))
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_NAMES)))
 
-.PHONY: model model-checker $(MODEL_RUNS)
+.PHONY: model model-checker model-write-buffer $(MODEL_RUNS)
 
-model: $(MODEL_RUNS)
+model: $(MODEL_RUNS) model-write-buffer
+
+# The bank write buffers hold 8 entries (rtl/link_slice.sv). A search at a
+# depth of 7 must fail, which shows that the search can fail at all.
+model-write-buffer:
+	$(PYTHON) model/write_buffer/search.py --depth 8
+	@if $(PYTHON) model/write_buffer/search.py --depth 7 >/dev/null; then \
+	  echo "write buffer search: a depth of 7 passed, expected a failure"; exit 1; \
+	fi
+	@echo "write buffer search: a depth of 7 fails as expected"
 
 model-checker:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }

@@ -45,6 +45,7 @@ module slice_write_buffer #(
   logic         early  [DEPTH];
   logic [4:0]   offset [DEPTH];
   logic [PW-1:0] head;
+  logic [PW-1:0] next;
   logic [PW-1:0] tail;
 
   // merge reads in flight, the entry of each
@@ -53,24 +54,38 @@ module slice_write_buffer #(
   logic       second_valid;
   logic [PW-1:0] second_entry;
 
+  // entry read port
+  // Merge data only ever arrives for the head or the entry behind it, and an early write is
+  // never in the same cycle as merge data, so one port serves both. A plain head write waits
+  // one cycle when the next entry's merge data arrives.
+  logic          next_merging;
+  logic [PW-1:0] port_entry;
+  logic [255:0]  port_line;
+  logic          write_next;
+
+  assign next_merging = second_valid && second_entry != head;
+  assign port_entry = (next_merging || write_next) ? next : head;
+  assign port_line = data[port_entry];
+
   // merged line of the entry whose old line is in the capture register
   logic [255:0] merged;
+  logic [4:0]   merge_offset;
+
+  assign merge_offset = next_merging ? offset[next] : offset[head];
 
   always_comb begin
     for (int b = 0; b < 32; b++) begin
-      merged[8*b +: 8] = (5'(b) < offset[second_entry]) ? captured[8*b +: 8] : data[second_entry][8*b +: 8];
+      merged[8*b +: 8] = (5'(b) < merge_offset) ? captured[8*b +: 8] : port_line[8*b +: 8];
     end
   end
 
   // choice of the bank operation
-  logic [PW-1:0] next;
   logic       occupied;
   logic       write_merged;
   logic       write_plain;
   logic       read_head;
   logic       waiting;
   logic       read_next;
-  logic       write_next;
   logic       merge_read;
   logic       pop;
   logic       pop_two;
@@ -80,7 +95,7 @@ module slice_write_buffer #(
   assign after = (next == PW'(DEPTH - 1)) ? '0 : next + 1'b1;
   assign occupied = count != '0;
   assign write_merged = !read_valid && second_valid && second_entry == head;
-  assign write_plain = !read_valid && !write_merged && occupied && !merge[head];
+  assign write_plain = !read_valid && !write_merged && occupied && !merge[head] && !next_merging;
   assign read_head = !read_valid && !write_merged && occupied && merge[head] && !asked[head];
   assign waiting = !read_valid && !write_merged && occupied && merge[head] && asked[head] && count >= CW'(2) && row[next] != row[head];
   assign read_next = waiting && merge[next] && !asked[next];
@@ -93,7 +108,7 @@ module slice_write_buffer #(
   assign macro_enable = read_valid || write_plain || write_merged || write_next || merge_read;
   assign macro_write = write_plain || write_merged || write_next;
   assign macro_address = read_valid ? read_row : ((read_next || write_next) ? row[next] : row[head]);
-  assign macro_write_data = write_merged ? merged : (write_next ? data[next] : data[head]);
+  assign macro_write_data = write_merged ? merged : port_line;
 
   // capture
   logic read_done;
@@ -224,6 +239,8 @@ module slice_write_buffer #(
       assert (!(read_valid && macro_write)) else $error("two accesses to one bank in one cycle");
       assert (32'(write_plain) + 32'(write_merged) + 32'(read_head) + 32'(read_next) + 32'(write_next) <= 1) else $error("two buffer operations in one cycle");
       assert (!(occupied && early[head])) else $error("early line at the head of the buffer");
+      assert (!(second_valid && second_entry != head && second_entry != next)) else $error("merge data for an entry that is neither head nor next");
+      assert (!(write_next && second_valid)) else $error("early write in a cycle with merge data");
     end
   end
 
