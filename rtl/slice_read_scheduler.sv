@@ -97,10 +97,21 @@ module slice_read_scheduler #(
       release_valid <= 1'b0;
       if (fire) begin
         read_valid[cell_line[1:0]] <= 1'b1;
-        read_row[8*cell_line[1:0] +: 8] <= page_of(2'(cell_line[2]), cell_head_page, cell_next_page, cell_after_page);
+        // Rows by constant byte selects: a variable byte select of read_row
+        // became a select with a negative start index in the sign-off tool's
+        // netlist of the RTL, which its simulator reads wrongly.
+        for (int b = 0; b < 4; b++) begin
+          if (cell_line[1:0] == 2'(b)) begin
+            read_row[8*b +: 8] <= page_of(2'(cell_line[2]), cell_head_page, cell_next_page, cell_after_page);
+          end
+        end
         if (cell_two_lines) begin
           read_valid[second_line[1:0]] <= 1'b1;
-          read_row[8*second_line[1:0] +: 8] <= page_of(2'(second_line[2]), cell_head_page, cell_next_page, cell_after_page);
+          for (int b = 0; b < 4; b++) begin
+            if (second_line[1:0] == 2'(b)) begin
+              read_row[8*b +: 8] <= page_of(2'(second_line[2]), cell_head_page, cell_next_page, cell_after_page);
+            end
+          end
         end
         beat_valid <= 1'b1;
         beat_first <= 1'b1;
@@ -135,7 +146,11 @@ module slice_read_scheduler #(
       end else if (issue) begin
         if (line_needed) begin
           read_valid[line[1:0]] <= 1'b1;
-          read_row[8*line[1:0] +: 8] <= page_of(line[3:2], page[0], page[1], page[2]);
+          for (int b = 0; b < 4; b++) begin
+            if (line[1:0] == 2'(b)) begin
+              read_row[8*b +: 8] <= page_of(line[3:2], page[0], page[1], page[2]);
+            end
+          end
         end
         beat_valid <= 1'b1;
         beat_first <= 1'b0;
