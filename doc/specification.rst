@@ -752,8 +752,10 @@ Channels between slices are plain and at most 12 um.
 These sizes come from the plan's estimate of 23,000 cells per slice. The
 outlines follow the cell count once placed, keeping the slice's 1:2 shape,
 the macro columns and the channel widths. The first synthesis gave about
-13,700 um2 of cells, so the slice now measures 140.4 by 276.48 um (2,600
-sites by 1,024 rows, 1:1.97). Its height is a multiple of 8.64 um, so that
+13,700 um2 of cells and a 140.4 by 276.48 um slice. The pipelined RTL grew
+to about 18,900 um2 placed, and the one-port write buffers brought it back
+to about 17,000 um2 (estimate from synthesis), so the slice now measures
+151.2 by 302.4 um (1:2), and the top 686.448 by 743.04 um. Its height is a multiple of 8.64 um, so that
 a mirrored copy keeps its M4 and M6 tracks on the top's. Each bank's low
 macro stands in an outer column and its high macro across the channel in a
 middle column, so one address bus serves both halves, and the south macros

@@ -38,12 +38,12 @@ export SYNTH_ARGS = -noabc -noshare
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# Across: west column 40.176, four slices of 155.52 with three channels of
+# Across: west column 40.176, four slices of 151.2 with three channels of
 # 10.368, and an east strip of 10.368 for the first pass-through stage. Up:
-# two slices of 311.04 around a spine of 120.96, with 8.64 at either edge
+# two slices of 302.4 around a spine of 120.96, with 8.64 at either edge
 # for the adapter ports' buffers.
-export DIE_AREA = 0 0 703.728 760.32
-export CORE_AREA = 0 0.27 703.728 760.05
+export DIE_AREA = 0 0 686.448 743.04
+export CORE_AREA = 0 0.27 686.448 742.77
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan.tcl
 export MACRO_PLACE_HALO = 1 1

@@ -34,11 +34,12 @@ export SYNTH_ARGS = -noabc -noshare
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# 18,900 um2 of cells after placement (pipelined RTL, scan flops in), plus
-# 3% for spares, at 52% of the area outside the macros (11,587 um2), at 1:2.
-# Both sides are multiples of 0.432 and 8.64 um, the top's track grid.
-export DIE_AREA = 0 0 155.52 311.04
-export CORE_AREA = 0 0.27 155.52 310.77
+# About 17,000 um2 of cells after placement (one-port write buffers, scan
+# flops in), plus 3% for spares, at 52% of the area outside the macros
+# (11,587 um2), at 1:2. Both sides are multiples of 0.432 and 8.64 um, the
+# top's track grid.
+export DIE_AREA = 0 0 151.2 302.4
+export CORE_AREA = 0 0.27 151.2 302.13
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
