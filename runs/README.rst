@@ -43,7 +43,7 @@ estimates. The records beside this file give the cause and the fix.
      - 28,500 with macros, 63% utilization in the same outline
 
    * - ``slice-place-2``
-     - 4b4fe4d (RTL), flow working tree after 6b4bf5e
+     - 4b4fe4d (RTL), uncommitted flow settings
      - ``link_slice``
      - placement with repair
      - -291
@@ -51,7 +51,18 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - not routed
      - not routed
-     - 146,935 cells, 55.4% in 155.52 x 311.04 um
+     - 146,935 cells, 55.4% in 151.2 x 302.4 um
+
+   * - ``slice-synth-3``
+     - 4a53dde (RTL)
+     - ``link_slice``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 121,802 cells, 26,050 with macros
 
 Records
 -------
@@ -60,3 +71,5 @@ Records
 
    slice_place_1
    slice_synth_2
+   slice_place_2
+   slice_synth_3
