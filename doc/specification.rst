@@ -165,7 +165,9 @@ Each queue has, in flops:
      - 1
      - a link RAM read for this queue is in flight
 
-That is 78 bits per queue, held in flops with enables. Each event that
+That is 78 bits per queue, held in flops with enables, plus the fetch need
+flags. Queued bytes and pages held are added in each queue's own adder from
+one-hot selects, so no update waits for a 48-way read. Each event that
 writes the table (a charge, a completion, a link fill, an admission, a page
 taken by the writer, a release) enables the fields of its own queue. We
 tried a clock gate per field group, seven per queue, which saved about
@@ -198,10 +200,16 @@ tail offset from the feed input register. In the next cycle the packet is
 laid out from that tail. Its stream bytes S = L+2 need
 ``ceil(max(0, S - room) / 128)`` new pages, where room is what is left of
 the queue's tail page (0 for a queue with no page or a full one), and the
-headroom ``PAGE_LIMIT`` minus the new pages is computed here too. In the
-third cycle the queue's pages held are read, so every earlier reservation,
-abort and release is in them, and the packet is accepted when the pages
-held are within the headroom and the new pages are free. The new pages are
+headroom ``PAGE_LIMIT`` minus the new pages is computed here too. The
+queue's pages held are read in this second cycle as well. The changes that
+this read can still miss (the table write of the packet admitted just
+before, an abort and a release in the same cycle) are added up beside it,
+so in the third cycle every earlier reservation, abort and release is
+counted, and the packet is accepted when the pages held are within the
+headroom and the new pages are free. The table takes an admission's write
+one cycle after the decision, and the reservation reaches the free page
+count one cycle later too. That is safe because the next decision comes at
+least two cycles later, since a packet has at least two beats. The new pages are
 then reserved, so the packet can never run out of pages while it is
 written. The queue's tail offset moves to the packet's end at once, so the
 next packet of the queue is admitted against it. That packet reads its tail
@@ -297,8 +305,9 @@ lines, its merge and its link writes have reached the macros, and all
 earlier packets are added. The completion queue (16 entries) keeps, for
 each finished packet, the number of entries that each bank buffer and the
 link write queue had taken when its last line was queued, and adds the
-oldest packet when every one of those entries has been written. This is at
-the earliest three cycles after its last line reached its macro. So a cell
+oldest packet when every one of those entries has been written. The
+completion is registered in the queue table before it is added, so this is
+at the earliest four cycles after its last line reached its macro. So a cell
 never reads a line that is still in a buffer. An early write counts as
 written only when its merge does, which is later than its real write, so
 this stays on the safe side.
@@ -348,8 +357,14 @@ unknown, and for the link of its next page when they reach past the next
 page. A read of the next page's link is followed at once by a second read
 for the page after it. Because the rule uses the bytes of completed packets,
 a fetched link always exists, and an abort cannot leave a stale one behind.
-When several queues need a fetch, the lowest queue number goes first. A
-cell is charged only when the pages of all its bytes are known.
+When several queues need a fetch, the lowest queue number goes first. The
+need of every queue is kept in a flag register, so the scan starts from
+flops. The decision works out whether the queue it has just charged needs a
+link, from the end of its queued bytes and the pages the charge passes, and
+a queue whose link has just been filled is judged again in that cycle. A
+completion can leave a need flag low for one cycle, which only delays that
+fetch by a cycle. A cell is charged only when the pages of all its bytes are
+known.
 
 The link RAM has one port. Each cycle it serves the first of these that
 wants it:
@@ -381,6 +396,13 @@ The decision loop sets the cell length and charges the credit in one cycle:
    beats    = min(cap, C)                        needs C >= 1
    C_next   = min(C + returned, CREDIT_MAX) - beats
    overflow = credit valid and C + returned > CREDIT_MAX
+
+The loop is built so that the length picks among values that are ready
+early. The clamped credit after the return is computed for every possible
+cell length from registers alone, and ``beats`` only selects one of them at
+the end. The candidate keeps its own copy of its queue's backpressure bit,
+updated by the same xoff register as the table, so the charge does not
+wait for a 48-way read of the bit.
 
 A write of ``CREDIT_MAX`` clamps C_next to the new value in the same cycle.
 The adapter is not told of a clamp, so credit that a clamp removes is lost

@@ -82,6 +82,7 @@ module link_slice #(
   logic       count_abort;
   logic       credit_overflow;
   logic       complete_valid;
+  logic       added_valid;
 
   slice_registers u_registers (
     .clk             (clk),
@@ -98,7 +99,7 @@ module link_slice #(
     .count_drop_limit(count_drop_limit),
     .count_abort     (count_abort),
     .count_overflow  (credit_overflow),
-    .count_packet    (complete_valid),
+    .count_packet    (added_valid),
     .credit_max      (credit_max),
     .page_limit      (page_limit),
     .credit_max_write(credit_max_write),
@@ -113,14 +114,15 @@ module link_slice #(
   logic [8:0]    admit_held;
   logic [QW-1:0] admit_page_queue;
   logic [7:0]    admit_tail_page;
-  logic          tail_write;
-  logic [QW-1:0] tail_queue;
+  logic [QUEUES-1:0] tail_hit;
   logic [7:0]    tail_offset;
   logic          tail_valid;
-  logic [8:0]    held_add;
-  logic [8:0]    held_subtract;
+  logic [8:0]    held_change;
   logic          reserve_valid;
   logic [6:0]    reserve_count;
+  logic          release_valid;
+  logic [QW-1:0] release_queue;
+  logic [1:0]    release_count;
   logic          write_valid;
   logic          write_first;
   logic          write_last;
@@ -154,16 +156,17 @@ module link_slice #(
     .admit_held       (admit_held),
     .admit_page_queue (admit_page_queue),
     .admit_tail_page  (admit_tail_page),
-    .tail_write       (tail_write),
-    .tail_queue       (tail_queue),
+    .tail_hit         (tail_hit),
     .tail_offset      (tail_offset),
     .tail_valid       (tail_valid),
-    .held_add         (held_add),
-    .held_subtract    (held_subtract),
+    .held_change      (held_change),
     .free_pages       (free_pages),
     .page_limit       (page_limit),
     .reserve_valid    (reserve_valid),
     .reserve_count    (reserve_count),
+    .release_valid    (release_valid),
+    .release_queue    (release_queue),
+    .release_count    (release_count),
     .count_drop_full  (count_drop_full),
     .count_drop_limit (count_drop_limit),
     .count_abort      (count_abort),
@@ -275,9 +278,6 @@ module link_slice #(
   logic [5:0]       beat_bytes;
   logic [QW-1:0]    beat_queue;
   logic [2:0]       beat_length;
-  logic             release_valid;
-  logic [QW-1:0]    release_queue;
-  logic [1:0]       release_count;
   logic [7:0]       release_first;
   logic [7:0]       release_second;
 
@@ -406,8 +406,11 @@ module link_slice #(
   );
 
   // completion
-  logic [QW-1:0] complete_queue;
-  logic [13:0]   complete_bytes;
+  logic [QW-1:0]     complete_queue;
+  logic [QUEUES-1:0] complete_hit;
+  logic [13:0]       complete_bytes;
+  logic [QW-1:0]     added_queue;
+  logic [13:0]       added_bytes;
   logic [5:0]    link_taken;
   logic [5:0]    link_written;
 
@@ -423,6 +426,7 @@ module link_slice #(
     .link_written  (link_written),
     .complete_valid(complete_valid),
     .complete_queue(complete_queue),
+    .complete_hit  (complete_hit),
     .complete_bytes(complete_bytes)
   );
 
@@ -437,6 +441,8 @@ module link_slice #(
   logic [7:0]    fill_page;
   logic [7:0]    fill_link;
   logic          fill_last;
+  logic          fill_to_next;
+  logic          fill_to_after;
   logic          link_enable;
   logic          link_write;
   logic [7:0]    link_macro_address;
@@ -505,6 +511,8 @@ module link_slice #(
   logic                snapshot_next_valid;
   logic [7:0]          snapshot_after_page;
   logic                snapshot_after_valid;
+  logic                snapshot_blocked;
+  logic                snapshot_nonempty;
   logic [QW-1:0]       check_queue;
   logic                check_backpressure;
   logic [15:0]         new_queued;
@@ -514,6 +522,8 @@ module link_slice #(
   logic                new_next_valid;
   logic [7:0]          new_after_page;
   logic                new_after_valid;
+  logic                new_want;
+  logic                new_chain;
 
   slice_queue_table #(.QUEUES(QUEUES)) u_queue_table (
     .clk                 (clk),
@@ -528,14 +538,22 @@ module link_slice #(
     .decision_next_valid (new_next_valid),
     .decision_after_page (new_after_page),
     .decision_after_valid(new_after_valid),
+    .decision_want       (new_want),
+    .decision_chain      (new_chain),
     .complete_valid      (complete_valid),
     .complete_queue      (complete_queue),
+    .complete_hit        (complete_hit),
     .complete_bytes      (complete_bytes),
+    .added_valid         (added_valid),
+    .added_queue         (added_queue),
+    .added_bytes         (added_bytes),
     .fill_valid          (fill_valid),
     .fill_queue          (fill_queue),
     .fill_page           (fill_page),
     .fill_link           (fill_link),
     .fill_last           (fill_last),
+    .fill_to_next        (fill_to_next),
+    .fill_to_after       (fill_to_after),
     .fetch_valid         (fetch_valid),
     .fetch_queue         (fetch_queue),
     .fetch_page          (fetch_page),
@@ -548,12 +566,10 @@ module link_slice #(
     .admit_held          (admit_held),
     .admit_page_queue    (admit_page_queue),
     .admit_tail_page     (admit_tail_page),
-    .tail_write          (tail_write),
-    .tail_queue          (tail_queue),
+    .tail_hit            (tail_hit),
     .tail_offset         (tail_offset),
     .tail_valid          (tail_valid),
-    .held_add            (held_add),
-    .held_subtract       (held_subtract),
+    .held_change         (held_change),
     .page_write          (page_write),
     .page_queue          (page_queue),
     .page_number         (page_number),
@@ -572,6 +588,8 @@ module link_slice #(
     .snapshot_next_valid (snapshot_next_valid),
     .snapshot_after_page (snapshot_after_page),
     .snapshot_after_valid(snapshot_after_valid),
+    .snapshot_blocked    (snapshot_blocked),
+    .snapshot_nonempty   (snapshot_nonempty),
     .check_queue         (check_queue),
     .check_backpressure  (check_backpressure),
     .nonempty            (nonempty),
@@ -607,13 +625,20 @@ module link_slice #(
     .snapshot_next_valid (snapshot_next_valid),
     .snapshot_after_page (snapshot_after_page),
     .snapshot_after_valid(snapshot_after_valid),
-    .complete_valid      (complete_valid),
-    .complete_queue      (complete_queue),
-    .complete_bytes      (complete_bytes),
+    .snapshot_blocked    (snapshot_blocked),
+    .snapshot_nonempty   (snapshot_nonempty),
+    .complete_valid      (added_valid),
+    .complete_queue      (added_queue),
+    .complete_bytes      (added_bytes),
     .fill_valid          (fill_valid),
     .fill_queue          (fill_queue),
     .fill_page           (fill_page),
     .fill_link           (fill_link),
+    .fill_to_next        (fill_to_next),
+    .fill_to_after       (fill_to_after),
+    .xoff_valid          (xoff_valid),
+    .xoff_queue          (xoff_queue),
+    .xoff_on             (xoff_on),
     .check_queue         (check_queue),
     .check_backpressure  (check_backpressure),
     .bank_busy           (bank_busy),
@@ -635,6 +660,8 @@ module link_slice #(
     .new_next_valid      (new_next_valid),
     .new_after_page      (new_after_page),
     .new_after_valid     (new_after_valid),
+    .new_want            (new_want),
+    .new_chain           (new_chain),
     .cell_beats          (cell_beats),
     .cell_bytes          (cell_bytes),
     .cell_first_bytes    (cell_first_bytes),

@@ -29,18 +29,21 @@ module slice_admission #(
   input  logic [8:0]    admit_held,
   output logic [QW-1:0] admit_page_queue,
   input  logic [7:0]    admit_tail_page,
-  output logic          tail_write,
-  output logic [QW-1:0] tail_queue,
+  output logic [QUEUES-1:0] tail_hit,
   output logic [7:0]    tail_offset,
   output logic          tail_valid,
-  output logic [8:0]    held_add,
-  output logic [8:0]    held_subtract,
+  output logic [8:0]    held_change,
 
   // free pages and limit
   input  logic [8:0]    free_pages,
   input  logic [8:0]    page_limit,
   output logic          reserve_valid,
   output logic [6:0]    reserve_count,
+
+  // pages given back by the reader
+  input  logic          release_valid,
+  input  logic [QW-1:0] release_queue,
+  input  logic [1:0]    release_count,
 
   // counters
   output logic          count_drop_full,
@@ -100,6 +103,23 @@ module slice_admission #(
 
   assign admit_queue = in_queue;
 
+  // tail written in this or the previous cycle
+  // The table was read before either write landed, so both are forwarded. Only an abort
+  // can write in this cycle, because a packet has at least two beats.
+  logic          restore;
+  logic          recent;
+  logic [QW-1:0] recent_queue;
+  logic [7:0]    recent_offset;
+  logic          recent_valid;
+  logic [8:0]    recent_change;
+  logic          written;
+  logic [QW-1:0] saved_queue;
+  logic [7:0]    saved_offset;
+  logic          saved_valid;
+  logic [6:0]    saved_need;
+  logic [7:0]    old_offset;
+  logic          old_valid;
+
   // queue read
   logic          r1_valid;
   logic          r1_sop;
@@ -134,28 +154,13 @@ module slice_admission #(
     r1_abort <= in_abort;
     r1_length <= in_length;
     r1_queue <= in_queue;
-    r1_tail_offset <= admit_tail_offset;
-    r1_tail_valid <= admit_tail_valid;
+    r1_tail_offset <= written ? recent_offset : admit_tail_offset;
+    r1_tail_valid <= written ? recent_valid : admit_tail_valid;
   end
 
   // The tail page is read one stage later than the tail offset, because a page that an
   // older packet of the queue takes on its last beat reaches the table only then.
   assign admit_page_queue = r1_queue;
-
-  // tail written in this or the previous cycle
-  // The table was read before either write landed, so both are forwarded. Only an abort
-  // can write in this cycle, because a packet has at least two beats.
-  logic          restore;
-  logic          recent;
-  logic [QW-1:0] recent_queue;
-  logic [7:0]    recent_offset;
-  logic          recent_valid;
-  logic [QW-1:0] saved_queue;
-  logic [7:0]    saved_offset;
-  logic          saved_valid;
-  logic [6:0]    saved_need;
-  logic [7:0]    old_offset;
-  logic          old_valid;
 
   always_comb begin
     old_offset = r1_tail_offset;
@@ -192,6 +197,28 @@ module slice_admission #(
   assign extra = lines > beats + 10'(pre_line);
   assign headroom = 11'(page_limit) - 11'(need);
 
+  // pages held
+  // Pages held are read a stage ahead of the decision, so that the table's read mux is not in
+  // the decision cycle. The read misses three changes that reach the table before the
+  // decision: the write in the table update register, an abort restored in this cycle, and a
+  // release in this cycle. Their sum for this queue goes along with the value.
+  logic [10:0] held_missed;
+
+  assign admit_held_queue = r1_queue;
+
+  always_comb begin
+    held_missed = '0;
+    if (recent && recent_queue == r1_queue) begin
+      held_missed = held_missed + 11'($signed(recent_change));
+    end
+    if (restore && saved_queue == r1_queue) begin
+      held_missed = held_missed - 11'(saved_need);
+    end
+    if (release_valid && release_queue == r1_queue) begin
+      held_missed = held_missed - 11'(release_count);
+    end
+  end
+
   // decision stage
   logic          r2_valid;
   logic          r2_sop;
@@ -208,6 +235,8 @@ module slice_admission #(
   logic [4:0]    r2_offset;
   logic          r2_extra;
   logic [10:0]   r2_headroom;
+  logic [8:0]    r2_held;
+  logic [10:0]   r2_held_missed;
   logic [7:0]    r2_tail_page;
   logic          r2_clock;
 
@@ -241,17 +270,16 @@ module slice_admission #(
     r2_offset <= offset;
     r2_extra <= extra;
     r2_headroom <= headroom;
+    r2_held <= admit_held;
+    r2_held_missed <= held_missed;
     r2_tail_page <= admit_tail_page;
   end
-
-  // Pages held are read in this stage, so every earlier reservation and abort is in them.
-  assign admit_held_queue = r2_queue;
 
   logic over_limit;
   logic no_room;
   logic accept;
 
-  assign over_limit = $signed({2'b00, admit_held}) > $signed(r2_headroom);
+  assign over_limit = $signed(11'(r2_held) + r2_held_missed) > $signed(r2_headroom);
   assign no_room = 9'(r2_need) > free_pages;
   assign accept = !over_limit && !no_room;
 
@@ -264,12 +292,48 @@ module slice_admission #(
   assign abort_end = r2_valid && !r2_sop && r2_eop && r2_abort && accepting;
   assign restore = abort_end;
 
+  // table and free page updates
+  logic          decided;
+  logic [QW-1:0] decided_queue;
+  logic [7:0]    decided_offset;
+  logic          decided_valid;
+  logic [8:0]    decided_change;
+
+  always_comb begin
+    decided = 1'b0;
+    decided_queue = r2_queue;
+    decided_offset = r2_final_offset;
+    decided_valid = 1'b1;
+    decided_change = 9'(r2_need);
+    if (start && accept) begin
+      decided = 1'b1;
+    end else if (abort_end) begin
+      decided = 1'b1;
+      decided_queue = saved_queue;
+      decided_offset = saved_offset;
+      decided_valid = saved_valid;
+      decided_change = -9'(saved_need);
+    end
+  end
+
+  assign tail_offset = recent_offset;
+  assign tail_valid = recent_valid;
+  assign held_change = recent_change;
+
+  // table update register
+  // Tail and pages held are written into the table one cycle after the decision, from this
+  // register, so the table's update logic starts from flops. The next packet of the queue
+  // sees the write through the forwarding above and through the overlay on the tail read.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       accepting <= 1'b0;
       recent <= 1'b0;
+      tail_hit <= '0;
     end else begin
-      recent <= tail_write;
+      recent <= decided;
+      for (int q = 0; q < QUEUES; q++) begin
+        tail_hit[q] <= decided && decided_queue == QW'(q);
+      end
       if (start) begin
         accepting <= accept;
       end else if (r2_valid && r2_eop) begin
@@ -282,33 +346,24 @@ module slice_admission #(
       saved_valid <= r2_old_valid;
       saved_need <= r2_need;
     end
-    recent_queue <= tail_queue;
-    recent_offset <= tail_offset;
-    recent_valid <= tail_valid;
+    recent_queue <= decided_queue;
+    recent_offset <= decided_offset;
+    recent_valid <= decided_valid;
+    recent_change <= decided_change;
   end
 
-  // table and free page updates
-  always_comb begin
-    tail_write = 1'b0;
-    tail_queue = r2_queue;
-    tail_offset = r2_final_offset;
-    tail_valid = 1'b1;
-    held_add = 9'(r2_need);
-    held_subtract = '0;
-    if (start && accept) begin
-      tail_write = 1'b1;
-    end else if (abort_end) begin
-      tail_write = 1'b1;
-      tail_queue = saved_queue;
-      tail_offset = saved_offset;
-      tail_valid = saved_valid;
-      held_add = '0;
-      held_subtract = 9'(saved_need);
+  assign written = recent && recent_queue == in_queue;
+
+  // The reservation reaches the free pages one cycle later. The next packet is decided two
+  // cycles later at the earliest, because a packet has at least two beats.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserve_valid <= 1'b0;
+    end else begin
+      reserve_valid <= start && accept;
     end
+    reserve_count <= r2_need;
   end
-
-  assign reserve_valid = start && accept;
-  assign reserve_count = r2_need;
   assign count_drop_limit = start && over_limit;
   assign count_drop_full = start && !over_limit && no_room;
   assign count_abort = r2_valid && r2_eop && r2_abort;
@@ -346,6 +401,29 @@ module slice_admission #(
       write_extra <= r2_extra;
       write_need <= r2_need;
       write_tail_page <= r2_tail_page;
+    end
+  end
+
+  // check enable
+  // Simulation starts this flop at 0, so no check judges the random state that
+  // comes before the first reset. Synthesis drops it together with the checks.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n) begin
+      assert (!(start && reserve_valid)) else $error("packet decided before the last reservation reached the free pages");
+      assert (!(start && r1_valid && r1_sop)) else $error("first beat right behind an admitted first beat");
     end
   end
 

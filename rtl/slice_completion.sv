@@ -20,9 +20,10 @@ module slice_completion #(
   input  logic [5:0]    link_taken,
   input  logic [5:0]    link_written,
 
-  output logic          complete_valid,
-  output logic [QW-1:0] complete_queue,
-  output logic [13:0]   complete_bytes
+  output logic              complete_valid,
+  output logic [QW-1:0]     complete_queue,
+  output logic [QUEUES-1:0] complete_hit,
+  output logic [13:0]       complete_bytes
 );
 
   logic [QW-1:0]  queue     [DEPTH];
@@ -66,6 +67,7 @@ module slice_completion #(
       tail <= '0;
       count <= '0;
       complete_valid <= 1'b0;
+      complete_hit <= '0;
     end else begin
       if (done_valid) begin
         tail <= (tail == AW'(DEPTH - 1)) ? '0 : tail + 1'b1;
@@ -75,6 +77,9 @@ module slice_completion #(
       end
       count <= count + (AW+1)'(done_valid) - (AW+1)'(ready);
       complete_valid <= ready;
+      for (int q = 0; q < QUEUES; q++) begin
+        complete_hit[q] <= ready && queue[head] == QW'(q);
+      end
     end
     complete_queue <= queue[head];
     complete_bytes <= bytes[head];

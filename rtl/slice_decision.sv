@@ -22,6 +22,8 @@ module slice_decision #(
   input  logic          snapshot_next_valid,
   input  logic [7:0]    snapshot_after_page,
   input  logic          snapshot_after_valid,
+  input  logic          snapshot_blocked,
+  input  logic          snapshot_nonempty,
 
   // events applied to the table in this cycle
   input  logic          complete_valid,
@@ -31,10 +33,17 @@ module slice_decision #(
   input  logic [QW-1:0] fill_queue,
   input  logic [7:0]    fill_page,
   input  logic [7:0]    fill_link,
+  input  logic          fill_to_next,
+  input  logic          fill_to_after,
 
-  // checks at the charge
+  // backpressure
+  input  logic          xoff_valid,
+  input  logic [QW-1:0] xoff_queue,
+  input  logic          xoff_on,
   output logic [QW-1:0] check_queue,
   input  logic          check_backpressure,
+
+  // checks at the charge
   input  logic [3:0]    bank_busy,
   input  logic          bank_full,
   input  logic          slot_free,
@@ -58,6 +67,8 @@ module slice_decision #(
   output logic          new_next_valid,
   output logic [7:0]    new_after_page,
   output logic          new_after_valid,
+  output logic          new_want,
+  output logic          new_chain,
 
   // cell for the read scheduler
   output logic [3:0]    cell_beats,
@@ -84,6 +95,7 @@ module slice_decision #(
   logic          cand_next_valid;
   logic [7:0]    cand_after_page;
   logic          cand_after_valid;
+  logic          cand_blocked;
 
   assign check_queue = cand_queue;
   assign cell_queue = cand_queue;
@@ -105,10 +117,16 @@ module slice_decision #(
   end
 
   // length
+  // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, any other cell is
+  // 32 bytes a beat.
+  logic       partial;
+  logic       enough;
   logic [3:0] beats;
   logic [8:0] beat_select;
 
-  assign beats = (credit >= 8'(cap)) ? cap : credit[3:0];
+  assign partial = lines_queued == '0;
+  assign enough = credit >= 8'(cap);
+  assign beats = enough ? cap : credit[3:0];
 
   always_comb begin
     beat_select = '0;
@@ -164,14 +182,11 @@ module slice_decision #(
   logic        pages_ok_for  [9];
   logic [1:0]  advance_for   [9];
   logic [7:0]  offset_for    [9];
-  logic [15:0] remaining_for [9];
 
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
-      logic       full;
       logic [9:0] end_offset;
-      full = lines_queued >= 11'(k);
-      bytes_for[k] = full ? 9'(32 * k) : cand_queued[8:0];
+      bytes_for[k] = (k == 1 && partial) ? cand_queued[8:0] : 9'(32 * k);
       end_offset = 10'(cand_head_offset) + 10'(bytes_for[k]);
       pages_ok_for[k] = (end_offset <= 10'd128 || slot_valid[1]) && (end_offset <= 10'd256 || slot_valid[2]);
       if (end_offset > 10'd256) begin
@@ -184,7 +199,6 @@ module slice_decision #(
         advance_for[k] = 2'd0;
         offset_for[k] = 8'(end_offset);
       end
-      remaining_for[k] = full ? {queued_total[15:5] - 11'(k), queued_total[4:0]} : 16'(added);
     end
   end
 
@@ -194,19 +208,19 @@ module slice_decision #(
   logic [7:0]  offset;
   logic [15:0] remaining;
 
+  assign remaining = partial ? 16'(added) : {queued_total[15:5] - 11'(beats), queued_total[4:0]};
+
   always_comb begin
     bytes = '0;
     pages_ok = 1'b0;
     advance = '0;
     offset = '0;
-    remaining = '0;
     for (int k = 1; k <= 8; k++) begin
       if (beat_select[k]) begin
         bytes = bytes_for[k];
         pages_ok = pages_ok_for[k];
         advance = advance_for[k];
         offset = offset_for[k];
-        remaining = remaining_for[k];
       end
     end
   end
@@ -215,9 +229,9 @@ module slice_decision #(
   logic ready;
   logic drop;
 
-  assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !check_backpressure && !bank_conflict && !bank_full;
+  assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !cand_blocked && !bank_conflict && !bank_full;
   assign fire = ready && pages_ok;
-  assign drop = cand_valid && (cand_queued == '0 || check_backpressure || bank_conflict);
+  assign drop = cand_valid && (cand_queued == '0 || cand_blocked || bank_conflict);
   assign take = !cand_valid || fire || drop;
 
   // new queue state
@@ -245,6 +259,43 @@ module slice_decision #(
     endcase
   end
 
+  // link fetch after the charge
+  // A charge leaves the end of the queued bytes where it was and moves the head back by one
+  // page for every page it passes, so the link fetch that the queue needs afterwards follows
+  // from the end and the advance. The table takes it from here instead of adding the new head
+  // and byte count again behind the decision.
+  logic [16:0] end_total;
+  logic [4:0]  past;
+
+  assign end_total = 17'(cand_head_offset) + 17'(queued_total);
+
+  always_comb begin
+    for (int m = 0; m <= 4; m++) begin
+      past[m] = end_total > 17'(128 * m);
+    end
+  end
+
+  always_comb begin
+    logic past_head;
+    logic past_next;
+    past_head = past[1];
+    past_next = past[2];
+    case (advance)
+      2'd1: begin
+        past_head = past[2];
+        past_next = past[3];
+      end
+      2'd2: begin
+        past_head = past[3];
+        past_next = past[4];
+      end
+      default: begin
+      end
+    endcase
+    new_want = (!new_next_valid && past_head) || (new_next_valid && !new_after_valid && past_next);
+    new_chain = !new_next_valid && past_next;
+  end
+
   // cell
   assign cell_beats = beats;
   assign cell_bytes = bytes;
@@ -269,9 +320,11 @@ module slice_decision #(
   logic [7:0] load_page  [3];
   logic       load_valid [3];
 
-  assign selected_empty = snapshot_queued == '0 && !(complete_valid && complete_queue == select_queue);
+  assign selected_empty = !snapshot_nonempty && !(complete_valid && complete_queue == select_queue);
   assign same_queue = fire && (!select_valid || select_queue == cand_queue || selected_empty);
 
+  // The table compares the filled page with its own entry of the fill's queue, which is the
+  // snapshot when the two queues are the same, so the snapshot's pages are not compared here.
   always_comb begin
     load_page[0] = snapshot_head_page;
     load_valid[0] = 1'b1;
@@ -280,14 +333,35 @@ module slice_decision #(
     load_page[2] = snapshot_after_page;
     load_valid[2] = snapshot_after_valid;
     if (fill_valid && fill_queue == select_queue) begin
-      if (!snapshot_next_valid && snapshot_head_page == fill_page) begin
+      if (fill_to_next) begin
         load_page[1] = fill_link;
         load_valid[1] = 1'b1;
       end
-      if (snapshot_next_valid && !snapshot_after_valid && snapshot_next_page == fill_page) begin
+      if (fill_to_after) begin
         load_page[2] = fill_link;
         load_valid[2] = 1'b1;
       end
+    end
+  end
+
+  // backpressure bit of the candidate
+  // The candidate keeps its own copy of its queue's bit, set and cleared by the same xoff
+  // events as the table, so the charge does not wait for a read of the table.
+  logic load;
+  logic xoff_selected;
+  logic xoff_kept;
+
+  assign load = take && !same_queue;
+  assign xoff_selected = xoff_valid && xoff_queue == select_queue;
+  assign xoff_kept = xoff_valid && xoff_queue == cand_queue;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cand_blocked <= 1'b0;
+    end else if (load) begin
+      cand_blocked <= xoff_selected ? xoff_on : snapshot_blocked;
+    end else begin
+      cand_blocked <= xoff_kept ? xoff_on : cand_blocked;
     end
   end
 
@@ -324,16 +398,54 @@ module slice_decision #(
   end
 
   // credit loop
-  logic [8:0] credit_sum;
-  logic [7:0] credit_clamped;
-  logic [7:0] credit_charged;
-  logic [7:0] credit_next;
+  // The credit after a charge of every length from 0 to 8 is worked out from registers alone,
+  // and the length and the charge only pick one of them at the end. min(C + returned, max) - k
+  // is max - k when the sum is over the maximum and C + (returned - k) otherwise. Every compare
+  // puts C alone on one side, so that none of them waits for the sum.
+  logic [3:0]        returned;
+  logic signed [9:0] over_bound;
+  logic              over;
+  logic [7:0]        charged_for [9];
+  logic [7:0]        credit_charged;
+  logic [7:0]        credit_next;
 
-  assign credit_sum = 9'(credit) + (credit_valid ? 9'(credit_count) : 9'd0);
-  assign credit_overflow = credit_valid && credit_sum > 9'(credit_max);
-  assign credit_clamped = (credit_sum > 9'(credit_max)) ? credit_max : credit_sum[7:0];
-  assign credit_charged = fire ? credit_clamped - 8'(beats) : credit_clamped;
-  assign credit_next = (credit_max_write && credit_charged > credit_max_value) ? credit_max_value : credit_charged;
+  assign returned = credit_valid ? credit_count : 4'd0;
+  assign over_bound = 10'(credit_max) - 10'(returned);
+  assign over = $signed({2'b00, credit}) > over_bound;
+  assign credit_overflow = credit_valid && over;
+
+  always_comb begin
+    for (int k = 0; k <= 8; k++) begin
+      logic [8:0]        from_max;
+      logic [9:0]        from_sum;
+      logic signed [9:0] sum_bound;
+      logic [7:0]        kept;
+      logic              above;
+      from_max = 9'(credit_max) - 9'(k);
+      from_sum = 10'(credit) + 10'(signed'(5'(returned) - 5'(k)));
+      sum_bound = 10'(credit_max_value) + 10'(k) - 10'(returned);
+      kept = over ? from_max[7:0] : from_sum[7:0];
+      above = over ? from_max > 9'(credit_max_value) : $signed({2'b00, credit}) > sum_bound;
+      charged_for[k] = (credit_max_write && above) ? credit_max_value : kept;
+    end
+  end
+
+  // The loop picks by cap and by C separately and only then by their compare, so it does not
+  // wait for the length to be decoded and spread to every use of it. Below the cap, C is at
+  // most 7.
+  logic [7:0] charged_by_cap;
+  logic [7:0] charged_by_credit;
+  logic       pages_by_cap;
+  logic       pages_by_credit;
+  logic       charge_pages;
+
+  assign charged_by_cap = charged_for[cap];
+  assign charged_by_credit = charged_for[credit[2:0]];
+  assign pages_by_cap = pages_ok_for[cap];
+  assign pages_by_credit = pages_ok_for[credit[2:0]];
+  assign credit_charged = enough ? charged_by_cap : charged_by_credit;
+  assign charge_pages = enough ? pages_by_cap : pages_by_credit;
+  assign credit_next = (ready && charge_pages) ? credit_charged : charged_for[0];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -360,10 +472,18 @@ module slice_decision #(
 
   // invariants
   always_ff @(posedge clk) begin
+    if (reset_seen && reset_n && cand_valid) begin
+      assert (cand_blocked == check_backpressure) else $error("candidate backpressure copy differs from the table");
+      assert (!(ready && charge_pages != pages_ok)) else $error("credit loop and charge disagree on the pages");
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_seen && reset_n && fire) begin
       assert (8'(beats) <= credit) else $error("credit below zero");
       assert (9'(bytes) <= 9'(cand_queued) || cand_queued > 16'd256) else $error("queued below zero");
       assert (beats != '0) else $error("cell without beats");
+      assert (credit_charged == charged_for[beats]) else $error("credit charged for another length");
     end
   end
 

@@ -21,11 +21,17 @@ module slice_queue_table #(
   input  logic                decision_next_valid,
   input  logic [7:0]          decision_after_page,
   input  logic                decision_after_valid,
+  input  logic                decision_want,
+  input  logic                decision_chain,
 
   // completion
   input  logic                complete_valid,
   input  logic [QW-1:0]       complete_queue,
+  input  logic [QUEUES-1:0]   complete_hit,
   input  logic [13:0]         complete_bytes,
+  output logic                added_valid,
+  output logic [QW-1:0]       added_queue,
+  output logic [13:0]         added_bytes,
 
   // link fill
   input  logic                fill_valid,
@@ -33,6 +39,8 @@ module slice_queue_table #(
   input  logic [7:0]          fill_page,
   input  logic [7:0]          fill_link,
   input  logic                fill_last,
+  output logic                fill_to_next,
+  output logic                fill_to_after,
 
   // link fetch request
   output logic                fetch_valid,
@@ -49,12 +57,10 @@ module slice_queue_table #(
   output logic [8:0]          admit_held,
   input  logic [QW-1:0]       admit_page_queue,
   output logic [7:0]          admit_tail_page,
-  input  logic                tail_write,
-  input  logic [QW-1:0]       tail_queue,
+  input  logic [QUEUES-1:0]   tail_hit,
   input  logic [7:0]          tail_offset,
   input  logic                tail_valid,
-  input  logic [8:0]          held_add,
-  input  logic [8:0]          held_subtract,
+  input  logic [8:0]          held_change,
 
   // pages taken by the writer
   input  logic                page_write,
@@ -81,6 +87,8 @@ module slice_queue_table #(
   output logic                snapshot_next_valid,
   output logic [7:0]          snapshot_after_page,
   output logic                snapshot_after_valid,
+  output logic                snapshot_blocked,
+  output logic                snapshot_nonempty,
   input  logic [QW-1:0]       check_queue,
   output logic                check_backpressure,
 
@@ -116,6 +124,8 @@ module slice_queue_table #(
   logic              update_next_valid;
   logic [7:0]        update_after_page;
   logic              update_after_valid;
+  logic              update_want;
+  logic              update_chain;
   logic              update_nonempty;
 
   always_ff @(posedge clk) begin
@@ -136,28 +146,39 @@ module slice_queue_table #(
     update_next_valid <= decision_next_valid;
     update_after_page <= decision_after_page;
     update_after_valid <= decision_after_valid;
+    update_want <= decision_want;
+    update_chain <= decision_chain;
   end
 
   assign update_nonempty = update_queued != '0;
 
+  // registered completion
+  // A completion is taken into a register here and only then added, by the table and by the
+  // decision in the same cycle, so its path from the write side ends in a flop. The packet
+  // joins its queue one cycle later, which no reader can tell from a slower write.
+  logic [QUEUES-1:0] added_hit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      added_valid <= 1'b0;
+      added_hit <= '0;
+    end else begin
+      added_valid <= complete_valid;
+      added_hit <= complete_hit;
+    end
+    added_queue <= complete_queue;
+    added_bytes <= complete_bytes;
+  end
+
   // update values of the one queue that changes
-  logic        complete_pending;
-  logic [15:0] complete_base;
-  logic [15:0] complete_sum;
+  // Byte counts and pages held are added in each queue's own adder, so no update waits for a
+  // read of the table behind a queue decode.
   logic        fill_pending;
   logic [7:0]  fill_head_page;
   logic [7:0]  fill_next_page;
   logic        fill_next_valid;
   logic        fill_after_valid;
-  logic        fill_to_next;
-  logic        fill_to_after;
-  logic [8:0]  release_overlap;
-  logic [8:0]  held_tail_value;
-  logic [8:0]  held_release_value;
 
-  assign complete_pending = update_valid && update_queue == complete_queue;
-  assign complete_base = complete_pending ? update_queued : queued[complete_queue];
-  assign complete_sum = complete_base + 16'(complete_bytes);
   assign fill_pending = update_valid && update_queue == fill_queue;
   assign fill_head_page = fill_pending ? update_head_page : head_page[fill_queue];
   assign fill_next_page = fill_pending ? update_next_page : next_page[fill_queue];
@@ -165,28 +186,36 @@ module slice_queue_table #(
   assign fill_after_valid = fill_pending ? update_after_valid : after_valid[fill_queue];
   assign fill_to_next = !fill_next_valid && fill_head_page == fill_page;
   assign fill_to_after = fill_next_valid && !fill_after_valid && fill_next_page == fill_page;
-  assign release_overlap = (release_valid && release_queue == tail_queue) ? 9'(release_count) : 9'd0;
-  assign held_tail_value = held[tail_queue] + held_add - held_subtract - release_overlap;
-  assign held_release_value = held[release_queue] - 9'(release_count);
 
   // per-queue state
+  logic [1:0] fill_fits [QUEUES];
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     logic decision_hit;
-    logic complete_hit;
+    logic completed;
     logic first_hit;
     logic fill_hit;
-    logic tail_hit;
+    logic tailed;
     logic release_hit;
     logic page_hit;
 
     assign decision_hit = update_hit[q];
-    assign complete_hit = complete_valid && complete_queue == QW'(q);
+    assign completed = added_hit[q];
     assign first_hit = page_write && page_first && page_queue == QW'(q);
     assign fill_hit = fill_valid && fill_queue == QW'(q) && !first_hit;
-    assign tail_hit = tail_write && tail_queue == QW'(q);
+    assign tailed = tail_hit[q];
     assign release_hit = release_valid && release_queue == QW'(q);
     assign page_hit = page_write && page_queue == QW'(q);
 
+    logic [15:0] queued_base;
+    logic [8:0]  held_step;
+    logic        fill_next;
+    logic        fill_after;
+    logic        next_valid_q;
+    logic        after_valid_q;
+    logic        tail_valid_q;
+    logic        pending_q;
+    logic        blocked_q;
     logic [15:0] queued_q;
     logic [7:0]  head_page_q;
     logic [7:0]  head_offset_q;
@@ -196,12 +225,29 @@ module slice_queue_table #(
     logic [8:0]  held_q;
     logic [7:0]  tail_page_q;
 
+    assign queued_base = decision_hit ? update_queued : queued_q;
+    assign held_step = (tailed ? held_change : 9'd0) - (release_hit ? 9'(release_count) : 9'd0);
+
+    // Each queue compares the filled page with its own pages, so the fill does not wait for a
+    // read of the table by the fill's queue.
+    always_comb begin
+      if (decision_hit) begin
+        fill_next = !update_next_valid && update_head_page == fill_page;
+        fill_after = update_next_valid && !update_after_valid && update_next_page == fill_page;
+      end else begin
+        fill_next = !next_valid_q && head_page_q == fill_page;
+        fill_after = next_valid_q && !after_valid_q && next_page_q == fill_page;
+      end
+    end
+
+    assign fill_fits[q] = {fill_next, fill_after};
+
     // read side
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         queued_q <= '0;
-      end else if (decision_hit || complete_hit) begin
-        queued_q <= complete_hit ? complete_sum : update_queued;
+      end else if (decision_hit || completed) begin
+        queued_q <= queued_base + (completed ? 16'(added_bytes) : 16'd0);
       end
     end
 
@@ -210,11 +256,11 @@ module slice_queue_table #(
         head_page_q <= decision_hit ? update_head_page : page_number;
         head_offset_q <= decision_hit ? update_head_offset : 8'd0;
       end
-      if (decision_hit || (fill_hit && fill_to_next)) begin
-        next_page_q <= (fill_hit && fill_to_next) ? fill_link : update_next_page;
+      if (decision_hit || (fill_hit && fill_next)) begin
+        next_page_q <= (fill_hit && fill_next) ? fill_link : update_next_page;
       end
-      if (decision_hit || (fill_hit && fill_to_after)) begin
-        after_page_q <= (fill_hit && fill_to_after) ? fill_link : update_after_page;
+      if (decision_hit || (fill_hit && fill_after)) begin
+        after_page_q <= (fill_hit && fill_after) ? fill_link : update_after_page;
       end
     end
 
@@ -222,13 +268,13 @@ module slice_queue_table #(
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         held_q <= '0;
-      end else if (tail_hit || release_hit) begin
-        held_q <= tail_hit ? held_tail_value : held_release_value;
+      end else if (tailed || release_hit) begin
+        held_q <= held_q + held_step;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (tail_hit) begin
+      if (tailed) begin
         tail_offset_q <= tail_offset;
       end
       if (page_hit) begin
@@ -246,27 +292,22 @@ module slice_queue_table #(
     assign tail_page[q] = tail_page_q;
 
     // flags
-    logic next_valid_q;
-    logic after_valid_q;
-    logic tail_valid_q;
-    logic pending_q;
-    logic blocked_q;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         next_valid_q <= 1'b0;
         after_valid_q <= 1'b0;
       end else if (decision_hit) begin
-        next_valid_q <= update_next_valid || (fill_hit && fill_to_next);
-        after_valid_q <= update_after_valid || (fill_hit && fill_to_after);
+        next_valid_q <= update_next_valid || (fill_hit && fill_next);
+        after_valid_q <= update_after_valid || (fill_hit && fill_after);
       end else if (first_hit) begin
         next_valid_q <= 1'b0;
         after_valid_q <= 1'b0;
       end else if (fill_hit) begin
-        if (fill_to_next) begin
+        if (fill_next) begin
           next_valid_q <= 1'b1;
         end
-        if (fill_to_after) begin
+        if (fill_after) begin
           after_valid_q <= 1'b1;
         end
       end
@@ -285,7 +326,7 @@ module slice_queue_table #(
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         tail_valid_q <= 1'b0;
-      end else if (tail_hit) begin
+      end else if (tailed) begin
         tail_valid_q <= tail_valid;
       end
     end
@@ -321,6 +362,8 @@ module slice_queue_table #(
   assign snapshot_next_valid = snapshot_pending ? update_next_valid : next_valid[snapshot_queue];
   assign snapshot_after_page = snapshot_pending ? update_after_page : after_page[snapshot_queue];
   assign snapshot_after_valid = snapshot_pending ? update_after_valid : after_valid[snapshot_queue];
+  assign snapshot_blocked = blocked[snapshot_queue];
+  assign snapshot_nonempty = nonempty[snapshot_queue];
   assign check_backpressure = blocked[check_queue];
 
   // selector view
@@ -334,65 +377,130 @@ module slice_queue_table #(
   end
 
   // link fetch scan
-  // A queue with a registered decision is judged from that decision, so that a cell that moves
-  // the head into a new page starts the next fetch as early as before.
+  // The need of every queue is judged from the table and registered, and the fetch register
+  // picks the lowest queue from these flags in the next cycle. Two views are newer than the
+  // flags and take their place. The registered decision brings its own judgement of the
+  // charged queue, so that a cell that moves the head into a new page starts the next fetch
+  // as early as before. The queue of a link fill is judged again in the fill's cycle, so that
+  // a fetch that follows a fill is not a cycle later either. A completion can leave a flag a
+  // cycle behind, which only delays that fetch, because the bytes it adds are never needed
+  // within the cycle. A charge and a fill are the only events that can clear a need.
   logic [QUEUES-1:0] want;
   logic [QUEUES-1:0] chain;
-  logic [QUEUES-1:0] need;
-  logic              update_want;
-  logic              update_chain;
+  logic [9:0]        end_low [QUEUES];
+  logic [QUEUES-1:0] beyond;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      logic [9:0] end_low;
-      logic       beyond_low_bits;
-      logic       past_head;
-      logic       past_next;
-      end_low = 10'(head_offset[q]) + 10'(queued[q][8:0]);
-      beyond_low_bits = queued[q][15:9] != '0;
-      past_head = beyond_low_bits || end_low > 10'd128;
-      past_next = beyond_low_bits || end_low > 10'd256;
+      logic past_head;
+      logic past_next;
+      end_low[q] = 10'(head_offset[q]) + 10'(queued[q][8:0]);
+      beyond[q] = queued[q][15:9] != '0;
+      past_head = beyond[q] || end_low[q] > 10'd128;
+      past_next = beyond[q] || end_low[q] > 10'd256;
       want[q] = (!next_valid[q] && past_head) || (next_valid[q] && !after_valid[q] && past_next);
       chain[q] = !next_valid[q] && past_next;
     end
   end
 
-  always_comb begin
-    logic [9:0] end_low;
-    logic       beyond_low_bits;
-    logic       past_head;
-    logic       past_next;
-    end_low = 10'(update_head_offset) + 10'(update_queued[8:0]);
-    beyond_low_bits = update_queued[15:9] != '0;
-    past_head = beyond_low_bits || end_low > 10'd128;
-    past_next = beyond_low_bits || end_low > 10'd256;
-    update_want = (!update_next_valid && past_head) || (update_next_valid && !update_after_valid && past_next);
-    update_chain = !update_next_valid && past_next;
+  // need flags
+  logic [QUEUES-1:0] want_seen;
+  logic [QUEUES-1:0] chain_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      want_seen <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        want_seen[q] <= update_hit[q] ? update_want : want[q];
+      end
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      chain_seen[q] <= update_hit[q] ? update_chain : chain[q];
+    end
   end
+
+  // queue of the last fill
+  logic [9:0]        refill_end;
+  logic              refill_beyond;
+  logic              refill_next_valid;
+  logic              refill_after_valid;
+  logic              refill_past_head;
+  logic              refill_past_next;
+  logic [QUEUES-1:0] refill_hit;
+  logic              refill_want;
+  logic              refill_chain;
+
+  assign refill_end = fill_pending ? 10'(update_head_offset) + 10'(update_queued[8:0]) : end_low[fill_queue];
+  assign refill_beyond = fill_pending ? update_queued[15:9] != '0 : beyond[fill_queue];
+  assign refill_next_valid = fill_next_valid || fill_to_next;
+  assign refill_after_valid = fill_after_valid || fill_to_after;
+  assign refill_past_head = refill_beyond || refill_end > 10'd128;
+  assign refill_past_next = refill_beyond || refill_end > 10'd256;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refill_hit <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        refill_hit[q] <= fill_valid && fill_queue == QW'(q);
+      end
+    end
+    refill_want <= (!refill_next_valid && refill_past_head) || (refill_next_valid && !refill_after_valid && refill_past_next);
+    refill_chain <= !refill_next_valid && refill_past_next;
+  end
+
+  // pick
+  logic [QUEUES-1:0] need;
+  logic [QUEUES-1:0] lower;
+  logic [QUEUES-1:0] grant;
+  logic [QUEUES-1:0] chain_now;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      need[q] = !pending[q] && !(fetch_valid && fetch_queue == QW'(q)) && (update_hit[q] ? update_want : want[q]);
+      logic wanted;
+      if (update_hit[q]) begin
+        wanted = update_want;
+        chain_now[q] = update_chain;
+      end else if (refill_hit[q]) begin
+        wanted = refill_want;
+        chain_now[q] = refill_chain;
+      end else begin
+        wanted = want_seen[q];
+        chain_now[q] = chain_seen[q];
+      end
+      need[q] = !pending[q] && !(fetch_valid && fetch_queue == QW'(q)) && wanted;
     end
+    lower[0] = 1'b0;
+    for (int q = 1; q < QUEUES; q++) begin
+      lower[q] = lower[q-1] || need[q-1];
+    end
+    grant = need & ~lower;
   end
 
   logic          found;
   logic [QW-1:0] found_queue;
+  logic [7:0]    found_page;
+  logic          found_chain;
 
   always_comb begin
-    found = 1'b0;
     found_queue = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (need[q]) begin
-        found = 1'b1;
-        found_queue = QW'(q);
+    found_page = '0;
+    found_chain = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [7:0] page;
+      if (update_hit[q]) begin
+        page = update_next_valid ? update_next_page : update_head_page;
+      end else begin
+        page = next_valid[q] ? next_page[q] : head_page[q];
       end
+      found_queue = found_queue | (grant[q] ? QW'(q) : '0);
+      found_page = found_page | (grant[q] ? page : 8'd0);
+      found_chain = found_chain | (grant[q] && chain_now[q]);
     end
   end
 
-  logic found_pending;
-
-  assign found_pending = update_valid && update_queue == found_queue;
+  assign found = need != '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -400,13 +508,8 @@ module slice_queue_table #(
     end else if (!fetch_valid || fetch_grant) begin
       fetch_valid <= found;
       fetch_queue <= found_queue;
-      if (found_pending) begin
-        fetch_page <= update_next_valid ? update_next_page : update_head_page;
-        fetch_chain <= update_chain;
-      end else begin
-        fetch_page <= next_valid[found_queue] ? next_page[found_queue] : head_page[found_queue];
-        fetch_chain <= chain[found_queue];
-      end
+      fetch_page <= found_page;
+      fetch_chain <= found_chain;
     end
   end
 
@@ -425,11 +528,39 @@ module slice_queue_table #(
     end
   end
 
+  // the table's own judgement of the registered decision and of every queue now, for the checks
+  logic              update_want_check;
+  logic              update_chain_check;
+  logic [QUEUES-1:0] want_now;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      want_now[q] = update_hit[q] ? update_want : want[q];
+    end
+  end
+
+  always_comb begin
+    logic [9:0] end_low;
+    logic       beyond_low_bits;
+    logic       past_head;
+    logic       past_next;
+    end_low = 10'(update_head_offset) + 10'(update_queued[8:0]);
+    beyond_low_bits = update_queued[15:9] != '0;
+    past_head = beyond_low_bits || end_low > 10'd128;
+    past_next = beyond_low_bits || end_low > 10'd256;
+    update_want_check = (!update_next_valid && past_head) || (update_next_valid && !update_after_valid && past_next);
+    update_chain_check = !update_next_valid && past_next;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n) begin
       assert (!(update_valid && page_write && page_first && update_queue == page_queue)) else $error("head set by the writer while its queue is decided");
       assert (!(page_write && page_first && queued[page_queue] != '0)) else $error("first page for a queue with queued bytes");
+      assert (!(update_valid && update_want != update_want_check)) else $error("decision and table disagree on a link fetch");
+      assert (!(fill_valid && fill_queue < QW'(QUEUES) && fill_fits[fill_queue] != {fill_to_next, fill_to_after})) else $error("fill placed differently by the queue and by the table");
+      assert (!(found && (!fetch_valid || fetch_grant) && (grant & ~want_now) != '0)) else $error("link fetch picked for a queue that needs none");
+      assert (!(update_valid && update_want && update_chain != update_chain_check)) else $error("decision and table disagree on a chained fetch");
     end
   end
 

@@ -29,7 +29,9 @@ module slice_selector #(
   end
 
   // rotating priority
-  logic [QW-1:0]     pointer;
+  // The last pick is kept rather than the queue after it, so that no increment and wrap sit
+  // behind the pick. After reset it is the highest queue, so the search starts at queue 0.
+  logic [QW-1:0]     last;
   logic [QUEUES-1:0] upper;
   logic              found_upper;
   logic [QW-1:0]     index_upper;
@@ -38,7 +40,7 @@ module slice_selector #(
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      upper[q] = eligible[q] && QW'(q) >= pointer;
+      upper[q] = eligible[q] && QW'(q) > last;
     end
     found_upper = 1'b0;
     index_upper = '0;
@@ -63,12 +65,12 @@ module slice_selector #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
-      pointer <= '0;
+      last <= QW'(QUEUES - 1);
     end else if (!select_valid || take) begin
       select_valid <= found_any;
       select_queue <= pick;
       if (found_any) begin
-        pointer <= (pick == QW'(QUEUES - 1)) ? '0 : pick + 1'b1;
+        last <= pick;
       end
     end
   end
