@@ -11,6 +11,7 @@ all: test
 -include tb/tb.mk
 -include flow/flow.mk
 -include model/model.mk
+-include scripts/checks.mk
 
 # CI entry point, see README
 test:

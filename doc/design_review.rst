@@ -196,3 +196,15 @@ from our own work.
        must send its first return and xoff at E5 or later.
      - ``resets`` (random returns and an xoff during reset and at E0 to
        E4, the xoff at E5 taken); link message model
+   * - 19
+     - Four-state reset simulation: an empty queue whose head offset was
+       never written (the offset has no reset) and reads above 128 asks for
+       a link fetch after reset. The fetch reads a random page's link, and
+       a late fill whose page happens to equal the queue's first allocated
+       page would load a stale next page.
+     - medium
+     - A queue with no queued bytes never needs a link. In normal operation
+       the term changes nothing, because a head offset above 128 does not
+       occur with bytes queued.
+     - ``make xcheck`` (assertion that a fetch is only picked for a queue
+       that needs one, with every flop starting at X); ``resets``

@@ -96,6 +96,8 @@ module fabric_ingress #(
   logic [3:0]      event_stray;
 
   for (genvar p = 0; p < 4; p++) begin : gen_pipe
+    // A named constant, because Icarus cannot read a genvar compare in a port connection
+    localparam bit FIRST = p == 0;
     top_pipe_framer #(
       .QUEUES(QUEUES),
       .Q     (Q),
@@ -112,7 +114,7 @@ module fabric_ingress #(
       .pipe_length     (pipe_length[14*p +: 14]),
       .pipe_link       (pipe_link[3*p +: 3]),
       .pipe_queue      (pipe_queue[Q*p +: Q]),
-      .pipe_config     (p == 0 ? pipe_config : 1'b0),
+      .pipe_config     (FIRST ? pipe_config : 1'b0),
       .request         (request[p]),
       .request_last    (request_last[p]),
       .grant           (grant[p]),
@@ -127,7 +129,7 @@ module fabric_ingress #(
       .config_valid    (config_valid[p]),
       .config_commands (config_commands[p]),
       .config_part     (config_part[p]),
-      .config_done     (p == 0 ? config_done : 1'b0),
+      .config_done     (FIRST ? config_done : 1'b0),
       .event_bad_length(event_bad_length[p]),
       .event_bad_queue (event_bad_queue[p]),
       .event_early_eop (event_early_eop[p]),

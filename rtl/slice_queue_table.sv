@@ -398,8 +398,10 @@ module slice_queue_table #(
       beyond[q] = queued[q][15:9] != '0;
       past_head = beyond[q] || end_low[q] > 10'd128;
       past_next = beyond[q] || end_low[q] > 10'd256;
-      want[q] = (!next_valid[q] && past_head) || (next_valid[q] && !after_valid[q] && past_next);
-      chain[q] = !next_valid[q] && past_next;
+      // An empty queue never needs a link. Its head offset is not reset, so without this term
+      // a random offset above 128 would start a fetch after reset.
+      want[q] = queued[q] != '0 && ((!next_valid[q] && past_head) || (next_valid[q] && !after_valid[q] && past_next));
+      chain[q] = queued[q] != '0 && !next_valid[q] && past_next;
     end
   end
 

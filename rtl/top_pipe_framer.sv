@@ -242,10 +242,10 @@ module top_pipe_framer #(
       active <= 1'b0;
     end else if (config_taken) begin
       active <= !(last && head_eop);
-      mode <= last ? MODE_DISCARD : MODE_CONFIG;
+      mode <= mode_t'(last ? MODE_DISCARD : MODE_CONFIG);
     end else if (in_forward) begin
       active <= !head_eop;
-      mode <= last ? MODE_DISCARD : MODE_FORWARD;
+      mode <= mode_t'(last ? MODE_DISCARD : MODE_FORWARD);
     end else if (in_discard) begin
       active <= !head_eop;
     end

@@ -31,7 +31,13 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
 (
   step slice-flow make slice-ci FLOW_THREADS=6
   step floorplan-check-test make floorplan-check-test FLOW_THREADS=6
+  step scan-sim make scan-sim SCAN_SIM_ODB="$slice_odb" &
   step slice-early signoff run signoff/link_slice.toml --early "$slice_odb" --out "$out/link_slice.early" -j 2
+  wait
+) &
+(
+  step xcheck make xcheck
+  step xcheck-test make xcheck-test
 ) &
 (
   step top-netlist scripts/synth_top_early.sh build/ci/top_netlist
