@@ -136,15 +136,21 @@ floorplan-check-test:
 	bash tests/cases/floorplan/run.sh $(SLICE_CI_RESULTS)/3_3_place_gp.odb
 
 # Views of the slice for the top, one corner a session. Until the slice is
-# routed they come from its placed database and are estimates.
+# routed they come from its placed database and are estimates. The stage
+# hashes the database itself, so any later slice database gives new views.
+# A database named on the command line is taken as it is, without running
+# the slice's own stages, because a slice placed elsewhere has stamps that
+# this work area cannot match.
 SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_VIEW_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-place)
 
 .PHONY: slice-views
-slice-views: slice-place
+slice-views: $(SLICE_VIEW_AFTER)
+	@test -f $(SLICE_VIEW_ODB) || { echo "slice-views: no slice database $(SLICE_VIEW_ODB)"; exit 1; }
 	@mkdir -p $(SLICE_VIEWS)
 	grep -v set_driving_cell constraints/link_slice.func.sdc > $(SLICE_VIEWS)/link_slice.views.sdc
-	$(call run_stage,slice-views,cat $(SLICE_STAMP)-place $(SLICE_VIEWS)/link_slice.views.sdc flow/lib/write_views.tcl,\
+	$(call run_stage,slice-views,sha256sum $(SLICE_VIEW_ODB) $(SLICE_VIEWS)/link_slice.views.sdc flow/lib/write_views.tcl,\
 	  $(SLICE_VIEWS)/link_slice_fast.lib,\
 	  for corner in slow typical fast; do \
 	    $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -182,7 +188,7 @@ top-place: top-floorplan
 	  sha256sum flow/lib/place_repair.tcl flow/lib/report.tcl,$(TOP_RESULTS)/3_place.odb,\
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-	@head -12 $(TOP_REPORTS)/3_placed_summary.txt
+	@head -13 $(TOP_REPORTS)/3_placed_summary.txt
 
 top-picture: top-place
 	ODB=$(TOP_RESULTS)/3_place.odb OUTLINE=$(TOP_REPORTS)/3_place_outline.txt FLOW_LIB=flow/lib \

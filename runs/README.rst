@@ -64,6 +64,17 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 121,802 cells, 26,050 with macros
 
+   * - ``top-place-1``
+     - 235adbd (RTL and flow), flow fixes of the next commit, slice views from ``slice-place-2``
+     - ``fabric_ingress``
+     - placement without setup repair (plain global placement)
+     - -653 (func; -371 on the earlier timing-driven placement)
+     - -306.8
+     - +2.2 (FF, before the tree)
+     - not routed
+     - not routed
+     - 7,299 cells of the top's own, 5.5% of the area outside the slices
+
 Records
 -------
 
@@ -73,3 +84,4 @@ Records
    slice_synth_2
    slice_place_2
    slice_synth_3
+   top_place_1

@@ -38,12 +38,19 @@ export SYNTH_ARGS = -noabc -noshare
 export SYNTH_HIERARCHICAL = 0
 
 # floorplan
-# Across: west column 40.176, four slices of 151.2 with three channels of
-# 10.368, and an east strip of 10.368 for the first pass-through stage. Up:
-# two slices of 302.4 around a spine of 120.96, with 8.64 at either edge
-# for the adapter ports' buffers.
-export DIE_AREA = 0 0 686.448 743.04
-export CORE_AREA = 0 0.27 686.448 742.77
+# Across: west column 40.176, four slices with three channels of 10.368,
+# and an east strip of 10.368 for the first pass-through stage. Up: two
+# slices around a spine of 120.96, with 8.64 at either edge for the adapter
+# ports' buffers. The die follows the size in the slice's abstract, so the
+# top always fits the slice database that its views came from. Before any
+# views exist it follows the slice's own outline setting (151.2 x 302.4
+# gives 686.448 x 743.04).
+SLICE_SIZE := $(or $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_VIEWS)/link_slice.lef 2>/dev/null),\
+  $(shell awk '$$2 == "DIE_AREA" {print $$6, $$7}' $(REPO)/flow/link_slice/config.mk))
+DIE_WIDTH := $(shell echo $(SLICE_SIZE) | awk '{printf "%.3f", 40.176 + 4 * $$1 + 4 * 10.368}')
+DIE_HEIGHT := $(shell echo $(SLICE_SIZE) | awk '{printf "%.2f", 2 * 8.64 + 2 * $$2 + 120.96}')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 0 0.27 $(DIE_WIDTH) $(shell echo $(DIE_HEIGHT) | awk '{printf "%.2f", $$1 - 0.27}')
 export FOOTPRINT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -60,6 +67,8 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
+export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_enables.tcl
+export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/lib/place_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100

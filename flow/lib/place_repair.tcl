@@ -6,6 +6,7 @@ source $::env(FLOW_LIB)/report.tcl
 # not hours of repair: on the first slice, repair circled for over an hour
 # on 4,922 endpoints. Then repair is left out and the summary lists the paths.
 # The count needs an up-to-date timing graph; asked first, OpenSTA crashes.
+functional_mode on
 sta::worst_slack -max
 set failing [sta::endpoint_violation_count max]
 if {$failing > $::env(PLACE_REPAIR_ENDPOINTS)} {
@@ -13,6 +14,7 @@ if {$failing > $::env(PLACE_REPAIR_ENDPOINTS)} {
 } else {
   repair_timing_helper -setup
 }
+functional_mode off
 detailed_placement
 optimize_mirroring
 utl::info FLW 903 "Placement violations after repair: [check_placement -verbose]."

@@ -1,5 +1,19 @@
 # Placement figures: slack at the slow corner, cell count, utilization and threshold mix
 
+# Setup is judged with both test enables held at 0, as in the functional
+# mode. The flow's SDC leaves them free so that hold repair sees the shift
+# paths, but shift runs at 10 ns, and scan_en alone spends about 590 ps in
+# a slice's own tree before its flops.
+proc functional_mode {state} {
+  set enables [get_ports -quiet {scan_en test_mode}]
+  if {![llength $enables]} return
+  if {$state eq "on"} {
+    set_case_analysis 0 $enables
+  } else {
+    unset_case_analysis $enables
+  }
+}
+
 proc is_physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
@@ -29,6 +43,14 @@ proc placed_figures {} {
   }
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+  functional_mode on
+  set setup_wns [sta::worst_slack -max -corner slow]
+  set setup_tns [sta::total_negative_slack -max -corner slow]
+  set setup_failing [sta::endpoint_violation_count max]
+  functional_mode off
+  set hold_wns [sta::worst_slack -min -corner fast]
+
   return [dict create \
     cells $cells \
     flops $flops \
@@ -38,9 +60,10 @@ proc placed_figures {} {
     macro_area_um2 [format %.0f $macro_area] \
     utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]] \
     slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
-    setup_wns_slow_ps [format %.1f [sta::worst_slack -max -corner slow]] \
-    setup_tns_slow_ps [format %.1f [sta::total_negative_slack -max -corner slow]] \
-    hold_wns_fast_ps [format %.1f [sta::worst_slack -min -corner fast]]]
+    setup_wns_slow_ps [format %.1f $setup_wns] \
+    setup_tns_slow_ps [format %.1f $setup_tns] \
+    setup_failing $setup_failing \
+    hold_wns_fast_ps [format %.1f $hold_wns]]
 }
 
 proc report_placed {file} {
@@ -53,8 +76,10 @@ proc report_placed {file} {
   dict for {key value} $figures {
     utl::info FLW 904 [format "%-20s %s" $key $value]
   }
+  functional_mode on
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
     -format end >> $file
   report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 >> $file
+  functional_mode off
 }
