@@ -152,6 +152,7 @@ module fabric_ingress_tb;
   int packet_eop_beat [MAX_PACKETS];
   int packet_stray [MAX_PACKETS];
   int packet_gap [MAX_PACKETS];
+  int packet_delay [MAX_PACKETS];
   int packet_commands [MAX_PACKETS];
   int packet_answers [MAX_PACKETS];
   int packet_answer_count [MAX_PACKETS];
@@ -201,6 +202,7 @@ module fabric_ingress_tb;
   int pipe_position [PIPES];
   int pipe_beat [PIPES];
   int pipe_stray_left [PIPES];
+  int pipe_delay_left [PIPES];
   bit pipe_loaded [PIPES];
   bit pipe_stray_beat [PIPES];
   int pipe_hold_until = 0;
@@ -384,6 +386,7 @@ module fabric_ingress_tb;
       packet_eop_beat[id] = word[31:16] == 16'hFFFF ? -1 : int'(word[31:16]);
       packet_stray[id] = int'(word[47:32]);
       packet_gap[id] = int'(word[55:48]);
+      packet_delay[id] = int'(word[63:56]);
       word = case_words[packet_base + 3 * id + 2];
       packet_commands[id] = int'(word[23:0]);
       packet_answers[id] = int'(word[47:24]);
@@ -465,6 +468,7 @@ module fabric_ingress_tb;
       pipe_position[pipe] = 0;
       pipe_beat[pipe] = 0;
       pipe_stray_left[pipe] = 0;
+      pipe_delay_left[pipe] = 0;
       pipe_loaded[pipe] = 1'b0;
       pipe_stray_beat[pipe] = 1'b0;
     end
@@ -633,6 +637,11 @@ module fabric_ingress_tb;
       if (!pipe_loaded[pipe]) begin
         pipe_loaded[pipe] = 1'b1;
         pipe_stray_left[pipe] = packet_stray[id];
+        pipe_delay_left[pipe] = packet_delay[id];
+      end
+      if (pipe_delay_left[pipe] > 0) begin
+        pipe_delay_left[pipe]--;
+        continue;
       end
       if (packet_gap[id] != 0 && (next_random() & 255) < packet_gap[id]) continue;
       pipe_valid[pipe] <= 1'b1;
@@ -880,7 +889,7 @@ module fabric_ingress_tb;
     end
     previous = packet_previous[id];
     if (previous >= 0 && !packet_received[previous] && packet_epoch[previous] == packet_epoch[id]) begin
-      fail($sformatf("packet %0d sent ahead of packet %0d of the same pipe and queue", id,
+      fail($sformatf("packet %0d sent ahead of packet %0d, which comes first in its queue", id,
                      previous));
     end
   endtask

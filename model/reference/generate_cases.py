@@ -58,6 +58,8 @@ class Packet:
         self.eop_beat = self.driven_beats - 1
         self.stray_before = 0
         self.gap = 0
+        self.delay = 0
+        self.after = None
         self.commands = []
         self.answers = []
         self.settled = True
@@ -216,7 +218,8 @@ class Run:
         self.link_previous()
 
     def link_previous(self):
-        """Each delivered packet names the one before it from the same pipe to the same queue."""
+        """Each delivered packet names the one before it from the same pipe to the same queue,
+        or its `after` packet where the arbiter fixes the order across pipes."""
         epoch = 0
         phase_epoch = {}
         for code, argument, _ in self.program:
@@ -232,6 +235,8 @@ class Run:
                 continue
             key = (packet.pipe, packet.link, packet.queue, phase_epoch.get(packet.phase, 0))
             packet.previous = last.get(key)
+            if packet.after is not None:
+                packet.previous = packet.after.id
             last[key] = packet.id
 
     def words(self):
@@ -251,7 +256,7 @@ class Run:
                          | packet.pipe << 24 | int(packet.config) << 26
                          | packet.outcome << 27 | previous << 32 | packet.phase << 48)
             table.append(packet.driven_beats | eop << 16 | packet.stray_before << 32
-                         | packet.gap << 48)
+                         | packet.gap << 48 | packet.delay << 56)
             table.append(packet.command_base | packet.answer_base << 24
                          | len(packet.answers) << 48)
         program = [code << 56 | int(same) << 55 | argument
@@ -469,8 +474,83 @@ def config_run():
     run.wait_pipes()
     run.wait_quiet()
 
+    admission_limits(run)
     run.finish_checks()
     return run
+
+
+def admission_limits(run):
+    """Every slice is filled to a page limit of its own and then to its last free page,
+    twice, the second time after aborts that hand back 33 and 66 pages. The links get
+    no credit while they fill, so the reads that follow see exact drop counts and free
+    pages, and the second fill has to take every page from the free list."""
+    run.adapter(range(LINKS), MANUAL)
+    run.new_phase()
+    limits = [2 + 3 * link for link in range(LINKS)]
+    commands = [run.command(link, SLICE_CREDIT_MAX, True, 0) for link in range(LINKS)]
+    commands += [run.command(link, SLICE_CREDIT_MAX, True, 255) for link in range(LINKS)]
+    commands += [run.command(link, SLICE_PAGE_LIMIT, True, limits[link]) for link in range(LINKS)]
+    run.config(commands)
+    run.wait_pipes()
+    run.wait(100)
+
+    # Page limit, reached by packets of random length to one queue
+    run.new_phase()
+    for link in range(LINKS):
+        offered = 0
+        while offered < 128 * limits[link] + 600:
+            length = run.random.randint(60, 400)
+            run.packet(link % PIPES, link, 3 + 5 * link, length)
+            offered += length + 2
+    run.wait_pipes()
+    run.wait(200)
+    run.new_phase()
+    commands = []
+    for link in range(LINKS):
+        commands += [run.command(link, address)
+                     for address in (SLICE_PAGE_LIMIT, SLICE_STATUS, 0x04, 0x07)]
+        commands.append(run.command(link, SLICE_PAGE_LIMIT, True, 511 if link % 2 else 256))
+    run.config(commands)
+    run.wait_pipes()
+    run.wait(100)
+
+    for aborts in ((), (33, 66)):
+        # Aborted after about that many pages, then memory full and a dropped packet
+        # that is also aborted
+        run.new_phase()
+        for link in range(LINKS):
+            queue = (7 * link + 44) % QUEUES
+            for pages in aborts:
+                run.packet(link % PIPES, link, queue, 9216, eop_beat=4 * pages - 1,
+                           driven_beats=4 * pages)
+            for index, length in enumerate((9216, 9216, 4000, 2000, 1000, 3000, 600, 300, 3000,
+                                            100, 60)):
+                run.packet(link % PIPES, link, (7 * link + 3 * index) % QUEUES, length)
+            run.packet(link % PIPES, link, queue, 1000, eop_beat=3, driven_beats=4)
+        run.wait_pipes()
+        run.wait(200)
+        run.new_phase()
+        commands = []
+        for link in range(LINKS):
+            commands += [run.command(link, address)
+                         for address in (SLICE_STATUS, 0x03, 0x04, 0x05, 0x07)]
+        run.config(commands)
+        run.wait_pipes()
+        run.wait(100)
+        run.adapter(range(LINKS), RATE)
+        run.wait_quiet()
+        run.adapter(range(LINKS), MANUAL)
+        run.new_phase()
+        run.config([run.command(link, SLICE_CREDIT_MAX, True, value)
+                    for value in (0, 255) for link in range(LINKS)])
+        run.wait_pipes()
+        run.wait(100)
+
+    run.new_phase()
+    run.config([run.command(link, SLICE_PAGE_LIMIT, True, 256) for link in range(LINKS)])
+    run.wait_pipes()
+    run.adapter(range(LINKS), RATE)
+    run.wait_quiet()
 
 
 def resets_run():
@@ -511,8 +591,29 @@ def resets_run():
         run.new_phase()
         run.read_all()
         run.wait_quiet()
+    arbiter_after_reset(run)
     run.finish_checks()
     return run
+
+
+def arbiter_after_reset(run):
+    """After a reset each slice's arbiter searches from pipe 0 again, whichever pipe it
+    granted last before the reset."""
+    for link in range(LINKS):
+        queue = 20 + link
+        run.new_phase()
+        run.packet(link % 3, link, queue, 300)
+        run.wait_pipes()
+        run.wait(40)
+        run.reset(3, probe=False)
+        requests = {pipe: [run.packet(pipe, link, queue, run.random.randint(150, 400))
+                           for _ in range(2)] for pipe in range(PIPES)}
+        previous = None
+        for packet in round_robin(-1, requests):
+            packet.after = previous
+            previous = packet
+        run.wait_pipes()
+        run.wait_quiet()
 
 
 def errors_run():
@@ -629,8 +730,113 @@ def errors_run():
     for queue in range(8):
         run.packet(3, 5, queue, 9216 if queue < 2 else 700)
         run.packet(2, 6, 10 + queue % 2, 300)
+    run.wait_pipes()
+    run.wait_quiet()
+
+    abort_restores(run)
+    abort_pages(run)
+    arbiter_order(run)
     run.finish_checks()
     return run
+
+
+def restore_pairs(link):
+    """Six queue pairs of one link, the queues of pair k differing in bit k only."""
+    pairs = []
+    for bit in range(6):
+        queue = (11 * link + 7 * bit + 3) % QUEUES
+        while queue ^ (1 << bit) >= QUEUES:
+            queue = (queue + 5) % QUEUES
+        pairs.append((queue, queue ^ (1 << bit)))
+    for bit in range(6):
+        values = {queue >> bit & 1 for pair in pairs for queue in pair}
+        assert values == {0, 1}, (link, pairs)
+    return pairs
+
+
+def abort_restores(run):
+    """Aborts, each followed 0 to 2 cycles later by a packet to the same queue or to
+    one that differs in a single bit. The tail of the aborted packet's queue must be
+    put back before the next packet is laid out."""
+    run.new_phase()
+    length = lambda low, high: run.random.randint(low, high)
+    for link in range(LINKS):
+        pipe = link % PIPES
+        for bit, (queue, other) in enumerate(restore_pairs(link)):
+            run.packet(pipe, link, queue, length(61, 300))
+            run.packet(pipe, link, other, length(61, 300))
+            for first, second in ((queue, queue), (queue, other), (other, queue), (other, other)):
+                size = length(200, 2000)
+                cut = length(1, min(5, beats_of(size) - 2))
+                if (bit + first + second) % 3 == 2:
+                    # Aborted by the start of the next packet
+                    run.packet(pipe, link, first, size, driven_beats=cut + 1, eop_beat=None)
+                    run.packet(pipe, link, second, length(60, 400))
+                else:
+                    run.packet(pipe, link, first, size, eop_beat=cut, driven_beats=cut + 1)
+                    run.packet(pipe, link, second, length(60, 400),
+                               delay=(bit + first) % 3)
+    run.wait_pipes()
+    run.wait_quiet()
+
+
+def abort_pages(run):
+    """The longest packet aborted after 2 to 66 pages on every link, each time followed
+    by a packet to the same queue. The closing reads must see every page free again."""
+    run.new_phase()
+    for link in range(LINKS):
+        pipe = (link + 1) % PIPES
+        queue = (5 * link + 13) % QUEUES
+        for cut in (6, 9, 17, 33, 65, 131, 262):
+            run.packet(pipe, link, queue, 9216, eop_beat=cut, driven_beats=cut + 1)
+            run.packet(pipe, link, queue, run.random.randint(60, 600))
+    run.wait_pipes()
+    run.wait_quiet()
+
+
+def round_robin(last, requests):
+    """Grant order of one slice's arbiter when every pipe in `requests` asks from the
+    same cycle on, `last` being the pipe granted before."""
+    waiting = {pipe: list(packets) for pipe, packets in requests.items()}
+    order = []
+    while any(waiting.values()):
+        asking = [pipe for pipe in range(PIPES) if waiting.get(pipe)]
+        later = [pipe for pipe in asking if pipe > last]
+        last = min(later) if later else min(asking)
+        order.append(waiting[last].pop(0))
+    return order
+
+
+def arbiter_order(run):
+    """Packets that several pipes offer to one slice in the same cycle, all to one
+    queue, whose stream then shows the arbiter's grant order. A single packet on one
+    pipe first sets where the round-robin search starts."""
+    for link in range(LINKS):
+        queue = 40 + link
+        left_out = (link + 1) % PIPES
+        for first, pipes in ((link % PIPES, list(range(PIPES))),
+                             ((link + 2) % PIPES, [p for p in range(PIPES) if p != left_out])):
+            run.new_phase()
+            previous = run.packet(first, link, queue, run.random.randint(100, 300))
+            run.wait_pipes()
+            run.wait(40)
+            run.new_phase()
+            requests = {}
+            for pipe in pipes:
+                requests[pipe] = []
+                if link % 2 and pipe == pipes[-1]:
+                    # Aborted on its first beat, so its grant lasts one cycle
+                    requests[pipe].append(run.packet(pipe, link, queue, 500, eop_beat=0,
+                                                     driven_beats=1))
+                requests[pipe] += [run.packet(pipe, link, queue, run.random.randint(150, 400))
+                                   for _ in range(3)]
+            for packet in round_robin(first, requests):
+                if packet.eop_beat == 0:
+                    continue
+                packet.after = previous
+                previous = packet
+            run.wait_pipes()
+            run.wait(40)
 
 
 def credit_run():
@@ -798,8 +1004,35 @@ def backpressure_run():
     run.wait(600)
     run.xoff_random([0, 4], 24, 8, enable=False)
     run.adapter([1, 2, 3], RATE)
+    run.wait_pipes()
+    run.wait_quiet()
+    xoff_rounds(run)
     run.finish_checks()
     return run
+
+
+def xoff_rounds(run):
+    """Every link holds bytes in all 48 queues while the queues with one queue bit set
+    (or, last, the even ones) are under xoff. A wrong queue decode either sends a
+    blocked queue or leaves a free one idle with credit."""
+    for queue in range(QUEUES, 64):
+        for link in range(LINKS):
+            run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
+    groups = [[queue for queue in range(QUEUES) if queue >> bit & 1] for bit in range(6)]
+    groups.append([queue for queue in range(QUEUES) if queue % 2 == 0])
+    for blocked in groups:
+        for queue in blocked:
+            for link in range(LINKS):
+                run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
+        run.new_phase()
+        for queue in range(QUEUES):
+            for link in range(LINKS):
+                run.packet((queue + link) % PIPES, link, queue, run.random.randint(60, 160))
+        run.wait_pipes()
+        run.wait(100)
+        for queue in blocked:
+            for link in range(LINKS):
+                run.xoff(link, queue, False, same_cycle=link < LINKS - 1)
 
 
 def cells_run():
