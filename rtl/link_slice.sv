@@ -331,8 +331,8 @@ module link_slice #(
   logic [3:0]       bank_filled;
   logic             bank_full;
 
-  // Depth and levels go together: with busy at 3 and full at 4 one bank can reach seven entries
-  // after the rule stops new cells, and the eighth is kept as margin.
+  // Depth and levels go together: with busy at 3 and full at 4 the write buffer search reaches
+  // exactly eight entries in one bank.
   localparam int BUFFER_DEPTH = 8;
   localparam int BUFFER_BUSY  = 3;
   localparam int BUFFER_FULL  = 4;
@@ -341,7 +341,7 @@ module link_slice #(
   logic [4*BW-1:0]  buffer_count;
 
   for (genvar k = 0; k < 4; k++) begin : g_buffer
-    slice_write_buffer #(.DEPTH(BUFFER_DEPTH)) u_write_buffer (
+    slice_write_buffer #(.DEPTH(BUFFER_DEPTH), .BUSY(BUFFER_BUSY), .FULL(BUFFER_FULL)) u_write_buffer (
       .clk             (clk),
       .reset_n         (reset_n),
       .test_mode       (test_mode),
@@ -359,12 +359,12 @@ module link_slice #(
       .macro_read_data (bank_read_data[256*k +: 256]),
       .captured        (bank_captured[256*k +: 256]),
       .count           (buffer_count[BW*k +: BW]),
+      .busy            (bank_busy[k]),
+      .filled          (bank_filled[k]),
       .taken           (bank_taken[6*k +: 6]),
       .written         (bank_written[6*k +: 6])
     );
 
-    assign bank_busy[k] = buffer_count[BW*k +: BW] >= BW'(BUFFER_BUSY);
-    assign bank_filled[k] = buffer_count[BW*k +: BW] >= BW'(BUFFER_FULL);
   end
 
   assign bank_full = bank_filled != '0;

@@ -6,6 +6,8 @@
 // written and the entry is retired together with the merge, so the written count stays in order.
 module slice_write_buffer #(
   parameter  int DEPTH = 8,
+  parameter  int BUSY  = 3,
+  parameter  int FULL  = 4,
   localparam int PW    = $clog2(DEPTH),
   localparam int CW    = $clog2(DEPTH + 1)
 ) (
@@ -34,6 +36,8 @@ module slice_write_buffer #(
   // captured line, entries held, entries taken and written
   output logic [255:0] captured,
   output logic [CW-1:0] count,
+  output logic         busy,
+  output logic         filled,
   output logic [5:0]   taken,
   output logic [5:0]   written
 );
@@ -44,6 +48,8 @@ module slice_write_buffer #(
   logic         asked  [DEPTH];
   logic         early  [DEPTH];
   logic [4:0]   offset [DEPTH];
+  logic         fresh  [DEPTH];
+  logic [7:0]   last_row;
   logic [PW-1:0] head;
   logic [PW-1:0] next;
   logic [PW-1:0] tail;
@@ -58,13 +64,21 @@ module slice_write_buffer #(
   // Merge data only ever arrives for the head or the entry behind it, and an early write is
   // never in the same cycle as merge data, so one port serves both. A plain head write waits
   // one cycle when the next entry's merge data arrives.
+  // The port and the write data are chosen without the cell read of this cycle, which comes
+  // late from the read scheduler and only decides whether a write happens at all.
+  logic          merging_head;
   logic          next_merging;
+  logic          early_ready;
   logic [PW-1:0] port_entry;
   logic [255:0]  port_line;
+  logic          occupied;
   logic          write_next;
 
-  assign next_merging = second_valid && second_entry != head;
-  assign port_entry = (next_merging || write_next) ? next : head;
+  assign occupied = count != '0;
+  assign merging_head = second_valid && second_entry == head;
+  assign next_merging = second_valid && !merging_head;
+  assign early_ready = !merging_head && occupied && merge[head] && asked[head] && count >= CW'(2) && fresh[next] && !merge[next] && !early[next];
+  assign port_entry = (next_merging || early_ready) ? next : head;
   assign port_line = data[port_entry];
 
   // merged line of the entry whose old line is in the capture register
@@ -80,7 +94,6 @@ module slice_write_buffer #(
   end
 
   // choice of the bank operation
-  logic       occupied;
   logic       write_merged;
   logic       write_plain;
   logic       read_head;
@@ -93,13 +106,12 @@ module slice_write_buffer #(
 
   assign next = (head == PW'(DEPTH - 1)) ? '0 : head + 1'b1;
   assign after = (next == PW'(DEPTH - 1)) ? '0 : next + 1'b1;
-  assign occupied = count != '0;
-  assign write_merged = !read_valid && second_valid && second_entry == head;
+  assign write_merged = !read_valid && merging_head;
   assign write_plain = !read_valid && !write_merged && occupied && !merge[head] && !next_merging;
   assign read_head = !read_valid && !write_merged && occupied && merge[head] && !asked[head];
-  assign waiting = !read_valid && !write_merged && occupied && merge[head] && asked[head] && count >= CW'(2) && row[next] != row[head];
+  assign waiting = !read_valid && !write_merged && occupied && merge[head] && asked[head] && count >= CW'(2) && fresh[next];
   assign read_next = waiting && merge[next] && !asked[next];
-  assign write_next = waiting && !merge[next] && !early[next];
+  assign write_next = !read_valid && early_ready;
   assign merge_read = read_head || read_next;
   assign pop = write_plain || write_merged;
   assign pop_two = pop && count >= CW'(2) && early[next];
@@ -108,7 +120,7 @@ module slice_write_buffer #(
   assign macro_enable = read_valid || write_plain || write_merged || write_next || merge_read;
   assign macro_write = write_plain || write_merged || write_next;
   assign macro_address = read_valid ? read_row : ((read_next || write_next) ? row[next] : row[head]);
-  assign macro_write_data = write_merged ? merged : port_line;
+  assign macro_write_data = merging_head ? merged : port_line;
 
   // capture
   logic read_done;
@@ -157,10 +169,13 @@ module slice_write_buffer #(
 
     assign data[e] = line;
 
+    // An entry is fresh when its row differs from the entry pushed before it, which is the
+    // compare that an early write needs between the head and the next entry.
     always_ff @(posedge clk) begin
       if (load_push) begin
         row[e] <= push_row;
         offset[e] <= push_offset;
+        fresh[e] <= push_row != last_row;
       end
     end
 
@@ -188,17 +203,28 @@ module slice_write_buffer #(
   end
 
   // pointers and merges in flight
+  // The bank rule's flags are registered from the next count, so the decision reads flops
+  // that hold exactly the compare of the count.
+  logic [CW-1:0] count_next;
+
+  assign count_next = count + CW'(push_valid) - CW'(pop) - CW'(pop_two);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= '0;
       tail <= '0;
       count <= '0;
+      busy <= 1'b0;
+      filled <= 1'b0;
       first_valid <= 1'b0;
       second_valid <= 1'b0;
       taken <= '0;
       written <= '0;
     end else begin
       first_entry <= read_next ? next : head;
+      if (push_valid) begin
+        last_row <= push_row;
+      end
       second_entry <= first_entry;
       if (push_valid) begin
         tail <= (tail == PW'(DEPTH - 1)) ? '0 : tail + 1'b1;
@@ -211,7 +237,9 @@ module slice_write_buffer #(
         head <= next;
         written <= written + 6'd1;
       end
-      count <= count + CW'(push_valid) - CW'(pop) - CW'(pop_two);
+      count <= count_next;
+      busy <= count_next >= CW'(BUSY);
+      filled <= count_next >= CW'(FULL);
       first_valid <= merge_read;
       second_valid <= first_valid;
     end
@@ -241,6 +269,8 @@ module slice_write_buffer #(
       assert (!(occupied && early[head])) else $error("early line at the head of the buffer");
       assert (!(second_valid && second_entry != head && second_entry != next)) else $error("merge data for an entry that is neither head nor next");
       assert (!(write_next && second_valid)) else $error("early write in a cycle with merge data");
+      assert (!(occupied && count >= CW'(2) && fresh[next] != (row[next] != row[head]))) else $error("fresh flag differs from the row compare");
+      assert (busy == (count >= CW'(BUSY)) && filled == (count >= CW'(FULL))) else $error("bank rule flags differ from the count");
     end
   end
 
