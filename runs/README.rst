@@ -73,7 +73,18 @@ estimates. The records beside this file give the cause and the fix.
      - +2.2 (FF, before the tree)
      - not routed
      - not routed
-     - 7,299 cells of the top's own, 5.5% of the area outside the slices
+     - 7,299 um2 of the top's own cells, 5.5% of the area outside the slices
+
+   * - ``slice-place-3``
+     - b826792 (RTL), flow of 0df80f4
+     - ``link_slice``
+     - placement (repair left out, over 1,000 failing endpoints)
+     - -310
+     - -1,021
+     - -9 (FF, before the tree)
+     - not routed
+     - not routed
+     - 133,681 cells, 17,944 um2, 52.7% in 151.2 x 302.4 um
 
 Records
 -------
@@ -85,3 +96,4 @@ Records
    slice_place_2
    slice_synth_3
    top_place_1
+   slice_place_3
