@@ -7,84 +7,103 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_place1.png" width="150" alt="link_slice after placement (run slice-place-1)">
+<img src="runs/link_slice_place3.png" width="150" alt="link_slice after placement (run slice-place-3)">
 
-*`link_slice` after placement, run `slice-place-1`: four macro columns, two channels, inner edge south.*
+*`link_slice` after placement, run `slice-place-3`: four macro columns, two channels, inner edge south.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
-plan's review findings and the test or run that covers each are in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in
-[runs/](runs/README.rst).
+plan's review findings, later findings, and the test or run that covers
+each are in [doc/design_review.rst](doc/design_review.rst). Runs are
+recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Figures come from the runs named in the table, at the commits given there.
-Nothing is signed off yet.
+Nothing is signed off yet. The figures below come from the runs named in
+the table, at the commits given there; the runs table in `runs/` has the
+rest. Placed figures use the SRAMs' typical-only timing views with a 10%
+derate, so they are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload` under `signoff --only bench`, 23fe138 |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.0 | bench `mix`, 23fe138 |
-| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 23fe138 |
-| bench runs | all pass, under 40 s together | 11 of 11 pass, 21 to 30 s | `signoff --only bench`, 23fe138; `make -f tb/tb.mk bench`, 7d86d8f |
-| slice setup at SS, placed | WNS within about -47 ps | -572 ps | `slice-place-1`, RTL 009f8a3 |
-| slice setup at SS, placed, pipelined RTL | WNS within about -47 ps | -291 ps (11,021 failing endpoints) | `slice-place-2`, RTL 4b4fe4d, flow settings not yet committed |
-| slice setup at SS, synthesis | | -104 ps (ideal wires) | quick synthesis timing, 4b4fe4d |
-| slice cells | about 23,000 (limits plan 46,000) | 103,227 placed (RTL 009f8a3); 146,866 synthesized (RTL 4b4fe4d) | `slice-place-1`, `slice-synth-2` |
-| slice outline and utilization | about 1:2, 52% | 140.4 x 276.48 um (1:1.97), 50.2% before spares | `slice-place-1` |
-| SLVT share | at most 28% | 0% in the slice | `slice-place-1` |
-| top setup at SS, placed | WNS within about -47 ps | not measured yet | |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 871c08d |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.0 | bench `mix`, 871c08d |
+| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 871c08d |
+| bench runs | all pass, under 40 s together | 11 of 11 pass, about 27 s on a quiet machine | `make -f tb/tb.mk bench`, 871c08d |
+| mutants (top) | 26 of 30, 14 of 20 in control logic | 26 of 30 or more (passes); 12 of 20 in control logic | `signoff --only mutants`, 108e913 |
+| coverage | 90% of lines and branches | 99.75% lines, 99.11% branches, on an RTL before b826792 | `signoff --only coverage`, not in CI yet |
+| slice setup at SS, placed | WNS within about -47 ps | -310 ps (9,612 failing endpoints); -291 and -572 ps in earlier runs | `slice-place-3`, RTL b826792 |
+| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,681 placed in `slice-place-3` | synthesis of 871c08d; `slice-place-3` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 52.7% before spares | `slice-place-3`, RTL b826792 |
+| SLVT share | at most 28% of cells | 0% (no repair yet) in the slice | `slice-place-3`, RTL b826792 |
+| top setup at SS, placed (func) | WNS within about -47 ps | -653 ps (plain global placement); -371 ps on a timing-driven placement | `top-place-1`, 235adbd with the flow of 0df80f4 |
+| top cells | 36,000 in the limits | 31,863 synthesized, 46,587 placed | `top-place-1` |
+| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI, 06f455b |
+| scan shift | every chain flushes | 4 chains of 4,524 and 4,525 flops pass on the CI database | CI, 06f455b |
 | clock tree, routing, GDS, IR drop, DRC, LVS | | not run yet | |
 
 Closed: the specification, the interface and the review table; both
-Murphi models (`make model`, no error); the full-size RTL of both levels
-(QUEUES = 48, eight slices, 72 SRAMs); the top-level testbench with eleven
-runs from the specification, passing from zero and random starts; the
-constraints of both levels and modes; the flow through placement of the
-slice; the landing tests.
+Murphi models and the write buffer search (`make model`); the full-size RTL
+of both levels (QUEUES = 48, eight slices, 72 SRAMs); the top-level
+testbench with eleven runs written from the specification, passing from
+zero and random starts, which now catches enough mutants over all
+modules (control logic is still short); the
+constraints of both levels and modes; the flow through placement at both
+levels; the four-state reset simulation and the scan shift simulation,
+each with its bad-input cases; the landing tests.
 
 Open, in order of weight:
 
-- Slice timing. The first placement missed by 572 ps on admission paths;
-  admission has since been pipelined, and the new RTL places at -291 ps
-  (`slice-place-2`, in a 155.52 x 311.04 um outline whose flow settings are
-  not committed yet). The worst paths run from the head offset update into
-  the queue table's link fetch (26 levels, about 200 ps of it wire) and
-  through the credit loop, whose registers were placed 150 um from the
-  queue table; both need RTL work and a fence for the loop.
-- Slice size. About 147,000 synthesized cells and 18,100 flops against the
-  customer's estimate of 23,000 cells (run `slice-synth-2`); QUEUES is already at its minimum.
-  The queue table, the four write buffers (eight entries of 256 bits, the
-  depth that makes any feed pattern safe) and the rotator dominate.
-- The top has been synthesized and is in global placement against views of
-  the first slice placement; no placed figure is recorded yet.
-- Mutants and coverage are not in CI. The mutant check simulates a Yosys
-  netlist of the RTL in which variable part-selects become selects with
-  negative start indices, which its simulator reads wrongly, so its run
-  with no mutant on fails while every run passes on the RTL. One such
-  select in the writer has been rewritten; another remains to be found.
-- Not started: clock trees, routing, GDS, the full `signoff run`, spares,
-  the A1 ECO, the scan shift and four-state simulations, and the own checks
-  that `make signoff` needs.
-- `signoff/pending` lists every miss with its figure, two of them as
-  `tool:` rows (the mutant baseline above, and the early run on the top's
-  netlist, which reports the registers behind the slices' configuration
-  answers as unconstrained although the slice is a black box without
-  views).
-- CI takes about 20 minutes on this machine, most of it the slice flow to
-  global placement and the early constraint check of the placed slice.
+- Slice timing. The pipelined RTL placed at -291 ps; the link fetch,
+  admission, completion and credit loop paths were then restructured
+  (b826792), and the slice placed at -310 ps (`slice-place-3`) with a new
+  set of worst paths, all from the write buffers: the entry select waited
+  for the cell read and a row compare before a 256-bit mux into the SRAM
+  write data. Commit 871c08d takes the cell read out of that select and
+  registers the bank rule's flags; its placement is not recorded yet. The
+  link fetch (-146 ps) and the read scheduler's rows (-142 ps) come next,
+  then setup repair, and a fence for the decision loop with the spares.
+- Slice size. The one-port write buffers took the slice from 146,866 to
+  121,802 synthesized cells (`slice-synth-3`), and the timing restructure
+  added about 10,000 back (132,338 at 871c08d). That is far above the
+  limits' bar of 69,000 (1.5 times 46,000) and the customer's estimate of
+  23,000, with QUEUES at its minimum of 48. The queue table (48 queues of state in
+  flops, as the requirements ask) and the four eight-entry write buffers
+  are most of it; the buffers' depth is set by the write buffer search and
+  cannot shrink without a stronger bank rule.
+- Top timing. The top places at -653 ps (-371 ps on a timing-driven
+  placement) in func mode, `top-place-1`. The doors drift away from their
+  slices, the pass-through's `pass_out` pins sit at the south end of the
+  west edge, and the framer and configuration unit need a register each.
+- Mutants: 12 of 20 control mutants are caught where 14 are needed; the
+  draw over all modules passes. Most survivors only delay a link fetch.
+  Coverage (99.75% of lines, 99.11% of branches on an earlier RTL) is not in
+  CI yet; it joins at RTL freeze.
+- Not started: clock trees (with the SRAMs clocked about 30 ps early),
+  routing, GDS, the full `signoff run`, spares, the A1 ECO, flat timing,
+  `make signoff`, and the own checks of utilization, SLVT share, spares,
+  channels and IR drop. Review finding 3 (hold buffers at the SRAM inputs)
+  and the gate-level part of finding 4 wait for the clock tree and the
+  gate simulation.
+- `signoff/pending` lists every miss with its figure. The earlier `tool:`
+  rows are gone: the mutant baseline failed on a select that Yosys writes
+  with a negative start index (the RTL now avoids it), and signoff 1.6d no
+  longer reports the top's unconstrained slice answers in the early run.
+- CI takes 21 to 25 minutes on this machine, over the 20-minute aim. The
+  slice flow to global placement, the early check of the placed slice and
+  the top's mutant check are most of it.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of `fabric_ingress` (top) and `link_slice` (hardened partition) |
-| `tb/` | top-level testbench, SRAM simulation models, `tb/pending` |
-| `model/` | Python reference model and case generator, Murphi protocol models |
-| `tests/cases/` | generated bench inputs and the floorplan check's bad inputs |
+| `tb/` | top-level testbench and SRAM simulation models |
+| `model/` | Python reference model and case generator, Murphi protocol models, write buffer search |
+| `tests/cases/` | generated bench inputs and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | Tcl flow library and per-level settings on top of OpenROAD-flow-scripts |
+| `scripts/` | landing tests, the four-state and scan shift simulations, the floorplan check |
 | `signoff/` | sign-off configurations, locked limits and `signoff/pending` |
 | `designs/` | design descriptions for the sign-off tool, written by `scripts/make_design_json.py` |
 | `runs/` | runs table, run records, layout pictures and report excerpts |
@@ -92,11 +111,11 @@ Open, in order of weight:
 ## Tools
 
 The project needs the tools of this machine kind: `signoff` (the project's
-sign-off; only `SIGNOFF PASS` is signed off), Verilator 5, Yosys with
-`read_slang`, OpenROAD with OpenROAD-flow-scripts and the ASAP7 platform
-(`$FLOW_HOME`), KLayout, Python 3, and for `make model` the Debian package
-`rumur` (installed by the target). `build/` holds every output and is not
-committed.
+sign-off; only `SIGNOFF PASS` is signed off), Verilator 5, Icarus Verilog
+13 (`iverilog`), Yosys with `read_slang`, OpenROAD with
+OpenROAD-flow-scripts and the ASAP7 platform (`$FLOW_HOME`), KLayout,
+Python 3, and for `make model` the Debian package `rumur` (installed by
+the target). `build/` holds every output and is not committed.
 
 ## Commands
 
@@ -104,13 +123,18 @@ committed.
 |---|---|
 | `make test` | the landing tests that CI runs (see below) |
 | `make -f tb/tb.mk bench` | builds the testbench with Verilator and runs every run |
-| `make -f tb/tb.mk cases` | regenerates `tests/cases/` from the reference model |
-| `make model` | runs both Murphi models (outside CI) |
+| `make -f tb/tb.mk cases` | regenerates `tests/cases/*.memh` from the reference model |
+| `make model` | runs both Murphi models and the write buffer search (outside CI) |
+| `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
+| `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
 | `make top-place` | the same for `fabric_ingress` with the slices as blocks |
 
-`make test` runs `signoff run --only lock,design,bench` at both levels,
-the flow of `link_slice` through global placement with its floorplan and
-scan check, `signoff run --early` at both levels, and the tests of the
-project's own checks. It prints one line per step and a closing
-`tests: N passed, M failed`.
+`make test` runs `signoff run --only lock,design,bench` at both levels and
+`--only mutants` at the top, the flow of `link_slice` through global
+placement with its floorplan and scan check, the scan shift simulation of
+that database, `signoff run --early` at both levels, the four-state reset
+simulation, and the tests of the project's own checks. It prints one line
+per step and a closing `tests: N passed, M failed`. It takes about 21 to
+25 minutes on this machine. `make scan-sim-test` takes about 7 minutes and
+is not part of it; it was seen to fail on its broken chain.
