@@ -411,7 +411,7 @@ counters are the ones of the data packet cases.
 
 The status word latency depends on the state of pipe 0. Typically, for the
 first command of a beat sampled at edge P on an idle pipe 0, ``status_valid``
-is sampled high at P+3 for a top register and at P+8 for a slice register.
+is sampled high at P+4 for a top register and at P+9 for a slice register.
 Later commands of the beat follow one every two cycles for the top and one
 every seven cycles for a slice.
 

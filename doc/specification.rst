@@ -525,14 +525,18 @@ same pipe. The arbiter keeps a mask of the pipes after the last one granted
 (1111 after reset) and grants the lowest masked request, or else the lowest
 request.
 
-The four pipes' beats, lengths and queues are registered at the west end
-(clock-gated by the skid head being valid) and broadcast east along the
-spine. Each slice's select code (valid, pipe, first, last, abort) is
+Every pipe input is registered once more in the framer before the length
+and queue compares, because those compares do not fit behind the pipes'
+425 ps input budget. The four pipes' beats, lengths and queues are then
+registered at the west end (clock-gated by the skid head being valid) and
+broadcast east along the spine. Each slice's select code (valid, pipe, first, last, abort) is
 registered beside them and travels in step. At each slice's door a 4:1 mux
 and a register drive that slice's feed. No handshake crosses the spine,
 because a slice takes one beat in every cycle. A first beat sampled at a
-pipe at edge E is registered at the west end at E+1, at the door at E+2,
-and in the slice's feed input register at E+3.
+pipe at edge E is registered in the framer at E+1, at the west end at
+E+2, at the door at E+3, and in the slice's feed input register at E+4.
+Each door fixes its own copy of the configuration registers under its
+slice's inner edge, and loads them only with a command for its slice.
 
 Configuration unit
 ~~~~~~~~~~~~~~~~~~

@@ -1,11 +1,12 @@
 // Configuration command unit
 //
 // The unit reads the commands of a configuration beat in place at the head of
-// pipe 0 and carries them out one at a time. Each command is first copied
-// into a register. A top register command or an error is answered in the next
-// cycle, while a slice command is launched on the spine bus in that cycle and
-// answered when the slice's answer returns. The beat is released to the framer
-// with its last command, so pipe 0 stalls meanwhile.
+// pipe 0 and carries them out one at a time. Each command is first copied,
+// with its target decoded, into a register. A top register command or an
+// error is answered in the next cycle, while a slice command is launched on
+// the spine bus in that cycle and answered when the slice's answer returns.
+// The beat is released to the framer with its last command, so pipe 0 stalls
+// meanwhile.
 module top_config_unit (
   input  logic         clk,
   input  logic         reset_n,
@@ -50,6 +51,14 @@ module top_config_unit (
   logic       last_command;
 
   // Command register
+  // The target is decoded on the way into the register (top, error, one bit
+  // per slice), because the held target reached the answer, the status word
+  // and pipe 0's pop through 12 to 21 levels.
+  logic [63:0] word;
+  logic [3:0]  word_target;
+  logic [7:0]  word_address;
+  logic        word_top;
+  logic        word_error;
   logic [31:0] held_wdata;
   logic [7:0]  held_address;
   logic [3:0]  held_target;
@@ -57,25 +66,32 @@ module top_config_unit (
   logic [15:0] held_tag;
   logic        held_top;
   logic        held_error;
+  logic [7:0]  held_slice;
+
+  assign word = beat_data[64*index +: 64];
+  assign word_target = word[43:40];
+  assign word_address = word[39:32];
+  assign word_top = word_target == 4'd8;
+  assign word_error = (word_target > 4'd8) | (word_top & (word_address > 8'h08)) | (!word_target[3] & (word_address > 8'h07));
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      held_wdata <= beat_data[64*index +: 32];
-      held_address <= beat_data[64*index + 32 +: 8];
-      held_target <= beat_data[64*index + 40 +: 4];
-      held_write <= beat_data[64*index + 44];
-      held_tag <= beat_data[64*index + 48 +: 16];
+      held_wdata <= word[31:0];
+      held_address <= word_address;
+      held_target <= word_target;
+      held_write <= word[44];
+      held_tag <= word[63:48];
+      held_top <= word_top;
+      held_error <= word_error;
+      held_slice <= (word_top | word_error) ? 8'd0 : 8'(1) << word_target[2:0];
     end
   end
-
-  assign held_top = held_target == 4'd8;
-  assign held_error = (held_target > 4'd8) | (held_top & (held_address > 8'h08)) | (!held_target[3] & (held_address > 8'h07));
 
   // Sequencing
   assign pending = beat_valid & ({1'b0, index} < beat_commands);
   assign accept = pending & !waiting;
   assign launch = waiting & !launched & !held_error & !held_top;
-  assign answered = waiting & (held_error | held_top | (launched & answer_valid[held_target[2:0]]));
+  assign answered = waiting & (held_error | held_top | (launched & ((answer_valid & held_slice) != 8'd0)));
   assign last_command = 3'(index) + 3'd1 == beat_commands;
   assign beat_done = beat_valid & ((beat_commands == 3'd0) | (answered & last_command));
 
@@ -113,7 +129,7 @@ module top_config_unit (
     if (!reset_n) begin
       command_valid <= 8'd0;
     end else begin
-      command_valid <= launch ? 8'(1) << held_target[2:0] : 8'd0;
+      command_valid <= launch ? held_slice : 8'd0;
     end
   end
 
@@ -127,8 +143,16 @@ module top_config_unit (
 
   // Answer
   logic [31:0] read_data;
+  logic [31:0] slice_data;
 
-  assign read_data = held_top ? register_rdata : answer_data[32*held_target[2:0] +: 32];
+  always_comb begin
+    slice_data = 32'd0;
+    for (int s = 0; s < 8; s++) begin
+      slice_data |= held_slice[s] ? answer_data[32*s +: 32] : 32'd0;
+    end
+  end
+
+  assign read_data = held_top ? register_rdata : slice_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -168,6 +192,7 @@ module top_config_unit (
       assert (!(waiting && !beat_valid)) else $error("configuration beat left while a command is open");
       assert (!(answer_valid != 8'd0 && !(launched && answer_valid == 8'(1) << held_target[2:0]))) else $error("slice answer without an open command");
       assert (!(beat_valid && beat_commands > 3'd4)) else $error("more than four commands in a beat");
+      assert (!(waiting && held_slice != ((held_top || held_error) ? 8'd0 : 8'(1) << held_target[2:0]))) else $error("target decode out of step");
     end
   end
 

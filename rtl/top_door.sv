@@ -73,15 +73,32 @@ module top_door #(
     feed_queue <= spine_queue[Q*select_pipe +: Q];
   end
 
-  // Marks and configuration bus
+  // Marks and answer
   always_ff @(posedge clk) begin
     feed_sop <= select_sop;
     feed_eop <= select_eop;
     feed_abort <= select_abort;
+    answer_data <= cfg_rdata;
+  end
+
+  // Configuration bus
+  // Each door takes the bus only with its own command, and the slice reads
+  // these fields only with cfg_valid. Registers that took the bus in every
+  // cycle were equal in all eight doors, so synthesis merged them into one
+  // that drove every slice from wherever it was placed.
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk      (clk),
+    .enable   (command_valid),
+    .test_mode(test_mode),
+    .gated_clk(command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     cfg_write <= command_write;
     cfg_address <= command_address;
     cfg_wdata <= command_wdata;
-    answer_data <= cfg_rdata;
   end
 
 endmodule

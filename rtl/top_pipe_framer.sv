@@ -1,7 +1,7 @@
 // Pipe input and packet framing
 //
-// Each pipe beat enters a skid buffer and is framed at the buffer head by the
-// beat count of its packet length, never by pipe_eop alone. A good data packet
+// Each pipe beat is registered, enters a skid buffer and is framed at the
+// buffer head by the beat count of its packet length, never by pipe_eop alone. A good data packet
 // asks its slice's arbiter for a grant at its first beat and then forwards one
 // beat whenever the head holds one, while a configuration packet on pipe 0 is
 // handed beat by beat to the configuration unit. Bad packets, stray beats and
@@ -65,6 +65,58 @@ module top_pipe_framer #(
     MODE_DISCARD
   } mode_t;
 
+  // Input register
+  // Every pipe input is registered before the compares below, which did not
+  // fit behind the 425 ps input budget. Ready is high while the register is
+  // empty or hands its beat to the skid buffer at this edge, so together with
+  // the two entries one beat per cycle still passes, at one cycle more of
+  // latency.
+  logic         ready;
+  logic         staged_valid;
+  logic         staged_ready;
+  logic         staged_next;
+  logic         space_next;
+  logic         stage_clk;
+  logic [255:0] staged_data;
+  logic         staged_sop;
+  logic         staged_eop;
+  logic [13:0]  staged_length;
+  logic [2:0]   staged_link;
+  logic [Q-1:0] staged_queue;
+  logic         staged_config;
+
+  assign pipe_ready = ready & reset_n;
+  assign staged_next = (pipe_valid & pipe_ready) | (staged_valid & !staged_ready);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged_valid <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      staged_valid <= staged_next;
+      ready <= !staged_next | space_next;
+    end
+  end
+
+  // The register takes the port in every cycle that ready is high, and only
+  // a transfer makes it valid.
+  clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (pipe_ready),
+    .test_mode(test_mode),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    staged_data <= pipe_data;
+    staged_sop <= pipe_sop;
+    staged_eop <= pipe_eop;
+    staged_length <= pipe_length;
+    staged_link <= pipe_link;
+    staged_queue <= pipe_queue;
+    staged_config <= pipe_config;
+  end
+
   // Classification on the way in
   // The request, the beat count and the commands of the last beat are worked
   // out before the skid buffer, which keeps the compares and the subtraction
@@ -82,18 +134,18 @@ module top_pipe_framer #(
   logic [CONTROL-1:0]  in_control;
   logic [WIDTH-1:0]    in_data;
 
-  assign in_config = CONFIG & pipe_config;
-  assign in_length_ok = (pipe_length <= 14'd9216) & (pipe_length >= (in_config ? 14'd8 : 14'd60));
-  assign in_queue_ok = 32'(pipe_queue) < QUEUES;
-  assign in_single = pipe_length <= 14'd32;
-  assign in_request = pipe_sop & in_length_ok & !in_config & in_queue_ok;
-  assign in_slice_select = 8'(1) << pipe_link;
-  assign in_length_less_one = pipe_length - 14'd1;
+  assign in_config = CONFIG & staged_config;
+  assign in_length_ok = (staged_length <= 14'd9216) & (staged_length >= (in_config ? 14'd8 : 14'd60));
+  assign in_queue_ok = 32'(staged_queue) < QUEUES;
+  assign in_single = staged_length <= 14'd32;
+  assign in_request = staged_sop & in_length_ok & !in_config & in_queue_ok;
+  assign in_slice_select = 8'(1) << staged_link;
+  assign in_length_less_one = staged_length - 14'd1;
   assign in_remaining = in_length_less_one[13:5];
   assign in_commands = CONFIG ? 3'((6'(in_length_less_one[4:0]) + 6'd1) >> 3) : 3'd0;
-  assign in_part = CONFIG & (pipe_length[2:0] != 3'd0);
-  assign in_control = {in_request, in_slice_select, in_part, in_commands, in_single, in_queue_ok, in_length_ok, in_config, pipe_eop, pipe_sop, pipe_link};
-  assign in_data = {in_remaining, pipe_queue, pipe_length, pipe_data};
+  assign in_part = CONFIG & (staged_length[2:0] != 3'd0);
+  assign in_control = {in_request, in_slice_select, in_part, in_commands, in_single, in_queue_ok, in_length_ok, in_config, staged_eop, staged_sop, staged_link};
+  assign in_data = {in_remaining, staged_queue, staged_length, staged_data};
 
   // Skid buffer
   logic                head_valid;
@@ -123,8 +175,9 @@ module top_pipe_framer #(
     .clk        (clk),
     .reset_n    (reset_n),
     .test_mode  (test_mode),
-    .in_valid   (pipe_valid),
-    .in_ready   (pipe_ready),
+    .in_valid   (staged_valid),
+    .in_ready   (staged_ready),
+    .space_next (space_next),
     .in_control (in_control),
     .in_data    (in_data),
     .out_valid  (head_valid),
@@ -281,6 +334,7 @@ module top_pipe_framer #(
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n) begin
       assert (!(head_valid && active && mode != MODE_DISCARD && remaining == 9'd0)) else $error("packet past its last counted beat");
+      assert (!(pipe_valid && pipe_ready && staged_valid && !staged_ready)) else $error("input register overrun");
       assert (CONFIG || !config_valid) else $error("configuration beat on a data pipe");
       assert (!(grant && !data_start)) else $error("grant without a request");
       assert (!(head_valid && head_request != (head_sop && head_length_ok && !head_config && head_queue_ok))) else $error("request class out of step");

@@ -4,7 +4,8 @@
 // read pointer and the grant path ends at a few flops. The few control bits
 // that the framing decides on are also kept in a head register of their own,
 // because a mux behind the read pointer would add to that path. Ready comes
-// from a flop and is high while an entry is free.
+// from a flop and is high while an entry is free. The next value of that
+// flop is also given out, for a register stage ahead of the buffer.
 module top_skid_buffer #(
   parameter int CONTROL = 8,
   parameter int WIDTH = 8
@@ -15,6 +16,7 @@ module top_skid_buffer #(
 
   input  logic               in_valid,
   output logic               in_ready,
+  output logic               space_next,
   input  logic [CONTROL-1:0] in_control,
   input  logic [WIDTH-1:0]   in_data,
 
@@ -38,6 +40,7 @@ module top_skid_buffer #(
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
   assign count_next = count + 2'(push) - 2'(pop);
+  assign space_next = count_next != 2'd2;
 
   // Pointers and occupancy
   always_ff @(posedge clk) begin
@@ -51,7 +54,7 @@ module top_skid_buffer #(
       count <= count_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ pop;
-      space <= count_next != 2'd2;
+      space <= space_next;
       out_valid <= count_next != 2'd0;
     end
   end

@@ -86,6 +86,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 133,681 cells, 17,944 um2, 52.7% in 151.2 x 302.4 um
 
+   * - ``top-place-2``
+     - top RTL and flow of the next commit, slice views from ``slice-place-2``
+     - ``fabric_ingress``
+     - placement with setup repair (the repair stage run again with a limit of 2,000 endpoints)
+     - -60 (func; -713 before repair)
+     - -0.12
+     - -8.7 (FF, before the tree)
+     - not routed
+     - not routed
+     - 3 failing endpoints; doors fixed under their slices
+
 Records
 -------
 
@@ -97,3 +108,4 @@ Records
    slice_synth_3
    top_place_1
    slice_place_3
+   top_place_2

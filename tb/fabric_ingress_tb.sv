@@ -34,6 +34,7 @@ module fabric_ingress_tb;
   localparam int OP_XOFF_RANDOM = 14;
   localparam int OP_WAIT_SILENT = 15;
   localparam int OP_WAIT_RECEIVED = 16;
+  localparam int OP_BURST = 17;
 
   localparam int MODE_MANUAL = 0;
   localparam int MODE_RATE = 1;
@@ -280,6 +281,12 @@ module fabric_ingress_tb;
   int late_head = 0;
   int late_tail = 0;
 
+  // Bursts that must leave back to back, per link: beats still due, the edge of the
+  // first credit return after the step, and whether the first beat has come
+  int burst_left [LINKS];
+  int burst_return_edge [LINKS];
+  bit burst_started [LINKS];
+
   // Latency samples
   bit latency_armed [LINKS];
   int latency_start [LINKS];
@@ -456,6 +463,7 @@ module fabric_ingress_tb;
       adapter_rate_den[link] = 34;
       adapter_chunk[link] = 15;
       manual_credit[link] = 0;
+      burst_left[link] = 0;
       manual_xoff_queue[link] = -1;
       manual_xoff_on[link] = 0;
       random_xoff_enable[link] = 1'b0;
@@ -548,6 +556,10 @@ module fabric_ingress_tb;
     current_phase++;
     for (int id = 0; id < packet_count; id++) packet_owed[id] = 1'b0;
     measuring = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      if (burst_left[link] != 0) fail($sformatf("link %0d: burst cut by a reset", link));
+      burst_left[link] = 0;
+    end
   endtask
 
   // Output levels while in reset
@@ -735,6 +747,9 @@ module fabric_ingress_tb;
       if (edge_number < release_edge + 5 || reset_sampled_low) count = -1;
       return_delay[link][edge_number % 8] = count;
       if (count >= 0) begin
+        if (burst_left[link] > 0 && burst_return_edge[link] < 0) begin
+          burst_return_edge[link] = edge_number;
+        end
         if (check_latency && !latency_armed[link] && credit_view[link] == 0
             && silent_edges[link] >= 10 && cell_left[link] == 0 && eligible_bytes(link)) begin
           latency_armed[link] = 1'b1;
@@ -992,6 +1007,8 @@ module fabric_ingress_tb;
                  credit_history2[link], eligible_bytes(link));
       end
 
+      check_burst(link);
+
       // A free slot, credit before and after the slot's decision, and queued bytes
       if (check_idle && !adapter_valid[link] && edge_number > release_edge + 100
           && edge_number - xoff_on_edge[link] >= 12
@@ -1003,6 +1020,42 @@ module fabric_ingress_tb;
         fail($sformatf("link %0d: no cell within 64 edges of a credit return", link));
         latency_armed[link] = 1'b0;
       end
+    end
+  endtask
+
+  // A burst starts within the latency bound of its first credit return and then has a
+  // beat at every edge until its last beat, which ends a cell.
+  task automatic check_burst(int link);
+    if (burst_left[link] == 0) return;
+    if (!burst_started[link]) begin
+      if (adapter_valid[link]) begin
+        if (!adapter_first[link]) begin
+          fail($sformatf("link %0d: burst starts inside a cell", link));
+        end else if (burst_return_edge[link] < 0) begin
+          fail($sformatf("link %0d: burst beat before its credit return", link));
+        end else if (edge_number - burst_return_edge[link] > LATENCY_LIMIT) begin
+          fail($sformatf("link %0d: burst starts %0d edges after its credit return", link,
+                         edge_number - burst_return_edge[link]));
+        end
+        burst_started[link] = 1'b1;
+      end else if (burst_return_edge[link] >= 0
+                   && edge_number - burst_return_edge[link] > LATENCY_LIMIT) begin
+        fail($sformatf("link %0d: no burst beat within %0d edges of the credit return", link,
+                       LATENCY_LIMIT));
+        burst_left[link] = 0;
+        return;
+      end
+    end
+    if (!burst_started[link]) return;
+    if (!adapter_valid[link]) begin
+      fail($sformatf("link %0d: idle edge inside a burst, %0d beats still due", link,
+                     burst_left[link]));
+      burst_left[link] = 0;
+      return;
+    end
+    burst_left[link]--;
+    if (burst_left[link] == 0 && cell_left[link] != 0) begin
+      fail($sformatf("link %0d: burst ends inside a cell", link));
     end
   endtask
 
@@ -1308,6 +1361,11 @@ module fabric_ingress_tb;
           pass_enable = word[0];
           pass_probability = int'(word[8:1]);
         end
+        OP_BURST: begin
+          burst_left[argument_link] = int'(word[26:3]);
+          burst_return_edge[argument_link] = -1;
+          burst_started[argument_link] = 1'b0;
+        end
         OP_CHECKS: begin
           check_idle = word[0];
           check_latency = word[1];
@@ -1354,6 +1412,10 @@ module fabric_ingress_tb;
       end
     end
     if (answer_head != answer_tail) fail("commands without an answer");
+    for (int link = 0; link < LINKS; link++) begin
+      if (burst_left[link] != 0) fail($sformatf("link %0d: %0d burst beats never came", link,
+                                                burst_left[link]));
+    end
     if (print_latency) begin
       $display("BENCH %0d latency samples", latency_samples);
       $display("FIGURE credit_to_beat_cycles %0d", latency_worst);

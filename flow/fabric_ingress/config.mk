@@ -64,7 +64,12 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPORT_METRICS = 1
 
 # placement
+# Global placement is neither timing- nor routability-driven. With the doors
+# and both pass-through stages fixed before it, the plain placer keeps the
+# top's long paths short, and the timing-driven mode took 76 minutes.
 export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_enables.tcl
@@ -72,7 +77,9 @@ export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/lib/place_repair.tcl
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
-export PLACE_REPAIR_ENDPOINTS = 1000
+# Setup repair of the top's 1,248 failing endpoints took under three
+# minutes, so the top's limit is above the slice's.
+export PLACE_REPAIR_ENDPOINTS = 2000
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,5 @@
-# Top pins: pipes, status, test and pass-through exit on the west edge, pass-through entry on the east,
-# each slice's adapter straight out from its outer edge
+# Top pins: pipes, status, test and pass-through exit on the west edge, pass-through entry and the
+# east slices' scan ports on the east, each slice's adapter straight out from its outer edge
 lassign [die_box] x0 y0 x1 y1
 set middle [expr {($y1 - $y0) / 2}]
 
@@ -24,19 +24,43 @@ proc pipe_ports {pipe} {
   return $names
 }
 
-# west edge, south to north, with the clock at the middle and the pipes
-# around it, level with the spine
-place_pins_along [ports_named pass_out_valid pass_out_control* pass_out_data*] west 12 [expr {$middle - 153}]
-place_pins_along [concat [pipe_ports 0] [pipe_ports 1]] west [expr {$middle - 148}] [expr {$middle - 3}]
-place_pins_along [ports_named rst_n scan_en test_mode] west [expr {$middle - 3}] [expr {$middle - 0.5}]
-place_pins_along [ports_named clk] west [expr {$middle - 0.5}] [expr {$middle + 0.5}]
-place_pins_along [concat [pipe_ports 2] [pipe_ports 3]] west [expr {$middle + 3}] [expr {$middle + 148}]
-place_pins_along [ports_named status_valid status_data*] west [expr {$middle + 153}] [expr {$middle + 180}]
-place_pins_along [ports_named scan_in* scan_out*] west [expr {$middle + 185}] [expr {$middle + 222}]
+# Scan ports of the slices whose scan pins, in the middle of the inner edge,
+# lie nearer this edge, four chains each
+proc slice_scan_ports {slices} {
+  set names {}
+  foreach slice $slices {
+    for {set bit [expr {4 * $slice + 4}]} {$bit < 4 * $slice + 8} {incr bit} {
+      lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+    }
+  }
+  return $names
+}
+
+# west edge, south to north
+# Pass-through stage 2 is level with the spine, as stage 1 is on the east
+# edge, so the wire between them runs straight along the spine. The pipes
+# spread out to either side of it. The top's own chains start and end at
+# the spine's south corner, and the scan ports of the four west slices sit
+# at the spine beside the pass-through.
+place_pins_along [concat [pipe_ports 0] [pipe_ports 1]] west [expr {$middle - 210}] [expr {$middle - 65}]
+set top_scan_ports {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend top_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_pins_along $top_scan_ports west [expr {$middle - 64}] [expr {$middle - 61}]
+place_pins_along [slice_scan_ports {4 5}] west [expr {$middle - 60}] [expr {$middle - 56}]
+place_pins_along [ports_named pass_out_valid pass_out_control* pass_out_data*] west [expr {$middle - 54}] [expr {$middle + 54}]
+place_pins_along [slice_scan_ports {0 1}] west [expr {$middle + 56}] [expr {$middle + 60}]
+place_pins_along [ports_named rst_n scan_en test_mode] west [expr {$middle + 61}] [expr {$middle + 63.5}]
+place_pins_along [ports_named clk] west [expr {$middle + 63.5}] [expr {$middle + 64.5}]
+place_pins_along [concat [pipe_ports 2] [pipe_ports 3]] west [expr {$middle + 66}] [expr {$middle + 211}]
+place_pins_along [ports_named status_valid status_data*] west [expr {$middle + 214}] [expr {$middle + 241}]
 
 # east edge, level with the spine, so that the wire to stage 2 never runs
 # over a slice, where no buffer can go
+place_pins_along [slice_scan_ports {6 7}] east [expr {$middle - 60}] [expr {$middle - 56}]
 place_pins_along [ports_named pass_in_valid pass_in_control* pass_in_data*] east [expr {$middle - 55}] [expr {$middle + 55}]
+place_pins_along [slice_scan_ports {2 3}] east [expr {$middle + 56}] [expr {$middle + 60}]
 
 # Adapter pins stand on the die edge straight out from the slice's own pins.
 foreach name [ports_named adapter_*] {

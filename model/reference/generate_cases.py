@@ -37,6 +37,7 @@ OP_CHECKS = 13
 OP_XOFF_RANDOM = 14
 OP_WAIT_SILENT = 15
 OP_WAIT_RECEIVED = 16
+OP_BURST = 17
 
 MANUAL = 0
 RATE = 1
@@ -141,6 +142,11 @@ class Run:
     def expect_cells(self, link, queue, cells):
         self.op(OP_CELLS, link | queue << 3 | len(cells) << 10 | len(self.cells) << 26)
         self.cells += cells
+
+    def burst(self, link, beats):
+        """The link's next `beats` beats must leave back to back, the first within the
+        latency bound of the next credit return."""
+        self.op(OP_BURST, link | beats << 3)
 
     def passthrough(self, enable, probability=128):
         self.op(OP_PASS, int(enable) | probability << 1)
@@ -1099,8 +1105,97 @@ def cells_run():
                      for group in packets[queue]), [])
         found = parse_cells(cut_cells(stream, cells))
         assert found == [(packet.length, packet.id) for packet in sent], (queue, found)
+    run.wait_quiet()
+    fetch_ahead(run)
     run.finish_checks()
     return run
+
+
+def fetch_ahead(run):
+    """Packets wait in one, two or four queues of every link with no credit, and then
+    the credit comes back. One credit per cycle sends one-beat cells that cross a page
+    every four cycles, and full credit sends 256-byte cells that cross two pages every
+    eight, so each queue's next pages must be fetched ahead of its cells. Meanwhile the
+    slice allocates pages for packets of 250 to 700 bytes to queues under xoff, many of
+    them lower and so fetched first. Every stream starts unaligned, between bytes 33
+    and 93 of its head page, so that the one-beat cells that open some rounds stay in
+    the head page and the long cell behind them needs the page after next."""
+    interleaved = {link: [(36 * link + 1 + 12 * index) % QUEUES for index in range(4)]
+                   for link in range(LINKS)}
+    single = {link: interleaved[link][:1] for link in range(LINKS)}
+    lowest = {link: [1] for link in range(LINKS)}
+    pair = {link: interleaved[link][:2] for link in range(LINKS)}
+    rounds = [(single, 96, [1] * 96, False),
+              (pair, 128, [1] * 128, False),
+              (lowest, 240, [1] + [15] * 16 + [14], False),
+              (pair, 240, [1, 1, 1] + [15] * 16 + [12], False),
+              (interleaved, 240, [15] * 17, True)]
+    feed = [2 + 2 * index for index in range(12)]
+    position = {}
+
+    # Heads unaligned in their page
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in interleaved[link]:
+            length = 63 + (5 * queue + 3 * link) % 29
+            run.packet(link % PIPES, link, queue, length)
+            position[(link, queue)] = length + 2
+    run.wait_pipes()
+    run.wait_quiet()
+
+    for queues, budget, credits, exact_cells in rounds:
+        run.adapter(range(LINKS), MANUAL)
+        run.new_phase()
+        run.config([run.command(link, SLICE_CREDIT_MAX, True, value)
+                    for value in (0, 255) for link in range(LINKS)])
+        for queue in feed:
+            for link in range(LINKS):
+                run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
+        run.wait_pipes()
+        run.wait(40)
+
+        # Streams end between bytes 33 and 63 of a page, and take at most `budget` beats
+        # of the link, so that the credit never runs out
+        run.new_phase()
+        for link in range(LINKS):
+            beats = 0
+            for index, queue in enumerate(queues[link]):
+                room = 32 * budget // len(queues[link]) - 128
+                lengths = []
+                while True:
+                    length = run.random.randint(700, 1390)
+                    if sum(lengths) + 2 * len(lengths) + length + 2 > room:
+                        break
+                    lengths.append(length)
+                stream = sum(length + 2 for length in lengths)
+                end = 33 + run.random.randrange(31)
+                lengths[-1] += (end - position[(link, queue)] - stream) % 128
+                stream = sum(length + 2 for length in lengths)
+                position[(link, queue)] += stream
+                for length in lengths:
+                    run.packet((link + index) % PIPES, link, queue, length)
+                beats += beats_of(stream)
+                if exact_cells:
+                    run.expect_cells(link, queue, cell_sequence(stream))
+            run.burst(link, beats)
+        run.wait_pipes()
+        run.wait(120)
+
+        run.new_phase()
+        for link in range(LINKS):
+            for queue in feed:
+                run.packet(link % PIPES, link, queue, run.random.randint(250, 700))
+        run.wait(40)
+        for count in credits:
+            for link in range(LINKS):
+                run.credit(link, count, same_cycle=link < LINKS - 1)
+        run.wait_pipes()
+        run.wait(20)
+        for queue in feed:
+            for link in range(LINKS):
+                run.xoff(link, queue, False, same_cycle=link < LINKS - 1)
+        run.adapter(range(LINKS), RATE)
+        run.wait_quiet()
 
 
 def stress_run():
