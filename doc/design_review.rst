@@ -208,3 +208,18 @@ from our own work.
        occur with bytes queued.
      - ``make xcheck`` (assertion that a fetch is only picked for a queue
        that needs one, with every flop starting at X); ``resets``
+   * - 20
+     - Credit bursts at one queue: a long cell that follows a one-beat cell
+       of the same queue is charged one cycle late when the head entered a
+       new page within the last three cells, because the link of the page
+       after next is still being fetched. Example: queue 25 with its head at
+       byte 102 and four 1,400-byte packets queued, 22 returns of one
+       credit, then returns of 15; the link idles one cycle with credit 15
+       and bytes queued.
+     - medium
+     - Open. Either the fetch of the page after next must start earlier,
+       or the interface must name this idle cycle as a second exception
+       beside the bank buffers. The bench's burst rounds keep one-beat
+       cells inside the head page until that is decided.
+     - not yet in the bench (the case fails the idle check and the burst
+       check of the ``cells`` run)
