@@ -36,7 +36,7 @@ derate, so they are estimates.
 | slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,681 placed in `slice-place-3` | synthesis of 871c08d; `slice-place-3` |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 52.7% before spares | `slice-place-3`, RTL b826792 |
 | SLVT share | at most 28% of cells | 0% (no repair yet) in the slice | `slice-place-3`, RTL b826792 |
-| top setup at SS, placed (func) | WNS within about -47 ps | -653 ps (plain global placement); -371 ps on a timing-driven placement | `top-place-1`, 235adbd with the flow of 0df80f4 |
+| top setup at SS, placed (func) | WNS within about -47 ps | -60 ps, 3 failing endpoints (-713 ps before setup repair) | `top-place-2`, 2b3cd95 |
 | top cells | 36,000 in the limits | 31,863 synthesized, 46,587 placed | `top-place-1` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI, 06f455b |
 | scan shift | every chain flushes | 4 chains of 4,524 and 4,525 flops pass on the CI database | CI, 06f455b |
@@ -71,10 +71,16 @@ Open, in order of weight:
   flops, as the requirements ask) and the four eight-entry write buffers
   are most of it; the buffers' depth is set by the write buffer search and
   cannot shrink without a stronger bank rule.
-- Top timing. The top places at -653 ps (-371 ps on a timing-driven
-  placement) in func mode, `top-place-1`. The doors drift away from their
-  slices, the pass-through's `pass_out` pins sit at the south end of the
-  west edge, and the framer and configuration unit need a register each.
+- Top timing. With the doors fixed under their slices, registered pipe
+  inputs and a decoded configuration target, the top places at -60 ps with
+  3 failing endpoints (`top-place-2`), against views of an older slice
+  placement. Left: the doors' reset registers, which synthesis merges into
+  one that drives all eight slices, and the first pass-through stage's
+  valid flop. The flow's repair limit was raised to 2,000 endpoints for
+  that run, and `make top-place` has not yet run from scratch with it.
+- An idle link cycle after a one-beat cell across a page crossing (review
+  row 20) is open: the fetch of the page after next starts too late for
+  that case, or the interface must name it.
 - Mutants: 12 of 20 control mutants are caught where 14 are needed; the
   draw over all modules passes. Most survivors only delay a link fetch.
   Coverage (99.75% of lines, 99.11% of branches on an earlier RTL) is not in
