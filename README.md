@@ -30,7 +30,7 @@ derate, so they are estimates.
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.0 | bench `mix`, 871c08d |
 | credit return to first beat | at most 9 cycles | 8 | bench `latency`, 871c08d |
 | bench runs | all pass, under 40 s together | 11 of 11 pass, about 27 s on a quiet machine | `make -f tb/tb.mk bench`, 871c08d |
-| mutants (top) | 26 of 30, 14 of 20 in control logic | 26 of 30 or more (passes); 12 of 20 in control logic | `signoff --only mutants`, 108e913 |
+| mutants (top) | 26 of 30, 14 of 20 in control logic | 26 of 30 and 14 of 20, both at the bar | `signoff --only mutants`, 2b3cd95 |
 | coverage | 90% of lines and branches | 99.75% lines, 99.11% branches, on an RTL before b826792 | `signoff --only coverage`, not in CI yet |
 | slice setup at SS, placed | WNS within about -47 ps | -310 ps (9,612 failing endpoints); -291 and -572 ps in earlier runs | `slice-place-3`, RTL b826792 |
 | slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,681 placed in `slice-place-3` | synthesis of 871c08d; `slice-place-3` |
@@ -46,8 +46,7 @@ Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
 of both levels (QUEUES = 48, eight slices, 72 SRAMs); the top-level
 testbench with eleven runs written from the specification, passing from
-zero and random starts, which now catches enough mutants over all
-modules (control logic is still short); the
+zero and random starts, which now meets both mutant bars (exactly); the
 constraints of both levels and modes; the flow through placement at both
 levels; the four-state reset simulation and the scan shift simulation,
 each with its bad-input cases; the landing tests.
@@ -81,9 +80,9 @@ Open, in order of weight:
 - An idle link cycle after a one-beat cell across a page crossing (review
   row 20) is open: the fetch of the page after next starts too late for
   that case, or the interface must name it.
-- Mutants: 12 of 20 control mutants are caught where 14 are needed; the
-  draw over all modules passes. Most survivors only delay a link fetch.
-  Coverage (99.75% of lines, 99.11% of branches on an earlier RTL) is not in
+- Mutants: both bars are met exactly (26 of 30, 14 of 20), so a change
+  in the draw can drop below them. Most control survivors only delay a
+  link fetch, or change a link RAM write queue that no run fills. Coverage (99.75% of lines, 99.11% of branches on an earlier RTL) is not in
   CI yet; it joins at RTL freeze.
 - Not started: clock trees (with the SRAMs clocked about 30 ps early),
   routing, GDS, the full `signoff run`, spares, the A1 ECO, flat timing,
