@@ -288,7 +288,12 @@ The buffer has one read port on its entries. A plain write, an early write
 and the merge all read through it, which is possible because merge data only
 arrives for the head or the entry behind it, and never in the cycle of an
 early write. When the next entry's merge data arrives while the head is a
-plain line, the head's write waits one cycle. This wait raised the searched
+plain line, the head's write waits one cycle. The entry and the write data
+are chosen without the cell read of the same cycle, which arrives late from
+the read scheduler and only decides whether a write happens. Each entry
+keeps a flag for a row that differs from the entry pushed before it, which
+is the row compare that an early write needs, and the busy and full flags
+of the bank rule are registers loaded from the next count. This wait raised the searched
 fill from 7 to 8 entries, and it cut the four buffers from about 72,000 to
 about 30,000 generic gates. The earlier two-port buffer was also searched
 with entries written strictly in order, and then passed 16 entries, the
