@@ -97,6 +97,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 3 failing endpoints; doors fixed under their slices
 
+   * - ``slice-place-4``
+     - 871c08d (RTL), flow of 0df80f4
+     - ``link_slice``
+     - placement with setup repair
+     - -171
+     - -117
+     - -9 (FF, before the tree)
+     - not routed
+     - not routed
+     - 133,701 cells, 17,878 um2, 52.5% in 151.2 x 302.4 um
+
 Records
 -------
 
@@ -109,3 +120,4 @@ Records
    top_place_1
    slice_place_3
    top_place_2
+   slice_place_4

@@ -7,9 +7,9 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_place3.png" width="150" alt="link_slice after placement (run slice-place-3)">
+<img src="runs/link_slice_place4.png" width="150" alt="link_slice after placement (run slice-place-4)">
 
-*`link_slice` after placement, run `slice-place-3`: four macro columns, two channels, inner edge south.*
+*`link_slice` after placement, run `slice-place-4`: four macro columns, two channels, inner edge south.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
@@ -32,10 +32,10 @@ derate, so they are estimates.
 | bench runs | all pass, under 40 s together | 11 of 11 pass, about 27 s on a quiet machine | `make -f tb/tb.mk bench`, 871c08d |
 | mutants (top) | 26 of 30, 14 of 20 in control logic | 26 of 30 and 14 of 20, both at the bar | `signoff --only mutants`, 2b3cd95 |
 | coverage | 90% of lines and branches | 99.75% lines, 99.11% branches, on an RTL before b826792 | `signoff --only coverage`, not in CI yet |
-| slice setup at SS, placed | WNS within about -47 ps | -310 ps (9,612 failing endpoints); -291 and -572 ps in earlier runs | `slice-place-3`, RTL b826792 |
-| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,681 placed in `slice-place-3` | synthesis of 871c08d; `slice-place-3` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 52.7% before spares | `slice-place-3`, RTL b826792 |
-| SLVT share | at most 28% of cells | 0% (no repair yet) in the slice | `slice-place-3`, RTL b826792 |
+| slice setup at SS, placed | WNS within about -47 ps | -171 ps, TNS -117 ns (4,046 failing endpoints); -310, -291 and -572 ps in earlier runs | `slice-place-4`, RTL 871c08d |
+| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,701 placed | `slice-place-4`, RTL 871c08d |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 52.5% before spares | `slice-place-4`, RTL 871c08d |
+| SLVT share | at most 28% of cells | 0% in the slice (repair used no SLVT) | `slice-place-4`, RTL 871c08d |
 | top setup at SS, placed (func) | WNS within about -47 ps | -60 ps, 3 failing endpoints (-713 ps before setup repair) | `top-place-2`, 2b3cd95 |
 | top cells | 36,000 in the limits | 31,863 synthesized, 46,587 placed | `top-place-1` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI, 06f455b |
@@ -59,9 +59,10 @@ Open, in order of weight:
   set of worst paths, all from the write buffers: the entry select waited
   for the cell read and a row compare before a 256-bit mux into the SRAM
   write data. Commit 871c08d takes the cell read out of that select and
-  registers the bank rule's flags; its placement is not recorded yet. The
-  link fetch (-146 ps) and the read scheduler's rows (-142 ps) come next,
-  then setup repair, and a fence for the decision loop with the spares.
+  registers the bank rule's flags, and places at -171 ps with TNS -117 ns
+  after setup repair (`slice-place-4`). Next: the link fill into the
+  charge and the selector (-171 ps), the merge into the write buffer
+  entries (-149 ps), then a fence for the decision loop with the spares.
 - Slice size. The one-port write buffers took the slice from 146,866 to
   121,802 synthesized cells (`slice-synth-3`), and the timing restructure
   added about 10,000 back (132,338 at 871c08d). That is far above the
