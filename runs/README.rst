@@ -100,7 +100,7 @@ estimates. The records beside this file give the cause and the fix.
    * - ``slice-place-4``
      - 871c08d (RTL), flow of 0df80f4
      - ``link_slice``
-     - placement with setup repair
+     - placement (repair left out, over 1,000 failing endpoints)
      - -171
      - -117
      - -9 (FF, before the tree)

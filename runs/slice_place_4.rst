@@ -4,9 +4,9 @@ slice-place-4: write buffer select without the cell read
 The RTL of commit 871c08d was placed by the flow's ``base`` variant in the
 same 151.2 x 302.4 um outline as ``slice-place-3``. The write buffers now
 choose their entry and write data without the late cell read, keep a flag
-for a row change, and register the bank rule's flags. The flow's setup
-repair after detailed placement ran this time, because the count of
-failing endpoints came under its limit.
+for a row change, and register the bank rule's flags. Setup repair after
+detailed placement was left out again by the flow's rule (4,001 failing
+endpoints at that point, above its limit of 1,000).
 
 .. image:: link_slice_place4.png
    :width: 150

@@ -35,7 +35,7 @@ derate, so they are estimates.
 | slice setup at SS, placed | WNS within about -47 ps | -171 ps, TNS -117 ns (4,046 failing endpoints); -310, -291 and -572 ps in earlier runs | `slice-place-4`, RTL 871c08d |
 | slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 133,701 placed | `slice-place-4`, RTL 871c08d |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 52.5% before spares | `slice-place-4`, RTL 871c08d |
-| SLVT share | at most 28% of cells | 0% in the slice (repair used no SLVT) | `slice-place-4`, RTL 871c08d |
+| SLVT share | at most 28% of cells | 0% in the slice (no repair yet) | `slice-place-4`, RTL 871c08d |
 | top setup at SS, placed (func) | WNS within about -47 ps | -60 ps, 3 failing endpoints (-713 ps before setup repair) | `top-place-2`, 2b3cd95 |
 | top cells | 36,000 in the limits | 31,863 synthesized, 46,587 placed | `top-place-1` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI, 06f455b |
@@ -60,7 +60,8 @@ Open, in order of weight:
   for the cell read and a row compare before a 256-bit mux into the SRAM
   write data. Commit 871c08d takes the cell read out of that select and
   registers the bank rule's flags, and places at -171 ps with TNS -117 ns
-  after setup repair (`slice-place-4`). Next: the link fill into the
+  before any setup repair (`slice-place-4`; the flow skips repair above
+  1,000 failing endpoints). Next: the link fill into the
   charge and the selector (-171 ps), the merge into the write buffer
   entries (-149 ps), then a fence for the decision loop with the spares.
 - Slice size. The one-port write buffers took the slice from 146,866 to
