@@ -38,8 +38,8 @@ derate, so they are estimates.
 | SLVT share | at most 28% of cells | 0% in the slice (no repair yet) | `slice-place-4`, RTL 871c08d |
 | top setup at SS, placed (func) | WNS within about -47 ps | -60 ps, 3 failing endpoints (-713 ps before setup repair) | `top-place-2`, 2b3cd95 |
 | top cells | 36,000 in the limits | 31,863 synthesized, 46,587 placed | `top-place-1` |
-| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI, 06f455b |
-| scan shift | every chain flushes | 4 chains of 4,524 and 4,525 flops pass on the CI database | CI, 06f455b |
+| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of cd95c36 |
+| scan shift | every chain flushes | 4 chains of 4,524 and 4,525 flops pass on the CI database | CI run of cd95c36 |
 | clock tree, routing, GDS, IR drop, DRC, LVS | | not run yet | |
 
 Closed: the specification, the interface and the review table; both
@@ -142,6 +142,6 @@ the target). `build/` holds every output and is not committed.
 placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, and the tests of the project's own checks. It prints one line
-per step and a closing `tests: N passed, M failed`. It takes about 21 to
-25 minutes on this machine. `make scan-sim-test` takes about 7 minutes and
+per step and a closing `tests: N passed, M failed`. It took 23.5 minutes
+on this machine for cd95c36 (11 of 11 passed). `make scan-sim-test` takes about 7 minutes and
 is not part of it; it was seen to fail on its broken chain.
