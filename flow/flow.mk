@@ -33,9 +33,13 @@ define run_stage
 	fi
 endef
 
-# Synthesis reads only the settings above a level's floorplan section, so
-# a floorplan or placement change does not synthesize again.
-synthesis_settings = sed '/^\# floorplan/,$$d' $(1)
+# A stage hashes only the settings that it reads: synthesis those above a
+# level's floorplan section, the floorplan those above the placement
+# section, and each placement stage its own section.
+# $(call settings_above,FILE,HEADING) and $(call settings_between,FILE,HEADING,NEXT HEADING)
+settings_above = sed '/^\# $(2)$$/,$$d' $(1)
+settings_between = sed -n '/^\# $(2)$$/,/^\# $(3)$$/p' $(1)
+synthesis_settings = $(call settings_above,$(1),floorplan)
 
 # OpenSTA's warnings for a name that matches nothing
 SDC_NOT_FOUND = STA-(0349|0351|0353|0354|0361|0363|0366|0471)
@@ -71,6 +75,10 @@ SLICE_STAMP = $(FLOW_WORK)/stamps/slice-$(SLICE_VARIANT)
 SLICE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/link_slice/config.mk WORK_HOME=$(SLICE_WORK) $(VARIANT_$(SLICE_VARIANT))
 SLICE_SCRIPTS = flow/link_slice/config.mk constraints/link_slice.func.sdc \
   flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/link_slice/*.tcl)
+SLICE_CONFIG = flow/link_slice/config.mk
+SLICE_FLOORPLAN_SCRIPTS = constraints/link_slice.func.sdc flow/lib/floorplan.tcl flow/lib/scan.tcl \
+  $(addprefix flow/link_slice/,pins.tcl scan.tcl floorplan.tcl pdn.tcl)
+PLACE_REPAIR_SCRIPTS = flow/lib/place_repair.tcl flow/lib/report.tcl flow/lib/spares.tcl flow/lib/floorplan.tcl
 
 .PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-picture slice-ci floorplan-check-test
 
@@ -81,19 +89,22 @@ slice-synth:
 
 # Every stage reads the committed SDC, not the copy that synthesis took.
 slice-floorplan: slice-synth
-	$(call run_stage,slice-$(SLICE_VARIANT)-floorplan,cat $(SLICE_STAMP)-synth; sha256sum $(SLICE_SCRIPTS),\
+	$(call run_stage,slice-$(SLICE_VARIANT)-floorplan,cat $(SLICE_STAMP)-synth; \
+	  $(call settings_above,$(SLICE_CONFIG),placement); sha256sum $(SLICE_FLOORPLAN_SCRIPTS),\
 	  $(SLICE_RESULTS)/2_floorplan.odb,\
 	  cp constraints/link_slice.func.sdc $(SLICE_RESULTS)/1_synth.sdc && \
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
 
 slice-global-place: slice-floorplan
-	$(call run_stage,slice-$(SLICE_VARIANT)-global-place,cat $(SLICE_STAMP)-floorplan,\
+	$(call run_stage,slice-$(SLICE_VARIANT)-global-place,cat $(SLICE_STAMP)-floorplan; \
+	  $(call settings_between,$(SLICE_CONFIG),placement,placement repair); \
+	  sha256sum flow/link_slice/stitch.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl,\
 	  $(SLICE_RESULTS)/3_3_place_gp.odb,\
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 slice-place: slice-global-place
 	$(call run_stage,slice-$(SLICE_VARIANT)-place,cat $(SLICE_STAMP)-global-place; \
-	  sha256sum flow/lib/place_repair.tcl flow/lib/report.tcl,\
+	  $(call settings_between,$(SLICE_CONFIG),placement repair,clock tree); sha256sum $(PLACE_REPAIR_SCRIPTS),\
 	  $(SLICE_RESULTS)/3_place.odb,\
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -14 $(SLICE_REPORTS)/3_placed_summary.txt
@@ -169,6 +180,10 @@ TOP_LOGS = $(TOP_WORK)/logs/asap7/fabric_ingress/base
 TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fabric_ingress/config.mk WORK_HOME=$(TOP_WORK)
 TOP_SCRIPTS = flow/fabric_ingress/config.mk constraints/fabric_ingress.func.sdc \
   flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/fabric_ingress/*.tcl)
+TOP_CONFIG = flow/fabric_ingress/config.mk
+TOP_FLOORPLAN_SCRIPTS = constraints/fabric_ingress.func.sdc flow/lib/floorplan.tcl flow/lib/scan.tcl \
+  $(addprefix flow/fabric_ingress/,floorplan.tcl pins.tcl scan.tcl pdn.tcl)
+TOP_PLACE_SCRIPTS = $(addprefix flow/fabric_ingress/,global_place.tcl stitch.tcl test_enables.tcl detail_place.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-picture
 
@@ -178,14 +193,16 @@ top-synth: slice-views
 	  $(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
 top-floorplan: top-synth
-	$(call run_stage,top-floorplan,cat $(FLOW_WORK)/stamps/top-synth; sha256sum $(TOP_SCRIPTS),\
+	$(call run_stage,top-floorplan,cat $(FLOW_WORK)/stamps/top-synth; \
+	  $(call settings_above,$(TOP_CONFIG),placement); sha256sum $(TOP_FLOORPLAN_SCRIPTS),\
 	  $(TOP_RESULTS)/2_floorplan.odb,\
 	  cp constraints/fabric_ingress.func.sdc $(TOP_RESULTS)/1_synth.sdc && \
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
 
 top-place: top-floorplan
 	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-floorplan; \
-	  sha256sum flow/lib/place_repair.tcl flow/lib/report.tcl,$(TOP_RESULTS)/3_place.odb,\
+	  $(call settings_between,$(TOP_CONFIG),placement,clock tree); \
+	  sha256sum $(TOP_PLACE_SCRIPTS) $(PLACE_REPAIR_SCRIPTS) flow/lib/scan.tcl,$(TOP_RESULTS)/3_place.odb,\
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -13 $(TOP_REPORTS)/3_placed_summary.txt

@@ -72,6 +72,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
+
+# placement repair
 export PRE_RESIZE_TCL = $(LEVEL_DIR)/test_enables.tcl
 export PRE_DETAIL_PLACE_TCL = $(LEVEL_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/lib/place_repair.tcl
@@ -80,6 +82,10 @@ export TNS_END_PERCENT = 100
 # Setup repair of the top's 1,248 failing endpoints took under three
 # minutes, so the top's limit is above the slice's.
 export PLACE_REPAIR_ENDPOINTS = 2000
+# Spares for the metal-only stepping, clustered at the configuration unit
+# and spread over the spine and the west column.
+export SPARE_AREA_PCT = 3.2
+export SPARE_CLUSTERS = u_config_unit.*
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

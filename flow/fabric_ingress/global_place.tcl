@@ -8,6 +8,29 @@ source $::env(FLOW_LIB)/floorplan.tcl
 place_flops_by_ports {^u_pass_east[./]} east
 place_flops_by_ports {^u_pass_west[./]} west
 
+# The first stage's valid reaches pass_in_valid through the reset AND, which
+# the port search does not follow, and the stage 2 clock gate that it enables
+# then pulled it 500 um west. It is fixed at the port's row by the east edge,
+# and legalization moves it off the flop that it overlaps there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set valid_pin [[lindex [[$block findBTerm pass_in_valid] getBPins] 0] getBBox]
+set valid_y [expr {([$valid_pin yMin] + [$valid_pin yMax]) / 2}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= $valid_y && $valid_y < [$box yMax] && [$box xMax] == [$core xMax]} {
+    set valid_row $row
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_pass_east\.out_valid} [plain_name $inst]] && [string match SDF* [[$inst getMaster] getName]]} {
+    set site_width [[$valid_row getSite] getWidth]
+    $inst setOrient [$valid_row getOrient]
+    $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth] - 40 * $site_width}] [[$valid_row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # The slice pin that a flop's D or QN reaches, directly or through one
 # single-input cell, or "" when there is none
 proc slice_pin_of_flop {inst} {

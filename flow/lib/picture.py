@@ -12,6 +12,7 @@ colours = {
     "cell": (0x9db4d9, 0x9db4d9, 0),
     "flop": (0x3060b0, 0x3060b0, 0),
     "macro": (0xb0b0b0, 0x404040, 0),
+    "spare": (0x20a040, 0x20a040, 0),
     "pin": (0xd02020, 0xd02020, 0),
 }
 

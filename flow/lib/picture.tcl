@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
     set kind flop
   } else {

@@ -15,6 +15,11 @@ if {$failing > $::env(PLACE_REPAIR_ENDPOINTS)} {
   repair_timing_helper -setup
 }
 functional_mode off
+
+if {[info exists ::env(SPARE_AREA_PCT)]} {
+  source $::env(FLOW_LIB)/spares.tcl
+}
+
 detailed_placement
 optimize_mirroring
 utl::info FLW 903 "Placement violations after repair: [check_placement -verbose]."

@@ -26,6 +26,7 @@ proc placed_figures {} {
   set macro_area 0.0
   set flops 0
   set scan_flops 0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -36,6 +37,9 @@ proc placed_figures {} {
     if {[is_physical_only $master]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+    }
     set name [$master getName]
     if {[string match *_SL $name]} { incr slvt }
     if {[regexp {^(DFF|SDF)} $name]} { incr flops }
@@ -60,6 +64,7 @@ proc placed_figures {} {
     macro_area_um2 [format %.0f $macro_area] \
     utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]] \
     slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]] \
+    spare_area_pct [format %.2f [expr {100.0 * $spare_area / max($cell_area, 1.0)}]] \
     setup_wns_slow_ps [format %.1f $setup_wns] \
     setup_tns_slow_ps [format %.1f $setup_tns] \
     setup_failing $setup_failing \

@@ -56,10 +56,19 @@ export SKIP_REPORT_METRICS = 1
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/stitch.tcl
+
+# placement repair
+# Repair on slice-place-4 took WNS from -171 to -39 ps with about 500
+# resized cells. TNS repair works on the worst 10% of the failing endpoints
+# only, which bounds its run time.
 export POST_DETAIL_PLACE_TCL = $(REPO)/flow/lib/place_repair.tcl
 export SETUP_SLACK_MARGIN = 10
-export TNS_END_PERCENT = 100
-export PLACE_REPAIR_ENDPOINTS = 1000
+export TNS_END_PERCENT = 10
+export PLACE_REPAIR_ENDPOINTS = 8000
+# Spares for the metal-only stepping, clustered at the decision loop and the
+# status registers, where both A1 changes land.
+export SPARE_AREA_PCT = 3.2
+export SPARE_CLUSTERS = u_decision.* u_selector.* u_registers.*
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
