@@ -671,6 +671,23 @@ rarely.
 That is 22 gates in the top and 44 in each slice. The queue table has none
 (see Queue state).
 
+Spare cells
+-----------
+
+A0 carries spare cells for the metal-only A1 stepping. They are placed in
+groups after placement repair, each with two scan flops, twelve gates
+(NAND2, NOR2, INV and AOI22/OAI22 pairs, AND2, OR2, XOR2 and a buffer) and a
+tie-low cell that holds every input. The flops' clock pins are on ``clk``,
+so the tree builder gives each of them a leaf, and their outputs are left
+open. The groups make up 3.2% of each level's cell area, so that the
+requirement's 3% still holds after the tree and hold repair add cells.
+
+In the slice half of the groups ring the decision loop, the selector and
+the status registers, where both A1 changes land (see Decision), and the
+rest stand on an even grid over the rows outside the macros. In the top the
+clustered half rings the configuration unit. An A1 change then takes a
+group that is within a few um of the logic that it joins.
+
 Sizing
 ------
 

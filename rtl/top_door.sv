@@ -40,7 +40,9 @@ module top_door #(
 );
 
   // Reset pipeline stage of the slice
-  always_ff @(posedge clk) begin
+  // Kept as a register of its own in every door, since synthesis otherwise
+  // merges the eight equal copies into one that drives every slice.
+  (* keep *) always_ff @(posedge clk) begin
     slice_reset_n <= top_reset_n;
   end
 

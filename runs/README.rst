@@ -108,6 +108,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 133,701 cells, 17,878 um2, 52.5% in 151.2 x 302.4 um
 
+   * - ``slice-place-5``
+     - 871c08d (RTL), flow of 34a981b
+     - ``link_slice``
+     - placement with setup repair and spares
+     - -1.1
+     - -0.003
+     - -9 (FF, before the tree)
+     - not routed
+     - not routed
+     - 138,327 cells, 18,475 um2 (3.21% spares), 54.3% in 151.2 x 302.4 um
+
 Records
 -------
 
@@ -121,3 +132,4 @@ Records
    slice_place_3
    top_place_2
    slice_place_4
+   slice_place_5
