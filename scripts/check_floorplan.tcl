@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level (LEVEL, ODB, CONFIG; CASE alters the design first in tests)
+# Floorplan and scan targets of a placed or final level (LEVEL, ODB, CONFIG, STAGE; CASE alters the design first in tests)
 
 set failures 0
 proc fail {message} {
@@ -16,9 +16,12 @@ proc finish {} {
 # targets
 # The slice's lower utilization bound allows for CI's placement, which has
 # no repair buffers and reads about 7 points under the placed flow's figure.
+# The final band is 52% with spares, give or take 4 points.
 set targets {
   link_slice {
     utilization {0.42 0.56}
+    final_utilization {0.48 0.56}
+    spare_pct 3.0
     aspect {1.9 2.1}
     routing {M2 M6}
     chains 4
@@ -33,6 +36,7 @@ set targets {
   }
   fabric_ingress {
     utilization {0.02 0.70}
+    spare_pct 3.0
     aspect {0.8 1.25}
     routing {M2 M7}
     chains 4
@@ -60,6 +64,14 @@ if {![dict exists $targets $::env(LEVEL)]} {
   finish
 }
 set target [dict get $targets $::env(LEVEL)]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  fail "STAGE must be placed or final, not $stage"
+  finish
+}
+if {$stage eq "final" && [dict exists $target final_utilization]} {
+  dict set target utilization [dict get $target final_utilization]
+}
 if {![file exists $::env(ODB)] || ![file exists $::env(CONFIG)]} {
   fail "missing input: $::env(ODB) or $::env(CONFIG)"
   finish
@@ -139,6 +151,8 @@ if {$aspect < $low || $aspect > $high} {
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_flops {}
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -153,6 +167,12 @@ foreach inst [$block getInsts] {
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      if {[string match SDF* [$master getName]]} {
+        lappend spare_flops $inst
+      }
+    }
   }
 }
 set core [$block getCoreArea]
@@ -164,6 +184,69 @@ if {$utilization < $low || $utilization > $high} {
 }
 if {$slvt > 0.28 * $cells} {
   fail "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of $cells, above 28%"
+}
+
+# spares, in the final database only
+# A spare flop must reach the clk port through buffers, inverters and
+# clock gates alone, so that the metal-only stepping needs no new clock wire.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "an undriven net [$net getName]"
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set pin A
+    } elseif {[string match ICG* $master]} {
+      set pin CLK
+    } else {
+      return "[$driver getName] ($master)"
+    }
+    set input [$driver findITerm $pin]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return "[$driver getName] with no $pin net"
+    }
+    set net [$input getNet]
+  }
+  return "a path over 100 cells deep"
+}
+
+if {$stage eq "final"} {
+  set spare_pct [expr {100.0 * $spare_area / max($cell_area, 1.0)}]
+  puts [format "spares %.0f um2, %.2f%% of %.0f um2 of cells, %d spare flops" \
+    $spare_area $spare_pct $cell_area [llength $spare_flops]]
+  if {$spare_pct < [dict get $target spare_pct]} {
+    fail [format "spare cells are %.2f%% of the cell area, below %.1f%%" $spare_pct [dict get $target spare_pct]]
+  }
+  if {![llength $spare_flops]} {
+    fail "no spare scan flop"
+  }
+  set unclocked 0
+  foreach name [lsort -dictionary [lmap inst $spare_flops {$inst getName}]] {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set root [expr {[$clock_pin getNet] eq "NULL" ? "nothing" : [clock_root [$clock_pin getNet]]}]
+    if {$root ne "clk"} {
+      incr unclocked
+      if {$unclocked <= 5} {
+        fail "spare flop [$inst getName] is clocked from $root, not from clk"
+      }
+    }
+  }
+  if {$unclocked > 5} {
+    fail "[expr {$unclocked - 5}] more spare flops are not clocked from clk"
+  }
 }
 
 # macros: count, orientation and the space their pins face
@@ -261,11 +344,14 @@ foreach row [$block getRows] {
 }
 
 # channels between neighbouring blocks of one row
+# A plain channel runs straight between two blocks of the same height that
+# stand level with each other.
 if {[dict exists $target channel_max]} {
   set channel_max [dict get $target channel_max]
   foreach inst $macros {
     set box [$inst getBBox]
     set nearest ""
+    set neighbour ""
     foreach other $macros {
       set o [$other getBBox]
       if {$other eq $inst || [$o xMin] < [$box xMax]} continue
@@ -273,10 +359,18 @@ if {[dict exists $target channel_max]} {
       set gap [um [expr {[$o xMin] - [$box xMax]}]]
       if {$nearest eq "" || $gap < $nearest} {
         set nearest $gap
+        set neighbour $other
       }
     }
     if {$nearest ne "" && $nearest > $channel_max} {
       fail [format "channel east of %s is %.1f um, above %.1f" [$inst getName] $nearest $channel_max]
+    }
+    if {$neighbour ne ""} {
+      set o [$neighbour getBBox]
+      if {[$o yMin] != [$box yMin] || [$o yMax] != [$box yMax]} {
+        fail [format "channel between %s and %s is not plain, their edges differ by %.2f and %.2f um" \
+          [$inst getName] [$neighbour getName] [um [expr {[$o yMin] - [$box yMin]}]] [um [expr {[$o yMax] - [$box yMax]}]]]
+      }
     }
   }
 }
@@ -337,9 +431,11 @@ proc through_buffers {net} {
   return $sinks
 }
 
+# Spare flops have their scan pins tied and join no chain until they are used.
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} continue
   if {[string match SDF* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
@@ -418,7 +514,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 }
-set loose [llength [dict filter $scan_flops value 0]]
+set loose [dict size [dict filter $scan_flops value 0]]
 if {$loose} {
   fail "$loose scan flops are on no chain"
 }

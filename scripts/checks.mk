@@ -16,3 +16,31 @@ scan-sim:
 
 scan-sim-test:
 	bash tests/cases/scan_sim/run.sh $(SCAN_SIM_ODB)
+
+# Targets that the signoff command does not judge, on each level's final
+# database: utilization, outline, SLVT share, spares and channels.
+TARGETS_ODB_link_slice ?= build/flow/link_slice/results/asap7/link_slice/base/6_final.odb
+TARGETS_ODB_fabric_ingress ?= build/flow/fabric_ingress/results/asap7/fabric_ingress/base/6_final.odb
+
+.PHONY: targets-check targets-check-link_slice targets-check-fabric_ingress targets-check-test \
+  flat-timing flat-timing-test
+
+targets-check: targets-check-link_slice targets-check-fabric_ingress
+
+targets-check-link_slice targets-check-fabric_ingress: targets-check-%:
+	STAGE=final LEVEL=$* ODB=$(TARGETS_ODB_$*) CONFIG=flow/$*/config.mk \
+	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+targets-check-test:
+	bash tests/cases/targets/run.sh $(TARGETS_ODB_link_slice) $(TARGETS_ODB_fabric_ingress)
+
+# Flat timing of the top with every slice copy, from the final netlists and SPEF
+flat-timing:
+	bash scripts/flat_timing.sh
+
+flat-timing-test:
+	bash tests/cases/flat_timing/run.sh
+
+# Flow to GDS at both levels, the signoff command, and the checks above
+signoff:
+	bash scripts/signoff.sh

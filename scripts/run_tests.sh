@@ -27,12 +27,12 @@ top_netlist=build/ci/top_netlist/fabric_ingress.v
 # function at both levels, mutants, the slice flow and the top's netlist, side by side
 step top-function signoff run signoff/fabric_ingress.toml --only lock,design,bench --out "$out/fabric_ingress.function" -j 3 &
 step slice-function signoff run signoff/link_slice.toml --only lock,design,bench --out "$out/link_slice.function" -j 3 &
-step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$out/fabric_ingress.mutants" -j 3 &
+step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$out/fabric_ingress.mutants" -j 4 &
 (
   step slice-flow make slice-ci FLOW_THREADS=6
-  step floorplan-check-test make floorplan-check-test FLOW_THREADS=6
+  step floorplan-check-test make floorplan-check-test FLOW_THREADS=3 &
   step scan-sim make scan-sim SCAN_SIM_ODB="$slice_odb" &
-  step slice-early signoff run signoff/link_slice.toml --early "$slice_odb" --out "$out/link_slice.early" -j 2
+  step slice-early signoff run signoff/link_slice.toml --early "$slice_odb" --out "$out/link_slice.early" -j 3
   wait
 ) &
 (

@@ -146,14 +146,12 @@ foreach point $points {
     set x_at [expr {$x_at + [$master getWidth]}]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL"} continue
-      if {[$mterm getIoType] eq "INPUT"} {
-        if {[$mterm getName] eq "CLK"} {
-          $iterm connect $clock
-        } else {
-          $iterm connect $tie_net
-        }
-      } elseif {[string match TIELO* $name]} {
+      # The LEF gives CLK the CLOCK type, every other pin SIGNAL.
+      if {[$mterm getSigType] eq "CLOCK"} {
+        $iterm connect $clock
+      } elseif {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+      } elseif {[$mterm getIoType] eq "INPUT" || [string match TIELO* $name]} {
         $iterm connect $tie_net
       }
     }

@@ -1,0 +1,3 @@
+# expect: missing
+# The slice's SPEF not written
+rm "$design/link_slice.spef"
