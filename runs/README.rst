@@ -108,8 +108,8 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 133,701 cells, 17,878 um2, 52.5% in 151.2 x 302.4 um
 
-   * - ``slice-place-5``
-     - 871c08d (RTL), flow of 34a981b
+   * - ``slice-place-5``, ``slice-place-6``
+     - 871c08d (RTL), flow of 34a981b, and of 54d37bd with the spare flops clocked
      - ``link_slice``
      - placement with setup repair and spares
      - -1.1

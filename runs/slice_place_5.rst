@@ -83,5 +83,15 @@ decision loop does not yet have the plan's 100 ps of setup slack at A0
 (the selector and credit paths are within a few ps of zero), and
 utilization with spares is 54.3% against about 52%.
 
+The final-stage targets check (``STAGE=final`` of
+``scripts/check_floorplan.tcl``) then failed on this database: none of the
+616 spare flops had its clock pin connected, because ``spares.tcl`` skipped
+every pin that is not of the SIGNAL type and the LEF gives CLK the CLOCK
+type. With that fixed (54d37bd) the placement stages ran again
+(``slice-place-6``, 13 minutes) and gave the same figures to the last
+digit. The targets check passes on that database: utilization 54.3%,
+outline 1:2, SLVT 1.0%, spares 3.21% of cell area with all 616 spare flops
+on ``clk``.
+
 Not checked in this run: the clock tree, routing and IR drop. Hold at FF is
 before the tree and only indicative.

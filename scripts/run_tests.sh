@@ -24,8 +24,11 @@ step() {
 slice_odb=build/flow/link_slice/results/asap7/link_slice/ci/3_3_place_gp.odb
 top_netlist=build/ci/top_netlist/fabric_ingress.v
 
-# function at both levels, mutants, the slice flow and the top's netlist, side by side
-step top-function signoff run signoff/fabric_ingress.toml --only lock,design,bench --out "$out/fabric_ingress.function" -j 3 &
+# function at both levels, coverage and mutants at the top, the slice flow and the top's netlist, side by side
+(
+  step top-function signoff run signoff/fabric_ingress.toml --only lock,design,bench --out "$out/fabric_ingress.function" -j 3
+  step top-coverage signoff run signoff/fabric_ingress.toml --only coverage --out "$out/fabric_ingress.coverage" -j 3
+) &
 step slice-function signoff run signoff/link_slice.toml --only lock,design,bench --out "$out/link_slice.function" -j 3 &
 step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$out/fabric_ingress.mutants" -j 4 &
 (
