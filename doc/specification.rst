@@ -797,6 +797,14 @@ inputs, the crossbar control, configuration, status, pass-through stage 2
 and the test ports, so that pins can spread along the whole west edge.
 Channels between slices are plain and at most 12 um.
 
+The scan ports of each slice's four chains stand level with the spine on
+the nearer side edge: west for slices 0, 1, 4 and 5 (``scan_in[4:11]`` and
+``[20:27]``) and east for slices 2, 3, 6 and 7 (``[12:19]`` and
+``[28:35]``). The slice's view carries its scan pins' arcs into ``func``,
+where every test port has 40% of the period, and from the west edge a
+chain to an east slice missed that budget (``top-place-1``). The top's own
+four chains (``[0:3]``) start and end at the west edge.
+
 These sizes come from the plan's estimate of 23,000 cells per slice. The
 outlines follow the cell count once placed, keeping the slice's 1:2 shape,
 the macro columns and the channel widths. The first synthesis gave about
@@ -811,3 +819,33 @@ are flipped so that every port faces the middle of the band. The link RAM
 stands at the east end of the north band with its pins facing west. The
 top grows with the slices, and the floorplan settings of each level hold
 the outline in use.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 6077d29. The slice's RTL has not
+changed since 871c08d, and 6077d29 only keeps one slice reset register per
+door in the top. From here on an RTL change needs a reason from a run
+report, a review finding or a failing test, and the review table names it.
+The outlines at the freeze are these. The core is one row (0.27 um) inside
+the die at the bottom and top edges, so that the outer rails keep their
+vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``link_slice``
+     - 151.2 x 302.4
+     - 45,722.9
+     - 151.2 x 301.86, from y = 0.27
+     - 45,641.2
+   * - ``fabric_ingress``
+     - 686.448 x 743.04
+     - 510,058.3
+     - 686.448 x 742.5, from y = 0.27
+     - 509,687.6

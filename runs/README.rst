@@ -119,6 +119,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 138,327 cells, 18,475 um2 (3.21% spares), 54.3% in 151.2 x 302.4 um
 
+   * - ``top-place-3``
+     - 6077d29 (RTL), flow of 54d37bd, slice views from ``slice-place-6``
+     - ``fabric_ingress``
+     - placement with setup repair and spares (``make top-place`` from scratch)
+     - -7.5 (func; -664 before repair)
+     - -0.053
+     - -8.7 (FF, before the tree)
+     - not routed
+     - not routed
+     - 49,128 cells, 9,187 um2 (3.21% spares)
+
 Records
 -------
 
@@ -133,3 +144,4 @@ Records
    top_place_2
    slice_place_4
    slice_place_5
+   top_place_3

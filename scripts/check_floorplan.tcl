@@ -46,8 +46,9 @@ set targets {
     channel_min 0.0
     channel_max 12.0
     sides {
-      west {pipe_* status_* pass_out_* scan_* test_mode clk rst_n}
-      east {pass_in_*}
+      west {pipe_* status_* pass_out_* test_mode clk rst_n scan_en
+            {scan_*\[[0-9]\]} {scan_*\[1[01]\]} {scan_*\[2[0-7]\]}}
+      east {pass_in_* {scan_*\[1[2-9]\]} {scan_*\[2[89]\]} {scan_*\[3[0-5]\]}}
       north_south {adapter_*}
     }
   }
