@@ -223,3 +223,24 @@ from our own work.
        cells inside the head page until that is decided.
      - not yet in the bench (the case fails the idle check and the burst
        check of the ``cells`` run)
+   * - 21
+     - Top floorplan: with all 36 scan ports on the west edge, as the plan
+       draws them, the chains of the east slices cross about 600 um of
+       spine. The slice's timing view keeps its scan pins' arcs in
+       ``func``, where every test port has 40% of the period, and those
+       paths failed (``top-place-1``).
+     - low
+     - Each slice's scan ports stand level with the spine on the nearer
+       side edge, east for slices 2, 3, 6 and 7 (see the specification,
+       Floorplan). The top's own chains stay on the west edge.
+     - ``top-place-2``, ``top-place-3``; the final-stage targets check
+       holds every scan port to its edge
+   * - 22
+     - Synthesis merged the eight doors' equal ``slice_reset_n`` registers
+       into one, which then drove every slice's ``rst_n`` from one place
+       and missed setup at the far slices by up to 60 ps
+       (``top-place-2``).
+     - medium
+     - The register carries ``keep``, so each door has its own, placed
+       under its slice.
+     - ``top-place-3`` (582 ps of slack at ``u_slice7/rst_n``)
