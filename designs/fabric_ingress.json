@@ -61,7 +61,8 @@
    "+test=backpressure",
    "+test=cells",
    "+test=stress",
-   "+test=merges"
+   "+test=merges",
+   "+test=refill"
   ]
  },
  "spec": "doc/specification.rst",

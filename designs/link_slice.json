@@ -62,7 +62,8 @@
    "+test=backpressure",
    "+test=cells",
    "+test=stress",
-   "+test=merges"
+   "+test=merges",
+   "+test=refill"
   ]
  },
  "spec": "doc/specification.rst",

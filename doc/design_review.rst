@@ -244,3 +244,18 @@ from our own work.
      - The register carries ``keep``, so each door has its own, placed
        under its slice.
      - ``top-place-3`` (582 ps of slack at ``u_slice7/rst_n``)
+   * - 23
+     - Free-page cache at the end of the never-used counter: the cache was
+       refilled from the free list only once the counter was used up. With
+       121 pages on the list, allocations in two consecutive cycles emptied
+       the cache as the counter took its last page (255), and the next
+       allocation found the cache empty and got the counter's wrapped
+       value, page 0, a second time. The allocator's check fired, and
+       without it a stream at the port was corrupted.
+     - high
+     - The cache refills from the list whenever the list holds pages, so
+       the counter only serves an allocation that finds the cache empty.
+       This is also the rule of the slice pipeline model, which allocates
+       from the list through the cache while the counter still runs.
+     - ``refill`` run (fails on the earlier RTL at 7,317 ns in slice 0);
+       allocator assertion "no page in the cache when one is needed"

@@ -348,7 +348,11 @@ left from before the reset is followed. Pages that the head passes are
 released one cycle after the cell's last read request, so a freed page
 cannot be written before its reads reach the macro. They pass a four-entry
 staging register to the cache, or onto the free list when the cache is
-full. Once the counter is used up, the cache is refilled from the list.
+full. The cache is refilled from the list whenever the list holds pages,
+so the counter only serves an allocation that finds the cache empty. (An
+earlier rule refilled only once the counter was used up. The cache could
+then be empty in the cycle that the counter ran out, and the next
+allocation took page 0 a second time; see the review table.)
 
 A new page is linked behind the tail page by a link RAM write. Link writes,
 list pushes and the splices of aborted packets wait in a link write queue of

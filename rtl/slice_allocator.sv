@@ -1,8 +1,8 @@
 // Free pages and the link memory port.
-// Pages come from a 16-entry cache, after reset from a counter of pages never used, and once that
-// is used up from the free list in the link memory, which also takes released pages when the
-// cache is full. Link writes, list pushes and the splice of an aborted packet's pages pass one
-// queue in order, so a list read never overtakes a link write.
+// Pages come from a 16-entry cache, which refills from the free list in the link memory, and
+// when the cache is empty after reset from a counter of pages never used. The list takes
+// released pages when the cache is full. Link writes, list pushes and the splice of an aborted
+// packet's pages pass one queue in order, so a list read never overtakes a link write.
 module slice_allocator #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -123,7 +123,10 @@ module slice_allocator #(
   logic do_queue;
 
   assign chain_read = second_op == OP_FETCH && second_chain;
-  assign pop_allowed = list_count != '0 && unused[8] && first_op != OP_POP;
+  // The list refills the cache while the counter still has pages too. Left
+  // until the counter ran out, the cache could be empty in that cycle, and the
+  // allocation then took the counter's wrapped value, page 0, a second time.
+  assign pop_allowed = list_count != '0 && first_op != OP_POP;
   assign pop_urgent = pop_allowed && cache_count < 5'd4;
   assign pop_wanted = pop_allowed && 5'(cache_count) + 5'(stage_count) < 5'd12;
   assign queue_ready = queue_used != '0 && (!queue_list[queue_head] || first_op != OP_POP);

@@ -3,7 +3,7 @@
 import glob
 import json
 
-RUNS = "workload mix latency config resets errors credit backpressure cells stress merges".split()
+RUNS = "workload mix latency config resets errors credit backpressure cells stress merges refill".split()
 
 rtl = sorted(glob.glob("rtl/*.sv"))
 slice_files = (["rtl/clock_gate.sv", "rtl/bank_ram.sv", "rtl/link_ram.sv"]

@@ -155,7 +155,10 @@ foreach point $points {
         $iterm connect $tie_net
       }
     }
-    $inst setDoNotTouch 1
+    # The tree builder moves flops to its leaves, and stops on a dont_touch one.
+    if {![string match SDF* $name]} {
+      $inst setDoNotTouch 1
+    }
   }
   $tie_net setDoNotTouch 1
   incr index

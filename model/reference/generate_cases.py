@@ -1130,13 +1130,20 @@ def fetch_ahead(run):
               (lowest, 240, [1] + [15] * 16 + [14], False),
               (pair, 240, [1, 1, 1] + [15] * 16 + [12], False),
               (interleaved, 240, [15] * 17, True)]
+    fetch_rounds(run, interleaved, rounds)
+
+
+def fetch_rounds(run, streams, rounds):
+    """Rounds of fetch_ahead. streams names every queue of each link that a round uses.
+    The stream end of every queue that was fed, in bytes from the start of its first
+    page, is returned."""
     feed = [2 + 2 * index for index in range(12)]
     position = {}
 
     # Heads unaligned in their page
     run.new_phase()
     for link in range(LINKS):
-        for queue in interleaved[link]:
+        for queue in streams[link]:
             length = 63 + (5 * queue + 3 * link) % 29
             run.packet(link % PIPES, link, queue, length)
             position[(link, queue)] = length + 2
@@ -1184,7 +1191,9 @@ def fetch_ahead(run):
         run.new_phase()
         for link in range(LINKS):
             for queue in feed:
-                run.packet(link % PIPES, link, queue, run.random.randint(250, 700))
+                length = run.random.randint(250, 700)
+                run.packet(link % PIPES, link, queue, length)
+                position[(link, queue)] = position.get((link, queue), 0) + length + 2
         run.wait(40)
         for count in credits:
             for link in range(LINKS):
@@ -1196,6 +1205,7 @@ def fetch_ahead(run):
                 run.xoff(link, queue, False, same_cycle=link < LINKS - 1)
         run.adapter(range(LINKS), RATE)
         run.wait_quiet()
+    return position
 
 
 def stress_run():
@@ -1241,11 +1251,26 @@ def stress_run():
 
 
 def merges_run():
-    run = Run("merges", 11, watchdog=30000)
-    run.checks(idle=False, latency=False)
+    run = Run("merges", 11, watchdog=60000)
+    run.checks(latency=False)
     run.passthrough(True)
-    run.adapter(range(LINKS), RATE)
+    run.adapter(range(LINKS), RATE, buffer=200, rate=(1, 1))
     run.wait(8)
+
+    # Link fetches and list writes on the link memory port, from a slice with every
+    # page unused since reset. The highest queue of each link loses every link fetch
+    # to the lower feed queues, so the fetch that its 256-byte cell starts is often
+    # picked a cycle or more after the charge.
+    highest = {link: [QUEUES - 2 - link] for link in range(LINKS)}
+    ends = fetch_rounds(run, highest, [(highest, 240, [15] * 16, False)])
+    position = {(link, queue): ends.get((link, queue), 0) % 128
+                for link in range(LINKS) for queue in range(QUEUES)}
+    page_crossings(run, position)
+    page_after_next(run, position)
+    fill_memory(run, position)
+
+    run.checks(idle=False, latency=False)
+    run.adapter(range(LINKS), RATE)
 
     # Tails of all queues of link 2 at byte 31 of line 0 of a page, then rounds of
     # 96-byte packets to every queue in turn: each first line is a merge in one bank.
@@ -1263,6 +1288,179 @@ def merges_run():
     return run
 
 
+def zero_credit(run):
+    """Sets the credit of every link to 0 by lowering its maximum and raising it again."""
+    run.adapter(range(LINKS), MANUAL)
+    run.new_phase()
+    run.config([run.command(link, SLICE_CREDIT_MAX, True, value)
+                for value in (0, 255) for link in range(LINKS)])
+    run.wait_pipes()
+    run.wait(40)
+
+
+def drain(run, idle=True):
+    """Returns credit at the full link rate until every queue is empty."""
+    run.checks(idle=idle)
+    run.adapter(range(LINKS), RATE, buffer=200, rate=(1, 1))
+    run.wait_quiet()
+    run.checks()
+
+
+def place_heads(run, position, offsets):
+    """Sends one packet to every queue of every link, so that each stream ends at the
+    page offset that `offsets` gives. position holds each stream's end as a page offset.
+    The packets are queued without credit and then sent without feed, because short
+    packets to every queue at full feed are the write buffers' exception to the idle
+    rule."""
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            target = offsets(link, queue)
+            length = (target - position[(link, queue)] - 2) % 128
+            if length < 60:
+                length += 128
+            run.packet((link + queue) % PIPES, link, queue, length)
+            position[(link, queue)] = target
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
+
+
+def page_crossings(run, position):
+    """Every head sits in the last line of its page with two more pages known, and one
+    credit per cycle sends one-beat cells of all 48 queues in turn. Each cell moves its
+    head into the next page, which frees a page and asks for another link at once, so
+    link fetches hold the link memory port while freed pages wait for their list writes.
+    The cells must leave back to back."""
+    place_heads(run, position, lambda link, queue: 97 + run.random.randrange(31))
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            start = position[(link, queue)]
+            stream = 128 - start + 256 + run.random.randint(1, 60)
+            run.packet((link + queue) % PIPES, link, queue, stream - 2)
+            position[(link, queue)] = (start + stream) % 128
+    run.wait_pipes()
+    run.wait(100)
+    crossings = 2 * QUEUES
+    for link in range(LINKS):
+        run.burst(link, crossings)
+    for _ in range(crossings):
+        for link in range(LINKS):
+            run.credit(link, 1, same_cycle=link < LINKS - 1)
+    run.wait(20)
+    # A long cell right after one-beat cells of its queue can idle the link for a
+    # cycle (row 20 of the design review), so the idle rule is left out of this drain.
+    drain(run, idle=False)
+
+
+def page_after_next(run, position):
+    """Every queue holds a packet that ends in its next page, whose link is fetched, and
+    then a second packet that takes the stream at least 256 bytes past the head. The
+    first 256-byte cell of each queue needs the page after next, which must be fetched
+    when the second packet is added, while the next page is already known."""
+    place_heads(run, position, lambda link, queue: 1 + run.random.randrange(127))
+    zero_credit(run)
+    run.new_phase()
+    first = {}
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            start = position[(link, queue)]
+            stream = run.random.randint(max(62, 129 - start), 256 - start)
+            run.packet((link + queue) % PIPES, link, queue, stream - 2)
+            first[(link, queue)] = stream
+            position[(link, queue)] = start + stream
+    run.wait_pipes()
+    run.wait(100)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            shortest = max(60, 258 - first[(link, queue)])
+            length = run.random.randint(shortest, shortest + 90)
+            run.packet((link + queue + 1) % PIPES, link, queue, length)
+            position[(link, queue)] = (position[(link, queue)] + length + 2) % 128
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
+
+
+def fill_memory(run, position):
+    """Every queue already holds its last page. Packets sized from each queue's tail take
+    all the remaining pages of the slice, so that each free page comes out of the cache
+    or the free list once, and a page lost from either is handed out twice or never."""
+    zero_credit(run)
+    run.new_phase()
+    free = 256 - QUEUES
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            room = (128 - position[(link, queue)]) % 128
+            pages = free // QUEUES + (1 if queue < free % QUEUES else 0)
+            stream = room + 128 * (pages - 1) + run.random.randint(1, 128)
+            # One pipe per link, so that the packets of a slice arrive in a known order
+            run.packet(link % PIPES, link, queue, stream - 2)
+            position[(link, queue)] = (position[(link, queue)] + stream) % 128
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
+
+
+def refill_run():
+    """Three-page streams at full feed to every queue of links without credit, while the
+    free list already holds pages and the never-used page counter has not run out. The
+    allocations empty the cache and then take the counter's pages, and refills from the
+    list wait for the counter to run out. The allocation in that cycle finds no page, so
+    the allocator's check fires, and without the check page 0 is handed out a second
+    time and a stream is corrupted. The run fails on the current RTL and is left out of
+    the default runs until the allocator is fixed."""
+    run = Run("refill", 12, watchdog=40000)
+    run.checks()
+    run.passthrough(True)
+    run.adapter(range(LINKS), RATE, buffer=200, rate=(1, 1))
+    run.wait(8)
+    position = {(link, queue): 0 for link in range(LINKS) for queue in range(QUEUES)}
+
+    # Streams of one to three pages in every queue, sent, so that freed pages go on the
+    # free list
+    place_heads(run, position, lambda link, queue: 1 + run.random.randrange(127))
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            start = position[(link, queue)]
+            stream = run.random.randint(max(62, 129 - start), 256 - start)
+            run.packet((link + queue) % PIPES, link, queue, stream - 2)
+            position[(link, queue)] = start + stream
+    run.wait_pipes()
+    run.wait(100)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            length = run.random.randint(60, 250)
+            run.packet((link + queue + 1) % PIPES, link, queue, length)
+            position[(link, queue)] = (position[(link, queue)] + length + 2) % 128
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
+
+    # Heads in the last line of their page, then three new pages for every queue
+    place_heads(run, position, lambda link, queue: 97 + run.random.randrange(31))
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in range(QUEUES):
+            start = position[(link, queue)]
+            stream = 128 - start + 256 + run.random.randint(1, 60)
+            run.packet((link + queue) % PIPES, link, queue, stream - 2)
+            position[(link, queue)] = (start + stream) % 128
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
+    run.finish_checks()
+    return run
+
+
 def all_runs():
     return [
         workload_run("workload", uniform_length(60, 1518), 0, 10000, 1),
@@ -1276,6 +1474,7 @@ def all_runs():
         cells_run(),
         stress_run(),
         merges_run(),
+        refill_run(),
     ]
 
 
