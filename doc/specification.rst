@@ -831,7 +831,10 @@ The RTL of both levels is frozen at commit 6077d29. The slice's RTL has not
 changed since 871c08d, and 6077d29 only keeps one slice reset register per
 door in the top. From here on an RTL change needs a reason from a run
 report, a review finding or a failing test, and the review table names it.
-The outlines at the freeze are these. The core is one row (0.27 um) inside
+Since the freeze one RTL change has been made, for a failing test: 13226b6
+refills the free-page cache from the list while the never-used counter
+still runs (review row 23, ``refill`` run). The outlines at the freeze are
+these. The core is one row (0.27 um) inside
 the die at the bottom and top edges, so that the outer rails keep their
 vias.
 

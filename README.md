@@ -22,16 +22,18 @@ recorded in [runs/](runs/README.rst).
 Nothing is signed off yet. The figures below come from the runs named in
 the table, at the commits given there; the runs table in `runs/` has the
 rest. Placed figures use the SRAMs' typical-only timing views with a 10%
-derate, so they are estimates. The RTL is frozen at 6077d29 (see the
-specification, RTL freeze).
+derate, so they are estimates. The RTL is frozen at 6077d29, with one
+change since for a failing test (13226b6, see the specification, RTL
+freeze). The placed figures of both levels come from the RTL before that
+change; the slice is being placed again with it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 6077d29 |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 6077d29 |
-| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 6077d29 |
-| bench runs | all pass, under 40 s together | 11 of 11 pass, about 27 s on a quiet machine | `make -f tb/tb.mk bench`, 6077d29 |
-| mutants (top) | 26 of 30, 14 of 20 in control logic | 26 of 30 and 14 of 20, both at the bar | `signoff --only mutants`, 6077d29 |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 13226b6 |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 13226b6 |
+| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 13226b6 |
+| bench runs | all pass, under 40 s together | 12 of 12 pass; 64 s on a loaded machine, not yet timed on a quiet one (the first eleven took about 27 s before `merges` grew) | `make -f tb/tb.mk bench`, 13226b6 |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 and 15 of 20 | `signoff --only mutants`, 13226b6 |
 | coverage (top, in CI) | 90% of lines and branches | 99.78% lines, 99.18% branches | `signoff --only coverage`, 6077d29 |
 | slice setup at SS, placed | WNS within about -47 ps | -1.1 ps, TNS -2.8 ps, 4 failing endpoints (-171 ps before setup repair) | `slice-place-6`, RTL 871c08d, flow 54d37bd |
 | slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 138,327 placed with spares | `slice-place-6` |
@@ -47,9 +49,8 @@ specification, RTL freeze).
 Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
 of both levels (QUEUES = 48, eight slices, 72 SRAMs), now frozen; the
-top-level testbench with eleven runs written from the specification,
-passing from zero and random starts and meeting both mutant bars
-(exactly); the constraints of both levels and modes; placement of both
+top-level testbench with twelve runs written from the specification,
+passing from zero and random starts and meeting both mutant bars; the constraints of both levels and modes; placement of both
 levels within the specification's placed bound, with spares; the
 four-state reset simulation and the scan shift simulation; the own
 sign-off checks that `make signoff` runs (final-stage targets, flat
@@ -80,9 +81,11 @@ Open, in order of weight:
 - An idle link cycle after a one-beat cell across a page crossing (review
   row 20) is open: the fetch of the page after next starts too late for
   that case, or the interface must name it.
-- Mutants: both bars are met exactly (26 of 30, 14 of 20), so a change
-  in the draw can drop below them. Most control survivors only delay a
-  link fetch, or change a link RAM write queue that no run fills.
+- Mutants: 28 of 30 and 15 of 20 against bars of 85% and 70%. Of the
+  seven survivors, two only act during reset and are overwritten before
+  use (2, 100), one needs `pipe_config` on pipe 1, which the interface
+  does not define (104), and four change a link fetch or a link write in
+  a way that no run could show at the ports yet (24, 93, 99, 107).
 - Slice utilization is 54.3% with spares against about 52%, inside the
   own check's band of 48 to 56%.
 - The A1 ECO (sticky credit-overflow bit and the new length rule on the
