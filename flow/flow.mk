@@ -146,6 +146,55 @@ floorplan-check-test:
 	$(MAKE) --no-print-directory slice-synth slice-ci-place SLICE_VARIANT=ci
 	bash tests/cases/floorplan/run.sh $(SLICE_CI_RESULTS)/3_3_place_gp.odb
 
+# Clock tree, routing and the final database of the slice. A placed
+# database copied in from another work area has no stamps here: with
+# SLICE_TAKE_PLACE=1 on the command line the tree starts from it as it is,
+# hashed by content, without running the stages before it.
+SLICE_TAKE_PLACE ?= 0
+SLICE_CTS_AFTER = $(if $(filter 1,$(SLICE_TAKE_PLACE)),,slice-place)
+SLICE_PLACE_INPUT = $(if $(filter 1,$(SLICE_TAKE_PLACE)),sha256sum $(SLICE_RESULTS)/3_place.odb,cat $(SLICE_STAMP)-place)
+SLICE_CTS_SCRIPTS = flow/link_slice/cts_setup.tcl flow/link_slice/cts.tcl flow/lib/cts_repair.tcl \
+  flow/lib/clock_report.tcl flow/lib/timing_summary.tcl flow/lib/report.tcl flow/lib/floorplan.tcl
+SLICE_FINAL_SCRIPTS = flow/lib/final_timing.tcl flow/lib/clock_report.tcl flow/lib/timing_summary.tcl \
+  flow/lib/report.tcl
+settings_below = sed -n '/^\# $(2)$$/,$$p' $(1)
+
+.PHONY: slice-cts slice-global-route slice-route slice-final
+
+slice-cts: $(SLICE_CTS_AFTER)
+	@test -f $(SLICE_RESULTS)/3_place.odb || { echo "slice-cts: no placed database"; exit 1; }
+	$(call run_stage,slice-$(SLICE_VARIANT)-cts,$(SLICE_PLACE_INPUT); \
+	  $(call settings_between,$(SLICE_CONFIG),clock tree,routing); sha256sum $(SLICE_CTS_SCRIPTS),\
+	  $(SLICE_RESULTS)/4_cts.odb,\
+	  rm -f $(SLICE_RESULTS)/4_cts.odb && \
+	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-4_1_cts do-4_cts)
+	@cat $(SLICE_REPORTS)/4_clock_tree.txt $(SLICE_REPORTS)/4_sram_clocks.txt
+	@head -9 $(SLICE_REPORTS)/4_cts_timing.txt
+
+slice-global-route: slice-cts
+	$(call run_stage,slice-$(SLICE_VARIANT)-global-route,cat $(SLICE_STAMP)-cts; \
+	  $(call settings_between,$(SLICE_CONFIG),routing,final),\
+	  $(SLICE_RESULTS)/5_1_grt.odb,\
+	  rm -f $(SLICE_RESULTS)/5_1_grt.odb && \
+	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt)
+
+slice-route: slice-global-route
+	$(call run_stage,slice-$(SLICE_VARIANT)-route,cat $(SLICE_STAMP)-global-route,\
+	  $(SLICE_RESULTS)/5_route.odb,\
+	  rm -f $(SLICE_RESULTS)/5_route.odb && \
+	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The GDS is merged by the platform's klayout script, with the SRAMs as
+# empty cells, since the kit has no layout for them.
+slice-final: slice-route
+	$(call run_stage,slice-$(SLICE_VARIANT)-final,cat $(SLICE_STAMP)-route; \
+	  $(call settings_below,$(SLICE_CONFIG),final); sha256sum $(SLICE_FINAL_SCRIPTS),\
+	  $(SLICE_RESULTS)/6_final.gds,\
+	  rm -f $(SLICE_RESULTS)/6_final.gds && \
+	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(SLICE) do-gds)
+	@head -12 $(SLICE_REPORTS)/6_final_timing.txt
+
 # Views of the slice for the top, one corner a session. Until the slice is
 # routed they come from its placed database and are estimates. The stage
 # hashes the database itself, so any later slice database gives new views.

@@ -71,10 +71,24 @@ export SPARE_AREA_PCT = 3.2
 export SPARE_CLUSTERS = u_decision.* u_selector.* u_registers.*
 
 # clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+# SRAM clock pins are clocked this many ps before the registers that
+# drive them, so that the SRAMs' 50 ps hold is met by skew and not by
+# delay buffers.
+export SRAM_CLOCK_ADVANCE = 30
 export HOLD_SLACK_MARGIN = 10
+export CTS_REPAIR_ENDPOINTS = 8000
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# Repair at global route is left out while the netlist misses setup on
+# thousands of endpoints. Hold was repaired after the tree with a 10 ps
+# margin.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final
+export POST_FINAL_REPORT_TCL = $(REPO)/flow/lib/final_timing.tcl
