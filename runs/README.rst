@@ -130,6 +130,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 49,128 cells, 9,187 um2 (3.21% spares)
 
+   * - ``slice-cts-1``
+     - 871c08d (RTL), back-end stages of 1a4ecfa, on the databases of ``slice-place-4`` and ``slice-place-6``
+     - ``link_slice``
+     - clock tree with hold repair, global route (first database only)
+     - -291 and -227
+     - -467 and -157
+     - -28 and -26 (FF), 15,738 and 15,945 hold buffers
+     - 0 (first database)
+     - not finished
+     - skew 120 ps at SS, 77 to 83 ps at FF
+
 Records
 -------
 
@@ -145,3 +156,4 @@ Records
    slice_place_4
    slice_place_5
    top_place_3
+   slice_cts_1
