@@ -222,6 +222,6 @@ with their registers or an enable one cycle earlier. The skew of 77 to 83
 ps at FF puts most of the hold buffers on scan shift paths, so the chains
 should be stitched again after the tree and the tree built tighter. The
 SRAM advance at SS is up to three times the 30 ps asked for at FF, which
-the write data pins pay. Detailed routing of the first trial was still in
-its first pass when this record was written, so no DRC count, routed
-timing, GDS or ``signoff run`` comes from these trials.
+the write data pins pay. Detailed routing of the first trial ended in its
+first pass (at 90%, 26,031 violations, 38 GB) without a result, so no DRC
+count, routed timing, GDS or ``signoff run`` comes from these trials.
