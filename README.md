@@ -44,7 +44,8 @@ change; the slice is being placed again with it.
 | top cells | 36,000 in the limits | 49,128 placed with 2,295 spare cells | `top-place-3` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of cd95c36 |
 | scan shift | every chain flushes | 4 chains of 4,630 and 4,631 flops pass on the placed slice with spares (spare flops join no chain) | `make scan-sim` on `slice-place-6` |
-| clock tree, routing, GDS, IR drop, DRC, LVS | | not run yet on the current placement | |
+| slice clock tree | SRAM clocks about 30 ps ahead, hold buffers recorded | 120 ps skew at SS; SRAM advance -12 to 46 ps at FF; 15,945 hold buffers; setup -227 ps after the tree | `slice-cts-1` on `slice-place-6` |
+| routing, GDS, IR drop, DRC, LVS | | global route of the slice without overflow (trial); nothing else run | `slice-cts-1` |
 
 Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
@@ -59,13 +60,17 @@ include coverage.
 
 Open, in order of weight:
 
-- Clock trees, routing and GDS. The slice's tree has to clock its nine
-  SRAMs about 30 ps ahead of the registers that drive them; the first
-  trials on the `slice-place-4` database gave 120 ps of skew at SS and
-  15,738 hold buffers, which is not usable yet. The top's trunk along the
-  spine waits for the slice's insertion delay. `make signoff` runs the
-  flow to GDS through `slice-final` and `top-final`, which do not exist
-  yet, so it fails at those parts today. No full `signoff run`, IR drop,
+- Clock trees, routing and GDS. The slice's back-end stages exist
+  (`slice-cts`, `slice-global-route`, `slice-route`, `slice-final`), with
+  the SRAM clock pins hung on the register tree ahead of their registers.
+  Their trials (`slice-cts-1`) gave 120 ps of skew at SS, about 15,900 hold
+  buffers (most on scan shift paths) and -227 ps of setup after the tree
+  on the repaired placement, worst at the write buffers' entry clock
+  gates, whose clock arrives about 210 ps before their registers'. Global
+  route had no overflow; detailed route did not finish (38 GB at 90% of
+  its first pass). The top's trunk along the spine waits for the slice's
+  insertion delay, and `top-cts` to `top-final` are not written, so
+  `make signoff` fails at `top-final`. No full `signoff run`, IR drop,
   DRC or LVS has run.
 - Slice size. 132,338 synthesized cells against the limits' bar of 69,000
   (1.5 times 46,000) and the customer's estimate of 23,000, with QUEUES at
@@ -133,7 +138,8 @@ the target). `build/` holds every output and is not committed.
 | `make top-place` | the same for `fabric_ingress` with the slices as blocks |
 | `make targets-check`, `make targets-check-test` | final-stage targets of both levels (utilization, outline, SLVT, spares, channels, pins, chains), and its bad-input cases |
 | `make flat-timing`, `make flat-timing-test` | flat timing of the top with all eight slice copies (SS setup, FF hold, both modes), and its bad-input cases |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at both levels and every own check; fails today at `slice-final` and `top-final`, which are not written yet |
+| `make slice-cts`, `make slice-route`, `make slice-final` | clock tree, routing, final database and GDS of `link_slice` (`SLICE_TAKE_PLACE=1` starts from a copied-in placed database) |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at both levels and every own check; fails today at `top-final`, which is not written yet |
 
 `make test` runs `signoff run --only lock,design,bench` at both levels and
 `--only coverage` and `--only mutants` at the top, the flow of `link_slice` through global
