@@ -141,6 +141,17 @@ estimates. The records beside this file give the cause and the fix.
      - not finished
      - skew 120 ps at SS, 77 to 83 ps at FF
 
+   * - ``slice-place-7``
+     - 13226b6 (RTL), flow of 1a4ecfa
+     - ``link_slice``
+     - placement with setup repair and spares, from synthesis
+     - -14.8 (-201 before repair)
+     - -0.74
+     - -8.5 (FF, before the tree)
+     - not routed
+     - not routed
+     - 138,463 cells, 18,446 um2 (3.20% spares), 54.2% in 151.2 x 302.4 um
+
 Records
 -------
 
@@ -157,3 +168,4 @@ Records
    slice_place_5
    top_place_3
    slice_cts_1
+   slice_place_7

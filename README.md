@@ -7,9 +7,9 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_place5.png" width="150" alt="link_slice after placement (run slice-place-5)">
+<img src="runs/link_slice_place7.png" width="150" alt="link_slice after placement (run slice-place-7)">
 
-*`link_slice` after placement, run `slice-place-5`: four macro columns, two channels, inner edge south, spare cells in green.*
+*`link_slice` after placement, run `slice-place-7`: four macro columns, two channels, inner edge south, spare cells in green.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
@@ -24,8 +24,9 @@ the table, at the commits given there; the runs table in `runs/` has the
 rest. Placed figures use the SRAMs' typical-only timing views with a 10%
 derate, so they are estimates. The RTL is frozen at 6077d29, with one
 change since for a failing test (13226b6, see the specification, RTL
-freeze). The placed figures of both levels come from the RTL before that
-change; the slice is being placed again with it.
+freeze). The placed figures come from the RTL before that
+change for the top (`top-place-3`, against views of `slice-place-6`) and
+from 13226b6 for the slice (`slice-place-7`).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -35,11 +36,11 @@ change; the slice is being placed again with it.
 | bench runs | all pass, under 40 s together | 12 of 12 pass; 64 s on a loaded machine, not yet timed on a quiet one (the first eleven took about 27 s before `merges` grew) | `make -f tb/tb.mk bench`, 13226b6 |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 and 15 of 20 | `signoff --only mutants`, 13226b6 |
 | coverage (top, in CI) | 90% of lines and branches | 99.78% lines, 99.18% branches | `signoff --only coverage`, 6077d29 |
-| slice setup at SS, placed | WNS within about -47 ps | -1.1 ps, TNS -2.8 ps, 4 failing endpoints (-171 ps before setup repair) | `slice-place-6`, RTL 871c08d, flow 54d37bd |
-| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,338 synthesized (18,521 flops), 138,327 placed with spares | `slice-place-6` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 54.3% with spares | `slice-place-6` |
-| SLVT share | at most 28% of cells | 1.0% in the slice, 0.6% in the top | `slice-place-6`, `top-place-3` |
-| spares | at least 3% of cell area, flops on clock leaves | 3.21% in the slice (616 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-6`, `top-place-3` |
+| slice setup at SS, placed | WNS within about -47 ps | -14.8 ps, TNS -0.74 ns, 149 failing endpoints (-201 ps before setup repair); -1.1 ps at RTL 871c08d (`slice-place-6`) | `slice-place-7`, RTL 13226b6, flow 1a4ecfa |
+| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,446 synthesized, 138,463 placed with spares (19,134 flops) | `slice-place-7` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 54.2% with spares | `slice-place-7` |
+| SLVT share | at most 28% of cells | 1.6% in the slice, 0.6% in the top | `slice-place-7`, `top-place-3` |
+| spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice (614 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-7`, `top-place-3` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -7.5 ps, TNS -53 ps, 12 failing endpoints (-664 ps before setup repair) | `top-place-3`, RTL 6077d29, flow 54d37bd |
 | top cells | 36,000 in the limits | 49,128 placed with 2,295 spare cells | `top-place-3` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of cd95c36 |
