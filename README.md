@@ -52,7 +52,8 @@ Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
 of both levels (QUEUES = 48, eight slices, 72 SRAMs), now frozen; the
 top-level testbench with twelve runs written from the specification,
-passing from zero and random starts and meeting both mutant bars; the constraints of both levels and modes; placement of both
+passing from zero and random starts and meeting both mutant bars; the
+constraints of both levels and modes; placement of both
 levels within the specification's placed bound, with spares; the
 four-state reset simulation and the scan shift simulation; the own
 sign-off checks that `make signoff` runs (final-stage targets, flat
@@ -73,7 +74,7 @@ Open, in order of weight:
   insertion delay, and `top-cts` to `top-final` are not written, so
   `make signoff` fails at `top-final`. No full `signoff run`, IR drop,
   DRC or LVS has run.
-- Slice size. 132,338 synthesized cells against the limits' bar of 69,000
+- Slice size. 132,446 synthesized cells against the limits' bar of 69,000
   (1.5 times 46,000) and the customer's estimate of 23,000, with QUEUES at
   its minimum of 48. The queue table (48 queues of state in flops, as the
   requirements ask) and the four eight-entry write buffers are most of it;
@@ -92,8 +93,10 @@ Open, in order of weight:
   use (2, 100), one needs `pipe_config` on pipe 1, which the interface
   does not define (104), and four change a link fetch or a link write in
   a way that no run could show at the ports yet (24, 93, 99, 107).
-- Slice utilization is 54.3% with spares against about 52%, inside the
+- Slice utilization is 54.2% with spares against about 52%, inside the
   own check's band of 48 to 56%.
+- The spare flops are scan flops on `clk` but join no chain; an A1 change
+  that uses one leaves it out of scan.
 - The A1 ECO (sticky credit-overflow bit and the new length rule on the
   spares) has not started.
 - `signoff/pending` lists every miss with its figure. There are no `tool:`
