@@ -16,6 +16,33 @@ proc path_cell {master} {
   return [regexp {^(BUF|INV|HB)} $master]
 }
 
+# The chain pins that a net reaches through at most DEPTH buffers and
+# inverters, as {flop ITERM INVERTERS} or {port BTERM INVERTERS}. Setup
+# repair can put the next SI behind one branch of a buffered QN net.
+proc chain_sinks {net port_out depth} {
+  set sinks {}
+  if {[lsearch -exact [$net getBTerms] $port_out] >= 0} {
+    lappend sinks [list port $port_out 0]
+  }
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDF* $master]} {
+      lappend sinks [list flop $iterm 0]
+    } elseif {$depth > 0 && [path_cell $master] && [$iterm isInputSignal]} {
+      set invert [string match INV* $master]
+      foreach output [[$iterm getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach sink [chain_sinks [$output getNet] $port_out [expr {$depth - 1}]] {
+          lassign $sink kind term count
+          lappend sinks [list $kind $term [expr {$count + $invert}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
 proc trace_chain {block chain} {
   set port_out [$block findBTerm "scan_out\[$chain\]"]
   set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -30,51 +57,27 @@ proc trace_chain {block chain} {
     if {$net eq "NULL"} {
       return "chain $chain: broken after $flops flops (pin without a net)"
     }
-    if {[lsearch -exact [$net getBTerms] $port_out] >= 0} {
-      return "chain $chain: length $flops inversions $inversions"
-    }
     if {[dict exists $seen [$net getName]]} {
       return "chain $chain: loops back after $flops flops at net [$net getName]"
     }
     dict set seen [$net getName] 1
 
-    set next {}
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && [string match SDF* [$master getName]]} {
-        lappend next [list flop $iterm]
-      } elseif {[path_cell [$master getName]] && [$iterm isInputSignal]} {
-        lappend next [list path $iterm]
-      }
-    }
-    set flops_next [lsearch -all -inline -index 0 $next flop]
-    if {[llength $flops_next] > 1} {
-      return "chain $chain: forks after $flops flops at net [$net getName]"
-    }
-    if {[llength $flops_next] == 1} {
-      set inst [[lindex $flops_next 0 1] getInst]
-      incr flops
-      incr inversions
-      set net [[$inst findITerm QN] getNet]
-      continue
-    }
-
-    # only a buffer or inverter carries the chain on
-    set path_next [lsearch -all -inline -index 0 $next path]
-    if {[llength $path_next] != 1} {
+    set sinks [chain_sinks $net $port_out 8]
+    if {[llength $sinks] == 0} {
       return "chain $chain: broken after $flops flops at net [$net getName]"
     }
-    set inst [[lindex $path_next 0 1] getInst]
-    if {[string match INV* [[$inst getMaster] getName]]} {
-      incr inversions
+    if {[llength $sinks] > 1} {
+      return "chain $chain: forks after $flops flops at net [$net getName]"
     }
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
+    lassign [lindex $sinks 0] kind term count
+    incr inversions $count
+    if {$kind eq "port"} {
+      return "chain $chain: length $flops inversions $inversions"
     }
+    set inst [$term getInst]
+    incr flops
+    incr inversions
+    set net [[$inst findITerm QN] getNet]
   }
 }
 
