@@ -63,4 +63,13 @@ selector. Both runs are within the specification's placed bound (about
 -47 ps). The write data pins will lose about 30 ps more to the SRAMs' early
 clocks once the tree is built (see ``slice-cts-1``).
 
+The scan shift check first failed on this database, on chain 2: its
+netlist trace stopped at ``g_buffer[2].u_write_buffer.captured[227]``,
+whose QN net setup repair had split over two buffers, one to the logic and
+one to the next SI, while the simulation saw the chain shift through all
+4,630 flops. The trace now looks through the buffer tree (46c1277), and all
+four chains of 4,630 flops pass; the cut-chain case still fails. The
+final-stage targets check passes: utilization 54.2%, SLVT 1.6%, spares
+3.20% with all 614 spare flops on ``clk``.
+
 Not checked in this run: the clock tree, routing and IR drop.
