@@ -212,6 +212,23 @@ placement's:
    g_buffer[3].u_write_buffer.g_entry[5].u_entry_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1089.94 1300.44 -210.50 (VIOLATED)
    u_bank0.u_high/wd_in[83] (fakeram_256x128) 1197.67 1323.32 -125.66 (VIOLATED)
 
+A trial before hold repair
+--------------------------
+
+A scratch session on the ``slice-place-6`` database tried the first two of
+those fixes before any repair: each entry clock gate cloned once for every
+32 registers that lie together and placed among them (44 gates became
+360), the SRAM pins chosen on the worse of their SS and FF misses, and the
+chains stitched again after the tree in 6 ps bins of FF arrival. Skew fell
+to 106.5 ps at SS and 70.6 ps at FF, the worst gate clock came 98 ps
+(median 78) ahead of its registers instead of about 210, and the SRAM
+advance at FF fell between 8.9 and 22.8 ps (16.8 to 48.2 at SS). But setup
+before repair was -400 ps (TNS -215 ns), worst at the clones' own enable
+and ``test_mode`` pins, which reached eight clones each without a buffer,
+and hold before repair was -44 ps at FF and -61 ps at SS. The full stage
+with repair did not finish in the session, so these scripts are not in the
+flow.
+
 Next
 ----
 
