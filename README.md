@@ -33,7 +33,7 @@ from 13226b6 for the slice (`slice-place-7`).
 | throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 13226b6 |
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 13226b6 |
 | credit return to first beat | at most 9 cycles | 8 | bench `latency`, 13226b6 |
-| bench runs | all pass, under 40 s together | 12 of 12 pass; 64 s on a loaded machine, not yet timed on a quiet one (the first eleven took about 27 s before `merges` grew) | `make -f tb/tb.mk bench`, 13226b6 |
+| bench runs | all pass, under 40 s together | 12 of 12 pass, in 51 s together at a load of about 2 (the first eleven 41 s); over the 40 s aim | `make -f tb/tb.mk bench`, 13226b6 |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 and 15 of 20 | `signoff --only mutants`, 13226b6 |
 | coverage (top, in CI) | 90% of lines and branches | 99.78% lines, 99.18% branches | `signoff --only coverage`, 6077d29 |
 | slice setup at SS, placed | WNS within about -47 ps | -14.8 ps, TNS -0.74 ns, 149 failing endpoints (-201 ps before setup repair); -1.1 ps at RTL 871c08d (`slice-place-6`) | `slice-place-7`, RTL 13226b6, flow 1a4ecfa |
@@ -97,6 +97,9 @@ Open, in order of weight:
   own check's band of 48 to 56%.
 - The spare flops are scan flops on `clk` but join no chain; an A1 change
   that uses one leaves it out of scan.
+- The twelve bench runs take 51 s together, over the 40 s aim; the
+  `merges` and `refill` cases that caught three mutants and the allocator
+  fault added about 10 s.
 - The A1 ECO (sticky credit-overflow bit and the new length rule on the
   spares) has not started.
 - `signoff/pending` lists every miss with its figure. There are no `tool:`
