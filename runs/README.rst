@@ -152,6 +152,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 138,463 cells, 18,446 um2 (3.20% spares), 54.2% in 151.2 x 302.4 um
 
+   * - ``top-place-4``
+     - 6077d29 (top RTL), flow of 1a4ecfa, slice views from ``slice-place-7`` (13226b6)
+     - ``fabric_ingress``
+     - placement with setup repair and spares (``make top-place`` from scratch)
+     - +0.4 (func; -668 before repair)
+     - 0
+     - -9.0 (FF, before the tree)
+     - not routed
+     - not routed
+     - 49,127 cells, 9,185 um2 (3.21% spares)
+
 Records
 -------
 
@@ -169,3 +180,4 @@ Records
    top_place_3
    slice_cts_1
    slice_place_7
+   top_place_4

@@ -24,9 +24,8 @@ the table, at the commits given there; the runs table in `runs/` has the
 rest. Placed figures use the SRAMs' typical-only timing views with a 10%
 derate, so they are estimates. The RTL is frozen at 6077d29, with one
 change since for a failing test (13226b6, see the specification, RTL
-freeze). The placed figures come from the RTL before that
-change for the top (`top-place-3`, against views of `slice-place-6`) and
-from 13226b6 for the slice (`slice-place-7`).
+freeze). The placed figures of both levels come from that RTL
+(`slice-place-7`, and `top-place-4` against its views).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -39,10 +38,10 @@ from 13226b6 for the slice (`slice-place-7`).
 | slice setup at SS, placed | WNS within about -47 ps | -14.8 ps, TNS -0.74 ns, 149 failing endpoints (-201 ps before setup repair); -1.1 ps at RTL 871c08d (`slice-place-6`) | `slice-place-7`, RTL 13226b6, flow 1a4ecfa |
 | slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,446 synthesized, 138,463 placed with spares (19,134 flops) | `slice-place-7` |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 54.2% with spares | `slice-place-7` |
-| SLVT share | at most 28% of cells | 1.6% in the slice, 0.6% in the top | `slice-place-7`, `top-place-3` |
-| spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice (614 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-7`, `top-place-3` |
-| top setup at SS, placed (func) | WNS within about -47 ps | -7.5 ps, TNS -53 ps, 12 failing endpoints (-664 ps before setup repair) | `top-place-3`, RTL 6077d29, flow 54d37bd |
-| top cells | 36,000 in the limits | 49,128 placed with 2,295 spare cells | `top-place-3` |
+| SLVT share | at most 28% of cells | 1.6% in the slice, 0.6% in the top | `slice-place-7`, `top-place-4` |
+| spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice (614 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-7`, `top-place-4` |
+| top setup at SS, placed (func) | WNS within about -47 ps | +0.4 ps, no failing endpoint (-668 ps before setup repair); -7.5 ps in `top-place-3` | `top-place-4`, slice views of 13226b6, flow 1a4ecfa |
+| top cells | 36,000 in the limits | 49,127 placed with 2,295 spare cells | `top-place-4` |
 | four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of 220e208 |
 | scan shift | every chain flushes | 4 chains of 4,630 flops pass on the placed slice with spares (spare flops join no chain); the bad-input cases still fail | `make scan-sim`, `make scan-sim-test` on `slice-place-7` |
 | slice clock tree | SRAM clocks about 30 ps ahead, hold buffers recorded | 120 ps skew at SS; SRAM advance -12 to 46 ps at FF; 15,945 hold buffers; setup -227 ps after the tree | `slice-cts-1` on `slice-place-6` |
