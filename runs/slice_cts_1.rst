@@ -226,7 +226,7 @@ advance at FF fell between 8.9 and 22.8 ps (16.8 to 48.2 at SS). But setup
 before repair was -400 ps (TNS -215 ns), worst at the clones' own enable
 and ``test_mode`` pins, which reached eight clones each without a buffer,
 and hold before repair was -44 ps at FF and -61 ps at SS. The full stage
-with repair did not finish in the session, so these scripts are not in the
+with repair did not finish, so these scripts are not in the
 flow.
 
 Next
