@@ -42,7 +42,7 @@ freeze). The placed figures of both levels come from that RTL
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice (614 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-7`, `top-place-4` |
 | top setup at SS, placed (func) | WNS within about -47 ps | +0.4 ps, no failing endpoint (-668 ps before setup repair); -7.5 ps in `top-place-3` | `top-place-4`, slice views of 13226b6, flow 1a4ecfa |
 | top cells | 36,000 in the limits | 49,127 placed with 2,295 spare cells | `top-place-4` |
-| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of 220e208 |
+| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of 80b992c |
 | scan shift | every chain flushes | 4 chains of 4,630 flops pass on the placed slice with spares (spare flops join no chain); the bad-input cases still fail | `make scan-sim`, `make scan-sim-test` on `slice-place-7` |
 | slice clock tree | SRAM clocks about 30 ps ahead, hold buffers recorded | 120 ps skew at SS; SRAM advance -12 to 46 ps at FF; 15,945 hold buffers; setup -227 ps after the tree | `slice-cts-1` on `slice-place-6` |
 | routing, GDS, IR drop, DRC, LVS | | global route of the slice without overflow (trial); nothing else run | `slice-cts-1` |
@@ -103,9 +103,9 @@ Open, in order of weight:
   spares) has not started.
 - `signoff/pending` lists every miss with its figure. There are no `tool:`
   rows.
-- CI took 18 minutes for 220e208 in a clean clone (12 of 12 passed), with
-  other runs on the machine; the top's mutant check (17 minutes) is the
-  longest step.
+- CI took 15 minutes for 80b992c in a clean clone (12 of 12 passed), with
+  little else on the machine, and 18 minutes for 220e208 beside a
+  placement run; the top's mutant check is the longest step.
 
 ## Layout of the repository
 
@@ -153,6 +153,6 @@ the target). `build/` holds every output and is not committed.
 placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, and the tests of the project's own checks. It prints one line
-per step and a closing `tests: N passed, M failed`. It took 18 minutes
-on this machine for 220e208 (12 of 12 passed). `make scan-sim-test` takes about 7 minutes and
+per step and a closing `tests: N passed, M failed`. It took 15 minutes
+on this machine for 80b992c (12 of 12 passed). `make scan-sim-test` takes about 7 minutes and
 is not part of it; it was seen to fail on its broken chain.
