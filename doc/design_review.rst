@@ -261,3 +261,16 @@ from our own work.
        from the list through the cache while the counter still runs.
      - ``refill`` run (fails on the earlier RTL at 7,317 ns in slice 0);
        allocator assertion "no page in the cache when one is needed"
+   * - 24
+     - Bits 31:18 of every slice's ``cfg_rdata`` are constant, since no
+       slice register is wider than 18 bits. The 112 door registers that
+       took them captured constants, served no function, and read as
+       unconstrained endpoints in the top's early check with the slice's
+       timing views.
+     - low
+     - The doors take bits 17:0 alone and answer 0 in bits 31:18, which
+       the specification now states for the slice's ``cfg_rdata``. The
+       registers are gone from the top's netlist, so no exception is
+       needed.
+     - ``config`` run (every register read back through the status
+       stream); the top's early check with the slice's views

@@ -86,7 +86,9 @@ edge.
    * - ``cfg_rvalid``, ``cfg_rdata``
      - out
      - 1, 32
-     - answer two cycles after ``cfg_valid``, read data (0 for a write)
+     - answer two cycles after ``cfg_valid``, read data (0 for a write).
+       Every slice register fits in bits 17:0, so bits 31:18 are always 0
+       and the door registers take only bits 17:0
    * - ``adapter_*``
      - 
      - 

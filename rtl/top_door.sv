@@ -76,11 +76,13 @@ module top_door #(
   end
 
   // Marks and answer
+  // A slice answers in bits 17:0 and holds the rest at zero, so those bits
+  // are not captured here.
   always_ff @(posedge clk) begin
     feed_sop <= select_sop;
     feed_eop <= select_eop;
     feed_abort <= select_abort;
-    answer_data <= cfg_rdata;
+    answer_data <= {14'd0, cfg_rdata[17:0]};
   end
 
   // Configuration bus

@@ -62,3 +62,8 @@ min = 800.0
 [[goal]]
 figure = "bench_credit_to_beat_cycles"
 max = 9.0
+
+# outline at RTL freeze: 686.448 x 743.04 um, eight slices in two rows on the spine
+[[goal]]
+figure = "die_area_um2"
+max = 510059.0

@@ -1,7 +1,7 @@
 # Link slice, from the specification
 kind = "block"
 kit = "asap7"
-cells = 46000
+cells = 266000
 
 [limits]
 ir_drop_pct = 1.2
@@ -27,3 +27,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 151.2 x 302.4 um, about 1:2 at 52% with spares
+[[goal]]
+figure = "die_area_um2"
+max = 45723.0
