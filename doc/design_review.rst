@@ -219,12 +219,18 @@ from our own work.
        credit, then returns of 15; the link idles one cycle with credit 15
        and bytes queued.
      - medium
-     - Open. Either the fetch of the page after next must start earlier,
-       or the interface must name this idle cycle as a second exception
-       beside the bank buffers. The bench's burst rounds keep one-beat
-       cells inside the head page until that is decided.
-     - not yet in the bench (the case fails the idle check and the burst
-       check of the ``cells`` run)
+     - Each queue keeps a third page after its head page. The link of the
+       page after next is fetched once the queued bytes reach past that
+       page, so the third page is known before the head moves into the
+       next page, and the move takes it into the page after next. A link
+       arrives four cycles after the charge that asks for it, which is why
+       the fetch has to start before the move. The credit loop and the
+       latency are unchanged. The A1 ECO script must follow (see the
+       specification, A1 stepping).
+     - not yet in the bench. On a slice alone the example idles for two
+       cycles before the change and none after. Of 140 variants (0 to 22
+       returns of one credit, head offsets from 4 to 124, one to four
+       queues), 37 idled for one to three cycles before and none after
    * - 21
      - Top floorplan: with all 36 scan ports on the west edge, as the plan
        draws them, the chains of the east slices cross about 600 um of

@@ -195,6 +195,18 @@ slice-final: slice-route
 	  $(SLICE) do-gds)
 	@head -12 $(SLICE_REPORTS)/6_final_timing.txt
 
+# Setup slack of the length and credit loop at SS, on any slice database
+SLICE_LOOP_ODB ?= $(SLICE_RESULTS)/6_final.odb
+
+.PHONY: slice-loop
+slice-loop:
+	@test -f $(SLICE_LOOP_ODB) || { echo "slice-loop: no slice database $(SLICE_LOOP_ODB)"; exit 1; }
+	$(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack \
+	  LOOP_ODB=$(SLICE_LOOP_ODB) LOOP_SDC=$(CURDIR)/constraints/link_slice.func.sdc \
+	  LOOP_SPEF=$(basename $(SLICE_LOOP_ODB)).spef LOOP_REPORT=$(SLICE_REPORTS)/loop_slack.txt >/dev/null
+	@grep -q "loop report written" $(SLICE_LOGS)/loop_slack.log
+	@cat $(SLICE_REPORTS)/loop_slack.txt
+
 # Views of the slice for the top, one corner a session, from an SDC without
 # set_driving_cell. By default they come from the routed slice and its
 # SPEF. The stage hashes the database itself, so any later slice database

@@ -1,0 +1,59 @@
+# Setup slack of the slice's length and credit loop at the slow corner
+foreach library [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $library
+}
+read_db $::env(LOOP_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(LOOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LOOP_SPEF)] && [file exists $::env(LOOP_SPEF)]} {
+  read_spef $::env(LOOP_SPEF)
+  set parasitics "extracted ($::env(LOOP_SPEF))"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# Functional mode, as sign-off times it
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
+
+# The loop closes on the credit register. Paths that leave it also decide
+# the length charged, so both ends are reported.
+set credit {}
+foreach cell [get_cells -quiet u_decision.credit*] {
+  if {[string match {*DF*} [get_property $cell ref_name]] && [string match {u_decision.credit\[*} [get_full_name $cell]]} {
+    lappend credit $cell
+  }
+}
+if {[llength $credit] != 8} {
+  puts "loop: expected 8 credit registers, found [llength $credit]"
+  exit 1
+}
+
+# A path object lives only until the next search, so each is read at once.
+proc worst_path {args} {
+  set path [lindex [find_timing_paths {*}$args -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "loop: no timed path $args"
+    exit 1
+  }
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+lassign [worst_path -to $credit] into_slack into_start into_end
+lassign [worst_path -from $credit] from_slack from_start from_end
+
+set out [open $::env(LOOP_REPORT) w]
+puts $out [format "%-24s %s" parasitics $parasitics]
+puts $out [format "%-24s %.1f" into_credit_ps $into_slack]
+puts $out [format "%-24s %s" into_credit_from $into_start]
+puts $out [format "%-24s %.1f" from_credit_ps $from_slack]
+puts $out [format "%-24s %s" from_credit_to $from_end]
+close $out
+
+report_checks -to $credit -path_delay max -format full_clock_expanded -digits 1
+report_checks -from $credit -path_delay max -format full_clock_expanded -digits 1
+puts "loop report written"
