@@ -20,6 +20,7 @@ estimates. The records beside this file give the cause and the fix.
      - Overflow
      - DRC
      - Area (um2)
+     - Time and peak memory
    * - ``slice-place-1``
      - 009f8a3 (RTL), 1a081f8 (flow)
      - ``link_slice``
@@ -30,6 +31,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 13,664 cells in a 38,818 core
+     - not recorded
 
    * - ``slice-synth-2``
      - 4b4fe4d (RTL)
@@ -41,6 +43,7 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 
      - 28,500 with macros, 63% utilization in the same outline
+     - not recorded
 
    * - ``slice-place-2``
      - 4b4fe4d (RTL), uncommitted flow settings
@@ -52,6 +55,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 146,935 cells, 55.4% in 151.2 x 302.4 um
+     - not recorded
 
    * - ``slice-synth-3``
      - 4a53dde (RTL)
@@ -63,6 +67,7 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 
      - 121,802 cells, 26,050 with macros
+     - not recorded
 
    * - ``top-place-1``
      - 235adbd (RTL and flow), flow fixes of the next commit, slice views from ``slice-place-2``
@@ -74,6 +79,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 7,299 um2 of the top's own cells, 5.5% of the area outside the slices
+     - not recorded
 
    * - ``slice-place-3``
      - b826792 (RTL), flow of 0df80f4
@@ -85,6 +91,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 133,681 cells, 17,944 um2, 52.7% in 151.2 x 302.4 um
+     - not recorded
 
    * - ``top-place-2``
      - top RTL and flow of the next commit, slice views from ``slice-place-2``
@@ -96,6 +103,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 3 failing endpoints; doors fixed under their slices
+     - not recorded
 
    * - ``slice-place-4``
      - 871c08d (RTL), flow of 0df80f4
@@ -107,6 +115,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 133,701 cells, 17,878 um2, 52.5% in 151.2 x 302.4 um
+     - not recorded
 
    * - ``slice-place-5``, ``slice-place-6``
      - 871c08d (RTL), flow of 34a981b, and of 54d37bd with the spare flops clocked
@@ -118,6 +127,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 138,327 cells, 18,475 um2 (3.21% spares), 54.3% in 151.2 x 302.4 um
+     - not recorded
 
    * - ``top-place-3``
      - 6077d29 (RTL), flow of 54d37bd, slice views from ``slice-place-6``
@@ -129,6 +139,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 49,128 cells, 9,187 um2 (3.21% spares)
+     - not recorded
 
    * - ``slice-cts-1``
      - 871c08d (RTL), back-end stages of 1a4ecfa, on the databases of ``slice-place-4`` and ``slice-place-6``
@@ -140,6 +151,7 @@ estimates. The records beside this file give the cause and the fix.
      - 0 (first database)
      - not finished
      - skew 120 ps at SS, 77 to 83 ps at FF
+     - not recorded
 
    * - ``slice-place-7``
      - 13226b6 (RTL), flow of 1a4ecfa
@@ -151,6 +163,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 138,463 cells, 18,446 um2 (3.20% spares), 54.2% in 151.2 x 302.4 um
+     - synthesis 8 min, placement 66 min (global 51), 2.5 GB
 
    * - ``top-place-4``
      - 6077d29 (top RTL), flow of 1a4ecfa, slice views from ``slice-place-7`` (13226b6)
@@ -162,6 +175,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 49,127 cells, 9,185 um2 (3.21% spares)
+     - placement about 60 min (repair 45), 2.3 GB
 
    * - ``slice-cts-2``
      - 13226b6 (RTL), flow of 13c1fd7, on the database of ``slice-place-7``
@@ -173,6 +187,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - skew 117 ps at SS, 74 ps at FF
+     - 77 min at 4 threads (setup repair 53), 3.7 GB
 
    * - ``top-cts-1``
      - flow of 13c1fd7, the placed database of ``top-place-4``, slice views of ``slice-cts-2``
@@ -184,6 +199,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - skew 185 ps at SS, 144 ps at FF
+     - 21 min at 5 threads, 2.6 GB
 
    * - ``slice-route-1``
      - 13226b6 (RTL), flow of a8d5880, on the database of ``slice-cts-2``
@@ -195,6 +211,7 @@ estimates. The records beside this file give the cause and the fix.
      - 0
      - 47,903 after the first pass, 15,467 at 90% of the second
      - 43 GB for the router
+     - global route 24 min, 5.4 GB; detailed route 110 min at 8 threads before the stop, 44 GB
 
    * - ``top-route-1``
      - flow of c56a986, on the database of ``top-cts-1``
@@ -206,6 +223,7 @@ estimates. The records beside this file give the cause and the fix.
      - 0
      - 26,177 after the first pass, 5,386 after the second
      - 22 GB for the router
+     - global route 15 min, 6.0 GB; detailed route 71 min at 12 threads before the stop, 23.9 GB
 
    * - ``slice-eco-a1-1``
      - A1 script on a clock tree database of the A0 netlist, standing in for the routed one
@@ -217,6 +235,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - 474 spare cells reconnected, none added or moved
+     - not recorded
 
 Records
 -------

@@ -14,7 +14,9 @@ fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
 plan's review findings, later findings, and the test or run that covers
-each are in [doc/design_review.rst](doc/design_review.rst). Runs are
+each are in [doc/design_review.rst](doc/design_review.rst). What the chip
+team needs to place, power, clock, reset and test the block, and the
+hand-off views, are in [doc/integration.rst](doc/integration.rst). Runs are
 recorded in [runs/](runs/README.rst).
 
 ## Status
