@@ -11,6 +11,7 @@ all: test
 -include tb/tb.mk
 -include eco/eco.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include model/model.mk
 -include scripts/checks.mk
 

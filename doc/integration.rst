@@ -609,7 +609,10 @@ Hand-off views
 Every view is built by make from the checkout into ``build/``. No view of
 a routed database exists yet at either level, because neither detailed
 route has finished. The A0 paths are given below. The A1 slice uses the
-variant folder ``a1`` in place of ``base``.
+variant folder ``a1`` in place of ``base``. ``make handoff`` gathers the
+views of A0 and A1 at both levels in ``build/handoff/REVISION/LEVEL`` from
+these final results and runs the layer XOR of both levels on them (README,
+Hand-off). So far it has run only on stand-in databases of a few cells.
 
 .. list-table::
    :header-rows: 1
@@ -642,13 +645,16 @@ variant folder ``a1`` in place of ``base``.
        ``_typical.lib``, ``_fast.lib``)
      - latest from the ``slice-cts-2`` database with placement parasitics,
        an estimate
-   * - LEF and Liberty
+   * - LEF and Liberty, slow and fast
      - ``fabric_ingress``
-     - no make target yet
+     - ``make handoff``, one corner per session, with the slice view of the
+       same revision and corner
      - not written
    * - netlist
      - both
-     - the flow's final stage, ``6_final.v`` beside the GDS
+     - the flow's final stage, ``6_final.v`` beside the GDS, and
+       ``make handoff`` from the final database without fillers and tap
+       cells
      - not written
    * - SPEF
      - both
@@ -671,10 +677,12 @@ variant folder ``a1`` in place of ``base``.
      - netlist made on the clock tree database only (``slice-eco-a1-1``),
        not routed or timed
    * - A0 to A1 layer comparison
-     - ``link_slice``
-     - the A1 sign-off configuration's frozen check, which allows changes
-       on V1 to M6 alone, and no make target for a layer XOR yet
-     - not run
+     - both
+     - ``make eco-xor-link_slice`` and ``make eco-xor-fabric_ingress``, an
+       XOR of every layer below M1 (specification, A1 stepping, Layer XOR),
+       and for the slice also the A1 sign-off configuration's frozen check,
+       which allows changes on V1 to M6 alone
+     - not run, no GDS yet. The test cases pass (``make eco-xor-test``)
 
 The SRAM timing views are typical only, so every figure that rests on them
 is an estimate, even on a routed database.

@@ -919,6 +919,53 @@ incremental global routing of the touched nets and detailed routing, then
 the flow's final reports and GDS, as the variant ``a1``. Its sign-off
 configuration is ``signoff/link_slice_a1.toml``.
 
+Layer XOR
+~~~~~~~~~
+
+A1 must leave every layer below M1 as it is in A0. ``eco/layer_xor.py``
+checks this on the GDS of one level. It takes the numbers of the front-end
+layers and V0 by name from the platform's KLayout layer properties (well,
+P_SUB, fin, Gate, Dummy, GCut, Active, Nselect, Pselect, SDT, SLVT, LVT,
+SRAMVT, SRAMDRC, BOUNDARY, LIG, LISD and V0, with every datatype that the
+properties list), and XORs each of them between A0 and A1 in KLayout's deep
+mode, which keeps the hierarchy. A layer number that the properties do not
+name is compared as well. Labels count as small boxes, so a moved label on
+one of these layers fails too. The check fails on any difference, on a
+layer that only one file has, on a missing file or top cell, and when A0
+has no shape below M1 at all.
+
+``make eco-xor-link_slice`` and ``make eco-xor-fabric_ingress`` run it on
+the flow's A0 GDS and the ``a1`` variant's GDS (``XOR_A0_LEVEL`` and
+``XOR_A1_LEVEL`` name other files). The A1 top GDS is the one that
+``make handoff`` merges. ``make eco-xor-test`` builds small GDS pairs with
+KLayout and expects these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - A1 copy
+     - Outcome
+   * - unchanged
+     - pass
+   * - one cell instance moved by one grid step (0.25 nm)
+     - fail
+   * - an M2 wire and a V1 via added
+     - pass
+   * - an M1 label moved
+     - pass
+   * - a LISD label moved
+     - fail
+   * - a V0 shape added
+     - fail
+   * - an Active shape added in a cell
+     - fail
+   * - an SLVT layer that A0 lacks
+     - fail
+   * - no shape below M1 in either file
+     - fail
+   * - missing top cell, GDS or layer properties
+     - fail
+
 Tests
 ~~~~~
 
@@ -1101,6 +1148,174 @@ are flipped so that every port faces the middle of the band. The link RAM
 stands at the east end of the north band with its pins facing west. The
 top grows with the slices, and the floorplan settings of each level hold
 the outline in use.
+
+Build schedule
+--------------
+
+A clean ``make signoff`` has to finish inside one working session of the
+machine that builds it (15 cores, 47 GB, no swap), with time left to look
+at the result, so we aim at six hours for both levels. Memory, not cores,
+sets the order: the slice's detailed route takes about 43 GB whatever its
+thread count, so it runs alone, and nothing else of size can start until
+it ends. The table gives each stage's measured time, threads and peak
+memory, from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Threads
+     - Peak memory (GB)
+     - Run
+   * - slice synthesis and floorplan
+     - 11
+     - 1
+     - 1.4
+     - ``slice-place-7``
+   * - slice placement and repair
+     - 64
+     - 2
+     - 2.5
+     - ``slice-place-7``
+   * - slice tree and repair
+     - 77
+     - 4
+     - 3.7
+     - ``slice-cts-2``
+   * - slice global route
+     - 24
+     - 8
+     - 5.4
+     - ``slice-route-1``
+   * - slice detailed route
+     - see ``slice-route-2``
+     - 12
+     - 44
+     - ``slice-route-2``
+   * - top synthesis and floorplan
+     - 4
+     - 1
+     - 0.9
+     - ``top-place-5``
+   * - top placement and repair
+     - 57
+     - 2
+     - 2.3
+     - ``top-place-5``
+   * - top tree and repair
+     - 21
+     - 5
+     - 2.6
+     - ``top-cts-1``
+   * - top global route
+     - 15
+     - 8
+     - 6.0
+     - ``top-route-1``
+   * - top detailed route
+     - over 71 (unfinished)
+     - 12
+     - 24
+     - ``top-route-1``
+
+The top's synthesis, placement and tree need only the slice's timing views
+and abstract, which the slice gives from its placed and its tree databases,
+so they run beside the slice's tree and routing, with two to four threads.
+The top's detailed route waits for the slice's to end, since the two
+together need about 68 GB, and then runs beside the slice's final stage.
+The top's final stage needs the slice's GDS. The two sign-off runs and the
+project's own checks follow.
+
+Laid end to end the slice's stages take about six hours on their own
+today, so the schedule is over its aim. The stages to shorten are the
+slice's global placement (51 minutes), the setup repair after the tree (53
+minutes) and the detailed route, which is longest where the tree left many
+hold buffers and skew.
+
+Build schedule
+--------------
+
+A clean ``make signoff`` has to finish inside one working session of the
+machine that builds it (15 cores, 47 GB, no swap), with time left to look
+at the result, so we aim at six hours for both levels. Memory, not cores,
+sets the order: the slice's detailed route takes about 43 GB whatever its
+thread count, so it runs alone, and nothing else of size can start until
+it ends. The table gives each stage's measured time, threads and peak
+memory, from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (min)
+     - Threads
+     - Peak memory (GB)
+     - Run
+   * - slice synthesis and floorplan
+     - 11
+     - 1
+     - 1.4
+     - ``slice-place-7``
+   * - slice placement and repair
+     - 64
+     - 2
+     - 2.5
+     - ``slice-place-7``
+   * - slice tree and repair
+     - 77
+     - 4
+     - 3.7
+     - ``slice-cts-2``
+   * - slice global route
+     - 24
+     - 8
+     - 5.4
+     - ``slice-route-1``
+   * - slice detailed route
+     - see ``slice-route-2``
+     - 12
+     - 44
+     - ``slice-route-2``
+   * - top synthesis and floorplan
+     - 4
+     - 1
+     - 0.9
+     - ``top-place-5``
+   * - top placement and repair
+     - 57
+     - 2
+     - 2.3
+     - ``top-place-5``
+   * - top tree and repair
+     - 21
+     - 5
+     - 2.6
+     - ``top-cts-1``
+   * - top global route
+     - 15
+     - 8
+     - 6.0
+     - ``top-route-1``
+   * - top detailed route
+     - over 71 (unfinished)
+     - 12
+     - 24
+     - ``top-route-1``
+
+The top's synthesis, placement and tree need only the slice's timing views
+and abstract, which the slice gives from its placed and its tree databases,
+so they run beside the slice's tree and routing, with two to four threads.
+The top's detailed route waits for the slice's to end, since the two
+together need about 68 GB, and then runs beside the slice's final stage.
+The top's final stage needs the slice's GDS. The two sign-off runs and the
+project's own checks follow.
+
+Laid end to end the slice's stages take about six hours on their own
+today, so the schedule is over its aim. The stages to shorten are the
+slice's global placement (51 minutes), the setup repair after the tree (53
+minutes) and the detailed route, which is longest where the tree left many
+hold buffers and skew.
 
 RTL freeze
 ----------

@@ -173,3 +173,26 @@ slice-a1-synth:
 	$(SLICE_A1) NUM_CORES=$(ECO_A1_THREADS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_A1_BUILD)/rtl/,$(notdir $(SLICE_RTL)))" \
 	  do-yosys-canonicalize do-yosys
+
+# Layer XOR below M1 between the A0 and A1 GDS of each level. The A1 top is
+# the A0 top merged with the A1 slice (make handoff builds it).
+XOR_A0_link_slice ?= $(ECO_A1_BASE)/6_final.gds
+XOR_A1_link_slice ?= $(ECO_A1_RESULTS)/6_final.gds
+XOR_A0_fabric_ingress ?= build/flow/fabric_ingress/results/asap7/fabric_ingress/base/6_final.gds
+XOR_A1_fabric_ingress ?= build/flow/fabric_ingress/results/asap7/fabric_ingress/a1/6_final.gds
+XOR_LOGS := build/eco/layer_xor
+
+.PHONY: eco-xor eco-xor-link_slice eco-xor-fabric_ingress eco-xor-test
+
+eco-xor: eco-xor-link_slice eco-xor-fabric_ingress
+
+eco-xor-link_slice eco-xor-fabric_ingress: eco-xor-%:
+	@mkdir -p $(XOR_LOGS)
+	@test -n "$(PYTHON_EXE)" || { echo "$@: PYTHON_EXE is not set"; exit 1; }
+	@status=0; \
+	$(PYTHON_EXE) eco/layer_xor.py $(XOR_A0_$*) $(XOR_A1_$*) $* > $(XOR_LOGS)/$*.log 2>&1 || status=$$?; \
+	cat $(XOR_LOGS)/$*.log; \
+	exit $$status
+
+eco-xor-test:
+	PYTHON_EXE=$(PYTHON_EXE) bash tests/cases/layer_xor/run.sh

@@ -25,4 +25,10 @@ write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEW_DIR)/$:
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# Hand-off netlist, without fillers and taps as in the flow's own
+if {[info exists ::env(VIEW_VERILOG)]} {
+  source $::env(SCRIPTS_DIR)/util.tcl
+  write_verilog -remove_cells [find_physical_only_masters] $::env(VIEW_VERILOG)
+}
 puts "views written for $corner"

@@ -1,0 +1,5 @@
+create_clock -name clk -period 941 [get_ports clk]
+set_input_delay 200 -clock clk [get_ports d]
+set_output_delay 200 -clock clk [get_ports q]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports d]
+set_load 4 [all_outputs]

@@ -126,7 +126,7 @@ Open, in order of weight:
 | `rtl/` | SystemVerilog of `fabric_ingress` (top) and `link_slice` (hardened partition) |
 | `tb/` | top-level testbench and SRAM simulation models |
 | `model/` | Python reference model and case generator, Murphi protocol models, write buffer search |
-| `eco/` | the A1 stepping's RTL patch, its make targets and the check of its length rule |
+| `eco/` | the A1 stepping's RTL patch, ECO script, make targets, the check of its length rule and the layer XOR |
 | `tests/cases/` | generated bench inputs and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
 | `flow/` | Tcl flow library and per-level settings on top of OpenROAD-flow-scripts |
@@ -162,6 +162,8 @@ the target). `build/` holds every output and is not committed.
 | `make slice-views` | LEF and Liberty of the slice for the top, one corner a session, from the routed slice (`SLICE_VIEW_ODB=` names another database) |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
+| `make eco-xor`, `make eco-xor-test` | XOR of every layer below M1 between the A0 and A1 GDS of each level, and its cases |
+| `make handoff`, `make handoff-test` | the hand-off views of A0 and A1 at both levels, and its run on stand-in databases |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` at both levels and every own check |
 
 `make test` runs `signoff run --only lock,design,bench` at both levels and
@@ -172,3 +174,32 @@ simulation, the A1 bench runs, and the tests of the project's own checks. It pri
 per step and a closing `tests: N passed, M failed`. It took 20 minutes
 on this machine for c56a986 (13 of 13 passed) beside a routing run. `make scan-sim-test` takes about 7 minutes and
 is not part of it; it was seen to fail on its broken chain.
+
+## Hand-off
+
+`make handoff` writes the views of both revisions and both levels to
+`build/handoff/REVISION/LEVEL` (`A0` or `A1`, `link_slice` or
+`fabric_ingress`), and then runs the layer XOR of each level on the GDS
+that it handed off, with its log in `build/handoff/layer_xor`. It reads the
+final results of the flow and stops with the name of the first input that
+is missing. It does not build them.
+
+| file | contents | taken from |
+|---|---|---|
+| `LEVEL.gds` | layout | the flow's `6_final.gds` |
+| `LEVEL.lef` | abstract, with each occupied layer obstructed | `write_abstract_lef` on `6_final.odb` |
+| `LEVEL_slow.lib`, `LEVEL_fast.lib` | timing model at SS and FF, one corner an OpenROAD session | `write_timing_model` on `6_final.odb` with `6_final.spef` |
+| `LEVEL.v` | netlist without fillers and tap cells | `write_verilog` on `6_final.odb` |
+| `LEVEL.spef` | parasitics | the flow's `6_final.spef` |
+| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of each mode | `constraints/` |
+
+The A1 slice comes from the `a1` variant that `make slice-a1` builds. A1
+changes nothing in the top, so the A1 top is the A0 top's database and
+parasitics, timed against the A1 slice's Liberty of the same corner. Its
+GDS is merged again from the A0 top's DEF with the A1 slice GDS, as the
+top's `a1` variant. The Liberty views use the SRAMs' typical-only models,
+so their SRAM arcs are estimates at both corners.
+
+No routed database exists yet, so `make handoff` has only run on stand-in
+databases of a few cells (`make handoff-test`), which check the plumbing
+and not the views of the real design.
