@@ -237,6 +237,19 @@ estimates. The records beside this file give the cause and the fix.
      - 474 spare cells reconnected, none added or moved
      - not recorded
 
+   * - ``top-place-5``
+     - b8e303e (top RTL), flow of c5b89e4, slice views of ``slice-cts-2``
+     - ``fabric_ingress``
+     - placement with setup repair and spares (``make top-place`` from scratch)
+     - -1.5 (func)
+     - -0.003
+     - -8.6 (FF, before the tree)
+     - not routed
+     - not routed
+     - 48,694 cells (3.20% spares)
+     - synthesis and floorplan 4 min, placement 65 min (repair 50) at 2 threads, 2.3 GB
+
+
 Records
 -------
 
@@ -260,3 +273,4 @@ Records
    slice_route_1
    top_route_1
    slice_eco_a1_1
+   top_place_5
