@@ -1220,12 +1220,19 @@ memory, from the runs named.
      - ``top-route-1``
 
 The top's synthesis, placement and tree need only the slice's timing views
-and abstract, which the slice gives from its placed and its tree databases,
-so they run beside the slice's tree and routing, with two to four threads.
-The top's detailed route waits for the slice's to end, since the two
-together need about 68 GB, and then runs beside the slice's final stage.
+and abstract. The slice gives three sets of views: from its placed
+database for the top's synthesis and placement, from its tree database for
+the top's tree and routing, and from its routed database with SPEF for the
+top's final stage, sign-off and hand-off (``slice-views-placed``,
+``slice-views`` and ``slice-views-final``). So ``make signoff`` runs the
+two levels as one ``make -j2``, and the top's placement and tree run
+beside the slice's tree and routing with three threads. The top's detailed
+route waits for the slice's to end, since the two together need about
+68 GB, and then runs beside the slice's final stage with twelve threads.
 The top's final stage needs the slice's GDS. The two sign-off runs and the
-project's own checks follow.
+project's own checks follow. A top balanced against the tree views misses
+the routed slice's insertion delay by some tens of ps, so the top's final
+timing is read against the final views.
 
 Laid end to end the slice's stages take about six hours on their own
 today, so the schedule is over its aim. The stages to shorten are the
@@ -1304,12 +1311,19 @@ memory, from the runs named.
      - ``top-route-1``
 
 The top's synthesis, placement and tree need only the slice's timing views
-and abstract, which the slice gives from its placed and its tree databases,
-so they run beside the slice's tree and routing, with two to four threads.
-The top's detailed route waits for the slice's to end, since the two
-together need about 68 GB, and then runs beside the slice's final stage.
+and abstract. The slice gives three sets of views: from its placed
+database for the top's synthesis and placement, from its tree database for
+the top's tree and routing, and from its routed database with SPEF for the
+top's final stage, sign-off and hand-off (``slice-views-placed``,
+``slice-views`` and ``slice-views-final``). So ``make signoff`` runs the
+two levels as one ``make -j2``, and the top's placement and tree run
+beside the slice's tree and routing with three threads. The top's detailed
+route waits for the slice's to end, since the two together need about
+68 GB, and then runs beside the slice's final stage with twelve threads.
 The top's final stage needs the slice's GDS. The two sign-off runs and the
-project's own checks follow.
+project's own checks follow. A top balanced against the tree views misses
+the routed slice's insertion delay by some tens of ps, so the top's final
+timing is read against the final views.
 
 Laid end to end the slice's stages take about six hours on their own
 today, so the schedule is over its aim. The stages to shorten are the

@@ -16,16 +16,17 @@ SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 SLICE_RTL = $(sort rtl/link_slice.sv rtl/bank_ram.sv rtl/link_ram.sv rtl/clock_gate.sv $(wildcard rtl/slice_*.sv))
 TOP_RTL = $(filter-out $(SLICE_RTL),$(sort $(wildcard rtl/*.sv))) rtl/clock_gate.sv
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_THREADS)
 
 # A stage runs again only when the content of its inputs changes, or when
 # its result is missing. The inputs are what a shell command prints and the
-# stage's command without its thread count, and each stage's stamp is an
-# input of the next.
+# stage's command without its thread and job counts, and each stage's stamp
+# is an input of the next. ORFS runs with -j1, because its stage targets on
+# one command line must run in order when the levels run side by side.
 # $(call run_stage,NAME,COMMAND THAT PRINTS THE INPUTS,RESULT,COMMAND)
 define run_stage
 	@mkdir -p $(FLOW_WORK)/stamps
-	@sum=$$( { echo '$(4)' | sed 's/NUM_CORES=[0-9]*//'; $(2); } | sha256sum | cut -c1-64 ); \
+	@sum=$$( { echo '$(4)' | sed 's/NUM_CORES=[0-9]*//g; s/ -j1 / /g'; $(2); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(3) ] && [ "$$(cat $(FLOW_WORK)/stamps/$(1) 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -208,32 +209,48 @@ slice-loop:
 	@cat $(SLICE_REPORTS)/loop_slack.txt
 
 # Views of the slice for the top, one corner a session, from an SDC without
-# set_driving_cell. By default they come from the routed slice and its
-# SPEF. The stage hashes the database itself, so any later slice database
-# gives new views. A database named on the command line (the placed or the
-# clock tree database) is taken as it is, without running the slice's own
-# stages, because a slice built elsewhere has stamps that this work area
-# cannot match. Views of a placed slice have an ideal clock, and views of a
-# slice before routing use estimated wires, so both are estimates.
-SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/6_final.odb
-SLICE_VIEWS = $(SLICE_WORK)/views
-SLICE_VIEW_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-final)
-SLICE_VIEW_SETTINGS = $(if $(findstring 3_place,$(notdir $(SLICE_VIEW_ODB))),,VIEW_TREE_BUILT=1) \
-  $(if $(findstring 6_final,$(notdir $(SLICE_VIEW_ODB))),VIEW_SPEF=$(dir $(SLICE_VIEW_ODB))6_final.spef)
-
-.PHONY: slice-views
-slice-views: $(SLICE_VIEW_AFTER)
-	@test -f $(SLICE_VIEW_ODB) || { echo "slice-views: no slice database $(SLICE_VIEW_ODB)"; exit 1; }
-	@mkdir -p $(SLICE_VIEWS)
-	grep -v set_driving_cell constraints/link_slice.func.sdc > $(SLICE_VIEWS)/link_slice.views.sdc
-	$(call run_stage,slice-views,sha256sum $(SLICE_VIEW_ODB) $(SLICE_VIEWS)/link_slice.views.sdc flow/lib/write_views.tcl,\
-	  $(SLICE_VIEWS)/link_slice_fast.lib,\
+# set_driving_cell. There are three sets, so that the top can follow the
+# slice down the flow instead of waiting for its GDS: views of the placed
+# slice (ideal clock) for the top's synthesis and placement, views of the
+# slice's tree for the top's tree and routing, and views of the routed
+# slice with its SPEF for the top's final stage, sign-off and hand-off. The
+# first two use estimated wires, so they are estimates. Each stage hashes
+# its database, so any later slice database gives new views. A database
+# named on the command line as SLICE_VIEW_ODB is taken as it is for the
+# tree set, without running the slice's stages, because a slice built
+# elsewhere has stamps that this work area cannot match.
+# $(call write_slice_views,STAGE,DATABASE,FOLDER,SETTINGS)
+define write_slice_views
+	@test -f $(2) || { echo "$(1): no slice database $(2)"; exit 1; }
+	@mkdir -p $(3)
+	grep -v set_driving_cell constraints/link_slice.func.sdc > $(3)/link_slice.views.sdc
+	$(call run_stage,$(1),sha256sum $(2) $(3)/link_slice.views.sdc flow/lib/write_views.tcl,\
+	  $(3)/link_slice_fast.lib,\
 	  for corner in slow typical fast; do \
-	    $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	      VIEW_CORNER=$$corner VIEW_ODB=$(SLICE_VIEW_ODB) VIEW_SDC=$(SLICE_VIEWS)/link_slice.views.sdc \
-	      VIEW_DIR=$(SLICE_VIEWS) $(SLICE_VIEW_SETTINGS) >/dev/null && \
-	    grep -q "views written for $$corner" $(SLICE_LOGS)/views_$$corner.log || exit 1; \
+	    $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=$(1)_$$corner \
+	      VIEW_CORNER=$$corner VIEW_ODB=$(2) VIEW_SDC=$(3)/link_slice.views.sdc \
+	      VIEW_DIR=$(3) $(4) >/dev/null && \
+	    grep -q "views written for $$corner" $(SLICE_LOGS)/$(1)_$$corner.log || exit 1; \
 	  done)
+endef
+
+SLICE_VIEWS_PLACED = $(SLICE_WORK)/views_placed
+SLICE_VIEWS = $(SLICE_WORK)/views
+SLICE_VIEWS_FINAL = $(SLICE_WORK)/views_final
+SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/4_cts.odb
+SLICE_VIEW_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-cts)
+
+.PHONY: slice-views-placed slice-views slice-views-final
+
+slice-views-placed: slice-place
+	$(call write_slice_views,slice-views-placed,$(SLICE_RESULTS)/3_place.odb,$(SLICE_VIEWS_PLACED),)
+
+slice-views: $(SLICE_VIEW_AFTER)
+	$(call write_slice_views,slice-views,$(SLICE_VIEW_ODB),$(SLICE_VIEWS),VIEW_TREE_BUILT=1)
+
+slice-views-final: $(SLICE_VIEW_AFTER:slice-cts=slice-final)
+	$(call write_slice_views,slice-views-final,$(SLICE_RESULTS)/6_final.odb,$(SLICE_VIEWS_FINAL),\
+	  VIEW_TREE_BUILT=1 VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef)
 
 # ---------------------------------------------------------------------------
 # fabric_ingress, with the slices as blocks
@@ -242,7 +259,15 @@ TOP_WORK = $(FLOW_WORK)/fabric_ingress
 TOP_RESULTS = $(TOP_WORK)/results/asap7/fabric_ingress/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/fabric_ingress/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/fabric_ingress/base
-TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/fabric_ingress/config.mk WORK_HOME=$(TOP_WORK)
+# The top has its own thread counts, since its stages run beside the
+# slice's: a few threads up to the tree, and most of the machine for its
+# detailed route, which waits for the slice's to end.
+TOP_THREADS ?= $(FLOW_THREADS)
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+TOP = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/fabric_ingress/config.mk WORK_HOME=$(TOP_WORK)
+TOP_PLACED = $(TOP) SLICE_VIEWS=$(SLICE_VIEWS_PLACED)
+TOP_FINAL = $(TOP) SLICE_VIEWS=$(SLICE_VIEWS_FINAL)
 TOP_SCRIPTS = flow/fabric_ingress/config.mk constraints/fabric_ingress.func.sdc \
   flow/lib/floorplan.tcl flow/lib/scan.tcl $(wildcard flow/fabric_ingress/*.tcl)
 TOP_CONFIG = flow/fabric_ingress/config.mk
@@ -252,23 +277,23 @@ TOP_PLACE_SCRIPTS = $(addprefix flow/fabric_ingress/,global_place.tcl stitch.tcl
 
 .PHONY: top-synth top-floorplan top-place top-picture
 
-top-synth: slice-views
-	$(call run_stage,top-synth,cat $(FLOW_WORK)/stamps/slice-views; sha256sum $(TOP_RTL); \
+top-synth: slice-views-placed
+	$(call run_stage,top-synth,cat $(FLOW_WORK)/stamps/slice-views-placed; sha256sum $(TOP_RTL); \
 	  $(call synthesis_settings,flow/fabric_ingress/config.mk),$(TOP_RESULTS)/1_synth.odb,\
-	  $(TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
+	  $(TOP_PLACED) DONT_USE_CELLS="$(SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth)
 
 top-floorplan: top-synth
 	$(call run_stage,top-floorplan,cat $(FLOW_WORK)/stamps/top-synth; \
 	  $(call settings_above,$(TOP_CONFIG),placement); sha256sum $(TOP_FLOORPLAN_SCRIPTS),\
 	  $(TOP_RESULTS)/2_floorplan.odb,\
 	  cp constraints/fabric_ingress.func.sdc $(TOP_RESULTS)/1_synth.sdc && \
-	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
+	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
 
 top-place: top-floorplan
 	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-floorplan; \
 	  $(call settings_between,$(TOP_CONFIG),placement,clock tree); \
 	  sha256sum $(TOP_PLACE_SCRIPTS) $(PLACE_REPAIR_SCRIPTS) flow/lib/scan.tcl,$(TOP_RESULTS)/3_place.odb,\
-	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -13 $(TOP_REPORTS)/3_placed_summary.txt
 
@@ -281,15 +306,20 @@ top-picture: top-place
 # routed slice's GDS as the layout of its eight blocks.
 TOP_CTS_SCRIPTS = flow/fabric_ingress/cts_setup.tcl flow/fabric_ingress/cts.tcl flow/lib/cts_repair.tcl \
   flow/lib/clock_report.tcl flow/lib/timing_summary.tcl flow/lib/report.tcl
-TOP_FINAL_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-final)
+
+# The top's detailed route waits for the slice's, since both routers
+# together need more memory than the machine has. With SLICE_VIEW_ODB on the
+# command line the slice is taken as it stands.
+TOP_ROUTE_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-route)
+TOP_ROUTE = $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP))
 
 # As for the slice, TOP_TAKE_PLACE=1 starts the tree from the placed
 # database as it is, hashed by content together with the slice views that
 # the tree reads, without placing the top again against new views.
 TOP_TAKE_PLACE ?= 0
-TOP_CTS_AFTER = $(if $(filter 1,$(TOP_TAKE_PLACE)),,top-place)
+TOP_CTS_AFTER = $(if $(filter 1,$(TOP_TAKE_PLACE)),,top-place slice-views)
 TOP_PLACE_INPUT = $(if $(filter 1,$(TOP_TAKE_PLACE)),sha256sum $(TOP_RESULTS)/3_place.odb $(SLICE_VIEWS)/*.lib,\
-  cat $(FLOW_WORK)/stamps/top-place)
+  cat $(FLOW_WORK)/stamps/top-place $(FLOW_WORK)/stamps/slice-views)
 
 .PHONY: top-cts top-global-route top-route top-final
 
@@ -310,18 +340,19 @@ top-global-route: top-cts
 	  rm -f $(TOP_RESULTS)/5_1_grt.odb && \
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt)
 
-top-route: top-global-route
+top-route: top-global-route $(TOP_ROUTE_AFTER)
 	$(call run_stage,top-route,cat $(FLOW_WORK)/stamps/top-global-route,\
 	  $(TOP_RESULTS)/5_route.odb,\
 	  rm -f $(TOP_RESULTS)/5_route.odb && \
-	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(TOP_ROUTE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route $(TOP_FINAL_AFTER)
+top-final: top-route slice-views-final
 	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "top-final: no slice GDS"; exit 1; }
-	$(call run_stage,top-final,cat $(FLOW_WORK)/stamps/top-route; sha256sum $(SLICE_RESULTS)/6_final.gds; \
+	$(call run_stage,top-final,cat $(FLOW_WORK)/stamps/top-route $(FLOW_WORK)/stamps/slice-views-final; \
+	  sha256sum $(SLICE_RESULTS)/6_final.gds; \
 	  $(call settings_below,$(TOP_CONFIG),final); sha256sum $(SLICE_FINAL_SCRIPTS),\
 	  $(TOP_RESULTS)/6_final.gds,\
 	  rm -f $(TOP_RESULTS)/6_final.gds && \
-	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	  $(TOP) do-gds)
+	  $(TOP_FINAL) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(TOP_FINAL) do-gds)
 	@head -12 $(TOP_REPORTS)/6_final_timing.txt

@@ -43,8 +43,11 @@ run_signoff() {
 if [ "${SIGNOFF_REBUILD:-1}" = 1 ]; then
   rm -rf build/flow/stamps
 fi
-part slice-final make --no-print-directory slice-final
-part top-final make --no-print-directory top-final
+# Both levels side by side, as the specification's build schedule lays out:
+# the top follows the slice's views down the flow, and its detailed route
+# waits for the slice's.
+part layout make --no-print-directory -j2 slice-final top-final \
+  FLOW_THREADS=${SLICE_THREADS:-10} TOP_THREADS=${TOP_THREADS:-3} TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-12}
 
 # The signoff command at each level, the slice first because the top's
 # levels check reads the slice's run, and beside it the own checks.
@@ -64,7 +67,7 @@ wait
 # Verdict
 echo "sign-off parts:"
 failed=0
-for name in slice-final top-final signoff-link_slice signoff-fabric_ingress xcheck scan-sim \
+for name in layout signoff-link_slice signoff-fabric_ingress xcheck scan-sim \
             targets-link_slice targets-fabric_ingress flat-timing; do
   if [ -s "$out/$name.result" ]; then
     cat "$out/$name.result"

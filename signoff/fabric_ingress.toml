@@ -27,9 +27,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "link_slice"
-lef = "build/flow/link_slice/views/link_slice.lef"
+lef = "build/flow/link_slice/views_final/link_slice.lef"
 gds = "build/flow/link_slice/results/asap7/link_slice/base/6_final.gds"
-lib = { slow = "build/flow/link_slice/views/link_slice_slow.lib", typical = "build/flow/link_slice/views/link_slice_typical.lib", fast = "build/flow/link_slice/views/link_slice_fast.lib" }
+lib = { slow = "build/flow/link_slice/views_final/link_slice_slow.lib", typical = "build/flow/link_slice/views_final/link_slice_typical.lib", fast = "build/flow/link_slice/views_final/link_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
