@@ -227,10 +227,13 @@ from our own work.
        the fetch has to start before the move. The credit loop and the
        latency are unchanged. The A1 ECO script must follow (see the
        specification, A1 stepping).
-     - not yet in the bench. On a slice alone the example idles for two
-       cycles before the change and none after. Of 140 variants (0 to 22
-       returns of one credit, head offsets from 4 to 124, one to four
-       queues), 37 idled for one to three cycles before and none after
+     - ``cells`` run, whose last rounds put one queue of every link at
+       byte 102 of a page with four 1,400-byte packets behind it, then 17
+       to 25 returns of one credit and returns of 15 (22 on link 0, the
+       example above), and three queues of every link in turns. On the RTL
+       before the change it fails with 19 errors on six links (first
+       ``link 4: idle edge inside a burst, 159 beats still due``), and each
+       link idles two or three cycles, not one. It passes after the change
    * - 21
      - Top floorplan: with all 36 scan ports on the west edge, as the plan
        draws them, the chains of the east slices cross about 600 um of

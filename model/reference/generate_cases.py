@@ -1116,7 +1116,13 @@ def cells_run(stepping="A0"):
         found = parse_cells(cut_cells(stream, cells))
         assert found == [(packet.length, packet.id) for packet in sent], (queue, found)
     run.wait_quiet()
-    fetch_ahead(run)
+    position = fetch_ahead(run)
+
+    # One-beat cells every cycle while the page after next is fetched, with the last
+    # page crossing three cells before the long cell
+    queues = {link: (36 * link + 1) % QUEUES for link in range(LINKS)}
+    credit_bursts(run, position, queues, [22, 21, 23, 24, 17, 19, 20, 25])
+    shared_bursts(run, position)
     run.finish_checks()
     return run
 
@@ -1140,7 +1146,7 @@ def fetch_ahead(run):
               (lowest, 240, [1] + [15] * 16 + [14], False),
               (pair, 240, [1, 1, 1] + [15] * 16 + [12], False),
               (interleaved, 240, [15] * 17, True)]
-    fetch_rounds(run, interleaved, rounds)
+    return fetch_rounds(run, interleaved, rounds)
 
 
 def fetch_rounds(run, streams, rounds):
@@ -1296,6 +1302,95 @@ def merges_run():
         run.wait_pipes()
     run.finish_checks()
     return run
+
+
+def credit_bursts(run, position, queues, ones):
+    """One queue of every link has its head at byte 102 of a page and four 1,400-byte
+    packets queued. Link k gets ones[k] one-credit returns and then returns of 15, so
+    that its last page crossing falls some cells before the first long cell. With 22,
+    link 0 repeats the example of row 20 of the design review, whose head enters a page
+    at the 21st cell. position holds each stream's end in bytes and is moved on."""
+    head = 102
+    lengths = [1400] * 4
+
+    # Head at byte 102
+    run.new_phase()
+    for link in range(LINKS):
+        length = (head - position[(link, queues[link])] - 2) % 128
+        if length < 60:
+            length += 128
+        run.packet(link % PIPES, link, queues[link], length)
+    run.wait_pipes()
+    run.wait_quiet()
+
+    # Packets queued without credit
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for length in lengths:
+            run.packet(link % PIPES, link, queues[link], length)
+    run.wait_pipes()
+    run.wait(100)
+
+    # Returns of one credit, then of 15, for exactly the beats of each stream
+    stream = sum(length + 2 for length in lengths)
+    owed = {}
+    for link in range(LINKS):
+        position[(link, queues[link])] = head + stream
+        cells = [1] * ones[link] + cell_sequence(stream - 32 * ones[link], run.stepping)
+        owed[link] = sum(cells)
+        run.expect_cells(link, queues[link], cells)
+        run.burst(link, owed[link])
+    step = 0
+    while any(owed.values()):
+        returns = []
+        for link in range(LINKS):
+            count = min(owed[link], 1 if step < ones[link] else 15)
+            if count:
+                returns.append((link, count))
+                owed[link] -= count
+        for index, (link, count) in enumerate(returns):
+            run.credit(link, count, same_cycle=index < len(returns) - 1)
+        step += 1
+    run.wait(20)
+    drain(run)
+
+
+def shared_bursts(run, position):
+    """Queues 21, 35 and 37 of every link take turns in one-beat cells and then in long
+    cells. A link fill often lands in the cycle after a charge of its own queue, and the
+    table must keep it there too, because the queue comes back to the decision from
+    the table after the other queues' cells."""
+    heads = {37: 32, 21: 56, 35: 66}
+    lengths = {37: [604, 1222], 21: [302, 949, 891, 1032], 35: [924, 570]}
+
+    # Heads placed in their pages
+    run.new_phase()
+    for link in range(LINKS):
+        for queue, head in heads.items():
+            length = (head - position.get((link, queue), 0) - 2) % 128
+            if length < 60:
+                length += 128
+            run.packet(queue % PIPES, link, queue, length)
+            position[(link, queue)] = head
+    run.wait_pipes()
+    run.wait_quiet()
+
+    # Packets queued without credit, then 17 returns of one credit and six of 15
+    zero_credit(run)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in heads:
+            for length in lengths[queue]:
+                run.packet(queue % PIPES, link, queue, length)
+                position[(link, queue)] += length + 2
+    run.wait_pipes()
+    run.wait(100)
+    for count in [1] * 17 + [15] * 6:
+        for link in range(LINKS):
+            run.credit(link, count, same_cycle=link < LINKS - 1)
+    run.wait(20)
+    drain(run)
 
 
 def zero_credit(run):
