@@ -283,3 +283,30 @@ from our own work.
        needed.
      - ``config`` run (every register read back through the status
        stream); the top's early check with the slice's views
+   * - 25
+     - Surviving mutants of the top's draw (RTL 13226b6): 24, 93, 99 and
+       107 in the slice's link fetch and link write, and 104 in pipe 1's
+       framer. Each was worked through to the ports. 99 drops a link fill
+       in the queue table, which shows only when the queue returns to the
+       decision from the table after other queues' cells. 104 gives pipe
+       1's framer a constant 0 for the configuration test, but its mode
+       reaches the configuration state only through a take signal that is
+       always 0 on pipe 1, so no port can change (a Yosys induction on the
+       framer holds the mode bit at 0). 107 acts only when a link fill
+       lands on no page, which cannot happen, since a charge moves the head
+       only into a page already known (0 times in every run). 24 turns a
+       link RAM read of slice 7 into a write of the word just read, which
+       is never read again before its next write (0 of 7,777 reads). 93
+       lets the selector offer a queue whose second bank is busy, which
+       costs a cycle only while the bank's write buffer is busy, where the
+       interface allows idle cycles without a bound.
+     - low
+     - 99 is killed by a new round of ``cells`` (three queues of every
+       link in turns). 104 and 24 cannot change any port. 107 rests on the
+       reasoning above and the count, not on a proof. 93 would need a
+       bound on the idle cycles of the bank exception in the interface and
+       a cycle model of the write buffers in the reference model, which
+       the bench does not have, so it stays a survivor.
+     - ``signoff --only mutants``: 28 of 30 and 16 of 20 on RTL 13226b6
+       with the new ``cells`` round, against bars of 85% and 70%. The
+       draw on the current RTL differs
