@@ -249,6 +249,18 @@ estimates. The records beside this file give the cause and the fix.
      - 48,694 cells (3.20% spares)
      - synthesis and floorplan 4 min, placement 65 min (repair 50) at 2 threads, 2.3 GB
 
+   * - ``top-cts-2``
+     - flow of c5b89e4, the placed database of ``top-place-5``, slice views of ``slice-cts-2``
+     - ``fabric_ingress``
+     - clock tree with setup repair in func mode and hold repair
+     - -95.3
+     - -1.1
+     - -153.9 (FF), 599 failing, 22,443 hold buffers
+     - not routed
+     - not routed
+     - skew 246 ps at SS, 186 ps at FF
+     - 29 min at 3 threads, 2.6 GB
+
 
 Records
 -------
@@ -274,3 +286,4 @@ Records
    top_route_1
    slice_eco_a1_1
    top_place_5
+   top_cts_2
