@@ -261,6 +261,18 @@ estimates. The records beside this file give the cause and the fix.
      - skew 246 ps at SS, 186 ps at FF
      - 29 min at 3 threads, 2.6 GB
 
+   * - ``slice-route-2``
+     - 13226b6 (RTL), flow of c5b89e4, on the global route of ``slice-route-1``
+     - ``link_slice``
+     - detailed route to its end, final stage and GDS
+     - -261.2 (extracted, func)
+     - -137.8
+     - -127.5 (FF, func and shift), 5,537 failing, 13,227 hold buffers
+     - 0
+     - 18 (router, all on M5)
+     - skew 231 ps at SS, 187 ps at FF after routing
+     - detailed route 154 min at 12 threads, 45.6 GB; final stage 20 min, 7.0 GB
+
 
 Records
 -------
@@ -287,3 +299,4 @@ Records
    slice_eco_a1_1
    top_place_5
    top_cts_2
+   slice_route_2
