@@ -132,6 +132,7 @@ for {set k 0} {$k < $spread} {incr k} {
 # groups
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set index 0
+set kept {}
 foreach point $points {
   lassign $point x y
   set tie_net [odb::dbNet_create $block "spare_tie_$index"]
@@ -157,13 +158,19 @@ foreach point $points {
     }
     # The tree builder moves flops to its leaves, and stops on a dont_touch one.
     if {![string match SDF* $name]} {
-      $inst setDoNotTouch 1
+      lappend kept $inst
     }
   }
   $tie_net setDoNotTouch 1
   incr index
 }
+
+# Supplies before dont_touch, since global_connect leaves a dont_touch
+# cell's pins as they are.
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 
 utl::info FLW 910 [format "spares: %d groups of %.2f um2 (%d clustered), %.0f um2 against %.0f um2 of logic" \
   $index $group_area $clustered [expr {$index * $group_area}] $logic_area]
