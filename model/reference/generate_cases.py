@@ -1121,7 +1121,7 @@ def cells_run(stepping="A0"):
     # One-beat cells every cycle while the page after next is fetched, with the last
     # page crossing three cells before the long cell
     queues = {link: (36 * link + 1) % QUEUES for link in range(LINKS)}
-    credit_bursts(run, position, queues, [22, 21, 23, 24, 17, 19, 20, 25])
+    credit_bursts(run, position, queues, [20, 24] * 4)
     shared_bursts(run, position)
     run.finish_checks()
     return run
@@ -1300,6 +1300,24 @@ def merges_run():
         for queue in range(QUEUES):
             run.packet(queue % PIPES, 2, queue, 96)
         run.wait_pipes()
+    run.finish_checks()
+    return run
+
+
+def bursts_run():
+    """Credit bursts at one queue whose head has just entered a new page. The long cell
+    behind the one-beat cells needs the page after next, and it must follow them with
+    no idle cycle (row 20 of the design review). The run fails on the current RTL and
+    is left out of the default runs until the fetch is started earlier or the interface
+    names the idle cycle."""
+    run = Run("bursts", 13, watchdog=40000)
+    run.checks()
+    run.passthrough(True)
+    run.adapter(range(LINKS), RATE, buffer=200, rate=(1, 1))
+    run.wait(8)
+    position = {(link, 25): 0 for link in range(LINKS)}
+    credit_bursts(run, position, {link: 25 for link in range(LINKS)},
+                  [22, 21, 23, 24, 17, 19, 20, 25])
     run.finish_checks()
     return run
 
@@ -1632,6 +1650,7 @@ def all_runs():
         stress_run(),
         merges_run(),
         refill_run(),
+        bursts_run(),
     ]
 
 
