@@ -443,7 +443,11 @@ A pick that goes stale while the candidate waits can still cost one slot.
 
 The A1 stepping takes ``cap`` from ceil(Q/32) instead of floor(Q/32), which
 is the same loop. The spare cells for it sit beside the cap stage, and the
-A1 stepping section below describes the change.
+A1 stepping section below describes the change. Because that change adds
+gates inside the loop, the layout flow repairs every path among the
+decision unit's registers to 100 ps of setup slack at SS beyond the SDC at
+A0. The margin is a repair setting only, and the sign-off constraints do
+not carry it.
 
 Read path
 ~~~~~~~~~
@@ -638,9 +642,26 @@ Clocks and test
 
 There is one clock domain. ``clk`` enters at the middle of the west edge
 and runs along the spine on a trunk with one tap per slice. Inside a slice
-the SRAM clock pins are clocked about 30 ps earlier than the registers that
-drive them, so that the macros' 50 ps hold is met by skew. Every flop is a
-scan flop, with four chains per slice and four in the top.
+each SRAM clock pin has a buffer of its own, tapped from the register tree
+so that the SRAM is clocked 20 to 50 ps earlier than the registers that
+drive it at both SS and FF, and the macros' 50 ps hold is met by skew.
+Every flop is a scan flop, with four chains per slice and four in the top.
+
+The slice's tree is the tree builder's, with three changes around it.
+Before it is built, each clock gate is cloned once for every 32 registers
+that lie together, and each clone is placed among its own registers, so
+that it drives one leaf and its enable loses only that leaf's delay. The
+enable and the test enable of each gate get a root buffer where the gate
+stood, beside its enable logic, and the root drives one buffer for every
+four clones, placed among them. After the tree is built, every leaf whose
+first register is clocked more than 55 ps before the slice's latest
+register at SS gets a delay buffer ahead of it (ahead of the clone, for a
+gated leaf), in up to four rounds, and the aim is 60 ps of skew at SS.
+The scan chains are then stitched again. Each chain keeps its flops and
+its ports, and runs through them leaf by leaf, latest clock first, in bins
+of 6 ps of arrival at FF, so that a shift hop almost never reaches a flop
+that is clocked later than its own. A shift hop is a bare QN to SI wire,
+and before this step most of the slice's hold buffers sat on such hops.
 
 The top's registers are clocked later than the slices' clock pins by the
 slice's own insertion delay, so that a door register and the slice
@@ -684,8 +705,9 @@ rarely.
      - rotator line, shift and output registers
      - beat valid
 
-That is 22 gates in the top and 44 in each slice. The queue table has none
-(see Queue state).
+That is 22 gates in the top and 44 in each slice, before the slice's
+layout clones them beside their registers (see above). The queue table has
+none (see Queue state).
 
 Spare cells
 -----------
@@ -884,7 +906,9 @@ above.
 
 That is 474 cells in 81 of the 307 groups, each within 50 um of the cells
 that drive its inputs (median 3.7 um). The added depth sits in the credit
-loop, which has no margin yet at A0, and it has not been timed.
+loop. At A0 the loop's worst path had -61 ps at SS after the tree and
+before setup repair (``slice-cts-3``), far from its 100 ps margin, and the
+A1 netlist has not been timed.
 
 ``make slice-a1-check`` compares the next state of every register and every
 output of the ECO netlist with the A1 RTL by the same simulation, for three

@@ -189,6 +189,17 @@ estimates. The records beside this file give the cause and the fix.
      - skew 117 ps at SS, 74 ps at FF
      - 77 min at 4 threads (setup repair 53), 3.7 GB
 
+   * - ``slice-cts-3``
+     - 13226b6 (RTL), uncommitted flow, on the database of ``slice-place-7``
+     - ``link_slice``
+     - clock tree with clone gates, skew trim, SRAM taps and scan order by clock leaf; hold repair only (8,314 failing endpoints, over the threshold)
+     - -367.2 (before setup repair)
+     - -288
+     - -1.8 (FF, func and shift, 2 endpoints), 1,390 hold buffers
+     - not routed
+     - not routed
+     - skew 56 ps at SS, 44 ps at FF
+
    * - ``top-cts-1``
      - flow of 13c1fd7, the placed database of ``top-place-4``, slice views of ``slice-cts-2``
      - ``fabric_ingress``

@@ -87,8 +87,14 @@ proc report_sram_clocks {names file} {
     set mean [pins_mean_arrival $registers]
     set pin [get_pins $name/clk]
     set arrival [pin_arrival $pin]
+    # the tree net that a pin's own buffer taps
+    set net [get_nets -of_objects $pin]
+    set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if {[string match clkbuf_sram_* [get_full_name $driver]]} {
+      set net [get_nets -of_objects [get_pins [get_full_name $driver]/A]]
+    }
     set line [format "%-18s %-26s %9d %8.1f %8.1f %9.1f %8.1f %8.1f %9.1f" \
-      $name [get_full_name [get_nets -of_objects $pin]] [llength $registers] \
+      $name [get_full_name $net] [llength $registers] \
       [dict get $arrival slow] [dict get $mean slow] [expr {[dict get $mean slow] - [dict get $arrival slow]}] \
       [dict get $arrival fast] [dict get $mean fast] [expr {[dict get $mean fast] - [dict get $arrival fast]}]]
     puts $out $line

@@ -5,6 +5,25 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+dict for {key value} [timing_figures] {
+  utl::info FLW 933 [format "Before repair: %-24s %s" $key $value]
+}
+
+# Loop margin
+# A level can name a register loop that must keep LOOP_MARGIN ps of setup
+# slack beyond the SDC (LOOP_REGISTERS, a pattern of register names). Its
+# paths get a max delay of one period less the margin while repair runs,
+# and it is removed again before the database and its SDC are written, so
+# that sign-off sees only the committed constraints.
+set loop_registers {}
+if {[info exists ::env(LOOP_REGISTERS)]} {
+  set loop_registers [loop_register_cells $::env(LOOP_REGISTERS)]
+  set loop_limit [expr {[get_property [get_clocks clk] period] - $::env(LOOP_MARGIN)}]
+  utl::info FLW 934 [format "Loop of %d registers, slack %.1f ps at SS, held to %.0f ps during repair." \
+    [llength $loop_registers] [loop_slack $loop_registers] $loop_limit]
+  set_max_delay -from $loop_registers -to $loop_registers $loop_limit
+}
+
 # As after placement, a netlist that misses setup on more endpoints than
 # CTS_REPAIR_ENDPOINTS gets hold repair alone, since setup repair would
 # circle for hours on a netlist that needs RTL work.
@@ -23,9 +42,26 @@ if {[info exists ::env(CTS_REPAIR_ENDPOINTS)] && $failing > $::env(CTS_REPAIR_EN
   functional_mode off
 }
 repair_timing_helper -hold
+
+if {[llength $loop_registers]} {
+  unset_path_exceptions -from $loop_registers -to $loop_registers
+}
+
 detailed_placement
 optimize_mirroring
 utl::info FLW 905 "Placement violations after the tree: [check_placement -verbose]."
 estimate_parasitics -placement
 
 report_timing_summary $::env(REPORTS_DIR)/4_cts_timing.txt
+
+if {[llength $loop_registers]} {
+  set slack [loop_slack $loop_registers]
+  utl::info FLW 935 [format "Loop slack after repair: %.1f ps at SS (margin %s ps)." $slack $::env(LOOP_MARGIN)]
+  set out [open $::env(REPORTS_DIR)/4_cts_timing.txt a]
+  puts $out [format "%-24s %.1f" loop_setup_slow_ps $slack]
+  close $out
+  functional_mode on
+  report_checks -path_delay max -corner slow -from $loop_registers -to $loop_registers \
+    -fields {fanout cap slew} -digits 1 >> $::env(REPORTS_DIR)/4_cts_timing.txt
+  functional_mode off
+}

@@ -34,6 +34,27 @@ proc timing_figures {} {
   return $figures
 }
 
+# Registers whose names, without escapes, match a pattern
+proc loop_register_cells {pattern} {
+  set cells {}
+  foreach cell [all_registers -cells] {
+    if {[regexp $pattern [string map {\\ {}} [get_full_name $cell]]]} { lappend cells $cell }
+  }
+  if {![llength $cells]} {
+    error "no register matches $pattern"
+  }
+  return $cells
+}
+
+# Worst setup slack at SS on the paths among a set of registers, in func mode
+proc loop_slack {cells} {
+  functional_mode on
+  set paths [find_timing_paths -path_delay max -corner slow -from $cells -to $cells -group_path_count 1]
+  set slack [get_property [lindex $paths 0] slack]
+  functional_mode off
+  return $slack
+}
+
 proc report_timing_summary {file} {
   set out [open $file w]
   dict for {key value} [timing_figures] {

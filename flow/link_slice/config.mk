@@ -75,14 +75,39 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(LEVEL_DIR)/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/cts.tcl
-# SRAM clock pins are clocked this many ps before the registers that
-# drive them, so that the SRAMs' 50 ps hold is met by skew and not by
-# delay buffers.
-export SRAM_CLOCK_ADVANCE = 30
+# Each clock gate is cloned beside every group of this many registers, so
+# that a clone drives one leaf. Up to four clones of one gate share a
+# buffer on the enable and one on the test enable.
+export CLOCK_GATE_SINKS = 32
+export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+export CLOCK_GATE_ENABLE_FANOUT = 4
+# Leaves that start more than this many ps before the latest register at
+# SS get a buffer ahead of them. It lies 5 ps inside the 60 ps that the
+# slice aims at, to cover the legalization that follows.
+export CLOCK_SKEW_TARGET = 55
+export CLOCK_SKEW_BUFFER = BUFx6f_ASAP7_75t_L
+# SRAM clock pins are clocked between these many ps (lowest, highest)
+# before the registers that drive them, at both corners, so that the SRAMs'
+# 50 ps hold is met by skew and not by delay buffers. Each pin has a buffer
+# of its own on a tap of the register tree.
+export SRAM_CLOCK_ADVANCE = 20 50
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+# Scan chains are stitched again after the tree, leaf by leaf, in bins of
+# this many ps of clock arrival at FF.
+export SCAN_ARRIVAL_BIN = 6
+# Paths among the decision unit's registers (the candidate, the credit and
+# the cell registers that mirror the candidate) are repaired to this many
+# ps of setup slack beyond the SDC, since the A1 length rule adds gates
+# inside that loop.
+export LOOP_REGISTERS = ^u_decision\.
+export LOOP_MARGIN = 100
 # Hold is repaired 5 ps beyond the SDC's 8 ps uncertainty, to cover the few
 # ps by which a slice's hold reads worse in flat timing of the top.
 export HOLD_SLACK_MARGIN = 5
-export CTS_REPAIR_ENDPOINTS = 8000
+# The tree stage starts from about 8,300 failing endpoints (slice-cts-3),
+# most of them by a few ps, so its threshold lies above placement's.
+export CTS_REPAIR_ENDPOINTS = 10000
 
 # routing
 export MIN_ROUTING_LAYER = M2
