@@ -284,6 +284,18 @@ estimates. The records beside this file give the cause and the fix.
      - skew 231 ps at SS, 187 ps at FF after routing
      - detailed route 154 min at 12 threads, 45.6 GB; final stage 20 min, 7.0 GB
 
+   * - ``slice-signoff-1``
+     - b8e303e (work tree; slice RTL 13226b6), database of ``slice-route-2``
+     - ``link_slice``
+     - full ``signoff run`` (the later checks had not ended at the record)
+     - -261.2 (SS, func)
+     - -137.8
+     - -127.5 (FF), 5,534 endpoints
+     - 0
+     - 1 LVS short; DRC not finished
+     - 118,700 cells counted in the synthesized netlist
+     - over 2 hours at -j 4 beside the top's detailed route
+
 
 Records
 -------
@@ -311,3 +323,4 @@ Records
    top_place_5
    top_cts_2
    slice_route_2
+   slice_signoff_1

@@ -7,9 +7,9 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_cts2.png" width="150" alt="link_slice after the clock tree (run slice-cts-2)">
+<img src="runs/link_slice_route2_small.png" width="150" alt="link_slice after routing (run slice-route-2)">
 
-*`link_slice` after the clock tree, run `slice-cts-2`: four macro columns, two channels, inner edge south, spare cells in green.*
+*`link_slice` routed, run `slice-route-2`: four macro columns, two channels, inner edge south, spare cells in green.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
@@ -21,103 +21,79 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Nothing is signed off yet. The figures below come from the runs named in
-the table, at the commits given there; the runs table in `runs/` has the
-rest. Placed figures use the SRAMs' typical-only timing views with a 10%
-derate, so they are estimates. The RTL is frozen at 6077d29, with one
-change since for a failing test (13226b6, see the specification, RTL
-freeze). The placed figures of both levels come from that RTL
-(`slice-place-7`, and `top-place-4` against its views).
+Nothing is signed off yet. The slice has its first routed database and
+GDS (`slice-route-2`) and its first full `signoff run` (`slice-signoff-1`),
+both of RTL 13226b6, which is also the slice's RTL at the head of main. The
+top is routed against views of the slice's tree (`top-route-2`, top RTL
+b8e303e). The figures below come from the runs named in the table, at the
+commits given there; the runs table in `runs/` has the rest. Figures that
+rest on the SRAMs' typical-only timing views (with a 10% derate) are
+estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 13226b6 |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 13226b6 |
-| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 13226b6 |
-| bench runs | all pass, under 40 s together | 12 of 12 pass, in 51 s together at a load of about 2 (the first eleven 41 s); over the 40 s aim | `make -f tb/tb.mk bench`, 13226b6 |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 and 15 of 20 | `signoff --only mutants`, 13226b6 |
-| coverage (top, in CI) | 90% of lines and branches | 99.78% lines, 99.18% branches | `signoff --only coverage`, 6077d29 |
-| slice setup at SS, placed | WNS within about -47 ps | -14.8 ps, TNS -0.74 ns, 149 failing endpoints (-201 ps before setup repair); -1.1 ps at RTL 871c08d (`slice-place-6`) | `slice-place-7`, RTL 13226b6, flow 1a4ecfa |
-| slice cells | 46,000 in the limits (1.5 times that at most, synthesized) | 132,446 synthesized, 138,463 placed with spares (19,134 flops) | `slice-place-7` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2), 54.2% with spares | `slice-place-7` |
-| SLVT share | at most 28% of cells | 1.6% in the slice, 0.6% in the top | `slice-place-7`, `top-place-4` |
-| spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice (614 flops on `clk`), 3.21% (306 flops on `clk`) in the top | `slice-place-7`, `top-place-4` |
-| top setup at SS, placed (func) | WNS within about -47 ps | +0.4 ps, no failing endpoint (-668 ps before setup repair); -7.5 ps in `top-place-3` | `top-place-4`, slice views of 13226b6, flow 1a4ecfa |
-| top cells | 36,000 in the limits | 49,127 placed with 2,295 spare cells | `top-place-4` |
-| four-state reset simulation | no control output unknown after reset | passes (`make xcheck`) | CI run of 80b992c |
-| scan shift | every chain flushes | 4 chains of 4,630 flops pass on the placed slice with spares (spare flops join no chain); the bad-input cases still fail | `make scan-sim`, `make scan-sim-test` on `slice-place-7` |
-| slice clock tree | SRAM clocks about 30 ps ahead, hold buffers recorded | skew 117 ps at SS, 74 at FF; SRAM advance 14 to 55 ps at FF, 25 to 102 at SS; 13,227 hold buffers; setup -43.2 ps, hold +1.6 ps at FF after the tree (placement parasitics) | `slice-cts-2`, flow 13c1fd7 |
-| top clock tree | balanced against the slices' insertion delay | skew 185 ps at SS among the top's registers; 19,351 hold buffers and still -176 ps of hold at FF; setup -169 ps | `top-cts-1`, views of `slice-cts-2` |
-| routing, GDS, IR drop, DRC, LVS | | global route without overflow at both levels; detailed route not finished: the slice stopped at 90% of its second pass (15,467 violations, 43 GB), the top had 5,386 violations after its second pass; no GDS, IR drop, DRC or LVS yet | `slice-route-1`, `top-route-1` |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 1c6a220 |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 1c6a220 |
+| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 1c6a220 |
+| bench runs | all pass, under 40 s together | 12 of 12 pass, in 48 to 54 s together under load; over the 40 s aim. The `bursts` run (review row 20) fails and is not among them | `make -f tb/tb.mk bench`, 1c6a220 |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 28 of 30 and 16 of 20 | CI run of 1c6a220 |
+| coverage (top) | 90% of lines and branches | 99.93% lines, 99.35% branches | CI run of 1c6a220 |
+| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 118,700 counted by sign-off in the synthesized netlist (132,446 cells by Yosys's count), 138,463 placed | `slice-signoff-1`, `slice-place-7` |
+| slice setup at SS, placed | WNS within about -47 ps | -14.8 ps (-201 ps before setup repair) | `slice-place-7`, RTL 13226b6 |
+| slice timing, routed | setup and hold met at SS and FF in both modes | setup -261 ps at SS (3,678 endpoints), hold -127 ps at FF (5,534), because the routed tree has 231 ps of skew at SS against 117 estimated | `slice-route-2`, `slice-signoff-1` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.2% placed, 59.1% routed (own check's band 48 to 56%) | `slice-place-7`, `slice-route-2` |
+| SLVT share | at most 28% of cells | 1.6% in the slice, 0.5% in the top | `slice-place-7`, `top-place-5` |
+| spares | at least 3% of cell area, flops on clock leaves | 3.20% placed and 2.93% routed in the slice (the hold buffers grew the area), 3.20% in the top | `slice-place-7`, `slice-route-2`, `top-place-5` |
+| top setup at SS, placed (func) | WNS within about -47 ps | -1.5 ps, 4 failing endpoints | `top-place-5` |
+| top cells | 36,000 in the limits | 48,694 placed with spares | `top-place-5` |
+| four-state reset simulation | no control output unknown after reset | passes | CI run of 1c6a220 |
+| scan shift | every chain flushes | 4 chains of 4,630 flops pass on the routed slice (spare flops join no chain) | `make scan-sim` on `slice-route-2` |
+| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners | routed: 231 ps at SS, 187 at FF, SRAMs 45 to 183 ps ahead at SS; 13,227 hold buffers. A new tree stage (`slice-cts-3`, not yet in a routed run) reaches 56 ps, 24 to 43 ps and 1,390 hold buffers before setup repair | `slice-route-2`, `slice-cts-3` |
+| top clock tree | balanced against the slices' insertion delay | skew 246 ps at SS among the top's registers, 22,443 hold buffers and -154 ps of hold at FF | `top-cts-2` |
+| credit loop margin at A0 | 100 ps of setup slack at SS | -47.0 ps into the credit register, -23.8 ps out of it, routed | `make slice-loop` on `slice-route-2` |
+| routing and GDS | no DRC, LVS or antenna violation | slice: routed with 18 router violations on M5 and GDS; 1 LVS short (VSS to three feed nets); top: see `top-route-2` | `slice-route-2`, `slice-signoff-1` |
+| IR drop | 1.2% in the slice, 0.8% in the top, 2% together | see `slice-signoff-1` | `slice-signoff-1` |
 
 Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
-of both levels (QUEUES = 48, eight slices, 72 SRAMs), now frozen; the
-top-level testbench with twelve runs written from the specification,
-passing from zero and random starts and meeting both mutant bars; the
-constraints of both levels and modes; placement of both
-levels within the specification's placed bound, with spares; the
-four-state reset simulation and the scan shift simulation; the own
-sign-off checks that `make signoff` runs (final-stage targets, flat
-timing), each seen to fail on its bad inputs; the landing tests, which now
-include coverage.
+of both levels (QUEUES = 48, eight slices, 72 SRAMs), frozen; the
+top-level testbench written from the specification, passing from zero and
+random starts and meeting both mutant bars; the constraints of both levels
+and modes; placement of both levels within the specification's placed
+bound, with spares; the four-state reset and scan shift simulations; the
+layer XOR of A0 and A1 below M1 and its cases; the landing tests.
 
-Open, in order of weight:
+Open, in order of weight (each with its figure in `signoff/pending`):
 
-- Clock trees, routing and GDS. Both levels have back-end stages from the
-  tree to GDS (`slice-cts` to `slice-final`, `top-cts` to `top-final`).
-  The slice's tree (`slice-cts-2`) leaves -43.2 ps of setup at the write
-  buffers' entry clock gates and 13,227 hold buffers, most on scan hops;
-  its detailed route (`slice-route-1`) needs 43 GB and about three hours
-  at eight threads, and was stopped in its second pass, so there is no
-  routed slice, GDS or view of a routed slice yet. The top's tree (`top-cts-1`) is the tree builder's, balanced
-  against the slice's insertion delay with delay buffers, not yet a trunk
-  along the spine, and its registers spread over 185 ps, which leaves hold
-  misses that buffers could not fix. No full `signoff run`, IR drop, DRC
-  or LVS has run at either level yet. With the slice's views, bits 18 to
-  31 of each slice's `cfg_rdata`, which are constant inside the slice, leave
-  112 door registers unconstrained in the top (pending).
-- Slice size. 132,446 synthesized cells against the limits' bar of 69,000
-  (1.5 times 46,000) and the customer's estimate of 23,000, with QUEUES at
-  its minimum of 48. The queue table (48 queues of state in flops, as the
-  requirements ask) and the four eight-entry write buffers are most of it;
-  the buffers' depth is set by the write buffer search and cannot shrink
-  without a stronger bank rule.
-- Decision loop margin. The plan keeps 100 ps of setup slack on the
-  one-cycle length and credit loop at A0, for the A1 length rule. After
-  setup repair the loop's paths (the credit register and the selector's
-  last pick) are within a few ps of zero, so the A1 change has no margin
-  yet. No fence holds the loop's cells.
-- An idle link cycle after a one-beat cell across a page crossing (review
-  row 20) is open: the fetch of the page after next starts too late for
-  that case, or the interface must name it.
-- Mutants: 28 of 30 and 15 of 20 against bars of 85% and 70%. Of the
-  seven survivors, two only act during reset and are overwritten before
-  use (2, 100), one needs `pipe_config` on pipe 1, which the interface
-  does not define (104), and four change a link fetch or a link write in
-  a way that no run could show at the ports yet (24, 93, 99, 107).
-- Slice utilization is 54.2% with spares against about 52%, inside the
-  own check's band of 48 to 56%.
-- The spare flops are scan flops on `clk` but join no chain; an A1 change
-  that uses one leaves it out of scan.
-- The twelve bench runs take 51 s together, over the 40 s aim; the
-  `merges` and `refill` cases that caught three mutants and the allocator
-  fault added about 10 s.
-- The A1 RTL change (the new length rule and the sticky credit-overflow
-  bit) is `eco/a1.patch`, and `make eco-a1-bench` runs its bench on a
-  patched copy of the RTL (5 of 5 pass, and the A1 runs fail on the A0 RTL
-  as they must). The ECO script (`eco/a1_eco.tcl`, `make slice-a1`) makes
-  both changes from spare cells alone: 474 of them in 81 of the 307 groups
-  on the clock tree database, far above the hand count of 82 gates, because
-  the A0 netlist takes a cell's outcome partly from the lines queued rather
-  than from the cap. Its netlist matches the A1 RTL in random simulation
-  (six seeds, `make slice-a1-check`, not a proof); it has not been routed,
-  timed or signed off, and `signoff/link_slice_a1.toml` has not run.
-- `signoff/pending` lists every miss with its figure. There are no `tool:`
-  rows.
-- CI took 20 minutes for c56a986 in a clean clone (13 of 13 passed)
-  beside the slice's detailed route, and 15 minutes for 80b992c with little
-  else on the machine; the top's mutant check is the longest step.
+- Slice timing after routing. The tree stage estimated its clock wires on
+  M5, but the routed clock nets run on M4 to M6 around the macros, and the
+  routed skew came out at 231 ps at SS, which gives -261 ps of setup and
+  -127 ps of hold. The flow has no timing repair after global routing. The
+  next slice must route clock nets on M5 and M6 only, build the tree
+  against their resistance, and repair timing at global route. The new tree
+  stage of `slice-cts-3` (gate clones with buffered enables, scan chains
+  restitched by clock leaf, SRAM taps judged at both corners, a 100 ps
+  repair margin on the credit loop) lands with this commit but has not run
+  through routing.
+- Slice layout checks of `slice-signoff-1`: 7,982 supply pins of spare
+  gates on no net (fixed in the flow: `global_connect` skipped dont_touch
+  cells), one LVS short where the router left its M5 violations, 629 pins
+  over the SDC's slew limit, the constant answer bits and unread write bits
+  of the configuration bus without an `[[allow]]` entry (added), and the
+  rest listed in the run record.
+- The top's tree is the tree builder's, not the spine trunk of the
+  specification, and spreads the top's registers over 246 ps.
+- Review row 20: the `bursts` run fails (19 errors); the third-page fix
+  (91338d1) passes it but was taken out, because the mutant draw on it
+  fell to 11 of 20 in control logic. It returns with bench rounds that
+  reach the new logic queue by queue.
+- Credit loop margin for A1: -47 ps routed against +100 ps planned.
+- The A1 ECO (`eco/a1_eco.tcl`) uses 474 spare cells against a hand count
+  of 82 gates and has not run on a routed database; `make handoff` has
+  only run on stand-in databases.
+- Bench time 48 to 54 s against 40 s. The spare flops join no scan chain.
+- CI passed 14 of 14 in 26 minutes on 1c6a220 in a clean clone, beside the
+  top's detailed route and the slice's sign-off run.
 
 ## Layout of the repository
 
