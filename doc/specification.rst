@@ -1197,9 +1197,14 @@ memory, from the runs named.
      - 5.4
      - ``slice-route-1``
    * - slice detailed route
-     - see ``slice-route-2``
+     - 154
      - 12
-     - 44
+     - 45.6
+     - ``slice-route-2``
+   * - slice final stage and GDS
+     - 20
+     - 12
+     - 7.0
      - ``slice-route-2``
    * - top synthesis and floorplan
      - 4
@@ -1207,20 +1212,20 @@ memory, from the runs named.
      - 0.9
      - ``top-place-5``
    * - top placement and repair
-     - 57
+     - 65
      - 2
      - 2.3
      - ``top-place-5``
    * - top tree and repair
-     - 21
-     - 5
+     - 29
+     - 3
      - 2.6
-     - ``top-cts-1``
+     - ``top-cts-2``
    * - top global route
-     - 15
-     - 8
-     - 6.0
-     - ``top-route-1``
+     - 22
+     - 3
+     - 5.9
+     - ``top-route-2``
    * - top detailed route
      - over 71 (unfinished)
      - 12
@@ -1243,7 +1248,9 @@ the routed slice's insertion delay by some tens of ps, so the top's final
 timing is read against the final views.
 
 Laid end to end the slice's stages take about six hours on their own
-today, so the schedule is over its aim. The stages to shorten are the
+today, so the schedule is over its aim. Twelve threads gave the slice's
+detailed route no gain over eight (43 minutes for the first pass in both
+runs), since it shares memory bandwidth with everything else. The stages to shorten are the
 slice's global placement (51 minutes), the setup repair after the tree (53
 minutes) and the detailed route, which is longest where the tree left many
 hold buffers and skew.
@@ -1288,9 +1295,14 @@ memory, from the runs named.
      - 5.4
      - ``slice-route-1``
    * - slice detailed route
-     - see ``slice-route-2``
+     - 154
      - 12
-     - 44
+     - 45.6
+     - ``slice-route-2``
+   * - slice final stage and GDS
+     - 20
+     - 12
+     - 7.0
      - ``slice-route-2``
    * - top synthesis and floorplan
      - 4
@@ -1298,20 +1310,20 @@ memory, from the runs named.
      - 0.9
      - ``top-place-5``
    * - top placement and repair
-     - 57
+     - 65
      - 2
      - 2.3
      - ``top-place-5``
    * - top tree and repair
-     - 21
-     - 5
+     - 29
+     - 3
      - 2.6
-     - ``top-cts-1``
+     - ``top-cts-2``
    * - top global route
-     - 15
-     - 8
-     - 6.0
-     - ``top-route-1``
+     - 22
+     - 3
+     - 5.9
+     - ``top-route-2``
    * - top detailed route
      - over 71 (unfinished)
      - 12
@@ -1334,7 +1346,9 @@ the routed slice's insertion delay by some tens of ps, so the top's final
 timing is read against the final views.
 
 Laid end to end the slice's stages take about six hours on their own
-today, so the schedule is over its aim. The stages to shorten are the
+today, so the schedule is over its aim. Twelve threads gave the slice's
+detailed route no gain over eight (43 minutes for the first pass in both
+runs), since it shares memory bandwidth with everything else. The stages to shorten are the
 slice's global placement (51 minutes), the setup repair after the tree (53
 minutes) and the detailed route, which is longest where the tree left many
 hold buffers and skew.

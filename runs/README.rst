@@ -322,5 +322,6 @@ Records
    slice_eco_a1_1
    top_place_5
    top_cts_2
+   slice_cts_3
    slice_route_2
    slice_signoff_1
