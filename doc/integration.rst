@@ -10,13 +10,15 @@ interface document, and the design is explained in the specification. Here
 we collect what the chip team needs to place, power, clock, reset and test
 the block.
 
-No level is signed off yet. At the time of the latest run records no routed
-database existed at either level, so every timing and clock figure below
-comes from placement parasitics, and the SRAM timing views are typical
-only. Those figures are estimates and are marked so. The latest layout runs
-are of RTL 13226b6. The current RTL adds a third page per queue in each
-slice (design review, row 20) and takes only bits 17:0 of each slice's
-answer in the top (design review, row 24), and it has not been placed yet.
+No level is signed off yet. The slice has one routed database
+(``slice-route-2``, RTL 13226b6, the slice's RTL at the head of main) and a
+first sign-off run of it (``slice-signoff-1``), whose extracted timing
+misses setup by 261 ps and hold by 127 ps because its routed clock tree is
+far more skewed than the tree stage estimated. Clock and timing figures
+below that come from placement parasitics or from the SRAMs' typical-only
+views are estimates and are marked so. The top's figures come from its
+placement and tree (``top-place-5``, ``top-cts-2``, top RTL b8e303e, where
+each door takes bits 17:0 of its slice's answer, design review row 24).
 
 Outline
 -------
