@@ -43,6 +43,13 @@ not finished below.
          error run: the current of spare_233_5, spare_233_6, spare_233_7 and 3988 more
                cannot be counted, since their supply pins are on no supply net
    PASS  macros       11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  clocks       5 of 10 items passed
+         fail port_skew/func/SS/clk: 0.082697 ns (at most 0.04705),
+              u_admission.in_data[111]$_DFF_P_/CLK at 0.3947, mean 0.4774; 265 of 603 port registers over
+         fail slew/func/TT: 62.425 ps (at most 60), g_buffer[3].u_write_buffer.g_entry[0].line[149]$_DFF_P_/CLK
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          20 of 20 items passed
 
 Causes and fixes, by class:
 
@@ -81,6 +88,12 @@ Causes and fixes, by class:
        M5 (18 router violations left).
      - An ECO stage on the routed database that clears the router's last
        violations.
+   * - clocks
+     - The port registers' clock arrivals spread 83 ps at SS around their
+       mean, against 5% of the period, and one leaf pin's slew is 62 ps at
+       TT, both from the routed tree.
+     - The same tree fixes as for slack, with the port registers on one
+       group of leaves.
    * - structure
      - Bits 31:18 of ``cfg_rdata`` are constant (no register is wider than
        18 bits), and the upper bits of ``cfg_wdata`` are read by no
