@@ -296,6 +296,18 @@ estimates. The records beside this file give the cause and the fix.
      - 118,700 cells counted in the synthesized netlist
      - over 2 hours at -j 4 beside the top's detailed route
 
+   * - ``top-route-2``
+     - flow of fc169be, the tree database of ``top-cts-2``, slice views of ``slice-cts-2``
+     - ``fabric_ingress``
+     - global route; detailed route still running at the landing
+     - 
+     - 
+     - 
+     - 0 (after 8 extra rounds)
+     - 25,207 after the first pass, 803 after the sixth and seventh
+     - 1.90 m of wire, 74,387 nets
+     - global route 22 min at 3 threads, 5.9 GB; detailed route over 140 min at 10 threads, 21.4 GB
+
 
 Records
 -------
@@ -325,3 +337,4 @@ Records
    slice_cts_3
    slice_route_2
    slice_signoff_1
+   top_route_2
