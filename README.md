@@ -97,9 +97,12 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   of 82 gates and has not run on a routed database; `make handoff` has
   only run on stand-in databases.
 - Bench time 48 to 54 s against 40 s. The spare flops join no scan chain.
-- CI passed 14 of 14 in 26 minutes on 1c6a220 in a clean clone, beside the
-  top's detailed route and the slice's sign-off run, and again on 69c0b8e
-  (see the runs table).
+- CI passed 14 of 14 in a clean clone on 1c6a220 (26 minutes) and on
+  69c0b8e (27 minutes), each beside the top's detailed route and the
+  slice's sign-off run, so over the 20-minute aim on a loaded machine; the
+  top's mutant check is the longest step. The later commits change records,
+  documents, `signoff/pending` and the top's routing settings, which CI
+  does not read.
 - The slice's detailed route needs 45.6 GB and 154 minutes, so a clean
   `make signoff` of both levels does not yet fit six hours (see the
   specification, Build schedule).
@@ -155,10 +158,11 @@ the target). `build/` holds every output and is not committed.
 `--only coverage` and `--only mutants` at the top, the flow of `link_slice` through global
 placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
-simulation, the A1 bench runs, and the tests of the project's own checks. It prints one line
-per step and a closing `tests: N passed, M failed`. It took 20 minutes
-on this machine for c56a986 (13 of 13 passed) beside a routing run. `make scan-sim-test` takes about 7 minutes and
-is not part of it; it was seen to fail on its broken chain.
+simulation, the A1 bench runs, the layer XOR cases, and the tests of the
+project's own checks. It prints one line per step and a closing `tests: N
+passed, M failed`. It took 27 minutes for 69c0b8e (14 of 14 passed) beside
+a routing run. `make scan-sim-test` takes about 7 minutes and is not part
+of it; it was seen to fail on its broken chain.
 
 ## Hand-off
 
