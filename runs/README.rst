@@ -190,7 +190,7 @@ estimates. The records beside this file give the cause and the fix.
      - 77 min at 4 threads (setup repair 53), 3.7 GB
 
    * - ``slice-cts-3``
-     - 13226b6 (RTL), uncommitted flow, on the database of ``slice-place-7``
+     - 13226b6 (RTL), the tree stage as in 70b8293 but for the enable root buffers and the repair threshold added there, on the database of ``slice-place-7``
      - ``link_slice``
      - clock tree with clone gates, skew trim, SRAM taps and scan order by clock leaf; hold repair only (8,314 failing endpoints, over the threshold)
      - -367.2 (before setup repair)
@@ -199,6 +199,7 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - not routed
      - skew 56 ps at SS, 44 ps at FF
+     - 23 min at 4 threads, 3.3 GB
 
    * - ``top-cts-1``
      - flow of 13c1fd7, the placed database of ``top-place-4``, slice views of ``slice-cts-2``

@@ -1,5 +1,5 @@
 slice-cts-3: clone gates, skew trim, SRAM taps and scan order by clock leaf
-==========================================================================
+===========================================================================
 
 The placed database of ``slice-place-7`` (the one that ``slice-cts-2``
 took) went through ``make slice-cts SLICE_TAKE_PLACE=1`` at four threads

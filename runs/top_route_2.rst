@@ -22,13 +22,13 @@ run.
    [INFO DRT-0199]   Number of violations = 4170.    (18 min)
    [INFO DRT-0199]   Number of violations = 1133.    (12 min)
    [INFO DRT-0199]   Number of violations = 960.     (6 min)
+   [INFO DRT-0199]   Number of violations = 803.     (two passes in a row)
 
 Global routing needed eight extra rounds to clear its overflow, which
 ``top-route-1`` did not (the new tree has 3,092 more hold buffers in the
 spine), and ended without overflow. The detailed router peaked at 21.4 GB,
 so it fits beside the slice's final stage and sign-off but not beside the
 slice's router.
-   [INFO DRT-0199]   Number of violations = 803.     (two passes in a row)
 
 The router was still running at the landing, at 803 violations and about
 two and a half hours into the detailed route, with no pass limit set for
