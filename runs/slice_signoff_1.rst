@@ -104,3 +104,11 @@ Causes and fixes, by class:
 The size check counts 118,700 cells in the synthesized netlist (Yosys
 counts 132,446 with its buffers), against 266,000 planned and 399,000 at
 most, so the slice's size row leaves ``signoff/pending``.
+
+DRC was still running at the landing. The deck runs in windows, and the
+51 windows whose reports existed then hold 25,648 items (windows overlap,
+and the items were not merged, so the count is only a first look). The
+largest classes were V4.M5.AUX.2 (8,280), V2.M3.AUX.2 (4,136), LIG.S.4-5
+(3,232), M4.S.5 (2,486), V5.M6.AUX.2 (2,140), V1.S.4 (507) and GCUT.AUX.1
+(483). Which of these a stock block also shows, and where they lie, was
+not read; that is the first work of the next DRC round.
