@@ -22,7 +22,13 @@ run.
    [INFO DRT-0199]   Number of violations = 4170.    (18 min)
    [INFO DRT-0199]   Number of violations = 1133.    (12 min)
    [INFO DRT-0199]   Number of violations = 960.     (6 min)
-   [INFO DRT-0199]   Number of violations = 803.     (two passes in a row)
+   [INFO DRT-0199]   Number of violations = 884.
+   [INFO DRT-0199]   Number of violations = 848.
+   [INFO DRT-0199]   Number of violations = 836.
+   [INFO DRT-0199]   Number of violations = 803.
+   [INFO DRT-0199]   Number of violations = 803.
+   [INFO DRT-0199]   Number of violations = 788.
+   [INFO DRT-0199]   Number of violations = 761.     (twelfth pass)
 
 Global routing needed eight extra rounds to clear its overflow, which
 ``top-route-1`` did not (the new tree has 3,092 more hold buffers in the
@@ -30,7 +36,7 @@ spine), and ended without overflow. The detailed router peaked at 21.4 GB,
 so it fits beside the slice's final stage and sign-off but not beside the
 slice's router.
 
-The router was still running at the landing, at 803 violations and about
+The router was still running at the landing, at 761 violations and about
 two and a half hours into the detailed route, with no pass limit set for
 the top, so the top has no routed database, GDS or sign-off run yet. The
 slice's final views (``slice-views-final``) exist, so the top's final

@@ -103,8 +103,9 @@ export MAX_ROUTING_LAYER = M7
 # itself on scan enable paths (-3.3 ns into the slices' scan_en) that
 # sign-off times only in shift at 10 ns. It is left out, as in the slice.
 export SKIP_INCREMENTAL_REPAIR = 1
-# The router stalled at 803 violations from its sixth pass on (top-route-2)
-# with no limit set, so it stops after ten passes, as in the slice.
+# With no limit set the router gained only a few tens of violations a pass
+# after its fifth (top-route-2), so it stops after ten passes, as in the
+# slice.
 export DETAILED_ROUTE_END_ITERATION = 10
 
 # final

@@ -25,8 +25,8 @@ Nothing is signed off yet. The slice has its first routed database and
 GDS (`slice-route-2`) and its first full `signoff run` (`slice-signoff-1`),
 both of RTL 13226b6, which is also the slice's RTL at the head of main. The
 top's detailed route (`top-route-2`, top RTL b8e303e, against views of the
-slice's tree) had 803 violations left and was still running at the
-landing, so the top has no routed database or GDS yet. The figures below come from the runs named in the table, at the
+slice's tree) had 761 violations left after its twelfth pass and was
+still running at the landing, so the top has no routed database or GDS yet. The figures below come from the runs named in the table, at the
 commits given there; the runs table in `runs/` has the rest. Figures that
 rest on the SRAMs' typical-only timing views (with a 10% derate) are
 estimates.
@@ -52,7 +52,7 @@ estimates.
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners | routed: 231 ps at SS, 187 at FF, SRAMs 45 to 183 ps ahead at SS; 13,227 hold buffers. A new tree stage (`slice-cts-3`, not yet in a routed run) reaches 56 ps, 24 to 43 ps and 1,390 hold buffers before setup repair | `slice-route-2`, `slice-cts-3` |
 | top clock tree | balanced against the slices' insertion delay | skew 246 ps at SS among the top's registers, 22,443 hold buffers and -154 ps of hold at FF | `top-cts-2` |
 | credit loop margin at A0 | 100 ps of setup slack at SS | -47.0 ps into the credit register, -23.8 ps out of it, routed | `make slice-loop` on `slice-route-2` |
-| routing and GDS | no DRC, LVS or antenna violation | slice: routed with 18 router violations on M5, GDS written, 1 LVS short (VSS to three feed nets); DRC had not ended at the landing. Top: global route without overflow, detailed route at 803 violations and still running | `slice-route-2`, `slice-signoff-1`, `top-route-2` |
+| routing and GDS | no DRC, LVS or antenna violation | slice: routed with 18 router violations on M5, GDS written, 1 LVS short (VSS to three feed nets); DRC had not ended at the landing. Top: global route without overflow, detailed route at 761 violations after twelve passes and still running | `slice-route-2`, `slice-signoff-1`, `top-route-2` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | not computed: the sign-off run could not count 3,991 spare gates whose supply pins were on no net (fixed in the flow since); the flow's own report reads 3.55% on VDD with its default activity | `slice-signoff-1`, `slice-route-2` |
 
 Closed: the specification, the interface and the review table; both
