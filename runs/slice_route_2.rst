@@ -35,9 +35,15 @@ Twelve threads gave no gain over eight: the first pass took 43 minutes in
 both runs, with about 9.7 cores busy, and the same 47,903 violations. The
 router's memory grew from 5.9 GB after pin access to 44.5 GB in its first
 two passes and stayed there, so it cannot share the machine with the
-top's router. The 18 violations that remain are all on M5 (where they lie
-was not read), and the router made no progress on them in its last four
-passes. They must be cleared by an ECO on the routed database.
+top's router. The 18 violations that remain are all on M5, within 0.5 um of the
+south edge, each between VSS and one of nine inner-edge pins (feed_data,
+feed_length, cfg_wdata, cfg_rdata): the pins stand on M5 at the die edge
+beside the ends of the M5 VSS straps, and the router made no progress on
+them in its last four passes. Three are shorts, which the sign-off LVS
+reads as one short of VSS with feed_data[127], feed_data[185] and
+feed_length[8]. The cure is in the floorplan: keep the inner-edge pins off
+the M5 tracks next to the straps (or end the straps inside the core), then
+clear what remains by an ECO on the routed database.
 
 Timing after routing, with the extracted SPEF (the flow's own final
 report, both modes):
