@@ -305,7 +305,7 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 
      - 0 (after 8 extra rounds)
-     - 25,207 after the first pass, 761 after the twelfth
+     - 25,207 after the first pass, 556 after the eighteenth
      - 1.90 m of wire, 74,387 nets
      - global route 22 min at 3 threads, 5.9 GB; detailed route over 140 min at 10 threads, 21.4 GB
 

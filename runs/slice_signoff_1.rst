@@ -7,9 +7,9 @@ commit b8e303e, whose slice RTL (13226b6) is the RTL of that database and
 of the head of main. The lock check reads N/A there, because a work tree
 outside the checkout has no lock folder beside it; CI runs the lock check
 on main. The run took about two hours beside the top's detailed route, and
-its later checks (DRC, routing, clocks, constraints, gate simulation and
-the rest) had not ended when this record was written; they are listed as
-not finished below.
+its later checks (DRC, the RTL match, levels, goals and record) had not
+ended at the landing. The bench passes on the synthesized and the final
+netlist (gatesim, 24 of 24).
 
 .. code-block:: text
 
@@ -50,6 +50,11 @@ not finished below.
          fail slew/func/TT: 62.425 ps (at most 60), g_buffer[3].u_write_buffer.g_entry[0].line[149]$_DFF_P_/CLK
    PASS  constrained  19 of 19 items passed
    PASS  sdc          20 of 20 items passed
+   FAIL  routing      4 of 9 items passed
+         fail rules/Short/M5: 3: VSS and feed_data[127] at 70.440 0.334 um, VSS and feed_data[185]
+              at 113.640 0.309 um, VSS and feed_length[8] at 81.240 0.248 um
+         (and the router's other 15 violations on M5 at y = 0.237 um)
+   PASS  gatesim      24 of 24 items passed
 
 Causes and fixes, by class:
 

@@ -29,6 +29,7 @@ run.
    [INFO DRT-0199]   Number of violations = 803.
    [INFO DRT-0199]   Number of violations = 788.
    [INFO DRT-0199]   Number of violations = 761.     (twelfth pass)
+   [INFO DRT-0199]   Number of violations = 556.     (eighteenth pass)
 
 Global routing needed eight extra rounds to clear its overflow, which
 ``top-route-1`` did not (the new tree has 3,092 more hold buffers in the
@@ -36,8 +37,8 @@ spine), and ended without overflow. The detailed router peaked at 21.4 GB,
 so it fits beside the slice's final stage and sign-off but not beside the
 slice's router.
 
-The router was still running at the landing, at 761 violations and about
-two and a half hours into the detailed route, with no pass limit set for
+The router was still running at the landing, at 556 violations and about
+three hours into the detailed route, with no pass limit set for
 the top, so the top has no routed database, GDS or sign-off run yet. The
 slice's final views (``slice-views-final``) exist, so the top's final
 stage can run as soon as its route ends. The top's detailed route now

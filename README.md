@@ -25,7 +25,7 @@ Nothing is signed off yet. The slice has its first routed database and
 GDS (`slice-route-2`) and its first full `signoff run` (`slice-signoff-1`),
 both of RTL 13226b6, which is also the slice's RTL at the head of main. The
 top's detailed route (`top-route-2`, top RTL b8e303e, against views of the
-slice's tree) had 761 violations left after its twelfth pass and was
+slice's tree) had 556 violations left after its eighteenth pass and was
 still running at the landing, so the top has no routed database or GDS yet. The figures below come from the runs named in the table, at the
 commits given there; the runs table in `runs/` has the rest. Figures that
 rest on the SRAMs' typical-only timing views (with a 10% derate) are
@@ -52,7 +52,7 @@ estimates.
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners | routed: 231 ps at SS, 187 at FF, SRAMs 45 to 183 ps ahead at SS; 13,227 hold buffers. A new tree stage (`slice-cts-3`, not yet in a routed run) reaches 56 ps, 24 to 43 ps and 1,390 hold buffers before setup repair | `slice-route-2`, `slice-cts-3` |
 | top clock tree | balanced against the slices' insertion delay | skew 246 ps at SS among the top's registers, 22,443 hold buffers and -154 ps of hold at FF | `top-cts-2` |
 | credit loop margin at A0 | 100 ps of setup slack at SS | -47.0 ps into the credit register, -23.8 ps out of it, routed | `make slice-loop` on `slice-route-2` |
-| routing and GDS | no DRC, LVS or antenna violation | slice: routed with 18 router violations on M5, GDS written, 1 LVS short (VSS to three feed nets); DRC had not ended at the landing. Top: global route without overflow, detailed route at 761 violations after twelve passes and still running | `slice-route-2`, `slice-signoff-1`, `top-route-2` |
+| routing and GDS | no DRC, LVS or antenna violation | slice: routed with 18 router violations on M5, GDS written, 1 LVS short (VSS to three feed nets); DRC had not ended at the landing. Top: global route without overflow, detailed route at 556 violations after eighteen passes and still running | `slice-route-2`, `slice-signoff-1`, `top-route-2` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | not computed: the sign-off run could not count 3,991 spare gates whose supply pins were on no net (fixed in the flow since); the flow's own report reads 3.55% on VDD with its default activity | `slice-signoff-1`, `slice-route-2` |
 
 Closed: the specification, the interface and the review table; both
@@ -81,11 +81,12 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   cells), so no IR drop; one LVS short where the router left its M5
   violations; 629 pins over the SDC's slew limit; port register skew of
   83 ps against 47 ps; the constant answer bits and unread write bits of
-  the configuration bus, now under `[[allow]]` with the reason. DRC,
-  routing, gate simulation and the RTL match had not ended at the landing.
-  The sign-off run passed size, placement, design, equivalence, crossings,
-  coverage, bench, power, macros, parasitics, corners, exceptions,
-  constrained and sdc.
+  the configuration bus, now under `[[allow]]` with the reason; the
+  routing check finds the router's 18 violations at the south edge. DRC and
+  the RTL match had not ended at the landing. The sign-off run passed size,
+  placement, design, equivalence, crossings, coverage, bench, gate
+  simulation, power, macros, parasitics, corners, exceptions, constrained
+  and sdc.
 - The top's tree is the tree builder's, not the spine trunk of the
   specification, and spreads the top's registers over 246 ps.
 - Review row 20: the `bursts` run fails (19 errors); the third-page fix
