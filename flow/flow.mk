@@ -173,8 +173,8 @@ slice-cts: $(SLICE_CTS_AFTER)
 	@cat $(SLICE_REPORTS)/4_clock_tree.txt $(SLICE_REPORTS)/4_sram_clocks.txt
 	@head -9 $(SLICE_REPORTS)/4_cts_timing.txt
 
-SLICE_GRT_SCRIPTS = flow/link_slice/global_route.tcl flow/lib/grt_repair.tcl flow/lib/clock_report.tcl flow/lib/sram_retap.tcl \
-  flow/lib/timing_summary.tcl flow/lib/report.tcl
+SLICE_GRT_SCRIPTS = flow/link_slice/global_route.tcl flow/lib/grt_repair.tcl flow/lib/grt_passes.tcl flow/lib/skew_trim.tcl flow/lib/clock_report.tcl flow/lib/sram_retap.tcl \
+  flow/lib/timing_summary.tcl flow/lib/report.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/macros.tcl
 
 slice-global-route: slice-cts
 	$(call run_stage,slice-$(SLICE_VARIANT)-global-route,cat $(SLICE_STAMP)-cts; \
@@ -344,7 +344,7 @@ top-cts: $(TOP_CTS_AFTER)
 	@cat $(TOP_REPORTS)/4_clock_tree.txt $(TOP_REPORTS)/4_slice_clocks.txt
 	@head -9 $(TOP_REPORTS)/4_cts_timing.txt
 
-TOP_GRT_SCRIPTS = flow/fabric_ingress/global_route.tcl flow/fabric_ingress/grt_report.tcl \
+TOP_GRT_SCRIPTS = flow/fabric_ingress/global_route.tcl flow/fabric_ingress/grt_report.tcl flow/lib/grt_passes.tcl \
   flow/fabric_ingress/hold_classes.tcl flow/lib/clock_report.tcl flow/lib/timing_summary.tcl flow/lib/report.tcl
 
 top-global-route: top-cts

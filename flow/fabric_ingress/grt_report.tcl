@@ -1,6 +1,7 @@
 # After global route: the spine nets back to signal nets, repair and reports on global-route parasitics
 source $::env(FLOW_LIB)/timing_summary.tcl
 source $::env(FLOW_LIB)/clock_report.tcl
+source $::env(FLOW_LIB)/grt_passes.tcl
 source [file join [file dirname [info script]] hold_classes.tcl]
 
 mark_nets $::spine_nets SIGNAL
@@ -20,45 +21,53 @@ utl::info FLW 961 [format "Clock pins above %s ps of slew at SS before repair: %
   $::env(CLOCK_MAX_SLEW) $over $pins $worst $worst_pin]
 
 # repair
-# Slew and capacitance, then setup with the test ports at 0 in rounds that
-# end once the worst slack stalls, and hold in each mode as after the tree.
-# The port registers' own delay is placed after the tree only: here its
-# cells would need routes of their own before they could be timed.
-repair_design_helper
-functional_mode on
-set setup_limit [expr {[info exists ::env(GRT_SETUP_ITERATIONS)] ? $::env(GRT_SETUP_ITERATIONS) : 0}]
-repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled.txt $setup_limit
-functional_mode off
-unset_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
-set setup_margin $::env(SETUP_SLACK_MARGIN)
-if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
-  set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_SETUP_MARGIN)
-}
-foreach mode {func shift} {
-  switch $mode {
-    func { functional_mode on }
-    shift { set_case_analysis 1 [get_ports scan_en] }
+# Each pass repairs slew and capacitance, then setup with the test ports at
+# 0 in rounds that end once the worst slack stalls, and hold in each mode as
+# after the tree, and routes its changes. The port registers' own delay is
+# placed after the tree only: here its cells would need routes of their own
+# before they could be timed. The spine's nets, chosen again on the
+# repaired netlist, are clock nets for each incremental route, so that
+# those the repair touched stay on M5 to M7.
+set ::spine_after {}
+proc top_repair_pass {pass limit} {
+  repair_design_helper
+  functional_mode on
+  repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled_$pass.txt $limit
+  utl::info FLW 953 [format "Repair pass %d at global route: setup %.1f ps at the end of its repair." \
+    $pass [sta::worst_slack -max]]
+  functional_mode off
+  unset_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  set setup_margin $::env(SETUP_SLACK_MARGIN)
+  if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
+    set ::env(SETUP_SLACK_MARGIN) $::env(HOLD_SETUP_MARGIN)
   }
-  repair_timing_helper -hold
-  switch $mode {
-    func { functional_mode off }
-    shift { unset_case_analysis [get_ports scan_en] }
+  foreach mode {func shift} {
+    switch $mode {
+      func { functional_mode on }
+      shift { set_case_analysis 1 [get_ports scan_en] }
+    }
+    repair_timing_helper -hold
+    switch $mode {
+      func { functional_mode off }
+      shift { unset_case_analysis [get_ports scan_en] }
+    }
   }
-}
-set ::env(SETUP_SLACK_MARGIN) $setup_margin
-set_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
+  set ::env(SETUP_SLACK_MARGIN) $setup_margin
+  set_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
 
-# New and resized cells are legalized and their nets routed again. The
-# spine's nets, chosen again on the repaired netlist, are clock nets for
-# that route, so that those the repair touched stay on M5 to M7.
-lassign [select_spine_nets] spine_after candidates
-global_route -start_incremental
-detailed_placement
-mark_nets $spine_after CLOCK
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-mark_nets $spine_after SIGNAL
-utl::info FLW 964 "Placement violations after repair at global route: [check_placement -verbose]."
-estimate_parasitics -global_routing
+  lassign [select_spine_nets] spine candidates
+  set ::spine_after [lsort -unique [concat $::spine_after $spine]]
+  global_route -start_incremental
+  detailed_placement
+  mark_nets $spine CLOCK
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_$pass.rpt
+  mark_nets $spine SIGNAL
+  utl::info FLW 964 "Placement violations after repair pass $pass at global route: [check_placement -verbose]."
+  estimate_parasitics -global_routing
+  return [routed_figures]
+}
+repair_in_passes top_repair_pass
+set spine_after $::spine_after
 
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree.txt
 report_timing_summary $::env(REPORTS_DIR)/5_grt_timing.txt

@@ -1,6 +1,7 @@
 # After global route: tree and timing read on global-route parasitics, then repair
 source $::env(FLOW_LIB)/timing_summary.tcl
 source $::env(FLOW_LIB)/clock_report.tcl
+source $::env(FLOW_LIB)/grt_passes.tcl
 
 # Port budgets follow the mean clock arrival, so the SDC is read again once
 # the wires of the tree are known.
@@ -21,6 +22,19 @@ dict for {key value} [timing_figures] {
   utl::info FLW 940 [format "Before repair at global route: %-24s %s" $key $value]
 }
 
+# Skew trim
+# On global-route parasitics the tree of slice-cts-8 spread 96.4 ps at SS
+# against 55.0 ps on placement parasitics: write buffer 0's gated entry
+# leaves at 422 to 433 ps, queue table leaves up to 500 ps (slice-grt-10).
+# The tree stage's trim runs again on the routed clock nets, ahead of the
+# repair, so that the repair sees the clock as it stays.
+if {[info exists ::env(GRT_SKEW_TARGET)]} {
+  source $::env(FLOW_LIB)/skew_trim.tcl
+  set trimmed [trim_skew $::env(GRT_SKEW_TARGET) $::env(CLOCK_SKEW_BUFFER) clkbuf_grt_trim 3 1]
+  utl::info FLW 957 "Skew trim at global route: [llength $trimmed] buffers."
+  report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_trimmed.txt
+}
+
 # Loop margin, as after the tree
 set loop_registers {}
 if {[info exists ::env(LOOP_REGISTERS)]} {
@@ -31,25 +45,30 @@ if {[info exists ::env(LOOP_REGISTERS)]} {
   set_max_delay -from $loop_registers -to $loop_registers $loop_limit
 }
 
-# Slew and capacitance first, then setup in func mode and hold with the
-# test ports free, as after the tree.
-repair_design_helper
-functional_mode on
-set setup_limit [expr {[info exists ::env(GRT_SETUP_ITERATIONS)] ? $::env(GRT_SETUP_ITERATIONS) : 0}]
-repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled.txt $setup_limit
-functional_mode off
-repair_timing_helper -hold
+# Each pass repairs slew and capacitance, setup in func mode and hold with
+# the test ports free, as after the tree, and routes its changes. During the
+# passes the loop's paths are timed against their margin.
+proc grt_repair_pass {pass limit} {
+  repair_design_helper
+  functional_mode on
+  repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled_$pass.txt $limit
+  utl::info FLW 953 [format "Repair pass %d at global route: setup %.1f ps at the end of its repair." \
+    $pass [sta::worst_slack -max]]
+  functional_mode off
+  repair_timing_helper -hold
+
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_$pass.rpt
+  utl::info FLW 942 "Placement violations after repair pass $pass at global route: [check_placement -verbose]."
+  estimate_parasitics -global_routing
+  return [routed_figures]
+}
+repair_in_passes grt_repair_pass
 
 if {[llength $loop_registers]} {
   unset_path_exceptions -from $loop_registers -to $loop_registers
 }
-
-# New and resized cells are legalized and their nets routed again.
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-utl::info FLW 942 "Placement violations after repair at global route: [check_placement -verbose]."
-estimate_parasitics -global_routing
 
 # The SRAM taps come last: after their incremental routes repair_design
 # stops with EST-0104 (slice-grt-8), while the reports below read them.
