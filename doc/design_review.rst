@@ -610,7 +610,44 @@ from our own work.
        -115.4 ps (``slice-grt-10``), each time on a new class of paths, with
        69 slew violations left.
      - high
-     - Not fixed yet: a second repair of slew and setup on the incremental
-       route's parasitics, with a short incremental route of its own, ahead
-       of the SRAM re-tap.
-     - ``slice-grt-9``, ``slice-grt-10``, the next slice global route
+     - Fixed in the flow: the stage repairs in passes, each with its own
+       incremental route and a read of the timing on it, until setup, hold,
+       slew and capacitance are met or a pass gains under 2 ps
+       (``flow/lib/grt_passes.tcl``, both levels). On the tree of
+       ``slice-cts-8`` the routed setup went -115.4, -23.8 and +3.8 ps over
+       three passes with hold and slew met; the top went -112.9, -29.7 and
+       -6.9 ps. A move of an SRAM's tap after the last pass can still cost
+       setup (-26.5 ps on bank 3 in ``slice-grt-11``).
+     - ``slice-grt-11``, ``top-grt-7``, ``slice-grt-13``
+   * - 48
+     - Write buffer select registers behind the pop decision. Their next
+       state waits for the pop, which follows the allocator's page cache
+       count through about 850 ps of logic and two long wires, and write
+       buffer 1's select registers are clocked 53 ps before the allocator.
+       The repair after the tree stalls at -53.8 ps.
+     - medium
+     - Not fixed yet: read at global route with the skew trim there, then
+       the post-route ECO; failing that, the pop decision for the next
+       cycle's select in the RTL.
+     - ``slice-place-12``, ``slice-cts-9``
+   * - 49
+     - Skew on global-route parasitics. The tree stage meets 55 ps of skew
+       at SS on placement parasitics, but on the first global route the
+       registers spread 96.4 ps (``slice-grt-10``) and 101.3 ps
+       (``slice-grt-13``): write buffer 0's gated entry leaves come early
+       and queue table leaves late, and no later step trims it.
+     - high
+     - The tree stage's trim runs again on the first route's parasitics,
+       each round with its own incremental route, before the repair
+       (``flow/lib/skew_trim.tcl``, ``GRT_SKEW_TARGET``). Its first round
+       on ``slice-cts-8``'s tree took 934 buffers and the skew to 61.4 ps
+       at SS.
+     - ``slice-grt-12``, ``slice-grt-13``
+   * - 50
+     - Port budgets after the top's repair passes. The budgets follow the
+       tree's mean arrival, which the passes' routes move, and the shift
+       report's guard then found 2.2 ps between the func slack before and
+       after it read the SDC back (``top-grt-7``).
+     - low
+     - Fixed in the flow: the top reads its SDC again after the last pass.
+     - ``top-grt-7``, the next top global route

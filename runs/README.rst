@@ -716,6 +716,53 @@ estimates. The records beside this file give the cause and the fix.
      - skew 77.8 / 57.9 ps, loop +96.5 ps, 69 slew violations
      - 78 min, 8 threads
 
+   * - ``slice-place-12``
+     - 7c35c33 (flow), RTL 7102a86
+     - ``link_slice``
+     - placement with repair, from synthesis
+     - -21.0 (7 endpoints, write buffer 1 ``port_select``)
+     - -0.08
+     - -9.2 (FF, before the tree)
+     - not routed
+     - not routed
+     - 54.4% utilization, 136,513 cells, spares 3.20%
+     - 13 min synthesis and floorplan, 88 min placement, 8 threads
+
+   * - ``slice-cts-9``
+     - 7c35c33 (flow), RTL 7102a86
+     - ``link_slice``
+     - clock tree with repair
+     - -50.2 (35 endpoints, write buffer select registers; repair stalled at -53.8)
+     - -0.64
+     - -8.7 (FF, 5 scan hops), 1,519 hold buffers
+     - not routed
+     - not routed
+     - skew 54.7 / 33.7 ps, SRAMs 28.5 to 47.5 ps ahead at SS, link RAM 19.5 at FF, loop +116.2 ps
+     - 41 min, 8 threads, 3.1 GB
+
+   * - ``slice-grt-11``
+     - ab76dc1 (flow), tree of ``slice-cts-8``
+     - ``link_slice``
+     - global route, repair in three passes, SRAM re-tap
+     - +3.8 after the third pass's route; -26.5 after the re-tap (44 endpoints, bank 3 write data)
+     - -0.36
+     - -0.3 (FF, one endpoint), 1,912 hold buffers
+     - 0
+     - not routed
+     - skew 77.8 / 57.9 ps, no slew or capacitance violation, loop +97.9 ps
+     - 132 min, 6 threads
+
+   * - ``top-grt-7``
+     - ab76dc1 (flow), tree of ``top-cts-7``
+     - ``fabric_ingress``
+     - global route, repair in three passes; stopped by the SDC read-back guard (FLW-0969)
+     - -6.9 (2 endpoints)
+     - -0.01
+     - -18.1 (FF, 52 ``pass_in_data`` inputs), 7,706 hold buffers
+     - 0
+     - not routed
+     - spread 87.3 / 69.1 ps, 51 clock pins over 60 ps
+     - 143 min, 4 threads
 
 Records
 -------
@@ -777,3 +824,7 @@ Records
    slice_cts_8
    slice_eco_a1_5
    slice_grt_10
+   slice_place_12
+   slice_cts_9
+   slice_grt_11
+   top_grt_7

@@ -69,6 +69,9 @@ proc top_repair_pass {pass limit} {
 repair_in_passes top_repair_pass
 set spine_after $::spine_after
 
+# The passes move the tree's mean arrival, which the port budgets follow.
+read_sdc $::env(FLOW_SDC)
+
 report_clock_tree $::env(REPORTS_DIR)/5_clock_tree.txt
 report_timing_summary $::env(REPORTS_DIR)/5_grt_timing.txt
 
