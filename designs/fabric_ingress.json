@@ -6,6 +6,7 @@
   "rtl/link_ram.sv",
   "rtl/slice_admission.sv",
   "rtl/slice_allocator.sv",
+  "rtl/slice_cap_count.sv",
   "rtl/slice_completion.sv",
   "rtl/slice_decision.sv",
   "rtl/slice_queue_table.sv",

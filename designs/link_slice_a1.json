@@ -6,6 +6,7 @@
   "build/eco/a1/rtl/link_ram.sv",
   "build/eco/a1/rtl/slice_admission.sv",
   "build/eco/a1/rtl/slice_allocator.sv",
+  "build/eco/a1/rtl/slice_cap_count.sv",
   "build/eco/a1/rtl/slice_completion.sv",
   "build/eco/a1/rtl/slice_decision.sv",
   "build/eco/a1/rtl/slice_queue_table.sv",

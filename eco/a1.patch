@@ -1,6 +1,6 @@
 --- a/rtl/slice_decision.sv
 +++ b/rtl/slice_decision.sv
-@@ -110,7 +110,8 @@
+@@ -113,7 +113,8 @@
  
    // cap of a byte count
    // Every load of cand_queued loads cand_cap with the cap of the same value, so the loop reads
@@ -10,7 +10,7 @@
    function automatic logic [3:0] cap_of(input logic [15:0] queued);
      logic [10:0] lines;
      lines = queued[15:5];
-@@ -119,7 +120,7 @@
+@@ -122,7 +123,7 @@
      end else if (lines == '0) begin
        cap_of = 4'd1;
      end else begin
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -229,8 +230,12 @@
+@@ -232,8 +233,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -33,7 +33,7 @@
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -241,7 +246,8 @@
+@@ -244,7 +249,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
@@ -43,7 +43,27 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -556,7 +562,7 @@
+@@ -409,11 +415,17 @@
+   logic [8:0] cap_added;
+   logic [3:0] load_cap;
+ 
++  // The A1 cap is the A0 cap of Q + 31, whose lines are ceil(Q/32). So the completion's part
++  // is 31 bytes more, and 31 bytes when nothing completes.
++  logic [14:0] arriving_total;
++
++  assign arriving_total = 15'(arriving_bytes) + 15'd31;
++
+   always_ff @(posedge clk) begin
+-    cap_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
++    cap_bytes <= (arriving_total[14:8] != '0) ? 9'd256 : 9'(arriving_total[7:0]);
+   end
+ 
+-  assign cap_added = load_completing ? cap_bytes : 9'd0;
++  assign cap_added = load_completing ? cap_bytes : 9'd31;
+ 
+   slice_cap_count u_cap_count (
+     .queued(snapshot_queued),
+@@ -587,7 +599,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

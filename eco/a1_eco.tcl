@@ -545,12 +545,13 @@ if {$open_supplies} {
 # Length rule: cap from ceil(Q/32)
 
 # In A1 cap_of rounds up, and A0 decodes cap_of in front of cand_cap only:
-# for the kept byte count, for a loaded queue and for the bytes that a cell
-# of each length leaves. Synthesis merges the per-length decodes into the
-# picks by cap and by credit, so there are no nets to select between. The
-# A1 cap of each source is therefore built from the byte counts, and the D
-# pins of cand_cap take the A1 value. Its last select waits for the credit
-# compare, as the A0 one does.
+# for the kept byte count and for the bytes that a cell of each length
+# leaves. Synthesis merges the per-length decodes into the picks by cap and
+# by credit, so there are no nets to select between. The A1 cap of each
+# source is therefore built from the byte counts, and the D pins of
+# cand_cap take the A1 value. Its last select waits for the credit compare,
+# as the A0 one does. A loaded queue has a cap count of its own in A0,
+# which A1 changes in front of its registers.
 
 # OR and NOR of a list of nets, from NAND2 and NOR2 in turn, so that each
 # level is one gate. The high bits of the byte counts come from adders and
@@ -652,16 +653,6 @@ proc cap_after {lines partial beats} {
     set below [gate AND2 $below [inv [lindex $low 3]]]
   }
   return [rounded_cap [lrange $low 0 2] $below $partial]
-}
-
-# A bit of a signal, or where the netlist has none, the D pin of a register
-# that loads it in the branch that reads it
-proc bit_or_d {signal key} {
-  if {[has $signal]} {
-    return [a0 $signal]
-  }
-  puts "a1_eco: no net for $signal, read from the D pin of $key"
-  return [[[register $key] findITerm D] getNet]
 }
 
 step "rounded cap, kept and per length"
@@ -811,21 +802,48 @@ foreach i {5 6 7 8} {
 }
 
 step "rounded cap of a loaded queue"
-set load_lines {}
-foreach i {5 6 7} {
-  lappend load_lines [bit_or_d u_decision.load_queued\[$i\] u_decision.cand_queued\[$i\]]
+# A0 counts the cap of a loaded queue from the snapshot and the completion's
+# part (cap_bytes, at most 256), which is registered from the bytes that the
+# table registers at the same edge. The A1 cap is the A0 cap of Q + 31, so
+# the registers take the bytes plus 31, and the part is 31 when nothing
+# completes. None of this is on the path from the snapshot.
+set arriving {}
+for {set i 0} {$i < 8} {incr i} {
+  lappend arriving [[[register u_queue_table.added_bytes\[$i\]] findITerm D] getNet]
 }
-if {[has load_eight]} {
-  set load_below [a0 load_eight 0]
-} else {
-  set load_below [nor_of [lmap i {8 9 10 11 12 13 14 15} {bit_or_d u_decision.load_queued\[$i\] u_decision.cand_queued\[$i\]}]]
+set arriving_n [lmap net [lrange $arriving 0 4] {inv $net}]
+
+# bytes plus 31: the partial line less one, and one more line for a partial
+# line, with 256 for a sum past 255
+set partial [or_of [lrange $arriving 0 4]]
+set total [list [lindex $arriving_n 0]]
+set borrow [lindex $arriving_n 0]
+for {set i 1} {$i < 5} {incr i} {
+  lappend total [xor2 [lindex $arriving $i] $borrow]
+  set borrow [and2 $borrow [lindex $arriving_n $i]]
 }
-if {[has load_partial]} {
-  set load_partial [a0 load_partial]
-} else {
-  set load_partial [or_of [lmap i {0 1 2 3 4} {bit_or_d u_decision.load_queued\[$i\] u_decision.cand_queued\[$i\]}]]
+set carry $partial
+for {set i 5} {$i < 8} {incr i} {
+  lappend total [xor2 [lindex $arriving $i] $carry]
+  set carry [and2 $carry [lindex $arriving $i]]
 }
-set cap_load [rounded_cap $load_lines $load_below $load_partial]
+set many [or2 [[[register u_decision.cap_bytes\[8\]] findITerm D] getNet] $carry]
+set many_n [inv $many]
+load_flop u_decision.cap_bytes\[8\] $many
+for {set i 0} {$i < 8} {incr i} {
+  load_flop u_decision.cap_bytes\[$i\] [and2 [lindex $total $i] $many_n]
+}
+
+# completing ? cap_bytes : 31, from the registers' QN
+set completing [a0 [expr {[has u_decision.load_completing] ? "u_decision.load_completing" : "load_completing"}]]
+for {set i 0} {$i < 5} {incr i} {
+  if {![has u_decision.cap_added\[$i\]]} {
+    error "a1_eco: no A0 net for u_decision.cap_added\[$i\]"
+  }
+  set bytes_n [[[register u_decision.cap_bytes\[$i\]] findITerm QN] getNet]
+  override u_decision.cap_added\[$i\] [nand2 $bytes_n $completing]
+}
+set cap_load [lmap i {0 1 2 3} {a0 u_decision.load_cap\[$i\]}]
 
 step "cand_cap selects"
 # D = reset ? cap : take ? (same queue ? (enough ? by cap : by credit) : load) : kept

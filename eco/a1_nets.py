@@ -238,8 +238,6 @@ PROBES = [
     "queued_eight=nonzero(word('u_decision.cand_queued', 16)[8:])",
     "total_partial=nonzero(word('u_decision.queued_total', 5))",
     "total_eight=nonzero(word('u_decision.queued_total', 16)[8:])",
-    "load_partial=nonzero(word('u_decision.load_queued', 5))",
-    "load_eight=nonzero(word('u_decision.load_queued', 16)[8:])",
     "load_completing=s('u_decision.complete_valid') & equal(word('u_decision.complete_queue', 6), word('u_decision.select_queue', 6))",
     "status_select=equal(word('u_registers.command_address', 8), constant(2, 8))",
     "credit_overflow=s('u_decision.credit_valid') & s('u_decision.over')",

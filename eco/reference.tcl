@@ -13,6 +13,8 @@ foreach library $::env(REFERENCE_LIBERTY) {
 read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top link_slice {*}$::env(REFERENCE_RTL)
 hierarchy -check -top link_slice
 setattr -unset init
+# The flow keeps slice_cap_count whole, and the reference flattens it with the rest.
+setattr -mod -unset keep_hierarchy *
 
 # every named wire kept
 yosys proc

@@ -642,6 +642,7 @@ module link_slice #(
     .complete_valid      (added_valid),
     .complete_queue      (added_queue),
     .complete_bytes      (added_bytes),
+    .arriving_bytes      (complete_bytes),
     .fill_valid          (fill_valid),
     .fill_queue          (fill_queue),
     .fill_page           (fill_page),

@@ -39,6 +39,9 @@ module slice_decision #(
   input  logic          fill_to_after,
   input  logic          fill_to_third,
 
+  // completion that the table registers at this edge
+  input  logic [13:0]   arriving_bytes,
+
   // backpressure
   input  logic          xoff_valid,
   input  logic [QW-1:0] xoff_queue,
@@ -382,13 +385,41 @@ module slice_decision #(
   // charge emptied, and loading that queue would lose the next slot to a drop.
   logic        selected_empty;
   logic        same_queue;
+  logic        load_completing;
   logic [15:0] load_queued;
   logic [7:0]  load_page  [4];
   logic        load_valid [4];
 
-  assign selected_empty = !snapshot_nonempty && !(complete_valid && complete_queue == select_queue);
+  assign load_completing = complete_valid && complete_queue == select_queue;
+  assign selected_empty = !snapshot_nonempty && !load_completing;
   assign same_queue = fire && (!select_valid || select_queue == cand_queue || selected_empty);
-  assign load_queued = snapshot_queued + ((complete_valid && complete_queue == select_queue) ? 16'(complete_bytes) : 16'd0);
+  assign load_queued = snapshot_queued + (load_completing ? 16'(complete_bytes) : 16'd0);
+
+  // cap of a loaded queue
+  // The snapshot comes through the table's queue select, and the high bits of load_queued
+  // settle last, so the cap has a count of its own. The cap needs the lines only up to 8, so
+  // the completion counts at most 256 bytes here and is added to the snapshot's low byte.
+  // Lines 8 and up are then the snapshot's bits 15:8 and bit 8 of that sum. A queue never
+  // holds more than the 32,768 bytes of the banks, so the carry out of bit 15 that
+  // load_queued drops never makes the two counts differ.
+  // The completion's part is registered beside the table's own register of the completion.
+  // A1 changes only the logic in front of that register and the part's select, which settle
+  // long before the snapshot.
+  logic [8:0] cap_bytes;
+  logic [8:0] cap_added;
+  logic [3:0] load_cap;
+
+  always_ff @(posedge clk) begin
+    cap_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
+  end
+
+  assign cap_added = load_completing ? cap_bytes : 9'd0;
+
+  slice_cap_count u_cap_count (
+    .queued(snapshot_queued),
+    .added (cap_added),
+    .cap   (load_cap)
+  );
 
   // The table compares the filled page with its own entry of the fill's queue, which is the
   // snapshot when the two queues are the same, so the snapshot's pages are not compared here.
@@ -457,7 +488,7 @@ module slice_decision #(
         cand_valid <= select_valid;
         cand_queue <= select_queue;
         cand_queued <= load_queued;
-        cand_cap <= cap_of(load_queued);
+        cand_cap <= load_cap;
         cand_head_page <= snapshot_head_page;
         cand_head_offset <= snapshot_head_offset;
         cand_next_page <= load_page[1];
