@@ -50,6 +50,7 @@ module slice_write_buffer #(
   logic [4:0]   offset [DEPTH];
   logic         fresh  [DEPTH];
   logic [7:0]   last_row;
+  logic         row_differs;
   logic [PW-1:0] head;
   logic [PW-1:0] next;
   logic [PW-1:0] tail;
@@ -164,8 +165,9 @@ module slice_write_buffer #(
   logic       merge_next  [DEPTH];
   logic       asked_next  [DEPTH];
   logic       early_next  [DEPTH];
-  logic       fresh_next  [DEPTH];
   logic [4:0] offset_next [DEPTH];
+
+  assign row_differs = push_row != last_row;
 
   // entry data
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -197,14 +199,13 @@ module slice_write_buffer #(
       if (load_push) begin
         row[e] <= push_row;
         offset[e] <= push_offset;
-        fresh[e] <= push_row != last_row;
+        fresh[e] <= row_differs;
       end
     end
 
     assign merge_next[e] = load_push ? push_merge : merge[e] && !load_merge;
     assign asked_next[e] = !load_push && (asked[e] || (merge_read && read_entry == PW'(e)));
     assign early_next[e] = !load_push && (early[e] || (write_next && next == PW'(e)));
-    assign fresh_next[e] = load_push ? push_row != last_row : fresh[e];
     assign offset_next[e] = load_push ? push_offset : offset[e];
 
     always_ff @(posedge clk) begin
@@ -265,13 +266,18 @@ module slice_write_buffer #(
 
   // data select of the next cycle
   // The select is worked out for each step that the head can take at this edge (0, 1 or 2
-  // entries) and picked by the pops last, which keeps the late cell read out of the deep part.
+  // entries) and picked by the pops, which keeps the late cell read out of the deep part.
   // Merge data of the next cycle belongs to the read in flight now (first_entry).
-  logic [PW-1:0]    ahead        [4];
-  logic [DEPTH-1:0] select_step  [3];
-  logic             merging_step [3];
-  logic [4:0]       offset_step  [3];
+  // A pushed row is compared with the row before it only at the register: its page can come
+  // from the allocator's page cache late in the cycle, so the entry select is worked out for
+  // both results of the compare, and the compare picks one of the two last.
+  logic [PW-1:0]    ahead          [4];
+  logic [DEPTH-1:0] select_step    [2][3];
+  logic             merging_step   [3];
+  logic [4:0]       offset_step    [3];
   logic [1:0]       step;
+  logic [DEPTH-1:0] select_same;
+  logic [DEPTH-1:0] select_differs;
 
   assign ahead[0] = head;
   assign ahead[1] = next;
@@ -280,18 +286,30 @@ module slice_write_buffer #(
 
   for (genvar k = 0; k < 3; k++) begin : g_step
     logic two_left;
-    logic early_ready_step;
     logic next_merging_step;
+    logic behind_pushed;
+    logic early_ready_held;
 
     assign two_left = count + CW'(push_valid) >= CW'(k + 2);
     assign merging_step[k] = first_valid && first_entry == ahead[k];
     assign next_merging_step = first_valid && !merging_step[k];
-    assign early_ready_step = !merging_step[k] && two_left && merge_next[ahead[k]] && asked_next[ahead[k]] && fresh_next[ahead[k + 1]] && !merge_next[ahead[k + 1]] && !early_next[ahead[k + 1]];
-    assign select_step[k] = DEPTH'(1) << ((next_merging_step || early_ready_step) ? ahead[k + 1] : ahead[k]);
+    assign behind_pushed = push_valid && tail == ahead[k + 1];
+    assign early_ready_held = !merging_step[k] && two_left && merge_next[ahead[k]] && asked_next[ahead[k]] && !merge_next[ahead[k + 1]] && !early_next[ahead[k + 1]];
     assign offset_step[k] = next_merging_step ? offset_next[ahead[k + 1]] : offset_next[ahead[k]];
+
+    for (genvar v = 0; v < 2; v++) begin : g_compare
+      logic fresh_behind;
+      logic early_ready_step;
+
+      assign fresh_behind = behind_pushed ? 1'(v) : fresh[ahead[k + 1]];
+      assign early_ready_step = early_ready_held && fresh_behind;
+      assign select_step[v][k] = DEPTH'(1) << ((next_merging_step || early_ready_step) ? ahead[k + 1] : ahead[k]);
+    end
   end
 
   assign step = pop_two ? 2'd2 : {1'b0, pop};
+  assign select_same = select_step[0][step];
+  assign select_differs = select_step[1][step];
 
   // Reset leaves the head at entry 0 with no merge in flight, so the offset register follows
   // entry 0 in a reset cycle, as the select does.
@@ -301,7 +319,7 @@ module slice_write_buffer #(
       port_merging <= 1'b0;
       port_offset <= offset_next[0];
     end else begin
-      port_select <= select_step[step];
+      port_select <= row_differs ? select_differs : select_same;
       port_merging <= merging_step[step];
       port_offset <= offset_step[step];
     end
