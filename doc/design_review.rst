@@ -597,11 +597,20 @@ from our own work.
        17 of the 36 per-length cap bits, so the 2:1 selects of the hand
        count cannot be built (336 spare gates against about 115).
      - high
-     - Not fixed yet: only an A0 change makes room, such as a second count
-       for the cap with the partial line as a carry into bit 5, or the
-       loaded count's partial line and lines in flops. The random
-       next-state check of the A1 netlist passes three seeds.
-     - ``slice-eco-a1-5``, the next A0 change and its ECO run
+     - RTL 960b9d9: A0 counts the cap of a loaded queue apart from
+       ``load_queued``, from the snapshot's low byte and a registered part
+       of the completion (``cap_bytes``, at most 256 bytes), in a block
+       that synthesis keeps whole (``slice_cap_count``), so that the part
+       and the cap stay nets. The A1 cap is the A0 cap of Q + 31, so A1
+       changes the logic in front of ``cap_bytes`` and the part's select
+       (about 38 spare gates) and nothing behind the snapshot. Decision
+       unit alone at SS without wires: -80.1 to +107.3 ps into
+       ``cand_cap`` from the load side; with the table and selector the
+       figures swing with ABC's buffering (-61.6 ps after). Not placed yet.
+     - ``bench`` (figures unchanged), ``eco-a1-bench``, ``eco-a1-rule``,
+       the assertion "candidate cap differs from its byte count", mutants
+       and coverage; the next placement with ``make slice-a1-eco``,
+       ``slice-a1-check`` and ``slice-loop``
    * - 47
      - Repair at global route read once. The stage repairs slew, setup and
        hold on the first route's parasitics and then legalizes and routes
@@ -620,16 +629,25 @@ from our own work.
        setup (-26.5 ps on bank 3 in ``slice-grt-11``).
      - ``slice-grt-11``, ``top-grt-7``, ``slice-grt-13``
    * - 48
-     - Write buffer select registers behind the pop decision. Their next
-       state waits for the pop, which follows the allocator's page cache
-       count through about 850 ps of logic and two long wires, and write
-       buffer 1's select registers are clocked 53 ps before the allocator.
-       The repair after the tree stalls at -53.8 ps.
-     - medium
-     - Not fixed yet: read at global route with the skew trim there, then
-       the post-route ECO; failing that, the pop decision for the next
-       cycle's select in the RTL.
-     - ``slice-place-12``, ``slice-cts-9``
+     - Write buffer select registers behind the pushed row's compare. The
+       worst path runs from the allocator's ``cache_count`` through the
+       page cache read, the writer's row mux and the compare with the
+       buffer's ``last_row``, over two long wires (35 and 122 ps) into
+       write buffer 1, then through the early-write test and the step pick
+       into ``port_select``. Setup -21.0 ps placed, -50.2 ps after the tree
+       (repair stalled at -53.8), -83.4 ps at global route after three
+       repair passes.
+     - high
+     - RTL 60fffda: the entry select of the next cycle is worked out for
+       both results of the compare, and the compare picks one at the
+       register, so one 2:1 pick per select bit follows it; no flop added.
+       Behind a page cache read at SS without wires, the logic after the
+       compare went from 410.6 to 218.5 ps. Not placed yet.
+     - ``bench`` (figures unchanged), the assertion "data select registers
+       differ from the select", a side-by-side run against the previous
+       buffer (every port, every cycle, ten seeds of 200,000 cycles),
+       mutants and coverage; ``slice-place-12``, ``slice-cts-9``,
+       ``slice-grt-13``; the next placement
    * - 49
      - Skew on global-route parasitics. The tree stage meets 55 ps of skew
        at SS on placement parasitics, but on the first global route the
@@ -641,8 +659,13 @@ from our own work.
        each round with its own incremental route, before the repair
        (``flow/lib/skew_trim.tcl``, ``GRT_SKEW_TARGET``). Its first round
        on ``slice-cts-8``'s tree took 934 buffers and the skew to 61.4 ps
-       at SS.
-     - ``slice-grt-12``, ``slice-grt-13``
+       at SS; on ``slice-cts-9``'s tree one buffer stepped its group by
+       85.5 ps and the skew stopped at 87.2 ps, and the trim delayed the
+       SRAM clock pins out of their window (it now leaves macros out). Not
+       fixed: the cause is in the tree, heavy level-6 branch nets (one
+       BUFx12 driving 27 leaf buffers over 205 um above the queue table,
+       against 13 over 109 um on average).
+     - ``slice-grt-12``, ``slice-grt-13``, the next tree
    * - 50
      - Port budgets after the top's repair passes. The budgets follow the
        tree's mean arrival, which the passes' routes move, and the shift

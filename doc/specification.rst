@@ -304,7 +304,16 @@ control sits where the decision reads its flags. They are loaded from the
 next state: the select of the next cycle is worked out for each step that
 the head can take (none, one or two entries), and the pops pick one of the
 three last, because the cell read arrives late. An assertion holds them
-equal to the select of the same cycle. When the select came from the
+equal to the select of the same cycle. The select of the next cycle also
+waits for the compare of a pushed row with the row before it, which sets
+the entry's fresh flag. That row can be a page that the allocator takes
+from its cache in the same cycle, so it arrives late and over a long wire.
+The entry select is therefore worked out for both results of the compare,
+and the compare picks one of the two at ``port_select``, so only its last
+gates and one 2:1 pick follow the pushed row (design review row 48). For
+example, with a merge line at the head that has been read and a plain line
+pushed behind it in another row, the next select is the new entry (an
+early write), while a push to the same row leaves it on the head. When the select came from the
 control, write buffer 3's data crossed the slice twice on the global route
 of ``slice-grt-9`` and bank 3's write data missed by 100.7 ps (design
 review row 42). This wait raised the searched
@@ -467,6 +476,20 @@ holds a queue that is empty with no completion in that cycle. The selector
 loads from the table as it was before the charge, so it can pick the queue
 that this charge empties, and loading it would lose the next slot to a drop.
 A pick that goes stale while the candidate waits can still cost one slot.
+
+The cap of a newly loaded queue is counted apart from ``load_queued``.
+The snapshot comes through the table's queue select, and the high bits of
+``load_queued`` settle last, so a decode behind them leaves no room. The
+cap needs the lines only up to 8, so the completion counts at most 256
+bytes here (``cap_bytes``) and is added to the low byte of the snapshot's
+count, in a block that synthesis keeps whole (``slice_cap_count``). Lines
+8 and up are the snapshot's bits 15:8 and bit 8 of that sum.
+``cap_bytes`` is registered from the bytes that the table registers at the
+same edge, so it is ready at the start of the cycle. A queue never holds
+more than the 32,768 bytes of the banks, so the carry out of bit 15 that
+``load_queued`` drops never makes the two counts differ. For example, with
+100 bytes in the snapshot and a packet of 70 bytes completing, the sum is
+170 and the cap 5 (design review row 46).
 
 The A1 stepping takes ``cap`` from ceil(Q/32) instead of floor(Q/32), which
 is the same loop. It changes the logic in front of ``cand_cap`` and the
@@ -916,10 +939,10 @@ flag itself is covered by the ``sticky`` bench run only.
 Cost
 ~~~~
 
-With ``cand_cap`` the length rule changes the four decodes of ``cap_of``
-in front of that register (the kept count ``queued_total``, the loaded
-count ``load_queued``, the bytes that a cell of each length leaves and the
-completion's bytes) and the term ``whole`` of the picks by cap. Counted by
+With ``cand_cap`` the length rule changes what lies in front of that
+register (the decodes of ``cap_of`` for the kept count ``queued_total``,
+the bytes that a cell of each length leaves and the completion's bytes,
+and the loaded count's part ``cap_bytes``) and the term ``whole`` of the picks by cap. Counted by
 hand, with each per-length A1 cap a 2:1 select between the A0 caps of two
 neighbouring lengths, this is about 100 gates, and the flag 15 gates and
 one flop.
@@ -989,8 +1012,15 @@ The kept cap and the caps after a cell of C or of ``cand_cap`` beats come
 from ``queued_total``: the lines less the beats by a 3-bit or 4-bit
 subtractor, 8 where the lines above are any or wrap below zero, 1 for no
 line, else the lines plus the partial line. The whole cell's cap comes
-from ``complete_bytes`` and ``completing``, and the loaded cap from
-``load_queued``. The ORs of high bits are trees of NAND2 and NOR2 with the
+from ``complete_bytes`` and ``completing``. The loaded cap is A0's own
+``load_cap``: since ceil(Q/32) = floor((Q + 31)/32), the A1 cap of a
+loaded queue is the A0 cap of Q + 31, so the script gives the registers
+``cap_bytes`` a D of the bytes plus 31, built from the D pins of the
+table's ``added_bytes[7:0]``, and moves the loads of ``cap_added[4:0]`` to
+a NAND2 of the register's QN and the completion compare, so that the part
+is 31 without a completion. No A1 gate sits between the snapshot and
+``cand_cap``. With a snapshot of 100 bytes and no completion, A0 decodes 3
+lines and A1 decodes 131 bytes as 4. The ORs of high bits are trees of NAND2 and NOR2 with the
 flag of fewer than 8 lines at the last gate, and ``take`` and
 ``same_queue`` select last, since they follow ``fire``. Nothing follows
 the credit compare except the selects that A0 has too.
@@ -1032,10 +1062,15 @@ A0 must keep them. The script stops at a missing register or signal, and
      - ``u_decision.cand_cap[3:0]``, ``u_decision.credit[2:0]``,
        ``u_decision.cand_queued[15:0]``, ``u_decision.cand_head_offset[7:0]``,
        ``u_read_scheduler.end_offset[8:5]``, ``u_registers.cfg_rdata[8]``,
-       ``u_registers.command_data[8]``, ``u_registers.command_write``
+       ``u_registers.command_data[8]``, ``u_registers.command_write``,
+       ``u_decision.cap_bytes[8:0]``, ``u_queue_table.added_bytes[7:0]``
+       (their D pins)
+   * - kept block
+     - ``u_decision.u_cap_count`` (``slice_cap_count``), whole in the
+       netlist and flattened in the ECO's reference
    * - RTL signals matched by simulation
-     - ``u_decision.``: ``queued_total``, ``load_queued`` (the D pins of
-       ``cand_queued`` stand in for a missing bit), ``complete_bytes``,
+     - ``u_decision.``: ``queued_total``, ``load_completing``,
+       ``cap_added[4:0]``, ``load_cap[3:0]``, ``complete_bytes``,
        ``completing``, ``whole``, ``enough``, ``take``, ``same_queue``,
        ``fire``, ``reset_n``, ``bytes[7:5]``, ``offset[7:5]``,
        ``remaining[15:5]``,
@@ -1044,7 +1079,7 @@ A0 must keep them. The script stops at a missing register or signal, and
        ``u_registers.reset_n``
    * - probes of ``a1_nets.py``
      - ``partial_line``, ``queued_eight``, ``total_partial``,
-       ``total_eight``, ``load_partial``, ``load_eight``, ``status_select``
+       ``total_eight``, ``status_select``
        (each built from the byte count's bits where it is no net)
    * - spare cells
      - instances ``spare_GROUP_INDEX``, with the tie cell as index 14 (16
@@ -1064,11 +1099,11 @@ On the placed A0 of ``slice-eco-a1-5`` the A1 loop keeps +13.3 ps into the
 credit register (the A0 path) at SS on placement parasitics, and reads
 -14.0 ps out of it, -62.6 ps into ``cand_queued`` and -161.5 ps into
 ``cand_cap`` from the selector, against +28.7, +35.6 and +24.9 ps at A0.
-The last is the worst. It is the cap of a loaded queue, decoded behind
-the adder of ``load_queued``, whose high bits leave it 25 ps before the
-A0 cap's setup. Only an A0 change can make room for it, such as a second
-count for the cap with the partial line added as a carry into bit 5, or
-the loaded count's partial line and lines in flops.
+The last was the worst: the cap of a loaded queue, decoded behind the
+adder of ``load_queued``, whose high bits left it 25 ps before the A0
+cap's setup. The A0 count of that cap apart from ``load_queued`` (above)
+leaves A1 only a change in front of a register and the part's select; it
+has not been placed yet.
 
 The equivalence check pairs registers by name. Yosys folds the index
 register of a small array into the array's read port and splits it out

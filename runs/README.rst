@@ -763,6 +763,28 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - spread 87.3 / 69.1 ps, 51 clock pins over 60 ps
      - 143 min, 4 threads
+   * - ``slice-grt-12``
+     - ab76dc1 (flow), tree of ``slice-cts-8``
+     - ``link_slice``
+     - global route and the first round of the skew trim; stopped
+     - 
+     - 
+     - 
+     - 0
+     - not routed
+     - skew 96.4 to 61.4 ps at SS, 66.8 to 47.0 at FF, 934 trim buffers
+     - 86 min, 4 threads
+   * - ``slice-grt-13``
+     - ab76dc1 (flow), tree of ``slice-cts-9`` (RTL 7102a86)
+     - ``link_slice``
+     - global route, skew trim, repair in three passes, SRAM re-tap; gate not met
+     - -83.4 (40 endpoints, write buffer select registers)
+     - -1.07
+     - +5.0 (FF), 1,777 hold buffers
+     - 0
+     - not routed
+     - skew 87.2 / 69.8 ps after 1,077 trim buffers, SRAMs 13.1 to 29.5 ps ahead at SS, loop +104.6 ps, no slew or capacitance violation
+     - 142 min, 8 threads, 5.7 GB
 
 Records
 -------
@@ -828,3 +850,5 @@ Records
    slice_cts_9
    slice_grt_11
    top_grt_7
+   slice_grt_12
+   slice_grt_13

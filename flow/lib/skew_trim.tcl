@@ -32,12 +32,16 @@ proc sta_pin {iterm} {
   error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# SRAM clock pins are left out: they are clocked ahead of their registers
+# on purpose, and a trim behind the tree stage would delay them
+# (slice-grt-13).
 proc trim_groups {} {
   update_arrivals
   set groups {}
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set arrival [pin_arrival $pin]
     if {![llength $arrival]} continue
     set net [$iterm getNet]
