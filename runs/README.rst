@@ -785,6 +785,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - skew 87.2 / 69.8 ps after 1,077 trim buffers, SRAMs 13.1 to 29.5 ps ahead at SS, loop +104.6 ps, no slew or capacitance violation
      - 142 min, 8 threads, 5.7 GB
+   * - ``top-cts-8``
+     - fe63c3c (flow), placement of ``top-place-6``, views of ``slice-cts-9``
+     - ``fabric_ingress``
+     - clock tree with port delay and hold repair in both modes
+     - +4.3
+     - 0.0
+     - +3.6 (FF, func and shift), 6,630 hold buffers
+     - not routed
+     - not routed
+     - spread 30.9 / 23.0 ps, no clock pin over 60 ps
+     - 23 min, 4 threads, 2.7 GB
 
 Records
 -------
@@ -852,3 +863,4 @@ Records
    top_grt_7
    slice_grt_12
    slice_grt_13
+   top_cts_8

@@ -22,31 +22,33 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 Nothing is signed off yet. The only routed slice is still `slice-route-2`
-(RTL 13226b6), with its sign-off run `slice-signoff-1`. The slice built
-again from synthesis with Yosys's read-port copies kept and named
-(`flow/lib/synth.tcl`) and with setup repair in rounds places at -4.5 ps
-(`slice-place-10`), and its tree meets hold and puts every SRAM in its
-window with the credit loop at +98.8 ps (`slice-cts-7`). Its global route
-has no overflow, but after the repair and the incremental route bank 3's
-write data reads -100.7 ps, because write buffer 3's control lies 140 um
-from its entries (`slice-grt-9`, review row 42), so the detailed route has
-not started. The A1 length rule could not close on that A0 with spares
-alone (`slice-eco-a1-4`), so the decision loop now keeps the candidate's
-cap in a register and the A1 change lands in front of it (review row 41,
-RTL 8860673, cycle-exact at every port). Built again at that RTL, the
-slice places at -0.6 ps (`slice-place-11`) and its tree meets skew, SRAM
-windows and hold with setup -6.0 ps on one pin and the credit loop at
-+114.7 ps (`slice-cts-8`). Its global route repairs setup to +3.8 ps but
-reads -115.4 ps after the incremental route, at the rotator
-(`slice-grt-10`), so the stage needs a second repair on the incremental
-route's parasitics. The write buffers now hold their port select in
-registers of their own (review row 42, RTL 7102a86), which no placement
-has used yet. The top meets its timing after its tree
-(`top-cts-7`) but not on global-route parasitics (`top-grt-6`), and has no
-routed database. The figures below come from the runs named in the table, at the
-commits given there; the runs table in `runs/` has the rest. Figures that
-rest on the SRAMs' typical-only timing views (with a 10% derate) or on
-placement or global-route parasitics are estimates.
+(RTL 13226b6), with its sign-off run `slice-signoff-1`. The repair at
+global route now runs in passes, each with its own incremental route and
+a read of the timing on it (`flow/lib/grt_passes.tcl`, review row 47): on
+the tree of `slice-cts-8` the routed setup went from -115.4 to +3.8 ps in
+three passes with hold, slew and capacitance met (`slice-grt-11`), and the
+top's from -112.9 to -6.9 ps (`top-grt-7`). The slice at RTL 7102a86
+(write buffer select registers) places at 54.4% (`slice-place-12`), its
+tree meets skew, hold and the loop margin on placement parasitics
+(`slice-cts-9`), and its global route (`slice-grt-13`) has no overflow,
+hold met with 1,777 buffers, no slew or capacitance violation and the
+credit loop at +104.6 ps, but misses the gate for the detailed route on
+three items: setup -83.4 ps on the write buffers' select registers (review
+row 48), skew 87.2 ps at SS, and five SRAMs under their window after the
+new skew trim at global route delayed their clocks (row 49). Main's RTL
+has since changed twice, so no placement has used it yet: the write
+buffers pick their next select by the pushed row's compare at the
+register (row 48, RTL 60fffda), and the decision unit counts the cap of a
+newly loaded queue apart from `load_queued`, so that the A1 length rule
+lands in front of a register (row 46, RTL 960b9d9). Both are cycle-exact
+at every port and pass the bench, mutants, coverage, xcheck and the A1
+bench and rule checks. The top's tree against the views of `slice-cts-9`
+meets setup and hold on placement parasitics (`top-cts-8`); its global
+route was running at the landing. The figures below come from the runs
+named in the table, at the commits given there; the runs table in `runs/`
+has the rest. Figures that rest on the SRAMs' typical-only timing views
+(with a 10% derate) or on placement or global-route parasitics are
+estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -56,17 +58,17 @@ placement or global-route parasitics are estimates.
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 (all 4 drawn in the decision unit killed) | `signoff --only mutants` at 8860673 |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.39% branches | `signoff --only coverage` at 8860673 |
-| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 143,755 placed with spares, 18,974 flops synthesized | `slice-place-11`, RTL 8860673 |
-| slice setup at SS, placed | WNS within about -47 ps | -0.6 ps, 1 endpoint, with every flop named and setup repair in rounds (-4.5 ps at RTL 52fa8a0) | `slice-place-11`, RTL 8860673, flow 3dde711; `slice-place-10` |
-| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | 55.0 ps at SS, 33.9 at FF; SRAMs 31.0 to 49.6 ps ahead at SS, 23.1 to 30.3 at FF; 1,689 hold buffers; hold met at FF; setup -6.0 ps on one bank 3 write data pin. At RTL 52fa8a0 on global-route parasitics after repair: 70.4 ps at SS and 59.4 at FF, one SRAM 10.5 ps ahead at FF, setup -100.7 ps (bank 3 write data, review row 42) | `slice-cts-8` (placement parasitics, RTL 8860673), `slice-grt-9` |
-| credit loop margin at A0 | 100 ps of setup slack at SS | +114.7 ps after the tree with the registered cap (placement parasitics); at RTL 52fa8a0 +98.8 after the tree and +95.9 on global-route parasitics; -47.0 ps routed on the older slice | `slice-cts-8`; `slice-cts-7`, `slice-grt-9`; `make slice-loop` on `slice-route-2` |
+| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 136,513 placed with spares, 19,030 flops synthesized | `slice-place-12`, RTL 7102a86 |
+| slice setup at SS, placed | WNS within about -47 ps | -21.0 ps, 7 endpoints (write buffer 1's select registers, review row 48); -0.6 ps at RTL 8860673 | `slice-place-12`, RTL 7102a86, flow 7c35c33; `slice-place-11` |
+| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 54.7 ps at SS, 33.7 at FF; SRAMs 28.5 to 47.5 ps ahead at SS, the link RAM 19.5 at FF; 1,519 hold buffers; setup -50.2 ps (select registers). On global-route parasitics after the skew trim and three repair passes: 87.2 ps at SS and 69.8 at FF, five SRAMs under 20 ps, hold met with 1,777 buffers, setup -83.4 ps on 40 select register pins (review rows 48, 49) | `slice-cts-9` (placement parasitics), `slice-grt-13`, RTL 7102a86 |
+| credit loop margin at A0 | 100 ps of setup slack at SS | +116.2 ps after the tree and +104.6 ps on global-route parasitics after repair (RTL 7102a86); -47.0 ps routed on the older slice | `slice-cts-9`, `slice-grt-13`; `make slice-loop` on `slice-route-2` |
 | slice timing, routed | setup and hold met at SS and FF in both modes | only the older slice is routed: setup -261 ps at SS, hold -127 ps at FF (its tree had 231 ps of skew) | `slice-route-2`, `slice-signoff-1` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 56.1% placed (own check's band 48 to 56%) | `slice-place-11` |
-| SLVT share | at most 28% of cells | 1.6% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-11`, `top-place-6`, `top-grt-6` |
-| spares | at least 3% of cell area, flops on clock leaves | 3.21% in the slice (28 of its 316 groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-11`, `top-place-6`, `top-grt-6` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.4% placed (own check's band 48 to 56%) | `slice-place-12` |
+| SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
+| spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
-| top clock tree | balanced against the slices' insertion delay | after the tree: spread 28.6 ps at SS and 23.0 at FF, no clock pin over 60 ps, setup +2.9 ps in func with the shift paths left to shift (review row 43), hold +3.6 ps func and +2.1 ps shift at FF. On global-route parasitics after repair: spread 107.8 / 87.3 ps, 55 clock pins over 60 ps, setup -112.9 ps on 147 endpoints, hold -17.0 ps at FF | `top-cts-7` (placement parasitics), `top-grt-6` |
+| top clock tree | balanced against the slices' insertion delay | after the tree against the views of `slice-cts-9`: spread 30.9 ps at SS and 23.0 at FF, setup +4.3 ps in func, hold +3.6 ps at FF. On global-route parasitics with the repair in passes (tree of `top-cts-7`): setup -6.9 ps on 2 endpoints, hold -18.1 ps at FF on 52 east pass-through inputs, spread 87.3 / 69.1 ps, 51 clock pins over 60 ps | `top-cts-8` (placement parasitics), `top-grt-7` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,630 flops pass on the routed slice (spare flops join no chain) | `make scan-sim` on `slice-route-2` |
 | routing and GDS | no DRC, LVS or antenna violation | older slice: 18 router violations on M5, 1 LVS short, both at M5 pins beside strap ends (pins moved since, review row 27); its first 77 DRC windows hold no marker beyond the stock classes (review row 28). Top: not routed | `slice-route-2`, `slice-signoff-1` |
@@ -79,55 +81,49 @@ row 20 fixed; the top-level testbench written from the specification,
 passing from zero and random starts and meeting both mutant bars; the
 constraints of both levels and modes; placement of both levels within the
 specification's placed bound, with spares; the slice's clock tree aims on
-placement parasitics; the slice's static IR drop; the four-state reset and
+placement parasitics; the repair at global route in passes that each
+read their own route (both levels); the slice's static IR drop; the four-state reset and
 scan shift simulations; the layer XOR of A0 and A1 below M1 and its cases;
 the landing tests.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The rebuilt slice is not routed. Both global routes lose 70 to 120 ps
-  between the end of their repair and the final reports, on a new class
-  each time (`slice-grt-10`: rotator `low_line`, -115.4 ps, skew 77.8 ps
-  at SS, 69 slew violations), since the nets that legalization and the
-  incremental route lengthen are not repaired again. On the earlier RTL
-  (`slice-grt-9`) bank 3's write data missed by 100.7 ps after the
-  incremental route (-32.0 ps at the end of the repair), the skew was
-  70.4 ps at SS against 60, and `u_bank3.u_low` was 10.5 ps ahead at FF
-  against 20. Write buffer 3's control is placed in the north band, pulled
-  by the decision's reads of its flags, 140 um from its entries (review
-  row 42). Regions over the channels brought it within 36 um but broke
-  the detailed placement, and small regions made global placement diverge
-  (`slice-region-1`), so the write buffers now keep their port select in
-  registers of their own (RTL 7102a86), not yet placed. The detailed
-  route needs about 40 GB and 2.5 hours alone: the router's memory grows
-  with the area that its first pass has routed, whatever the threads or
-  the allocator (`slice-drt-memory-1`).
-- The top meets setup, hold in both modes and the 60 ps clock slew after
-  its tree (`top-cts-7`): the func SDC leaves the scan paths to the shift
-  mode for setup, since the scan flops' Liberty times `SI` whatever
-  `scan_en` is (review row 43), the broadcast trees have a level above
-  their clusters (row 44), and pipe 1's inputs get their hold delay at the
-  port registers (row 45). Its global route (`top-grt-6`) has no overflow,
-  but after repair and the incremental route the registers spread 107.8 ps
-  at SS, 55 clock pins are over 60 ps, setup is -112.9 ps and hold
-  -17.0 ps, and the spares fall to 2.56%. The top has no routed database.
+- The rebuilt slice is not routed. Its global route (`slice-grt-13`, RTL
+  7102a86) misses the gate for the detailed route on setup (-83.4 ps into
+  the write buffers' select registers, behind the pushed row's compare,
+  review row 48, changed in RTL 60fffda), on skew (87.2 ps at SS against
+  60) and on the SRAM windows (five under 20 ps). The tree's skew grows
+  from 54.7 ps on placement parasitics to 101.3 ps on the first route,
+  from heavy level-6 branch nets of the register tree; the new trim at
+  global route reduces it only in part and delayed the SRAMs, which it
+  now leaves out (review row 49). Main's RTL (960b9d9 and 60fffda) has not
+  been placed. The detailed route needs about 40 GB and 2.5 hours alone
+  (`slice-drt-memory-1`).
+- The top's tree against the views of `slice-cts-9` meets setup (+4.3 ps)
+  and hold (+3.6 ps at FF) with 30.9 ps of spread (`top-cts-8`). With the
+  repair in passes its global route recovers setup to -6.9 ps
+  (`top-grt-7`, older tree), but hold stays at -18.1 ps on 52 east
+  pass-through inputs, whose registers are clocked 69 ps after the tree's
+  mean, the registers spread 87.3 ps at SS, and 51 clock pins are above
+  60 ps. That run stopped on its own check, because the port budgets
+  followed a mean arrival that the passes had moved; the SDC is now read
+  again after the passes (review row 50). The top has no routed database.
 - Sign-off checks of the older routed slice that the rebuild addresses:
   slack, clocks, electrical, LVS, routing, grid and IR (see
   `slice-signoff-1`).
-- A1: the decision loop keeps its cap in a register since review row 41,
-  and the A1 script is written again for that form (`slice-eco-a1-5`): on
-  the placed A0 of `slice-place-11` its netlist passes the random
-  next-state check for three seeds and the credit loop keeps +13.3 ps, but
-  the A1 cap of a newly loaded queue reads -161.5 ps into `cand_cap` at
-  placement, -62.6 ps into `cand_queued` and -14.0 ps out of the credit
-  register, with 336 spare gates against a hand count of about 115 (review
-  row 46: another A0 change is needed). Synthesis and the ECO's reference
-  name every flop alike in A0 and A1. Hand-off writes a manifest with each
-  view, but has only run on stand-in databases; no release.
+- A1: the decision loop keeps its cap in a register (review row 41) and
+  now counts the cap of a loaded queue apart from `load_queued` (row 46,
+  RTL 960b9d9), so that the A1 length rule changes only logic in front of
+  a register and the part's select; the A1 patch and script follow, and
+  the A1 bench and rule checks pass. On the placed A0 of the earlier form
+  (`slice-eco-a1-5`) the A1 loop read -161.5 ps into `cand_cap`, -62.6 ps
+  into `cand_queued` and -14.0 ps out of the credit register; the new
+  form has not been placed or run through the ECO. Hand-off writes a
+  manifest with each view, but has only run on stand-in databases; no
+  release.
 - Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
-  join no scan chain. Utilization 56.5% placed against the own check's
-  band of 48 to 56% and the specification's 52%: the buffers of global
-  placement and repair make up 1,497 um2 of it (`slice-place-10`).
+  join no scan chain. Utilization 54.4% placed (`slice-place-12`) against
+  the specification's 52%.
 - A clean `make signoff` of both levels does not fit six hours (see the
   specification, Build schedule).
 
