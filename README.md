@@ -52,12 +52,12 @@ estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c and 8860673 |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c and 8860673 |
-| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 44f500c and 8860673 |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c and 60fffda |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c and 60fffda |
+| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 44f500c and 60fffda |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 (all 4 drawn in the decision unit killed) | `signoff --only mutants` at 8860673 |
-| coverage (top) | 90% of lines and branches | 99.93% lines, 99.39% branches | `signoff --only coverage` at 8860673 |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda (CI run in a clean clone) |
+| coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 136,513 placed with spares, 19,030 flops synthesized | `slice-place-12`, RTL 7102a86 |
 | slice setup at SS, placed | WNS within about -47 ps | -21.0 ps, 7 endpoints (write buffer 1's select registers, review row 48); -0.6 ps at RTL 8860673 | `slice-place-12`, RTL 7102a86, flow 7c35c33; `slice-place-11` |
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 54.7 ps at SS, 33.7 at FF; SRAMs 28.5 to 47.5 ps ahead at SS, the link RAM 19.5 at FF; 1,519 hold buffers; setup -50.2 ps (select registers). On global-route parasitics after the skew trim and three repair passes: 87.2 ps at SS and 69.8 at FF, five SRAMs under 20 ps, hold met with 1,777 buffers, setup -83.4 ps on 40 select register pins (review rows 48, 49) | `slice-cts-9` (placement parasitics), `slice-grt-13`, RTL 7102a86 |
@@ -184,7 +184,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in clean clones for 8860673, 16c5009, 972eee5 and 7102a86, in 20 to 26 minutes beside flow runs (the mutants step is the longest, 1,050 to 1,505 s). `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in clean clones for fe63c3c and 60fffda, in 27 minutes each beside flow runs (the mutants step is the longest, about 1,540 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
