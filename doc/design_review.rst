@@ -661,11 +661,18 @@ from our own work.
        on ``slice-cts-8``'s tree took 934 buffers and the skew to 61.4 ps
        at SS; on ``slice-cts-9``'s tree one buffer stepped its group by
        85.5 ps and the skew stopped at 87.2 ps, and the trim delayed the
-       SRAM clock pins out of their window (it now leaves macros out). Not
-       fixed: the cause is in the tree, heavy level-6 branch nets (one
-       BUFx12 driving 27 leaf buffers over 205 um above the queue table,
-       against 13 over 109 um on average).
-     - ``slice-grt-12``, ``slice-grt-13``, the next tree
+       SRAM clock pins out of their window (it now leaves macros out). The
+       cause is in the tree, heavy level-6 branch nets (one BUFx12 driving
+       26 leaf buffers over 205 um above the queue table, against 12 over
+       109 um on average), so the tree stage now splits every branch of
+       more than 16 leaf buffers by location with a copy of its driver
+       (``CLOCK_BRANCH_SINKS``). On ``slice-cts-9``'s placement that split
+       12 branches and gave 82.0 ps at SS and 57.2 at FF on the first
+       global route, measured without the flow's pin access (against 101.3
+       and 75.6 ps in the flow's own stage), with 59.5 ps at SS on
+       placement parasitics against 54.7, and setup -43.0 ps after the
+       tree against -50.2. Still above 60 ps at SS.
+     - ``slice-grt-12``, ``slice-grt-13``, ``slice-branch-1``
    * - 50
      - Port budgets after the top's repair passes. The budgets follow the
        tree's mean arrival, which the passes' routes move, and the shift

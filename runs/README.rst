@@ -796,6 +796,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - spread 30.9 / 23.0 ps, no clock pin over 60 ps
      - 23 min, 4 threads, 2.7 GB
+   * - ``slice-branch-1``
+     - flow of this record, placement of ``slice-place-12``
+     - ``link_slice``
+     - clock tree with the branch split, then a first global route without pin access (own work area)
+     - -43.0 (after the tree, 16 endpoints)
+     - 
+     - -5.1 (FF), 1,541 hold buffers
+     - 
+     - not routed
+     - skew 59.5 / 34.1 ps on placement parasitics, 82.0 / 57.2 ps on the first route, 12 branches split, loop +110.7 ps
+     - 54 min tree stage, 4 threads
 
 Records
 -------
@@ -864,3 +875,4 @@ Records
    slice_grt_12
    slice_grt_13
    top_cts_8
+   slice_branch_1

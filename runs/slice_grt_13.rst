@@ -43,8 +43,8 @@ select by that compare at the register.
 
 The tree misses on global-route parasitics. The first route spreads the
 registers over 101.3 ps at SS, from heavy level-6 branch nets of the
-register tree (one BUFx12 driving 27 leaf buffers over 205 um of route
-above the queue table, where the average branch has 13 over 109 um;
+register tree (one BUFx12 driving 26 leaf buffers over 205 um of route
+above the queue table, where the average branch has 12 over 109 um;
 analysis of ``slice-grt-10``'s database). The trim took it to 87.2 ps
 with 1,077 buffers: one of its buffers stepped a group by 85.5 ps, past
 the latest register, and the later rounds then found almost nothing to

@@ -95,6 +95,10 @@ export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_L
 export CLOCK_GATE_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export CLOCK_GATE_ENABLE_FANOUT = 4
+# A tree buffer that drives more than this many buffers is split by
+# location after the tree is built. The 64 branch nets above the leaves
+# average 12.
+export CLOCK_BRANCH_SINKS = 16
 # Leaves that start more than this many ps before the latest register at
 # SS get a buffer ahead of them. It lies 5 ps inside the 60 ps that the
 # slice aims at, to cover the legalization that follows.

@@ -15,6 +15,76 @@ set tree [clock_tree_figures]
 utl::info FLW 938 [format "Tree as built: skew %.1f ps at SS, %.1f ps at FF." \
   [dict get $tree slow skew] [dict get $tree fast skew]]
 
+# Heavy branches
+# The tree builder cuts the area evenly, so a branch above a dense block of
+# registers drives far more leaf buffers over a longer wire than the rest,
+# and placement parasitics miss most of that wire. On the first global
+# route of slice-cts-8, clknet_6_63_0_clk_regs drove 26 leaf buffers over 205 um
+# and its registers ended 48 ps behind the median at SS, more than the trim
+# can take back. Every branch net whose loads are all buffers and number
+# more than CLOCK_BRANCH_SINKS is split by location, and each group gets a
+# copy of the driver at its centre, on the same input and rule.
+proc heavy_branches {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] && ![string match clkload* [$inst getName]]} {
+        set loads 0
+        break
+      }
+      incr loads
+    }
+    if {$loads > $limit} { lappend nets $net }
+  }
+  return $nets
+}
+
+set branch_limit $::env(CLOCK_BRANCH_SINKS)
+set branch_copies 0
+set heavy [heavy_branches $branch_limit]
+foreach net $heavy {
+  set driver [[$net getFirstOutput] getInst]
+  set source [[$driver findITerm A] getNet]
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [instance_centre [$iterm getInst]] x y
+    lappend entries [list $iterm $x $y]
+  }
+  set index 0
+  foreach group [split_by_location $entries $branch_limit] {
+    if {$index == 0} {
+      set inst $driver
+    } else {
+      set inst [odb::dbInst_create $block [$driver getMaster] "clkbuf_branch_$branch_copies"]
+      set branch [odb::dbNet_create $block "[$net getName]_$index"]
+      $branch setSigType CLOCK
+      if {[$net getNonDefaultRule] ne "NULL"} { $branch setNonDefaultRule [$net getNonDefaultRule] }
+      [$inst findITerm A] connect $source
+      [$inst findITerm Y] connect $branch
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      incr branch_copies
+    }
+    place_centred $inst [mean_location $group]
+    incr index
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set tree [clock_tree_figures]
+utl::info FLW 929 [format "%d heavy branches split with %d driver copies: skew %.1f ps at SS, %.1f ps at FF." \
+  [llength $heavy] $branch_copies [dict get $tree slow skew] [dict get $tree fast skew]]
+
 # Skew trim
 # The tree builder balances the gated branches against the free ones
 # coarsely. Every leaf whose earliest register lies more than

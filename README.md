@@ -96,7 +96,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   from 54.7 ps on placement parasitics to 101.3 ps on the first route,
   from heavy level-6 branch nets of the register tree; the new trim at
   global route reduces it only in part and delayed the SRAMs, which it
-  now leaves out (review row 49). Main's RTL (960b9d9 and 60fffda) has not
+  now leaves out, and the tree stage now splits heavy branches, which took
+  a first route to 82.0 ps at SS (`slice-branch-1`, review row 49). Main's RTL (960b9d9 and 60fffda) has not
   been placed. The detailed route needs about 40 GB and 2.5 hours alone
   (`slice-drt-memory-1`).
 - The top's tree against the views of `slice-cts-9` meets setup (+4.3 ps)
