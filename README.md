@@ -185,7 +185,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in clean clones for fe63c3c and 60fffda, in 27 minutes each beside flow runs (the mutants step is the longest, about 1,540 s). `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in clean clones for fe63c3c, 60fffda and 638cb4d, in 27 to 28 minutes each beside flow runs (the mutants step is the longest, about 1,540 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
