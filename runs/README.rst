@@ -807,6 +807,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - skew 59.5 / 34.1 ps on placement parasitics, 82.0 / 57.2 ps on the first route, 12 branches split, loop +110.7 ps
      - 54 min tree stage, 4 threads
+   * - ``top-grt-8``
+     - fe63c3c (flow), tree of ``top-cts-8``
+     - ``fabric_ingress``
+     - global route, repair in three passes, SDC read again
+     - +3.5
+     - 0.0
+     - -10.5 (FF, 3 east ``pass_in_data`` inputs), 7,728 hold buffers
+     - 0
+     - not routed
+     - spread 91.1 / 74.1 ps, 71 clock pins over 60 ps, 6 slew or capacitance violations after the last pass
+     - 156 min, 4 threads, 6.5 GB
 
 Records
 -------
@@ -876,3 +887,4 @@ Records
    slice_grt_13
    top_cts_8
    slice_branch_1
+   top_grt_8

@@ -43,8 +43,10 @@ newly loaded queue apart from `load_queued`, so that the A1 length rule
 lands in front of a register (row 46, RTL 960b9d9). Both are cycle-exact
 at every port and pass the bench, mutants, coverage, xcheck and the A1
 bench and rule checks. The top's tree against the views of `slice-cts-9`
-meets setup and hold on placement parasitics (`top-cts-8`); its global
-route was running at the landing. The figures below come from the runs
+meets setup and hold on placement parasitics (`top-cts-8`), and its
+global route with the passes meets setup (+3.5 ps) but misses hold by
+10.5 ps on three east pass-through inputs, with the registers spread
+91.1 ps at SS and 71 clock pins over 60 ps (`top-grt-8`). The figures below come from the runs
 named in the table, at the commits given there; the runs table in `runs/`
 has the rest. Figures that rest on the SRAMs' typical-only timing views
 (with a 10% derate) or on placement or global-route parasitics are
@@ -68,7 +70,7 @@ estimates.
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
-| top clock tree | balanced against the slices' insertion delay | after the tree against the views of `slice-cts-9`: spread 30.9 ps at SS and 23.0 at FF, setup +4.3 ps in func, hold +3.6 ps at FF. On global-route parasitics with the repair in passes (tree of `top-cts-7`): setup -6.9 ps on 2 endpoints, hold -18.1 ps at FF on 52 east pass-through inputs, spread 87.3 / 69.1 ps, 51 clock pins over 60 ps | `top-cts-8` (placement parasitics), `top-grt-7` |
+| top clock tree | balanced against the slices' insertion delay | after the tree against the views of `slice-cts-9`: spread 30.9 ps at SS and 23.0 at FF, setup +4.3 ps in func, hold +3.6 ps at FF. On global-route parasitics after three repair passes: setup +3.5 ps, hold -10.5 ps at FF on 3 east pass-through inputs, spread 91.1 / 74.1 ps, 71 clock pins over 60 ps | `top-cts-8` (placement parasitics), `top-grt-8` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,630 flops pass on the routed slice (spare flops join no chain) | `make scan-sim` on `slice-route-2` |
 | routing and GDS | no DRC, LVS or antenna violation | older slice: 18 router violations on M5, 1 LVS short, both at M5 pins beside strap ends (pins moved since, review row 27); its first 77 DRC windows hold no marker beyond the stock classes (review row 28). Top: not routed | `slice-route-2`, `slice-signoff-1` |
@@ -101,14 +103,13 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   been placed. The detailed route needs about 40 GB and 2.5 hours alone
   (`slice-drt-memory-1`).
 - The top's tree against the views of `slice-cts-9` meets setup (+4.3 ps)
-  and hold (+3.6 ps at FF) with 30.9 ps of spread (`top-cts-8`). With the
-  repair in passes its global route recovers setup to -6.9 ps
-  (`top-grt-7`, older tree), but hold stays at -18.1 ps on 52 east
-  pass-through inputs, whose registers are clocked 69 ps after the tree's
-  mean, the registers spread 87.3 ps at SS, and 51 clock pins are above
-  60 ps. That run stopped on its own check, because the port budgets
-  followed a mean arrival that the passes had moved; the SDC is now read
-  again after the passes (review row 50). The top has no routed database.
+  and hold (+3.6 ps at FF) with 30.9 ps of spread (`top-cts-8`). Its
+  global route with the repair in passes meets setup (+3.5 ps), but hold
+  misses by 10.5 ps on three east pass-through inputs, whose registers
+  are clocked late against the tree's mean, the registers spread 91.1 ps
+  at SS, and 71 clock pins are above 60 ps (`top-grt-8`): the top's tree
+  has the same gap between placement and global-route parasitics as the
+  slice's. The top has no routed database.
 - Sign-off checks of the older routed slice that the rebuild addresses:
   slack, clocks, electrical, LVS, routing, grid and IR (see
   `slice-signoff-1`).
