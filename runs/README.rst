@@ -818,6 +818,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - spread 91.1 / 74.1 ps, 71 clock pins over 60 ps, 6 slew or capacitance violations after the last pass
      - 156 min, 4 threads, 6.5 GB
+   * - ``slice-place-13``
+     - a5b0a5a (flow), RTL 60fffda
+     - ``link_slice``
+     - placement with repair, from synthesis
+     - +0.9
+     - 0.0
+     - -8.3 (FF, before the tree)
+     - not routed
+     - not routed
+     - 54.0% utilization, 134,689 cells, spares 3.20%
+     - 10 min synthesis, 120 min placement, 8 threads
 
 Records
 -------
@@ -888,3 +899,4 @@ Records
    top_cts_8
    slice_branch_1
    top_grt_8
+   slice_place_13

@@ -36,7 +36,8 @@ credit loop at +104.6 ps, but misses the gate for the detailed route on
 three items: setup -83.4 ps on the write buffers' select registers (review
 row 48), skew 87.2 ps at SS, and five SRAMs under their window after the
 new skew trim at global route delayed their clocks (row 49). Main's RTL
-has since changed twice, so no placement has used it yet: the write
+has since changed twice, and its placement meets setup at SS (+0.9 ps,
+`slice-place-13`); no tree or route has used it yet: the write
 buffers pick their next select by the pushed row's compare at the
 register (row 48, RTL 60fffda), and the decision unit counts the cap of a
 newly loaded queue apart from `load_queued`, so that the A1 length rule
@@ -60,12 +61,12 @@ estimates.
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda (CI run in a clean clone) |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda |
-| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 136,513 placed with spares, 19,030 flops synthesized | `slice-place-12`, RTL 7102a86 |
-| slice setup at SS, placed | WNS within about -47 ps | -21.0 ps, 7 endpoints (write buffer 1's select registers, review row 48); -0.6 ps at RTL 8860673 | `slice-place-12`, RTL 7102a86, flow 7c35c33; `slice-place-11` |
+| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 134,689 placed with spares, 19,039 flops synthesized | `slice-place-13`, RTL 60fffda |
+| slice setup at SS, placed | WNS within about -47 ps | +0.9 ps, no failing endpoint (-21.0 ps at RTL 7102a86 on write buffer 1's select registers, review row 48) | `slice-place-13`, RTL 60fffda, flow a5b0a5a; `slice-place-12` |
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 54.7 ps at SS, 33.7 at FF; SRAMs 28.5 to 47.5 ps ahead at SS, the link RAM 19.5 at FF; 1,519 hold buffers; setup -50.2 ps (select registers). On global-route parasitics after the skew trim and three repair passes: 87.2 ps at SS and 69.8 at FF, five SRAMs under 20 ps, hold met with 1,777 buffers, setup -83.4 ps on 40 select register pins (review rows 48, 49) | `slice-cts-9` (placement parasitics), `slice-grt-13`, RTL 7102a86 |
 | credit loop margin at A0 | 100 ps of setup slack at SS | +116.2 ps after the tree and +104.6 ps on global-route parasitics after repair (RTL 7102a86); -47.0 ps routed on the older slice | `slice-cts-9`, `slice-grt-13`; `make slice-loop` on `slice-route-2` |
 | slice timing, routed | setup and hold met at SS and FF in both modes | only the older slice is routed: setup -261 ps at SS, hold -127 ps at FF (its tree had 231 ps of skew) | `slice-route-2`, `slice-signoff-1` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.4% placed (own check's band 48 to 56%) | `slice-place-12` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed (own check's band 48 to 56%) | `slice-place-13` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
@@ -99,8 +100,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   from heavy level-6 branch nets of the register tree; the new trim at
   global route reduces it only in part and delayed the SRAMs, which it
   now leaves out, and the tree stage now splits heavy branches, which took
-  a first route to 82.0 ps at SS (`slice-branch-1`, review row 49). Main's RTL (960b9d9 and 60fffda) has not
-  been placed. The detailed route needs about 40 GB and 2.5 hours alone
+  a first route to 82.0 ps at SS (`slice-branch-1`, review row 49). Main's
+  RTL (960b9d9 and 60fffda) is placed at +0.9 ps (`slice-place-13`), with
+  no tree or route yet. The detailed route needs about 40 GB and 2.5 hours alone
   (`slice-drt-memory-1`).
 - The top's tree against the views of `slice-cts-9` meets setup (+4.3 ps)
   and hold (+3.6 ps at FF) with 30.9 ps of spread (`top-cts-8`). Its
@@ -124,7 +126,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   manifest with each view, but has only run on stand-in databases; no
   release.
 - Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
-  join no scan chain. Utilization 54.4% placed (`slice-place-12`) against
+  join no scan chain. Utilization 54.0% placed (`slice-place-13`) against
   the specification's 52%.
 - A clean `make signoff` of both levels does not fit six hours (see the
   specification, Build schedule).
