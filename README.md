@@ -122,7 +122,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   the A1 bench and rule checks pass. On the placed A0 of the earlier form
   (`slice-eco-a1-5`) the A1 loop read -161.5 ps into `cand_cap`, -62.6 ps
   into `cand_queued` and -14.0 ps out of the credit register; the new
-  form has not been placed or run through the ECO. Hand-off writes a
+  form is placed (`slice-place-13`) but has not been run through the ECO. Hand-off writes a
   manifest with each view, but has only run on stand-in databases; no
   release.
 - Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
