@@ -50,6 +50,9 @@ floorplan and placement unchanged.
      - 88 min placement at 8 threads
      - 10 min synthesis, 120 min placement at 8 threads beside other runs
 
+.. image:: link_slice_place13.png
+   :width: 150
+
 Not run before the stop: its tree (the branch split's first run in the
 flow) and the A1 script on this placement (row 46's figures at
 placement).
