@@ -1042,7 +1042,14 @@ the lines of the remaining bytes (``remaining[15:5]``) are cleared, bits 5
 to 7 of the new head offset take head offset plus Q, an 8-bit sum from the
 registers, and the read scheduler's ``end_offset[8:5]`` loads the same sum
 at ``fire``. Bit 7 of the offset is the majority of sum bits 7 and 8 and
-sum bits 6:0 at zero.
+sum bits 6:0 at zero. A rounded cell of a line or more also clears bits 9
+and 8 of the scheduler's ``bytes_left`` at ``fire``, because such a cell
+has 1 to 223 bytes left after its first beat. Those bits are the borrow of
+``cell_bytes - 32``, and the placed A0 of ``slice-place-13`` builds it from
+bytes 5 and 6 and a term of its own for bytes 7 and 8. That term reads
+``whole`` through a gate shared with the remaining bytes, so it sees the A1
+value. Without the clear, a rounded cell of 129 to 159 bytes loaded both
+bits set (866 for a cell of 130 bytes, against 98).
 
 The flag's flop is the spare ``SDFHx1`` nearest to the overflow term,
 which the credit register drives late in the cycle, and its read into
@@ -1061,7 +1068,8 @@ A0 must keep them. The script stops at a missing register or signal, and
    * - registers, by instance name
      - ``u_decision.cand_cap[3:0]``, ``u_decision.credit[2:0]``,
        ``u_decision.cand_queued[15:0]``, ``u_decision.cand_head_offset[7:0]``,
-       ``u_read_scheduler.end_offset[8:5]``, ``u_registers.cfg_rdata[8]``,
+       ``u_read_scheduler.end_offset[8:5]``,
+       ``u_read_scheduler.bytes_left[9:8]``, ``u_registers.cfg_rdata[8]``,
        ``u_registers.command_data[8]``, ``u_registers.command_write``,
        ``u_decision.cap_bytes[8:0]``, ``u_queue_table.added_bytes[7:0]``
        (their D pins)

@@ -864,6 +864,20 @@ for {set i 0} {$i < 4} {incr i} {
   load_flop u_decision.cand_cap\[$i\] [nand2 $charged_n $other_n]
 }
 
+# Bits 9:8 of the scheduler's bytes left are the borrow of cell_bytes - 32.
+# The netlist can form it from bytes 5 and 6 and a term of its own for bits
+# 7 and 8, which reads whole through a gate that the remaining bytes share,
+# so it takes the A1 value. A rounded cell of 4 lines (129 to 159 bytes)
+# then borrows. A rounded cell of a line or more has 1 to 223 bytes left
+# after its first beat, so both bits are cleared at its start. This step
+# comes last in the length rule, so that the loop's steps keep their spares.
+step "bytes left of a rounded cell"
+set upper_kept [nand2 $start $whole_0_n]
+foreach i {8 9} {
+  set key u_read_scheduler.bytes_left\[$i\]
+  load_flop $key [and2 [[[register $key] findITerm D] getNet] $upper_kept]
+}
+
 # ---------------------------------------------------------------------------
 # Credit overflow flag, STATUS bit 8
 

@@ -829,6 +829,17 @@ estimates. The records beside this file give the cause and the fix.
      - not routed
      - 54.0% utilization, 134,689 cells, spares 3.20%
      - 10 min synthesis, 120 min placement, 8 threads
+   * - ``slice-eco-a1-6``
+     - ea5a6ba and the A1 script of this record, placement of ``slice-place-13``
+     - ``link_slice`` A1
+     - A1 script and next-state check on the placed A0 (no tree, no route)
+     - A1 into ``cand_cap`` -139.6, into ``cand_queued`` -45.8, out of the credit register -20.5, into it +5.6 (A0: +23.5, +10.0, +58.3, +5.6), ideal clock
+     - 
+     - 
+     - not routed
+     - not routed
+     - 358 spare gates and one flop; next-state check passes three seeds after the clear of ``bytes_left[9:8]``
+     - script 17 s and 0.3 GB, check 4 min 50 s for three seeds
 
 Records
 -------
@@ -900,3 +911,4 @@ Records
    slice_branch_1
    top_grt_8
    slice_place_13
+   slice_eco_a1_6
