@@ -841,6 +841,18 @@ estimates. The records beside this file give the cause and the fix.
      - 358 spare gates and one flop; next-state check passes three seeds after the clear of ``bytes_left[9:8]``
      - script 17 s and 0.3 GB, check 4 min 50 s for three seeds
 
+   * - ``slice-cts-10``
+     - ea5a6ba (flow), RTL 60fffda, placement of ``slice-place-13``
+     - ``link_slice``
+     - clock tree with branch split, trim and repair
+     - +8.3
+     - 0.0
+     - +3.5 (FF), 1,654 hold buffers
+     - not routed
+     - not routed
+     - skew 62.0 / 34.1 ps, 661 trim buffers, SRAMs 24.6 to 42.9 ps ahead at SS, 16.0 at FF (bank 3 low), loop +117.1 ps
+     - 61 min, 8 threads, 3.3 GB
+
 Records
 -------
 
@@ -912,3 +924,4 @@ Records
    top_grt_8
    slice_place_13
    slice_eco_a1_6
+   slice_cts_10
