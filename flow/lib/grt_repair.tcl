@@ -22,17 +22,15 @@ dict for {key value} [timing_figures] {
   utl::info FLW 940 [format "Before repair at global route: %-24s %s" $key $value]
 }
 
-# Skew trim
-# On global-route parasitics the tree of slice-cts-8 spread 96.4 ps at SS
-# against 55.0 ps on placement parasitics: write buffer 0's gated entry
-# leaves at 422 to 433 ps, queue table leaves up to 500 ps (slice-grt-10).
-# The tree stage's trim runs again on the routed clock nets, ahead of the
-# repair, so that the repair sees the clock as it stays.
+# Late clock groups
+# The tree stage balances on placement parasitics, and the first route
+# makes some groups late. They move to earlier taps before the repair, so
+# that the repair sees the clock as it stays.
 if {[info exists ::env(GRT_SKEW_TARGET)]} {
   source $::env(FLOW_LIB)/skew_trim.tcl
-  set trimmed [trim_skew $::env(GRT_SKEW_TARGET) $::env(CLOCK_SKEW_BUFFER) clkbuf_grt_trim 3 1]
-  utl::info FLW 957 "Skew trim at global route: [llength $trimmed] buffers."
-  report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_trimmed.txt
+  set moved [retap_late_groups $::env(GRT_SKEW_TARGET) 3]
+  utl::info FLW 957 "Late clock groups moved at global route: $moved."
+  report_clock_tree $::env(REPORTS_DIR)/5_clock_tree_retapped.txt
 }
 
 # Loop margin, as after the tree

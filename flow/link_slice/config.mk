@@ -140,8 +140,8 @@ export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/lib/grt_repair.tcl
 # In slice-grt-7 the setup repair at global route reached its worst slack
 # within 600 iterations and then ran 75 minutes on one thread for TNS alone.
 export GRT_SETUP_ITERATIONS = 1500
-# Skew is trimmed again on the first global route's parasitics, to the
-# tree stage's target.
+# Late clock groups move to earlier taps on the first global route's
+# parasitics, within the tree stage's target.
 export GRT_SKEW_TARGET = $(CLOCK_SKEW_TARGET)
 # The first pass of the detailed router took 80 minutes at four threads
 # and 38 GB, so it stops after ten passes and leaves what remains to the
