@@ -853,6 +853,18 @@ estimates. The records beside this file give the cause and the fix.
      - skew 62.0 / 34.1 ps, 661 trim buffers, SRAMs 24.6 to 42.9 ps ahead at SS, 16.0 at FF (bank 3 low), loop +117.1 ps
      - 61 min, 8 threads, 3.3 GB
 
+   * - ``slice-grt-14``
+     - 393becd (flow), tree of ``slice-cts-10``
+     - ``link_slice``
+     - first global route and one trim round; stopped
+     - -319.9 before repair (one long net into write buffer 1's lines)
+     - -65.3
+     - -25.6 (FF, before repair)
+     - 0
+     - not routed
+     - skew 63.6 / 49.1 ps on the first route, 82.3 / 59.8 after 88 trim buffers
+     - 60 min, 8 threads, stopped
+
 Records
 -------
 
@@ -925,3 +937,4 @@ Records
    slice_place_13
    slice_eco_a1_6
    slice_cts_10
+   slice_grt_14
