@@ -56,6 +56,7 @@ dict for {function cells} $spare_cells {
   dict set weakest $function [tcl::mathfunc::min {*}[lmap inst $cells {drive $inst}]]
 }
 set ::strong 0
+set ::near ""
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -87,7 +88,21 @@ proc place_of {nets} {
 # farther for a strong net, so that the strong ones are kept for the nets
 # that need them without sending plain gates away from the loop.
 proc take_spare {type x y} {
-  global spare_cells used weakest
+  global spare_cells used weakest kept_spares reach
+  if {$::near ne "" && [dict exists $kept_spares $::near,$type]} {
+    set best [lindex [dict get $kept_spares $::near,$type] 0]
+    set others [lrange [dict get $kept_spares $::near,$type] 1 end]
+    if {[llength $others]} {
+      dict set kept_spares $::near,$type $others
+    } else {
+      dict unset kept_spares $::near,$type
+    }
+    lassign [centre $best] sx sy
+    lappend reach [expr {abs($sx - $x) + abs($sy - $y)}]
+    $best setDoNotTouch 0
+    lappend used $best
+    return $best
+  }
   set best ""
   set best_score 0
   set best_distance 0
@@ -147,7 +162,11 @@ set gate_count 0
 # One spare gate on the given input nets. Returns the new output net.
 proc gate {type args} {
   global block input_pins touched gate_count
-  lassign [place_of $args] x y
+  if {$::near ne ""} {
+    lassign [near_point] x y
+  } else {
+    lassign [place_of $args] x y
+  }
   set inst [take_spare $type $x $y]
   foreach pin [dict get $input_pins $type] net $args {
     set iterm [$inst findITerm $pin]
@@ -159,6 +178,38 @@ proc gate {type args} {
   [$inst findITerm Y] connect $output
   lappend touched $output
   return $output
+}
+
+# A gate is placed among the drivers of its inputs, or at ::near (a
+# register or a point) where its output has the longer way to go.
+proc near_point {} {
+  if {[llength $::near] == 2} {
+    return $::near
+  }
+  return [centre [register $::near]]
+}
+
+# Spares set aside beside a register for the gates in front of its D pin.
+# Those gates are built last, when the spares nearest the register would
+# be taken already.
+set kept_spares {}
+proc keep_spares {key types} {
+  global spare_cells kept_spares
+  lassign [centre [register $key]] x y
+  foreach type $types {
+    set best ""
+    set best_distance 0
+    foreach inst [dict get $spare_cells $type] {
+      lassign [centre $inst] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    dict set spare_cells $type [lsearch -all -inline -not -exact [dict get $spare_cells $type] $best]
+    dict lappend kept_spares $key,$type $best
+  }
 }
 
 # One strong spare gate, for a net with many loads or a long way to go
@@ -196,7 +247,11 @@ proc nearest {type x y} {
 # the inputs is built, so that no type runs out near the loop while another
 # is left over.
 proc choose {nets forms} {
-  lassign [place_of $nets] x y
+  if {$::near ne ""} {
+    lassign [near_point] x y
+  } else {
+    lassign [place_of $nets] x y
+  }
   set best ""
   set best_distance 0
   foreach form $forms {
@@ -544,6 +599,22 @@ if {$open_supplies} {
 # ---------------------------------------------------------------------------
 # Length rule: cap from ceil(Q/32)
 
+# The last selects in front of these registers take a late A0 net (same
+# queue, the remaining bytes, the A0 value of the D pin), so their spares
+# are set aside beside each register.
+foreach i {0 1 2 3} {
+  keep_spares u_decision.cand_cap\[$i\] {AOI22 AOI22 NAND2}
+}
+keep_spares u_decision.cand_cap\[2\] {NOR2 NOR2}
+foreach i {5 6 7 8} {
+  keep_spares u_read_scheduler.end_offset\[$i\] {NAND2 NAND2}
+}
+for {set i 5} {$i < 16} {incr i} {
+  keep_spares u_decision.cand_queued\[$i\] {AND2}
+}
+keep_spares u_read_scheduler.bytes_left\[8\] {NAND2 AND2}
+keep_spares u_read_scheduler.bytes_left\[9\] {AND2}
+
 # In A1 cap_of rounds up, and A0 decodes cap_of in front of cand_cap only:
 # for the kept byte count and for the bytes that a cell of each length
 # leaves. Synthesis merges the per-length decodes into the picks by cap and
@@ -625,44 +696,88 @@ proc rounded_cap {low below partial} {
 
 # A1 cap of the bytes that a cell of the given beats leaves: the lines of
 # the total less the beats, with the partial line of the total. Lines that
-# wrap below 0 count as 8 or more, as in the RTL.
-proc cap_after {lines partial beats} {
+# wrap below 0 count as 8 or more, as in the RTL. The beats come from
+# registers and settle long before the lines, so every borrow stage is one
+# AOI22 or OAI22 on the lines, in alternating polarity, and no XOR or
+# inverter stands on the borrow chain.
+proc cap_after {lines partial beats beats_n} {
   set width [llength $beats]
-  set low {}
-  for {set i 0} {$i < $width} {incr i} {
+  set line [lindex $lines 0]
+  set low [list [gate XOR2 $line [lindex $beats 0]]]
+  set borrow [gate NOR2 $line [lindex $beats_n 0]]
+  set positive 1
+  for {set i 1} {$i < $width} {incr i} {
     set line [lindex $lines $i]
     set beat [lindex $beats $i]
-    set differ [xor2 $line $beat]
-    if {$i == 0} {
-      lappend low $differ
-      set borrow_n [nand2 [inv $line] $beat]
+    set beat_n [lindex $beats_n $i]
+    set line_n [inv $line]
+    if {$positive} {
+      lappend low [gate XOR2 [gate XOR2 $line $beat] $borrow]
+      set through [gate NAND2 $line $beat_n]
+      set borrow [gate AOI22 $line_n $beat $through $borrow]
     } else {
-      lappend low [xor2 $differ [inv $borrow_n]]
-      set borrow_n [gate AOI22 [inv $line] $beat [inv $differ] [inv $borrow_n]]
+      lappend low [gate XOR2 [gate XOR2 $line $beat_n] $borrow]
+      set kill [gate NAND2 $line_n $beat]
+      set through_n [gate NOR2 $line_n $beat]
+      set borrow [gate OAI22 $kill $kill $through_n $borrow]
     }
-    set borrow [inv $borrow_n]
+    set positive [expr {!$positive}]
   }
 
-  # lines above the beats' width: any at all, or exactly one
+  # The lines above the beats' width less the borrow must be zero: none
+  # above the next line, and the next line equal to the borrow.
   set first [lindex $lines $width]
-  set above [or_of [lrange $lines [expr {$width + 1}] end]]
-  set high [or2 $first $above]
-  set one_n [or2 [inv $first] $above]
-  set below [gate AOI22 $one_n $borrow $high $borrow_n]
-  if {$width > 3} {
-    set below [gate AND2 $below [inv [lindex $low 3]]]
+  set rest [lrange $lines [expr {$width + 1}] end]
+  if {$positive} {
+    set big [gate OR2 [gate XOR2 $first $borrow] [or_of $rest]]
+  } else {
+    set big [gate NAND2 [gate XOR2 $first $borrow] [nor_of $rest]]
   }
-  return [rounded_cap [lrange $low 0 2] $below $partial]
+  if {$width > 3} {
+    set above [or_of [lrange $low 3 end]]
+    set below [strong NOR2 $big $above]
+    set below_n [gate OR2 $big $above]
+  } else {
+    set below [strong INV $big]
+    set below_n $big
+  }
+
+  # Rounded cap as in rounded_cap, with the flag of fewer than 8 lines at
+  # the last gate of each bit, which is a NOR2 of the inverted sum bits.
+  lassign [lrange $low 0 2] low_0 low_1 low_2
+  set zero [gate NOR2 $low_0 [gate OR2 $low_1 $low_2]]
+  set carry_0_n [gate NAND2 $low_0 $partial]
+  set carry_1_n [gate NAND2 $low_1 [gate INV $carry_0_n]]
+  set full [gate NAND2 $low_2 [gate INV $carry_1_n]]
+  set cap [list [gate NOR2 $below_n [gate NOR2 $zero [gate XOR2 $low_0 $partial]]]]
+  lappend cap [gate NOR2 $below_n [gate XOR2 $low_1 $carry_0_n]]
+  lappend cap [gate NOR2 $below_n [gate XOR2 $low_2 $carry_1_n]]
+  lappend cap [gate NAND2 $full $below]
+  return $cap
 }
 
 step "rounded cap, kept and per length"
+# The low lines of the total and enough feed the candidate's adder and the
+# fire logic as well, so the change reads them through buffers of its own.
 set lines {}
 for {set i 5} {$i < 16} {incr i} {
-  lappend lines [a0 u_decision.queued_total\[$i\]]
+  set root [a0 u_decision.queued_total\[$i\]]
+  set line $root
+  if {$i < 10} {
+    set line [gate BUF $root]
+  }
+  lappend lines $line
   if {$i < 10 && [llength [roots u_decision.queued_total\[$i\] 0]]} {
-    pair [lindex $lines end] [a0 u_decision.queued_total\[$i\] 0]
+    pair $line [a0 u_decision.queued_total\[$i\] 0]
+  } elseif {$i >= 6 && $i <= 8} {
+    # The borrow stages of these lines read the inverse, which is taken
+    # from the root, not behind the buffer.
+    pair $line [gate INV $root]
   }
 }
+set enough [gate BUF [a0 u_decision.enough]]
+set enough_n [gate BUF [a0 u_decision.enough 0]]
+pair $enough $enough_n
 if {[has total_partial]} {
   set partial [a0 total_partial]
 } else {
@@ -671,27 +786,38 @@ if {[has total_partial]} {
 set below [expr {[has total_eight] ? [a0 total_eight 0] : [nor_of [lrange $lines 3 end]]}]
 set cap_kept [rounded_cap [lrange $lines 0 2] $below $partial]
 
-# Each beat count of the picks is a register: the credit's low bits and
-# cand_cap. Their QN pins feed the loop, so they are read through buffers.
-set credit_beats {}
+# The picks by cap and by C differ only in the beats, cand_cap or the
+# credit's low bits, and enough settles long before the lines. So one cap
+# is built from the beats of the cell, selected from the registers, and
+# the credit compare drops out of the cap's path. The registers' QN pins
+# feed the loop, so they are read through buffers.
+set beats {}
+set beats_n {}
 foreach i {0 1 2} {
-  lappend credit_beats [q u_decision.credit\[$i\]]
-  pair [q u_decision.credit\[$i\]] [q u_decision.credit\[$i\] 0]
+  set cap_bit [q u_decision.cand_cap\[$i\]]
+  set credit_bit [q u_decision.credit\[$i\]]
+  pair $cap_bit [q u_decision.cand_cap\[$i\] 0]
+  pair $credit_bit [q u_decision.credit\[$i\] 0]
+  lappend beats [gate OAI22 [q u_decision.cand_cap\[$i\] 0] $enough_n [q u_decision.credit\[$i\] 0] $enough]
+  lappend beats_n [gate AOI22 $cap_bit $enough $credit_bit $enough_n]
 }
-set cap_beats {}
-foreach i {0 1 2 3} {
-  lappend cap_beats [q u_decision.cand_cap\[$i\]]
-  pair [q u_decision.cand_cap\[$i\]] [q u_decision.cand_cap\[$i\] 0]
-}
-set cap_by_credit [cap_after $lines $partial $credit_beats]
-set cap_by_cap [cap_after $lines $partial $cap_beats]
+set cap_bit [q u_decision.cand_cap\[3\]]
+pair $cap_bit [q u_decision.cand_cap\[3\] 0]
+lappend beats [gate AND2 $enough $cap_bit]
+lappend beats_n [gate NAND2 $enough $cap_bit]
+# Its gates stand among the loop registers rather than between the lines'
+# drivers, which are spread over the adder.
+set ::near [centre [register u_decision.cand_cap\[2\]]]
+set cap_cell [cap_after $lines $partial $beats $beats_n]
+set ::near ""
 
 step "rounded cap of the whole cell"
 # The whole cell leaves the bytes that complete in the cycle, none if
 # nothing completes.
 # The completion compare feeds the candidate's own adder, so the change
-# reads it through one strong inverter.
-set completing_n [strong INV [a0 u_decision.completing]]
+# reads it through one strong inverter, except for the gate of whole below.
+set completing_a0 [a0 u_decision.completing]
+set completing_n [strong INV $completing_a0]
 set completing [inv $completing_n]
 set complete {}
 for {set i 0} {$i < 14} {incr i} {
@@ -722,7 +848,7 @@ set rounded [and2 $rounding $completing_n]
 set whole_0 [a0 u_decision.whole]
 set whole_0_n [a0 u_decision.whole 0]
 set whole [strong INV [gate AOI22 $whole_0 $whole_0 $rounding $completing_n]]
-set whole_n [strong INV [gate OAI22 $whole_0_n $whole_0_n [inv $rounding] $completing]]
+set whole_n [strong INV [gate OAI22 $whole_0_n $whole_0_n [inv $rounding] $completing_a0]]
 pair $whole $whole_n
 set moved 0
 foreach reader $a0_readers(u_decision.whole) {
@@ -742,15 +868,16 @@ foreach reader $a0_readers(u_decision.whole) {
 }
 puts "a1_eco: $moved readers of whole moved ([llength $a0_mixed(u_decision.whole)] of them also reach\
   logic that keeps A0), [llength $a0_kept(u_decision.whole)] kept on A0"
-set cap_pick [lmap complete $cap_whole plain $cap_by_cap {mux $whole $whole_n $complete $plain}]
 
 # A0 has no whole cell of a line or more, so synthesis can drop the bytes
 # above the first line from the whole cell's byte count. Bits 5 to 7 of the
 # cell's bytes take Q's own where a rounded cell is charged. A rounded cell
 # is shorter than 256 bytes, so bit 8 stays.
 step "bytes of a rounded cell"
-set charged_whole [and2 [a0 u_decision.enough] $rounded]
-set charged_whole_n [inv $charged_whole]
+# The select drives six muxes, so it is a strong pair of its own.
+set charged_whole_n [strong NAND2 $enough $rounded]
+set charged_whole [strong INV $charged_whole_n]
+pair $charged_whole $charged_whole_n
 foreach i {5 6 7} {
   override u_decision.bytes\[$i\] [mux $charged_whole $charged_whole_n [q u_decision.cand_queued\[$i\]] [a0 u_decision.bytes\[$i\]]]
 }
@@ -760,21 +887,25 @@ foreach i {5 6 7} {
 # feed the candidate's D pins late in the cycle, so their clear has a
 # strong select of its own.
 step "remaining bytes of a rounded cell"
-set keep_n [strong NAND2 [a0 u_decision.enough] $rounded]
+set keep_n [strong NAND2 $enough $rounded]
 for {set i 5} {$i < 16} {incr i} {
+  set ::near u_decision.cand_queued\[$i\]
   override u_decision.remaining\[$i\] [gate AND2 [a0 u_decision.remaining\[$i\]] $keep_n]
+  set ::near ""
 }
 
 # The end of a rounded cell is head offset plus Q. The netlist builds the
 # whole cell's end from Q's partial line alone, since in A0 that cell has
 # no line, so bits 5 to 7 of the new head offset and the read scheduler's
-# end offset take the sum where a rounded cell is charged.
+# end offset take the sum where a rounded cell is charged. The sum reads
+# the registers through their buffers, since the QN pins of cand_queued
+# start the candidate's adder.
 step "end of a rounded cell"
 set carry ""
 set end {}
 for {set i 0} {$i < 8} {incr i} {
-  set head_n [[[register u_decision.cand_head_offset\[$i\]] findITerm QN] getNet]
-  set queued_n [[[register u_decision.cand_queued\[$i\]] findITerm QN] getNet]
+  set head_n [q u_decision.cand_head_offset\[$i\] 0]
+  set queued_n [q u_decision.cand_queued\[$i\] 0]
   set propagate [xor2 $head_n $queued_n]
   set generate [nor2 $head_n $queued_n]
   if {$carry eq ""} {
@@ -794,11 +925,20 @@ set offset_7 [inv [gate AOI22 $end_7 $low_zero $end_8 [or2 $end_7 $low_zero]]]
 foreach i {5 6 7} value [list [lindex $end 5] [lindex $end 6] $offset_7] {
   override u_decision.offset\[$i\] [mux $charged_whole $charged_whole_n $value [a0 u_decision.offset\[$i\]]]
 }
-set start_n [nand2 [and2 [a0 u_decision.fire] $charged_whole] [a0_near u_read_scheduler.reset_n [list [a0 u_decision.fire]]]]
-set start [inv $start_n]
+# Fire settles last, so it enters at the last gate of the start, and the
+# start drives nine selects.
+set charged_run [and2 $charged_whole [a0_near u_read_scheduler.reset_n [list [a0 u_decision.fire]]]]
+set start_n [strong NAND2 [a0 u_decision.fire] $charged_run]
+set start [strong INV $start_n]
+# The A0 value of the D pin follows fire and settles last, so the select
+# is two NAND2 beside the register.
 foreach i {5 6 7 8} {
   set key u_read_scheduler.end_offset\[$i\]
-  load_flop $key [mux $start $start_n [lindex $end $i] [[[register $key] findITerm D] getNet]]
+  set loaded_n [gate NAND2 $start [lindex $end $i]]
+  set ::near $key
+  set kept_n [gate NAND2 $start_n [[[register $key] findITerm D] getNet]]
+  load_flop $key [gate NAND2 $loaded_n $kept_n]
+  set ::near ""
 }
 
 step "rounded cap of a loaded queue"
@@ -846,22 +986,32 @@ for {set i 0} {$i < 5} {incr i} {
 set cap_load [lmap i {0 1 2 3} {a0 u_decision.load_cap\[$i\]}]
 
 step "cand_cap selects"
-# D = reset ? cap : take ? (same queue ? (enough ? by cap : by credit) : load) : kept
-# Take and same queue follow fire and settle last, so they select last.
+# D = reset ? cap : take ? (same queue ? (enough and whole ? whole cap : cell cap) : load) : kept
+# Same queue follows fire and settles last, so it enters one gate ahead of
+# the two AOI22 and the NAND2 in front of each D pin, which stand beside
+# the register.
 set reset_n [a0_near u_decision.reset_n [list [a0 u_decision.take]]]
+set held [inv $reset_n]
 set take [a0 u_decision.take]
 set same [a0 u_decision.same_queue]
-set enough [a0 u_decision.enough]
-set enough_n [a0 u_decision.enough 0]
-set by_cell [and2 $take [and2 $same $reset_n]]
-set by_load [and2 $take [nor2 $same [inv $reset_n]]]
-set by_kept [nor2 $take [inv $reset_n]]
-set held [inv $reset_n]
+set same_n [a0 u_decision.same_queue 0]
+set taken [gate AND2 $take $reset_n]
+set taken_n [gate NAND2 $take $reset_n]
+set whole_enough [gate AND2 $enough $whole]
+set plain_n [gate NAND2 $taken [gate NAND2 $enough $whole]]
+set by_whole [gate OR2 [gate NOR2 [gate NAND2 $taken $whole_enough] $same_n] $held]
+set ::near u_decision.cand_cap\[2\]
+set by_cell [gate NOR2 $plain_n $same_n]
+set by_load [gate NOR2 $taken_n $same]
+set ::near ""
+set by_kept [gate NOR2 $take $held]
 for {set i 0} {$i < 4} {incr i} {
-  set cell [mux $enough $enough_n [lindex $cap_pick $i] [lindex $cap_by_credit $i]]
-  set charged_n [gate AOI22 $by_cell $cell $by_load [lindex $cap_load $i]]
-  set other_n [gate AOI22 $by_kept [lindex $cap_kept $i] $held [q u_decision.cand_cap\[$i\]]]
-  load_flop u_decision.cand_cap\[$i\] [nand2 $charged_n $other_n]
+  set whole_or_held [inv [gate AOI22 [lindex $cap_whole $i] $reset_n [q u_decision.cand_cap\[$i\]] $held]]
+  set ::near u_decision.cand_cap\[$i\]
+  set charged_n [gate AOI22 $by_cell [lindex $cap_cell $i] $by_load [lindex $cap_load $i]]
+  set other_n [gate AOI22 $by_kept [lindex $cap_kept $i] $by_whole $whole_or_held]
+  load_flop u_decision.cand_cap\[$i\] [gate NAND2 $charged_n $other_n]
+  set ::near ""
 }
 
 # Bits 9:8 of the scheduler's bytes left are the borrow of cell_bytes - 32.
@@ -872,11 +1022,14 @@ for {set i 0} {$i < 4} {incr i} {
 # after its first beat, so both bits are cleared at its start. This step
 # comes last in the length rule, so that the loop's steps keep their spares.
 step "bytes left of a rounded cell"
-set upper_kept [nand2 $start $whole_0_n]
+set ::near u_read_scheduler.bytes_left\[8\]
+set upper_kept [gate NAND2 $start $whole_0_n]
 foreach i {8 9} {
   set key u_read_scheduler.bytes_left\[$i\]
-  load_flop $key [and2 [[[register $key] findITerm D] getNet] $upper_kept]
+  set ::near $key
+  load_flop $key [gate AND2 [[[register $key] findITerm D] getNet] $upper_kept]
 }
+set ::near ""
 
 # ---------------------------------------------------------------------------
 # Credit overflow flag, STATUS bit 8

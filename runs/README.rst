@@ -865,6 +865,18 @@ estimates. The records beside this file give the cause and the fix.
      - skew 63.6 / 49.1 ps on the first route, 82.3 / 59.8 after 88 trim buffers
      - 60 min, 8 threads, stopped
 
+   * - ``slice-eco-a1-7``
+     - 393becd and the A1 script of this record, placement of ``slice-place-13``
+     - ``link_slice`` A1
+     - A1 script and next-state check on the placed A0 (no tree, no route)
+     - A1 into ``cand_cap`` +47.0, into ``cand_queued`` +3.7, out of the credit register +21.4, into it +5.6 (A0: +23.5, +10.0, +58.3, +5.6), ideal clock
+     - 
+     - 
+     - not routed
+     - not routed
+     - 348 spare gates and one flop; next-state check passes three seeds
+     - script 11 s and 0.3 GB, loop timing 4 min, check 4 min for three seeds, one thread each
+
 Records
 -------
 
@@ -938,3 +950,4 @@ Records
    slice_eco_a1_6
    slice_cts_10
    slice_grt_14
+   slice_eco_a1_7

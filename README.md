@@ -119,10 +119,10 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   now counts the cap of a loaded queue apart from `load_queued` (row 46,
   RTL 960b9d9), so that the A1 length rule changes only logic in front of
   a register and the part's select; the A1 patch and script follow, and
-  the A1 bench and rule checks pass. On the placed A0 of the earlier form
-  (`slice-eco-a1-5`) the A1 loop read -161.5 ps into `cand_cap`, -62.6 ps
-  into `cand_queued` and -14.0 ps out of the credit register; the new
-  form is placed (`slice-place-13`) but has not been run through the ECO. Hand-off writes a
+  the A1 bench and rule checks pass. On the placed A0 of `slice-place-13`
+  (`slice-eco-a1-7`) the A1 loop reads +47.0 ps into `cand_cap`, +3.7 ps
+  into `cand_queued` and +21.4 ps out of the credit register, short of the
+  50 ps kept for the tree and the route; the next-state check passes. Hand-off writes a
   manifest with each view, but has only run on stand-in databases; no
   release.
 - Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
