@@ -606,7 +606,9 @@ from our own work.
        (about 38 spare gates) and nothing behind the snapshot. Decision
        unit alone at SS without wires: -80.1 to +107.3 ps into
        ``cand_cap`` from the load side; with the table and selector the
-       figures swing with ABC's buffering (-61.6 ps after). Not placed yet.
+       figures swing with ABC's buffering (-61.6 ps after). Placed in
+       ``slice-place-13``, where the A1 script reads +47.0 ps into
+       ``cand_cap`` (row 51).
      - ``bench`` (figures unchanged), ``eco-a1-bench``, ``eco-a1-rule``,
        the assertion "candidate cap differs from its byte count", mutants
        and coverage; the next placement with ``make slice-a1-eco``,
@@ -681,3 +683,27 @@ from our own work.
      - low
      - Fixed in the flow: the top reads its SDC again after the last pass.
      - ``top-grt-7``, the next top global route
+   * - 51
+     - The A1 script on the rebuilt A0 (``slice-eco-a1-6``). The first run
+       on the placed slice of ``slice-place-13`` failed the next-state
+       check in ``bytes_left[9:8]`` for rounded cells of 129 to 159 bytes,
+       where the netlist forms the borrow of ``cell_bytes - 32`` through a
+       gate that the remaining bytes share. The A1 loop then read -139.6 ps
+       into ``cand_cap``, -45.8 ps into ``cand_queued`` and -20.5 ps out of
+       the credit register at placement, from two subtractor copies with
+       XOR2 on the borrow chain, selects after the cap, last gates up to
+       29 um from their registers, and A1 loads on A0's loop nets.
+     - high
+     - ``eco/a1_eco.tcl``: ``bytes_left[9:8]`` cleared at the start of a
+       rounded cell of a line or more; one cap from beats picked early by
+       ``enough``; a borrow chain of alternating AOI22 and OAI22; the
+       ``cand_cap`` D as a NAND of two AOI22; spares kept beside the loop
+       registers for their last gates; A1 reads of A0 loop nets through
+       buffers. The loop reads +47.0, +3.7 and +21.4 ps with 349 spares
+       (``slice-eco-a1-7``), short of the 50 ps kept for the tree and the
+       route on ``cand_queued`` and on ``end_offset[8]``, which lies
+       outside the tree stage's loop repair. Registering the completion
+       compare a cycle ahead and keeping the whole cell's outcome whole in
+       A0 would give A1 the room; neither RTL change is made.
+     - ``make slice-a1-check`` (seeds 1 to 3), ``make slice-loop
+       SLICE_LOOP_IDEAL=1`` on the A1 database
