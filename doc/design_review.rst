@@ -707,3 +707,21 @@ from our own work.
        A0 would give A1 the room; neither RTL change is made.
      - ``make slice-a1-check`` (seeds 1 to 3), ``make slice-loop
        SLICE_LOOP_IDEAL=1`` on the A1 database
+   * - 52
+     - The top's tree on global-route parasitics. The tree stage meets
+       30.9 ps of spread at SS on placement parasitics, but on the first
+       global route of ``top-cts-8``'s tree the registers spread 86.1 ps
+       (91.1 ps after the repair of ``top-grt-8``), with 62 clock pins over
+       60 ps. The inner nets of the skid entry and broadcast trees, whose
+       registers lie in the west column and in the spine, turn round the
+       slices' corners on M5 to M7 and took up to 2.6 times their length.
+     - high
+     - The tree stage cuts such a tree by region (west column, spine, east
+       strip) before the tree builder runs, with a root buffer for each
+       region, a buffer at the corner and one beside the gate, and
+       levels the parts with delay buffers. A buffer that drives registers
+       alone is moved to their centre. On the first route the spread is
+       51.8 ps at SS and 39.1 at FF with 5 pins over 60 ps, and 30.3 ps on
+       placement parasitics. It is still above 30 ps, from detours along
+       the spine's edge rows.
+     - ``top-cts-9``, the next top global route

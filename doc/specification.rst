@@ -751,8 +751,20 @@ node of the register fork, where a short chain adds the group's own
 remainder. The tap's wire ends at a group root buffer, beside the gate or
 at the centre of the registers, so that no long wire ends at a clock pin.
 Below a root the tree builder grows the group's tree, and a leaf trim as
-in the slice catches its outliers. After the restitch each of the
-top's chains starts at the flop nearest its ``scan_in`` port and ends at
+in the slice catches its outliers. The router keeps the tree's inner nets
+on M5 to M7, and the slices block M5 and M6, so a tree that reached
+registers both in the west column beside a slice row and in the spine
+would run round the slice's corner. The skid entries and the broadcast
+gates have registers on both sides, and on global route their nets took
+up to 2.6 times their length (``top-cts-9``). Such a tree is therefore
+cut by region (west column, spine, east strip) before it is built. Each
+region gets a root buffer of its own, reached through a buffer at the
+corner where needed, and a gate drives its region roots through a buffer
+beside it. After the tree is built, a part that comes earlier than the
+latest part of its group gets delay buffers ahead of its root. A buffer
+that drives registers alone is moved to the centre of its registers,
+because the router gives such a leaf M2 and M3. After the restitch each
+of the top's chains starts at the flop nearest its ``scan_in`` port and ends at
 the flop nearest its ``scan_out`` port, and every wire over 120 um gets
 repeaters. Under the broadcast gates the tree builder's leaves drove up to
 14 leaf buffers each over 120 by 70 um, so after it a leaf wider than

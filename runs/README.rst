@@ -877,6 +877,18 @@ estimates. The records beside this file give the cause and the fix.
      - 348 spare gates and one flop; next-state check passes three seeds
      - script 11 s and 0.3 GB, loop timing 4 min, check 4 min for three seeds, one thread each
 
+   * - ``top-cts-9``
+     - flow of this record, placement of ``top-place-6``, views of ``slice-cts-9``
+     - ``fabric_ingress``
+     - clock tree with the trees cut by region (attempt b), then a first global route without repair (own work area)
+     - +4.5 (after the tree), -231.9 (first route, before repair)
+     - 0.0 (after the tree), -92.4 (first route)
+     - +3.5 (FF, after the tree), -20.0 (first route), 6,562 hold buffers
+     - 0
+     - not routed
+     - spread 30.3 / 19.5 ps after the tree, 51.8 / 39.1 ps and 5 clock pins over 60 ps on the first route (86.1 / 69.0 ps and 62 for ``top-cts-8``)
+     - 27 min tree stage, 4 threads, 2.8 GB; route 35 min, 5.2 GB
+
 Records
 -------
 
@@ -951,3 +963,4 @@ Records
    slice_cts_10
    slice_grt_14
    slice_eco_a1_7
+   top_cts_9

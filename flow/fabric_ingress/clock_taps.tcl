@@ -125,19 +125,36 @@ proc register_tree_nets {} {
 # by position into parts of at most CLOCK_LEAF_SPAN um and 16 registers,
 # and every part past the first gets a copy of the leaf's buffer at its
 # centre, on the same input net, so that no level is added.
+# A buffer that drives registers alone is moved to the centre of its first
+# part. The tree builder leaves some of its branch buffers at a branch
+# point beside the registers that they drive, and the router puts such a
+# leaf on M2 and M3, with two to three times the resistance of the clock
+# layers. On the first global route of top-cts-9 the door groups' leaves
+# of up to 16 registers over 50 to 70 um of wire reached up to 84 ps of
+# slew.
 set clones 0
+set moved 0
 foreach net [register_tree_nets] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set sinks {}
+  set buffers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]
-        && ![string match clkload* [[$iterm getInst] getName]]} {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+    if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
       lappend sinks $iterm
     }
   }
   if {[llength $sinks] < 2} continue
   set parts [split_by_position $sinks 16 $::env(CLOCK_LEAF_SPAN)]
+  if {!$buffers} {
+    lassign [pin_span [lindex $parts 0]] dx dy x y
+    set inst [$driver getInst]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
   set source [[[$driver getInst] findITerm A] getNet]
   foreach part [lrange $parts 1 end] {
     lassign [pin_span $part] dx dy x y
@@ -225,8 +242,8 @@ foreach net [register_tree_nets] {
 }
 detailed_placement
 estimate_parasitics -placement
-utl::info FLW 948 [format "Tree shape: %d leaf copies, %d tap wire repeaters, %d level buffers on %d nets." \
-  $clones $repeaters $level_count $level_nets]
+utl::info FLW 948 [format "Tree shape: %d leaf copies, %d leaf buffers moved, %d tap wire repeaters, %d level buffers on %d nets." \
+  $clones $moved $repeaters $level_count $level_nets]
 
 # group members
 # Register clock pins below a group's load, through buffers and clock gates
@@ -235,11 +252,10 @@ foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm ne "NULL"} { dict set clock_pins $iterm $pin }
 }
-set members {}
-foreach group $::clock_groups {
-  lassign $group name tap load_name load_pin
+proc clock_pins_below {inst} {
+  upvar clock_pins clock_pins
   set found {}
-  set pending [list [[[$block findInst $load_name] findITerm $load_pin] getInst]]
+  set pending [list $inst]
   while {[llength $pending]} {
     set inst [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -255,8 +271,26 @@ foreach group $::clock_groups {
       }
     }
   }
+  return $found
+}
+
+set members {}
+foreach group $::clock_groups {
+  lassign $group name tap load_name load_pin
+  set found [clock_pins_below [[[$block findInst $load_name] findITerm $load_pin] getInst]]
   if {![llength $found]} { utl::error FLW 944 "Clock group $name reaches no register." }
   dict set members $name $found
+}
+
+# region parts of the trees cut by cts_setup.tcl
+set part_roots {}
+set parts {}
+foreach part $::clock_regions {
+  lassign $part name region root
+  set found [clock_pins_below [$block findInst $root]]
+  if {![llength $found]} continue
+  dict lappend part_roots $name $root
+  dict set parts $root $found
 }
 
 # Tap delays
@@ -340,6 +374,30 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   set offsets [group_offsets $means [slice_target]]
   utl::info FLW 946 [format "Tap delays round %d: %d shared buffers, groups from %.1f to %.1f ps off the slices at SS." \
     $round $count [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Region parts
+# The regions of a cut tree are grown apart and can differ by a level or
+# two. Each part gets delays ahead of its root until it lies within half a
+# step of the latest part of its group at SS.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  update_arrivals
+  set part_means [dict map {root pins} $parts { dict get [pins_mean_arrival $pins] slow }]
+  set inserted 0
+  dict for {name roots} $part_roots {
+    set latest [tcl::mathfunc::max {*}[lmap root $roots { dict get $part_means $root }]]
+    foreach root $roots {
+      set count [expr {int(round(($latest - [dict get $part_means $root]) / [dict get $common_step slow]))}]
+      if {!$count} continue
+      insert_delays [get_pins $root/A] $root $count region_$name
+      incr inserted $count
+    }
+  }
+  if {!$inserted} break
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 949 "Region parts round $pass: $inserted delay buffers ahead of region roots."
+  set means [dict map {name pins} $members { pins_mean_arrival $pins }]
 }
 
 # group remainders

@@ -179,6 +179,108 @@ dict for {name members} $registers {
   dict set groups $name [list registers $x $y $members]
 }
 
+# Region roots
+# The tree's inner nets are routed on the clock layers alone, M5 to M7, and
+# the slices block M5 and M6 over their whole outline. A tree whose
+# registers lie both in the west column beside a slice row and out in the
+# spine therefore reaches them around the slice's corner, where M6 runs
+# along the crowded rows at the spine's edges. On the first global route of
+# top-cts-8 those nets took 1.3 to 2.6 times their length, with up to 104
+# ps of slew, and their groups gained up to 61 ps against 23 to 30 ps for
+# the doors.
+# Such a tree is cut by region (west column, spine, east strip) into one
+# root buffer per region, and the tree builder grows each region's tree on
+# its own. A root in another region than its driver is reached through a
+# buffer at the slice's corner, on the column's side at the spine's height.
+set ::region_west [tcl::mathfunc::min {*}$slice_xs]
+set ::region_east [tcl::mathfunc::max {*}$slice_xs]
+set ::band_low [$core yMin]
+set ::band_high [$core yMax]
+foreach pin $slice_pins {
+  set box [[$pin getInst] getBBox]
+  if {[$box yMax] <= $spine_y} {
+    set ::band_low [expr {max($::band_low, [$box yMax])}]
+  } else {
+    set ::band_high [expr {min($::band_high, [$box yMin])}]
+  }
+}
+set ::group_master $group_master
+set ::clock_regions {}
+
+proc clock_region {x y} {
+  if {$x < $::region_west} { return west }
+  if {$x > $::region_east} { return east }
+  return spine
+}
+
+proc beside_slice {region y} {
+  return [expr {$region ne "spine" && ($y < $::band_low || $y > $::band_high)}]
+}
+
+# Returns the names of the nets that the tree builder grows from
+proc region_roots {name net} {
+  set parts {}
+  set around 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [instance_centre [$iterm getInst]] x y
+    set region [clock_region $x $y]
+    dict lappend parts $region $iterm
+    if {[beside_slice $region $y]} { set around 1 }
+  }
+  if {[dict size $parts] < 2 || !$around} { return [list [$net getName]] }
+
+  set driver [[$net getFirstOutput] getInst]
+  lassign [instance_centre $driver] driver_x driver_y
+  set driver_region [clock_region $driver_x $driver_y]
+  # A gate drives its region roots through a buffer beside it. The ICGx4
+  # alone gave 63 ps of slew at the roots of pipe 1's skid entries, about
+  # 100 um of wire apart, on the first global route of top-cts-9.
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set fanout [clock_buffer $::group_master "clkbuf_fanout_$name" $driver_x $driver_y $net]
+    set net [[$fanout findITerm Y] getNet]
+  }
+  set names {}
+  dict for {region sinks} $parts {
+    lassign [pins_centre $sinks] x y
+    set input $net
+    if {$region ne $driver_region} {
+      if {$region eq "spine"} {
+        lassign [list $driver_region $driver_y $y] column column_y spine_y
+      } else {
+        lassign [list $region $y $driver_y] column column_y spine_y
+      }
+      if {[beside_slice $column $column_y]} {
+        set corner_x [expr {$column eq "west" ? $::region_west - [dbu 2] : $::region_east + [dbu 2]}]
+        set corner_y [expr {min(max($spine_y, $::band_low + [dbu 2]), $::band_high - [dbu 2])}]
+        set corner [clock_buffer $::group_master "clkbuf_corner_${name}_$region" $corner_x $corner_y $net]
+        set input [[$corner findITerm Y] getNet]
+      }
+    }
+    set root [clock_buffer $::group_master "clkbuf_region_${name}_$region" $x $y $input]
+    set root_net [[$root findITerm Y] getNet]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    lappend names [$root_net getName]
+    lappend ::clock_regions [list $name $region [$root getName]]
+  }
+  return $names
+}
+
+proc pins_centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [instance_centre [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 set ::clock_groups {}
 set tree_nets {}
 dict for {name group} $groups {
@@ -202,14 +304,14 @@ dict for {name group} $groups {
     $iterm connect $root_net
   }
   if {$kind eq "gate"} {
-    lappend tree_nets [[[[$members getInst] findITerm GCLK] getNet] getName]
+    lappend tree_nets {*}[region_roots $name [[[$members getInst] findITerm GCLK] getNet]]
   } else {
-    lappend tree_nets [$root_net getName]
+    lappend tree_nets {*}[region_roots $name $root_net]
   }
   lappend ::clock_groups [list $name [$tap getName] [$group_root getName] A]
 }
 detailed_placement
-utl::info FLW 940 "Clock trunk: [llength $slice_pins] slice taps and [llength $::clock_groups] register groups on [llength $::trunk_nodes] register fork nodes."
+utl::info FLW 940 "Clock trunk: [llength $slice_pins] slice taps and [llength $::clock_groups] register groups on [llength $::trunk_nodes] register fork nodes, [llength $::clock_regions] region roots."
 
 # The tree builder grows trees only below the group roots and the clock
 # gates, so the trunk and the slice taps stay as they are. It then puts
