@@ -64,6 +64,10 @@ if {[info exists ::env(CTS_SNAPSHOTS)] && $::env(CTS_SNAPSHOTS)} {
 
 source $::env(FLOW_LIB)/cts_repair.tcl
 
+# The repair moves the tree's mean arrival, which the port budgets follow
+# (FLW-0969 in top-cts-10).
+read_sdc $::env(FLOW_SDC)
+
 # Clock slew, hold buffers by class, and the scan paths by mode
 source [file join [file dirname [info script]] hold_classes.tcl]
 set report $::env(REPORTS_DIR)/4_cts_timing.txt
