@@ -889,6 +889,18 @@ estimates. The records beside this file give the cause and the fix.
      - spread 30.3 / 19.5 ps after the tree, 51.8 / 39.1 ps and 5 clock pins over 60 ps on the first route (86.1 / 69.0 ps and 62 for ``top-cts-8``)
      - 27 min tree stage, 4 threads, 2.8 GB; route 35 min, 5.2 GB
 
+   * - ``top-cts-10``
+     - 5ba8c93 (flow), placement of ``top-place-6``, views of ``slice-cts-10``
+     - ``fabric_ingress``
+     - clock tree with the region cut and repair (first attempt at c3f5696 stopped on FLW-0969)
+     - -5.3 (4 endpoints, east pass-through outputs and door 7 feeds)
+     - -0.01
+     - +4.7 (FF), 6,799 hold buffers
+     - not routed
+     - not routed
+     - spread 39.2 / 27.0 ps, no clock pin over 60 ps
+     - 19 min, 4 threads, 2.8 GB
+
 Records
 -------
 
@@ -964,3 +976,4 @@ Records
    slice_grt_14
    slice_eco_a1_7
    top_cts_9
+   top_cts_10
