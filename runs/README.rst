@@ -901,6 +901,18 @@ estimates. The records beside this file give the cause and the fix.
      - spread 39.2 / 27.0 ps, no clock pin over 60 ps
      - 19 min, 4 threads, 2.8 GB
 
+   * - ``slice-grt-15``
+     - f63eb67 (flow), tree of ``slice-cts-10`` (RTL 60fffda)
+     - ``link_slice``
+     - global route, late clock groups moved, three repair passes, SRAM re-tap
+     - +5.6
+     - 0.0
+     - +3.6 (FF), 2,024 hold buffers
+     - 0
+     - not routed
+     - skew 96.7 / 72.7 ps (54.8 / 49.1 before the passes), link RAM 10.7 ps ahead at FF, no slew or capacitance violation, loop +114.8 ps
+     - 141 min, 8 threads, 5.7 GB
+
 Records
 -------
 
@@ -977,3 +989,4 @@ Records
    slice_eco_a1_7
    top_cts_9
    top_cts_10
+   slice_grt_15
