@@ -22,8 +22,9 @@ Global-route parasitics, so every figure is an estimate.
 For the first time the rebuilt slice meets setup (+5.6 ps, no failing
 endpoint) and hold (+3.6 ps at FF, both modes) on global-route
 parasitics, with no slew, capacitance or fanout violation, no overflow and
-the credit loop at +114.8 ps. The write buffers' select registers (review
-row 48) no longer appear among the worst paths.
+the credit loop at +114.8 ps. The worst endpoints are still write buffer
+1's select registers, now at +5.6 ps where ``slice-grt-13`` read -83.4 ps
+(review row 48).
 
 The move of late groups did what the trim could not: three of write
 buffer 3's entry gates went to earlier taps and the spread fell from 63.6
