@@ -22,32 +22,27 @@ recorded in [runs/](runs/README.rst).
 ## Status
 
 Nothing is signed off yet. The only routed slice is still `slice-route-2`
-(RTL 13226b6), with its sign-off run `slice-signoff-1`. The repair at
-global route now runs in passes, each with its own incremental route and
-a read of the timing on it (`flow/lib/grt_passes.tcl`, review row 47): on
-the tree of `slice-cts-8` the routed setup went from -115.4 to +3.8 ps in
-three passes with hold, slew and capacitance met (`slice-grt-11`), and the
-top's from -112.9 to -6.9 ps (`top-grt-7`). The slice at RTL 7102a86
-(write buffer select registers) places at 54.4% (`slice-place-12`), its
-tree meets skew, hold and the loop margin on placement parasitics
-(`slice-cts-9`), and its global route (`slice-grt-13`) has no overflow,
-hold met with 1,777 buffers, no slew or capacitance violation and the
-credit loop at +104.6 ps, but misses the gate for the detailed route on
-three items: setup -83.4 ps on the write buffers' select registers (review
-row 48), skew 87.2 ps at SS, and five SRAMs under their window after the
-new skew trim at global route delayed their clocks (row 49). Main's RTL
-has since changed twice, and its placement meets setup at SS (+0.9 ps,
-`slice-place-13`); no tree or route has used it yet: the write
-buffers pick their next select by the pushed row's compare at the
-register (row 48, RTL 60fffda), and the decision unit counts the cap of a
-newly loaded queue apart from `load_queued`, so that the A1 length rule
-lands in front of a register (row 46, RTL 960b9d9). Both are cycle-exact
-at every port and pass the bench, mutants, coverage, xcheck and the A1
-bench and rule checks. The top's tree against the views of `slice-cts-9`
-meets setup and hold on placement parasitics (`top-cts-8`), and its
-global route with the passes meets setup (+3.5 ps) but misses hold by
-10.5 ps on three east pass-through inputs, with the registers spread
-91.1 ps at SS and 71 clock pins over 60 ps (`top-grt-8`). The figures below come from the runs
+(RTL 13226b6), with its sign-off run `slice-signoff-1`; the slice of
+main's RTL (60fffda) is in its detailed route (`slice-route-3`, started on
+the database of `slice-grt-15`). That slice places at 54.0% with setup met
+(`slice-place-13`), its tree meets setup and hold with the credit loop at
++117.1 ps (`slice-cts-10`), and its global route meets setup (+5.6 ps) and
+hold (+3.6 ps) at SS and FF with no slew or capacitance violation, no
+overflow and the loop at +114.8 ps (`slice-grt-15`). It misses the gate
+for the detailed route on three clock items: the registers spread 96.7
+ps at SS, the link RAM is clocked only 10.7 ps ahead at FF, and hold took
+2,024 buffers. The tree's heavy branch split took the first route's
+spread from 101.3 to 63.6 ps, and late clock groups now move to earlier
+taps (54.8 ps), where the old trim's buffers had made it worse
+(`slice-grt-14`); the spread then grows in the repair passes, whose
+incremental routes move tree nets off the clock layers (review row 49).
+On the same placement the A1 script passes its next-state check and the
+A1 loop reads +47.0, +3.7 and +21.4 ps at placement (`slice-eco-a1-7`),
+short of the 50 ps kept for the tree and the route. The top's tree is now
+cut by region at the slice corners, which took a first global route's
+spread from 86.1 to 51.8 ps (`top-cts-9`, review row 52); against the
+views of `slice-cts-10` it meets hold with setup -5.3 ps on four
+endpoints (`top-cts-10`), and its global route has not run on it. The figures below come from the runs
 named in the table, at the commits given there; the runs table in `runs/`
 has the rest. Figures that rest on the SRAMs' typical-only timing views
 (with a 10% derate) or on placement or global-route parasitics are
@@ -59,19 +54,19 @@ estimates.
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c and 60fffda |
 | credit return to first beat | at most 9 cycles | 8 | bench `latency`, 44f500c and 60fffda |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda (CI run in a clean clone) |
-| coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda and f63eb67 (CI runs in clean clones) |
+| coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 134,689 placed with spares, 19,039 flops synthesized | `slice-place-13`, RTL 60fffda |
 | slice setup at SS, placed | WNS within about -47 ps | +0.9 ps, no failing endpoint (-21.0 ps at RTL 7102a86 on write buffer 1's select registers, review row 48) | `slice-place-13`, RTL 60fffda, flow a5b0a5a; `slice-place-12` |
-| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 54.7 ps at SS, 33.7 at FF; SRAMs 28.5 to 47.5 ps ahead at SS, the link RAM 19.5 at FF; 1,519 hold buffers; setup -50.2 ps (select registers). On global-route parasitics after the skew trim and three repair passes: 87.2 ps at SS and 69.8 at FF, five SRAMs under 20 ps, hold met with 1,777 buffers, setup -83.4 ps on 40 select register pins (review rows 48, 49) | `slice-cts-9` (placement parasitics), `slice-grt-13`, RTL 7102a86 |
-| credit loop margin at A0 | 100 ps of setup slack at SS | +116.2 ps after the tree and +104.6 ps on global-route parasitics after repair (RTL 7102a86); -47.0 ps routed on the older slice | `slice-cts-9`, `slice-grt-13`; `make slice-loop` on `slice-route-2` |
-| slice timing, routed | setup and hold met at SS and FF in both modes | only the older slice is routed: setup -261 ps at SS, hold -127 ps at FF (its tree had 231 ps of skew) | `slice-route-2`, `slice-signoff-1` |
+| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 62.0 ps at SS, 34.1 at FF; SRAMs 24.6 to 42.9 ps ahead at SS, bank 3 low 16.0 at FF; 1,654 hold buffers; setup +8.3 ps, hold +3.5 ps. On global-route parasitics after the late-group move, three repair passes and the SRAM re-tap: 96.7 ps at SS and 72.7 at FF (54.8 and 49.1 before the passes), SRAMs 17.3 to 51.8 ps at SS and 10.7 to 32.3 at FF, hold met with 2,024 buffers, setup +5.6 ps (review row 49) | `slice-cts-10` (placement parasitics), `slice-grt-15`, RTL 60fffda |
+| credit loop margin at A0 | 100 ps of setup slack at SS | +117.1 ps after the tree and +114.8 ps on global-route parasitics after repair (RTL 60fffda); -47.0 ps routed on the older slice | `slice-cts-10`, `slice-grt-15`; `make slice-loop` on `slice-route-2` |
+| slice timing, routed | setup and hold met at SS and FF in both modes | only the older slice is routed: setup -261 ps at SS, hold -127 ps at FF (its tree had 231 ps of skew); the slice of main's RTL meets setup (+5.6 ps) and hold (+3.6 ps) on global-route parasitics and is being routed | `slice-route-2`, `slice-signoff-1`; `slice-grt-15` |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed (own check's band 48 to 56%) | `slice-place-13` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
-| top clock tree | balanced against the slices' insertion delay | after the tree against the views of `slice-cts-9`: spread 30.9 ps at SS and 23.0 at FF, setup +4.3 ps in func, hold +3.6 ps at FF. On global-route parasitics after three repair passes: setup +3.5 ps, hold -10.5 ps at FF on 3 east pass-through inputs, spread 91.1 / 74.1 ps, 71 clock pins over 60 ps | `top-cts-8` (placement parasitics), `top-grt-8` |
+| top clock tree | balanced against the slices' insertion delay | after the tree with the region cut against the views of `slice-cts-10`: spread 39.2 ps at SS and 27.0 at FF, setup -5.3 ps on 4 endpoints in func, hold +4.7 ps at FF, no clock pin over 60 ps. With the views of `slice-cts-9`, a first global route of the region-cut tree spreads 51.8 / 39.1 ps with 5 pins over 60 ps, against 86.1 / 69.0 and 62 for `top-cts-8`; the last global route with repair (`top-grt-8`, old tree) met setup (+3.5 ps) and missed hold by 10.5 ps | `top-cts-10`, `top-cts-9`, `top-grt-8` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,630 flops pass on the routed slice (spare flops join no chain) | `make scan-sim` on `slice-route-2` |
 | routing and GDS | no DRC, LVS or antenna violation | older slice: 18 router violations on M5, 1 LVS short, both at M5 pins beside strap ends (pins moved since, review row 27); its first 77 DRC windows hold no marker beyond the stock classes (review row 28). Top: not routed | `slice-route-2`, `slice-signoff-1` |
@@ -91,38 +86,36 @@ the landing tests.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The rebuilt slice is not routed. Its global route (`slice-grt-13`, RTL
-  7102a86) misses the gate for the detailed route on setup (-83.4 ps into
-  the write buffers' select registers, behind the pushed row's compare,
-  review row 48, changed in RTL 60fffda), on skew (87.2 ps at SS against
-  60) and on the SRAM windows (five under 20 ps). The tree's skew grows
-  from 54.7 ps on placement parasitics to 101.3 ps on the first route,
-  from heavy level-6 branch nets of the register tree; the new trim at
-  global route reduces it only in part and delayed the SRAMs, which it
-  now leaves out, and the tree stage now splits heavy branches, which took
-  a first route to 82.0 ps at SS (`slice-branch-1`, review row 49). Main's
-  RTL (960b9d9 and 60fffda) is placed at +0.9 ps (`slice-place-13`), with
-  no tree or route yet. The detailed route needs about 40 GB and 2.5 hours alone
-  (`slice-drt-memory-1`).
-- The top's tree against the views of `slice-cts-9` meets setup (+4.3 ps)
-  and hold (+3.6 ps at FF) with 30.9 ps of spread (`top-cts-8`). Its
-  global route with the repair in passes meets setup (+3.5 ps), but hold
-  misses by 10.5 ps on three east pass-through inputs, whose registers
-  are clocked late against the tree's mean, the registers spread 91.1 ps
-  at SS, and 71 clock pins are above 60 ps (`top-grt-8`): the top's tree
-  has the same gap between placement and global-route parasitics as the
-  slice's. The top has no routed database.
+- The slice of main's RTL is not routed yet: its detailed route
+  (`slice-route-3`) started on `slice-grt-15`, whose global route meets
+  setup and hold but misses the gate on the clock: the spread is 54.8 ps
+  at SS after the late groups move and 96.7 ps after the repair passes,
+  whose incremental routes reroute tree nets (2,532 of 3,859 clock nets
+  changed, 14 took M3 below the clock layers; write buffer 3's capture
+  gates end 490 to 515 ps), the link RAM is 10.7 ps ahead at FF, and
+  hold took 2,024 buffers (review row 49). The detailed route needs about
+  40 GB and 2.5 hours alone (`slice-drt-memory-1`); the post-route ECO,
+  final stage and sign-off run follow it.
+- The top's tree is cut by region at the slice corners (`top-cts-9`,
+  `top-cts-10`, review row 52): setup -5.3 ps on four endpoints after the
+  tree against the views of `slice-cts-10`, and its global route with the
+  repair passes has not run on it. The last one, on the old tree
+  (`top-grt-8`), missed hold by 10.5 ps on three east pass-through inputs,
+  whose port hold cells the setup repair at global route had taken out.
+  The top has no routed database.
 - Sign-off checks of the older routed slice that the rebuild addresses:
   slack, clocks, electrical, LVS, routing, grid and IR (see
   `slice-signoff-1`).
 - A1: the decision loop keeps its cap in a register (review row 41) and
-  now counts the cap of a loaded queue apart from `load_queued` (row 46,
-  RTL 960b9d9), so that the A1 length rule changes only logic in front of
-  a register and the part's select; the A1 patch and script follow, and
-  the A1 bench and rule checks pass. On the placed A0 of `slice-place-13`
-  (`slice-eco-a1-7`) the A1 loop reads +47.0 ps into `cand_cap`, +3.7 ps
-  into `cand_queued` and +21.4 ps out of the credit register, short of the
-  50 ps kept for the tree and the route; the next-state check passes. Hand-off writes a
+  counts the cap of a loaded queue apart from `load_queued` (row 46), so
+  that the A1 length rule lands in front of registers. On the placed A0 of
+  `slice-place-13` the A1 script passes the next-state check against the
+  A1 RTL (three seeds, after the clear of `bytes_left[9:8]`,
+  `slice-eco-a1-6`) and, rebuilt for the loop, reads +47.0 ps into
+  `cand_cap`, +3.7 ps into `cand_queued` and +21.4 ps out of the credit
+  register at placement with 349 spares (`slice-eco-a1-7`, row 51), short
+  of the 50 ps kept for the tree and the route on the last two. No A1
+  database of the rebuilt A0 has a tree or a route. Hand-off writes a
   manifest with each view, but has only run on stand-in databases; no
   release.
 - Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
@@ -130,6 +123,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   the specification's 52%.
 - A clean `make signoff` of both levels does not fit six hours (see the
   specification, Build schedule).
+- The landing tests take 27 to 33 minutes against the 20 that CI should
+  take, mostly in the mutants step and the slice flow to global placement.
 
 ## Layout of the repository
 
@@ -188,7 +183,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in clean clones for fe63c3c, 60fffda and 638cb4d, in 27 to 28 minutes each beside flow runs (the mutants step is the longest, about 1,540 s). `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in a clean clone at f63eb67 in 33 minutes beside a global route and other flow runs (the mutants step is the longest, 1,978 s there and about 1,540 s on a quieter machine), which is over the 20 minutes that CI should take. `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
