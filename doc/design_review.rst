@@ -673,8 +673,20 @@ from our own work.
        global route, measured without the flow's pin access (against 101.3
        and 75.6 ps in the flow's own stage), with 59.5 ps at SS on
        placement parasitics against 54.7, and setup -43.0 ps after the
-       tree against -50.2. Still above 60 ps at SS.
-     - ``slice-grt-12``, ``slice-grt-13``, ``slice-branch-1``
+       tree against -50.2. In the flow's own stage on ``slice-cts-10``'s
+       tree the first route spread 63.6 ps at SS. The trim's 88 buffers
+       then took it to 82.3 ps (``slice-grt-14``), so the global-route
+       stage no longer trims: each group later than the earliest register
+       plus the target moves its gate's clock pin or leaf buffer's input
+       to an earlier tree net, one group per net a round, and a round that
+       widens the spread at either corner is undone. Three gate groups
+       moved and the spread fell to 54.8 ps (``slice-grt-15``). The repair
+       passes' incremental routes then rerouted tree nets whose pins had
+       not moved, 14 of them onto M3 below the clock layers, and the
+       spread ended at 96.7 ps (write buffer 3's capture gates behind
+       ``clknet_3_5_0_clk``, 80.8 to 117.2 ps into its leaf buffer). Open.
+     - ``slice-grt-12``, ``slice-grt-13``, ``slice-branch-1``,
+       ``slice-grt-14``, ``slice-grt-15``
    * - 50
      - Port budgets after the top's repair passes. The budgets follow the
        tree's mean arrival, which the passes' routes move, and the shift
