@@ -737,3 +737,14 @@ from our own work.
        placement parasitics. It is still above 30 ps, from detours along
        the spine's edge rows.
      - ``top-cts-9``, the next top global route
+   * - 53
+     - Port delay cells lost at global route. Hold missed by 10.5 ps at FF
+       on three east ``pass_in_data`` inputs after the top's repair passes
+       (``top-grt-8``). Their registers are not late (9.5 ps before the
+       tree's mean at FF on the first route), but each had lost its
+       ``HB4xp67`` port delay cell to the setup repair's buffer removal,
+       which took out 99 buffers in all.
+     - medium
+     - The top's global-route stage keeps the port delay cells
+       (``hold_port*``) dont_touch through the repair passes.
+     - the next top global route

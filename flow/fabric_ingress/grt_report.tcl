@@ -66,7 +66,18 @@ proc top_repair_pass {pass limit} {
   estimate_parasitics -global_routing
   return [routed_figures]
 }
+# Port delay cells
+# The setup repair at global route took out the delay cells of three east
+# pass_in_data inputs, which then missed hold by 10.5 ps at FF (top-grt-8).
+# The passes keep them as the tree stage sized them.
+set port_cells [get_cells -quiet hold_port*]
+if {[llength $port_cells]} {
+  set_dont_touch $port_cells
+}
 repair_in_passes top_repair_pass
+if {[llength $port_cells]} {
+  unset_dont_touch $port_cells
+}
 set spine_after $::spine_after
 
 # The passes move the tree's mean arrival, which the port budgets follow.
