@@ -101,8 +101,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   tree against the views of `slice-cts-10`, and its global route with the
   repair passes has not run on it. The last one, on the old tree
   (`top-grt-8`), missed hold by 10.5 ps on three east pass-through inputs,
-  whose port hold cells the setup repair at global route had taken out.
-  The top has no routed database.
+  whose port delay cells the setup repair at global route had taken out
+  (they now stay dont_touch through the passes, review row 53). The top
+  has no routed database.
 - Sign-off checks of the older routed slice that the rebuild addresses:
   slack, clocks, electrical, LVS, routing, grid and IR (see
   `slice-signoff-1`).
