@@ -913,6 +913,18 @@ estimates. The records beside this file give the cause and the fix.
      - skew 96.7 / 72.7 ps (54.8 / 49.1 before the passes), link RAM 10.7 ps ahead at FF, no slew or capacitance violation, loop +114.8 ps
      - 141 min, 8 threads, 5.7 GB
 
+   * - ``slice-route-3``
+     - 2678677 (flow), global route of ``slice-grt-15`` (RTL 60fffda)
+     - ``link_slice``
+     - detailed route, third of ten passes running at the record
+     - not timed
+     - 
+     - 
+     - 0 (global route)
+     - 56,114 after the first pass, 9,317 after the second
+     - 
+     - 97 min for two passes, 8 threads, 44.5 GB
+
 Records
 -------
 
@@ -990,3 +1002,4 @@ Records
    top_cts_9
    top_cts_10
    slice_grt_15
+   slice_route_3
