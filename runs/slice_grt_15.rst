@@ -94,6 +94,14 @@ met, so the detailed route was started on this database
 post-route stages; the clock items stay open against it. The stage took
 141 min at 8 threads with 5.7 GB.
 
+.. image:: link_slice_grt15.png
+   :width: 300
+   :alt: link_slice after the global-route stage of slice-grt-15
+
+The database after the stage (``flow/lib/picture.tcl`` and
+``picture.py``): the four SRAM columns in grey, the two channels between
+them, spare cells in green and the inner edge's pins in red at the south.
+
 Next: keep the tree nets' routes through the passes (or move late groups
 again after the last pass, with a hold pass behind it), and read why the
 incremental router leaves the clock layers.

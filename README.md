@@ -127,6 +127,14 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - The landing tests take 27 to 33 minutes against the 20 that CI should
   take, mostly in the mutants step and the slice flow to global placement.
 
+Next runs, in order: `make slice-route FLOW_THREADS=8` alone (the global
+route of `slice-grt-15` is saved, about 40 GB and 2.5 hours), then `make
+slice-final` and the sign-off checks as `signoff run --only` runs with
+their own `--out`; beside the slice's final stage, `make top-global-route
+TOP_TAKE_PLACE=1 TOP_THREADS=4` on the tree of `top-cts-10`. The flow
+fixes that come first are in review rows 49 (tree nets rerouted by the
+passes) and 51 (the A1 loop's `end_offset` path outside the loop repair).
+
 ## Layout of the repository
 
 | folder | contents |
