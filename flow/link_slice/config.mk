@@ -116,8 +116,12 @@ export SCAN_ARRIVAL_BIN = 6
 # Paths among the decision unit's registers (the candidate, the credit and
 # the cell registers that mirror the candidate) are repaired to this many
 # ps of setup slack beyond the SDC, since the A1 length rule adds gates
-# inside that loop.
-export LOOP_REGISTERS = ^u_decision\.
+# inside that loop. The read scheduler's end offset and bytes left are
+# loaded from the credit register in the same cycle, and the A1 length rule
+# adds its select in front of them as well: on the placement of
+# slice-place-13 the A1 script left 21.4 ps on the credit register's path
+# into end_offset[8], which lay outside this set (slice-eco-a1-7).
+export LOOP_REGISTERS = ^u_decision\.|^u_read_scheduler\.(end_offset|bytes_left)
 export LOOP_MARGIN = 100
 # Hold is repaired 5 ps beyond the SDC's 8 ps uncertainty, to cover the few
 # ps by which a slice's hold reads worse in flat timing of the top.
