@@ -45,3 +45,54 @@ proc repair_in_passes {pass_proc} {
   }
   utl::info FLW 955 "Repair at global route ended at its limit of $passes passes."
 }
+
+# Tree nets above the leaves (those that drive only clock buffers and
+# gates) are routed on the clock layers, MIN_CLOCK_ROUTING_LAYER and up, on
+# the first global route. In slice-grt-15 the passes' incremental routes
+# moved 14 of them partly onto M3, although no edit touched them: one wire
+# into a leaf buffer went from 80.8 to 117.2 ps. This counts the tree nets
+# with more than min_um of wire guides (longer than one gcell) below the
+# clock layers and logs the worst.
+proc clock_layer_misses {label {min_um 10.0}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $::env(MIN_CLOCK_ROUTING_LAYER)]
+  if {$layer eq "NULL"} { utl::error FLW 962 "No layer $::env(MIN_CLOCK_ROUTING_LAYER)." }
+  set min_level [$layer getRoutingLevel]
+  set tree_nets 0
+  set misses {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set inner 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master] && ![string match INV* $master]} {
+        set inner 0
+        break
+      }
+    }
+    if {!$inner || $loads == 0} continue
+    incr tree_nets
+    set low 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] >= $min_level} continue
+      set box [$guide getBox]
+      # A guide of one gcell is a pin's access or a via stack; a longer
+      # one is a wire along the layer.
+      set long [expr {max([$box dx], [$box dy])}]
+      if {$long > 1.5 * min([$box dx], [$box dy])} { incr low $long }
+    }
+    set low_um [expr {double($low) / [$block getDbUnitsPerMicron]}]
+    if {$low_um > $min_um} { lappend misses [list [$net getName] $low_um] }
+  }
+  set misses [lsort -real -decreasing -index 1 $misses]
+  utl::info FLW 960 [format "Clock layers %s: %d of %d tree nets above the leaves have more than %.0f um of guides below %s." \
+    $label [llength $misses] $tree_nets $min_um $::env(MIN_CLOCK_ROUTING_LAYER)]
+  foreach miss [lrange $misses 0 4] {
+    utl::info FLW 960 [format "  %s: %.1f um below %s" {*}$miss $::env(MIN_CLOCK_ROUTING_LAYER)]
+  }
+  return [llength $misses]
+}

@@ -60,9 +60,34 @@ proc grt_repair_pass {pass limit} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair_$pass.rpt
   utl::info FLW 942 "Placement violations after repair pass $pass at global route: [check_placement -verbose]."
   estimate_parasitics -global_routing
+  clock_layer_misses "after repair pass $pass"
   return [routed_figures]
 }
+clock_layer_misses "on the first route"
 repair_in_passes grt_repair_pass
+
+# Late clock groups again, after the passes. Their incremental routes also
+# reroute tree nets that no edit touched, and in slice-grt-15 the spread
+# went from 54.8 ps after the first moves to 96.7 ps at the end, with 128
+# registers of write buffer 3 behind one such net. The moves are checked
+# at both corners as before; if they leave setup, hold, slew or
+# capacitance failing, one more pass repairs them.
+if {[info exists ::env(GRT_SKEW_TARGET)]} {
+  set moved [retap_late_groups $::env(GRT_SKEW_TARGET) 3]
+  utl::info FLW 961 "Late clock groups moved after the repair passes: $moved."
+  if {$moved > 0} {
+    set figures [routed_figures]
+    set left [expr {[dict get $figures slew_violations] + [dict get $figures capacitance_violations]}]
+    utl::info FLW 961 [format "After the late groups: setup %s ps, hold %s ps at FF, %d slew and capacitance violations." \
+      [dict get $figures setup_wns_slow_ps] [dict get $figures hold_wns_fast_ps] $left]
+    if {[dict get $figures setup_wns_slow_ps] < 0 || [dict get $figures hold_wns_fast_ps] < 0 || $left > 0} {
+      set figures [grt_repair_pass last [expr {[info exists ::env(GRT_LATER_SETUP_ITERATIONS)] ? $::env(GRT_LATER_SETUP_ITERATIONS) : 500}]]
+      utl::info FLW 954 [format "Repair pass after the late groups, after its route: setup %s ps (%s failing), hold %s ps at FF, %d slew and capacitance violations." \
+        [dict get $figures setup_wns_slow_ps] [dict get $figures setup_failing] [dict get $figures hold_wns_fast_ps] \
+        [expr {[dict get $figures slew_violations] + [dict get $figures capacitance_violations]}]]
+    }
+  }
+}
 
 if {[llength $loop_registers]} {
   unset_path_exceptions -from $loop_registers -to $loop_registers
@@ -82,6 +107,7 @@ set out [open $::env(REPORTS_DIR)/5_grt_timing.txt a]
 puts $out "max_slew_violations [sta::max_slew_violation_count]"
 puts $out "max_capacitance_violations [sta::max_capacitance_violation_count]"
 puts $out "max_fanout_violations [sta::max_fanout_violation_count]"
+puts $out "clock_tree_nets_below_clock_layers [clock_layer_misses {at the end of the stage}]"
 close $out
 if {[llength $loop_registers]} {
   set slack [loop_slack $loop_registers]
