@@ -40,6 +40,9 @@ endef
 # $(call settings_above,FILE,HEADING) and $(call settings_between,FILE,HEADING,NEXT HEADING)
 settings_above = sed '/^\# $(2)$$/,$$d' $(1)
 settings_between = sed -n '/^\# $(2)$$/,/^\# $(3)$$/p' $(1)
+# The global route reads the routing section without the route ECO's,
+# which sits below it, so that ECO settings leave its stamp as it is.
+routing_settings = $(call settings_between,$(1),routing,final) | sed '/^\# route eco$$/,/^\# final$$/{/^\# final$$/!d}'
 synthesis_settings = $(call settings_above,$(1),floorplan)
 
 # OpenSTA's warnings for a name that matches nothing
@@ -178,7 +181,7 @@ SLICE_GRT_SCRIPTS = flow/link_slice/global_route.tcl flow/lib/grt_repair.tcl flo
 
 slice-global-route: slice-cts
 	$(call run_stage,slice-$(SLICE_VARIANT)-global-route,cat $(SLICE_STAMP)-cts; \
-	  $(call settings_between,$(SLICE_CONFIG),routing,final); sha256sum $(SLICE_GRT_SCRIPTS),\
+	  $(call routing_settings,$(SLICE_CONFIG)); sha256sum $(SLICE_GRT_SCRIPTS),\
 	  $(SLICE_RESULTS)/5_1_grt.odb,\
 	  rm -f $(SLICE_RESULTS)/5_1_grt.odb && \
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt)
@@ -191,10 +194,32 @@ slice-route: slice-global-route
 	  rm -f $(SLICE_RESULTS)/5_route.odb && \
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Repair on extracted parasitics after the detailed route. The stage
+# starts from the router's own 5_2_route.odb every time and writes
+# 5_route.odb, which the final stage reads. The routed database is extracted
+# in a session of its own first, since the router breaks nets after an
+# extraction in its session.
+ROUTE_ECO_SCRIPTS = flow/lib/route_eco.tcl flow/lib/extract_routed.tcl flow/lib/timing_summary.tcl \
+  flow/lib/report.tcl flow/lib/grt_passes.tcl
+
+.PHONY: slice-route-eco top-route-eco
+
+slice-route-eco: slice-route
+	$(call run_stage,slice-$(SLICE_VARIANT)-route-eco,cat $(SLICE_STAMP)-route; \
+	  $(call settings_above,$(SLICE_CONFIG),final); sha256sum $(ROUTE_ECO_SCRIPTS),\
+	  $(SLICE_REPORTS)/5_eco_timing.txt,\
+	  rm -f $(SLICE_REPORTS)/5_eco_timing.txt $(SLICE_RESULTS)/5_eco_before.spef && \
+	  $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    EXTRACT_ODB=$(SLICE_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(SLICE_RESULTS)/5_eco_before.spef >/dev/null && \
+	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_route_eco >/dev/null && \
+	  grep -q "FLW-0984" $(SLICE_LOGS)/5_4_route_eco.log)
+	@head -17 $(SLICE_REPORTS)/5_eco_timing.txt
+
 # The GDS is merged by the platform's klayout script, with the SRAMs as
 # empty cells, since the kit has no layout for them.
-slice-final: slice-route
-	$(call run_stage,slice-$(SLICE_VARIANT)-final,cat $(SLICE_STAMP)-route; \
+slice-final: slice-route-eco
+	$(call run_stage,slice-$(SLICE_VARIANT)-final,cat $(SLICE_STAMP)-route-eco; \
 	  $(call settings_below,$(SLICE_CONFIG),final); sha256sum $(SLICE_FINAL_SCRIPTS),\
 	  $(SLICE_RESULTS)/6_final.gds,\
 	  rm -f $(SLICE_RESULTS)/6_final.gds && \
@@ -349,7 +374,7 @@ TOP_GRT_SCRIPTS = flow/fabric_ingress/global_route.tcl flow/fabric_ingress/grt_r
 
 top-global-route: top-cts
 	$(call run_stage,top-global-route,cat $(FLOW_WORK)/stamps/top-cts; \
-	  $(call settings_between,$(TOP_CONFIG),routing,final); sha256sum $(TOP_GRT_SCRIPTS),\
+	  $(call routing_settings,$(TOP_CONFIG)); sha256sum $(TOP_GRT_SCRIPTS),\
 	  $(TOP_RESULTS)/5_1_grt.odb,\
 	  rm -f $(TOP_RESULTS)/5_1_grt.odb && \
 	  $(TOP) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_1_grt)
@@ -362,9 +387,26 @@ top-route: top-global-route $(TOP_ROUTE_AFTER)
 	  rm -f $(TOP_RESULTS)/5_route.odb && \
 	  $(TOP_ROUTE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-top-final: top-route slice-views-final
+# The top's ECO times the slices as the final stage does, on the views of
+# the routed slice, and runs after the slice's own, for the same reason as
+# the top's detailed route.
+TOP_ECO = $(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_FINAL))
+
+top-route-eco: top-route slice-views-final
+	$(call run_stage,top-route-eco,cat $(FLOW_WORK)/stamps/top-route $(FLOW_WORK)/stamps/slice-views-final; \
+	  $(call settings_above,$(TOP_CONFIG),final); sha256sum $(ROUTE_ECO_SCRIPTS),\
+	  $(TOP_REPORTS)/5_eco_timing.txt,\
+	  rm -f $(TOP_REPORTS)/5_eco_timing.txt $(TOP_RESULTS)/5_eco_before.spef && \
+	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    EXTRACT_ODB=$(TOP_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_eco_before.spef >/dev/null && \
+	  $(TOP_ECO) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_route_eco >/dev/null && \
+	  grep -q "FLW-0984" $(TOP_LOGS)/5_4_route_eco.log)
+	@head -17 $(TOP_REPORTS)/5_eco_timing.txt
+
+top-final: top-route-eco slice-views-final
 	@test -f $(SLICE_RESULTS)/6_final.gds || { echo "top-final: no slice GDS"; exit 1; }
-	$(call run_stage,top-final,cat $(FLOW_WORK)/stamps/top-route $(FLOW_WORK)/stamps/slice-views-final; \
+	$(call run_stage,top-final,cat $(FLOW_WORK)/stamps/top-route-eco $(FLOW_WORK)/stamps/slice-views-final; \
 	  sha256sum $(SLICE_RESULTS)/6_final.gds; \
 	  $(call settings_below,$(TOP_CONFIG),final); sha256sum $(SLICE_FINAL_SCRIPTS),\
 	  $(TOP_RESULTS)/6_final.gds,\

@@ -152,5 +152,17 @@ export GRT_SKEW_TARGET = $(CLOCK_SKEW_TARGET)
 # DRC report.
 export DETAILED_ROUTE_END_ITERATION = 10
 
+# route eco
+# After the detailed route, flow/lib/route_eco.tcl repairs what fails on
+# extracted parasitics in one round and routes its edits. Setup repair
+# stops at a third of the global route's iterations, since it only meets
+# the few paths that extraction reads worse.
+export ECO_SETUP_ITERATIONS = 500
+# Setup repair only sizes and buffers. Pin swaps and clones change nets
+# that the repair can then only estimate from placement, and on gcd the
+# full set of moves left setup 1.0 ps worse once routed, where sizing and
+# buffering left it 0.4 ps better.
+export ECO_SETUP_MOVES = sizeup,buffer
+
 # final
 export POST_FINAL_REPORT_TCL = $(REPO)/flow/lib/final_timing.tcl
