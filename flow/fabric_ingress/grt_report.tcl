@@ -28,14 +28,26 @@ utl::info FLW 961 [format "Clock pins above %s ps of slew at SS before repair: %
 # before they could be timed. The spine's nets, chosen again on the
 # repaired netlist, are clock nets for each incremental route, so that
 # those the repair touched stay on M5 to M7.
+# The setup repair at global route took out the delay cells of three east
+# pass_in_data inputs, which then missed hold by 10.5 ps at FF (top-grt-8),
+# so they are dont_touch while slew and setup are repaired. They are free
+# again for the hold repair, which otherwise stops with RSZ-3009 on an input
+# buffer whose loads are all delay cells (top-grt-9).
 set ::spine_after {}
 proc top_repair_pass {pass limit} {
+  set port_cells [get_cells -quiet hold_port*]
+  if {[llength $port_cells]} {
+    set_dont_touch $port_cells
+  }
   repair_design_helper
   functional_mode on
   repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled_$pass.txt $limit
   utl::info FLW 953 [format "Repair pass %d at global route: setup %.1f ps at the end of its repair." \
     $pass [sta::worst_slack -max]]
   functional_mode off
+  if {[llength $port_cells]} {
+    unset_dont_touch $port_cells
+  }
   unset_dont_use [get_lib_cells $::env(HOLD_REPAIR_CELLS)]
   set setup_margin $::env(SETUP_SLACK_MARGIN)
   if {[info exists ::env(HOLD_SETUP_MARGIN)]} {
@@ -66,18 +78,7 @@ proc top_repair_pass {pass limit} {
   estimate_parasitics -global_routing
   return [routed_figures]
 }
-# Port delay cells
-# The setup repair at global route took out the delay cells of three east
-# pass_in_data inputs, which then missed hold by 10.5 ps at FF (top-grt-8).
-# The passes keep them as the tree stage sized them.
-set port_cells [get_cells -quiet hold_port*]
-if {[llength $port_cells]} {
-  set_dont_touch $port_cells
-}
 repair_in_passes top_repair_pass
-if {[llength $port_cells]} {
-  unset_dont_touch $port_cells
-}
 set spine_after $::spine_after
 
 # The passes move the tree's mean arrival, which the port budgets follow.

@@ -220,6 +220,12 @@ functional_mode on
 repair_setup_bounded $::env(REPORTS_DIR)/5_eco_repair_stalled.txt $setup_limit
 functional_mode off
 
+# The kept cells are free again for the hold repair, which stops with
+# RSZ-3009 on a driver whose loads are all dont_touch (top-grt-9).
+if {[info exists kept] && [llength $kept]} {
+  unset_dont_touch $kept
+}
+
 # Hold goes last, and also where setup repair left a new miss. The top
 # repairs each mode on its own with the delay cells freed; the slice
 # repairs once with the test ports free, which covers both modes.
@@ -261,9 +267,6 @@ if {"hold" in $parts || [hold_worst] < 0} {
 
 if {[llength $loop_registers]} {
   unset_path_exceptions -from $loop_registers -to $loop_registers
-}
-if {[info exists kept] && [llength $kept]} {
-  unset_dont_touch $kept
 }
 rename ::design_is_routed {}
 rename ::routed_check ::design_is_routed
