@@ -684,9 +684,18 @@ from our own work.
        passes' incremental routes then rerouted tree nets whose pins had
        not moved, 14 of them onto M3 below the clock layers, and the
        spread ended at 96.7 ps (write buffer 3's capture gates behind
-       ``clknet_3_5_0_clk``, 80.8 to 117.2 ps into its leaf buffer). Open.
+       ``clknet_3_5_0_clk``, 80.8 to 117.2 ps into its leaf buffer). The
+       stage now counts the tree nets above the leaves with wire guides
+       below M4 after the first route and each pass, and moves late groups
+       again after the passes. On the rebuilt tree of ``slice-cts-11`` the
+       first route spread 116.4 ps, sixteen moved groups took it to 55.0
+       ps, and it ended at 55.9 ps at SS and 41.4 ps at FF after the
+       passes (``slice-grt-16``). Pass 1 moved 8 more tree nets partly
+       below M4 (15 in all), but none on the late tail, so the rerouting
+       stays a risk for each new database and is reported at each pass.
+       Met on global-route parasitics; open until the routed tree is read.
      - ``slice-grt-12``, ``slice-grt-13``, ``slice-branch-1``,
-       ``slice-grt-14``, ``slice-grt-15``
+       ``slice-grt-14``, ``slice-grt-15``, ``slice-grt-16``
    * - 50
      - Port budgets after the top's repair passes. The budgets follow the
        tree's mean arrival, which the passes' routes move, and the shift
@@ -746,5 +755,8 @@ from our own work.
        which took out 99 buffers in all.
      - medium
      - The top's global-route stage keeps the port delay cells
-       (``hold_port*``) dont_touch through the repair passes.
-     - the next top global route
+       (``hold_port*``) dont_touch while slew and setup are repaired. Kept
+       through the hold repair as well, they stopped it with RSZ-3009 on an
+       input buffer whose loads were all delay cells (``top-grt-9``), so
+       they are free again for it.
+     - ``top-grt-9`` (stopped), the next top global route
