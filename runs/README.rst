@@ -925,6 +925,90 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 97 min for two passes, 8 threads, 44.5 GB
 
+   * - ``slice-place-14``
+     - 978912f, RTL 60fffda (clean build ``slice-build-1``)
+     - ``link_slice``
+     - synthesis to placement with repair, 12 threads, from an empty build folder
+     - +0.9
+     - 0.0
+     - -8.3 (FF, before the tree)
+     - not routed
+     - not routed
+     - 134,689 cells, 54.0%, the same database figures as ``slice-place-13``
+     - 46 min (synthesis 4.1, global placement 35.2), 2.5 GB
+
+   * - ``slice-cts-11``
+     - 978912f (flow), placement of ``slice-place-14``
+     - ``link_slice``
+     - clock tree with 108 loop registers (``end_offset`` and ``bytes_left`` added)
+     - +8.3
+     - 0.0
+     - +3.5 (FF), 1,654 hold buffers
+     - not routed
+     - not routed
+     - skew 62.0 / 34.1 ps, loop +116.3 ps
+     - 17 min, 11 threads, 3.4 GB
+
+   * - ``top-place-7``
+     - 978912f, views of ``slice-place-14`` (clean build ``top-build-1``)
+     - ``fabric_ingress``
+     - synthesis to placement with repair
+     - +0.1
+     - 0.0
+     - -8.7 (FF, before the tree)
+     - not routed
+     - not routed
+     - 48,675 cells, spares 3.20%
+     - 24 min, 3 threads, 2.3 GB
+
+   * - ``top-cts-11``
+     - 978912f (flow), placement of ``top-place-7``, views of ``slice-cts-11``
+     - ``fabric_ingress``
+     - clock tree with repair
+     - -1.6 (2 endpoints)
+     - 0.0
+     - +4.3 (FF), 6,763 hold buffers
+     - not routed
+     - not routed
+     - spread 40.4 / 27.3 ps, no clock pin over 60 ps
+     - 7.4 min, 4 threads, 2.8 GB
+
+   * - ``top-grt-9``
+     - 6bf7ec4 (flow), tree of ``top-cts-11``
+     - ``fabric_ingress``
+     - global route, stopped in pass 1's hold repair by RSZ-3009 (port delay cells dont_touch)
+     - -4.2 (end of pass 1's setup repair)
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - 24.5 min, 4 threads, 6.3 GB
+
+   * - ``slice-eco-a1-8``
+     - 6bf7ec4, tree database of ``slice-cts-11``
+     - ``link_slice`` A1
+     - A1 script on the tree database, next-state check, loop timing (placement parasitics)
+     - A1 loop: -20.2 into ``cand_queued``, +45.6 into ``cand_cap``
+     - 
+     - 
+     - not routed
+     - not routed
+     - credit to ``end_offset[8]`` +120.4 ps (was +21.4 on the placement), seeds 1 to 3 pass
+     - under 5 min, 1 thread, 1.8 GB
+
+   * - ``slice-grt-16``
+     - 6bf7ec4 (flow), tree of ``slice-cts-11``
+     - ``link_slice``
+     - global route, late groups moved before and after three repair passes, SRAM re-tap
+     - -15.6 (8 endpoints, write buffer 1 ``port_select``)
+     - -0.09
+     - +3.8 (FF), 2,012 hold buffers
+     - 0
+     - not routed
+     - skew 55.9 / 41.4 ps (116.4 on the first route), link RAM 10.9 ps ahead at FF, loop +105.0 ps
+     - 49 min, 8 threads, 5.9 GB
+
 Records
 -------
 
@@ -1003,3 +1087,7 @@ Records
    top_cts_10
    slice_grt_15
    slice_route_3
+   slice_build_1
+   slice_eco_a1_8
+   slice_grt_16
+   top_build_1
