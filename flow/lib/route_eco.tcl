@@ -57,14 +57,17 @@ proc check_annotation {spef} {
     if {![llength $driver]} {
       set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     }
-    if {![llength $driver]} {
+    if {[llength $driver]} {
+      # An unconnected output gives the net NULL.
+      set net [get_nets -quiet -of_objects $driver]
+    } else {
+      # A port's net has the port's name, and get_nets takes no port.
       set driver [get_ports -quiet $name]
+      if {![llength $driver]} {
+        utl::error FLW 976 "Route ECO: unannotated driver $name is neither a pin nor a port."
+      }
+      set net [get_nets -quiet [get_full_name $driver]]
     }
-    if {![llength $driver]} {
-      utl::error FLW 976 "Route ECO: unannotated driver $name is neither a pin nor a port."
-    }
-    # An unconnected output gives the net NULL.
-    set net [get_nets -quiet -of_objects $driver]
     if {$net in {{} NULL}} continue
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
