@@ -775,8 +775,11 @@ for {set i 5} {$i < 16} {incr i} {
     pair $line [gate INV $root]
   }
 }
-set enough [gate BUF [a0 u_decision.enough]]
-set enough_n [gate BUF [a0 u_decision.enough 0]]
+# The inverse of enough is taken from the same root. A0's own inverse
+# settles 130 ps later, behind a NAND2x1 with a long wire.
+set enough_root [a0 u_decision.enough]
+set enough [gate BUF $enough_root]
+set enough_n [gate INV $enough_root]
 pair $enough $enough_n
 if {[has total_partial]} {
   set partial [a0 total_partial]
@@ -975,7 +978,11 @@ for {set i 0} {$i < 8} {incr i} {
 }
 
 # completing ? cap_bytes : 31, from the registers' QN
-set completing [a0 [expr {[has u_decision.load_completing] ? "u_decision.load_completing" : "load_completing"}]]
+# The five gates read load_completing through a strong inverter on its
+# inverse root. Its own root, a NOR3x1, lies on the selector's path into
+# cand_queued, which lost 38 ps to their load (slice-eco-a1-8).
+set load_completing [expr {[has u_decision.load_completing] ? "u_decision.load_completing" : "load_completing"}]
+set completing [strong INV [a0 $load_completing 0]]
 for {set i 0} {$i < 5} {incr i} {
   if {![has u_decision.cap_added\[$i\]]} {
     error "a1_eco: no A0 net for u_decision.cap_added\[$i\]"
@@ -993,8 +1000,12 @@ step "cand_cap selects"
 set reset_n [a0_near u_decision.reset_n [list [a0 u_decision.take]]]
 set held [inv $reset_n]
 set take [a0 u_decision.take]
-set same [a0 u_decision.same_queue]
-set same_n [a0 u_decision.same_queue 0]
+# Both polarities of same queue come from spares beside its root, a
+# NAND2x1 on A0's paths from whole into the page registers. Their wires
+# to these selects cost those paths 31 ps (slice-eco-a1-8).
+set same_root [a0 u_decision.same_queue 0]
+set same_n [gate BUF $same_root]
+set same [gate INV $same_root]
 set taken [gate AND2 $take $reset_n]
 set taken_n [gate NAND2 $take $reset_n]
 set whole_enough [gate AND2 $enough $whole]
