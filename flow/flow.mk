@@ -218,11 +218,19 @@ slice-route-eco: slice-route
 
 # The GDS is merged by the platform's klayout script, with the SRAMs as
 # empty cells, since the kit has no layout for them.
-slice-final: slice-route-eco
-	$(call run_stage,slice-$(SLICE_VARIANT)-final,cat $(SLICE_STAMP)-route-eco; \
+# SLICE_ROUTE_ECO=0 takes the router's database to the final stage as it
+# is. The route ECO's session holds the timer and the parasitics beside the
+# router, and on the slice it went past the machine's memory (49 GB, killed
+# in its router's second pass, slice-eco-1).
+SLICE_ROUTE_ECO ?= 1
+SLICE_FINAL_AFTER = $(if $(filter 1,$(SLICE_ROUTE_ECO)),slice-route-eco,slice-route)
+SLICE_FINAL_FROM = $(if $(filter 1,$(SLICE_ROUTE_ECO)),true,cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.odb)
+
+slice-final: $(SLICE_FINAL_AFTER)
+	$(call run_stage,slice-$(SLICE_VARIANT)-final,cat $(SLICE_STAMP)-$(SLICE_FINAL_AFTER:slice-%=%); \
 	  $(call settings_below,$(SLICE_CONFIG),final); sha256sum $(SLICE_FINAL_SCRIPTS),\
 	  $(SLICE_RESULTS)/6_final.gds,\
-	  rm -f $(SLICE_RESULTS)/6_final.gds && \
+	  rm -f $(SLICE_RESULTS)/6_final.gds && $(SLICE_FINAL_FROM) && \
 	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  $(SLICE) do-gds)
 	@head -12 $(SLICE_REPORTS)/6_final_timing.txt
