@@ -1009,6 +1009,42 @@ estimates. The records beside this file give the cause and the fix.
      - skew 55.9 / 41.4 ps (116.4 on the first route), link RAM 10.9 ps ahead at FF, loop +105.0 ps
      - 49 min, 8 threads, 5.9 GB
 
+   * - ``slice-eco-a1-9``
+     - 48c6775 (A1 script), tree database of ``slice-cts-11``
+     - ``link_slice`` A1
+     - A1 script forms A, B, C and A2+B+C, next-state check, loop timing (placement parasitics)
+     - A1 loop: +37.0 into ``cand_queued``, +47.8 into credit; -30.2 into ``u_selector.last`` outside the loop (widened ``whole``)
+     - 
+     - 
+     - not routed
+     - not routed
+     - ``cand_cap`` +61.0, held registers +63.0, 354 spares, seeds 1 to 3 pass
+     - about 5 min a form, 2 threads, 2.1 GB
+
+   * - ``slice-route-4``
+     - 6bf7ec4 (flow), global route of ``slice-grt-16`` (RTL 60fffda)
+     - ``link_slice``
+     - detailed route, 0 violations after seven passes
+     - -79.6 (extracted, 1,801 endpoints)
+     - -44.8
+     - -5.3 (FF, extracted, 17 endpoints)
+     - 0 (global route)
+     - 0 (router)
+     - 241 slew violations on extracted parasitics, loop +105.3 ps
+     - 78 min, 8 threads, 45.4 GB
+
+   * - ``slice-eco-1``
+     - d860ff8 (flow), router's database of ``slice-route-4``
+     - ``link_slice``
+     - route ECO: extraction, repair (115 cells added, 568 resized), detailed route killed out of memory in its second pass
+     - -28.5 after the repair (estimated, not routed)
+     - 
+     - 65 hold buffers added
+     - 
+     - 12,659 after the ECO router's first pass
+     - 1,524 nets to route again
+     - 35 min, 8 threads, 49 GB (killed)
+
 Records
 -------
 
@@ -1091,3 +1127,6 @@ Records
    slice_eco_a1_8
    slice_grt_16
    top_build_1
+   slice_eco_a1_9
+   slice_route_4
+   slice_eco_1
