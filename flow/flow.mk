@@ -196,11 +196,30 @@ slice-route: slice-global-route
 
 # Repair on extracted parasitics after the detailed route. The stage
 # starts from the router's own 5_2_route.odb every time and writes
-# 5_route.odb, which the final stage reads. The routed database is extracted
-# in a session of its own first, since the router breaks nets after an
-# extraction in its session.
-ROUTE_ECO_SCRIPTS = flow/lib/route_eco.tcl flow/lib/extract_routed.tcl flow/lib/timing_summary.tcl \
-  flow/lib/report.tcl flow/lib/grt_passes.tcl
+# 5_route.odb, which the final stage reads. It runs five sessions in turn:
+# extraction of the routed database, repair and incremental global route
+# (5_4_eco_grt.odb), detailed route and fill with nothing but the database
+# loaded, extraction of 5_route.odb, and the report on it. Extraction has
+# sessions of its own, since the router breaks nets after an extraction in
+# its session, and the router has one because beside the timer and the
+# parasitics it went past the machine's memory on the slice (slice-eco-1).
+ROUTE_ECO_SCRIPTS = flow/lib/route_eco.tcl flow/lib/route_eco_route.tcl flow/lib/route_eco_report.tcl \
+  flow/lib/route_eco_timing.tcl flow/lib/route_eco_record.tcl flow/lib/extract_routed.tcl \
+  flow/lib/timing_summary.tcl flow/lib/report.tcl flow/lib/grt_passes.tcl
+
+# $(call route_eco_sessions,ORFS COMMAND,RESULTS,REPORTS,LOGS)
+route_eco_sessions = rm -f $(3)/5_eco_timing.txt $(2)/5_eco_before.spef $(2)/5_eco_after.spef \
+	  $(2)/5_4_eco_grt.odb $(2)/5_4_eco_edits.txt $(4)/5_4_eco_report.log && \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=$(2)/5_2_route.odb EXTRACT_SPEF=$(2)/5_eco_before.spef >/dev/null && \
+	$(1) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_route_eco >/dev/null && \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route >/dev/null && \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract_after \
+	  EXTRACT_ODB=$(2)/5_route.odb EXTRACT_SPEF=$(2)/5_eco_after.spef >/dev/null && \
+	$(1) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco_report.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_report >/dev/null && \
+	grep -q "FLW-0984" $(4)/5_4_eco_report.log
 
 .PHONY: slice-route-eco top-route-eco
 
@@ -208,20 +227,13 @@ slice-route-eco: slice-route
 	$(call run_stage,slice-$(SLICE_VARIANT)-route-eco,cat $(SLICE_STAMP)-route; \
 	  $(call settings_above,$(SLICE_CONFIG),final); sha256sum $(ROUTE_ECO_SCRIPTS),\
 	  $(SLICE_REPORTS)/5_eco_timing.txt,\
-	  rm -f $(SLICE_REPORTS)/5_eco_timing.txt $(SLICE_RESULTS)/5_eco_before.spef && \
-	  $(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    EXTRACT_ODB=$(SLICE_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(SLICE_RESULTS)/5_eco_before.spef >/dev/null && \
-	  $(SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco >/dev/null && \
-	  grep -q "FLW-0984" $(SLICE_LOGS)/5_4_route_eco.log)
+	  $(call route_eco_sessions,$(SLICE),$(SLICE_RESULTS),$(SLICE_REPORTS),$(SLICE_LOGS)))
 	@head -17 $(SLICE_REPORTS)/5_eco_timing.txt
 
 # The GDS is merged by the platform's klayout script, with the SRAMs as
 # empty cells, since the kit has no layout for them.
 # SLICE_ROUTE_ECO=0 takes the router's database to the final stage as it
-# is. The route ECO's session holds the timer and the parasitics beside the
-# router, and on the slice it went past the machine's memory (49 GB, killed
-# in its router's second pass, slice-eco-1).
+# is, without the route ECO.
 SLICE_ROUTE_ECO ?= 1
 SLICE_FINAL_AFTER = $(if $(filter 1,$(SLICE_ROUTE_ECO)),slice-route-eco,slice-route)
 SLICE_FINAL_FROM = $(if $(filter 1,$(SLICE_ROUTE_ECO)),true,cp $(SLICE_RESULTS)/5_3_fillcell.odb $(SLICE_RESULTS)/5_route.odb)
@@ -404,12 +416,7 @@ top-route-eco: top-route slice-views-final
 	$(call run_stage,top-route-eco,cat $(FLOW_WORK)/stamps/top-route $(FLOW_WORK)/stamps/slice-views-final; \
 	  $(call settings_above,$(TOP_CONFIG),final); sha256sum $(ROUTE_ECO_SCRIPTS),\
 	  $(TOP_REPORTS)/5_eco_timing.txt,\
-	  rm -f $(TOP_REPORTS)/5_eco_timing.txt $(TOP_RESULTS)/5_eco_before.spef && \
-	  $(TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract_routed.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    EXTRACT_ODB=$(TOP_RESULTS)/5_2_route.odb EXTRACT_SPEF=$(TOP_RESULTS)/5_eco_before.spef >/dev/null && \
-	  $(TOP_ECO) DONT_USE_CELLS="$(FLOW_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/lib/route_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_4_route_eco >/dev/null && \
-	  grep -q "FLW-0984" $(TOP_LOGS)/5_4_route_eco.log)
+	  $(call route_eco_sessions,$(TOP_ECO),$(TOP_RESULTS),$(TOP_REPORTS),$(TOP_LOGS)))
 	@head -17 $(TOP_REPORTS)/5_eco_timing.txt
 
 top-final: top-route-eco slice-views-final
