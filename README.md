@@ -7,9 +7,9 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_route2_small.png" width="150" alt="link_slice after routing (run slice-route-2)">
+<img src="runs/link_slice_route4_small.png" width="150" alt="link_slice after routing (run slice-route-4)">
 
-*`link_slice` routed, run `slice-route-2`: four macro columns, two channels, inner edge south, spare cells in green.*
+*`link_slice` routed, run `slice-route-4`: four macro columns, two channels, pins in red, spare cells in green.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
@@ -21,32 +21,37 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Nothing is signed off yet. The only routed slice is still `slice-route-2`
-(RTL 13226b6), with its sign-off run `slice-signoff-1`; the slice of
-main's RTL (60fffda) is in its detailed route (`slice-route-3`, started on
-the database of `slice-grt-15`). That slice places at 54.0% with setup met
-(`slice-place-13`), its tree meets setup and hold with the credit loop at
-+117.1 ps (`slice-cts-10`), and its global route meets setup (+5.6 ps) and
-hold (+3.6 ps) at SS and FF with no slew or capacitance violation, no
-overflow and the loop at +114.8 ps (`slice-grt-15`). It misses the gate
-for the detailed route on three clock items: the registers spread 96.7
-ps at SS, the link RAM is clocked only 10.7 ps ahead at FF, and hold took
-2,024 buffers. The tree's heavy branch split took the first route's
-spread from 101.3 to 63.6 ps, and late clock groups now move to earlier
-taps (54.8 ps), where the old trim's buffers had made it worse
-(`slice-grt-14`); the spread then grows in the repair passes, whose
-incremental routes move tree nets off the clock layers (review row 49).
-On the same placement the A1 script passes its next-state check and the
-A1 loop reads +47.0, +3.7 and +21.4 ps at placement (`slice-eco-a1-7`),
-short of the 50 ps kept for the tree and the route. The top's tree is now
-cut by region at the slice corners, which took a first global route's
-spread from 86.1 to 51.8 ps (`top-cts-9`, review row 52); against the
-views of `slice-cts-10` it meets hold with setup -5.3 ps on four
-endpoints (`top-cts-10`), and its global route has not run on it. The figures below come from the runs
-named in the table, at the commits given there; the runs table in `runs/`
-has the rest. Figures that rest on the SRAMs' typical-only timing views
-(with a 10% derate) or on placement or global-route parasitics are
-estimates.
+Nothing is signed off yet. The slice of main's RTL (60fffda) is now
+routed from a clean build folder in 3.2 hours (`slice-build-1`): placement
+at 54.0% with setup met (`slice-place-14`), the tree with setup +8.3 ps,
+hold +3.5 ps and the loop at +116.3 ps (`slice-cts-11`), a global route
+that keeps the registers' spread at 55.9 ps through its repair passes with
+setup -15.6 ps and hold +3.8 ps (`slice-grt-16`), and a detailed route
+with no violation after seven passes (`slice-route-4`). Its final stage
+ran on the router's database without the post-route ECO (`slice-final-1`),
+since the ECO's single session went past the machine's memory
+(`slice-eco-1`; it now routes in a session of its own, not yet run on the
+slice). On extracted parasitics the routed tree spreads 58.0 ps at SS, and
+the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
+line registers behind a select net that placement buffered, review row
+48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
+`signoff run --only timing,layout,logic` on it (`slice-signoff-2`) passes
+placement, macros, grid, size, structure, equivalence, crossings,
+parasitics and corners, and fails slack, slew, port buffers on the four
+`scan_out` ports, and the RTL match (registers that synthesis names
+apart from the RTL have no partner). DRC and LVS of the rebuilt slice
+have not run. On the same tree database the A1 script, with three changes
+for the loop, gives `cand_cap` and the held registers 50 ps but leaves
++37.0 ps into `cand_queued`, +47.8 ps into credit and -30.2 ps into
+`u_selector.last` outside the loop (`slice-eco-a1-9`). The top was placed
+and given its tree against the slice's views beside the slice's stages
+(`top-build-1`: setup -1.6 ps on two endpoints, hold +4.3 ps); its global
+route stopped twice (RSZ-3009 on kept port cells, fixed; then killed to
+make room for the slice's ECO) and runs again at this landing. The figures
+below come from the runs named in the table, at the commits given there;
+the runs table in `runs/` has the rest. Figures that rest on the SRAMs'
+typical-only timing views (with a 10% derate) or on placement or
+global-route parasitics are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -58,18 +63,18 @@ estimates.
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 134,689 placed with spares, 19,039 flops synthesized | `slice-place-13`, RTL 60fffda |
 | slice setup at SS, placed | WNS within about -47 ps | +0.9 ps, no failing endpoint (-21.0 ps at RTL 7102a86 on write buffer 1's select registers, review row 48) | `slice-place-13`, RTL 60fffda, flow a5b0a5a; `slice-place-12` |
-| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | after the tree: 62.0 ps at SS, 34.1 at FF; SRAMs 24.6 to 42.9 ps ahead at SS, bank 3 low 16.0 at FF; 1,654 hold buffers; setup +8.3 ps, hold +3.5 ps. On global-route parasitics after the late-group move, three repair passes and the SRAM re-tap: 96.7 ps at SS and 72.7 at FF (54.8 and 49.1 before the passes), SRAMs 17.3 to 51.8 ps at SS and 10.7 to 32.3 at FF, hold met with 2,024 buffers, setup +5.6 ps (review row 49) | `slice-cts-10` (placement parasitics), `slice-grt-15`, RTL 60fffda |
-| credit loop margin at A0 | 100 ps of setup slack at SS | +117.1 ps after the tree and +114.8 ps on global-route parasitics after repair (RTL 60fffda); -47.0 ps routed on the older slice | `slice-cts-10`, `slice-grt-15`; `make slice-loop` on `slice-route-2` |
-| slice timing, routed | setup and hold met at SS and FF in both modes | only the older slice is routed: setup -261 ps at SS, hold -127 ps at FF (its tree had 231 ps of skew); the slice of main's RTL meets setup (+5.6 ps) and hold (+3.6 ps) on global-route parasitics and is being routed | `slice-route-2`, `slice-signoff-1`; `slice-grt-15` |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed (own check's band 48 to 56%) | `slice-place-13` |
+| slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | routed and extracted: 58.0 ps at SS, 46.3 at FF; SRAMs 28.5 to 52.2 ps ahead at SS (bank 3 low over) and 18.5 to 41.1 at FF (link RAM under); 2,012 hold buffers. Global route: 55.9 ps after the passes (116.4 on the first route) | `slice-final-1`, `slice-grt-16`, RTL 60fffda |
+| credit loop margin at A0 | 100 ps of setup slack at SS | routed and extracted (`make slice-loop`): +25.6 ps into the credit register (from `u_registers.command_data`), +103.1 ps out of it, +24.8 ps into `cand_cap` and -7.6 ps into `cand_queued` (both from `u_selector.select_queue`), since the tree stage holds only paths among its 108 loop registers (+116.3 ps after the tree, +105.0 at global route) | `slice-final-1`, `slice-cts-11`, `slice-grt-16` |
+| slice timing, routed | setup and hold met at SS and FF in both modes | setup -79.6 ps at SS on 1,801 endpoints (write buffer 1 line registers), hold -5.3 ps at FF on 17 scan hops in both modes, 241 pins over the slew limit at SS; no post-route ECO yet | `slice-signoff-2` on `slice-final-1` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed, 57.6% routed with 142,585 cells (own check's band 48 to 56%) | `slice-place-14`, `slice-final-1` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
-| top clock tree | balanced against the slices' insertion delay | after the tree with the region cut against the views of `slice-cts-10`: spread 39.2 ps at SS and 27.0 at FF, setup -5.3 ps on 4 endpoints in func, hold +4.7 ps at FF, no clock pin over 60 ps. With the views of `slice-cts-9`, a first global route of the region-cut tree spreads 51.8 / 39.1 ps with 5 pins over 60 ps, against 86.1 / 69.0 and 62 for `top-cts-8`; the last global route with repair (`top-grt-8`, old tree) met setup (+3.5 ps) and missed hold by 10.5 ps | `top-cts-10`, `top-cts-9`, `top-grt-8` |
+| top clock tree | balanced against the slices' insertion delay | after the tree with the region cut against the views of `slice-cts-11`: spread 40.4 ps at SS and 27.3 at FF, setup -1.6 ps on 2 endpoints, hold +4.3 ps at FF with 6,763 hold buffers, no clock pin over 60 ps. Its global route has not finished (`top-grt-9` stopped by RSZ-3009, `top-grt-10` killed out of memory) | `top-cts-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
-| scan shift | every chain flushes | 4 chains of 4,630 flops pass on the routed slice (spare flops join no chain) | `make scan-sim` on `slice-route-2` |
-| routing and GDS | no DRC, LVS or antenna violation | older slice: 18 router violations on M5, 1 LVS short, both at M5 pins beside strap ends (pins moved since, review row 27); its first 77 DRC windows hold no marker beyond the stock classes (review row 28). Top: not routed | `slice-route-2`, `slice-signoff-1` |
+| scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
+| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations (`slice-route-4`), GDS written; its DRC and LVS not run. Older slice: 1 LVS short and 18 router violations on M5 (`slice-signoff-1`). Top: not routed | `slice-route-4`, `slice-final-1` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | slice 0.654% on VDD and 0.651% on VSS; top not computed | `slice-ir-1` |
 
 Closed: the specification, the interface and the review table; both
@@ -86,54 +91,42 @@ the landing tests.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The slice of main's RTL is not routed yet: its detailed route
-  (`slice-route-3`) started on `slice-grt-15`, whose global route meets
-  setup and hold but misses the gate on the clock: the spread is 54.8 ps
-  at SS after the late groups move and 96.7 ps after the repair passes,
-  whose incremental routes reroute tree nets (2,532 of 3,859 clock nets
-  changed, 14 took M3 below the clock layers; write buffer 3's capture
-  gates end 490 to 515 ps), the link RAM is 10.7 ps ahead at FF, and
-  hold took 2,024 buffers (review row 49). The detailed route needs about
-  40 GB and 2.5 hours alone (`slice-drt-memory-1`); the post-route ECO,
-  final stage and sign-off run follow it.
-- The top's tree is cut by region at the slice corners (`top-cts-9`,
-  `top-cts-10`, review row 52): setup -5.3 ps on four endpoints after the
-  tree against the views of `slice-cts-10`, and its global route with the
-  repair passes has not run on it. The last one, on the old tree
-  (`top-grt-8`), missed hold by 10.5 ps on three east pass-through inputs,
-  whose port delay cells the setup repair at global route had taken out
-  (they now stay dont_touch through the passes, review row 53). The top
-  has no routed database.
-- Sign-off checks of the older routed slice that the rebuild addresses:
-  slack, clocks, electrical, LVS, routing, grid and IR (see
-  `slice-signoff-1`).
-- A1: the decision loop keeps its cap in a register (review row 41) and
-  counts the cap of a loaded queue apart from `load_queued` (row 46), so
-  that the A1 length rule lands in front of registers. On the placed A0 of
-  `slice-place-13` the A1 script passes the next-state check against the
-  A1 RTL (three seeds, after the clear of `bytes_left[9:8]`,
-  `slice-eco-a1-6`) and, rebuilt for the loop, reads +47.0 ps into
-  `cand_cap`, +3.7 ps into `cand_queued` and +21.4 ps out of the credit
-  register at placement with 349 spares (`slice-eco-a1-7`, row 51), short
-  of the 50 ps kept for the tree and the route on the last two. No A1
-  database of the rebuilt A0 has a tree or a route. Hand-off writes a
-  manifest with each view, but has only run on stand-in databases; no
-  release.
-- Bench time 55 s against 40 s. The spare flops, and at A1 the flag,
-  join no scan chain. Utilization 54.0% placed (`slice-place-13`) against
-  the specification's 52%.
-- A clean `make signoff` of both levels does not fit six hours (see the
+- Post-route repair of the slice. The routed slice misses setup by 79.6
+  ps on 1,801 endpoints, hold by 5.3 ps and slew on 241 pins. The route
+  ECO stage repairs them (on its first run to -18.3 ps before a worse
+  round and 65 hold buffers, `slice-eco-1`) but has not routed its edits
+  on the slice: its router needs the machine's memory alone. The write
+  buffer 1 line registers behind placement's select buffers (review row
+  48) are the largest class.
+- The credit loop on routed parasitics: the tree stage holds only paths
+  among its loop registers, and the paths from the selector and the
+  configuration registers into the loop keep +25.6 and -7.6 ps. Those
+  registers join the loop set at the next tree stage.
+- The RTL match of `signoff` fails on the rebuilt slice (12,307 of 18,766
+  registers): 384 RTL registers and 316 netlist registers have no partner
+  by name. `scan_out` ports have no output buffer. DRC, LVS, routing, IR
+  and power of the rebuilt slice not yet run to their end.
+- The top has no global route on its new tree and no routed database.
+- A1: on the tree database with the script's loop changes, +37.0 ps into
+  `cand_queued` and +47.8 ps into credit against the 50 ps kept, and
+  -30.2 ps into `u_selector.last` from the widened `whole`, which no
+  script change can fix: the selector's readers of `whole` need A0's
+  value or A0 a shorter path into `last` (an RTL change,
+  `slice-eco-a1-9`). No A1 database has a route.
+- Utilization 57.6% routed (54.0% placed) against the specification's 52%.
+  Bench time 55 s against 40 s. The spare flops, and at A1 the flag, join
+  no scan chain.
+- A clean build of both levels to sign-off has not run end to end; the
+  slice reached its GDS in 4.3 hours from an empty build folder (see the
   specification, Build schedule).
-- The landing tests take 27 to 33 minutes against the 20 that CI should
-  take, mostly in the mutants step and the slice flow to global placement.
 
-Next runs, in order: `make slice-route FLOW_THREADS=8` alone (the global
-route of `slice-grt-15` is saved, about 40 GB and 2.5 hours), then `make
-slice-final` and the sign-off checks as `signoff run --only` runs with
-their own `--out`; beside the slice's final stage, `make top-global-route
-TOP_TAKE_PLACE=1 TOP_THREADS=4` on the tree of `top-cts-10`. The flow
-fixes that come first are in review rows 49 (tree nets rerouted by the
-passes) and 51 (the A1 loop's `end_offset` path outside the loop repair).
+Next runs, in order: the route ECO of the slice alone (`make
+slice-route-eco FLOW_THREADS=8`), then `make slice-final` and the sign-off
+checks as `signoff run --only` runs with their own `--out`, DRC and LVS
+included; `make top-global-route TOP_THREADS=4` beside the slice's final
+stage, not beside a router. The loop set (`LOOP_REGISTERS`) now names the
+selector's and the configuration registers as well, so the slice's tree
+stage runs again first.
 
 ## Layout of the repository
 
@@ -193,7 +186,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in a clean clone at f63eb67 in 33 minutes beside a global route and other flow runs (the mutants step is the longest, 1,978 s there and about 1,540 s on a quieter machine), which is over the 20 minutes that CI should take. `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in a clean clone at 852d0cf in 12 minutes on a fresh machine, beside the slice's placement at 12 threads (mutants 759 s, the longest step). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
