@@ -1391,11 +1391,14 @@ Build schedule
 
 A clean ``make signoff`` has to finish inside one working session of the
 machine that builds it (15 cores, 47 GB, no swap), with time left to look
-at the result, so we aim at six hours for both levels. Memory, not cores,
-sets the order: the slice's detailed route takes about 43 GB whatever its
-thread count, so it runs alone, and nothing else of size can start until
-it ends. The table gives each stage's measured time, threads and peak
-memory, from the runs named.
+at the result, so we aim at six hours for both levels and at most seven.
+Memory, not cores, sets the order. The slice's detailed router takes
+about 45 GB whatever its thread count, because it keeps what it has routed
+(``slice-drt-memory-1``), and so does the router of the route ECO, so both
+run alone and nothing else of size can start beside them. The table gives
+each stage's time, threads and peak memory from one build out of an empty
+build folder on a machine with no other work (``slice-build-1``,
+``top-build-1``, ``slice-route-4``, ``slice-final-1``).
 
 .. list-table::
    :header-rows: 1
@@ -1406,55 +1409,65 @@ memory, from the runs named.
      - Peak memory (GB)
      - Run
    * - slice synthesis and floorplan
-     - 10
+     - 5.3
      - 1
      - 1.4
-     - ``slice-place-10``
+     - ``slice-place-14``
    * - slice placement and repair
-     - 67 (global placement 52, repair in four rounds 6)
-     - 8
-     - 2.6
-     - ``slice-place-10``
+     - 40.8 (global placement 35.2)
+     - 12
+     - 2.5
+     - ``slice-place-14``
    * - slice tree and repair
-     - 43 (repair in three rounds 17)
-     - 8
-     - 3.9
-     - ``slice-cts-7``
+     - 17.2
+     - 11
+     - 3.4
+     - ``slice-cts-11``
    * - slice global route and its repair
-     - 77 (pin access 15, route 11, repair 48 with three setup rounds of 16)
+     - 49 (pin access 5.5, route 4.1, three passes about 33)
      - 8
      - 5.9
-     - ``slice-grt-9``
+     - ``slice-grt-16``
    * - slice detailed route
-     - 154
-     - 12
-     - 45.6
-     - ``slice-route-2``
+     - 78
+     - 8
+     - 45.4
+     - ``slice-route-4``
+   * - slice route ECO
+     - not measured (its first run went out of memory at 49 GB in one session)
+     - 8
+     - 
+     - ``slice-eco-1``
    * - slice final stage and GDS
-     - 20
-     - 12
-     - 7.0
-     - ``slice-route-2``
+     - 9.5
+     - 8
+     - 6.7
+     - ``slice-final-1``
+   * - slice views (placed, tree), three corners each
+     - 1.1 and 1.8
+     - 3 and 4
+     - 
+     - ``slice-build-1``
    * - top synthesis and floorplan
-     - 4
-     - 1
+     - 1.5
+     - 3
      - 0.9
-     - ``top-place-5``
+     - ``top-place-7``
    * - top placement and repair
-     - 42
-     - 4
+     - 22.3
+     - 3
      - 2.3
-     - ``top-place-6``
+     - ``top-place-7``
    * - top tree and repair
-     - 16
+     - 7.4
      - 4
-     - 2.7
-     - ``top-cts-7``
+     - 2.8
+     - ``top-cts-11``
    * - top global route and its repair
-     - 81 (pin access 12, route 6, setup repair 21, hold repair 20)
+     - 81 in ``top-grt-6``; not finished on the new tree
      - 4
      - 6.4
-     - ``top-grt-6``
+     - ``top-grt-6``, ``top-grt-9``
    * - top detailed route
      - over 140 (unfinished)
      - 10
@@ -1466,28 +1479,26 @@ and abstract. The slice gives three sets of views: from its placed
 database for the top's synthesis and placement, from its tree database for
 the top's tree and routing, and from its routed database with SPEF for the
 top's final stage, sign-off and hand-off (``slice-views-placed``,
-``slice-views`` and ``slice-views-final``). So ``make signoff`` runs the
-two levels as one ``make -j2``, and the top's placement and tree run
-beside the slice's tree and routing with three threads. The top's detailed
-route waits for the slice's to end, since the two together need about
-68 GB, and then runs beside the slice's final stage with twelve threads.
+``slice-views`` and ``slice-views-final``). So the top's placement and
+tree run beside the slice's tree and global route, and the top's global
+route (6 GB) beside the slice's final stage, never beside a router. The
+top's detailed route (21 GB) waits for the slice's route and route ECO.
 The top's final stage needs the slice's GDS. The two sign-off runs and the
 project's own checks follow. A top balanced against the tree views misses
 the routed slice's insertion delay by some tens of ps, so the top's final
 timing is read against the final views.
 
-Laid end to end the slice's stages take about six hours on their own
-today (3.3 hours to global route, 2.5 for the detailed route, 20 minutes
-for the final stage), so the schedule is at its aim before sign-off's own
-checks. Most of the time to global route runs on one thread whatever the
-thread count: the buffering pass inside timing-driven global placement
-(about 50 minutes at 160% CPU), and the setup and hold repairs. Setup
-repair in rounds that end when the worst slack stops moving took the
-tree's repair from 39 to 17 minutes (``slice-cts-7``), and the congestion
-rounds of global route are gone since the rule on the clock port's tree
-alone and the M5 and M6 adjustment (``slice-grt-7``: one round of 12). Twelve threads gave the slice's detailed route no gain over
-eight (43 minutes for the first pass in both runs), since it shares memory
-bandwidth with everything else.
+On a machine with no other work the slice went from an empty build folder
+to its GDS in 4.3 hours with the route ECO left out: 3.2 hours to the end
+of its detailed route, where the same stages took about six hours beside
+other runs, since the single-threaded parts (the buffering inside
+timing-driven global placement, the setup and hold repairs) and the
+router's first pass all slow down when the machine is shared. The route
+ECO must add its own router's time, about that of the detailed route's
+later passes. With the top's route after the slice's and the sign-off runs
+(the slice's ``--only timing`` and ``--only layout`` take over half an
+hour each, DRC more), both levels do not yet fit seven hours: the top's
+detailed route, which has not finished in any run, is the open term.
 
 RTL freeze
 ----------
