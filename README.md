@@ -124,9 +124,10 @@ Next runs, in order: the route ECO of the slice alone (`make
 slice-route-eco FLOW_THREADS=8`), then `make slice-final` and the sign-off
 checks as `signoff run --only` runs with their own `--out`, DRC and LVS
 included; `make top-global-route TOP_THREADS=4` beside the slice's final
-stage, not beside a router. The loop set (`LOOP_REGISTERS`) now names the
-selector's and the configuration registers as well, so the slice's tree
-stage runs again first.
+stage, not beside a router. Before the next tree stage the loop set
+(`LOOP_REGISTERS`) takes in the selector's and the configuration registers
+that start the loop's worst routed paths, so the slice's tree stage will
+run again first.
 
 ## Layout of the repository
 
