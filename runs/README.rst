@@ -1045,6 +1045,18 @@ estimates. The records beside this file give the cause and the fix.
      - 1,524 nets to route again
      - 35 min, 8 threads, 49 GB (killed)
 
+   * - ``slice-final-1``
+     - 7ab8598 (flow), router's database of ``slice-route-4`` without the route ECO
+     - ``link_slice``
+     - final stage and GDS, then ``signoff --only timing``, ``layout``, ``logic`` (``slice-signoff-2``), scan shift, own targets
+     - -79.6 (1,801 endpoints, write buffer 1 line registers)
+     - -44.85
+     - -5.3 (FF, 17 scan hops, both modes)
+     - 0
+     - 0 (router)
+     - 142,585 cells, 57.6%; routed tree 58.0 / 46.3 ps; 241 slew pins; loop +25.6 into credit, -7.6 into ``cand_queued``
+     - 9.5 min, 8 threads, 6.7 GB (final stage)
+
 Records
 -------
 
@@ -1130,3 +1142,4 @@ Records
    slice_eco_a1_9
    slice_route_4
    slice_eco_1
+   slice_final_1
