@@ -36,7 +36,7 @@ and they came out longer. Hold misses by 5.3 ps at FF on 17 scan hops.
 
 .. code-block:: text
 
-   PASS  placement, macros, size, structure, equiv, crossings, parasitics, corners
+   PASS  placement, macros, size, structure, equiv, crossings, parasitics, corners, clocks (but its pending row), exceptions, constrained, sdc
    fail setup/func/SS: -0.079573 ns, u_admission.write_new_page to g_buffer[1]...g_entry[7].line[255]; 1801 of 39620 endpoints miss
    fail hold/func/FF: -0.005343 ns, ...g_entry[2].line[40]/QN to u_queue_table.g_queue[46].tail_page_q[6]/SI; 17 of 39620 endpoints miss
    fail slew/func/SS: 241 pins over; worst g_buffer[2].u_write_buffer.g_entry[0].line[165]/SI 0.4094 ns (at most 0.32)
@@ -45,7 +45,10 @@ and they came out longer. Hold misses by 5.3 ps at FF on 17 scan hops.
    fail pending/*: nothing fails under the pending row link_slice:grid: remove the row
 
 The grid check passes now that the spares' supplies are connected in the
-flow, so its pending row goes. Three new findings:
+flow, and the clocks check passes too (port registers' clock arrival and
+clock pin slew, which failed on ``slice-route-2``), so both pending rows
+go. Timing took 29 min (exceptions, constraints, clocks and SDC ran after
+the slack checks). Three new findings:
 
 * ``scan_out`` has no output buffer. The tree stage restitches the chains
   by clock leaf and ends each chain at its port, after the flow buffered

@@ -35,11 +35,12 @@ slice). On extracted parasitics the routed tree spreads 58.0 ps at SS, and
 the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
 line registers behind a select net that placement buffered, review row
 48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
-`signoff run --only timing,layout,logic` on it (`slice-signoff-2`) passes
-placement, macros, grid, size, structure, equivalence, crossings,
-parasitics and corners, and fails slack, slew, port buffers on the four
-`scan_out` ports, and the RTL match (registers that synthesis names
-apart from the RTL have no partner). DRC and LVS of the rebuilt slice
+`signoff run --only` timing, layout and logic on it (`slice-signoff-2`)
+passes placement, macros, grid, size, structure, equivalence, crossings,
+parasitics, corners, clocks (port skew and clock slew, which failed on the
+older slice), exceptions, constraints and SDC, and fails slack, slew,
+port buffers on the four `scan_out` ports, and the RTL match (registers
+that synthesis names apart from the RTL have no partner). DRC and LVS of the rebuilt slice
 have not run. On the same tree database the A1 script, with three changes
 for the loop, gives `cand_cap` and the held registers 50 ps but leaves
 +37.0 ps into `cand_queued`, +47.8 ps into credit and -30.2 ps into
