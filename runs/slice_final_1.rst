@@ -36,7 +36,10 @@ and they came out longer. Hold misses by 5.3 ps at FF on 17 scan hops.
 
 .. code-block:: text
 
-   PASS  placement, macros, size, structure, equiv, crossings, parasitics, corners, clocks (but its pending row), exceptions, constrained, sdc
+   PASS  placement, macros, size, structure, equiv, crossings, parasitics, corners, exceptions, constrained, sdc, power
+   PASS  grid, clocks, routing, ir (but for their pending rows, which go)
+   ir: drop/VDD 0.93714 % (at most 1.2); drop/VSS 0.44186 %; power 78.37 mW on the run test=workload, mode func, corner TT
+   routing: 0 of 138169 signal nets open, 0 violations, 0 shorts
    fail setup/func/SS: -0.079573 ns, u_admission.write_new_page to g_buffer[1]...g_entry[7].line[255]; 1801 of 39620 endpoints miss
    fail hold/func/FF: -0.005343 ns, ...g_entry[2].line[40]/QN to u_queue_table.g_queue[46].tail_page_q[6]/SI; 17 of 39620 endpoints miss
    fail slew/func/SS: 241 pins over; worst g_buffer[2].u_write_buffer.g_entry[0].line[165]/SI 0.4094 ns (at most 0.32)
@@ -45,9 +48,11 @@ and they came out longer. Hold misses by 5.3 ps at FF on 17 scan hops.
    fail pending/*: nothing fails under the pending row link_slice:grid: remove the row
 
 The grid check passes now that the spares' supplies are connected in the
-flow, and the clocks check passes too (port registers' clock arrival and
-clock pin slew, which failed on ``slice-route-2``), so both pending rows
-go. Timing took 29 min (exceptions, constraints, clocks and SDC ran after
+flow, and the clocks, routing and IR checks pass too (port registers'
+clock arrival and clock pin slew, the router's 18 M5 violations and the
+spares' open supplies all failed on ``slice-route-2``), so their four
+pending rows go. Layout took 35 min (routing in tiles, power and IR on
+the workload). Timing took 29 min (exceptions, constraints, clocks and SDC ran after
 the slack checks). Three new findings:
 
 * ``scan_out`` has no output buffer. The tree stage restitches the chains

@@ -36,7 +36,8 @@ the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
 line registers behind a select net that placement buffered, review row
 48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
 `signoff run --only` timing, layout and logic on it (`slice-signoff-2`)
-passes placement, macros, grid, size, structure, equivalence, crossings,
+passes placement, macros, grid, routing (no violation, open or short),
+power, IR drop (0.937%), size, structure, equivalence, crossings,
 parasitics, corners, clocks (port skew and clock slew, which failed on the
 older slice), exceptions, constraints and SDC, and fails slack, slew,
 port buffers on the four `scan_out` ports, and the RTL match (registers
@@ -75,8 +76,8 @@ global-route parasitics are estimates.
 | top clock tree | balanced against the slices' insertion delay | after the tree with the region cut against the views of `slice-cts-11`: spread 40.4 ps at SS and 27.3 at FF, setup -1.6 ps on 2 endpoints, hold +4.3 ps at FF with 6,763 hold buffers, no clock pin over 60 ps. Its global route has not finished (`top-grt-9` stopped by RSZ-3009, `top-grt-10` killed out of memory) | `top-cts-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
-| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations (`slice-route-4`), GDS written; its DRC and LVS not run. Older slice: 1 LVS short and 18 router violations on M5 (`slice-signoff-1`). Top: not routed | `slice-route-4`, `slice-final-1` |
-| IR drop | 1.2% in the slice, 0.8% in the top, 2% together | slice 0.654% on VDD and 0.651% on VSS; top not computed | `slice-ir-1` |
+| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, and sign-off's routing check finds 0 rule violations, opens or shorts; its DRC and LVS not run. Older slice: 1 LVS short (`slice-signoff-1`). Top: not routed | `slice-route-4`, `slice-signoff-2` |
+| IR drop | 1.2% in the slice, 0.8% in the top, 2% together | rebuilt slice 0.937% on VDD and 0.442% on VSS (static, 78.4 mW at TT on the workload); top not computed | `slice-signoff-2` on `slice-final-1` |
 
 Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
@@ -105,8 +106,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   registers join the loop set at the next tree stage.
 - The RTL match of `signoff` fails on the rebuilt slice (12,307 of 18,766
   registers): 384 RTL registers and 316 netlist registers have no partner
-  by name. `scan_out` ports have no output buffer. DRC, LVS, routing, IR
-  and power of the rebuilt slice not yet run to their end.
+  by name. `scan_out` ports have no output buffer. DRC, LVS and the
+  function checks on the netlist of the rebuilt slice have not run.
 - The top has no global route on its new tree and no routed database.
 - A1: on the tree database with the script's loop changes, +37.0 ps into
   `cand_queued` and +47.8 ps into credit against the 50 ps kept, and
