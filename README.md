@@ -87,9 +87,11 @@ passing from zero and random starts and meeting both mutant bars; the
 constraints of both levels and modes; placement of both levels within the
 specification's placed bound, with spares; the slice's clock tree aims on
 placement parasitics; the repair at global route in passes that each
-read their own route (both levels); the slice's static IR drop; the four-state reset and
-scan shift simulations; the layer XOR of A0 and A1 below M1 and its cases;
-the landing tests.
+read their own route (both levels); the rebuilt slice's detailed route,
+with sign-off's routing, grid, clocks, power and static IR drop checks
+passing on it (`slice-signoff-2`); the four-state reset and scan shift
+simulations; the layer XOR of A0 and A1 below M1 and its cases; the
+landing tests, within the 20 minutes that CI should take.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
