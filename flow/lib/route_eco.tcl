@@ -24,6 +24,7 @@ if {[file mtime $spef_before] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} 
 # that both stages judge the same constraints.
 load_design 5_2_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+read_loop_registers
 set block [ord::get_db_block]
 
 read_parasitics $spef_before

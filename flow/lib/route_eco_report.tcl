@@ -20,6 +20,7 @@ if {[file mtime $spef_after] < [file mtime $routed]} {
 
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+read_loop_registers
 read_parasitics $spef_after
 
 set before [dict get $record before]

@@ -52,9 +52,12 @@ proc check_annotation {spef} {
   }
 }
 
+# The loop registers are found once the design is loaded.
 set loop_registers {}
-if {[info exists ::env(LOOP_REGISTERS)]} {
-  set loop_registers [loop_register_cells $::env(LOOP_REGISTERS)]
+proc read_loop_registers {} {
+  if {[info exists ::env(LOOP_REGISTERS)]} {
+    set ::loop_registers [loop_register_cells $::env(LOOP_REGISTERS)]
+  }
 }
 
 proc eco_figures {} {
