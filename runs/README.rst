@@ -1057,6 +1057,18 @@ estimates. The records beside this file give the cause and the fix.
      - 142,585 cells, 57.6%; routed tree 58.0 / 46.3 ps; 241 slew pins; loop +25.6 into credit, -7.6 into ``cand_queued``
      - 9.5 min, 8 threads, 6.7 GB (final stage)
 
+   * - ``top-grt-11``
+     - d9457a0 (flow), tree of ``top-cts-11``
+     - ``fabric_ingress``
+     - global route with three repair passes (``top-grt-10`` before it killed out of memory)
+     - -29.1 (42 endpoints, east pass-through outputs)
+     - -0.40
+     - +4.2 (FF), 7,423 hold buffers
+     - 0
+     - not routed
+     - spread 56.8 / 41.5 ps, 3 clock pins over 60 ps (66.2 worst)
+     - 55 min, 4 threads, 6.5 GB
+
 Records
 -------
 

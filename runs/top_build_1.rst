@@ -66,6 +66,32 @@ kept cells before its hold repair for the same reason. The global route
 runs again after the slice's detailed route, since the two do not fit in
 memory together.
 
+Global route: ``top-grt-11``
+----------------------------
+
+The third attempt ran at d9457a0 beside the slice's final stage and its
+sign-off runs. The second (``top-grt-10``) was killed by the kernel after
+20 min, when the slice's route ECO took the machine's memory; its
+oom_score_adj had been raised so that it, and not the ECO, would go.
+
+.. code-block:: text
+
+   [INFO FLW-0954] Repair pass 1 at global route, after its route: setup -131.0 ps (194 failing), hold -7.5 ps at FF, 132 slew and capacitance violations.
+   [INFO FLW-0954] Repair pass 2 at global route, after its route: setup -19.2 ps (146 failing), hold 4.9 ps at FF, 13 slew and capacitance violations.
+   [INFO FLW-0954] Repair pass 3 at global route, after its route: setup -29.7 ps (44 failing), hold 5.0 ps at FF, 8 slew and capacitance violations.
+   [INFO FLW-0924] clock tree slow           9369      906.9      882.8      939.6       56.8
+   [INFO FLW-0924] clock tree fast           9369      604.5      588.7      630.2       41.5
+   [INFO FLW-0961] Clock pins above 60 ps of slew at SS: 3 of 12064, worst 66.2 ps at clkbuf_trunk_registerww_1/A.
+   [INFO FLW-0962] Hold buffers, input_ports: 6774
+
+The hold repair now runs through with the port cells free, and hold is
+met in both modes (+4.2 ps at FF) with 7,423 hold buffers (6,774 at the
+input ports), without overflow. Setup ends at -29.1 ps on 42 endpoints,
+all east pass-through output registers (``u_pass_east.out_data``), the
+class that missed by 5.3 ps after ``top-cts-10``; the third pass made it
+worse (-19.2 to -29.7 ps) and the stage stopped at its limit of three.
+Three trunk buffers' inputs read 62 to 66 ps of slew against 60.
+
 .. list-table:: Stage times, from the ORFS logs
    :header-rows: 1
 
@@ -85,7 +111,11 @@ memory together.
      - 4
      - 7.4 min
      - 2.8 GB
-   * - global route up to the error
+   * - global route up to the error (``top-grt-9``)
      - 4
      - 24.5 min
      - 6.3 GB
+   * - global route with three passes (``top-grt-11``)
+     - 4
+     - 55.1 min
+     - 6.5 GB

@@ -47,9 +47,10 @@ for the loop, gives `cand_cap` and the held registers 50 ps but leaves
 +37.0 ps into `cand_queued`, +47.8 ps into credit and -30.2 ps into
 `u_selector.last` outside the loop (`slice-eco-a1-9`). The top was placed
 and given its tree against the slice's views beside the slice's stages
-(`top-build-1`: setup -1.6 ps on two endpoints, hold +4.3 ps); its global
-route stopped twice (RSZ-3009 on kept port cells, fixed; then killed to
-make room for the slice's ECO) and runs again at this landing. The figures
+(`top-build-1`: setup -1.6 ps on two endpoints, hold +4.3 ps), and its
+global route, after a stop on kept port cells (RSZ-3009, fixed) and one
+killed out of memory beside the slice's ECO, meets hold (+4.2 ps) and
+misses setup by 29.1 ps on 42 east pass-through outputs (`top-grt-11`). The figures
 below come from the runs named in the table, at the commits given there;
 the runs table in `runs/` has the rest. Figures that rest on the SRAMs'
 typical-only timing views (with a 10% derate) or on placement or
@@ -73,7 +74,7 @@ global-route parasitics are estimates.
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
-| top clock tree | balanced against the slices' insertion delay | after the tree with the region cut against the views of `slice-cts-11`: spread 40.4 ps at SS and 27.3 at FF, setup -1.6 ps on 2 endpoints, hold +4.3 ps at FF with 6,763 hold buffers, no clock pin over 60 ps. Its global route has not finished (`top-grt-9` stopped by RSZ-3009, `top-grt-10` killed out of memory) | `top-cts-11` |
+| top clock tree | balanced against the slices' insertion delay | against the views of `slice-cts-11`: after the tree spread 40.4 ps at SS, setup -1.6 ps on 2 endpoints, hold +4.3 ps with 6,763 hold buffers; after the global route's three passes spread 56.8 / 41.5 ps, hold +4.2 ps with 7,423 hold buffers, setup -29.1 ps on 42 east pass-through outputs, 3 trunk pins at 62 to 66 ps of slew | `top-cts-11`, `top-grt-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
 | routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, and sign-off's routing check finds 0 rule violations, opens or shorts; its DRC and LVS not run. Older slice: 1 LVS short (`slice-signoff-1`). Top: not routed | `slice-route-4`, `slice-signoff-2` |
@@ -110,7 +111,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   registers): 384 RTL registers and 316 netlist registers have no partner
   by name. `scan_out` ports have no output buffer. DRC, LVS and the
   function checks on the netlist of the rebuilt slice have not run.
-- The top has no global route on its new tree and no routed database.
+- The top's global route misses setup by 29.1 ps on the east
+  pass-through outputs (`top-grt-11`), and the top has no routed database.
 - A1: on the tree database with the script's loop changes, +37.0 ps into
   `cand_queued` and +47.8 ps into credit against the 50 ps kept, and
   -30.2 ps into `u_selector.last` from the widened `whole`, which no
