@@ -760,3 +760,43 @@ from our own work.
        input buffer whose loads were all delay cells (``top-grt-9``), so
        they are free again for it.
      - ``top-grt-9`` (stopped), the next top global route
+   * - 54
+     - Loop margin from outside the loop set. The tree stage holds 100 ps
+       only on paths among its loop registers, so on the routed slice the
+       paths into the loop from other registers keep +25.6 ps into the
+       credit register (from ``u_registers.command_data``) and -7.6 ps
+       into ``cand_queued`` (from ``u_selector.select_queue``), against the
+       100 ps that the A1 length rule needs.
+     - high
+     - The selector's ``select_queue``, the configuration registers that
+       feed the credit (``command_data``, ``credit_max``) and
+       ``credit_count`` join the loop set for the next tree stage.
+     - ``slice-final-1`` (``make slice-loop``), the next tree stage
+   * - 55
+     - ``scan_out`` without an output buffer. The tree stage restitches the
+       chains by clock leaf and ends each at its port after the ports were
+       buffered, so each ``scan_out`` port is driven by its chain's last
+       flop, and sign-off's port buffer item fails on all four.
+     - medium
+     - Open: the restitch must put an output buffer between the last flop
+       and the port.
+     - ``slice-signoff-2``
+   * - 56
+     - Register names between the RTL and the netlist. Sign-off's RTL
+       match pairs registers by name; 384 registers of the RTL and 316 of
+       the final netlist (among them the write buffers' ``asked_rdreg3``
+       read-port copies and ``count``) have no partner, and their free
+       values make 12,307 of 18,766 next states differ. The equivalence of
+       the final netlist with the synthesized one passes.
+     - high
+     - Open: synthesis must keep or give RTL names to those registers.
+     - ``slice-signoff-2``
+   * - 57
+     - Memory of the route ECO. In one session the timer, the extracted
+       parasitics of 138,000 nets and the detailed router reached 49 GB on
+       the 47 GB machine and the kernel killed the stage in the router's
+       second pass.
+     - high
+     - The stage runs in five sessions, with the router alone on the
+       repaired database, as the detailed route stage runs.
+     - ``slice-eco-1``, ``slice-eco-2``
