@@ -30,8 +30,8 @@ setup -15.6 ps and hold +3.8 ps (`slice-grt-16`), and a detailed route
 with no violation after seven passes (`slice-route-4`). Its final stage
 ran on the router's database without the post-route ECO (`slice-final-1`),
 since the ECO's single session went past the machine's memory
-(`slice-eco-1`; it now routes in a session of its own, not yet run on the
-slice). On extracted parasitics the routed tree spreads 58.0 ps at SS, and
+(`slice-eco-1`; it now routes in a session of its own, and its second
+run on the slice, `slice-eco-2`, was in its router at this landing). On extracted parasitics the routed tree spreads 58.0 ps at SS, and
 the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
 line registers behind a select net that placement buffered, review row
 48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
