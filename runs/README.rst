@@ -1069,6 +1069,18 @@ estimates. The records beside this file give the cause and the fix.
      - spread 56.8 / 41.5 ps, 3 clock pins over 60 ps (66.2 worst)
      - 55 min, 4 threads, 6.5 GB
 
+   * - ``slice-eco-2``
+     - c74bae0 (flow), router's database of ``slice-route-4``
+     - ``link_slice``
+     - route ECO in five sessions: repair as ``slice-eco-1``, router alone; DRT-1231 in its third pass, retried, still routing at the record
+     - -28.5 after the repair (estimated, not routed)
+     - 
+     - 65 hold buffers added
+     - 
+     - 12,659 after the first pass, 884 after the second
+     - 
+     - repair 9 min; router 44.0 GB at 8 threads
+
 Records
 -------
 
@@ -1155,3 +1167,4 @@ Records
    slice_route_4
    slice_eco_1
    slice_final_1
+   slice_eco_2
