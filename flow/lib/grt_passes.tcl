@@ -57,7 +57,7 @@ proc clock_layer_misses {label {min_um 10.0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set layer [$tech findLayer $::env(MIN_CLOCK_ROUTING_LAYER)]
-  if {$layer eq "NULL"} { utl::error FLW 962 "No layer $::env(MIN_CLOCK_ROUTING_LAYER)." }
+  if {$layer eq "NULL"} { utl::error FLW 966 "No layer $::env(MIN_CLOCK_ROUTING_LAYER)." }
   set min_level [$layer getRoutingLevel]
   set tree_nets 0
   set misses {}
@@ -89,10 +89,10 @@ proc clock_layer_misses {label {min_um 10.0}} {
     if {$low_um > $min_um} { lappend misses [list [$net getName] $low_um] }
   }
   set misses [lsort -real -decreasing -index 1 $misses]
-  utl::info FLW 960 [format "Clock layers %s: %d of %d tree nets above the leaves have more than %.0f um of guides below %s." \
+  utl::info FLW 965 [format "Clock layers %s: %d of %d tree nets above the leaves have more than %.0f um of guides below %s." \
     $label [llength $misses] $tree_nets $min_um $::env(MIN_CLOCK_ROUTING_LAYER)]
   foreach miss [lrange $misses 0 4] {
-    utl::info FLW 960 [format "  %s: %.1f um below %s" {*}$miss $::env(MIN_CLOCK_ROUTING_LAYER)]
+    utl::info FLW 965 [format "  %s: %.1f um below %s" {*}$miss $::env(MIN_CLOCK_ROUTING_LAYER)]
   }
   return [llength $misses]
 }

@@ -74,11 +74,11 @@ repair_in_passes grt_repair_pass
 # capacitance failing, one more pass repairs them.
 if {[info exists ::env(GRT_SKEW_TARGET)]} {
   set moved [retap_late_groups $::env(GRT_SKEW_TARGET) 3]
-  utl::info FLW 961 "Late clock groups moved after the repair passes: $moved."
+  utl::info FLW 967 "Late clock groups moved after the repair passes: $moved."
   if {$moved > 0} {
     set figures [routed_figures]
     set left [expr {[dict get $figures slew_violations] + [dict get $figures capacitance_violations]}]
-    utl::info FLW 961 [format "After the late groups: setup %s ps, hold %s ps at FF, %d slew and capacitance violations." \
+    utl::info FLW 967 [format "After the late groups: setup %s ps, hold %s ps at FF, %d slew and capacitance violations." \
       [dict get $figures setup_wns_slow_ps] [dict get $figures hold_wns_fast_ps] $left]
     if {[dict get $figures setup_wns_slow_ps] < 0 || [dict get $figures hold_wns_fast_ps] < 0 || $left > 0} {
       set figures [grt_repair_pass last [expr {[info exists ::env(GRT_LATER_SETUP_ITERATIONS)] ? $::env(GRT_LATER_SETUP_ITERATIONS) : 500}]]
