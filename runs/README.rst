@@ -1072,14 +1072,14 @@ estimates. The records beside this file give the cause and the fix.
    * - ``slice-eco-2``
      - c74bae0 (flow), router's database of ``slice-route-4``
      - ``link_slice``
-     - route ECO in five sessions: repair as ``slice-eco-1``, router alone; DRT-1231 in its third pass, retried, still routing at the record
+     - route ECO in five sessions: repair as ``slice-eco-1``, router alone; DRT-1231 in its third pass, and again in the retry's third pass, so the stage failed
      - -28.5 after the repair (estimated, not routed)
      - 
      - 65 hold buffers added
      - 
-     - 12,659 after the first pass, 884 after the second
+     - 12,659 / 884, then 13,535 / 1,764 after the retry's first two passes
      - 
-     - repair 9 min; router 44.0 GB at 8 threads
+     - 1 h 42 min (router 93 min), 8 threads, 44.2 GB
 
 Records
 -------

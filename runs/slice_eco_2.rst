@@ -32,6 +32,31 @@ router reroutes the neighbours of the 1,524 changed nets) and its second
 retry destroyed that net's wires and started the router again from pin
 access.
 
-At this record the router's second run was still going, so the stage's
-after-ECO figures, its time and the final stage on its database are
-still to come. Not run: everything after the router.
+The retry's router started from the database with its first run's
+wires and left 13,535 violations after its first pass and 1,764 after
+its second, then stopped in its third pass with DRT-1231 again, now on a
+spare cell's input:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13535.
+   [INFO DRT-0199]   Number of violations = 1764.
+   [ERROR DRT-1231] Pin spare_272_12/B does not have access point
+   [ERROR FLW-0979] Route ECO: detailed route failed again: DRT-1231
+
+So the stage failed after 1 h 42 min (repair 9 min, the router's two runs
+93 min at 8 threads, 44.2 GB at its peak), and the slice's final stage
+stays on the router's own database (``slice-final-1``). Both pins that
+lost their access lie on nets that the ECO did not touch (a write buffer
+1 line register's D pin, a spare NAND's input), and both times the error
+came in the router's third pass, after the first two had rerouted the
+neighbours of the 1,524 changed nets. Each retry repeats the full pin
+access and first pass, about 45 minutes, so a loop of retries is no
+answer at this size. What to read next: where the two pins stand
+against the new cells (the ECO's 115 cells were legalized around locked
+cells, and the hold buffers among them sit beside the registers they
+serve), and whether the router can be kept from ripping up unchanged
+nets, so that it routes only the changed ones in the ECO.
+
+Not run: the after-ECO extraction and report, and a final stage on the
+ECO's database.

@@ -30,8 +30,10 @@ setup -15.6 ps and hold +3.8 ps (`slice-grt-16`), and a detailed route
 with no violation after seven passes (`slice-route-4`). Its final stage
 ran on the router's database without the post-route ECO (`slice-final-1`),
 since the ECO's single session went past the machine's memory
-(`slice-eco-1`; it now routes in a session of its own, and its second
-run on the slice, `slice-eco-2`, was in its router at this landing). On extracted parasitics the routed tree spreads 58.0 ps at SS, and
+(`slice-eco-1`). It now routes in a session of its own, which fits the
+machine (44.2 GB), but its router stopped twice in its third pass on a pin
+that had lost its access point (DRT-1231, `slice-eco-2`), so the ECO has
+no routed result yet. On extracted parasitics the routed tree spreads 58.0 ps at SS, and
 the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
 line registers behind a select net that placement buffered, review row
 48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
@@ -98,9 +100,10 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 
 - Post-route repair of the slice. The routed slice misses setup by 79.6
   ps on 1,801 endpoints, hold by 5.3 ps and slew on 241 pins. The route
-  ECO stage repairs them (on its first run to -18.3 ps before a worse
-  round and 65 hold buffers, `slice-eco-1`) but has not routed its edits
-  on the slice: its router needs the machine's memory alone. The write
+  ECO stage repairs them (to -18.3 ps before a worse round, and 65 hold
+  buffers) but has not routed its edits on the slice: its router, alone in
+  its session, stops with DRT-1231 in its third pass on pins of untouched
+  nets, each retry costing about 45 minutes (`slice-eco-2`). The write
   buffer 1 line registers behind placement's select buffers (review row
   48) are the largest class.
 - The credit loop on routed parasitics: the tree stage holds only paths
