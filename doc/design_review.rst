@@ -798,5 +798,7 @@ from our own work.
        second pass.
      - high
      - The stage runs in five sessions, with the router alone on the
-       repaired database, as the detailed route stage runs.
+       repaired database, as the detailed route stage runs; it then peaks
+       at 44.2 GB. Open: its router stopped twice in its third pass with
+       DRT-1231 on pins of nets that the ECO did not touch.
      - ``slice-eco-1``, ``slice-eco-2``

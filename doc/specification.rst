@@ -1434,10 +1434,10 @@ build folder on a machine with no other work (``slice-build-1``,
      - 45.4
      - ``slice-route-4``
    * - slice route ECO
-     - not measured (its first run went out of memory at 49 GB in one session)
+     - 102 without a result (repair 9, two router runs 93, each stopped by DRT-1231)
      - 8
-     - 
-     - ``slice-eco-1``
+     - 44.2 (49 in one session, killed)
+     - ``slice-eco-2``, ``slice-eco-1``
    * - slice final stage and GDS
      - 9.5
      - 8
@@ -1494,8 +1494,8 @@ of its detailed route, where the same stages took about six hours beside
 other runs, since the single-threaded parts (the buffering inside
 timing-driven global placement, the setup and hold repairs) and the
 router's first pass all slow down when the machine is shared. The route
-ECO must add its own router's time, about that of the detailed route's
-later passes. With the top's route after the slice's and the sign-off runs
+ECO adds its own router, whose first pass alone takes about 18 minutes,
+since it reroutes the neighbours of every changed net. With the top's route after the slice's and the sign-off runs
 (the slice's ``--only timing`` and ``--only layout`` take over half an
 hour each, DRC more), both levels do not yet fit seven hours: the top's
 detailed route, which has not finished in any run, is the open term.
