@@ -1488,14 +1488,15 @@ project's own checks follow. A top balanced against the tree views misses
 the routed slice's insertion delay by some tens of ps, so the top's final
 timing is read against the final views.
 
-On a machine with no other work the slice went from an empty build folder
-to its GDS in 4.3 hours with the route ECO left out: 3.2 hours to the end
-of its detailed route, where the same stages took about six hours beside
+On a machine with no other work the slice's stages from an empty build
+folder to its GDS take 3.4 hours with the route ECO left out: 3.2 hours to
+the end of its detailed route, where the same stages took about six hours beside
 other runs, since the single-threaded parts (the buffering inside
 timing-driven global placement, the setup and hold repairs) and the
 router's first pass all slow down when the machine is shared. The route
 ECO adds its own router, whose first pass alone takes about 18 minutes,
-since it reroutes the neighbours of every changed net. With the top's route after the slice's and the sign-off runs
+since it reroutes the neighbours of every changed net. With the top's
+route after the slice's and the sign-off runs
 (the slice's ``--only timing`` and ``--only layout`` take over half an
 hour each, DRC more), both levels do not yet fit seven hours: the top's
 detailed route, which has not finished in any run, is the open term.

@@ -126,8 +126,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   Bench time 55 s against 40 s. The spare flops, and at A1 the flag, join
   no scan chain.
 - A clean build of both levels to sign-off has not run end to end; the
-  slice reached its GDS in 4.3 hours from an empty build folder (see the
-  specification, Build schedule).
+  slice's stages take 3.4 hours from an empty build folder to its GDS
+  without the route ECO (see the specification, Build schedule).
 
 Next runs, in order: the route ECO of the slice alone (`make
 slice-route-eco FLOW_THREADS=8`), then `make slice-final` and the sign-off
