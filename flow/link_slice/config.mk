@@ -120,8 +120,12 @@ export SCAN_ARRIVAL_BIN = 6
 # loaded from the credit register in the same cycle, and the A1 length rule
 # adds its select in front of them as well: on the placement of
 # slice-place-13 the A1 script left 21.4 ps on the credit register's path
-# into end_offset[8], which lay outside this set (slice-eco-a1-7).
-export LOOP_REGISTERS = ^u_decision\.|^u_read_scheduler\.(end_offset|bytes_left)
+# into end_offset[8], which lay outside this set (slice-eco-a1-7). The
+# selector's queue, the configuration registers of the credit and the
+# credit count start the loop's worst routed paths, +25.6 ps into the
+# credit register and -7.6 ps into cand_queued on slice-final-1, since only
+# paths within the set are held (review row 54).
+export LOOP_REGISTERS = ^u_decision\.|^u_read_scheduler\.(end_offset|bytes_left)|^u_selector\.select_queue\[|^u_registers\.(credit_max|command_data)\[|^credit_count\[
 export LOOP_MARGIN = 100
 # Hold is repaired 5 ps beyond the SDC's 8 ps uncertainty, to cover the few
 # ps by which a slice's hold reads worse in flat timing of the top.
