@@ -770,7 +770,8 @@ from our own work.
      - high
      - The selector's ``select_queue``, the configuration registers that
        feed the credit (``command_data``, ``credit_max``) and
-       ``credit_count`` join the loop set for the next tree stage.
+       ``credit_count`` join the loop set (``LOOP_REGISTERS``), not yet
+       run.
      - ``slice-final-1`` (``make slice-loop``), the next tree stage
    * - 55
      - ``scan_out`` without an output buffer. The tree stage restitches the

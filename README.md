@@ -109,7 +109,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - The credit loop on routed parasitics: the tree stage holds only paths
   among its loop registers, and the paths from the selector and the
   configuration registers into the loop keep +25.6 and -7.6 ps. Those
-  registers join the loop set at the next tree stage.
+  registers are now in the loop set, not yet run.
 - The RTL match of `signoff` fails on the rebuilt slice (12,307 of 18,766
   registers): 384 RTL registers and 316 netlist registers have no partner
   by name. `scan_out` ports have no output buffer. DRC, LVS and the
@@ -133,10 +133,10 @@ Next runs, in order: the route ECO of the slice alone (`make
 slice-route-eco FLOW_THREADS=8`), then `make slice-final` and the sign-off
 checks as `signoff run --only` runs with their own `--out`, DRC and LVS
 included; `make top-global-route TOP_THREADS=4` beside the slice's final
-stage, not beside a router. Before the next tree stage the loop set
-(`LOOP_REGISTERS`) takes in the selector's and the configuration registers
-that start the loop's worst routed paths, so the slice's tree stage will
-run again first.
+stage, not beside a router. The loop set (`LOOP_REGISTERS`) now takes in
+the selector's and the configuration registers that start the loop's
+worst routed paths (e72c2c8), so `make slice-route` runs the slice's tree,
+global route and detailed route again first.
 
 ## Layout of the repository
 
