@@ -196,7 +196,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in a clean clone at 852d0cf in 12 minutes on a fresh machine, beside the slice's placement at 12 threads (mutants 759 s, the longest step). `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), and in 12 and 12.5 minutes at 852d0cf and 687e94c beside flow runs. `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
