@@ -20,6 +20,15 @@ Placement: ``top-place-7``
    setup_wns_slow_ps    0.1
    hold_wns_fast_ps     -8.7
 
+.. image:: fabric_ingress_place7.png
+   :width: 300
+   :alt: fabric_ingress after the placement of top-place-7
+
+The placed top (``make top-picture``): the eight slices in grey in two
+rows, the spine between them with the crossbar, pass-through and skid
+registers, spare cells in green and the pins in red on the west and east
+edges.
+
 Tree: ``top-cts-11``
 --------------------
 

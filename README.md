@@ -129,14 +129,20 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   slice's stages take 3.4 hours from an empty build folder to its GDS
   without the route ECO (see the specification, Build schedule).
 
-Next runs, in order: the route ECO of the slice alone (`make
-slice-route-eco FLOW_THREADS=8`), then `make slice-final` and the sign-off
-checks as `signoff run --only` runs with their own `--out`, DRC and LVS
-included; `make top-global-route TOP_THREADS=4` beside the slice's final
-stage, not beside a router. The loop set (`LOOP_REGISTERS`) now takes in
-the selector's and the configuration registers that start the loop's
-worst routed paths (e72c2c8), so `make slice-route` runs the slice's tree,
-global route and detailed route again first.
+Next runs, in order (start in the first half hour, each alone or beside
+small runs only): `make slice-route FLOW_THREADS=8`, which runs the
+slice's tree, global route and detailed route again, since the loop set
+(`LOOP_REGISTERS`) now takes in the selector's and the configuration
+registers that start the loop's worst routed paths (e72c2c8); on a new
+machine the same command rebuilds from synthesis (about 3.2 hours). Beside
+the slice's tree, `make top-cts TOP_THREADS=4` against the new tree views,
+then `make top-global-route TOP_THREADS=4` before the slice's router
+starts. After the route: the route ECO's DRT-1231 first (read where the
+two pins of `slice-eco-2` stand against the new cells, and keep its
+router from rerouting untouched nets), then `make slice-route-eco
+FLOW_THREADS=8` alone, or `make slice-final SLICE_ROUTE_ECO=0` if it
+still stops; then the sign-off checks as `signoff run --only` runs with
+their own `--out` (timing, layout, logic, then decks for DRC and LVS).
 
 ## Layout of the repository
 
