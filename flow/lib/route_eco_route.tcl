@@ -24,6 +24,25 @@ if {![grt::have_routes]} {
   utl::error FLW 986 "Route ECO: $routed_eco holds no global route guides."
 }
 
+# Incremental routing around the edits stopped twice on the slice with
+# DRT-1231 on pins of nets that the ECO never touched (slice-eco-2), so
+# with ROUTE_ECO_REROUTE_ALL the signal wires go and the whole block is
+# routed again from the incremental global route's guides.
+if {[env_var_equals ROUTE_ECO_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 991 "Route ECO: wires of $cleared nets removed, the block is routed again from its guides."
+}
+
 # detailed route, with the route stage's settings
 set route_options {}
 append_env_var route_options dbProcessNode -db_process_node 1

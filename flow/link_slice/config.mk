@@ -167,6 +167,10 @@ export ECO_SETUP_ITERATIONS = 500
 # full set of moves left setup 1.0 ps worse once routed, where sizing and
 # buffering left it 0.4 ps better.
 export ECO_SETUP_MOVES = sizeup,buffer
+# The router takes the whole block again after the repair (see
+# route_eco_route.tcl): 78 minutes against two incremental runs of 45
+# that both stopped with DRT-1231 (slice-eco-2).
+export ROUTE_ECO_REROUTE_ALL = 1
 
 # final
 export POST_FINAL_REPORT_TCL = $(REPO)/flow/lib/final_timing.tcl
