@@ -137,6 +137,10 @@ module link_slice #(
   logic          write_extra;
   logic [6:0]    write_need;
   logic [7:0]    write_tail_page;
+  logic          next_beat;
+  logic          next_first;
+  logic [1:0]    next_bank;
+  logic          next_two;
 
   slice_admission #(.QUEUES(QUEUES)) u_admission (
     .clk              (clk),
@@ -183,7 +187,11 @@ module link_slice #(
     .write_first_page (write_first_page),
     .write_extra      (write_extra),
     .write_need       (write_need),
-    .write_tail_page  (write_tail_page)
+    .write_tail_page  (write_tail_page),
+    .next_beat        (next_beat),
+    .next_first       (next_first),
+    .next_bank        (next_bank),
+    .next_two         (next_two)
   );
 
   // writer
@@ -227,6 +235,10 @@ module link_slice #(
     .write_extra     (write_extra),
     .write_need      (write_need),
     .write_tail_page (write_tail_page),
+    .next_beat       (next_beat),
+    .next_first      (next_first),
+    .next_bank       (next_bank),
+    .next_two        (next_two),
     .allocate        (allocate),
     .allocated_page  (allocated_page),
     .push_valid      (push_valid),

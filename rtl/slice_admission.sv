@@ -64,7 +64,13 @@ module slice_admission #(
   output logic          write_first_page,
   output logic          write_extra,
   output logic [6:0]    write_need,
-  output logic [7:0]    write_tail_page
+  output logic [7:0]    write_tail_page,
+
+  // lines of the next beat
+  output logic          next_beat,
+  output logic          next_first,
+  output logic [1:0]    next_bank,
+  output logic          next_two
 );
 
   // input register
@@ -382,11 +388,15 @@ module slice_admission #(
     write_data <= r2_data;
   end
 
+  logic write_next;
+
+  assign write_next = (start && accept) || (r2_valid && !r2_sop && accepting);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= (start && accept) || (r2_valid && !r2_sop && accepting);
+      write_valid <= write_next;
     end
     write_first <= r2_sop;
     write_last <= r2_eop;
@@ -403,6 +413,14 @@ module slice_admission #(
       write_tail_page <= r2_tail_page;
     end
   end
+
+  // The writer registers the bank of each line of the next beat from these terms, so that its
+  // 256-bit push selects start at flops. A first beat with data always has start set, so the
+  // decision stage's layout stands for the packet fields that load at this edge.
+  assign next_beat = write_next && !r2_abort;
+  assign next_first = r2_sop;
+  assign next_bank = r2_new_page ? 2'd0 : r2_old_offset[6:5];
+  assign next_two = (r2_sop && r2_offset >= 5'd30) || (r2_eop && (start ? r2_extra : write_extra));
 
   // check enable
   // Simulation starts this flop at 0, so no check judges the random state that

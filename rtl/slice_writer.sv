@@ -27,6 +27,12 @@ module slice_writer #(
   input  logic [6:0]     write_need,
   input  logic [7:0]     write_tail_page,
 
+  // lines of the next beat
+  input  logic           next_beat,
+  input  logic           next_first,
+  input  logic [1:0]     next_bank,
+  input  logic           next_two,
+
   // page allocation
   output logic           allocate,
   input  logic [7:0]     allocated_page,
@@ -175,25 +181,39 @@ module slice_writer #(
 
   assign allocate = data_beat && (new_first || new_second);
 
-  // bank pushes
-  always_comb begin
-    push_valid = '0;
-    push_row = '0;
-    push_data = '0;
-    push_merge = '0;
-    push_offset = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (data_beat && first_bank == 2'(k)) begin
-        push_valid[k] = 1'b1;
-        push_row[8*k +: 8] = first_page;
-        push_data[256*k +: 256] = first_data;
-        push_merge[k] = first_merge;
-        push_offset[5*k +: 5] = write_offset;
-      end else if (data_beat && two && second_bank == 2'(k)) begin
-        push_valid[k] = 1'b1;
-        push_row[8*k +: 8] = second_page;
-        push_data[256*k +: 256] = second_data;
+  // push selects
+  // The bank of each line is registered one cycle ahead, from admission's terms for the next
+  // beat and the bank of the next run_line, because the choice from base_line reached the
+  // 256-bit data select late and through a long buffer chain. Assertions hold them to it.
+  logic [1:0] run_bank_next;
+  logic [1:0] next_first_bank;
+  logic [3:0] first_select;
+  logic [3:0] second_select;
+
+  assign run_bank_next = data_beat ? (two ? second_bank : first_bank) + 2'd1 : run_line[1:0];
+  assign next_first_bank = next_first ? next_bank : run_bank_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      first_select <= '0;
+      second_select <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        first_select[k] <= next_beat && next_first_bank == 2'(k);
+        second_select[k] <= next_beat && next_two && next_first_bank + 2'd1 == 2'(k);
       end
+    end
+  end
+
+  // bank pushes
+  // The data of a bank that is not pushed is not read, so one select picks between the lines.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      push_valid[k] = first_select[k] || second_select[k];
+      push_row[8*k +: 8] = (first_page & {8{first_select[k]}}) | (second_page & {8{second_select[k]}});
+      push_data[256*k +: 256] = first_select[k] ? first_data : second_data;
+      push_merge[k] = first_select[k] && first_merge;
+      push_offset[5*k +: 5] = write_offset & {5{first_select[k]}};
     end
   end
 
@@ -291,6 +311,8 @@ module slice_writer #(
       assert (!(write_valid && write_first && write_abort)) else $error("abort on a first beat reached the writer");
       assert (!(abort_beat && write_need < page_count)) else $error("more pages taken than reserved");
       assert (!(data_beat && write_last && page_count + 7'(allocate) != write_need)) else $error("pages taken differ from the reservation");
+      assert (first_select == (data_beat ? 4'(1) << first_bank : 4'd0)) else $error("first line select differs from the bank choice");
+      assert (second_select == (data_beat && two ? 4'(1) << second_bank : 4'd0)) else $error("second line select differs from the bank choice");
     end
   end
 
