@@ -803,3 +803,36 @@ from our own work.
        at 44.2 GB. Open: its router stopped twice in its third pass with
        DRT-1231 on pins of nets that the ECO did not touch.
      - ``slice-eco-1``, ``slice-eco-2``
+   * - 58
+     - Push data select behind the writer's bank choice. The routed slice
+       of ``slice-final-1`` (extracted, SS, func) misses setup by 79.6 ps
+       on 1,801 endpoints, all line registers of the write buffers. The
+       worst path starts at ``u_admission.write_new_page`` and passes the
+       ``base_line`` and ``first_bank`` cone (638.5 ps) to the select of
+       bank 1's push data, which placement drove to about 220 loads through
+       a chain of five buffers (1,101.3 ps). The push data bit (about 150
+       ps of wire) and the entry's D mux follow, and the path arrives at
+       1,362.0 ps against 1,282.5 ps required. At global route the same
+       paths read -15.6 ps.
+     - high
+     - RTL 7464aa0: the writer holds the bank of each pushed line one-hot
+       in ``first_select`` and ``second_select`` (8 flops), loaded one
+       cycle ahead from admission's terms of the next beat and the bank
+       after the next ``run_line``. These flops alone pick every push
+       field, and ``first_select`` alone the 256-bit data, since a buffer
+       reads the data only when its bank is pushed. The entry's D mux keeps
+       the push ahead of merge data, because a full buffer can take a push
+       into its head in the cycle that writes the head's merge. Synthesized
+       slice at SS without wires: ``write_new_page``, ``write_line``,
+       ``run_line``, ``write_valid`` and ``write_abort`` no longer reach a
+       line register (539.6 ps from ``write_new_page`` before, through a
+       select of 320 loads five gates deep), and ``first_select`` reaches
+       them at 430.7 ps with 416 loads on its output. The worst path into
+       the line registers is now the rotation from ``write_offset`` (671.0
+       ps, 633.7 before), whose first stage select has about 540 loads.
+     - ``bench`` (figures unchanged), the assertions "first line select
+       differs from the bank choice" and "second line select differs from
+       the bank choice", a side-by-side run against the previous slice
+       (every port, every cycle, ten seeds of 200,000 cycles), eleven hand
+       mutants of the new logic (eight caught by the assertions, all by
+       the side-by-side run); the next slice placement and route

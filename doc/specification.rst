@@ -233,6 +233,27 @@ of a packet can complete two lines:
 Two lines written in one cycle are therefore consecutive lines of one queue,
 in two banks, and open at most one page.
 
+The bank of each line is known one cycle before the beat reaches the
+writer. Admission hands the writer four terms of the next beat: whether it
+carries data (``next_beat``), whether it is a first beat (``next_first``),
+the bank of a first beat's first line (``next_bank``, bank 0 on a new page)
+and whether the beat completes two lines (``next_two``). The writer takes
+the bank after its running line for any other beat and registers the choice
+one-hot per bank, in ``first_select`` and ``second_select`` (8 flops).
+These flops alone pick the push valid, row, merge flag and offset of each
+bank, and assertions hold them equal to the choice made from ``base_line``
+in the same cycle. A buffer reads the pushed data only when its bank is
+pushed, so the 256-bit data needs one select per bank: a bank takes the
+first line when its ``first_select`` is set and the second line otherwise.
+For example, a packet whose queue tail is at byte 62 of its page sets
+``first_select[1]`` and ``second_select[2]`` for its first beat. Bank 1
+takes the length word as a merge into the old line, and bank 2 the line of
+the packet's first 32 bytes. When the choice came from ``base_line``, each
+bank's data select sat five gates behind ``write_new_page`` and drove about
+220 loads, which placement reached through a chain of five buffers, and the
+routed slice missed setup into the write buffers' line registers (design
+review row 58).
+
 When the tail offset is not a multiple of 32, the packet's first line is
 shared with the end of the previous packet of the queue. Its write is a
 merge. The bank reads the old line into the capture register beside the
@@ -322,6 +343,13 @@ about 30,000 generic gates. The earlier two-port buffer was also searched
 with entries written strictly in order, and then passed 16 entries, the
 search's limit. Busy at 2 and full at 3 needed seven entries in that
 search, and hold the link back much more.
+
+An entry's line register takes a pushed line ahead of merge data. The two
+meet only in a full buffer, whose tail is its head: when the head's merge
+is written and popped in the cycle of a push, the entry must take the
+pushed line. The register's select is therefore the push of its bank and
+the tail, three gates from flops, which is about as deep as the select of
+the merge data.
 
 The rule costs link throughput when short packets arrive with aligned
 tails, because the merges then keep one bank busy. The interface gives the
@@ -1508,7 +1536,7 @@ The RTL of both levels is frozen at commit 6077d29. The slice's RTL has not
 changed since 871c08d, and 6077d29 only keeps one slice reset register per
 door in the top. From here on an RTL change needs a reason from a run
 report, a review finding or a failing test, and the review table names it.
-Since the freeze five RTL changes have been made. The first, for a failing
+Since the freeze eight RTL changes have been made. The first, for a failing
 test, is 13226b6, which refills the free-page cache from the list while the
 never-used counter still runs (review row 23, ``refill`` run). The second,
 in the top only, lets each door take bits 17:0 of its slice's answer,
@@ -1528,7 +1556,19 @@ write data no longer hangs on the buffer's control. Every port behaves as
 before, cycle for cycle. It adds 14 flops to each buffer (56 to the slice)
 and about 500 cells of next-state logic, and the one-hot select is smaller
 than the old one, so a buffer synthesized alone has 11,811 cells instead
-of 13,238. The outlines at the freeze are these. The core is one row (0.27 um)
+of 13,238. The sixth, 960b9d9, for a run report (``slice-eco-a1-5``,
+review row 46), counts the cap of a newly loaded queue apart from
+``load_queued``, from a 9-bit register of the completion (``cap_bytes``),
+so that the A1 cap changes only logic in front of a register. The seventh,
+60fffda, for a run report (``slice-grt-13``, review row 48), works out the
+write buffer's next entry select for both results of the pushed row's
+compare, and adds no flop. The eighth, 7464aa0, for a run report
+(``slice-final-1``, review row 58), registers the bank of each pushed
+line one cycle ahead in the writer, so that the 256-bit push data select
+starts at a flop and not behind ``write_new_page``. Every port behaves as before, cycle for cycle.
+It adds 8 flops, and the synthesized slice has 19,047 flops and 131,219
+cells (27,549 um2) against 19,039 flops and 130,460 cells (27,495 um2)
+before. The outlines at the freeze are these. The core is one row (0.27 um)
 inside the die at the bottom and top edges, so that the outer rails keep
 their vias.
 
