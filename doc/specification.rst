@@ -1095,6 +1095,11 @@ The flag's flop is the spare ``SDFHx1`` nearest to the overflow term,
 which the credit register drives late in the cycle, and its read into
 ``cfg_rdata[8]`` has the whole cycle. It keeps its name, so that the A0
 cells stay as they were, and its ``SE`` and ``SI`` stay on the tie cell.
+The status registers stand about 190 um from the overflow term. The clear
+is built beside them from the root of the ``STATUS`` select's inverse, an
+OR3, and crosses to the flop on one wire, where the flag's other gates
+stand. The read gates stand beside ``cfg_rdata[8]``, and the flag's output
+makes the long run back.
 
 The script relies on these names of the A0 netlist and the A0 RTL. A later
 A0 must keep them. The script stops at a missing register or signal, and

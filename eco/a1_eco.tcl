@@ -1052,8 +1052,11 @@ if {[has u_decision.credit_overflow]} {
   set overflow [and2 [a0 u_decision.credit_valid] [a0 u_decision.over]]
 }
 step "STATUS clear"
-set status_write_n [nand2 [a0 u_registers.write_now] [a0 status_select]]
-set clear [nor2 $status_write_n [q u_registers.command_data\[8\] 0]]
+# The STATUS select is read at the root of its inverse, an OR3. Its A0
+# inverter settles 155 ps later, behind a buffer with 12 loads, and from
+# there the clear missed the flag by 13.8 ps (slice-eco-a1-9).
+set data_n [nand2 [a0 u_registers.write_now] [q u_registers.command_data\[8\]]]
+set clear [nor2 [a0 status_select 0] $data_n]
 
 # The spare flop keeps its name, so that the A0 cells stay as they were.
 # It joins no scan chain: SE and SI stay on the group's tie cell. It is
@@ -1062,17 +1065,32 @@ set clear [nor2 $status_write_n [q u_registers.command_data\[8\] 0]]
 set flag_flop [take_spare SDFH {*}[place_of [list $overflow]]]
 set flag_n [odb::dbNet_create $block "u_registers.overflow_flag_n"]
 [$flag_flop findITerm QN] connect $flag_n
+
+# The status registers stand about 190 um from the overflow term. The
+# flag's gates are placed beside the flop, so that the clear crosses that
+# distance on one wire instead of through grid spares on the way.
+set ::near [centre $flag_flop]
 set kept [nor2 $flag_n $clear]
-set flag_d [and2 [or2 $overflow $kept] [a0 u_registers.reset_n]]
+set flag_d [and2 [or2 $overflow $kept] [a0_near u_registers.reset_n [list $overflow]]]
+set ::near ""
 set iterm [$flag_flop findITerm D]
 release $iterm
 $iterm connect $flag_d
 lappend touched $flag_n $flag_d
 
 step "STATUS bit 8 read"
-set read_flag [and2 [nor2 [a0 status_select 0] $flag_n] [and2 [a0 u_registers.reset_n] [q u_registers.command_write 0]]]
+# The read stands beside cfg_rdata, and the flag's output makes the long
+# run. Halfway along, its gate put 87 um of wire on the select's OR3. The
+# buffer of command_write stays beside its flop, whose output also starts
+# a path into the credit register, and reset is read from its copy nearest
+# the register, so that no long wire lands on the reset tree's INVx8.
+set write_n [q u_registers.command_write 0]
 set rdata_d [[[register u_registers.cfg_rdata\[8\]] findITerm D] getNet]
+set reset_read [a0_near u_registers.reset_n [list $rdata_d]]
+set ::near u_registers.cfg_rdata\[8\]
+set read_flag [and2 [nor2 [a0 status_select 0] $flag_n] [and2 $reset_read $write_n]]
 load_flop u_registers.cfg_rdata\[8\] [or2 $rdata_d $read_flag]
+set ::near ""
 
 # ---------------------------------------------------------------------------
 # report
