@@ -13,6 +13,7 @@
   "rtl/slice_read_scheduler.sv",
   "rtl/slice_registers.sv",
   "rtl/slice_rotator.sv",
+  "rtl/slice_select_hold.sv",
   "rtl/slice_selector.sv",
   "rtl/slice_write_buffer.sv",
   "rtl/slice_writer.sv",

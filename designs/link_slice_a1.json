@@ -13,6 +13,7 @@
   "build/eco/a1/rtl/slice_read_scheduler.sv",
   "build/eco/a1/rtl/slice_registers.sv",
   "build/eco/a1/rtl/slice_rotator.sv",
+  "build/eco/a1/rtl/slice_select_hold.sv",
   "build/eco/a1/rtl/slice_selector.sv",
   "build/eco/a1/rtl/slice_write_buffer.sv",
   "build/eco/a1/rtl/slice_writer.sv",

@@ -505,6 +505,17 @@ loads from the table as it was before the charge, so it can pick the queue
 that this charge empties, and loading it would lose the next slot to a drop.
 A pick that goes stale while the candidate waits can still cost one slot.
 
+The selector moves on when the candidate is taken. ``take`` follows the
+page check of the cell and settles late in the cycle, so each selector
+register picks between its next and its kept value in a one-bit block that
+synthesis keeps whole (``slice_select_hold``), and ``take`` is the last
+select in front of the D pins. Folded into the round-robin search it stood
+nine gates ahead of ``last``, and the A1 page check of a rounded cell, which
+waits for the completion, then missed setup there by 30.2 ps on the tree
+database of ``slice-cts-11`` (``slice-eco-a1-10``). Synthesized alone and
+timed at SS without wires, the selector now takes ``take`` to the D pin of
+``last`` in 152 ps instead of 485 ps.
+
 The cap of a newly loaded queue is counted apart from ``load_queued``.
 The snapshot comes through the table's queue select, and the high bits of
 ``load_queued`` settle last, so a decode behind them leaves no room. The
@@ -1065,17 +1076,24 @@ flag of fewer than 8 lines at the last gate, and ``take`` and
 ``same_queue`` select last, since they follow ``fire``. Nothing follows
 the credit compare except the selects that A0 has too.
 
-``whole`` takes a rounded cap without a completion, ``partial_line`` and
-Q below 8 lines and not ``completing``. The same nets also give the first
+``whole`` takes a rounded cap without a completion, ``partial_line`` and Q
+below 8 lines and not ``completing``. The same nets also give the first
 beat's bytes, ``ready``, ``drop`` and ``two_lines``, which keep the A0
 value, so ``a1_nets.py`` sorts the readers: it follows each reader pin to
 the next named signals and registers, and keeps it on A0 when that logic
-ends in those signals alone or with registers only. Logic that ends only
-in the A0 cap stays too, since the new D pins leave it without loads. Each
-polarity of the new ``whole`` is one AOI22 or OAI22 with the completion at
-its last input and a strong inverter behind it. The completion compare is
-read through one strong inverter, because it also feeds the candidate's
-adder.
+ends in those signals alone or with registers only. Logic that ends only in
+the A0 cap stays too, since the new D pins leave it without loads. The page
+check of the picks by cap does need the A1 value, and through it ``fire``,
+``take`` and the selector. A rounded cell can end inside the known pages
+where a plain cell of its rounded length would not. For example, with a
+head offset of 10, Q = 100 and no next page yet, the rounded cell ends at
+byte 110 of the page and a plain 4-beat cell at byte 138. With A0's
+``whole`` in the page check such a candidate waits with credit and queued
+bytes until more data or a link arrives, and the bench stops on ``link 0
+idle with credit 119 and queued bytes``. Each polarity of the new ``whole``
+is one AOI22 or OAI22 with the completion at its last input and a strong
+inverter behind it. The completion compare is read through one strong
+inverter, because it also feeds the candidate's adder.
 
 Where a rounded cell is charged, bits 5 to 7 of the cell's bytes take Q's,
 the lines of the remaining bytes (``remaining[15:5]``) are cleared, bits 5

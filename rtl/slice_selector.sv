@@ -59,19 +59,42 @@ module slice_selector #(
   end
 
   logic [QW-1:0] pick;
+  logic [QW-1:0] last_next;
 
   assign pick = found_upper ? index_upper : index_any;
+  assign last_next = found_any ? pick : last;
+
+  // next or kept state
+  // take settles late, behind the decision's page check, so it selects between the next and the
+  // kept state at the D pins, in cells that synthesis keeps whole. Folded into the search it sat
+  // nine gates ahead of last, where the A1 page check of a rounded cell, which waits for the
+  // completion, missed setup by 30 ps.
+  logic              advance;
+  logic [2*QW:0]     state_next;
+  logic [2*QW:0]     state_kept;
+  logic [2*QW:0]     state;
+
+  assign advance = !select_valid || take;
+  assign state_next = {found_any, pick, last_next};
+  assign state_kept = {select_valid, select_queue, last};
+
+  for (genvar i = 0; i <= 2 * QW; i++) begin : g_hold
+    slice_select_hold u_hold (
+      .advance(advance),
+      .next   (state_next[i]),
+      .kept   (state_kept[i]),
+      .value  (state[i])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       select_valid <= 1'b0;
       last <= QW'(QUEUES - 1);
-    end else if (!select_valid || take) begin
-      select_valid <= found_any;
-      select_queue <= pick;
-      if (found_any) begin
-        last <= pick;
-      end
+    end else begin
+      select_valid <= state[2*QW];
+      select_queue <= state[2*QW-1:QW];
+      last <= state[QW-1:0];
     end
   end
 
