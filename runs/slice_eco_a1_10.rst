@@ -155,6 +155,45 @@ which gain. The path above spends 314 ps from the enable's BUFx6f to the D
 pin of ``last[5]``, so we expect most of 150 ps back once A0 is rebuilt
 from synthesis. Only an A1 run on that A0 will show the figure.
 
+We then synthesized the whole slice with the flow's synthesis from RTL
+60fffda and from the changed RTL and timed both netlists the same way, with
+the slice's SDC and before any repair. The 13 blocks stay whole in the flat
+netlist, and the paths from ``cand_queued`` through ``whole``, the page
+check and ``take`` into ``last`` gain 105 ps:
+
+.. list-table:: Slice from synthesis, setup slack at SS without wires (ps)
+   :header-rows: 1
+
+   * - Paths
+     - 60fffda
+     - Changed selector
+   * - into ``last``
+     - -41.9
+     - +77.6
+   * - ``cand_queued`` into ``last``
+     - -6.5
+     - +98.4
+   * - into ``select_queue``
+     - +134.8
+     - +101.2
+   * - into ``select_valid``
+     - +297.8
+     - +101.7
+   * - into ``cand_queued``
+     - +33.9
+     - +92.5
+   * - into ``cand_cap``
+     - -139.1
+     - -52.8
+   * - cells
+     - 130,460
+     - 131,480
+
+The decision unit is the same in both, so its two rows show ABC's
+variation from one run to the next, not the change. The selector alone had
+330 cells fewer, so the 1,020 more cells of the slice come from that
+variation as well, but we did not count them by unit.
+
 Both benches pass on the changed RTL. The A0 bench gives the same figures
 as before (12 of 12 runs, 841.9 Gb/s, 740.1 Gb/s in ``mix`` and 8 cycles of
 latency), the A1 bench passes its four runs and ``sticky_a0`` (835.1 Gb/s),
@@ -331,6 +370,12 @@ Time and memory
    * - selector alone, synthesis and timing
      - 30 s
      - 0.41 GB
+   * - slice synthesis, each RTL
+     - 278 to 285 s
+     - 0.71 GB
+   * - slice netlist timing
+     - 19 to 26 s
+     - 0.94 GB
    * - A0 bench, build and 12 runs
      - 3.2 min (runs 36 s)
      - 
@@ -344,9 +389,9 @@ What failed or was not run
 * The gate is still not met on this database. ``u_selector.last`` reads
   -30.2 ps, and A1 paths into ``cand_queued`` (+37.0 ps), into ``credit``
   (+47.8 ps) and the nine paths above keep less than 50 ps.
-* The selector change has not been through the flow. Its figures come
-  from the selector synthesized alone, without wires or scan flops, and no
-  A0 database or A1 run has it. The sign-off checks of the changed RTL
+* The selector change has been through synthesis only. Its figures come
+  from netlists without wires, scan flops or repair, and no A0 database or
+  A1 run has it. The sign-off checks of the changed RTL
   were not run, except ``signoff run --only lock,design``.
 * Every figure of the database rests on placement parasitics. No route of
   an A1 database was made and no SPEF was read. Only setup at SS was
