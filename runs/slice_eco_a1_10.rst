@@ -58,8 +58,9 @@ check could keep A0's value. It cannot. A rounded cell can end inside the
 known pages where a plain cell of its rounded length would not. With a
 head offset of 10, Q = 100 and no next page yet, the rounded cell ends at
 byte 110 of the page and a plain 4-beat cell at byte 138. With A0's
-``whole`` the page check then asks for a next page that the queue never
-fetches, and the candidate waits while the link has credit. This breaks the
+``whole`` the page check then asks for a next page that the queue does
+not fetch until more bytes arrive, and the candidate waits while the link
+has credit. This breaks the
 requirement's rule to take the next length up when the credit covers it,
 and its nine-cycle bound from a credit return to the first beat.
 
