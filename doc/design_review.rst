@@ -815,7 +815,7 @@ from our own work.
        1,362.0 ps against 1,282.5 ps required. At global route the same
        paths read -15.6 ps.
      - high
-     - RTL 7464aa0: the writer holds the bank of each pushed line one-hot
+     - RTL 2842920: the writer holds the bank of each pushed line one-hot
        in ``first_select`` and ``second_select`` (8 flops), loaded one
        cycle ahead from admission's terms of the next beat and the bank
        after the next ``run_line``. These flops alone pick every push
@@ -836,3 +836,20 @@ from our own work.
        (every port, every cycle, ten seeds of 200,000 cycles), eleven hand
        mutants of the new logic (eight caught by the assertions, all by
        the side-by-side run); the next slice placement and route
+   * - 59
+     - A1's widened ``whole`` into the selector. On the tree database of
+       ``slice-cts-11`` the A1 script's paths reach ``u_selector.last[5]``
+       at -30.2 ps from ``u_queue_table.added_valid``, because the A1
+       ``whole`` waits for the completion (796 ps) and one of its readers,
+       the page check, starts A0's path through ``fire`` and ``take`` into
+       ``last``. The page check needs the A1 value: with A0's ``whole``
+       there the bench stops a link with credit and queued bytes.
+     - high
+     - RTL bf62923: ``take`` selects between the next and the kept state
+       at the selector's D pins, in 13 kept one-bit blocks. Synthesized
+       slice at SS without wires: into ``last`` from -41.9 to +77.6 ps,
+       from ``cand_queued`` through ``take`` into ``last`` from -6.5 to
+       +98.4 ps. The A1 path itself is not yet timed on a rebuilt A0.
+     - ``bench`` (figures unchanged), ``eco-a1-bench``,
+       ``eco-a1-bench-a0`` (fails as it should), ``xcheck``,
+       ``slice-eco-a1-10``; the next slice placement

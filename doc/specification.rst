@@ -1559,7 +1559,7 @@ The RTL of both levels is frozen at commit 6077d29. The slice's RTL has not
 changed since 871c08d, and 6077d29 only keeps one slice reset register per
 door in the top. From here on an RTL change needs a reason from a run
 report, a review finding or a failing test, and the review table names it.
-Since the freeze eight RTL changes have been made. The first, for a failing
+Since the freeze nine RTL changes have been made. The first, for a failing
 test, is 13226b6, which refills the free-page cache from the list while the
 never-used counter still runs (review row 23, ``refill`` run). The second,
 in the top only, lets each door take bits 17:0 of its slice's answer,
@@ -1585,13 +1585,19 @@ review row 46), counts the cap of a newly loaded queue apart from
 so that the A1 cap changes only logic in front of a register. The seventh,
 60fffda, for a run report (``slice-grt-13``, review row 48), works out the
 write buffer's next entry select for both results of the pushed row's
-compare, and adds no flop. The eighth, 7464aa0, for a run report
+compare, and adds no flop. The eighth, 2842920, for a run report
 (``slice-final-1``, review row 58), registers the bank of each pushed
 line one cycle ahead in the writer, so that the 256-bit push data select
 starts at a flop and not behind ``write_new_page``. Every port behaves as before, cycle for cycle.
 It adds 8 flops, and the synthesized slice has 19,047 flops and 131,219
 cells (27,549 um2) against 19,039 flops and 130,460 cells (27,495 um2)
-before. The outlines at the freeze are these. The core is one row (0.27 um)
+before. The ninth, bf62923, for a run report (``slice-eco-a1-10``,
+review row 59), moves the selector's ``take`` to the D pins of
+``select_valid``, ``select_queue`` and ``last``, through 13 one-bit
+select blocks that synthesis keeps whole (``slice_select_hold``), so that
+A1's widened ``whole`` no longer runs through the search into ``last``.
+Every port behaves as before, cycle for cycle, and no flop is added. The
+outlines at the freeze are these. The core is one row (0.27 um)
 inside the die at the bottom and top edges, so that the outer rails keep
 their vias.
 
