@@ -1081,6 +1081,42 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 1 h 42 min (router 93 min), 8 threads, 44.2 GB
 
+   * - ``top-grt-12``
+     - 838914e (flow, global-route scripts with renumbered messages), tree of ``top-cts-11``
+     - ``fabric_ingress``
+     - global route with three repair passes, run again because its scripts changed
+     - -29.1 (42 endpoints, east pass-through outputs), as ``top-grt-11``
+     - -0.40
+     - +4.2 (FF), 7,423 hold buffers
+     - 0
+     - not routed
+     - spread 56.8 / 41.5 ps; every figure equals ``top-grt-11`` at the same 4 threads
+     - 66 min, 4 threads, 6.5 GB, beside the slice's route ECO repair and three sign-off checks
+
+   * - ``slice-signoff-3``
+     - 838914e, routed slice of ``slice-final-1``
+     - ``link_slice``
+     - ``signoff --only`` lvs, drc, gatesim, side by side
+     - 
+     - 
+     - 
+     - 
+     - 0 (100 of 496 windows, 39,988 markers in stock rules not judged); LVS 0 shorts, 0 of 138,171 nets open
+     - gatesim 24 of 24; the pending rows of drc and lvs removed
+     - lvs 167 s, drc 33 min, gatesim 21 min, 2 jobs each
+
+   * - ``slice-eco-a1-10``
+     - 194531d (A1 script), bf62923 (RTL, not yet placed), tree database of ``slice-cts-11``
+     - ``link_slice`` A1
+     - readers of the widened ``whole``, the overflow flag's script change, the selector's take at its D pins (synthesis only)
+     - A1 loop as ``slice-eco-a1-9``; flag +175.1 (was -13.8); -30.2 into ``u_selector.last`` until A0 is rebuilt
+     - 
+     - 
+     - not routed
+     - not routed
+     - 355 spares; seeds 1 to 3 pass; synthesized with the new selector, into ``last`` -41.9 to +77.6 without wires
+     - about 5 min a form, 2 threads, 2 GB
+
 Records
 -------
 
@@ -1168,3 +1204,5 @@ Records
    slice_eco_1
    slice_final_1
    slice_eco_2
+   slice_signoff_3
+   slice_eco_a1_10
