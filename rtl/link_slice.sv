@@ -127,7 +127,7 @@ module link_slice #(
   logic          write_first;
   logic          write_last;
   logic          write_abort;
-  logic [255:0]  write_data;
+  logic [255:0]  write_rotated;
   logic [QW-1:0] write_queue;
   logic [13:0]   write_length;
   logic [4:0]    write_offset;
@@ -137,10 +137,15 @@ module link_slice #(
   logic          write_extra;
   logic [6:0]    write_need;
   logic [7:0]    write_tail_page;
+  logic [31:0]   first_from_carry;
+  logic [31:0]   first_from_beat;
+  logic [31:0]   second_from_carry;
   logic          next_beat;
   logic          next_first;
   logic [1:0]    next_bank;
   logic          next_two;
+  logic          next_start;
+  logic [255:0]  next_carry_start;
 
   slice_admission #(.QUEUES(QUEUES)) u_admission (
     .clk              (clk),
@@ -178,7 +183,7 @@ module link_slice #(
     .write_first      (write_first),
     .write_last       (write_last),
     .write_abort      (write_abort),
-    .write_data       (write_data),
+    .write_rotated    (write_rotated),
     .write_queue      (write_queue),
     .write_length     (write_length),
     .write_offset     (write_offset),
@@ -188,10 +193,15 @@ module link_slice #(
     .write_extra      (write_extra),
     .write_need       (write_need),
     .write_tail_page  (write_tail_page),
+    .first_from_carry (first_from_carry),
+    .first_from_beat  (first_from_beat),
+    .second_from_carry(second_from_carry),
     .next_beat        (next_beat),
     .next_first       (next_first),
     .next_bank        (next_bank),
-    .next_two         (next_two)
+    .next_two         (next_two),
+    .next_start       (next_start),
+    .next_carry_start (next_carry_start)
   );
 
   // writer
@@ -225,7 +235,7 @@ module link_slice #(
     .write_first     (write_first),
     .write_last      (write_last),
     .write_abort     (write_abort),
-    .write_data      (write_data),
+    .write_rotated   (write_rotated),
     .write_queue     (write_queue),
     .write_length    (write_length),
     .write_offset    (write_offset),
@@ -235,10 +245,15 @@ module link_slice #(
     .write_extra     (write_extra),
     .write_need      (write_need),
     .write_tail_page (write_tail_page),
+    .first_from_carry(first_from_carry),
+    .first_from_beat (first_from_beat),
+    .second_from_carry(second_from_carry),
     .next_beat       (next_beat),
     .next_first      (next_first),
     .next_bank       (next_bank),
     .next_two        (next_two),
+    .next_start      (next_start),
+    .next_carry_start(next_carry_start),
     .allocate        (allocate),
     .allocated_page  (allocated_page),
     .push_valid      (push_valid),

@@ -3,7 +3,8 @@
 // tail and counts its new pages, and the cycle after that reserves them if the page limit and
 // the free pages allow. An accepted packet moves the queue's tail offset to its end at once, so
 // the next packet of the queue is admitted against it, and an abort puts the tail and the
-// reservation back. Beats pass the same three stages, so the feed is never held.
+// reservation back. Beats pass the same three stages, so the feed is never held, and the last
+// stage rotates each beat into place for the writer.
 module slice_admission #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -55,7 +56,7 @@ module slice_admission #(
   output logic          write_first,
   output logic          write_last,
   output logic          write_abort,
-  output logic [255:0]  write_data,
+  output logic [255:0]  write_rotated,
   output logic [QW-1:0] write_queue,
   output logic [13:0]   write_length,
   output logic [4:0]    write_offset,
@@ -66,11 +67,18 @@ module slice_admission #(
   output logic [6:0]    write_need,
   output logic [7:0]    write_tail_page,
 
+  // byte sources of the writer's lines
+  output logic [31:0]   first_from_carry,
+  output logic [31:0]   first_from_beat,
+  output logic [31:0]   second_from_carry,
+
   // lines of the next beat
   output logic          next_beat,
   output logic          next_first,
   output logic [1:0]    next_bank,
-  output logic          next_two
+  output logic          next_two,
+  output logic          next_start,
+  output logic [255:0]  next_carry_start
 );
 
   // input register
@@ -244,6 +252,7 @@ module slice_admission #(
   logic [8:0]    r2_held;
   logic [10:0]   r2_held_missed;
   logic [7:0]    r2_tail_page;
+  logic [4:0]    r2_shift;
   logic          r2_clock;
 
   clock_gate u_decide_gate (
@@ -279,6 +288,9 @@ module slice_admission #(
     r2_held <= admit_held;
     r2_held_missed <= held_missed;
     r2_tail_page <= admit_tail_page;
+    if (r1_valid && r1_sop) begin
+      r2_shift <= offset + 5'd2;
+    end
   end
 
   logic over_limit;
@@ -384,8 +396,31 @@ module slice_admission #(
     .gated_clk(r3_clock)
   );
 
+  // beat rotation and byte sources
+  // The beat is rotated here by its packet's shift, (tail offset + 2) mod 32, and the writer's
+  // byte choices are registered with it, so that the selects into the write buffers' line
+  // registers start at flops. r2_shift holds the shift of the packet in the decision stage
+  // from its first beat on.
+  logic [511:0] doubled;
+  logic [31:0]  below_shift;
+  logic         with_pre_line;
+
+  assign doubled = {r2_data, r2_data} << {r2_shift, 3'b000};
+  assign with_pre_line = r2_sop && r2_offset >= 5'd30;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      below_shift[b] = 5'(b) < r2_shift;
+    end
+  end
+
   always_ff @(posedge r3_clock) begin
-    write_data <= r2_data;
+    write_rotated <= doubled[511:256];
+    for (int b = 0; b < 32; b++) begin
+      first_from_carry[b] <= with_pre_line ? b >= 30 : below_shift[b];
+      first_from_beat[b] <= !with_pre_line && !below_shift[b];
+      second_from_carry[b] <= r2_sop && below_shift[b];
+    end
   end
 
   logic write_next;
@@ -422,6 +457,25 @@ module slice_admission #(
   assign next_bank = r2_new_page ? 2'd0 : r2_old_offset[6:5];
   assign next_two = (r2_sop && r2_offset >= 5'd30) || (r2_eop && (start ? r2_extra : write_extra));
 
+  // The writer's carry takes the length word of a starting packet, placed at the tail offset,
+  // so that its first line reads the word from the carry as later lines read the spill. With a
+  // tail offset of 30 or 31 the word (or its high byte) ends the old line at bytes 30 and 31.
+  assign next_start = start;
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      if (5'(b) == r2_offset) begin
+        next_carry_start[8*b +: 8] = {2'b00, r2_length[13:8]};
+      end else if (5'(b) == r2_offset + 5'd1) begin
+        next_carry_start[8*b +: 8] = r2_length[7:0];
+      end else if (b == 30 && r2_offset == 5'd31) begin
+        next_carry_start[8*b +: 8] = {2'b00, r2_length[13:8]};
+      end else begin
+        next_carry_start[8*b +: 8] = 8'd0;
+      end
+    end
+  end
+
   // check enable
   // Simulation starts this flop at 0, so no check judges the random state that
   // comes before the first reset. Synthesis drops it together with the checks.
@@ -437,11 +491,23 @@ module slice_admission #(
     end
   end
 
+  // unrotated beat
+  // Only the check below reads it, so synthesis drops it too.
+  logic [255:0] check_data;
+  logic [511:0] check_doubled;
+
+  always_ff @(posedge r3_clock) begin
+    check_data <= r2_data;
+  end
+
+  assign check_doubled = {check_data, check_data} << {write_offset + 5'd2, 3'b000};
+
   // invariants
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n) begin
       assert (!(start && reserve_valid)) else $error("packet decided before the last reservation reached the free pages");
       assert (!(start && r1_valid && r1_sop)) else $error("first beat right behind an admitted first beat");
+      assert (!(write_valid && !write_abort && write_rotated != check_doubled[511:256])) else $error("rotated beat differs from the beat rotated by the tail offset");
     end
   end
 

@@ -1,8 +1,8 @@
 // Writer: packs each admitted packet into its queue's stream and hands lines to the bank buffers.
-// Beats are rotated by (tail offset + 2) mod 32 so that the length word goes in front of the
-// first byte, and the spill is carried to the next beat. With a tail offset of 30 or 31 the first
-// beat also sends the line that holds the length word, and the last beat can send the carried
-// spill, so at most two consecutive lines of one queue leave in a cycle.
+// Admission rotates each beat by (tail offset + 2) mod 32 so that the length word goes in front
+// of the first byte, and the spill is carried to the next beat. With a tail offset of 30 or 31
+// the first beat also sends the line that holds the length word, and the last beat can send the
+// carried spill, so at most two consecutive lines of one queue leave in a cycle.
 module slice_writer #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -16,7 +16,7 @@ module slice_writer #(
   input  logic           write_first,
   input  logic           write_last,
   input  logic           write_abort,
-  input  logic [255:0]   write_data,
+  input  logic [255:0]   write_rotated,
   input  logic [QW-1:0]  write_queue,
   input  logic [13:0]    write_length,
   input  logic [4:0]     write_offset,
@@ -27,11 +27,18 @@ module slice_writer #(
   input  logic [6:0]     write_need,
   input  logic [7:0]     write_tail_page,
 
+  // byte sources of the lines
+  input  logic [31:0]    first_from_carry,
+  input  logic [31:0]    first_from_beat,
+  input  logic [31:0]    second_from_carry,
+
   // lines of the next beat
   input  logic           next_beat,
   input  logic           next_first,
   input  logic [1:0]     next_bank,
   input  logic           next_two,
+  input  logic           next_start,
+  input  logic [255:0]   next_carry_start,
 
   // page allocation
   output logic           allocate,
@@ -78,74 +85,40 @@ module slice_writer #(
   logic [7:0]    chain_last;
   logic          had_page;
 
-  // rotation
-  logic [4:0]    shift;
-  logic [511:0]  doubled;
-  logic [255:0]  rotated;
-  logic [255:0]  carry;
-  logic [255:0]  carry_start;
-  logic [255:0]  carry_source;
-  logic [255:0]  main_line;
-  logic [255:0]  pre_line;
-  logic [7:0]    length_high;
-  logic [7:0]    length_low;
+  // carry
+  // The carry holds the spill of the last beat, or the length word of a packet that starts in
+  // the next cycle. The last beat of a packet leaves no spill that a later line reads.
+  logic         data_beat;
+  logic [255:0] carry;
+  logic         carry_clock;
 
-  assign shift = write_offset + 5'd2;
-  assign doubled = {write_data, write_data} << {shift, 3'b000};
-  assign rotated = doubled[511:256];
-  assign length_high = {2'b00, write_length[13:8]};
-  assign length_low = write_length[7:0];
-
-  always_comb begin
-    carry_start = '0;
-    // A shift rather than a variable part-select: the part-select became a
-    // negative-index select in the sign-off tool's netlist of the RTL, which
-    // its simulator reads wrongly.
-    if (write_offset <= 5'd29) begin
-      carry_start = 256'({length_low, length_high}) << {write_offset, 3'b000};
-    end else if (write_offset == 5'd31) begin
-      carry_start[7:0] = length_low;
-    end
-  end
-
-  assign carry_source = write_first ? carry_start : carry;
-
-  always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      main_line[8*b +: 8] = (5'(b) < shift) ? carry_source[8*b +: 8] : rotated[8*b +: 8];
-    end
-  end
-
-  always_comb begin
-    pre_line = '0;
-    pre_line[8*30 +: 8] = length_high;
-    pre_line[8*31 +: 8] = (write_offset == 5'd30) ? length_low : length_high;
-  end
-
-  logic carry_clock;
+  assign data_beat = write_valid && !write_abort;
 
   clock_gate u_carry_gate (
     .clk      (clk),
-    .enable   (write_valid && !write_abort),
+    .enable   (data_beat || next_start),
     .test_mode(test_mode),
     .gated_clk(carry_clock)
   );
 
   always_ff @(posedge carry_clock) begin
-    carry <= rotated;
+    carry <= next_start ? next_carry_start : write_rotated;
   end
 
   // lines of this beat
-  logic         data_beat;
   logic         two;
   logic [255:0] first_data;
   logic [255:0] second_data;
   logic         first_merge;
 
-  assign data_beat = write_valid && !write_abort;
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      first_data[8*b +: 8] = (carry[8*b +: 8] & {8{first_from_carry[b]}}) | (write_rotated[8*b +: 8] & {8{first_from_beat[b]}});
+      second_data[8*b +: 8] = second_from_carry[b] ? carry[8*b +: 8] : write_rotated[8*b +: 8];
+    end
+  end
+
   assign two = (write_first && write_offset >= 5'd30) || (write_last && write_extra);
-  assign first_data = (write_first && write_offset >= 5'd30) ? pre_line : main_line;
-  assign second_data = write_first ? main_line : rotated;
   assign first_merge = write_first && write_offset != '0;
 
   // positions and pages
@@ -305,9 +278,46 @@ module slice_writer #(
     end
   end
 
+  // byte choices made from the tail offset
+  logic [4:0]   check_shift;
+  logic [31:0]  check_below;
+  logic         check_pre_line;
+  logic [7:0]   length_high;
+  logic [7:0]   length_low;
+  logic [255:0] check_start;
+
+  assign check_shift = write_offset + 5'd2;
+  assign check_pre_line = write_first && write_offset >= 5'd30;
+  assign length_high = {2'b00, write_length[13:8]};
+  assign length_low = write_length[7:0];
+
+  always_comb begin
+    for (int b = 0; b < 32; b++) begin
+      check_below[b] = 5'(b) < check_shift;
+    end
+  end
+
+  always_comb begin
+    check_start = '0;
+    if (write_offset <= 5'd29) begin
+      check_start = 256'({length_low, length_high}) << {write_offset, 3'b000};
+    end else begin
+      check_start[8*30 +: 8] = length_high;
+      check_start[8*31 +: 8] = (write_offset == 5'd30) ? length_low : length_high;
+      if (write_offset == 5'd31) begin
+        check_start[7:0] = length_low;
+      end
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n) begin
+      assert (!(data_beat && first_from_carry != (check_pre_line ? 32'hc000_0000 : check_below))) else $error("first line carry bytes differ from the shift");
+      assert (!(data_beat && first_from_beat != (check_pre_line ? 32'd0 : ~check_below))) else $error("first line beat bytes differ from the shift");
+      assert (!(data_beat && second_from_carry != (write_first ? check_below : 32'd0))) else $error("second line carry bytes differ from the shift");
+      assert (!(data_beat && write_first && carry != check_start)) else $error("carry differs from the length word on a first beat");
+      assert (!(next_start && data_beat && !write_last)) else $error("length word loaded over a spill that a later line reads");
       assert (!(write_valid && write_first && write_abort)) else $error("abort on a first beat reached the writer");
       assert (!(abort_beat && write_need < page_count)) else $error("more pages taken than reserved");
       assert (!(data_beat && write_last && page_count + 7'(allocate) != write_need)) else $error("pages taken differ from the reservation");
