@@ -853,3 +853,48 @@ from our own work.
      - ``bench`` (figures unchanged), ``eco-a1-bench``,
        ``eco-a1-bench-a0`` (fails as it should), ``xcheck``,
        ``slice-eco-a1-10``; the next slice placement
+   * - 60
+     - Rotation into the write buffers' line registers. On the routed slice
+       of ``slice-final-1`` (RTL 60fffda, extracted, SS, func) the line
+       registers miss setup from several writer inputs besides
+       ``u_admission.write_new_page`` (-79.6 ps): from ``write_first``
+       -76.8 ps, ``u_writer.run_line`` -71.3 ps and ``write_offset``
+       -59.6 ps, worst at ``g_buffer[3].u_write_buffer.g_entry[4].line[251]``.
+       Row 58 takes ``write_new_page``, ``write_line`` and ``run_line`` off
+       the push select. Synthesized at SS without wires, the worst path into
+       a line register is then the rotation from ``write_offset`` (671.0 ps
+       at 2842920, 690.7 ps with row 59's selector change), whose first
+       shifter select has about 540 loads (285.6 ps of buffers), followed
+       by five shifter stages, ``main_line``, the push select and the
+       entry's D mux. ``write_first`` reaches the line registers at 469.0 ps
+       (476.4 ps with row 59's change) through the ``carry_source``,
+       ``first_data`` and ``second_data`` selects of 256 bits each.
+     - high
+     - RTL "Admission rotates each beat and registers the writer's byte
+       sources": the decision stage rotates the beat by its packet's shift
+       (``r2_shift``, 5 flops) into ``write_rotated``, which replaces
+       ``write_data``, and registers with it the bytes of each line that
+       come from the carry or the beat (``first_from_carry``,
+       ``first_from_beat``, ``second_from_carry``). The writer's carry
+       takes the length word of a starting packet at its tail offset, since
+       the beat before a start leaves no spill that a later line reads.
+       Synthesized slice at SS without wires: ``write_offset``,
+       ``write_first`` and ``write_length`` no longer reach a line register,
+       the new registers and the carry reach them at 215.4 to 267.9 ps, and
+       the worst path into a line register starts at ``first_select``
+       (466.1 ps). In admission the rotation reaches ``write_rotated`` at
+       431.9 ps from ``r2_shift``, and the layout reaches ``r2_shift`` at
+       482.8 ps. The slice has 108 more flops (the carry's byte 31 is now
+       read) and 131,331 cells against 130,380.
+     - ``bench`` (figures unchanged), ``eco-a1-bench``, ``xcheck``, the
+       assertions "rotated beat differs from the beat rotated by the tail
+       offset", "first line carry bytes differ from the shift", "first line
+       beat bytes differ from the shift", "second line carry bytes differ
+       from the shift", "carry differs from the length word on a first
+       beat" and "length word loaded over a spill that a later line reads",
+       a side-by-side run against the previous slice (every port, every
+       cycle, twelve seeds of 200,000 cycles), fifteen hand mutants of the
+       new logic (thirteen caught by the assertions, fourteen by the
+       side-by-side run, which misses only a wrong byte 30 at tail offset
+       31, a byte that the merge keeps from the old line); the next slice
+       placement and route

@@ -219,9 +219,9 @@ before the write can reach it, so the layout stage forwards the tail
 written in the same cycle and the one written in the cycle before. A
 packet that is not accepted is ignored up to its ``feed_eop`` and counted.
 
-The writer shifts each beat by (tail offset + 2) mod 32 bytes, inserts the
-length word in front of the first beat, and keeps the bytes that spill over
-in a carry register. Each beat completes one line, except that two beats
+Each beat is rotated by (tail offset + 2) mod 32 bytes, the length word is
+inserted in front of the first beat, and the bytes that spill over are kept
+in the writer's carry register. Each beat completes one line, except that two beats
 of a packet can complete two lines:
 
 * the first beat, when the tail offset is 30 or 31, because the length word
@@ -253,6 +253,36 @@ bank's data select sat five gates behind ``write_new_page`` and drove about
 220 loads, which placement reached through a chain of five buffers, and the
 routed slice missed setup into the write buffers' line registers (design
 review row 58).
+
+The rotation is done one stage earlier, in admission's decision stage, so
+that the bytes of the pushed lines also start at flops. The decision stage
+keeps the shift of the packet that it holds (``r2_shift``, loaded with the
+layout of its first beat) and registers the rotated beat
+(``write_rotated``) together with three masks of one bit per byte.
+``first_from_carry`` and ``first_from_beat`` mark the bytes of the beat's
+first line that come from the carry and from the rotated beat, and a byte
+with neither bit set is zero. ``second_from_carry`` marks the bytes of the
+second line that come from the carry, and the rest come from the beat. The
+length word reaches the lines through the carry. In the cycle before a
+packet's first beat reaches the writer, the carry takes the word placed at
+the tail offset (``next_carry_start``) instead of the spill. The spill is
+not needed then, because the writer holds the last beat of the packet
+before, an abort or no beat. The first line of a first beat then reads the
+word below the shift just as a later line reads the spill. With a tail
+offset of 30 or 31 the carry also holds the end of the old line in bytes 30
+and 31 (the word, or its high byte), and the first line, which is the merge
+into the old line, takes only these two bytes. Each byte of a pushed line is
+therefore an AND-OR of flops in front of its bank's push select.
+
+For example, a packet whose tail is at byte 70 of its page has a tail offset
+of 6 and a shift of 8. Its first line takes bytes 0 to 7 from the carry
+(zeros below byte 6, then the length word) and bytes 8 to 31 from the beat.
+The beat's last 8 bytes sit in bytes 0 to 7 of the rotated beat and go into
+the carry for the next line. When the writer rotated the beat, the shifter's
+first select drove about 540 loads from ``write_offset``, and the rotation
+was the worst path into a line register (design review row 60). Assertions
+hold the rotated beat, the masks and the carry of a first beat equal to the
+terms that ``write_offset``, ``write_first`` and ``write_length`` give.
 
 When the tail offset is not a multiple of 32, the packet's first line is
 shared with the end of the previous packet of the queue. Its write is a
@@ -863,7 +893,7 @@ rarely.
    * - slice
      - feed input, two admission stages, writer input and writer carry
        registers (5)
-     - beat valid
+     - beat valid, and for the carry also a packet's start
    * - slice
      - rotator line, shift and output registers
      - beat valid
@@ -1559,7 +1589,7 @@ The RTL of both levels is frozen at commit 6077d29. The slice's RTL has not
 changed since 871c08d, and 6077d29 only keeps one slice reset register per
 door in the top. From here on an RTL change needs a reason from a run
 report, a review finding or a failing test, and the review table names it.
-Since the freeze nine RTL changes have been made. The first, for a failing
+Since the freeze ten RTL changes have been made. The first, for a failing
 test, is 13226b6, which refills the free-page cache from the list while the
 never-used counter still runs (review row 23, ``refill`` run). The second,
 in the top only, lets each door take bits 17:0 of its slice's answer,
@@ -1597,7 +1627,16 @@ review row 59), moves the selector's ``take`` to the D pins of
 select blocks that synthesis keeps whole (``slice_select_hold``), so that
 A1's widened ``whole`` no longer runs through the search into ``last``.
 Every port behaves as before, cycle for cycle, and no flop is added. The
-outlines at the freeze are these. The core is one row (0.27 um)
+tenth, the commit "Admission rotates each beat and registers the writer's
+byte sources", for a run report (``slice-final-1``, review row 60), moves
+the rotation of each beat into admission's decision stage, registers there
+the bytes that each line takes from the carry and from the beat, and loads
+the length word of a starting packet into the writer's carry, so that
+neither ``write_offset`` nor ``write_first`` reaches a write buffer's line
+register. Every port behaves as before, cycle for cycle. It adds 108 flops,
+and the synthesized slice has 19,155 flops and 131,331 cells (27,573 um2)
+against 19,047 flops and 130,380 cells (27,488 um2) before. The outlines at
+the freeze are these. The core is one row (0.27 um)
 inside the die at the bottom and top edges, so that the outer rails keep
 their vias.
 
