@@ -870,8 +870,7 @@ from our own work.
        (476.4 ps with row 59's change) through the ``carry_source``,
        ``first_data`` and ``second_data`` selects of 256 bits each.
      - high
-     - RTL "Admission rotates each beat and registers the writer's byte
-       sources": the decision stage rotates the beat by its packet's shift
+     - RTL 4b85709: the decision stage rotates the beat by its packet's shift
        (``r2_shift``, 5 flops) into ``write_rotated``, which replaces
        ``write_data``, and registers with it the bytes of each line that
        come from the carry or the beat (``first_from_carry``,

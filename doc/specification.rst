@@ -1627,8 +1627,7 @@ review row 59), moves the selector's ``take`` to the D pins of
 select blocks that synthesis keeps whole (``slice_select_hold``), so that
 A1's widened ``whole`` no longer runs through the search into ``last``.
 Every port behaves as before, cycle for cycle, and no flop is added. The
-tenth, the commit "Admission rotates each beat and registers the writer's
-byte sources", for a run report (``slice-final-1``, review row 60), moves
+tenth, 4b85709, for a run report (``slice-final-1``, review row 60), moves
 the rotation of each beat into admission's decision stage, registers there
 the bytes that each line takes from the carry and from the beat, and loads
 the length word of a starting packet into the writer's carry, so that
