@@ -42,6 +42,7 @@ estimate_parasitics -placement
 # of the period), so both ends are pulled to their ports. A synchronizer's
 # first stage never ends a chain.
 scan_pin_chain_ends 4 {^u_reset_synchronizer[./]first_stage}
+scan_buffer_outputs 4
 estimate_parasitics -placement
 
 # Long wires

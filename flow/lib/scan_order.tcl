@@ -254,3 +254,60 @@ proc scan_pin_chain_ends {chains {never_last {}}} {
   }
   utl::info FLW 938 "Scan chain ends from their ports: [join $moved {, }]."
 }
+
+# Output buffers on scan_out
+# The stitch and the restitch end every chain on its port after the flow
+# buffered the ports, so the last flop would drive its scan_out pin and wire
+# itself. Each scan_out port that no buffer drives gets one of the master
+# that drives most other output ports, put inside the core at the port. The
+# legalization at the end of the tree stage gives it a legal site. A later
+# restitch or scan_pin_chain_ends keeps it, since they end a chain on the
+# pin that leads to the port.
+proc scan_buffer_outputs {chains} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match BUF* [$master getName]]} { dict incr masters [$master getName] }
+  }
+  if {![dict size $masters]} {
+    error "no buffered output port to take the scan_out buffer from"
+  }
+  set master_name [lindex [lsort -integer -decreasing -stride 2 -index 1 $masters] 0]
+  set master [[ord::get_db] findMaster $master_name]
+
+  set core [$block getCoreArea]
+  set added 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} { error "no port scan_out\[$chain\]" }
+    set net [$port getNet]
+    if {$net eq "NULL"} { error "scan_out\[$chain\] is not connected" }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { error "nothing drives scan_out\[$chain\]" }
+    if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_out_buffer_$chain"]
+    $port disconnect
+    $port connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  utl::info FLW 911 "Scan: $added scan_out ports buffered with $master_name."
+  return $added
+}

@@ -366,6 +366,7 @@ report_clock_tree $::env(REPORTS_DIR)/4_clock_tree.txt
 # flops leaf by leaf, latest arrival first, so that almost every hop goes to
 # a flop clocked no later than its own.
 scan_restitch_by_leaf 4 $::env(SCAN_ARRIVAL_BIN)
+scan_buffer_outputs 4
 estimate_parasitics -placement
 
 set hops [scan_hop_hold]
