@@ -293,7 +293,7 @@ proc scan_buffer_outputs {chains} {
     if {[string match BUF* [[[$driver getInst] getMaster] getName]] && [llength [$net getITerms]] == 1} continue
 
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
-    set output [odb::dbNet_create $block "scan_out_buffer_$chain"]
+    set output [odb::dbNet_create $block "scan_out_net_$chain"]
     $port disconnect
     $port connect $output
     [$buffer findITerm A] connect $net
