@@ -17,14 +17,17 @@ setattr -unset init
 setattr -mod -unset keep_hierarchy *
 
 # every named wire kept
+# The coarse steps are the flow's own, so that arrays and state registers
+# keep the flow's flop names.
+source flow/lib/read_port_names.tcl
 yosys proc
 flatten
 setattr -set keep 1 w:*
-synth -top link_slice -flatten -noabc
+synth_coarse -top link_slice -flatten -noabc
+synth_fine -top link_slice -noabc
 opt_clean
 
 # read-port registers named as in the flow
-source flow/lib/read_port_names.tcl
 set count [name_read_port_registers]
 log "reference: read-port registers named: $count"
 
