@@ -779,9 +779,14 @@ from our own work.
        buffered, so each ``scan_out`` port is driven by its chain's last
        flop, and sign-off's port buffer item fails on all four.
      - medium
-     - Open: the restitch must put an output buffer between the last flop
-       and the port.
-     - ``slice-signoff-2``
+     - After the restitch every ``scan_out`` port that no buffer drives
+       alone gets one of the master that drives the other outputs
+       (``BUFx2_ASAP7_75t_L``), at the port and legalized, at both
+       levels. On the slice's tree database all 290 switching outputs are
+       on a buffer alone, each ``scan_out`` buffer within 1.1 um of its
+       port, and the chains shift. Not yet run: the top's tree stage and
+       the port buffer item on a routed slice.
+     - ``slice-signoff-2``, ``slice-cts-12`` (``make scan-sim``)
    * - 56
      - Register names between the RTL and the netlist. Sign-off's RTL
        match pairs registers by name; 384 registers of the RTL and 316 of
@@ -790,8 +795,16 @@ from our own work.
        values make 12,307 of 18,766 next states differ. The equivalence of
        the final netlist with the synthesized one passes.
      - high
-     - Open: synthesis must keep or give RTL names to those registers.
-     - ``slice-signoff-2``
+     - Synthesis no longer packs array elements into wide words
+       (``offset``, ``page``) or merges registers that the RTL loads
+       alike (``page_queue``, ``write_need``), and the ECO's reference
+       takes the same steps. On the synthesized slice the RTL match then
+       leaves 130 and 149 registers unpaired (348 and 287 before) and
+       493 of 18,953 next states differ (12,443 before). Open: the 21
+       read-port copies, the seven index registers that they copy and
+       the registers that read an array through them, since the copies
+       stay for the reads' load (``slice-place-9``).
+     - ``slice-signoff-2``, ``slice-names-2``
    * - 57
      - Memory of the route ECO. In one session the timer, the extracted
        parasitics of 138,000 nets and the detailed router reached 49 GB on

@@ -510,7 +510,8 @@ The block has full scan with 36 chains. Every flop is an ``SDFH`` scan
 flop, and the chains are stitched by the layout flow after global
 placement. A chain links each flop's ``QN`` to the next flop's ``SI``, so
 the data inverts at every flop. The chain order is in the netlist's ``SI``
-connections.
+connections. Each chain's last flop reaches its ``scan_out`` port through a
+buffer, as every other output does.
 
 .. list-table:: Scan chains
    :header-rows: 1

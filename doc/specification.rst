@@ -797,6 +797,16 @@ its ports, and runs through them leaf by leaf, latest clock first, in bins
 of 6 ps of arrival at FF, so that a shift hop almost never reaches a flop
 that is clocked later than its own. A shift hop is a bare QN to SI wire,
 and before this step most of the slice's hold buffers sat on such hops.
+The flow buffers the ports at global placement, while the RTL still ties
+``scan_out`` low, and both stitches end a chain on the pin that leads to
+its port, so each ``scan_out`` was driven by its last flop's ``QN`` and
+sign-off's port buffer item failed on all four (``slice-signoff-2``). After
+the restitch, every ``scan_out`` port that no buffer drives alone gets one
+(``scan_buffer_outputs`` in ``flow/lib/scan_order.tcl``). It takes the
+master that drives most of the other output ports (``BUFx2_ASAP7_75t_L``),
+is put inside the core at the port, and gets its legal site from the
+stage's last legalization. The top does the same once its chain ends are
+pulled to the ports.
 
 The top's registers are clocked later than the slices' clock pins by the
 slice's own insertion delay, so that a door register and the slice
@@ -1217,6 +1227,36 @@ registers get their names, so A0 and A1 name every flop alike. The copies
 stay, because they carry the array reads' load: without them (``-nordff``)
 write buffer 3's ``head`` drove the whole data select, and the placed slice
 lost 45 ps at bank 3's write data (``slice-place-9``).
+
+Sign-off's RTL match pairs each flop of the final netlist with a register
+of its own reading of the RTL, in which every array becomes flops element
+by element, state registers keep their RTL encoding and no register is
+merged with another. A flop that finds no partner there is a free value in
+the comparison, and so is everything that it feeds, which is how 384
+unpaired registers of the RTL made 12,307 next states differ on the routed
+slice (``slice-signoff-2``). The stock synthesis gave two kinds of such
+flops. memory_share packed neighbouring array elements into wide words, so
+a write buffer's ``offset`` flops were named by word (``offset[1][7]`` for
+bit 2 of element 5) and the read scheduler's ``page`` had one word of 24
+bits. opt_merge folded registers that the RTL loads alike into one flop
+with one of their names (``page_queue``, ``write_need``, ``write_line``,
+most of ``page``). The slice's synthesis therefore runs synth's coarse
+steps itself (``synth_coarse`` in ``flow/lib/read_port_names.tcl``) with
+``memory -nowiden`` and without fsm, which finds no state machine in the
+slice but would give a recoded one values that the RTL does not hold. It
+keeps every flop from ``proc`` until the flops are mapped, the mapped
+arrays' flops included. Constant bits still go, and unused flops go after
+mapping. The read-port copies are the one exception: they stay free to merge,
+so that one copy serves all arrays read at the same index, as before. The
+RTL has no such register, and a copy shares its ``D`` net with the index
+register that it copies, so the RTL match pairs neither of them, nor the
+registers that read an array through the copy (130 registers of the RTL and
+149 flops on the synthesized slice, ``slice-names-2``). The ECO's reference
+netlist (``eco/reference.tcl``) takes the same steps, so A0, A1 and the
+reference have one set of flop names. An A0 database synthesized before
+this change does not match the new reference (its copies are numbered by
+other read ports, for example ``asked_rdreg3`` against ``asked_rdreg9``),
+so the A1 ECO needs A0 built again.
 
 ``make slice-a1-base`` copies a routed A0 database (``ECO_A1_FROM``) into
 the ``base`` folder and connects the spare cells' supply pins on the copy
