@@ -119,7 +119,10 @@ cut-chain case still fails as it must:
 Not checked
 -----------
 
-The stage was not run again after the rename. No global route, detailed
+A second run at 0411107, with the rename, was stopped by a SIGTERM after
+27 minutes in setup repair (at -95.4 ps, as the first run was at that
+point), while another job held 45 GB of the machine, so the stage has not
+completed with the rename. No global route, detailed
 route or sign-off ran on this database, so the port buffer item itself
 has not been seen to pass, and neither has the func-mode timing of the
 ``scan_out`` paths on routed wires. The top's tree stage was not run with
