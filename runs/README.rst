@@ -1117,6 +1117,30 @@ estimates. The records beside this file give the cause and the fix.
      - 355 spares; seeds 1 to 3 pass; synthesized with the new selector, into ``last`` -41.9 to +77.6 without wires
      - about 5 min a form, 2 threads, 2 GB
 
+   * - ``slice-cts-12``
+     - bba506a (flow), placement of ``slice-place-14`` (RTL 60fffda)
+     - ``link_slice``
+     - tree stage with ``scan_out`` buffers after the restitch, and the first with the loop set of e72c2c8
+     - -6.6 (12 endpoints, write buffer gate enables and ``port_select``)
+     - 
+     - +3.5 (FF), 1,655 hold buffers
+     - 
+     - 
+     - 4 of 4 ``scan_out`` ports on a buffer; 135 loop registers at +73.9 ps (108 at +116.3 in ``slice-cts-11``); skew 62.0 / 34.1 ps
+     - 52 min, 2 threads, 3.4 GB
+
+   * - ``slice-names-2``
+     - 76629f0 (synthesis), RTL 60fffda
+     - ``link_slice``
+     - synthesis with the RTL's registers kept, and sign-off's ``rtl`` check on the synthesized netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 493 of 18,953 next states differ (12,443 of 18,789 before); 130 / 149 registers unpaired (348 / 287); +32 flops, -84 cells
+     - 6 to 10 min a check run, 3.0 GB
+
 Records
 -------
 
@@ -1206,3 +1230,5 @@ Records
    slice_eco_2
    slice_signoff_3
    slice_eco_a1_10
+   slice_cts_12
+   slice_names_2
