@@ -21,42 +21,38 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Nothing is signed off yet. The slice of main's RTL (60fffda) is now
-routed from a clean build folder in 3.2 hours (`slice-build-1`): placement
-at 54.0% with setup met (`slice-place-14`), the tree with setup +8.3 ps,
-hold +3.5 ps and the loop at +116.3 ps (`slice-cts-11`), a global route
-that keeps the registers' spread at 55.9 ps through its repair passes with
-setup -15.6 ps and hold +3.8 ps (`slice-grt-16`), and a detailed route
-with no violation after seven passes (`slice-route-4`). Its final stage
-ran on the router's database without the post-route ECO (`slice-final-1`),
-since the ECO's single session went past the machine's memory
-(`slice-eco-1`). It now routes in a session of its own, which fits the
-machine (44.2 GB), but its router stopped twice in its third pass on a pin
-that had lost its access point (DRT-1231, `slice-eco-2`), so the ECO has
-no routed result yet. On extracted parasitics the routed tree spreads 58.0 ps at SS, and
-the slice misses setup by 79.6 ps on 1,801 endpoints (write buffer 1's
-line registers behind a select net that placement buffered, review row
-48), hold by 5.3 ps on 17 scan hops, and slew on 241 pins.
-`signoff run --only` timing, layout and logic on it (`slice-signoff-2`)
-passes placement, macros, grid, routing (no violation, open or short),
-power, IR drop (0.937%), size, structure, equivalence, crossings,
-parasitics, corners, clocks (port skew and clock slew, which failed on the
-older slice), exceptions, constraints and SDC, and fails slack, slew,
-port buffers on the four `scan_out` ports, and the RTL match (registers
-that synthesis names apart from the RTL have no partner). DRC and LVS of the rebuilt slice
-have not run. On the same tree database the A1 script, with three changes
-for the loop, gives `cand_cap` and the held registers 50 ps but leaves
-+37.0 ps into `cand_queued`, +47.8 ps into credit and -30.2 ps into
-`u_selector.last` outside the loop (`slice-eco-a1-9`). The top was placed
-and given its tree against the slice's views beside the slice's stages
-(`top-build-1`: setup -1.6 ps on two endpoints, hold +4.3 ps), and its
-global route, after a stop on kept port cells (RSZ-3009, fixed) and one
-killed out of memory beside the slice's ECO, meets hold (+4.2 ps) and
-misses setup by 29.1 ps on 42 east pass-through outputs (`top-grt-11`). The figures
-below come from the runs named in the table, at the commits given there;
-the runs table in `runs/` has the rest. Figures that rest on the SRAMs'
-typical-only timing views (with a 10% derate) or on placement or
-global-route parasitics are estimates.
+Nothing is signed off yet. The slice of RTL 60fffda is routed
+(`slice-route-4`), and on its final database without the route ECO
+(`slice-final-1`) sign-off's LVS (no short, no open), DRC (100 windows,
+no judged marker) and gate-level bench (24 of 24) now pass
+(`slice-signoff-3`), beside the placement, grid, routing, power, IR drop,
+equivalence, clocks and SDC checks that passed before (`slice-signoff-2`).
+The route ECO now routes the whole block again after its repair, since
+incremental routing stopped on DRT-1231: on the slice it repairs hold
+(+3.3 ps), slew (15 pins left of 241) and the loop (97.8 ps), with 0
+router violations, but setup stays at -83.3 ps on 1,262 endpoints
+(`slice-eco-3`). Those paths run from the writer's inputs
+(`write_new_page`, `write_first`, `write_offset`) through 256-bit selects
+and the writer's long push wires into the write buffers' line registers,
+and no repair of this RTL closes them. Three RTL changes on main take
+them off those paths and a fourth moves A1's widened `whole` off the
+selector's search (review rows 58, 60 and 59, commits 2842920, 4b85709 and
+bf62923); synthesis now keeps the RTL's registers for sign-off's RTL match
+(row 56, 493 instead of 12,443 next states differ on the synthesized
+slice), and the tree stage buffers the `scan_out` ports (row 55). Every
+port behaves as before, cycle for cycle (bench, side-by-side runs over ten
+and twelve seeds), but none of these is placed yet, so the slice must be
+built again from synthesis. The wider loop set of e72c2c8 gives an honest
++73.9 ps at the tree (`slice-cts-12`), against +116.3 ps for a set that
+left the routed loop at -7.6 ps. The top's global route repeats exactly
+(`top-grt-12`: setup -29.1 ps on 42 east pass-through outputs, hold +4.2
+ps), and its detailed route (`top-route-3`) was still running at this
+landing. On the tree database the A1 script now meets the overflow flag
+(+175.1 ps), and the path into `u_selector.last` waits for the rebuilt A0
+(`slice-eco-a1-10`). The figures below come from the runs named in the
+table, at the commits given there; the runs table in `runs/` has the rest.
+Figures that rest on the SRAMs' typical-only timing views (with a 10%
+derate) or on placement or global-route parasitics are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -70,7 +66,7 @@ global-route parasitics are estimates.
 | slice setup at SS, placed | WNS within about -47 ps | +0.9 ps, no failing endpoint (-21.0 ps at RTL 7102a86 on write buffer 1's select registers, review row 48) | `slice-place-13`, RTL 60fffda, flow a5b0a5a; `slice-place-12` |
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | routed and extracted: 58.0 ps at SS, 46.3 at FF; SRAMs 28.5 to 52.2 ps ahead at SS (bank 3 low over) and 18.5 to 41.1 at FF (link RAM under); 2,012 hold buffers. Global route: 55.9 ps after the passes (116.4 on the first route) | `slice-final-1`, `slice-grt-16`, RTL 60fffda |
 | credit loop margin at A0 | 100 ps of setup slack at SS | routed and extracted (`make slice-loop`): +25.6 ps into the credit register (from `u_registers.command_data`), +103.1 ps out of it, +24.8 ps into `cand_cap` and -7.6 ps into `cand_queued` (both from `u_selector.select_queue`), since the tree stage holds only paths among its 108 loop registers (+116.3 ps after the tree, +105.0 at global route) | `slice-final-1`, `slice-cts-11`, `slice-grt-16` |
-| slice timing, routed | setup and hold met at SS and FF in both modes | setup -79.6 ps at SS on 1,801 endpoints (write buffer 1 line registers), hold -5.3 ps at FF on 17 scan hops in both modes, 241 pins over the slew limit at SS; no post-route ECO yet | `slice-signoff-2` on `slice-final-1` |
+| slice timing, routed | setup and hold met at SS and FF in both modes | without the route ECO: setup -79.6 ps at SS on 1,801 endpoints, hold -5.3 ps at FF on 17 scan hops, 241 slew pins. After the route ECO (whole block routed again, RTL 60fffda): setup -83.3 ps on 1,262 endpoints (write buffer line registers from `write_offset`), hold +3.3 ps, 15 slew pins, loop 97.8 ps | `slice-signoff-2` on `slice-final-1`; `slice-eco-3` (flow report) |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed, 57.6% routed with 142,585 cells (own check's band 48 to 56%) | `slice-place-14`, `slice-final-1` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
@@ -79,7 +75,7 @@ global-route parasitics are estimates.
 | top clock tree | balanced against the slices' insertion delay | against the views of `slice-cts-11`: after the tree spread 40.4 ps at SS, setup -1.6 ps on 2 endpoints, hold +4.3 ps with 6,763 hold buffers; after the global route's three passes spread 56.8 / 41.5 ps, hold +4.2 ps with 7,423 hold buffers, setup -29.1 ps on 42 east pass-through outputs, 3 trunk pins at 62 to 66 ps of slew | `top-cts-11`, `top-grt-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
-| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, and sign-off's routing check finds 0 rule violations, opens or shorts; its DRC and LVS not run. Older slice: 1 LVS short (`slice-signoff-1`). Top: not routed | `slice-route-4`, `slice-signoff-2` |
+| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, sign-off's routing check 0 rule violations, opens or shorts; LVS 0 shorts and 0 of 138,171 nets open; DRC no judged marker in 100 of 496 windows. Top: detailed route running at this landing | `slice-route-4`, `slice-signoff-2`, `slice-signoff-3` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | rebuilt slice 0.937% on VDD and 0.442% on VSS (static, 78.4 mW at TT on the workload); top not computed | `slice-signoff-2` on `slice-final-1` |
 
 Closed: the specification, the interface and the review table; both
@@ -92,57 +88,52 @@ specification's placed bound, with spares; the slice's clock tree aims on
 placement parasitics; the repair at global route in passes that each
 read their own route (both levels); the rebuilt slice's detailed route,
 with sign-off's routing, grid, clocks, power and static IR drop checks
-passing on it (`slice-signoff-2`); the four-state reset and scan shift
+passing on it (`slice-signoff-2`) and its LVS, DRC and gate-level bench
+(`slice-signoff-3`); the route ECO with a whole-block route that ends
+without router violations (`slice-eco-3`); the four-state reset and scan shift
 simulations; the layer XOR of A0 and A1 below M1 and its cases; the
 landing tests, within the 20 minutes that CI should take.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- Post-route repair of the slice. The routed slice misses setup by 79.6
-  ps on 1,801 endpoints, hold by 5.3 ps and slew on 241 pins. The route
-  ECO stage repairs them (to -18.3 ps before a worse round, and 65 hold
-  buffers) but has not routed its edits on the slice: its router, alone in
-  its session, stops with DRT-1231 in its third pass on pins of untouched
-  nets, each retry costing about 45 minutes (`slice-eco-2`). The write
-  buffer 1 line registers behind placement's select buffers (review row
-  48) are the largest class.
-- The credit loop on routed parasitics: the tree stage holds only paths
-  among its loop registers, and the paths from the selector and the
-  configuration registers into the loop keep +25.6 and -7.6 ps. Those
-  registers are now in the loop set, not yet run.
-- The RTL match of `signoff` fails on the rebuilt slice (12,307 of 18,766
-  registers): 384 RTL registers and 316 netlist registers have no partner
-  by name. `scan_out` ports have no output buffer. DRC, LVS and the
-  function checks on the netlist of the rebuilt slice have not run.
-- The top's global route misses setup by 29.1 ps on the east
-  pass-through outputs (`top-grt-11`), and the top has no routed database.
-- A1: on the tree database with the script's loop changes, +37.0 ps into
-  `cand_queued` and +47.8 ps into credit against the 50 ps kept, and
-  -30.2 ps into `u_selector.last` from the widened `whole`, which no
-  script change can fix: the selector's readers of `whole` need A0's
-  value or A0 a shorter path into `last` (an RTL change,
-  `slice-eco-a1-9`). No A1 database has a route.
-- Utilization 57.6% routed (54.0% placed) against the specification's 52%.
-  Bench time 55 s against 40 s. The spare flops, and at A1 the flag, join
-  no scan chain.
-- A clean build of both levels to sign-off has not run end to end; the
-  slice's stages take 3.4 hours from an empty build folder to its GDS
-  without the route ECO (see the specification, Build schedule).
+- Setup of the routed slice: -83.3 ps on 1,262 endpoints after the route
+  ECO (`slice-eco-3`), all write buffer line registers behind the writer's
+  selects and long push wires. The RTL changes of review rows 58 and 60
+  remove those selects from the paths; they need the slice built again
+  from synthesis, then placed, routed and timed.
+- The credit loop: the wider loop set holds 135 registers to +73.9 ps at
+  the tree, against 100 ps (`slice-cts-12`), on `u_selector.select_queue`
+  into `cand_queued`.
+- The RTL match: 493 next states still differ on the synthesized slice,
+  from Yosys's 21 read-port copies, their index registers and their
+  readers (`slice-names-2`); the routed slice predates the change.
+- The top: its detailed route had not ended at this landing; then its
+  route ECO (setup -29.1 ps on the east pass-through outputs at global
+  route), its final stage against the routed slice's views, its sign-off
+  run and the flat timing with eight routed slices. The top's cells
+  (63,445 against 36,000) and spares follow from 7,423 hold buffers, 6,774
+  of them at the input ports.
+- A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
+  against 50, and the path into `u_selector.last` waits for the rebuilt A0
+  (`slice-eco-a1-10`); no A1 database has a route.
+- Utilization 57.6% routed against 52%. Bench time 55 s against 40 s. The
+  spare flops, and at A1 the flag, join no scan chain.
+- `make signoff` from a clean clone has not run end to end. The slice's
+  stages take 3.4 hours to its GDS without the route ECO, and the route
+  ECO's whole-block route adds about two hours (see the specification,
+  Build schedule).
 
-Next runs, in order (start in the first half hour, each alone or beside
-small runs only): `make slice-route FLOW_THREADS=8`, which runs the
-slice's tree, global route and detailed route again, since the loop set
-(`LOOP_REGISTERS`) now takes in the selector's and the configuration
-registers that start the loop's worst routed paths (e72c2c8); on a new
-machine the same command rebuilds from synthesis (about 3.2 hours). Beside
-the slice's tree, `make top-cts TOP_THREADS=4` against the new tree views,
-then `make top-global-route TOP_THREADS=4` before the slice's router
-starts. After the route: the route ECO's DRT-1231 first (read where the
-two pins of `slice-eco-2` stand against the new cells, and keep its
-router from rerouting untouched nets), then `make slice-route-eco
-FLOW_THREADS=8` alone, or `make slice-final SLICE_ROUTE_ECO=0` if it
-still stops; then the sign-off checks as `signoff run --only` runs with
-their own `--out` (timing, layout, logic, then decks for DRC and LVS).
+Next runs, in order (start in the first half hour): `make slice-route
+FLOW_THREADS=8`, which builds the slice again from synthesis with the
+RTL of rows 58 to 60 and the new synthesis (about 3.2 hours to the end of
+the detailed route, the router alone); judge it at placement and global
+route against `slice-place-14` and `slice-grt-16`. Beside the slice's
+placement and tree, the top's route ECO and final stage can run only
+against the views of a routed slice, so the top's stages wait for the new
+slice. After the slice's route: `make slice-final` (with the route ECO if
+global route left setup failing), then `signoff run --only` timing,
+layout, logic and decks with their own `--out`, `make slice-loop`, `make
+scan-sim`.
 
 ## Layout of the repository
 
@@ -184,7 +175,7 @@ the target). `build/` holds every output and is not committed.
 | `make targets-check`, `make targets-check-test` | final-stage targets of both levels (utilization, outline, SLVT, spares, channels, pins, chains), and its bad-input cases |
 | `make flat-timing`, `make flat-timing-test` | flat timing of the top with all eight slice copies (SS setup, FF hold, both modes), and its bad-input cases |
 | `make slice-cts`, `make slice-route`, `make slice-final` | clock tree, routing, final database and GDS of `link_slice` (`SLICE_TAKE_PLACE=1` starts from a copied-in placed database) |
-| `make slice-route-eco`, `make top-route-eco` | repair after the detailed route on extracted parasitics (setup at SS, hold at both corners in both modes, slew and capacitance), with its edits legalized around locked cells and globally routed; the detailed route and fill then run in a session that loads only the database, and a last session reports timing on the new extraction. `slice-final` and `top-final` run it first. The single-session version ran out of memory on the slice (`slice-eco-1`), and this one has run only on ORFS's gcd |
+| `make slice-route-eco`, `make top-route-eco` | repair after the detailed route on extracted parasitics (setup at SS, hold at both corners in both modes, slew and capacitance), with its edits legalized around locked cells and globally routed; the detailed route and fill then run in a session that loads only the database, and a last session reports timing on the new extraction. `slice-final` and `top-final` run it first. The single-session version ran out of memory on the slice (`slice-eco-1`). Incremental routing of the edits stopped with DRT-1231 on the slice (`slice-eco-2`), so with `ROUTE_ECO_REROUTE_ALL = 1` (the slice's setting) the router takes the whole block again from the guides (`slice-eco-3`: 0 violations in 106 minutes, 44.2 GB) |
 | `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
@@ -202,7 +193,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), and in 12 and 12.5 minutes at 852d0cf and 687e94c beside flow runs. `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), and at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
