@@ -813,9 +813,12 @@ from our own work.
      - high
      - The stage runs in five sessions, with the router alone on the
        repaired database, as the detailed route stage runs; it then peaks
-       at 44.2 GB. Open: its router stopped twice in its third pass with
-       DRT-1231 on pins of nets that the ECO did not touch.
-     - ``slice-eco-1``, ``slice-eco-2``
+       at 44.2 GB. Its router stopped twice in its third pass with
+       DRT-1231 on pins of nets that the ECO did not touch, so it now
+       removes every signal wire and routes the whole block again from
+       the incremental global route's guides (992cef0): 0 violations after
+       seven passes, 106 minutes, 44.2 GB.
+     - ``slice-eco-1``, ``slice-eco-2``, ``slice-eco-3``
    * - 58
      - Push data select behind the writer's bank choice. The routed slice
        of ``slice-final-1`` (extracted, SS, func) misses setup by 79.6 ps

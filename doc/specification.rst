@@ -1555,10 +1555,10 @@ build folder on a machine with no other work (``slice-build-1``,
      - 45.4
      - ``slice-route-4``
    * - slice route ECO
-     - 102 without a result (repair 9, two router runs 93, each stopped by DRT-1231)
+     - 127 (extraction and repair 13, whole-block route 106, extraction and report 8); incremental routing stopped twice on DRT-1231
      - 8
      - 44.2 (49 in one session, killed)
-     - ``slice-eco-2``, ``slice-eco-1``
+     - ``slice-eco-3``, ``slice-eco-2``, ``slice-eco-1``
    * - slice final stage and GDS
      - 9.5
      - 8

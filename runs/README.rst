@@ -1141,6 +1141,18 @@ estimates. The records beside this file give the cause and the fix.
      - 493 of 18,953 next states differ (12,443 of 18,789 before); 130 / 149 registers unpaired (348 / 287); +32 flops, -84 cells
      - 6 to 10 min a check run, 3.0 GB
 
+   * - ``slice-eco-3``
+     - 992cef0 (flow), router's database of ``slice-route-4``
+     - ``link_slice``
+     - route ECO with the whole block routed again from the guides, final stage and GDS
+     - -83.3 (1,262 endpoints, write buffer line registers from ``write_offset``), -79.6 before
+     - -36.70 (-44.85 before)
+     - +3.3 (FF), 2,077 hold buffers
+     - 0
+     - 0 (router, seven passes)
+     - 137 cells added, 2,311 resized; 15 slew pins (241 before); loop 97.8 ps
+     - repair 13 min, router 106 min at 8 threads and 44.2 GB, final stage 15 min
+
 Records
 -------
 
@@ -1232,3 +1244,4 @@ Records
    slice_eco_a1_10
    slice_cts_12
    slice_names_2
+   slice_eco_3
