@@ -1615,8 +1615,9 @@ the end of its detailed route, where the same stages took about six hours beside
 other runs, since the single-threaded parts (the buffering inside
 timing-driven global placement, the setup and hold repairs) and the
 router's first pass all slow down when the machine is shared. The route
-ECO adds a second route of the whole block, 106 minutes at 8 threads, so
-the flow runs it only when the global route leaves setup failing. With the top's
+ECO adds a second route of the whole block, 106 minutes at 8 threads, so it
+pays only where the routed slice misses setup or hold (``make slice-final
+SLICE_ROUTE_ECO=0`` leaves it out). With the top's
 route after the slice's and the sign-off runs
 (the slice's ``--only timing`` and ``--only layout`` take over half an
 hour each, DRC more), both levels do not yet fit seven hours: the top's
