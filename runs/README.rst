@@ -1153,6 +1153,30 @@ estimates. The records beside this file give the cause and the fix.
      - 137 cells added, 2,311 resized; 15 slew pins (241 before); loop 97.8 ps
      - repair 13 min, router 106 min at 8 threads and 44.2 GB, final stage 15 min
 
+   * - ``slice-signoff-4``
+     - 992cef0, final database of ``slice-eco-3``
+     - ``link_slice``
+     - ``signoff --only`` timing, layout, logic
+     - -83.3 (1,262 endpoints, func SS)
+     - -36.7
+     - +1.9 (every mode and corner)
+     - 
+     - routing rules item killed out of memory beside the top's route, run again alone
+     - 15 slew pins at SS; IR 0.939% VDD, 0.44% VSS; 78.43 mW; equiv 6 of 6; RTL match 12,307 registers differ
+     - timing 49 min, layout 50 min, logic 11 min, 2 jobs each
+
+   * - ``slice-place-15``
+     - ccad03f (RTL of rows 56, 58 to 60)
+     - ``link_slice``
+     - placement with repair
+     - -0.5 (1 endpoint)
+     - -0.0005
+     - -8.2 (FF, before the tree)
+     - 
+     - 
+     - 134,217 cells, 53.9%; line registers below 60 ps 292 (1,592 in ``slice-place-14``), all from ``u_writer.second_select``
+     - about 60 min, 4 threads, 2.5 GB
+
 Records
 -------
 
@@ -1245,3 +1269,5 @@ Records
    slice_cts_12
    slice_names_2
    slice_eco_3
+   slice_signoff_4
+   slice_place_15
