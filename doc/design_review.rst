@@ -851,7 +851,9 @@ from our own work.
        the bank choice", a side-by-side run against the previous slice
        (every port, every cycle, ten seeds of 200,000 cycles), eleven hand
        mutants of the new logic (eight caught by the assertions, all by
-       the side-by-side run); the next slice placement and route
+       the side-by-side run); ``slice-place-15`` (line registers below 60
+       ps of placed slack from 1,592 to 292); the route of the rebuilt
+       slice
    * - 59
      - A1's widened ``whole`` into the selector. On the tree database of
        ``slice-cts-11`` the A1 script's paths reach ``u_selector.last[5]``
@@ -868,7 +870,8 @@ from our own work.
        +98.4 ps. The A1 path itself is not yet timed on a rebuilt A0.
      - ``bench`` (figures unchanged), ``eco-a1-bench``,
        ``eco-a1-bench-a0`` (fails as it should), ``xcheck``,
-       ``slice-eco-a1-10``; the next slice placement
+       ``slice-eco-a1-10``; ``slice-place-15`` (placed, A1 not yet run on
+       it)
    * - 60
      - Rotation into the write buffers' line registers. On the routed slice
        of ``slice-final-1`` (RTL 60fffda, extracted, SS, func) the line
@@ -911,5 +914,6 @@ from our own work.
        cycle, twelve seeds of 200,000 cycles), fifteen hand mutants of the
        new logic (thirteen caught by the assertions, fourteen by the
        side-by-side run, which misses only a wrong byte 30 at tail offset
-       31, a byte that the merge keeps from the old line); the next slice
-       placement and route
+       31, a byte that the merge keeps from the old line);
+       ``slice-place-15`` (no line register path from ``write_offset`` or
+       ``write_first`` below 60 ps); the route of the rebuilt slice
