@@ -61,6 +61,15 @@ chain of four placement buffers on the select:
 Global placement took 47 minutes at 4 threads (35 at 12 in
 ``slice-place-14``), the whole stage about an hour.
 
+A register of each entry's push select inside the write buffer, loaded a
+cycle ahead from the writer's next selects, was tried on a copy of this
+RTL and timed after synthesis at SS without wires. It takes
+``second_select`` off the line registers, but the worst path into them
+moves to ``first_select`` through the push data select (442.2 ps against
+429.7 ps), the new flops' own input path takes 742.0 ps, and the slice
+gains 1,214 cells, so the change was not taken. Its side-by-side runs
+showed that no run fills a write buffer to the push into its head in the
+cycle that writes the head's merge (``tb/pending``).
+
 Not run: the tree, routing and any timing with a built clock on this
-RTL. The next change (the entry's select from a register in the write
-buffer) is for the path above.
+RTL.
