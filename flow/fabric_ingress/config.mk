@@ -57,6 +57,13 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# M5 straps of the core grid, a VDD and VSS pair each: width, spacing,
+# pitch and offset in um. At an offset of 0.3 the first pair's M2 to M5
+# vias stood beside the west pins' M4, and 705 of top-route-3's 711
+# router violations were shorts and spacing between VSS and the edge
+# pins, so the grid starts 2 um in, and pins.tcl moves the north and south
+# pins off the straps.
+export TOP_M5_STRAPS = 0.12 0.072 5.4 2.0
 # Timing repair before placement only sees wire loads, so the floorplan
 # drops synthesis buffers instead and leaves repair to the placed netlist.
 export REMOVE_ABC_BUFFERS = 1

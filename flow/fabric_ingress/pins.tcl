@@ -62,7 +62,24 @@ place_pins_along [slice_scan_ports {6 7}] east [expr {$middle - 60}] [expr {$mid
 place_pins_along [ports_named pass_in_valid pass_in_control* pass_in_data*] east [expr {$middle - 55}] [expr {$middle + 55}]
 place_pins_along [slice_scan_ports {2 3}] east [expr {$middle + 56}] [expr {$middle + 60}]
 
-# Adapter pins stand on the die edge straight out from the slice's own pins.
+# Adapter pins stand on the die edge straight out from the slice's own pins,
+# unless that puts them on or beside one of the top's M5 straps, whose ends
+# stop just inside the die edge. Then they move to the nearer side of the
+# strap pair, clear of its end-of-line spacing.
+lassign $::env(TOP_M5_STRAPS) width spacing pitch offset
+set margin 0.25
+proc clear_of_straps {x} {
+  upvar width width spacing spacing pitch pitch offset offset margin margin x0 x0
+  set first [expr {$x0 + $offset - $width / 2}]
+  set pair [expr {floor(($x - $first + $margin) / $pitch)}]
+  set low [expr {$first + $pair * $pitch - $margin}]
+  set high [expr {$first + $pair * $pitch + 2 * $width + $spacing + $margin}]
+  if {$x <= $low || $x >= $high} {
+    return $x
+  }
+  return [expr {$x - $low < $high - $x ? $low - 0.1 : $high + 0.1}]
+}
+
 foreach name [ports_named adapter_*] {
   set bterm [[ord::get_db_block] findBTerm $name]
   set slice_pin ""
@@ -75,7 +92,7 @@ foreach name [ports_named adapter_*] {
     error "$name reaches no slice"
   }
   set box [$slice_pin getBBox]
-  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x [clear_of_straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
   if {[microns [$box yMin]] > $middle} {
     place_pin -pin_name $name -layer M5 -location [list $x [expr {$y1 - 0.096}]] -pin_size {0.024 0.192}
   } else {
