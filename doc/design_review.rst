@@ -917,3 +917,17 @@ from our own work.
        31, a byte that the merge keeps from the old line);
        ``slice-place-15`` (no line register path from ``write_offset`` or
        ``write_first`` below 60 ps); the route of the rebuilt slice
+   * - 60a
+     - Top edge pins against the top's power grid. The top's detailed
+       route stops at its ten-pass limit with 711 violations, 705 of them
+       between VSS and edge pins: the M5 grid's first strap pair and its
+       vias at 0.3 um from the west edge beside the pipe pins' M4, and
+       adapter pins placed straight out from the slices' pins onto the
+       top's M5 straps at the north and south edges.
+     - high
+     - decd55f: the top's M5 grid starts 2 um in from the west edge and
+       the adapter pins move off the strap pairs by 0.25 um. A scratch
+       distance check finds 2,570 edge pins within 0.2 um of a supply
+       shape on the old floorplan and none on the new one.
+     - ``top-route-3``; the next top route
+

@@ -1161,7 +1161,7 @@ estimates. The records beside this file give the cause and the fix.
      - -36.7
      - +1.9 (every mode and corner)
      - 
-     - routing rules item killed out of memory beside the top's route, run again alone
+     - routing passes (run again alone after its rules item was killed out of memory)
      - 15 slew pins at SS; IR 0.939% VDD, 0.44% VSS; 78.43 mW; equiv 6 of 6; RTL match 12,307 registers differ
      - timing 49 min, layout 50 min, logic 11 min, 2 jobs each
 
@@ -1176,6 +1176,18 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 134,217 cells, 53.9%; line registers below 60 ps 292 (1,592 in ``slice-place-14``), all from ``u_writer.second_select``
      - about 60 min, 4 threads, 2.5 GB
+
+   * - ``top-route-3``
+     - 838914e (flow), global route of ``top-grt-12``
+     - ``fabric_ingress``
+     - detailed route, ten passes, and fill
+     - 
+     - 
+     - 
+     - 0
+     - 711 (705 of them VSS against edge pins on M3 to M5)
+     - 28,293 after the first pass, 6,002, 4,486, 1,164, then 943 to 711
+     - 1 h 57 min, 9 threads, 21.4 GB
 
 Records
 -------
@@ -1271,3 +1283,4 @@ Records
    slice_eco_3
    slice_signoff_4
    slice_place_15
+   top_route_3

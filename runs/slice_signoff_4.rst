@@ -37,7 +37,11 @@ The routing check's rules item ended with the kernel killing one of its
 tile sessions, since the machine ran out of memory with the top's detailed
 route (20 GB) and this run's power simulation (8 GB) side by side, and the
 top's router was kept. Its other five items passed (no open, no short).
-The check ran again alone with one job afterwards (``build/so_routing``,
-see below).
+The check ran again alone with one job afterwards and passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 2866 s
+         note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
 Not run here: DRC, LVS and the gate-level bench on this database.
