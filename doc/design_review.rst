@@ -917,7 +917,7 @@ from our own work.
        31, a byte that the merge keeps from the old line);
        ``slice-place-15`` (no line register path from ``write_offset`` or
        ``write_first`` below 60 ps); the route of the rebuilt slice
-   * - 60a
+   * - 61
      - Top edge pins against the top's power grid. The top's detailed
        route stops at its ten-pass limit with 711 violations, 705 of them
        between VSS and edge pins: the M5 grid's first strap pair and its
