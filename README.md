@@ -46,8 +46,10 @@ built again from synthesis. The wider loop set of e72c2c8 gives an honest
 +73.9 ps at the tree (`slice-cts-12`), against +116.3 ps for a set that
 left the routed loop at -7.6 ps. The top's global route repeats exactly
 (`top-grt-12`: setup -29.1 ps on 42 east pass-through outputs, hold +4.2
-ps), and its detailed route (`top-route-3`) was still running at this
-landing. On the tree database the A1 script now meets the overflow flag
+ps), and its detailed route stops at its ten-pass limit with 711 violations,
+705 of them VSS against edge pins (`top-route-3`); the top's floorplan now
+keeps its edge pins clear of its power grid (decd55f, review row 61), not
+yet routed. On the tree database the A1 script now meets the overflow flag
 (+175.1 ps), and the path into `u_selector.last` waits for the rebuilt A0
 (`slice-eco-a1-10`). The figures below come from the runs named in the
 table, at the commits given there; the runs table in `runs/` has the rest.
@@ -75,7 +77,7 @@ derate) or on placement or global-route parasitics are estimates.
 | top clock tree | balanced against the slices' insertion delay | against the views of `slice-cts-11`: after the tree spread 40.4 ps at SS, setup -1.6 ps on 2 endpoints, hold +4.3 ps with 6,763 hold buffers; after the global route's three passes spread 56.8 / 41.5 ps, hold +4.2 ps with 7,423 hold buffers, setup -29.1 ps on 42 east pass-through outputs, 3 trunk pins at 62 to 66 ps of slew | `top-cts-11`, `top-grt-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
 | scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
-| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, sign-off's routing check 0 rule violations, opens or shorts; LVS 0 shorts and 0 of 138,171 nets open; DRC no judged marker in 100 of 496 windows. Top: detailed route running at this landing | `slice-route-4`, `slice-signoff-2`, `slice-signoff-3` |
+| routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, sign-off's routing check 0 rule violations, opens or shorts (also after the route ECO); LVS 0 shorts and 0 of 138,171 nets open; DRC no judged marker in 100 of 496 windows. Top: 711 router violations after ten passes, 705 of them VSS against edge pins | `slice-route-4`, `slice-signoff-2` to `-4`, `top-route-3` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | rebuilt slice 0.937% on VDD and 0.442% on VSS (static, 78.4 mW at TT on the workload); top not computed | `slice-signoff-2` on `slice-final-1` |
 
 Closed: the specification, the interface and the review table; both
@@ -107,7 +109,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`); the routed slice predates the change.
-- The top: its detailed route had not ended at this landing; then its
+- The top: its detailed route left 711 violations at VSS beside the edge
+  pins (`top-route-3`), fixed in the floorplan and not yet routed; then its
   route ECO (setup -29.1 ps on the east pass-through outputs at global
   route), its final stage against the routed slice's views, its sign-off
   run and the flat timing with eight routed slices. The top's cells
@@ -116,6 +119,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
   against 50, and the path into `u_selector.last` waits for the rebuilt A0
   (`slice-eco-a1-10`); no A1 database has a route.
+- A test gap (`tb/pending`): no run fills a write buffer to a push into
+  its head in the cycle that writes the head's merge, so a mutant that
+  swaps the push-over-merge order survives.
 - Utilization 57.6% routed against 52%. Bench time 55 s against 40 s. The
   spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end. The slice's
