@@ -69,7 +69,7 @@ moves to ``first_select`` through the push data select (442.2 ps against
 429.7 ps), the new flops' own input path takes 742.0 ps, and the slice
 gains 1,214 cells, so the change was not taken. Its side-by-side runs
 showed that no run fills a write buffer to the push into its head in the
-cycle that writes the head's merge (``tb/pending``).
+cycle that writes the head's merge (``signoff/pending``).
 
 Not run: the tree, routing and any timing with a built clock on this
 RTL.

@@ -119,7 +119,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
   against 50, and the path into `u_selector.last` waits for the rebuilt A0
   (`slice-eco-a1-10`); no A1 database has a route.
-- A test gap (`tb/pending`): no run fills a write buffer to a push into
+- A test gap (`signoff/pending`): no run fills a write buffer to a push into
   its head in the cycle that writes the head's merge, so a mutant that
   swaps the push-over-merge order survives.
 - Utilization 57.6% routed against 52%. Bench time 55 s against 40 s. The
