@@ -139,7 +139,11 @@ against the views of a routed slice, so the top's stages wait for the new
 slice. After the slice's route: `make slice-final` (with the route ECO if
 global route left setup failing), then `signoff run --only` timing,
 layout, logic and decks with their own `--out`, `make slice-loop`, `make
-scan-sim`.
+scan-sim`. Then the top from its floorplan (decd55f changed it) against
+the new slice views: `make top-route TOP_THREADS=4 TOP_ROUTE_THREADS=9`
+after the slice's router, its route ECO and final stage. A test that
+fills a write buffer to the push-over-merge case is owed
+(`signoff/pending`).
 
 ## Layout of the repository
 
