@@ -203,7 +203,7 @@ placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
 simulation, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), and at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s). `make scan-sim-test` takes about 7
+passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s), and at 22fd5aa in 15 minutes with nothing else running (mutants 892 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
