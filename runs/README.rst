@@ -1189,6 +1189,18 @@ estimates. The records beside this file give the cause and the fix.
      - 28,293 after the first pass, 6,002, 4,486, 1,164, then 943 to 711
      - 1 h 57 min, 9 threads, 21.4 GB
 
+   * - ``slice-cts-13``
+     - 5e8dceb (RTL of rows 56, 58 to 60), placement as ``slice-place-15``
+     - ``link_slice``
+     - synthesis, placement and tree from an empty stage chain; global route cut off by the session's end
+     - +13.9 (0 failing)
+     - 0
+     - +2.0 (FF), 1,382 hold buffers
+     - 
+     - 
+     - loop (135 registers) +51.8 ps; skew 62.8 / 39.4 ps; 4 ``scan_out`` buffers
+     - placement about 55 min and tree 18 min at 12 threads
+
 Records
 -------
 
@@ -1284,3 +1296,4 @@ Records
    slice_signoff_4
    slice_place_15
    top_route_3
+   slice_cts_13

@@ -104,8 +104,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   remove those selects from the paths; they need the slice built again
   from synthesis, then placed, routed and timed.
 - The credit loop: the wider loop set holds 135 registers to +73.9 ps at
-  the tree, against 100 ps (`slice-cts-12`), on `u_selector.select_queue`
-  into `cand_queued`.
+  the tree on the old RTL (`slice-cts-12`) and to +51.8 ps on the new
+  (`slice-cts-13`), against 100 ps, on `u_selector.select_queue` into
+  `cand_queued`.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`); the routed slice predates the change.
@@ -129,11 +130,15 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   ECO's whole-block route adds about two hours (see the specification,
   Build schedule).
 
-Next runs, in order (start in the first half hour): `make slice-route
-FLOW_THREADS=8`, which builds the slice again from synthesis with the
-RTL of rows 58 to 60 and the new synthesis (about 3.2 hours to the end of
-the detailed route, the router alone); judge it at placement and global
-route against `slice-place-14` and `slice-grt-16`. Beside the slice's
+The slice of main was placed and given its tree at the end of the
+session (`slice-cts-13`: setup +13.9 ps after the tree, hold +2.0 ps with
+1,382 hold buffers, loop +51.8 ps); its global route was cut off. Next
+runs, in order (start in the first half hour): `make slice-route
+FLOW_THREADS=8`, which goes on from the saved tree if the build folder
+survived (about 2.1 hours to the end of the detailed route, the router
+alone) or builds the slice again from synthesis (about 3.2 hours); judge
+it at global route against `slice-grt-16`, and read the loop path from
+`select_queue` first. Beside the slice's
 placement and tree, the top's route ECO and final stage can run only
 against the views of a routed slice, so the top's stages wait for the new
 slice. After the slice's route: `make slice-final` (with the route ECO if
