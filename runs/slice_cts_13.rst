@@ -49,5 +49,11 @@ and its fifth round made the worst slack 7.8 ps worse. The selector change
 of row 59 moved ``take`` to the D pins of ``select_queue``, so the
 flops' clock and placement differ from the older tree.
 
+The slice of main after its tree stage (macros grey, cells blue, spares
+green, pins red):
+
+.. image:: link_slice_cts13.png
+   :alt: link_slice after the tree stage of slice-cts-13
+
 Not run: the global route and everything after it on this tree (the
 session ended during the global route), the A1 script on this database.

@@ -35,6 +35,13 @@ slack.
 Results
 -------
 
+.. image:: link_slice_eco3.png
+   :alt: link_slice after the route ECO of slice-eco-3
+
+The slice after the route ECO: macro columns in grey, cells in blue,
+spares in green, pins in red on the inner and outer edges.
+
+
 Extracted before the ECO (the router's database) and after it (the new
 route), SS and FF, both modes:
 

@@ -25,6 +25,17 @@ The detailed route then ran beside sign-off runs and a slice placement.
    eolKeepOut          16      0    108     38
    Elapsed time: 1:57:05 ... Peak memory: 21425588KB
 
+Layout
+------
+
+.. image:: fabric_ingress_route3.png
+   :alt: fabric_ingress after the detailed route of top-route-3
+
+The routed top (made by ``flow/lib/picture.tcl`` and ``picture.py``): eight
+slices in grey, the spine and west column of standard cells in blue,
+spares in green, pins in red along the edges.
+
+
 Cause
 -----
 
