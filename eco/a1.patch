@@ -1,6 +1,6 @@
 --- a/rtl/slice_decision.sv
 +++ b/rtl/slice_decision.sv
-@@ -113,7 +113,8 @@
+@@ -114,7 +114,8 @@
  
    // cap of a byte count
    // Every load of cand_queued loads cand_cap with the cap of the same value, so the loop reads
@@ -10,7 +10,7 @@
    function automatic logic [3:0] cap_of(input logic [15:0] queued);
      logic [10:0] lines;
      lines = queued[15:5];
-@@ -122,7 +123,7 @@
+@@ -123,7 +124,7 @@
      end else if (lines == '0) begin
        cap_of = 4'd1;
      end else begin
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -232,8 +233,12 @@
+@@ -268,8 +269,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -27,23 +27,23 @@
 +  // only the bytes that complete in this cycle. A cell whose cap was rounded up also carries
 +  // all of Q and ends in padding. A packet that completes in the cycle of the charge moves the
 +  // end of Q, so the rounded cell is then a plain one and carries the packet's first bytes in
-+  // place of padding.
++  // place of padding. A cap that the known pages cut short makes a plain cell.
    logic [10:0] lines_queued;
 +  logic        rounded;
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -244,7 +249,8 @@
+@@ -280,7 +285,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
 -  assign whole = lines_queued == '0;
 +  assign rounded = cand_queued[4:0] != '0 && lines_queued < 11'd8;
-+  assign whole = lines_queued == '0 || (rounded && !completing);
++  assign whole = lines_queued == '0 || (rounded && !completing && cand_cap > 4'(lines_queued));
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -409,11 +415,17 @@
+@@ -467,11 +473,17 @@
    logic [8:0] cap_added;
    logic [3:0] load_cap;
  
@@ -63,7 +63,7 @@
  
    slice_cap_count u_cap_count (
      .queued(snapshot_queued),
-@@ -587,7 +599,7 @@
+@@ -645,7 +657,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

@@ -345,9 +345,7 @@ module fabric_ingress #(
   end
 
   // Link slices
-  // The slices are hardened with their own QUEUES default, which must equal
-  // this level's, so it is not passed down.
-  link_slice u_slice0 (
+  link_slice #(.QUEUES(QUEUES)) u_slice0 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[0]),
     .scan_en             (scan_en),
@@ -379,7 +377,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[0])
   );
 
-  link_slice u_slice1 (
+  link_slice #(.QUEUES(QUEUES)) u_slice1 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[1]),
     .scan_en             (scan_en),
@@ -411,7 +409,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[1])
   );
 
-  link_slice u_slice2 (
+  link_slice #(.QUEUES(QUEUES)) u_slice2 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[2]),
     .scan_en             (scan_en),
@@ -443,7 +441,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[2])
   );
 
-  link_slice u_slice3 (
+  link_slice #(.QUEUES(QUEUES)) u_slice3 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[3]),
     .scan_en             (scan_en),
@@ -475,7 +473,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[3])
   );
 
-  link_slice u_slice4 (
+  link_slice #(.QUEUES(QUEUES)) u_slice4 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[4]),
     .scan_en             (scan_en),
@@ -507,7 +505,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[4])
   );
 
-  link_slice u_slice5 (
+  link_slice #(.QUEUES(QUEUES)) u_slice5 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[5]),
     .scan_en             (scan_en),
@@ -539,7 +537,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[5])
   );
 
-  link_slice u_slice6 (
+  link_slice #(.QUEUES(QUEUES)) u_slice6 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[6]),
     .scan_en             (scan_en),
@@ -571,7 +569,7 @@ module fabric_ingress #(
     .adapter_xoff_on     (adapter_xoff_on[6])
   );
 
-  link_slice u_slice7 (
+  link_slice #(.QUEUES(QUEUES)) u_slice7 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[7]),
     .scan_en             (scan_en),

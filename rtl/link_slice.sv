@@ -356,7 +356,6 @@ module link_slice #(
   logic [4*6-1:0]   bank_written;
   logic [3:0]       bank_busy;
   logic [3:0]       bank_filled;
-  logic             bank_full;
 
   // Depth and levels go together: with busy at 3 and full at 4 the write buffer search reaches
   // exactly eight entries in one bank.
@@ -393,8 +392,6 @@ module link_slice #(
     );
 
   end
-
-  assign bank_full = bank_filled != '0;
 
   bank_ram u_bank0 (
     .clk       (clk),
@@ -440,8 +437,10 @@ module link_slice #(
   logic [13:0]       added_bytes;
   logic [5:0]    link_taken;
   logic [5:0]    link_written;
+  logic          completion_full;
 
-  slice_completion #(.QUEUES(QUEUES), .DEPTH(16)) u_completion (
+  // See the specification's write path for the depth and the stop level.
+  slice_completion #(.QUEUES(QUEUES), .DEPTH(32), .STOP(16)) u_completion (
     .clk           (clk),
     .reset_n       (reset_n),
     .done_valid    (done_valid),
@@ -454,7 +453,8 @@ module link_slice #(
     .complete_valid(complete_valid),
     .complete_queue(complete_queue),
     .complete_hit  (complete_hit),
-    .complete_bytes(complete_bytes)
+    .complete_bytes(complete_bytes),
+    .full          (completion_full)
   );
 
   // allocator and link memory
@@ -683,7 +683,8 @@ module link_slice #(
     .check_queue         (check_queue),
     .check_backpressure  (check_backpressure),
     .bank_busy           (bank_busy),
-    .bank_full           (bank_full),
+    .bank_filled         (bank_filled),
+    .completion_full     (completion_full),
     .slot_free           (slot_free),
     .credit_valid        (credit_valid),
     .credit_count        (credit_count),

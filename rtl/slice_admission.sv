@@ -198,6 +198,7 @@ module slice_admission #(
   logic [9:0]  beats;
   logic        pre_line;
   logic        extra;
+  logic [8:0]  limit;
   logic [10:0] headroom;
 
   assign new_page = !old_valid || old_offset == 8'd128;
@@ -209,7 +210,8 @@ module slice_admission #(
   assign beats = 10'((15'(r1_length) + 15'd31) >> 5);
   assign pre_line = offset >= 5'd30;
   assign extra = lines > beats + 10'(pre_line);
-  assign headroom = 11'(page_limit) - 11'(need);
+  assign limit = (page_limit > 9'd256) ? 9'd256 : page_limit;
+  assign headroom = 11'(limit) - 11'(need);
 
   // pages held
   // Pages held are read a stage ahead of the decision, so that the table's read mux is not in

@@ -1,10 +1,12 @@
 // Adds written packets to their queues in order, once all their lines and links are in the macros.
 // For each packet the entry counts of the four bank buffers and of the link write queue are
 // kept as they were after its last line. The oldest packet is added when every count has been
-// written.
+// written. While it holds STOP or more packets, no new cell is charged, so that the banks
+// drain and the queue cannot overflow.
 module slice_completion #(
   parameter  int QUEUES = 48,
   parameter  int DEPTH  = 8,
+  parameter  int STOP   = 4,
   localparam int QW     = $clog2(QUEUES),
   localparam int AW     = $clog2(DEPTH)
 ) (
@@ -23,7 +25,8 @@ module slice_completion #(
   output logic              complete_valid,
   output logic [QW-1:0]     complete_queue,
   output logic [QUEUES-1:0] complete_hit,
-  output logic [13:0]       complete_bytes
+  output logic [13:0]       complete_bytes,
+  output logic              full
 );
 
   logic [QW-1:0]  queue     [DEPTH];
@@ -66,6 +69,7 @@ module slice_completion #(
       head <= '0;
       tail <= '0;
       count <= '0;
+      full <= 1'b0;
       complete_valid <= 1'b0;
       complete_hit <= '0;
     end else begin
@@ -76,6 +80,7 @@ module slice_completion #(
         head <= (head == AW'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
       count <= count + (AW+1)'(done_valid) - (AW+1)'(ready);
+      full <= count + (AW+1)'(done_valid) - (AW+1)'(ready) >= (AW+1)'(STOP);
       complete_valid <= ready;
       for (int q = 0; q < QUEUES; q++) begin
         complete_hit[q] <= ready && queue[head] == QW'(q);

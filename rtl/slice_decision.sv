@@ -51,7 +51,8 @@ module slice_decision #(
 
   // checks at the charge
   input  logic [3:0]    bank_busy,
-  input  logic          bank_full,
+  input  logic [3:0]    bank_filled,
+  input  logic          completion_full,
   input  logic          slot_free,
 
   // credit
@@ -147,6 +148,30 @@ module slice_decision #(
     end
   endfunction
 
+  // beats that fit in the pages whose links are known
+  // The cap never reaches past them, so a queue whose bytes grow into pages that are still
+  // being fetched sends what fits instead of holding the slot.
+  function automatic logic [3:0] room_of(input logic [7:0] head_offset, input logic next_known,
+                                         input logic after_known);
+    logic [9:0] room;
+    if (next_known && after_known) begin
+      room_of = 4'd8;
+    end else begin
+      room = (next_known ? 10'd256 : 10'd128) - 10'(head_offset);
+      room_of = (room[9:5] >= 5'd8) ? 4'd8 : 4'(room[9:5]);
+    end
+  endfunction
+
+  function automatic logic [3:0] limit_of(input logic [3:0] cap, input logic [3:0] room);
+    if (room == '0) begin
+      limit_of = 4'd1;
+    end else if (room < cap) begin
+      limit_of = room;
+    end else begin
+      limit_of = cap;
+    end
+  endfunction
+
   // length
   logic       enough;
   logic [3:0] beats;
@@ -216,6 +241,16 @@ module slice_decision #(
   logic [7:0]  offset_for    [9];
   logic [15:0] remaining_for [9];
   logic [3:0]  cap_for       [9];
+  logic        known_after   [3][2];
+
+  always_comb begin
+    known_after[0][0] = slot_valid[1];
+    known_after[0][1] = slot_valid[2];
+    known_after[1][0] = slot_valid[2];
+    known_after[1][1] = slot_valid[3];
+    known_after[2][0] = slot_valid[3];
+    known_after[2][1] = 1'b0;
+  end
 
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
@@ -226,7 +261,8 @@ module slice_decision #(
       advance_for[k] = advance_of(end_offset);
       offset_for[k] = offset_of(end_offset);
       remaining_for[k] = {queued_total[15:5] - 11'(k), queued_total[4:0]};
-      cap_for[k] = cap_of(remaining_for[k]);
+      cap_for[k] = limit_of(cap_of(remaining_for[k]),
+                            room_of(offset_for[k], known_after[advance_for[k]][0], known_after[advance_for[k]][1]));
     end
   end
 
@@ -251,7 +287,8 @@ module slice_decision #(
   assign whole_advance = advance_of(whole_end);
   assign whole_offset = offset_of(whole_end);
   assign whole_remaining = 16'(added);
-  assign whole_cap = cap_of(whole_remaining);
+  assign whole_cap = limit_of(cap_of(whole_remaining),
+                              room_of(whole_offset, known_after[whole_advance][0], known_after[whole_advance][1]));
 
   // pick by cap, by C, then by their compare
   // The cap side comes from registers and the completion alone, so the credit compare is the
@@ -284,11 +321,32 @@ module slice_decision #(
   assign remaining = enough ? remaining_by_cap : remaining_for[credit[2:0]];
   assign cap_next = enough ? cap_by_cap : cap_for[credit[2:0]];
 
+  // banks that the cell can read
+  // The cap bounds the length, so the cell reads at most cap lines, one more when the first
+  // beat takes two. A full buffer holds back only the cells that read its bank.
+  logic [3:0] reach;
+  logic [3:0] reach_lines;
+  logic       reach_full;
+
+  assign reach_lines = cand_cap + 4'(shift != '0);
+
+  always_comb begin
+    reach = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (reach_lines > 4'(k)) begin
+        reach[bank + 2'(k)] = 1'b1;
+      end
+    end
+  end
+
+  assign reach_full = (reach & bank_filled) != '0;
+
   // charge
   logic ready;
   logic drop;
 
-  assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !cand_blocked && !bank_conflict && !bank_full;
+  assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !cand_blocked && !bank_conflict
+                 && !reach_full && !completion_full;
   assign fire = ready && pages_ok;
   assign drop = cand_valid && (cand_queued == '0 || cand_blocked || bank_conflict);
   assign take = !cand_valid || fire || drop;
@@ -500,7 +558,7 @@ module slice_decision #(
       end
     end else begin
       cand_queued <= queued_total;
-      cand_cap <= cap_of(queued_total);
+      cand_cap <= limit_of(cap_of(queued_total), room_of(cand_head_offset, slot_valid[1], slot_valid[2]));
       cand_next_page <= slot_page[1];
       cand_next_valid <= slot_valid[1];
       cand_after_page <= slot_page[2];
@@ -579,7 +637,7 @@ module slice_decision #(
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n && cand_valid) begin
       assert (cand_blocked == check_backpressure) else $error("candidate backpressure copy differs from the table");
-      assert (cand_cap == cap_of(cand_queued)) else $error("candidate cap differs from its byte count");
+      assert (cand_cap != '0 && cand_cap <= cap_of(cand_queued)) else $error("candidate cap above the cap of its byte count");
       assert (!(ready && pages_ok != ((enough && whole) ? whole_pages_ok : pages_ok_for[beats]))) else $error("pages checked for another length");
     end
   end

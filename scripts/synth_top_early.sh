@@ -19,12 +19,12 @@ zcat "$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib.gz > "$out/lib/SEQ_RVT.li
 # the slice's port list alone, as a black box
 top_files=$(ls rtl/top_*.sv rtl/fabric_ingress.sv rtl/reset_synchronizer.sv rtl/clock_gate.sv | tr '\n' ' ')
 python3 - rtl/link_slice.sv > "$out/link_slice_ports.sv" <<'PYTHON'
-import math, re, sys
+import re, sys
 text = open(sys.argv[1]).read()
 queues = int(re.search(r"parameter\s+int\s+QUEUES\s*=\s*(\d+)", text).group(1))
 ports = re.search(r"\)\s*\((.*?)\n\);", text, re.S).group(1)
-ports = ports.replace("QW", str(math.ceil(math.log2(queues))))
-print("(* blackbox *)\nmodule link_slice (%s\n);\nendmodule" % ports)
+ports = ports.replace("QW", "$clog2(QUEUES)")
+print("(* blackbox *)\nmodule link_slice #(parameter int QUEUES = %d) (%s\n);\nendmodule" % (queues, ports))
 PYTHON
 
 cat > "$out/synth.ys" <<YOSYS

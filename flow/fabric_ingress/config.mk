@@ -13,6 +13,9 @@ export DESIGN_NICKNAME = fabric_ingress
 SLICE_RTL = $(addprefix $(REPO)/rtl/,link_slice.sv bank_ram.sv link_ram.sv) $(wildcard $(REPO)/rtl/slice_*.sv)
 export VERILOG_FILES ?= $(filter-out $(SLICE_RTL),$(sort $(wildcard $(REPO)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+# The slices' QUEUES is fixed in their own build, which takes this level's
+# value, so the Liberty cell has no parameter for the instances to set.
+export SYNTH_SLANG_ARGS = -Wno-undefined-param-override
 export SDC_FILE = $(REPO)/constraints/fabric_ingress.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_TEST_PORTS_FREE = 1

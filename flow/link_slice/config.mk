@@ -11,6 +11,9 @@ export DESIGN_NICKNAME = link_slice
 export VERILOG_FILES ?= $(sort $(addprefix $(REPO)/rtl/,link_slice.sv bank_ram.sv link_ram.sv clock_gate.sv) \
                           $(wildcard $(REPO)/rtl/slice_*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# The slice is hardened with the top's number of queues.
+QUEUES := $(shell sed -n 's/^ *parameter *int *QUEUES *= *\([0-9]*\).*/\1/p' $(REPO)/rtl/fabric_ingress.sv)
+export VERILOG_TOP_PARAMS = QUEUES $(QUEUES)
 export SDC_FILE = $(REPO)/constraints/link_slice.func.sdc
 export FLOW_SDC = $(SDC_FILE)
 export FLOW_TEST_PORTS_FREE = 1
