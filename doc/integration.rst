@@ -573,7 +573,7 @@ the link credit in beats.
      - A0
      - A1
    * - cell length (``adapter_length`` + 1 beats)
-     - ``min(cap, C)`` with ``cap = max(1, min(8, floor(Q / 32)))``
+     - ``min(cap, C)`` with ``cap = max(1, min(8, floor(Q / 32), P))``, P as in the interface
      - the same with ``ceil(Q / 32)``
    * - padding in a cell
      - only in a one-beat cell, when fewer than 32 bytes are queued

@@ -246,10 +246,14 @@ yet sent):
 
 .. code-block:: text
 
-   cap   = max(1, min(8, floor(Q / 32)))
+   cap   = max(1, min(8, floor(Q / 32), P))
    beats = min(cap, C)
 
-So a cell never has padding while 32 or more bytes are queued. When fewer
+P is the number of whole beats that fit in the pages whose links the slice
+has read, counted from the destination's next byte (8 once two pages past
+the current one are known). It only falls below floor(Q / 32) for a few
+cycles after a packet completes into new pages, so a cell can then be
+shorter than Q and C allow. So a cell never has padding while 32 or more bytes are queued. When fewer
 than 32 bytes are queued, a one-beat cell carries them and is filled with
 zero bytes. Padding only ever ends a cell, and the next cell of that
 destination continues the stream where the last real byte left off.
@@ -258,10 +262,10 @@ The A1 stepping rounds the cap up:
 
 .. code-block:: text
 
-   cap   = max(1, min(8, ceil(Q / 32)))
+   cap   = max(1, min(8, ceil(Q / 32), P))
    beats = min(cap, C)
 
-An A1 cell can then carry all of Q in 2 to 8 beats and end in 1 to 31
+An A1 cell whose cap P does not cut short can then carry all of Q in 2 to 8 beats and end in 1 to 31
 bytes of padding, always within its last beat. When a packet of that
 destination completes at the edge of the charge, such a cell carries the
 packet's first bytes in place of the padding, while its length still comes
@@ -330,7 +334,7 @@ cell, is at most nine cycles (``credit_to_beat_cycles``, the edge that
 samples the first beat minus the edge that samples the credit return). The
 design gives eight.
 
-Both rules have one exception. When the feed writes into one memory bank
+Both rules have exceptions. When the feed writes into one memory bank
 faster than the cells leave it free, the slice holds back new cells for a
 while so that the bank's write buffer can drain, and the link can then idle
 with credit and bytes queued. It takes a sustained stream of short packets
@@ -341,6 +345,15 @@ during the burst. With 127-byte packets to 16 queues whose heads all sit in
 one bank it carries about 67%. Bursts of one random length from 60 to 300
 bytes, with every queue's tail at the same offset, keep the link 97% busy
 on average and never below 81% in our runs.
+
+Two rarer cases also leave the link idle with credit and bytes queued. The
+slice holds back new cells while 16 packets are written but not yet part
+of their queues' Q, or while the oldest of them has waited 16 cycles for
+its lines to reach memory, until that packet is added. It takes cell reads
+that keep one bank from its writes, such as one-beat cells of many queues
+whose heads all sit in one bank. And a destination that is chosen for the
+next cell within about four cycles of a packet completing into its new
+pages can wait one cycle for their links.
 
 Configuration
 -------------

@@ -318,8 +318,13 @@ line takes the idle cycle, and the packet costs bank 0 three bank cycles.
 A bank rule keeps the buffers from filling while cells read the banks. A
 bank is busy when its buffer holds three or more entries. The selector then
 skips destinations whose first beat reads that bank, and the decision drops
-such a candidate. When any buffer holds four or more entries, no cell is
-charged until it drains.
+such a candidate. When a buffer holds four or more entries, no cell that
+can read its bank is charged until it drains. The decision takes those banks
+from the candidate's cap, which bounds the cell's length, and counts one
+more line when the first beat takes two, so a cell that reads only other
+banks still goes out. A full buffer that held back every cell cost the
+aligned bursts of the interface's example most of their link rate, because
+the merges keep one bank full for most of the burst.
 
 The depth of eight rests on two results. First, we counted the work that a
 packet puts on each bank (one bank cycle for a plain line, two for a merge,
@@ -333,8 +338,10 @@ cycle model of one bank's buffer, written from the RTL
 (``model/write_buffer/search.py``, run by ``make model``), against every
 feed pattern (lengths 60 to 600 bytes at any tail, with idle cycles) and
 every cell (1 to 8 beats, one or two lines in its first beat, charged at any
-cycle the rules allow). With busy at 3 and full at 4 a buffer reaches at
-most 8 entries, which is the depth, with no spare. The same search at a
+cycle the rules allow). A cell that reads no line of the searched bank
+changes nothing in its buffer, so the search covers the full rule of one
+bank as well as the older rule of all four. With busy at 3 and full at 4 a
+buffer reaches at most 8 entries, which is the depth, with no spare. The same search at a
 depth of 7 fails, and ``make model`` requires that failure.
 
 The buffer has one read port on its entries. A plain write, an early write
@@ -388,7 +395,7 @@ figures under Credit and backpressure. With busy at 2 and full at 3 the
 
 A packet is added to its queue (``queued`` grows by S) only when all its
 lines, its merge and its link writes have reached the macros, and all
-earlier packets are added. The completion queue (16 entries) keeps, for
+earlier packets are added. The completion queue (32 entries) keeps, for
 each finished packet, the number of entries that each bank buffer and the
 link write queue had taken when its last line was queued, and adds the
 oldest packet when every one of those entries has been written. The
@@ -398,14 +405,37 @@ never reads a line that is still in a buffer. An early write counts as
 written only when its merge does, which is later than its real write, so
 this stays on the safe side.
 
-The depth of the completion queue is not derived yet, and the bank rule
-does not bound it. A bank below the busy level can still lose every cycle
-to cell reads, for example to one-beat cells of many queues whose heads sit
-in that bank. Its entries then wait, every packet behind them waits too,
-and the feed can finish a packet every two cycles meanwhile. We have not
-simulated that case. The highest count seen is 5, in aligned bursts of 60
-and 63-byte packets. Stopping new cells while the completion queue is
-nearly full, as for a full bank, would give a bound.
+The bank rule alone does not bound the completion queue. A bank below the
+busy level can lose every cycle to cell reads, for example to one-beat
+cells of many queues whose heads sit in that bank. Its entries then wait,
+every packet behind them waits too, and the feed can finish a packet every
+two cycles meanwhile. So no new cell is charged while the completion queue
+holds 16 or more packets, or while its oldest packet has waited 16 cycles,
+and the link write queue is then served ahead of fetches. The stop is a
+register loaded from the next count, so no cell is charged after the edge
+at which the queue reaches either level.
+
+The depth of 32 follows from the time the oldest packet can still wait once
+the stop is set. The last cell charged reads for at most eight more cycles,
+at most three of them in any one bank. The oldest packet's lines have at
+most eight entries in front of them in each bank, which is at most 16 bank
+cycles of work when all are merges, and one more when a lone merge waits
+through its idle cycle. So its lines are written at most 20 cycles after
+the stop. Its link writes have at most eight entries in front of them, and
+only the second read of a fetch and a refill (at most one per two cycles)
+go ahead of the queue, so they are written within 17. The completion
+follows two cycles after the last write. In those 22 cycles the feed
+finishes at most 11 packets, one per two cycles, since a packet has at
+least two beats. The queue therefore holds at most 16 + 11 = 27 packets.
+
+The wait level protects the written counts, which are six bits wide and
+compared with a packet's marks modulo 64. A waiting packet is ready only
+while no count has moved 32 or more past its mark. A packet is the oldest
+for at most 16 + 22 = 38 cycles, and a bank takes at most two entries in
+three feed cycles (a three-beat packet reaches five lines, two of them in
+one bank), so it takes at most 27 entries in that time. Without the wait
+level a packet could wait for as long as the reads of its bank last, with
+fewer than 16 packets behind it, while another bank wrote past the range.
 
 An aborted packet (``feed_abort``) puts the tail and the pages held of its
 queue back as they were before it. The queue is the one saved at the
@@ -463,14 +493,20 @@ link, from the end of its queued bytes and the pages the charge passes, and
 a queue whose link has just been filled is judged again in that cycle. A
 completion can leave a need flag low for one cycle, which only delays that
 fetch by a cycle. A cell is charged only when the pages of all its bytes are
-known.
+known, and the cap of the waiting candidate stops at the beats that fit in
+those pages. A completion can add bytes that reach past the known pages of
+the queue that waits for the slot, and their link arrives about four cycles
+later. The candidate then sends the beats that fit when the slot frees, and
+the slot goes to the next pick, instead of the candidate holding the free
+slot for the link.
 
 The link RAM has one port. Each cycle it serves the first of these that
 wants it:
 
 #. the second read of a fetch
 #. a refill, when the cache holds fewer than four pages
-#. the write queue, when it holds six or more entries
+#. the write queue, when it holds six or more entries or the completion
+   queue has stopped new cells
 #. a fetch
 #. the write queue
 #. a refill, when the cache and the staging register hold fewer than 12
@@ -491,10 +527,17 @@ The decision loop sets the cell length and charges the credit in one cycle:
 
 .. code-block:: text
 
-   cap      = max(1, min(8, floor(Q / 32)))     Q of the candidate, one cycle old
+   cap      = max(1, min(8, floor(Q / 32), P))  Q of the candidate, one cycle old
    beats    = min(cap, C)                        needs C >= 1
    C_next   = min(C + returned, CREDIT_MAX) - beats
    overflow = credit valid and C + returned > CREDIT_MAX
+
+Here P is the number of whole beats from the head offset to the end of the
+last page whose link is known (8 when the two pages after the head are
+known). A newly loaded queue takes its cap without P, because P would
+follow the table's queue select on the loop's slowest path. It waits one
+cycle when its pages fall short, and the waiting candidate's cap then
+includes P.
 
 The loop is built so that the length picks among values that are ready
 early. The clamped credit after the return is computed for every possible
@@ -511,7 +554,8 @@ whole buffer leaves C at 0 with nothing left to return, and the link sends
 nothing until the next reset.
 
 The candidate is charged when the previous cell has issued its last read,
-C is at least 1, no bank buffer is full and its pages are known. The page
+C is at least 1, no bank that the cell can read has a full buffer, the
+completion queue has not stopped new cells and its pages are known. The page
 check uses the link fill of the same cycle, so a next page that arrives
 just as the slot frees is used at once. The candidate's backpressure bit
 and bank are checked again at the charge, and it is dropped for a new one
@@ -1378,7 +1422,8 @@ A copy of the patched RTL in which the clear wins over that overflow fails
 Sizing
 ------
 
-``QUEUES`` is 48. The customer planned 64 queues and estimated 23,000
+``QUEUES`` is 48. The top passes it to every slice, and the slice's flow
+hardens the slice with the top's value. The customer planned 64 queues and estimated 23,000
 cells per slice, and allowed 48 to 96 once trial synthesis gave the area.
 Trial synthesis came out far above the estimate. Most of the slice is in
 three units:
@@ -1433,8 +1478,8 @@ and the floorplan follows the placed cell count.
        the write path (highest seen in the bench 5, before the one-port
        buffer)
    * - completion queue
-     - 16 entries
-     - not derived yet, see the write path (highest seen 5)
+     - 32 entries, new cells stop at 16 or after a wait of 16 cycles
+     - at most 27 entries, see the write path
    * - link write queue
      - 8 entries
      - highest seen 6 (xoff run), and from six entries on it is served

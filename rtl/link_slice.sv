@@ -440,7 +440,7 @@ module link_slice #(
   logic          completion_full;
 
   // See the specification's write path for the depth and the stop level.
-  slice_completion #(.QUEUES(QUEUES), .DEPTH(32), .STOP(16)) u_completion (
+  slice_completion #(.QUEUES(QUEUES), .DEPTH(32), .STOP(16), .AGE(16)) u_completion (
     .clk           (clk),
     .reset_n       (reset_n),
     .done_valid    (done_valid),
@@ -494,6 +494,7 @@ module link_slice #(
     .link_count      (link_count),
     .link_taken      (link_taken),
     .link_written    (link_written),
+    .link_drain      (completion_full),
     .release_valid   (release_valid),
     .release_count   (release_count),
     .release_first   (release_first),

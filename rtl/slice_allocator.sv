@@ -27,6 +27,7 @@ module slice_allocator #(
   input  logic [6:0]    link_count,
   output logic [5:0]    link_taken,
   output logic [5:0]    link_written,
+  input  logic          link_drain,
 
   // released pages
   input  logic          release_valid,
@@ -138,7 +139,7 @@ module slice_allocator #(
     if (chain_read) begin
     end else if (pop_urgent) begin
       do_pop = 1'b1;
-    end else if (queue_ready && queue_used >= 4'd6) begin
+    end else if (queue_ready && (queue_used >= 4'd6 || link_drain)) begin
       do_queue = 1'b1;
     end else if (fetch_valid) begin
       do_fetch = 1'b1;

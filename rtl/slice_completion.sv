@@ -1,12 +1,13 @@
 // Adds written packets to their queues in order, once all their lines and links are in the macros.
 // For each packet the entry counts of the four bank buffers and of the link write queue are
 // kept as they were after its last line. The oldest packet is added when every count has been
-// written. While it holds STOP or more packets, no new cell is charged, so that the banks
-// drain and the queue cannot overflow.
+// written. While it holds STOP or more packets, or its oldest packet has waited AGE cycles,
+// no new cell is charged, so that the banks and the link write queue drain.
 module slice_completion #(
   parameter  int QUEUES = 48,
   parameter  int DEPTH  = 8,
   parameter  int STOP   = 4,
+  parameter  int AGE    = 16,
   localparam int QW     = $clog2(QUEUES),
   localparam int AW     = $clog2(DEPTH)
 ) (
@@ -36,6 +37,9 @@ module slice_completion #(
   logic [AW-1:0]  head;
   logic [AW-1:0]  tail;
   logic [AW:0]    count;
+  logic [AW:0]    count_next;
+  logic [4:0]     waited;
+  logic [4:0]     waited_next;
 
   // oldest packet
   logic ready;
@@ -64,11 +68,18 @@ module slice_completion #(
     end
   end
 
+  // oldest packet's wait
+  // The written counts are compared with the marks modulo 64, so the wait must end before
+  // any bank writes 32 entries past the oldest packet's mark.
+  assign count_next = count + (AW+1)'(done_valid) - (AW+1)'(ready);
+  assign waited_next = (count == '0 || ready) ? '0 : (waited == 5'(AGE)) ? waited : waited + 5'd1;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head <= '0;
       tail <= '0;
       count <= '0;
+      waited <= '0;
       full <= 1'b0;
       complete_valid <= 1'b0;
       complete_hit <= '0;
@@ -79,8 +90,9 @@ module slice_completion #(
       if (ready) begin
         head <= (head == AW'(DEPTH - 1)) ? '0 : head + 1'b1;
       end
-      count <= count + (AW+1)'(done_valid) - (AW+1)'(ready);
-      full <= count + (AW+1)'(done_valid) - (AW+1)'(ready) >= (AW+1)'(STOP);
+      count <= count_next;
+      waited <= waited_next;
+      full <= count_next >= (AW+1)'(STOP) || waited_next == 5'(AGE);
       complete_valid <= ready;
       for (int q = 0; q < QUEUES; q++) begin
         complete_hit[q] <= ready && queue[head] == QW'(q);
