@@ -930,4 +930,58 @@ from our own work.
        distance check finds 2,570 edge pins within 0.2 um of a supply
        shape on the old floorplan and none on the new one.
      - ``top-route-3``; the next top route
-
+   * - 62
+     - Queues 48 to 95 at ``QUEUES`` = 96. ``fabric_ingress`` elaborated
+       with 96 queues gave its slices no parameter, so each kept 48 queues
+       and 6-bit queue ports. A cell of queue 81 left with ``adapter_dest``
+       17, a packet to queue 50 was accepted and never sent, and xoff
+       numbers lost bit 6.
+     - high
+     - 14da1d6: the top passes ``QUEUES`` to every slice, and the slice's
+       flow hardens it with the top's value.
+     - a bench build with ``QUEUES`` = 96 (run of the faults' cases)
+   * - 63
+     - Completion queue overflow. One-beat cells of 48 queues read line 0
+       of bank 0 back to back while the feed brings a 60-byte packet to
+       each queue, whose second line falls in bank 0. The oldest packet
+       waits for bank 0, the feed finishes a packet every two cycles, and
+       the 16-entry completion queue took a seventeenth packet after about
+       430 ns, later corrupting a stream.
+     - high
+     - 14da1d6 and 143e1d1: 32 entries, no new cell while 16 or more are
+       held or the oldest has waited 16 cycles, and the link write queue
+       served ahead of fetches meanwhile. The specification derives at
+       most 27 entries and keeps the written counts' compare modulo 64
+       within its range.
+     - the faults' bench case, assertion "completion queue overflow"
+   * - 64
+     - Idle slot while a completion grows the waiting candidate. A
+       candidate of 37 queued bytes inside its head page waits for the
+       slot, a 952-byte packet of its queue completes, its cap grows to 8
+       beats into pages whose links are not yet fetched, and the slot
+       stays free for three cycles with credit and other queues' bytes.
+     - medium
+     - 14da1d6: the waiting candidate's cap and the cap after a charge
+       stop at the beats that fit in the known pages (P), so the cell that
+       fits goes out and the slot passes to the next pick. A newly loaded
+       queue takes its cap without P, off the loop's slowest path, and can
+       wait one cycle.
+     - the faults' bench case with the idle-slot check
+   * - 65
+     - Aligned 60-byte bursts. With 300 60-byte packets to 48 queues in
+       turn, one buffer holds four or more entries in about 80% of the
+       cycles, and the full level then stopped every charge, so the link
+       carried 22% of its beats (11% at A1) against the interface's 37%.
+     - medium
+     - 14da1d6: a full buffer holds back only a cell whose lines, bounded
+       by its cap, reach that bank. The search of one bank's buffer covers
+       the rule.
+     - the faults' bench case with the burst's beat share, ``make model``
+   * - 66
+     - ``PAGE_LIMIT`` above 256. Admission took its headroom from the
+       written 9-bit value, so a limit of 300 dropped the fourth
+       9,216-byte packet of a queue as ``DROP_FULL`` instead of
+       ``DROP_LIMIT``.
+     - low
+     - 14da1d6: admission takes the headroom from min(``PAGE_LIMIT``, 256).
+     - the faults' bench case

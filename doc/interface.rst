@@ -279,12 +279,15 @@ When a packet ends two or more bytes before the end of a cell, the next two
 bytes are either a length word, or zero padding (length 0, which no packet
 has). When a packet ends exactly one byte before the end of a cell, the
 last byte is either padding (00) or the most significant byte of the next
-length word. The receiver decides from the first byte of the next cell of
-that destination. Below 60 means the lone byte was padding and the new cell
-starts with a length word, and 60 or more means the lone byte was the high
-length byte and the new byte is the low one. This is unambiguous because
-lengths are at most 9,216 (high byte at most 36) and a length whose high
-byte is 0 is at least 60.
+length word. A lone byte other than 00 is the high length byte. A lone 00
+is padding when the first byte of the destination's next cell is below 60,
+and otherwise the high byte of a length below 256, whose low byte the next
+cell starts with. This is unambiguous because lengths are at most 9,216
+(high byte at most 36) and a length whose high byte is 0 is at least 60.
+For example, a 61-byte packet (63 stream bytes) followed by a 260-byte
+packet in one queue, sent with a credit of 2, gives a cell that ends in 01,
+the high byte of the length word 0104, and a next cell that starts with
+04.
 
 Credit and backpressure
 -----------------------
@@ -435,11 +438,11 @@ counters are the ones of the data packet cases.
      - all commands and the part word handled, later beats discarded
      - ``LATE_EOP``
 
-The status word latency depends on the state of pipe 0. Typically, for the
-first command of a beat sampled at edge P on an idle pipe 0, ``status_valid``
-is sampled high at P+4 for a top register and at P+9 for a slice register.
-Later commands of the beat follow one every two cycles for the top and one
-every seven cycles for a slice.
+For the first command of a beat sampled at edge P, when no earlier beat of
+pipe 0 still waits for its answers or its grant, ``status_valid`` is sampled
+high at P+4 for a top register and at P+9 for a slice register. Otherwise
+the command waits for those beats first. Later commands of the beat follow
+one every two cycles for the top and one every seven cycles for a slice.
 
 Registers
 ---------
@@ -625,13 +628,16 @@ free.
      - the write clears the counter and the event is not counted
    * - a read of a top counter and framing events of pipe 0
      - the read sees the events of every beat that pipe 0 delivered
-       before its command, order is free against events of pipes 1 to 3
+       before its command, order is free against the events of the
+       command's own beat and of pipes 1 to 3
    * - a read of ``CONFIG_ERRORS`` and failed commands or the part word
-     - the read sees every failed command before it, never the part word of
-       its own packet
+     - the read sees every failed command before it and the part word of
+       every earlier configuration packet, never the part word of its own
+       packet
    * - a read of a slice register during traffic
-     - the answer carries the value at the time the command reached the
-       slice, order is free against events in the same few cycles
+     - the answer carries the register's value after the edge four edges
+       before ``status_valid`` is sampled high with it, which is one edge
+       before a write in that place would take effect
    * - a configuration command while another is in progress
      - it waits, and answers keep command order
    * - a configuration packet on pipe 0 and data packets on pipes 1 to 3

@@ -107,9 +107,12 @@ while frontier:
         else:
             feeds = [(0, ())] + [(p[0], p[1:]) for p in patterns]
         charges = [(rest, max(0, free - 1))]
-        if free == 0 and count < args.full:
+        # The full level holds back only the cells that read this bank.
+        if free == 0:
             for hits in cells:
                 if hits[0] and count >= args.busy:
+                    continue
+                if any(hits) and count >= args.full:
                     continue
                 combined = tuple((rest[i] if i < len(rest) else False) or hits[i] for i in range(len(hits)))
                 charges.append((combined, len(hits) - 1))
