@@ -327,7 +327,10 @@ at or above ``QUEUES`` (48 to 63) is ignored. A destination whose bit is set
 is not chosen for a new cell. After an xoff on for queue q is sampled at edge
 E, no cell for q has its first beat sampled later than edge E+8. This is the
 guaranteed bound. The design as built never goes past E+7, but a
-testbench must accept E+8. Cells already started finish.
+testbench must accept E+8. Cells already started finish. After an xoff off
+for queue q is sampled at edge E, on a link with credit and no other cell in
+progress, the first beat of q's next cell is sampled at E+10. Behind other
+cells it comes later.
 
 With credit available and bytes queued for a destination that is not under
 backpressure, the link sends one beat per cycle without idle cycles, apart
@@ -569,6 +572,35 @@ traffic keeps its last page when it runs empty, and that page counts
 against its limit and is not free. A packet counts in ``PACKETS`` when it is
 added to its queue.
 
+The slice registers change at these edges. F and L are the edges at which
+the pipe took a packet's first and last beat, A the edge at which it took
+the beat that ended a packet with an abort, and B the edge that samples the
+first beat of a cell of b beats. The F and A figures hold when the packet's
+grant did not wait. A read sees the value after the edge four edges before
+its answer is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Edge
+   * - an admitted packet's pages leave the free pages
+     - F+8
+   * - a dropped packet counts in ``DROP_FULL`` or ``DROP_LIMIT``
+     - F+7
+   * - a packet counts in ``ABORTS``
+     - A+7
+   * - the reserved pages that an aborted packet had not taken are free
+     - A+8
+   * - the pages that an aborted packet had taken are free
+     - A+9 at the earliest, later while the link write queue holds earlier
+       writes
+   * - a packet counts in ``PACKETS``
+     - L+12 at the earliest, later while its lines wait in the write
+       buffers
+   * - a page that the head has passed is free
+     - B+b-6, or one edge later for the second of two pages
+
 Free pages in ``STATUS`` are the pages that are neither held by a queue nor
 reserved for a packet being written. A page that the head of a queue has
 passed is free once its cell's last line has been read.
@@ -617,13 +649,18 @@ free.
        (A1)
      - the flag stays set
    * - an abort and the admission of the next packet to the slice
-     - the pages of the aborted packet become free a few cycles after its
-       abort, so a packet admitted in between can be dropped with
-       ``DROP_FULL`` although the pages return soon after
+     - the pages of the aborted packet become free at the edges given
+       under Registers, so a packet admitted in between can be dropped
+       with ``DROP_FULL`` although the pages return soon after
    * - a write of ``PAGE_LIMIT`` during traffic
      - applies to packets admitted after it, pages already held are kept
    * - a counter write and a counted event at one edge (top registers)
-     - the write clears the counter and the event counts after the clear
+     - the write clears the counter and the event counts after the clear.
+       Measured by the beats at the pipes, with S the edge that samples the
+       write's answer, it clears the events of beats that any pipe took up
+       to edge S-5 and counts those taken from S-4 on. For the first
+       command of a beat on an idle pipe 0 these are the beats taken before
+       the command's own beat
    * - a counter write and a counted event at one edge (slice registers)
      - the write clears the counter and the event is not counted
    * - a read of a top counter and framing events of pipe 0
