@@ -9,6 +9,7 @@ BUILD := build
 all: test
 
 -include tb/tb.mk
+-include tb/write_buffer.mk
 -include eco/eco.mk
 -include flow/flow.mk
 -include flow/handoff.mk
