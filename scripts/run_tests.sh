@@ -41,6 +41,7 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
 (
   step xcheck make xcheck
   step xcheck-test make xcheck-test
+  step write-buffer-test make write-buffer-test
   step eco-a1-bench make eco-a1-bench
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
