@@ -851,9 +851,13 @@ from our own work.
        the bank choice", a side-by-side run against the previous slice
        (every port, every cycle, ten seeds of 200,000 cycles), eleven hand
        mutants of the new logic (eight caught by the assertions, all by
-       the side-by-side run); ``slice-place-15`` (line registers below 60
-       ps of placed slack from 1,592 to 292); the route of the rebuilt
-       slice
+       the side-by-side run); the write buffer's unit testbench
+       (``write-buffer-test``), whose runs ``full_push`` and
+       ``full_push_merge`` fill a buffer to eight entries and write its
+       head's merge in the cycle of a push into that entry, and fail on a
+       copy of the RTL in which the merge data wins; ``slice-place-15``
+       (line registers below 60 ps of placed slack from 1,592 to 292); the
+       route of the rebuilt slice
    * - 59
      - A1's widened ``whole`` into the selector. On the tree database of
        ``slice-cts-11`` the A1 script's paths reach ``u_selector.last[5]``

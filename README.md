@@ -120,9 +120,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
   against 50, and the path into `u_selector.last` waits for the rebuilt A0
   (`slice-eco-a1-10`); no A1 database has a route.
-- A test gap (`signoff/pending`): no run fills a write buffer to a push into
-  its head in the cycle that writes the head's merge, so a mutant that
-  swaps the push-over-merge order survives.
+- The write buffer's unit testbench never lets the row compare of an early
+  write decide, since legal traffic puts no line of the head merge's row
+  behind it, and it drives no aborted packet.
 - Utilization 57.6% routed against 52%. Bench time 55 s against 40 s. The
   spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end. The slice's
@@ -146,16 +146,14 @@ global route left setup failing), then `signoff run --only` timing,
 layout, logic and decks with their own `--out`, `make slice-loop`, `make
 scan-sim`. Then the top from its floorplan (decd55f changed it) against
 the new slice views: `make top-route TOP_THREADS=4 TOP_ROUTE_THREADS=9`
-after the slice's router, its route ECO and final stage. A test that
-fills a write buffer to the push-over-merge case is owed
-(`signoff/pending`).
+after the slice's router, its route ECO and final stage.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of `fabric_ingress` (top) and `link_slice` (hardened partition) |
-| `tb/` | top-level testbench and SRAM simulation models |
+| `tb/` | top-level testbench, the write buffer's unit testbench and SRAM simulation models |
 | `model/` | Python reference model and case generator, Murphi protocol models, write buffer search |
 | `eco/` | the A1 stepping's RTL patch, ECO script, make targets, the check of its length rule and the layer XOR |
 | `tests/cases/` | generated bench inputs and the bad inputs of the project's own checks |
@@ -184,6 +182,7 @@ the target). `build/` holds every output and is not committed.
 | `make -f tb/tb.mk cases` | regenerates `tests/cases/*.memh` from the reference model |
 | `make model` | runs both Murphi models and the write buffer search (outside CI) |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
+| `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank: two directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write, and six seeds of random legal traffic |
 | `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
 | `make top-place` | the same for `fabric_ingress` with the slices as blocks |
@@ -206,7 +205,7 @@ the target). `build/` holds every output and is not committed.
 `--only coverage` and `--only mutants` at the top, the flow of `link_slice` through global
 placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
-simulation, the A1 bench runs, the layer XOR cases, and the tests of the
+simulation, the write buffer's unit testbench, the A1 bench runs, the layer XOR cases, and the tests of the
 project's own checks. It prints one line per step and a closing `tests: N
 passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s), and at 22fd5aa in 15 minutes with nothing else running (mutants 892 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
