@@ -55,3 +55,13 @@ ir-total:
 
 ir-total-test:
 	bash tests/cases/ir_total/run.sh
+
+# The slices take the top's QUEUES, which the signoff command's design check
+# reads as a bench override (signoff/pending).
+.PHONY: queues-check queues-check-test
+
+queues-check:
+	bash scripts/queues_check.sh
+
+queues-check-test:
+	bash tests/cases/queues_check/run.sh

@@ -41,6 +41,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
 (
   step xcheck make xcheck
   step xcheck-test make xcheck-test
+  step queues-check make queues-check
+  step queues-check-test make queues-check-test
   step write-buffer-test make write-buffer-test
   step eco-a1-bench make eco-a1-bench
   step eco-xor-test make eco-xor-test
