@@ -36,6 +36,7 @@ module fabric_ingress_tb;
   localparam int OP_WAIT_RECEIVED = 16;
   localparam int OP_BURST = 17;
   localparam int OP_CREDIT_TIMED = 18;
+  localparam int OP_SHARE = 19;
 
   localparam int MODE_MANUAL = 0;
   localparam int MODE_RATE = 1;
@@ -267,6 +268,7 @@ module fabric_ingress_tb;
   int cell_dest [LINKS];
   int cell_start [LINKS];
   int silent_edges [LINKS];
+  int idle_edges [LINKS];
   int last_cell_beats [DESTS];
   int rounded_cells = 0;
   int minimum_rounded = 0;
@@ -301,6 +303,16 @@ module fabric_ingress_tb;
   int burst_left [LINKS];
   int burst_return_edge [LINKS];
   bit burst_started [LINKS];
+
+  // Share of edges with a beat during a burst of short packets. The window opens 40 edges
+  // after the pipe takes the burst's first beat and closes with its last beat.
+  int share_first [LINKS];
+  int share_packets [LINKS];
+  int share_minimum [LINKS];
+  int share_start [LINKS];
+  int share_end [LINKS];
+  int share_beats [LINKS];
+  int share_edges [LINKS];
 
   // Latency samples
   bit latency_armed [LINKS];
@@ -393,6 +405,11 @@ module fabric_ingress_tb;
     probe_first_reset = case_words[8][40];
     stepping_a1 = case_words[8][41];
     random_state = int'(case_words[9][31:0]) * 32'h9E37_79B9 + 1;
+    if (int'(case_words[10][15:0]) != QUEUES) begin
+      $display("BENCH FAIL: %s is written for %0d queues, the bench has %0d", path,
+               int'(case_words[10][15:0]), QUEUES);
+      $finish;
+    end
     for (int pipe = 0; pipe < PIPES; pipe++) pipe_total[pipe] = 0;
     for (int id = 0; id < packet_count; id++) begin
       word = case_words[packet_base + 3 * id];
@@ -446,6 +463,7 @@ module fabric_ingress_tb;
       cell_left[link] = 0;
       cell_beats[link] = 0;
       silent_edges[link] = 0;
+      idle_edges[link] = 0;
       xoff_on_edge[link] = 0;
       latency_armed[link] = 1'b0;
       maturing[link] = 0;
@@ -484,6 +502,7 @@ module fabric_ingress_tb;
       adapter_chunk[link] = 15;
       manual_credit[link] = 0;
       burst_left[link] = 0;
+      share_packets[link] = 0;
       manual_xoff_queue[link] = -1;
       manual_xoff_on[link] = 0;
       random_xoff_enable[link] = 1'b0;
@@ -578,7 +597,9 @@ module fabric_ingress_tb;
     measuring = 1'b0;
     for (int link = 0; link < LINKS; link++) begin
       if (burst_left[link] != 0) fail($sformatf("link %0d: burst cut by a reset", link));
+      if (share_packets[link] != 0) fail($sformatf("link %0d: short-packet burst cut by a reset", link));
       burst_left[link] = 0;
+      share_packets[link] = 0;
     end
   endtask
 
@@ -614,6 +635,9 @@ module fabric_ingress_tb;
       id = pipe_ids[pipe][pipe_position[pipe]];
       if (pipe_beat[pipe] == 0) begin
         packet_epoch[id] = epoch;
+        for (int link = 0; link < LINKS; link++) begin
+          if (share_packets[link] != 0 && id == share_first[link]) share_start[link] = edge_number + 40;
+        end
         if (pipe == 0) begin
           for (int link = 0; link < LINKS; link++) begin
             if (timed_offset[link] >= 0) timed_edge[link] = edge_number + timed_offset[link];
@@ -635,6 +659,11 @@ module fabric_ingress_tb;
       pipe_beat[pipe]++;
       if (pipe_beat[pipe] == packet_driven[id]) begin
         packet_sent[id] = 1'b1;
+        for (int link = 0; link < LINKS; link++) begin
+          if (share_packets[link] != 0 && id == share_first[link] + share_packets[link] - 1) begin
+            share_end[link] = edge_number;
+          end
+        end
         packet_last_edge[id] = edge_number;
         if (delivered(id)) begin
           packet_owed[id] = 1'b1;
@@ -963,6 +992,19 @@ module fabric_ingress_tb;
     end
   endtask
 
+  // Share of a short-packet burst against its minimum
+  task automatic finish_share(int link);
+    real share;
+    share = 100.0 * real'(share_beats[link]) / real'(share_edges[link]);
+    $display("BENCH link %0d carried a beat on %0d of %0d edges (%0.1f%%) of the short-packet burst",
+             link, share_beats[link], share_edges[link], share);
+    if (share_beats[link] * 1000 < share_minimum[link] * share_edges[link]) begin
+      fail($sformatf("link %0d: burst share %0.1f%% of the edges, the interface's aligned burst of short packets needs at least %0.1f%%",
+                     link, share, real'(share_minimum[link]) / 10.0));
+    end
+    share_packets[link] = 0;
+  endtask
+
   task automatic monitor_cells();
     int dest;
     int beats;
@@ -971,6 +1013,11 @@ module fabric_ingress_tb;
     bit first;
     for (int link = 0; link < LINKS; link++) begin
       beats = 0;
+      if (share_packets[link] != 0 && share_start[link] >= 0 && edge_number >= share_start[link]) begin
+        share_edges[link]++;
+        if (adapter_valid[link]) share_beats[link]++;
+        if (edge_number >= share_end[link]) finish_share(link);
+      end
       first = adapter_first[link];
       if (!adapter_valid[link]) begin
         if (first) fail($sformatf("link %0d: adapter_first without adapter_valid", link));
@@ -1051,12 +1098,20 @@ module fabric_ingress_tb;
 
       check_burst(link);
 
-      // A free slot, credit before and after the slot's decision, and queued bytes
+      // A free slot, credit before and after the slot's decision, and queued bytes. Each
+      // idle stretch counts as one error, so that later cases of the run still report.
       if (check_idle && !adapter_valid[link] && edge_number > release_edge + 100
           && edge_number - xoff_on_edge[link] >= 12
           && credit_history1[link] >= 1 && credit_history2[link] >= 1 && eligible_bytes(link)) begin
-        fail($sformatf("link %0d idle with credit %0d and queued bytes", link,
-                       credit_history1[link]));
+        if (idle_edges[link] == 0) begin
+          fail($sformatf("link %0d idle with credit %0d and queued bytes", link,
+                         credit_history1[link]));
+        end
+        idle_edges[link]++;
+      end else if (idle_edges[link] != 0) begin
+        $display("BENCH link %0d idle for %0d edges up to edge %0d", link, idle_edges[link],
+                 edge_number - 1);
+        idle_edges[link] = 0;
       end
       if (latency_armed[link] && edge_number - latency_start[link] > 64) begin
         fail($sformatf("link %0d: no cell within 64 edges of a credit return", link));
@@ -1425,6 +1480,15 @@ module fabric_ingress_tb;
           minimum_rounded = int'(word[47:32]);
           minimum_edge_clears = int'(word[54:48]);
         end
+        OP_SHARE: begin
+          share_first[argument_link] = int'(word[28:13]);
+          share_packets[argument_link] = int'(word[44:29]);
+          share_minimum[argument_link] = int'(word[12:3]);
+          share_start[argument_link] = -1;
+          share_end[argument_link] = 1 << 30;
+          share_beats[argument_link] = 0;
+          share_edges[argument_link] = 0;
+        end
         OP_CREDIT_TIMED: begin
           timed_count[argument_link] = int'(word[6:3]);
           timed_offset[argument_link] = int'(word[15:7]);
@@ -1472,6 +1536,7 @@ module fabric_ingress_tb;
     for (int link = 0; link < LINKS; link++) begin
       if (burst_left[link] != 0) fail($sformatf("link %0d: %0d burst beats never came", link,
                                                 burst_left[link]));
+      if (share_packets[link] != 0) fail($sformatf("link %0d: the short-packet burst never ended", link));
     end
     if (print_latency) begin
       $display("BENCH %0d latency samples", latency_samples);

@@ -39,6 +39,7 @@ OP_WAIT_SILENT = 15
 OP_WAIT_RECEIVED = 16
 OP_BURST = 17
 OP_CREDIT_TIMED = 18
+OP_SHARE = 19
 
 MANUAL = 0
 RATE = 1
@@ -72,9 +73,11 @@ class Packet:
 
 
 class Run:
-    def __init__(self, name, seed, watchdog, reset_edges=4, probe=False, stepping="A0"):
+    def __init__(self, name, seed, watchdog, reset_edges=4, probe=False, stepping="A0",
+                 queues=QUEUES):
         self.name = name
         self.stepping = stepping
+        self.queues = queues
         self.random = random.Random(seed)
         self.seed = seed
         self.watchdog = watchdog
@@ -155,6 +158,12 @@ class Run:
         latency bound of the next credit return."""
         self.op(OP_BURST, link | beats << 3)
 
+    def share(self, link, first, packets, minimum):
+        """Packets first to first + packets - 1 are one burst to `link`. From 40 edges after
+        the pipe takes its first beat to the edge that takes its last, the link must carry a
+        beat on at least `minimum` per mille of the edges."""
+        self.op(OP_SHARE, link | minimum << 3 | first << 13 | packets << 29)
+
     def passthrough(self, enable, probability=128):
         self.op(OP_PASS, int(enable) | probability << 1)
 
@@ -205,7 +214,7 @@ class Run:
 
     # Model and output
     def evaluate(self):
-        model = FabricModel(QUEUES, self.stepping)
+        model = FabricModel(self.queues, self.stepping)
         by_phase = {}
         for packet in self.packets:
             by_phase.setdefault(packet.phase, []).append(packet)
@@ -290,6 +299,7 @@ class Run:
         header[8] = (self.watchdog | self.reset_edges << 32 | int(self.probe) << 40
                      | int(self.stepping == "A1") << 41)
         header[9] = self.seed & 0xFFFFFFFF
+        header[10] = self.queues
         return header + table + program + answer_words + self.cells + commands
 
     def write(self, folder, source):
