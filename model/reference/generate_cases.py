@@ -957,9 +957,38 @@ def credit_run(stepping="A0"):
     settle_read([run.command(7, SLICE_STATUS), run.command(7, 0x06),
                  run.command(7, SLICE_CREDIT_MAX, True, 255)])
 
+    page_limit_clamp(run)
     run.adapter(range(LINKS), RATE)
     run.finish_checks()
     return run
+
+
+def page_limit_clamp(run):
+    """PAGE_LIMIT values above 256 act as 256. Queue 0 of links 1 to 6 takes three
+    9,216-byte packets with no credit, which hold 217 pages, and then a packet that needs
+    40 more pages (72 on link 6). Either way the queue would pass 256 pages, so the packet
+    is dropped at the limit (DROP_LIMIT) before free memory is looked at. A packet that
+    takes a queue to 257 pages tells every written value above 256 from 256."""
+    limits = {1: 300, 2: 257, 3: 260, 4: 400, 5: 511, 6: 300}
+    zero_credit(run)
+    run.new_phase()
+    run.config([run.command(link, SLICE_PAGE_LIMIT, True, value) for link, value in limits.items()])
+    run.wait_pipes()
+    run.wait(60)
+    run.new_phase()
+    for link in limits:
+        for length in (9216, 9216, 9216, 9216 if link == 6 else 5200):
+            run.packet(link % PIPES, link, 0, length)
+    run.wait_pipes()
+    run.wait(200)
+    run.new_phase()
+    commands = []
+    for link in limits:
+        commands += [run.command(link, address) for address in (SLICE_PAGE_LIMIT, 0x03, 0x04, 0x07)]
+        commands.append(run.command(link, SLICE_PAGE_LIMIT, True, 256))
+    run.config(commands)
+    run.wait_pipes()
+    run.wait(60)
 
 
 def backpressure_run():
@@ -1133,6 +1162,9 @@ def cells_run(stepping="A0"):
     queues = {link: (36 * link + 1) % QUEUES for link in range(LINKS)}
     credit_bursts(run, position, queues, [20, 24] * 4)
     shared_bursts(run, position)
+    aligned_burst(run)
+    grown_candidate(run)
+    completion_overflow(run)
     run.finish_checks()
     return run
 
@@ -1507,6 +1539,93 @@ def shared_bursts(run, position):
             run.credit(link, count, same_cycle=link < LINKS - 1)
     run.wait(20)
     drain(run)
+
+
+def fresh_slices(run):
+    """A reset with every link on manual credit, so that each queue starts at line 0 of a
+    new page and the links hold no credit."""
+    run.adapter(range(LINKS), MANUAL)
+    run.wait_quiet()
+    run.reset(3, probe=False)
+    # credit and xoff count from the fifth edge after the release
+    run.wait(8)
+
+
+def aligned_burst(run):
+    """The interface's example of the bank rule on link 0: one 60-byte packet to each of
+    the 48 queues, then 300 more on pipe 1 back to back to the queues in turn, so that every
+    tail sits at the same offset and the first lines of a round fall in one bank. With the
+    credit near 200 the link must carry a beat on about 37% of the edges of the burst, and
+    the run asks for 33%."""
+    fresh_slices(run)
+    run.checks(idle=False, latency=False)
+    run.adapter([0], RATE, buffer=200, rate=(1, 1))
+    for queue in range(QUEUES):
+        run.packet(1, 0, queue, 60)
+    run.wait_pipes()
+    run.wait(600)
+    run.share(0, len(run.packets), 300, 330)
+    run.new_phase()
+    for index in range(300):
+        run.packet(1, 0, index % QUEUES, 60)
+    run.wait_pipes()
+    run.wait_quiet()
+    run.checks()
+
+
+def completion_overflow(run):
+    """Link 0 holds 126 stream bytes in queue 0 and 64 in each other queue, every head at
+    line 0 of its page, with no credit. One credit per cycle then sends one-beat cells that
+    read bank 0 back to back, while pipe 1 feeds a 60-byte packet to every queue in turn,
+    whose first lines all complete behind lines of bank 0. Every packet must still be added
+    to its queue and sent in order."""
+    fresh_slices(run)
+    run.checks(idle=False, latency=False)
+    run.packet(1, 0, 0, 124)
+    for queue in range(1, QUEUES):
+        run.packet(1, 0, queue, 62)
+    run.wait_pipes()
+    run.wait(100)
+    run.new_phase()
+    for queue in range(QUEUES):
+        run.packet(1, 0, queue, 60)
+    # one credit for each line queued
+    for _ in range(6 + 4 * (QUEUES - 1)):
+        run.credit(0, 1)
+    run.wait(40)
+    drain(run, idle=False)
+
+
+def grown_candidate(run, link=6, delays=range(4, 20)):
+    """Queue 1 of the link keeps 8-beat cells going, and queue 2 takes turns with it until
+    37 bytes are left inside its head page (5 after a one-beat cell in A0). Queue 2 then
+    waits as the candidate behind a cell of queue 1, while a packet of about 950 bytes to
+    it completes and takes its bytes into pages whose links are not fetched yet. The link
+    must not idle while queue 1 has bytes and the credit stays near 64. From one trial to
+    the next, both queues are released one cycle later after the packet starts."""
+    fresh_slices(run)
+    run.adapter([link], RATE, buffer=64, rate=(1, 1))
+    busy, grown = 1, 2
+    tail = 0
+    for delay in delays:
+        run.xoff(link, busy, True)
+        run.xoff(link, grown, True)
+        run.new_phase()
+        run.packet(0, link, busy, 1000)
+        run.packet(1, link, grown, 291)
+        run.wait_pipes()
+        run.wait(100)
+        # The late packet ends its stream at byte 10 of a page
+        tail += 293
+        length = 952 + (10 - (tail + 954)) % 128
+        tail += length + 2
+        run.new_phase()
+        run.packet(1, link, grown, length)
+        run.wait(delay)
+        run.xoff(link, busy, False)
+        run.xoff(link, grown, False)
+        run.wait_pipes()
+        run.wait_quiet()
 
 
 def zero_credit(run):
