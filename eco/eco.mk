@@ -66,6 +66,26 @@ eco-a1-bench-a0: $(TB_BINARY) $(ECO_A1_CASES)
 	done; \
 	exit $$status
 
+# The A1 stepping at QUEUES = 96, as bench-queues96 does for A0
+ECO_A1_Q96_BUILD := build/eco/a1_queues96
+ECO_A1_Q96_BINARY := $(ECO_A1_Q96_BUILD)/obj/Vfabric_ingress_tb
+ECO_A1_Q96_SOURCES = $(patsubst rtl/%,$(ECO_A1_Q96_BUILD)/rtl/%,$(sort $(wildcard rtl/*.sv))) \
+                     $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/fabric_ingress_tb.sv
+
+.PHONY: eco-a1-bench-queues96
+
+eco-a1-bench-queues96: $(ECO_A1_Q96_BINARY) tests/cases/a1/queues96.memh
+	@$(call eco_run,$(ECO_A1_Q96_BINARY),queues96,$(ECO_A1_Q96_BUILD)/queues96.log); \
+	[ "$$verdict" = "BENCH PASS" ]
+
+$(ECO_A1_Q96_BINARY): $(wildcard rtl/*.sv) $(ECO_A1_PATCH) tb/fabric_ingress_tb.sv tb/models/*.sv eco/eco.mk tb/tb.mk
+	@rm -rf $(ECO_A1_Q96_BUILD)/rtl
+	@mkdir -p $(ECO_A1_Q96_BUILD)
+	cp -r rtl $(ECO_A1_Q96_BUILD)/rtl
+	patch -p1 --no-backup-if-mismatch -d $(ECO_A1_Q96_BUILD) < $(ECO_A1_PATCH)
+	$(call queues96_default,$(ECO_A1_Q96_BUILD)/rtl/fabric_ingress.sv)
+	$(call verilate,$(ECO_A1_Q96_BUILD),$(ECO_A1_THREADS),$(ECO_A1_Q96_SOURCES),-GQUEUES=96)
+
 eco-a1-cases:
 	python3 model/reference/generate_cases.py --stepping A1 --out tests/cases/a1
 

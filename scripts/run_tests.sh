@@ -47,6 +47,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step eco-a1-bench make eco-a1-bench
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
+  step bench-queues96 make bench-queues96
+  step eco-a1-bench-queues96 make eco-a1-bench-queues96
 ) &
 (
   step top-netlist scripts/synth_top_early.sh build/ci/top_netlist

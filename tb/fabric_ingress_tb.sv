@@ -1,9 +1,12 @@
 // Top-level testbench of fabric_ingress, checked against the reference model's runs
 `timescale 1ns/1ps
 
-module fabric_ingress_tb;
+// QUEUES follows the design's own default. The bench of QUEUES = 96 (make bench-queues96)
+// builds a copy of the RTL whose default is changed and sets this parameter to match.
+module fabric_ingress_tb #(
+  parameter int QUEUES = 48
+);
 
-  localparam int QUEUES = 48;
   localparam int QB = $clog2(QUEUES);
   localparam int LINKS = 8;
   localparam int PIPES = 4;

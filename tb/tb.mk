@@ -18,17 +18,30 @@ TB_CASES := $(addprefix tests/cases/,$(addsuffix .memh,$(TB_RUNS)))
 
 .PHONY: bench bench-build cases
 
+# $(call verilate,BUILD FOLDER,THREADS,SOURCES,OPTIONS)
+define verilate
+	verilator --binary --timing -j $(2) --timescale 1ns/1ps \
+	  --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN $(4) \
+	  --top-module fabric_ingress_tb -Mdir $(1)/obj $(3) \
+	  > $(1)/verilator.log 2>&1 || (tail -n 40 $(1)/verilator.log; exit 1)
+endef
+
+# One run: binary, run name, log. Prints the run's time, verdict and figures.
+define bench_run
+start=$$(date +%s.%N); \
+$(1) +verilator+rand+reset+$(TB_INIT) +verilator+seed+$(TB_SEED) +test=$(2) \
+  +period_ns=$(TB_PERIOD_NS) > $(3) 2>&1; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+verdict=$$(sed -n '/^- .*Verilog \$$finish/q;/^- S i m u l a t i o n/q;p' $(3) | tail -n 1); \
+figures=$$(grep '^FIGURE' $(3) | tr '\n' ' '); \
+printf '%-13s %6.2f s  %s  %s\n' $(2) $$seconds "$$verdict" "$$figures"
+endef
+
 bench: bench-build $(TB_CASES)
 	@status=0; \
 	for run in $(TB_RUNS); do \
-	  log=$(TB_BUILD)/$$run.log; \
-	  start=$$(date +%s.%N); \
-	  $(TB_BINARY) +verilator+rand+reset+$(TB_INIT) +verilator+seed+$(TB_SEED) +test=$$run \
-	    +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  verdict=$$(sed -n '/^- .*Verilog \$$finish/q;/^- S i m u l a t i o n/q;p' $$log | tail -n 1); \
-	  figures=$$(grep '^FIGURE' $$log | tr '\n' ' '); \
-	  printf '%-13s %6.2f s  %s  %s\n' $$run $$seconds "$$verdict" "$$figures"; \
+	  $(call bench_run,$(TB_BINARY),$$run,$(TB_BUILD)/$$run.log); \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
@@ -37,11 +50,34 @@ bench-build: $(TB_BINARY)
 
 $(TB_BINARY): $(TB_SOURCES) tb/tb.mk
 	@mkdir -p $(TB_BUILD)
-	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps \
-	  --x-assign unique --x-initial unique \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN \
-	  --top-module fabric_ingress_tb -Mdir $(TB_BUILD)/obj $(TB_SOURCES) \
-	  > $(TB_BUILD)/verilator.log 2>&1 || (tail -n 40 $(TB_BUILD)/verilator.log; exit 1)
+	$(call verilate,$(TB_BUILD),$(TB_THREADS),$(TB_SOURCES))
+
+# The bench at QUEUES = 96. The bench may not override a parameter of dut, so this build
+# takes a copy of the RTL whose top default is 96 and sets the bench's own QUEUES to match.
+TB_Q96_BUILD ?= build/tb_queues96
+TB_Q96_BINARY := $(TB_Q96_BUILD)/obj/Vfabric_ingress_tb
+TB_Q96_SOURCES = $(patsubst rtl/%,$(TB_Q96_BUILD)/rtl/%,$(sort $(wildcard rtl/*.sv))) \
+                 $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/fabric_ingress_tb.sv
+
+# $(call queues96_default,FILE): the top's QUEUES default set to 96, exactly once
+define queues96_default
+	sed -i 's/^\(\s*parameter int QUEUES = \)48,/\196,/' $(1)
+	@test "$$(grep -c '^\s*parameter int QUEUES = 96,' $(1))" = 1 \
+	  || { echo "$(1): no single QUEUES default of 48 to change"; exit 1; }
+endef
+
+.PHONY: bench-queues96
+
+bench-queues96: $(TB_Q96_BINARY) tests/cases/queues96.memh
+	@$(call bench_run,$(TB_Q96_BINARY),queues96,$(TB_Q96_BUILD)/queues96.log); \
+	[ "$$verdict" = "BENCH PASS" ]
+
+$(TB_Q96_BINARY): $(wildcard rtl/*.sv) $(sort $(wildcard tb/models/*.sv)) tb/fabric_ingress_tb.sv tb/tb.mk
+	@rm -rf $(TB_Q96_BUILD)/rtl
+	@mkdir -p $(TB_Q96_BUILD)
+	cp -r rtl $(TB_Q96_BUILD)/rtl
+	$(call queues96_default,$(TB_Q96_BUILD)/rtl/fabric_ingress.sv)
+	$(call verilate,$(TB_Q96_BUILD),$(TB_THREADS),$(TB_Q96_SOURCES),-GQUEUES=96)
 
 # Run files from the reference model
 cases:

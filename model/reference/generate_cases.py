@@ -1066,28 +1066,38 @@ def backpressure_run():
     return run
 
 
-def xoff_rounds(run):
-    """Every link holds bytes in all 48 queues while the queues with one queue bit set
+def xoff_rounds(run, held=False):
+    """Every link holds bytes in all its queues while the queues with one queue bit set
     (or, last, the even ones) are under xoff. A wrong queue decode either sends a
-    blocked queue or leaves a free one idle with credit."""
-    for queue in range(QUEUES, 64):
+    blocked queue or leaves a free one idle with credit. With held, the links have no
+    credit while the packets come, because short packets to 96 queues at full feed meet the
+    bank rule's exception to the idle rule."""
+    width = (run.queues - 1).bit_length()
+    for queue in range(run.queues, 1 << width):
         for link in range(LINKS):
             run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
-    groups = [[queue for queue in range(QUEUES) if queue >> bit & 1] for bit in range(6)]
-    groups.append([queue for queue in range(QUEUES) if queue % 2 == 0])
+    groups = [[queue for queue in range(run.queues) if queue >> bit & 1] for bit in range(width)]
+    groups.append([queue for queue in range(run.queues) if queue % 2 == 0])
     for blocked in groups:
         for queue in blocked:
             for link in range(LINKS):
                 run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
+        if held:
+            zero_credit(run)
         run.new_phase()
-        for queue in range(QUEUES):
+        for queue in range(run.queues):
             for link in range(LINKS):
                 run.packet((queue + link) % PIPES, link, queue, run.random.randint(60, 160))
         run.wait_pipes()
         run.wait(100)
+        if held:
+            run.adapter(range(LINKS), RATE)
+            run.wait(100)
         for queue in blocked:
             for link in range(LINKS):
                 run.xoff(link, queue, False, same_cycle=link < LINKS - 1)
+        if held:
+            run.wait_quiet()
 
 
 def cells_run(stepping="A0"):
@@ -1811,6 +1821,74 @@ def refill_run():
     return run
 
 
+def queues96_run(stepping="A0"):
+    """The top built with QUEUES = 96, where queue numbers take seven bits. Cells of queues
+    64 to 95 must carry their own number, queues 48 to 63 must be sent, xoff must act on
+    its own queue, and queues 96 to 127 are bad queues whose xoff is ignored."""
+    run = Run("queues96", 14, watchdog=120000, stepping=stepping, queues=96)
+    run.checks()
+    run.passthrough(True)
+    run.adapter(range(LINKS), MANUAL)
+    run.wait(8)
+
+    # One packet to queue 81 of link 0 after a credit return
+    run.credit(0, 15)
+    run.new_phase()
+    run.packet(1, 0, 81, 115)
+    run.expect_cells(0, 81, cell_sequence(117, run.stepping))
+    run.wait_pipes()
+    run.wait_silent(40)
+
+    # Queues 48 to 63 and 64 to 95 of every link, each with one packet
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in list(range(48, 64)) + [64 + link, 95 - link]:
+            run.packet((queue + link) % PIPES, link, queue, run.random.randint(60, 300))
+    run.wait_pipes()
+    run.wait(100)
+    run.adapter(range(LINKS), RATE)
+    run.wait_quiet()
+
+    # Xoff of queue 69 leaves queue 5 free, and an xoff off for queue 109 leaves queue 45
+    # blocked
+    run.adapter(range(LINKS), MANUAL)
+    run.xoff(0, 69, True)
+    run.xoff(0, 45, True)
+    run.xoff(0, 109, False)
+    run.new_phase()
+    run.packet(2, 0, 45, 600)
+    run.wait_pipes()
+    run.wait(100)
+    # alone, so that the bench counts its bytes as queued
+    run.new_phase()
+    run.packet(1, 0, 5, 600)
+    run.wait_pipes()
+    run.wait(100)
+    for _ in range(6):
+        run.credit(0, 15)
+    run.wait(300)
+    run.xoff(0, 45, False)
+    run.xoff(0, 69, False)
+    run.adapter(range(LINKS), RATE)
+    run.wait_quiet()
+
+    # Bad queues next to good ones, and traffic over all 96 queues
+    run.new_phase()
+    for pipe in range(PIPES):
+        for queue in (96, 100, 109, 127):
+            run.packet(pipe, 2 * pipe, queue, 200)
+            run.packet(pipe, 2 * pipe + 1, queue - 32, 200)
+    uniform_traffic(run, range(PIPES), 2000, uniform_length(60, 1518), queues=range(96))
+    run.wait_pipes()
+    run.wait_quiet()
+    xoff_rounds(run, held=True)
+    run.adapter(range(LINKS), RATE)
+    run.wait_pipes()
+    run.wait_quiet()
+    run.finish_checks()
+    return run
+
+
 def sticky_run(stepping):
     """The credit overflow flag of slice 0: set by an overflow, kept by reads and by
     writes without bit 8, cleared by a write of STATUS with bit 8. Then clearing writes
@@ -1877,6 +1955,7 @@ def all_runs():
         stress_run(),
         merges_run(),
         refill_run(),
+        queues96_run(),
     ]
 
 
@@ -1889,6 +1968,7 @@ def a1_runs():
         cells_run("A1"),
         sticky_run("A1"),
         sticky_run("A0"),
+        queues96_run("A1"),
     ]
 
 
