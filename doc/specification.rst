@@ -1419,6 +1419,13 @@ the edge of its clearing write, and the run fails unless at least one does.
 A copy of the patched RTL in which the clear wins over that overflow fails
 ``sticky``.
 
+The sign-off bench may not set a parameter of the design, so ``QUEUES`` = 96
+has a bench of its own. ``make bench-queues96`` copies the RTL, sets the top's
+default of ``QUEUES`` to 96 in the copy and builds the bench with its own
+``QUEUES`` at 96, and ``make eco-a1-bench-queues96`` does the same on the
+patched copy. Both run ``queues96``, whose cells, xoff and bad queues use all
+seven queue bits.
+
 Sizing
 ------
 

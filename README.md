@@ -180,6 +180,7 @@ the target). `build/` holds every output and is not committed.
 | `make test` | the landing tests that CI runs (see below) |
 | `make -f tb/tb.mk bench` | builds the testbench with Verilator and runs every run |
 | `make -f tb/tb.mk cases` | regenerates `tests/cases/*.memh` from the reference model |
+| `make bench-queues96`, `make eco-a1-bench-queues96` | the `queues96` run on a bench built with `QUEUES` = 96 (a copy of the RTL with that default), for A0 and for the patched A1 copy |
 | `make model` | runs both Murphi models and the write buffer search (outside CI) |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
 | `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank: two directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write, and six seeds of random legal traffic |
@@ -205,8 +206,8 @@ the target). `build/` holds every output and is not committed.
 `--only coverage` and `--only mutants` at the top, the flow of `link_slice` through global
 placement with its floorplan and scan check, the scan shift simulation of
 that database, `signoff run --early` at both levels, the four-state reset
-simulation, the write buffer's unit testbench, the A1 bench runs, the layer XOR cases, and the tests of the
-project's own checks. It prints one line per step and a closing `tests: N
+simulation, the write buffer's unit testbench, the A1 bench runs, the bench at `QUEUES` = 96 for both steppings, the
+layer XOR cases, and the tests of the project's own checks. It prints one line per step and a closing `tests: N
 passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s), and at 22fd5aa in 15 minutes with nothing else running (mutants 892 s). `make scan-sim-test` takes about 7
 minutes and is not part of it; it was seen to fail on its broken chain.
 
