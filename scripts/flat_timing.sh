@@ -65,7 +65,7 @@ liberty() {
 rm -rf "$work"
 mkdir -p "$work"
 
-# One session each: setup at SS, hold at FF, in both modes.
+# One session each: setup at SS, hold at SS and FF, in both modes.
 session() {
   local corner=$1 mode=$2 check=$3 sdc=$4 name=$1_$2_$3
   local start=$SECONDS
@@ -88,7 +88,8 @@ session() {
   } >"$work/$name.result"
 }
 
-sessions=("slow func setup $func_sdc" "slow shift setup $shift_sdc" "fast func hold $func_sdc" "fast shift hold $shift_sdc")
+sessions=("slow func setup $func_sdc" "slow shift setup $shift_sdc" "slow func hold $func_sdc" "slow shift hold $shift_sdc"
+          "fast func hold $func_sdc" "fast shift hold $shift_sdc")
 running=0
 for entry in "${sessions[@]}"; do
   session $entry &
@@ -115,7 +116,7 @@ for entry in "${sessions[@]}"; do
 done
 [ $failed -eq 0 ] || fail "$failed of ${#sessions[@]} sessions failed, logs in $work"
 if [ "$no_parasitics" = 1 ]; then
-  echo "FLAT PASS: setup at SS and hold at FF in func and shift, without parasitics, so not a sign-off result"
+  echo "FLAT PASS: setup at SS and hold at SS and FF in func and shift, without parasitics, so not a sign-off result"
 else
-  echo "FLAT PASS: setup at SS and hold at FF in func and shift"
+  echo "FLAT PASS: setup at SS and hold at SS and FF in func and shift"
 fi

@@ -188,7 +188,7 @@ the target). `build/` holds every output and is not committed.
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
 | `make top-place` | the same for `fabric_ingress` with the slices as blocks |
 | `make targets-check`, `make targets-check-test` | final-stage targets of both levels (utilization, outline, SLVT, spares, channels, pins, chains), and its bad-input cases |
-| `make flat-timing`, `make flat-timing-test` | flat timing of the top with all eight slice copies (SS setup, FF hold, both modes), and its bad-input cases |
+| `make flat-timing`, `make flat-timing-test` | flat timing of the top with all eight slice copies (setup at SS, hold at SS and FF, both modes), and its bad-input cases |
 | `make slice-cts`, `make slice-route`, `make slice-final` | clock tree, routing, final database and GDS of `link_slice` (`SLICE_TAKE_PLACE=1` starts from a copied-in placed database) |
 | `make slice-route-eco`, `make top-route-eco` | repair after the detailed route on extracted parasitics (setup at SS, hold at both corners in both modes, slew and capacitance), with its edits legalized around locked cells and globally routed; the detailed route and fill then run in a session that loads only the database, and a last session reports timing on the new extraction. `slice-final` and `top-final` run it first. The single-session version ran out of memory on the slice (`slice-eco-1`). Incremental routing of the edits stopped with DRT-1231 on the slice (`slice-eco-2`), so with `ROUTE_ECO_REROUTE_ALL = 1` (the slice's setting) the router takes the whole block again from the guides (`slice-eco-3`: 0 violations in 106 minutes, 44.2 GB) |
 | `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
