@@ -247,20 +247,32 @@ slice-final: $(SLICE_FINAL_AFTER)
 	  $(SLICE) do-gds)
 	@head -12 $(SLICE_REPORTS)/6_final_timing.txt
 
-# Setup slack of the length and credit loop at SS, on any slice database.
-# SLICE_LOOP_IDEAL=1 keeps the clock ideal, for a database without a tree.
+# Setup slack of the length and credit loop at SS, on any slice database,
+# judged against the level's LOOP_MARGIN (the specification's 100 ps) at
+# each of its four ends. SLICE_LOOP_IDEAL=1 keeps the clock ideal, for a
+# database without a tree, and SLICE_LOOP_MARGIN judges against another
+# margin.
 SLICE_LOOP_ODB ?= $(SLICE_RESULTS)/6_final.odb
 SLICE_LOOP_IDEAL ?= 0
+SLICE_LOOP_REPORT ?= $(SLICE_REPORTS)/loop_slack.txt
 
-.PHONY: slice-loop
+.PHONY: slice-loop slice-loop-test
 slice-loop:
 	@test -f $(SLICE_LOOP_ODB) || { echo "slice-loop: no slice database $(SLICE_LOOP_ODB)"; exit 1; }
+	@mkdir -p $(dir $(SLICE_LOOP_REPORT))
+	@rm -f $(SLICE_LOOP_REPORT)
 	$(SLICE) run RUN_SCRIPT=$(CURDIR)/flow/lib/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack \
 	  LOOP_ODB=$(SLICE_LOOP_ODB) LOOP_SDC=$(CURDIR)/constraints/link_slice.func.sdc \
-	  LOOP_SPEF=$(basename $(SLICE_LOOP_ODB)).spef LOOP_REPORT=$(SLICE_REPORTS)/loop_slack.txt \
-	  LOOP_IDEAL_CLOCK=$(SLICE_LOOP_IDEAL) >/dev/null
+	  LOOP_SPEF=$(basename $(SLICE_LOOP_ODB)).spef LOOP_REPORT=$(abspath $(SLICE_LOOP_REPORT)) \
+	  LOOP_IDEAL_CLOCK=$(SLICE_LOOP_IDEAL) $(if $(SLICE_LOOP_MARGIN),LOOP_MARGIN=$(SLICE_LOOP_MARGIN)) >/dev/null \
+	  || { grep "^loop:" $(SLICE_LOGS)/loop_slack.log; echo "slice-loop: FAIL, see $(SLICE_LOGS)/loop_slack.log"; exit 1; }
 	@grep -q "loop report written" $(SLICE_LOGS)/loop_slack.log
-	@cat $(SLICE_REPORTS)/loop_slack.txt
+	@cat $(SLICE_LOOP_REPORT)
+	@grep -q "^verdict  *PASS" $(SLICE_LOOP_REPORT) || { echo "slice-loop: FAIL, the loop is below its margin"; exit 1; }
+	@echo "slice-loop: PASS"
+
+slice-loop-test:
+	bash tests/cases/loop_margin/run.sh $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_VARIANT)
 
 # Views of the slice for the top, one corner a session, from an SDC without
 # set_driving_cell. There are three sets, so that the top can follow the

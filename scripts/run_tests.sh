@@ -35,6 +35,7 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step slice-flow make slice-ci FLOW_THREADS=6
   step floorplan-check-test make floorplan-check-test FLOW_THREADS=3 &
   step scan-sim make scan-sim SCAN_SIM_ODB="$slice_odb" &
+  step slice-loop-test make slice-loop-test SLICE_VARIANT=ci &
   step slice-early signoff run signoff/link_slice.toml --early "$slice_odb" --out "$out/link_slice.early" -j 3
   wait
 ) &

@@ -69,6 +69,24 @@ if {[llength $cap] != 4 || [llength $queued] != 16} {
 lassign [worst_path -to $cap] cap_slack cap_start cap_end
 lassign [worst_path -to $queued] queued_slack queued_start queued_end
 
+# Verdict against the loop margin, which each of the four ends must keep
+if {![info exists ::env(LOOP_MARGIN)] || ![string is double -strict $::env(LOOP_MARGIN)]} {
+  puts "loop: no LOOP_MARGIN to judge against"
+  exit 1
+}
+set margin $::env(LOOP_MARGIN)
+set short {}
+foreach {name slack} [list into_credit $into_slack from_credit $from_slack into_cap $cap_slack into_queued $queued_slack] {
+  if {$slack < $margin} {
+    lappend short [format "%s %.1f ps" $name $slack]
+  }
+}
+if {[llength $short]} {
+  set verdict "FAIL: [join $short {, }], below $margin ps"
+} else {
+  set verdict "PASS: every end keeps $margin ps"
+}
+
 set out [open $::env(LOOP_REPORT) w]
 puts $out [format "%-24s %s" parasitics $parasitics]
 puts $out [format "%-24s %s" clock [expr {[info exists ::clock_tree_built] ? "propagated" : "ideal"}]]
@@ -80,6 +98,8 @@ puts $out [format "%-24s %.1f" into_cap_ps $cap_slack]
 puts $out [format "%-24s %s" into_cap_path "$cap_start to $cap_end"]
 puts $out [format "%-24s %.1f" into_queued_ps $queued_slack]
 puts $out [format "%-24s %s" into_queued_path "$queued_start to $queued_end"]
+puts $out [format "%-24s %s" margin_ps $margin]
+puts $out [format "%-24s %s" verdict $verdict]
 close $out
 
 report_checks -to $credit -path_delay max -format full_clock_expanded -digits 1
