@@ -283,8 +283,8 @@ slice-loop-test:
 # first two use estimated wires, so they are estimates. Each stage hashes
 # its database, so any later slice database gives new views. A database
 # named on the command line as SLICE_VIEW_ODB is taken as it is for the
-# tree set, without running the slice's stages, because a slice built
-# elsewhere has stamps that this work area cannot match.
+# placed and the tree set, without running the slice's stages, because a
+# slice built elsewhere has stamps that this work area cannot match.
 # $(call write_slice_views,STAGE,DATABASE,FOLDER,SETTINGS)
 define write_slice_views
 	@test -f $(2) || { echo "$(1): no slice database $(2)"; exit 1; }
@@ -305,11 +305,12 @@ SLICE_VIEWS = $(SLICE_WORK)/views
 SLICE_VIEWS_FINAL = $(SLICE_WORK)/views_final
 SLICE_VIEW_ODB ?= $(SLICE_RESULTS)/4_cts.odb
 SLICE_VIEW_AFTER = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),,slice-cts)
+SLICE_VIEW_PLACED_ODB = $(if $(filter command line,$(origin SLICE_VIEW_ODB)),$(SLICE_VIEW_ODB),$(SLICE_RESULTS)/3_place.odb)
 
 .PHONY: slice-views-placed slice-views slice-views-final
 
-slice-views-placed: slice-place
-	$(call write_slice_views,slice-views-placed,$(SLICE_RESULTS)/3_place.odb,$(SLICE_VIEWS_PLACED),)
+slice-views-placed: $(SLICE_VIEW_AFTER:slice-cts=slice-place)
+	$(call write_slice_views,slice-views-placed,$(SLICE_VIEW_PLACED_ODB),$(SLICE_VIEWS_PLACED),)
 
 slice-views: $(SLICE_VIEW_AFTER)
 	$(call write_slice_views,slice-views,$(SLICE_VIEW_ODB),$(SLICE_VIEWS),VIEW_TREE_BUILT=1)
@@ -339,9 +340,10 @@ TOP_SCRIPTS = flow/fabric_ingress/config.mk constraints/fabric_ingress.func.sdc 
 TOP_CONFIG = flow/fabric_ingress/config.mk
 TOP_FLOORPLAN_SCRIPTS = constraints/fabric_ingress.func.sdc flow/lib/floorplan.tcl flow/lib/scan.tcl \
   $(addprefix flow/fabric_ingress/,floorplan.tcl pins.tcl scan.tcl pdn.tcl)
-TOP_PLACE_SCRIPTS = $(addprefix flow/fabric_ingress/,global_place.tcl stitch.tcl test_enables.tcl detail_place.tcl)
+TOP_GLOBAL_PLACE_SCRIPTS = $(addprefix flow/fabric_ingress/,global_place.tcl stitch.tcl) flow/lib/floorplan.tcl flow/lib/scan.tcl
+TOP_PLACE_SCRIPTS = $(addprefix flow/fabric_ingress/,test_enables.tcl detail_place.tcl)
 
-.PHONY: top-synth top-floorplan top-place top-picture
+.PHONY: top-synth top-floorplan top-global-place top-place top-picture
 
 top-synth: slice-views-placed
 	$(call run_stage,top-synth,cat $(FLOW_WORK)/stamps/slice-views-placed; sha256sum $(TOP_RTL); \
@@ -355,12 +357,19 @@ top-floorplan: top-synth
 	  cp constraints/fabric_ingress.func.sdc $(TOP_RESULTS)/1_synth.sdc && \
 	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-floorplan)
 
-top-place: top-floorplan
-	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-floorplan; \
-	  $(call settings_between,$(TOP_CONFIG),placement,clock tree); \
+# Global placement ends with the scan chains stitched (stitch.tcl), so its
+# database is the first that the top's scan shift can run on.
+top-global-place: top-floorplan
+	$(call run_stage,top-global-place,cat $(FLOW_WORK)/stamps/top-floorplan; \
+	  $(call settings_between,$(TOP_CONFIG),placement,placement repair); \
+	  sha256sum $(TOP_GLOBAL_PLACE_SCRIPTS),$(TOP_RESULTS)/3_3_place_gp.odb,\
+	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+top-place: top-global-place
+	$(call run_stage,top-place,cat $(FLOW_WORK)/stamps/top-global-place; \
+	  $(call settings_between,$(TOP_CONFIG),placement repair,clock tree); \
 	  sha256sum $(TOP_PLACE_SCRIPTS) $(PLACE_REPAIR_SCRIPTS) flow/lib/scan.tcl,$(TOP_RESULTS)/3_place.odb,\
-	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	  $(TOP_PLACED) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@head -13 $(TOP_REPORTS)/3_placed_summary.txt
 
 top-picture: top-place

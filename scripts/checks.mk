@@ -1,9 +1,9 @@
-# Own checks: four-state reset simulation and scan shift simulation
+# Own checks: four-state reset simulation, scan shift simulation and the rest
 
 # Scan shift runs on the flow's slice database once its chains are stitched.
 SCAN_SIM_ODB ?= $(FLOW_WORK)/link_slice/results/asap7/link_slice/$(or $(SLICE_VARIANT),base)/3_3_place_gp.odb
 
-.PHONY: xcheck xcheck-test scan-sim scan-sim-test
+.PHONY: xcheck xcheck-test scan-sim scan-sim-test scan-sim-top scan-sim-top-test
 
 xcheck:
 	bash scripts/xcheck.sh
@@ -16,6 +16,19 @@ scan-sim:
 
 scan-sim-test:
 	bash tests/cases/scan_sim/run.sh $(SCAN_SIM_ODB)
+
+# The top's own chains and the slices' chains through its ports, with each
+# slice simulated as the netlist of the slice database that the top's views
+# came from
+SCAN_SIM_TOP_ODB ?= $(FLOW_WORK)/fabric_ingress/results/asap7/fabric_ingress/base/3_3_place_gp.odb
+SCAN_SIM_SLICE_ODB ?= $(FLOW_WORK)/link_slice/results/asap7/link_slice/base/3_place.odb
+
+scan-sim-top:
+	SCAN_SIM_WORK=$(or $(SCAN_SIM_WORK),build/scan_sim_top) \
+	  bash scripts/scan_sim.sh --slice $(SCAN_SIM_SLICE_ODB) $(SCAN_SIM_TOP_ODB)
+
+scan-sim-top-test:
+	bash tests/cases/scan_sim_top/run.sh
 
 # Targets that the signoff command does not judge, on each level's final
 # database: utilization, outline, SLVT share, spares and channels.

@@ -55,6 +55,7 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step top-netlist scripts/synth_top_early.sh build/ci/top_netlist
   step top-early signoff run signoff/fabric_ingress.toml --early "$top_netlist" --out "$out/fabric_ingress.early" -j 2
   step flat-timing-test make flat-timing-test
+  step scan-sim-top-test make scan-sim-top-test
 ) &
 wait
 

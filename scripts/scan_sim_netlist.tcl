@@ -1,4 +1,4 @@
-# Netlist and chain trace of a placed level for the scan shift simulation (ODB, NETLIST, CHAINS; CASE alters the design first in tests)
+# Netlist and chain trace of a placed level for the scan shift simulation (ODB, NETLIST; CASE alters the design first in tests)
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -11,26 +11,33 @@ if {[info exists ::env(CASE)]} {
 # Chain trace
 # Each chain is followed from scan_in to scan_out through SI and QN pins.
 # Buffers and inverters that repair may put on a scan path are followed too,
-# and every QN and inverter counts towards the chain's inversion.
+# and every QN and inverter counts towards the chain's inversion. At the
+# top, a chain that reaches a hardened block's scan_in pin goes on from
+# the block's scan_out pin of the same index, and the block's own chain is
+# traced in its own netlist.
 proc path_cell {master} {
   return [regexp {^(BUF|INV|HB)} $master]
 }
 
 # The chain pins that a net reaches through at most DEPTH buffers and
-# inverters, as {flop ITERM INVERTERS} or {port BTERM INVERTERS}. Setup
-# repair can put the next SI behind one branch of a buffered QN net.
+# inverters, as {flop ITERM INVERTERS}, {block ITERM INVERTERS} or
+# {port BTERM INVERTERS}. Setup repair can put the next SI behind one
+# branch of a buffered QN net, and hold repair puts delay cells in a row
+# behind the top's scan_in ports.
 proc chain_sinks {net port_out depth} {
   set sinks {}
   if {[lsearch -exact [$net getBTerms] $port_out] >= 0} {
     lappend sinks [list port $port_out 0]
   }
   foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
+    set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" && [string match SDF* $master]} {
+    if {$pin eq "SI" && [string match SDF* [$master getName]]} {
       lappend sinks [list flop $iterm 0]
-    } elseif {$depth > 0 && [path_cell $master] && [$iterm isInputSignal]} {
-      set invert [string match INV* $master]
+    } elseif {[$master isBlock] && [regexp {^scan_in\[\d+\]$} $pin]} {
+      lappend sinks [list block $iterm 0]
+    } elseif {$depth > 0 && [path_cell [$master getName]] && [$iterm isInputSignal]} {
+      set invert [string match INV* [$master getName]]
       foreach output [[$iterm getInst] getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
         foreach sink [chain_sinks [$output getNet] $port_out [expr {$depth - 1}]] {
@@ -52,6 +59,7 @@ proc trace_chain {block chain} {
   set net [$port_in getNet]
   set flops 0
   set inversions 0
+  set blocks {}
   set seen {}
   while {1} {
     if {$net eq "NULL"} {
@@ -62,7 +70,7 @@ proc trace_chain {block chain} {
     }
     dict set seen [$net getName] 1
 
-    set sinks [chain_sinks $net $port_out 8]
+    set sinks [chain_sinks $net $port_out 40]
     if {[llength $sinks] == 0} {
       return "chain $chain: broken after $flops flops at net [$net getName]"
     }
@@ -72,24 +80,52 @@ proc trace_chain {block chain} {
     lassign [lindex $sinks 0] kind term count
     incr inversions $count
     if {$kind eq "port"} {
-      return "chain $chain: length $flops inversions $inversions"
+      set line "chain $chain: length $flops inversions $inversions"
+      if {[llength $blocks]} {
+        append line " via [join $blocks { }]"
+      }
+      return $line
     }
     set inst [$term getInst]
+    if {$kind eq "block"} {
+      regexp {\[(\d+)\]} [[$term getMTerm] getName] -> index
+      lappend blocks "[$inst getName]/$index"
+      set exit [$inst findITerm "scan_out\[$index\]"]
+      if {$exit eq "NULL"} {
+        return "chain $chain: block [$inst getName] has no scan_out\[$index\]"
+      }
+      set net [$exit getNet]
+      continue
+    }
     incr flops
     incr inversions
     set net [[$inst findITerm QN] getNet]
   }
 }
 
-set trace [open $::env(NETLIST).chains w]
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+  incr chains
+}
 set scan_flops 0
+set blocks {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match SDF* [$master getName]]} {
     incr scan_flops
+  } elseif {[$master isBlock] && [$master findMTerm "scan_in\[0\]"] ne "NULL"} {
+    lappend blocks "[$inst getName] [$master getName]"
   }
 }
+
+set trace [open $::env(NETLIST).chains w]
+puts $trace "level [$block getName]"
+puts $trace "chains $chains"
 puts $trace "flops $scan_flops"
-for {set chain 0} {$chain < $::env(CHAINS)} {incr chain} {
+foreach entry [lsort $blocks] {
+  puts $trace "block $entry"
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
   set line [trace_chain $block $chain]
   puts $line
   puts $trace $line

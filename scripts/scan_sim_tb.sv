@@ -1,9 +1,10 @@
-// Scan shift of the link_slice netlist, matching each scan_out against its scan_in
+// Scan shift of a level's netlist, matching each scan_out against its scan_in
 `timescale 1ns/1ps
 
-module scan_sim_tb;
+module scan_sim_tb #(
+  parameter int CHAINS = 4
+);
 
-  localparam int CHAINS = 4;
   localparam int MAX_CYCLES = 65536;
   // matched cycles that make a chance match unlikely
   localparam int WINDOW = 256;
@@ -12,37 +13,12 @@ module scan_sim_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
-  // Every functional input is 0 and reset is held, so only the shift path moves.
-  link_slice dut (
-    .clk                 (clk),
-    .rst_n               (1'b0),
-    .scan_en             (1'b1),
-    .test_mode           (1'b1),
-    .scan_in             (scan_in),
-    .scan_out            (scan_out),
-    .feed_valid          (1'b0),
-    .feed_sop            (1'b0),
-    .feed_eop            (1'b0),
-    .feed_abort          (1'b0),
-    .feed_data           (256'd0),
-    .feed_length         (14'd0),
-    .feed_queue          (6'd0),
-    .cfg_valid           (1'b0),
-    .cfg_write           (1'b0),
-    .cfg_address         (8'd0),
-    .cfg_wdata           (32'd0),
-    .cfg_rvalid          (),
-    .cfg_rdata           (),
-    .adapter_valid       (),
-    .adapter_first       (),
-    .adapter_data        (),
-    .adapter_dest        (),
-    .adapter_length      (),
-    .adapter_credit_valid(1'b0),
-    .adapter_credit_count(4'd0),
-    .adapter_xoff_valid  (1'b0),
-    .adapter_xoff_queue  (6'd0),
-    .adapter_xoff_on     (1'b0)
+  // The wrapper holds reset and both test inputs and ties every functional
+  // input to 0, so only the shift path moves.
+  scan_sim_dut dut (
+    .clk     (clk),
+    .scan_in (scan_in),
+    .scan_out(scan_out)
   );
 
   // 10 ns, the shift mode's period

@@ -21,7 +21,7 @@ fi
 for case in tests/cases/scan_sim/*.tcl; do
   name=$(basename "$case" .tcl)
   expect=$(sed -n 's/^# expect: //p' "$case")
-  bash scripts/scan_sim.sh "$odb" "$case" >"$work/test-$name.out" 2>&1
+  bash scripts/scan_sim.sh --case "$case" "$odb" >"$work/test-$name.out" 2>&1
   status=$?
   if [ $status -ne 0 ] && grep "SCAN FAIL" "$work/test-$name.out" | grep -F -- "$expect" >/dev/null; then
     passed=$((passed + 1))
