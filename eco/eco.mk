@@ -288,6 +288,16 @@ slice-a1-route:
 	  || (tail -n 20 $(ECO_A1_SLICE)/splice.log; exit 1)
 	@grep '^a1_splice\|elapsed,' $(ECO_A1_SLICE)/splice.log
 
+# Views of the routed A1 slice at each corner, for the A1 top's sign-off,
+# written as the flow writes those of the A0 slice
+SLICE_VIEWS_A1 = $(SLICE_WORK)/views_a1
+
+.PHONY: slice-views-a1
+slice-views-a1:
+	@test -f $(ECO_A1_RESULTS)/6_final.spef || { echo "slice-views-a1: no parasitics $(ECO_A1_RESULTS)/6_final.spef"; exit 1; }
+	$(call write_slice_views,slice-views-a1,$(abspath $(ECO_A1_RESULTS))/6_final.odb,$(SLICE_VIEWS_A1),\
+	  VIEW_TREE_BUILT=1 VIEW_SPEF=$(abspath $(ECO_A1_RESULTS))/6_final.spef)
+
 # The A1 RTL as the flow synthesizes it, the reference of sign-off's
 # equivalence check for the variant
 slice-a1-synth:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes designs/fabric_ingress.json and designs/link_slice.json from rtl/ and the bench runs."""
+"""Writes designs/*.json of both levels and both steppings from rtl/ and the bench runs."""
 import glob
 import json
 
@@ -41,7 +41,26 @@ link_slice.update({
     "goal": {"figure": "credit_to_beat_cycles", "claimed": None},
 })
 
-for name, design in (("fabric_ingress", top), ("link_slice", link_slice)):
+# A1: the slice from the patched copy that make eco-a1-rtl writes, with the
+# bench runs of the A1 cases
+A1_RUNS = "cells credit workload sticky".split()
+slice_a1_files = ["build/eco/a1/" + name for name in slice_files]
+a1_plusargs = ["+test=a1/%s" % run for run in A1_RUNS]
+
+link_slice_a1 = dict(link_slice)
+link_slice_a1.update({
+    "files": slice_a1_files,
+    "bench": dict(link_slice["bench"], plusargs=a1_plusargs),
+})
+
+top_a1 = dict(top)
+top_a1.update({
+    "files": slice_a1_files + top_only,
+    "bench": dict(top["bench"], plusargs=a1_plusargs),
+})
+
+for name, design in (("fabric_ingress", top), ("link_slice", link_slice),
+                     ("link_slice_a1", link_slice_a1), ("fabric_ingress_a1", top_a1)):
     with open("designs/%s.json" % name, "w") as handle:
         json.dump(design, handle, indent=1)
         handle.write("\n")
