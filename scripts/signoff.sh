@@ -52,18 +52,25 @@ fi
 part layout make --no-print-directory -j2 slice-final top-final \
   FLOW_THREADS=${SLICE_THREADS:-10} TOP_THREADS=${TOP_THREADS:-3} TOP_ROUTE_THREADS=${TOP_ROUTE_THREADS:-12}
 
-# A0 sign-off and own checks, beside the A1 stepping
+# A0 sign-off, beside the A1 stepping and the A0 own checks
 # The signoff command runs the slice first, because the top's levels check
 # reads the slice's run. The A1 slice is the ECO on the routed A0 slice,
 # routed in batches (eco/eco.mk), with the A1 RTL synthesized as the
 # reference of its equivalence check and the views that its top reads. The
-# A1 top is the A0 top with the A1 slice, merged by the hand-off.
+# A1 top is the A0 top with the A1 slice, merged by the hand-off. The A1
+# build and the own checks run one after the other, because the ECO's
+# route batches (about 8 GB) and the top's scan shift build (about 12 GB)
+# come on top of a sign-off run's own peak.
 (
   part signoff-link_slice run_signoff link_slice
   part signoff-fabric_ingress run_signoff fabric_ingress
   part ir-total make --no-print-directory ir-total
 ) &
 (
+  part layout-a1 make --no-print-directory slice-a1 slice-a1-synth slice-views-a1
+  part eco-check-a1 make --no-print-directory slice-a1-check
+  part handoff-a0 make --no-print-directory handoff-link_slice-A0 handoff-fabric_ingress-A0
+  part handoff-a1 make --no-print-directory handoff-link_slice-A1 handoff-fabric_ingress-A1
   part xcheck make --no-print-directory xcheck
   part scan-sim-link_slice make --no-print-directory scan-sim SCAN_SIM_ODB=$slice_a0/6_final.odb \
     SCAN_SIM_WORK=build/scan_sim/link_slice
@@ -73,12 +80,6 @@ part layout make --no-print-directory -j2 slice-final top-final \
   part targets-link_slice make --no-print-directory targets-check-link_slice
   part targets-fabric_ingress make --no-print-directory targets-check-fabric_ingress
   part flat-timing bash scripts/flat_timing.sh
-) &
-(
-  part layout-a1 make --no-print-directory slice-a1 slice-a1-synth slice-views-a1
-  part eco-check-a1 make --no-print-directory slice-a1-check
-  part handoff-a0 make --no-print-directory handoff-link_slice-A0 handoff-fabric_ingress-A0
-  part handoff-a1 make --no-print-directory handoff-link_slice-A1 handoff-fabric_ingress-A1
 ) &
 wait
 
