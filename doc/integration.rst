@@ -545,8 +545,24 @@ with ``test_mode`` at 1 is not timed on its own.
 
 The scan shift simulation holds ``rst_n`` low and ``scan_en`` and
 ``test_mode`` high, and on the placed slice of ``slice-place-7`` all four
-chains of 4,630 flops shift (``make scan-sim``). It runs on a slice
-database only, so the top's own chains have not been simulated.
+chains of 4,630 flops shift (``make scan-sim``). At the top it simulates
+the top's netlist with every slice as the netlist of a slice database
+(``make scan-sim-top``), so each slice chain is shifted from the top's
+``scan_in`` port through the slice to the top's ``scan_out`` port. After
+the top's global placement, with the slice of main, the top's own four
+chains of 2,266 and 2,267 flops and the 32 slice chains of 4,796 and 4,797
+flops all shift (``top-scan-1``). The top after its tree and the routed
+top have not been simulated.
+
+.. list-table:: Chains at the top's ports
+   :header-rows: 1
+
+   * - Top chain
+     - Path
+   * - 0 to 3
+     - the top's own flops
+   * - 4 + 4k + j (k from 0 to 7, j from 0 to 3)
+     - chain j of slice k
 
 The spare cells contain scan flops too (640 per slice in 320 groups in
 ``slice-place-10``, 608 with the loop groups of the present flow, and 306
@@ -804,4 +820,5 @@ and of the project's status, each with its latest figure.
 
 Besides these, some hand-off pieces have no make target yet. They are the
 top's LEF and Liberty, the A0 to A1 layer XOR, and a scan chain description
-apart from the netlist. The scan shift simulation has not run on the top.
+apart from the netlist. The scan shift simulation has run on the top after
+its global placement only (``top-scan-1``).

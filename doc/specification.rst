@@ -1675,6 +1675,17 @@ route after the slice's and the sign-off runs
 hour each, DRC more), both levels do not yet fit seven hours: the top's
 detailed route, which has not finished in any run, is the open term.
 
+``make signoff`` also builds and judges the A1 stepping. Beside the two A0
+sign-off runs it runs the A1 ECO on the routed slice with its route in
+batches (about 8 GB a batch, ``slice-eco-a1-3``), the A1 reference
+synthesis, the A1 slice views and the hand-off of both steppings, which
+merges the A1 top, and then the A0 own checks. The top's scan shift needs
+about 12 GB to build both netlists (``top-scan-1``), so these run one after
+the other and never beside the ECO's route. Once the A0 runs have ended,
+the A1 sign-off runs follow with the layer XOR and the A1 loop, scan shift
+and flat timing. No A1 stage has run on a rebuilt A0 yet, so the table
+gives no A1 times.
+
 RTL freeze
 ----------
 

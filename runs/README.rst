@@ -1201,6 +1201,18 @@ estimates. The records beside this file give the cause and the fix.
      - loop (135 registers) +51.8 ps; skew 62.8 / 39.4 ps; 4 ``scan_out`` buffers
      - placement about 55 min and tree 18 min at 12 threads
 
+   * - ``top-scan-1``
+     - e494c24, views of the slice of main after IO placement
+     - ``fabric_ingress``
+     - synthesis to global placement, then scan shift with eight slice netlists of that slice's global placement
+     - not read
+     - 
+     - 
+     - not routed
+     - not routed
+     - 36 chains pass (4 of the top, 32 of the slices through its ports)
+     - top 9.4 min, scan build 12 min, 4 threads, 12.5 GB
+
 Records
 -------
 
@@ -1297,3 +1309,4 @@ Records
    slice_place_15
    top_route_3
    slice_cts_13
+   top_scan_1

@@ -76,7 +76,7 @@ derate) or on placement or global-route parasitics are estimates.
 | top cells | 36,000 in the limits | 48,663 placed with spares, 63,445 after global route with 6,188 delay cells at the input ports | `top-place-6`, `top-grt-6` |
 | top clock tree | balanced against the slices' insertion delay | against the views of `slice-cts-11`: after the tree spread 40.4 ps at SS, setup -1.6 ps on 2 endpoints, hold +4.3 ps with 6,763 hold buffers; after the global route's three passes spread 56.8 / 41.5 ps, hold +4.2 ps with 7,423 hold buffers, setup -29.1 ps on 42 east pass-through outputs, 3 trunk pins at 62 to 66 ps of slew | `top-cts-11`, `top-grt-11` |
 | four-state reset simulation | no control output unknown after reset | passes | CI run of 31ad130 |
-| scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain) | `make scan-sim` on `slice-final-1` |
+| scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain). The top after global placement, with the slice of main as netlists: its own 4 chains of 2,266 and 2,267 flops and the 32 slice chains of 4,796 and 4,797 flops through its ports pass | `make scan-sim` on `slice-final-1`; `make scan-sim-top`, `top-scan-1` |
 | routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, sign-off's routing check 0 rule violations, opens or shorts (also after the route ECO); LVS 0 shorts and 0 of 138,171 nets open; DRC no judged marker in 100 of 496 windows. Top: 711 router violations after ten passes, 705 of them VSS against edge pins | `slice-route-4`, `slice-signoff-2` to `-4`, `top-route-3` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | rebuilt slice 0.937% on VDD and 0.442% on VSS (static, 78.4 mW at TT on the workload); top not computed | `slice-signoff-2` on `slice-final-1` |
 
@@ -119,7 +119,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   of them at the input ports.
 - A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
   against 50, and the path into `u_selector.last` waits for the rebuilt A0
-  (`slice-eco-a1-10`); no A1 database has a route.
+  (`slice-eco-a1-10`); no A1 database has a route. No A1 bench run prints
+  `credit_to_beat_cycles` (the A0 `latency` run fails on A1, which pads
+  rounded cells), so the A1 top's goal of nine cycles has no figure.
 - The write buffer's unit testbench never lets the row compare of an early
   write decide, since legal traffic puts no line of the head merge's row
   behind it, and it drives no aborted packet.
@@ -128,7 +130,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - `make signoff` from a clean clone has not run end to end. The slice's
   stages take 3.4 hours to its GDS without the route ECO, and the route
   ECO's whole-block route adds about two hours (see the specification,
-  Build schedule).
+  Build schedule). It now builds and judges the A1 stepping of both
+  levels as well, whose ECO route and sign-off runs have not been timed
+  on a rebuilt A0.
 
 The slice of main was placed and given its tree at the end of the
 session (`slice-cts-13`: setup +13.9 ps after the tree, hold +2.0 ps with
@@ -185,30 +189,34 @@ the target). `build/` holds every output and is not committed.
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
 | `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank: two directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write, and six seeds of random legal traffic |
 | `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
+| `make scan-sim-top`, `make scan-sim-top-test` | scan shift of the top's netlist with each slice as the netlist of a slice database (`SCAN_SIM_TOP_ODB`, `SCAN_SIM_SLICE_ODB`): the top's four chains and the 32 slice chains through its ports, and its cases on stand-in databases |
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
-| `make top-place` | the same for `fabric_ingress` with the slices as blocks |
+| `make top-global-place`, `make top-place` | the same for `fabric_ingress` with the slices as blocks, to its global placement (chains stitched) or through its repair |
 | `make targets-check`, `make targets-check-test` | final-stage targets of both levels (utilization, outline, SLVT, spares, channels, pins, chains), and its bad-input cases |
 | `make flat-timing`, `make flat-timing-test` | flat timing of the top with all eight slice copies (setup at SS, hold at SS and FF, both modes), and its bad-input cases |
 | `make slice-cts`, `make slice-route`, `make slice-final` | clock tree, routing, final database and GDS of `link_slice` (`SLICE_TAKE_PLACE=1` starts from a copied-in placed database) |
 | `make slice-route-eco`, `make top-route-eco` | repair after the detailed route on extracted parasitics (setup at SS, hold at both corners in both modes, slew and capacitance), with its edits legalized around locked cells and globally routed; the detailed route and fill then run in a session that loads only the database, and a last session reports timing on the new extraction. `slice-final` and `top-final` run it first. The single-session version ran out of memory on the slice (`slice-eco-1`). Incremental routing of the edits stopped with DRT-1231 on the slice (`slice-eco-2`), so with `ROUTE_ECO_REROUTE_ALL = 1` (the slice's setting) the router takes the whole block again from the guides (`slice-eco-3`: 0 violations in 106 minutes, 44.2 GB) |
-| `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
+| `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database for both of these) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
+| `make slice-views-a1` | the same views of the routed A1 slice, for the A1 top's sign-off |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
 | `make slice-a1-nets`, `make slice-a1-eco`, `make slice-a1-check` | the A1 script on any slice database (`ECO_A1_START`): the A0 nets matched by simulation, the ECO database, and the random next-state check against the A1 RTL |
 | `make slice-a1-spares` | the spare groups of a placed slice taken out and placed again with the level's settings, to try the A1 script on them |
-| `make slice-loop` | the credit loop's setup slack at SS on any slice database (`SLICE_LOOP_ODB`; `SLICE_LOOP_IDEAL=1` for a database without a tree) |
+| `make slice-loop`, `make slice-loop-test` | the credit loop's setup slack at SS on any slice database (`SLICE_LOOP_ODB`; `SLICE_LOOP_IDEAL=1` for a database without a tree; `SLICE_VARIANT=a1` for A1), which fails unless all four ends keep `LOOP_MARGIN`, 100 ps; and its cases on a placed slice |
 | `make eco-xor`, `make eco-xor-test` | XOR of every layer below M1 between the A0 and A1 GDS of each level, and its cases |
 | `make handoff`, `make handoff-test` | the hand-off views of A0 and A1 at both levels, and its run on stand-in databases |
 | `make ir-total`, `make ir-total-test` | static IR drop of both levels added per rail from their sign-off runs, against 2%, and its bad-input cases |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` at both levels and every own check |
+| `make signoff` | rebuilds both levels to GDS and the A1 stepping of both, runs `signoff run` at both levels of both steppings, the layer XOR, the hand-off views and every own check, and prints a verdict line for each of its 24 parts |
 
 `make test` runs `signoff run --only lock,design,bench` at both levels and
 `--only coverage` and `--only mutants` at the top, the flow of `link_slice` through global
 placement with its floorplan and scan check, the scan shift simulation of
-that database, `signoff run --early` at both levels, the four-state reset
-simulation, the write buffer's unit testbench, the A1 bench runs, the bench at `QUEUES` = 96 for both steppings, the
-layer XOR cases, and the tests of the project's own checks. It prints one line per step and a closing `tests: N
-passed, M failed`. It passed 15 of 15 in a clean clone at e72c2c8 in 13.5 minutes with nothing else running (mutants 810 s, the longest step), at ccad03f in 19 minutes beside the top's detailed route, a slice final stage and a placement (mutants 1,140 s), and at 22fd5aa in 15 minutes with nothing else running (mutants 892 s). `make scan-sim-test` takes about 7
+that database and the loop margin's cases on it, `signoff run --early` at
+both levels, the four-state reset simulation, the write buffer's unit
+testbench, the A1 bench runs, the bench at `QUEUES` = 96 for both
+steppings, the layer XOR cases, and the tests of the project's own checks
+(queues, flat timing, the top's scan shift on stand-in databases, IR sum).
+It prints one line per step and a closing `tests: N passed, M failed`.
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
