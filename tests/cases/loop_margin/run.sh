@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# make slice-loop on a placed slice against a margin that every end keeps and one that none can keep.
+# make slice-loop on a placed slice against a margin that no end can keep and one that every end keeps.
 set -u
 cd "$(dirname "$0")/../../.."
 odb=${1:?usage: run.sh PLACED_ODB [VARIANT]}
@@ -17,14 +17,6 @@ loop() {
 passed=0
 failed=0
 
-# A margin below any slack must pass, or no case can be judged.
-if loop kept -1000 && grep -q "^slice-loop: PASS" "$work/kept.log"; then
-  passed=$((passed + 1))
-else
-  echo "margin -1000 ps: the check failed, see $work/kept.log"
-  failed=$((failed + 1))
-fi
-
 # One period and more: every end must be named below it.
 if loop missed 1000; then
   echo "margin 1000 ps: the check passed, see $work/missed.log"
@@ -34,6 +26,19 @@ elif grep -q "below its margin" "$work/missed.log" &&
   passed=$((passed + 1))
 else
   echo "margin 1000 ps: expected a failure that names the four ends, see $work/missed.log"
+  failed=$((failed + 1))
+fi
+
+# A margin just below the worst of the four ends must pass. An unrepaired
+# placement can miss by microseconds, so the margin comes from the run above.
+worst=$(awk '/^(into_credit|from_credit|into_cap|into_queued)_ps / {print $2}' "$work/missed.txt" 2>/dev/null | sort -g | head -n 1)
+if [ -z "$worst" ]; then
+  echo "no loop figures in $work/missed.txt"
+  failed=$((failed + 1))
+elif loop kept "$(echo "$worst - 1" | bc)" && grep -q "^slice-loop: PASS" "$work/kept.log"; then
+  passed=$((passed + 1))
+else
+  echo "margin below $worst ps: the check failed, see $work/kept.log"
   failed=$((failed + 1))
 fi
 
