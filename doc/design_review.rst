@@ -979,8 +979,11 @@ from our own work.
      - medium
      - 14da1d6: a full buffer holds back only a cell whose lines, bounded
        by its cap, reach that bank. The search of one bank's buffer covers
-       the rule.
-     - the faults' bench case with the burst's beat share, ``make model``
+       the rule. Open: the burst still carries 21.2% (A0) and 10.7% (A1),
+       because the queues fall behind, their cells grow to three lines and
+       more and read the full bank too.
+     - bench run ``cells`` (phase ``aligned_burst``, fails, in
+       ``signoff/pending``), ``make model``
    * - 66
      - ``PAGE_LIMIT`` above 256. Admission took its headroom from the
        written 9-bit value, so a limit of 300 dropped the fourth

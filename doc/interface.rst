@@ -346,8 +346,9 @@ while so that the bank's write buffer can drain, and the link can then idle
 with credit and bytes queued. It takes a sustained stream of short packets
 whose first lines all fall in one bank. For example, 60-byte packets sent
 back to back to 48 queues in turn put every queue's tail at the same offset
-after the first round, and the link then carries about 37% of its beats
-during the burst. With 127-byte packets to 16 queues whose heads all sit in
+after the first round, and the link is meant to carry about 37% of its
+beats during the burst. As built it carries 21% at A0 and 11% at A1, so
+this example is an open miss of the design. With 127-byte packets to 16 queues whose heads all sit in
 one bank it carries about 67%. Bursts of one random length from 60 to 300
 bytes, with every queue's tail at the same offset, keep the link 97% busy
 on average and never below 81% in our runs.

@@ -322,9 +322,13 @@ such a candidate. When a buffer holds four or more entries, no cell that
 can read its bank is charged until it drains. The decision takes those banks
 from the candidate's cap, which bounds the cell's length, and counts one
 more line when the first beat takes two, so a cell that reads only other
-banks still goes out. A full buffer that held back every cell cost the
-aligned bursts of the interface's example most of their link rate, because
-the merges keep one bank full for most of the burst.
+banks still goes out. In the aligned bursts of the interface's example this
+gains nothing yet. The merges keep one bank at its full level for most of
+the burst, the queues fall behind, and their caps grow to three lines and
+more, so every cell reads that bank. The bench run ``cells`` measures a
+beat on 21.2% of the burst's edges at A0 and 10.7% at A1, against the
+interface's aim of about 37%, and the same burst gave 21.8% when a full
+buffer held back every cell.
 
 The depth of eight rests on two results. First, we counted the work that a
 packet puts on each bank (one bank cycle for a plain line, two for a merge,

@@ -10,7 +10,7 @@ ECO_A1_CASES := $(addprefix tests/cases/a1/,$(addsuffix .memh,$(ECO_A1_RUNS) sti
 ECO_A1_SOURCES = $(patsubst rtl/%,$(ECO_A1_BUILD)/rtl/%,$(sort $(wildcard rtl/*.sv))) \
                  $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) tb/fabric_ingress_tb.sv
 
-.PHONY: eco-a1-rtl eco-a1-build eco-a1-bench eco-a1-bench-a0 eco-a1-cases eco-a1-rule
+.PHONY: eco-a1-rtl eco-a1-build eco-a1-bench eco-a1-sticky-a0 eco-a1-bench-a0 eco-a1-cases eco-a1-rule
 
 # A fresh copy every time, so that the patch never lands on rtl/ or on an old copy
 eco-a1-rtl:
@@ -50,6 +50,13 @@ eco-a1-bench: $(ECO_A1_BINARY) $(TB_BINARY) $(ECO_A1_CASES)
 	$(call eco_run,$(TB_BINARY),sticky_a0,$(ECO_A1_BUILD)/sticky_a0.log); \
 	[ "$$verdict" = "BENCH PASS" ] || status=1; \
 	exit $$status
+
+# The flag run judged as A0 alone, for the landing tests, which judge the A1
+# runs through the signoff command and its pending rows
+eco-a1-sticky-a0: $(TB_BINARY) $(ECO_A1_CASES)
+	@mkdir -p $(ECO_A1_BUILD)
+	@$(call eco_run,$(TB_BINARY),sticky_a0,$(ECO_A1_BUILD)/sticky_a0.log); \
+	[ "$$verdict" = "BENCH PASS" ]
 
 # The A1 runs on the frozen A0 RTL. Each must end in the bench's own failure, so a
 # crash or a missing file does not count as the expected result.

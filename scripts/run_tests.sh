@@ -45,7 +45,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step queues-check make queues-check
   step queues-check-test make queues-check-test
   step write-buffer-test make write-buffer-test
-  step eco-a1-bench make eco-a1-bench
+  step eco-a1-function bash -c "make --no-print-directory eco-a1-rtl && signoff run signoff/fabric_ingress_a1.toml --only lock,design,bench --out $out/fabric_ingress_a1.function -j 3"
+  step eco-a1-sticky-a0 make eco-a1-sticky-a0
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
   step bench-queues96 make bench-queues96
