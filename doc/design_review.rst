@@ -982,7 +982,7 @@ from our own work.
        the rule. Open: the burst still carries 21.2% (A0) and 10.7% (A1),
        because the queues fall behind, their cells grow to three lines and
        more and read the full bank too.
-     - bench run ``cells`` (phase ``aligned_burst``, fails, in
+     - bench run ``burst`` (``make burst-check``, fails, in
        ``signoff/pending``), ``make model``
    * - 66
      - ``PAGE_LIMIT`` above 256. Admission took its headroom from the

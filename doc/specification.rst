@@ -325,7 +325,7 @@ more line when the first beat takes two, so a cell that reads only other
 banks still goes out. In the aligned bursts of the interface's example this
 gains nothing yet. The merges keep one bank at its full level for most of
 the burst, the queues fall behind, and their caps grow to three lines and
-more, so every cell reads that bank. The bench run ``cells`` measures a
+more, so every cell reads that bank. The bench run ``burst`` measures a
 beat on 21.2% of the burst's edges at A0 and 10.7% at A1, against the
 interface's aim of about 37%, and the same burst gave 21.8% when a full
 buffer held back every cell.

@@ -47,6 +47,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step write-buffer-test make write-buffer-test
   step eco-a1-function bash -c "make --no-print-directory eco-a1-rtl && signoff run signoff/fabric_ingress_a1.toml --only lock,design,bench --out $out/fabric_ingress_a1.function -j 3"
   step eco-a1-sticky-a0 make eco-a1-sticky-a0
+  step burst-check make burst-check
+  step burst-check-test make burst-check-test
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
   step bench-queues96 make bench-queues96

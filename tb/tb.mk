@@ -8,7 +8,7 @@ TB_SEED ?= 1
 
 # Start state of flops and memories: 2 random, 0 zero
 TB_INIT ?= 2
-TB_RUNS ?= workload mix latency config resets errors credit backpressure cells stress merges refill
+TB_RUNS ?= workload mix latency config resets errors credit backpressure cells stress merges refill burst
 
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) \
@@ -82,3 +82,12 @@ $(TB_Q96_BINARY): $(wildcard rtl/*.sv) $(sort $(wildcard tb/models/*.sv)) tb/fab
 # Run files from the reference model
 cases:
 	python3 model/reference/generate_cases.py --out tests/cases
+
+# The aligned burst at both steppings, against its rows in signoff/pending
+.PHONY: burst-check burst-check-test
+
+burst-check:
+	bash scripts/burst_check.sh
+
+burst-check-test:
+	bash tests/cases/burst_check/run.sh
