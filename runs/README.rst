@@ -1213,6 +1213,66 @@ estimates. The records beside this file give the cause and the fix.
      - 36 chains pass (4 of the top, 32 of the slices through its ports)
      - top 9.4 min, scan build 12 min, 4 threads, 12.5 GB
 
+   * - ``slice-faults-1``
+     - e49f0a6 and 143e1d1 (bench)
+     - ``fabric_ingress``
+     - bench cases of review rows 62 to 66 at both steppings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - four faults fail before and pass after; the aligned burst 21.2% (A0) and 10.7% (A1) against 33%
+     - 
+
+   * - ``slice-place-16``
+     - 143e1d1
+     - ``link_slice``
+     - placement with repair
+     - +0.3 (0 failing)
+     - 0
+     - -8.3 (FF, before the tree)
+     - 
+     - 
+     - 140,097 cells, 56.1%, SLVT 1.7%, spares 3.21%
+     - about 50 min, 8 threads
+
+   * - ``slice-cts-14``
+     - 143e1d1
+     - ``link_slice``
+     - clock tree with repair
+     - -13.4 (3 ``fetch_page`` endpoints)
+     - -0.023
+     - +3.2 (FF), 1,655 hold buffers
+     - 
+     - 
+     - loop (135 registers) +71.4 ps
+     - 20 min, 8 threads
+
+   * - ``slice-grt-17``
+     - 143e1d1
+     - ``link_slice``
+     - global route with repair passes
+     - +10.0 (0 failing)
+     - 0
+     - +3.1 (FF), 1,922 hold buffers
+     - 0
+     - 
+     - loop +70.0 ps
+     - 47 min, 8 threads
+
+   * - ``slice-route-5``
+     - 143e1d1
+     - ``link_slice``
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 
+     - 1 h 26 min, 8 threads, 45.7 GB
+
 Records
 -------
 
@@ -1310,3 +1370,5 @@ Records
    top_route_3
    slice_cts_13
    top_scan_1
+   slice_faults_1
+   slice_route_5

@@ -7,9 +7,9 @@ it per destination in SRAM and sends the destination's byte stream to its
 fabric link as cells of 32 to 256 bytes. The target is ASAP7 at 1.0625 GHz
 (0.941 ns), signed off at SS, 0.63 V, 100 C with 5% OCV.
 
-<img src="runs/link_slice_route4_small.png" width="150" alt="link_slice after routing (run slice-route-4)">
+<img src="runs/link_slice_route5_small.png" width="150" alt="link_slice after routing (run slice-route-5)">
 
-*`link_slice` routed, run `slice-route-4`: four macro columns, two channels, pins in red, spare cells in green.*
+*`link_slice` routed, run `slice-route-5` (RTL 143e1d1): four macro columns, two channels, pins in red, spare cells in green.*
 
 The design is specified in [doc/specification.rst](doc/specification.rst)
 and its ports and registers in [doc/interface.rst](doc/interface.rst). The
@@ -21,55 +21,45 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Nothing is signed off yet. The slice of RTL 60fffda is routed
-(`slice-route-4`), and on its final database without the route ECO
-(`slice-final-1`) sign-off's LVS (no short, no open), DRC (100 windows,
-no judged marker) and gate-level bench (24 of 24) now pass
-(`slice-signoff-3`), beside the placement, grid, routing, power, IR drop,
-equivalence, clocks and SDC checks that passed before (`slice-signoff-2`).
-The route ECO now routes the whole block again after its repair, since
-incremental routing stopped on DRT-1231: on the slice it repairs hold
-(+3.3 ps), slew (15 pins left of 241) and the loop (97.8 ps), with 0
-router violations, but setup stays at -83.3 ps on 1,262 endpoints
-(`slice-eco-3`). Those paths run from the writer's inputs
-(`write_new_page`, `write_first`, `write_offset`) through 256-bit selects
-and the writer's long push wires into the write buffers' line registers,
-and no repair of this RTL closes them. Three RTL changes on main take
-them off those paths and a fourth moves A1's widened `whole` off the
-selector's search (review rows 58, 60 and 59, commits 2842920, 4b85709 and
-bf62923); synthesis now keeps the RTL's registers for sign-off's RTL match
-(row 56, 493 instead of 12,443 next states differ on the synthesized
-slice), and the tree stage buffers the `scan_out` ports (row 55). Every
-port behaves as before, cycle for cycle (bench, side-by-side runs over ten
-and twelve seeds), but none of these is placed yet, so the slice must be
-built again from synthesis. The wider loop set of e72c2c8 gives an honest
-+73.9 ps at the tree (`slice-cts-12`), against +116.3 ps for a set that
-left the routed loop at -7.6 ps. The top's global route repeats exactly
-(`top-grt-12`: setup -29.1 ps on 42 east pass-through outputs, hold +4.2
-ps), and its detailed route stops at its ten-pass limit with 711 violations,
-705 of them VSS against edge pins (`top-route-3`); the top's floorplan now
-keeps its edge pins clear of its power grid (decd55f, review row 61), not
-yet routed. On the tree database the A1 script now meets the overflow flag
-(+175.1 ps), and the path into `u_selector.last` waits for the rebuilt A0
-(`slice-eco-a1-10`). The figures below come from the runs named in the
+Nothing is signed off yet. Five RTL faults were mended on main (review
+rows 62 to 66): the top passes `QUEUES` to its slices (14da1d6), `PAGE_LIMIT`
+above 256 acts as 256, the completion queue has 32 entries and stops new
+cells at 16 packets or after its oldest has waited 16 cycles (143e1d1, the
+depth derived in the specification), a candidate's cap stops at the pages
+whose links are known, and a full write buffer holds back only the cells
+that read its bank. Each fault has a bench case that fails on the earlier
+RTL, and four of them pass now at both steppings. The fifth, the aligned
+60-byte burst of the interface's example, still carries 21.2% of the
+burst's edges at A0 and 10.7% at A1 against about 37%, an open miss
+(`make burst-check`, `signoff/pending`). The slice of 143e1d1 was built
+from synthesis and routed without a violation (`slice-route-5`): placed at
+56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
+with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
+of 100 ps. The write buffer line registers that failed setup by 83 ps on
+the routed slice of 60fffda (`slice-eco-3`) no longer limit it. Its final
+stage and its sign-off runs come next. The top has not been built against
+it. `make signoff` now also builds and judges the A1 stepping of both
+levels, gives the credit loop a verdict, simulates the top's scan chains
+and the slices' chains through its ports (`top-scan-1`), and checks hold at
+SS in the flat timing; pending rows are keyed by their items. The figures below come from the runs named in the
 table, at the commits given there; the runs table in `runs/` has the rest.
 Figures that rest on the SRAMs' typical-only timing views (with a 10%
 derate) or on placement or global-route parasitics are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c and 60fffda |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c and 60fffda |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c to 143e1d1 |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 |
 | credit return to first beat | at most 9 cycles | 8 | bench `latency`, 44f500c and 60fffda |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda and f63eb67 (CI runs in clean clones) |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
-| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 134,689 placed with spares, 19,039 flops synthesized | `slice-place-13`, RTL 60fffda |
-| slice setup at SS, placed | WNS within about -47 ps | +0.9 ps, no failing endpoint (-21.0 ps at RTL 7102a86 on write buffer 1's select registers, review row 48) | `slice-place-13`, RTL 60fffda, flow a5b0a5a; `slice-place-12` |
+| slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 140,097 placed with spares, 20,601 flops | `slice-place-16`, RTL 143e1d1 |
+| slice setup at SS, placed | WNS within about -47 ps | +0.3 ps, no failing endpoint | `slice-place-16`, RTL 143e1d1 |
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | routed and extracted: 58.0 ps at SS, 46.3 at FF; SRAMs 28.5 to 52.2 ps ahead at SS (bank 3 low over) and 18.5 to 41.1 at FF (link RAM under); 2,012 hold buffers. Global route: 55.9 ps after the passes (116.4 on the first route) | `slice-final-1`, `slice-grt-16`, RTL 60fffda |
-| credit loop margin at A0 | 100 ps of setup slack at SS | routed and extracted (`make slice-loop`): +25.6 ps into the credit register (from `u_registers.command_data`), +103.1 ps out of it, +24.8 ps into `cand_cap` and -7.6 ps into `cand_queued` (both from `u_selector.select_queue`), since the tree stage holds only paths among its 108 loop registers (+116.3 ps after the tree, +105.0 at global route) | `slice-final-1`, `slice-cts-11`, `slice-grt-16` |
-| slice timing, routed | setup and hold met at SS and FF in both modes | without the route ECO: setup -79.6 ps at SS on 1,801 endpoints, hold -5.3 ps at FF on 17 scan hops, 241 slew pins. After the route ECO (whole block routed again, RTL 60fffda): setup -83.3 ps on 1,262 endpoints (write buffer line registers from `write_offset`), hold +3.3 ps, 15 slew pins, loop 97.8 ps | `slice-signoff-2` on `slice-final-1`; `slice-eco-3` (flow report) |
-| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 54.0% placed, 57.6% routed with 142,585 cells (own check's band 48 to 56%) | `slice-place-14`, `slice-final-1` |
+| credit loop margin at A0 | 100 ps of setup slack at SS | +71.4 ps after the tree and +70.0 ps at global route on the 135 loop registers (the routed slice of 60fffda read -7.6 ps into `cand_queued` with `make slice-loop`) | `slice-cts-14`, `slice-grt-17`, RTL 143e1d1; `slice-final-1` |
+| slice timing, routed | setup and hold met at SS and FF in both modes | global route of 143e1d1: setup +10.0 ps, hold +3.1 ps at FF with 1,922 hold buffers; detailed route 0 violations; its final stage and sign-off timing not yet run. RTL 60fffda after the route ECO: setup -83.3 ps on 1,262 write buffer line registers | `slice-grt-17`, `slice-route-5`; `slice-eco-3` |
+| slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 56.1% placed (own check's band 48 to 56%) | `slice-place-16` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | top setup at SS, placed (func) | WNS within about -47 ps | -0.3 ps, 2 failing endpoints | `top-place-6` |
@@ -79,6 +69,16 @@ derate) or on placement or global-route parasitics are estimates.
 | scan shift | every chain flushes | 4 chains of 4,759 and 4,760 flops pass on the routed rebuilt slice (spare flops join no chain). The top after global placement, with the slice of main as netlists: its own 4 chains of 2,266 and 2,267 flops and the 32 slice chains of 4,796 and 4,797 flops through its ports pass | `make scan-sim` on `slice-final-1`; `make scan-sim-top`, `top-scan-1` |
 | routing and GDS | no DRC, LVS or antenna violation | rebuilt slice: 0 router violations, sign-off's routing check 0 rule violations, opens or shorts (also after the route ECO); LVS 0 shorts and 0 of 138,171 nets open; DRC no judged marker in 100 of 496 windows. Top: 711 router violations after ten passes, 705 of them VSS against edge pins | `slice-route-4`, `slice-signoff-2` to `-4`, `top-route-3` |
 | IR drop | 1.2% in the slice, 0.8% in the top, 2% together | rebuilt slice 0.937% on VDD and 0.442% on VSS (static, 78.4 mW at TT on the workload); top not computed | `slice-signoff-2` on `slice-final-1` |
+
+`fabric_gbps` counts the bytes of delivered packets as the four pipes take
+them (packet bytes only, no length word or padding), times 8 bits, over the
+cycles of the window at 1.0625 GHz. The `workload` run offers all four
+pipes back to back with lengths uniform from 60 to 1,518 bytes to random
+links and queues (eight links, 48 queues), and every adapter returns credit
+for a 96-beat buffer that drains at 200 Gb/s (25 beats in 34 cycles). The
+window is 10,000 cycles after 1,500 cycles of warm-up. `mix_gbps` is the
+same with a 7:4:1 mix of 64, 594 and 1,518 bytes and a window of 8,000
+cycles.
 
 Closed: the specification, the interface and the review table; both
 Murphi models and the write buffer search (`make model`); the full-size RTL
@@ -98,59 +98,45 @@ landing tests, within the 20 minutes that CI should take.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- Setup of the routed slice: -83.3 ps on 1,262 endpoints after the route
-  ECO (`slice-eco-3`), all write buffer line registers behind the writer's
-  selects and long push wires. The RTL changes of review rows 58 and 60
-  remove those selects from the paths; they need the slice built again
-  from synthesis, then placed, routed and timed.
-- The credit loop: the wider loop set holds 135 registers to +73.9 ps at
-  the tree on the old RTL (`slice-cts-12`) and to +51.8 ps on the new
-  (`slice-cts-13`), against 100 ps, on `u_selector.select_queue` into
-  `cand_queued`.
+- The slice of 143e1d1 is routed (`slice-route-5`) but its final stage,
+  sign-off runs (timing, layout, logic, decks), `make slice-loop` and scan
+  shift have not run on it; the credit loop reads +70.0 ps at global route
+  against 100 ps.
+- The aligned 60-byte burst of the interface's example: 21.2% of the edges
+  at A0 and 10.7% at A1 against about 37% (review row 65), because the
+  queues fall behind and every long cell reads the bank that the merges
+  keep full.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
-  readers (`slice-names-2`); the routed slice predates the change.
-- The top: its detailed route left 711 violations at VSS beside the edge
-  pins (`top-route-3`), fixed in the floorplan and not yet routed; then its
-  route ECO (setup -29.1 ps on the east pass-through outputs at global
-  route), its final stage against the routed slice's views, its sign-off
-  run and the flat timing with eight routed slices. The top's cells
-  (63,445 against 36,000) and spares follow from 7,423 hold buffers, 6,774
-  of them at the input ports.
-- A1: the loop keeps +37.0 ps into `cand_queued` and +47.8 ps into credit
-  against 50, and the path into `u_selector.last` waits for the rebuilt A0
-  (`slice-eco-a1-10`); no A1 database has a route. No A1 bench run prints
-  `credit_to_beat_cycles` (the A0 `latency` run fails on A1, which pads
-  rounded cells), so the A1 top's goal of nine cycles has no figure.
+  readers (`slice-names-2`).
+- The top: it must be built again against the slice of 143e1d1, from its
+  floorplan of decd55f, which keeps the edge pins clear of its power grid
+  (review row 61), then routed, given its route ECO (setup -29.1 ps on the
+  east pass-through outputs at `top-grt-12`) and final stage, signed off and
+  timed flat with eight routed slices. The top's cells (63,445 against
+  36,000) and spares follow from 7,423 hold buffers, 6,774 of them at the
+  input ports.
+- A1: its ECO waits for the final database of the rebuilt A0; the loop at
+  A1 was +37.0 ps into `cand_queued` and +47.8 ps into credit on the older
+  tree database (`slice-eco-a1-10`), and `make signoff` now judges it
+  against 100 ps. No A1 bench run prints `credit_to_beat_cycles`.
 - The write buffer's unit testbench never lets the row compare of an early
   write decide, since legal traffic puts no line of the head merge's row
   behind it, and it drives no aborted packet.
-- Utilization 57.6% routed against 52%. Bench time 55 s against 40 s. The
+- The signoff design check counts the top's pass-down of `QUEUES` as a
+  bench override (a 'tool:' row; `make queues-check` stands in).
+- Utilization 56.1% placed against 52%. Bench time 55 s against 40 s. The
   spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end. The slice's
-  stages take 3.4 hours to its GDS without the route ECO, and the route
-  ECO's whole-block route adds about two hours (see the specification,
-  Build schedule). It now builds and judges the A1 stepping of both
-  levels as well, whose ECO route and sign-off runs have not been timed
-  on a rebuilt A0.
+  stages took 3.8 hours to the end of the detailed route at 8 threads
+  (`slice-route-5`), and it now builds and judges A1 at both levels too.
 
-The slice of main was placed and given its tree at the end of the
-session (`slice-cts-13`: setup +13.9 ps after the tree, hold +2.0 ps with
-1,382 hold buffers, loop +51.8 ps); its global route was cut off. Next
-runs, in order (start in the first half hour): `make slice-route
-FLOW_THREADS=8`, which goes on from the saved tree if the build folder
-survived (about 2.1 hours to the end of the detailed route, the router
-alone) or builds the slice again from synthesis (about 3.2 hours); judge
-it at global route against `slice-grt-16`, and read the loop path from
-`select_queue` first. Beside the slice's
-placement and tree, the top's route ECO and final stage can run only
-against the views of a routed slice, so the top's stages wait for the new
-slice. After the slice's route: `make slice-final` (with the route ECO if
-global route left setup failing), then `signoff run --only` timing,
-layout, logic and decks with their own `--out`, `make slice-loop`, `make
-scan-sim`. Then the top from its floorplan (decd55f changed it) against
-the new slice views: `make top-route TOP_THREADS=4 TOP_ROUTE_THREADS=9`
-after the slice's router, its route ECO and final stage.
+Next runs, in order: `make slice-final` on the routed slice (with the
+route ECO only if its extracted timing fails), `signoff run --only` timing,
+layout, logic and decks with their own `--out` (layout not beside a
+detailed route), `make slice-loop`, `make scan-sim` and the targets check;
+then the A1 ECO on that database, and the top from its floorplan against
+the slice's final views.
 
 ## Layout of the repository
 
