@@ -56,5 +56,22 @@ failing: the RTL changes of rows 58 and 60 hold at global route.
 
 The detailed route ended with 0 violations after its passes (6,167, 144, 2,
 0 in the last four) in 1 h 26 min at 8 threads, 45.7 GB, alone on the
-machine. Not yet run: the final stage, extracted timing, the sign-off runs,
-``make slice-loop`` and scan shift.
+machine. ``make slice-final`` then started the route ECO (``slice-eco-4``,
+``SLICE_ROUTE_ECO`` is on by default), whose timing of the extracted routed
+database before its repair reads:
+
+.. code-block:: text
+
+   [INFO FLW-0977] Before the route ECO: setup_wns_slow_ps        -30.8
+   [INFO FLW-0977] Before the route ECO: setup_tns_slow_ps        -3043.2
+   [INFO FLW-0977] Before the route ECO: setup_failing            292
+   [INFO FLW-0977] Before the route ECO: hold_wns_fast_ps         -3.5
+   [INFO FLW-0977] Before the route ECO: hold_failing             4
+   [INFO FLW-0977] Before the route ECO: slew_violations          301
+   [INFO FLW-0977] Before the route ECO: loop_setup_slow_ps       47.9
+
+The routed slice of 60fffda read -79.6 ps on 1,801 endpoints at the same
+point (``slice-signoff-2``). The failing endpoints were not listed before
+the repair started. Not yet run: the ECO's repair and whole-block route
+(about two hours), the final stage, the sign-off runs, ``make slice-loop``
+and scan shift.

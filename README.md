@@ -35,9 +35,12 @@ burst's edges at A0 and 10.7% at A1 against about 37%, an open miss
 from synthesis and routed without a violation (`slice-route-5`): placed at
 56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
 with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
-of 100 ps. The write buffer line registers that failed setup by 83 ps on
-the routed slice of 60fffda (`slice-eco-3`) no longer limit it. Its final
-stage and its sign-off runs come next. The top has not been built against
+of 100 ps. Extracted after the detailed route (before the route ECO of
+`slice-eco-4`, which was still running at this commit), setup misses by
+30.8 ps on 292 endpoints (-3.0 ns in all), hold by 3.5 ps on 4, 301 pins
+exceed the slew limit and the loop keeps +47.9 ps, against -79.6 ps of
+setup on 1,801 endpoints for the routed slice of 60fffda
+(`slice-signoff-2`). Its final stage and its sign-off runs come next. The top has not been built against
 it. `make signoff` now also builds and judges the A1 stepping of both
 levels, gives the credit loop a verdict, simulates the top's scan chains
 and the slices' chains through its ports (`top-scan-1`), and checks hold at
@@ -58,7 +61,7 @@ derate) or on placement or global-route parasitics are estimates.
 | slice setup at SS, placed | WNS within about -47 ps | +0.3 ps, no failing endpoint | `slice-place-16`, RTL 143e1d1 |
 | slice clock tree | skew 60 ps at SS, SRAM clocks 20 to 50 ps ahead at both corners, fewer than 2,000 hold buffers | routed and extracted: 58.0 ps at SS, 46.3 at FF; SRAMs 28.5 to 52.2 ps ahead at SS (bank 3 low over) and 18.5 to 41.1 at FF (link RAM under); 2,012 hold buffers. Global route: 55.9 ps after the passes (116.4 on the first route) | `slice-final-1`, `slice-grt-16`, RTL 60fffda |
 | credit loop margin at A0 | 100 ps of setup slack at SS | +71.4 ps after the tree and +70.0 ps at global route on the 135 loop registers (the routed slice of 60fffda read -7.6 ps into `cand_queued` with `make slice-loop`) | `slice-cts-14`, `slice-grt-17`, RTL 143e1d1; `slice-final-1` |
-| slice timing, routed | setup and hold met at SS and FF in both modes | global route of 143e1d1: setup +10.0 ps, hold +3.1 ps at FF with 1,922 hold buffers; detailed route 0 violations; its final stage and sign-off timing not yet run. RTL 60fffda after the route ECO: setup -83.3 ps on 1,262 write buffer line registers | `slice-grt-17`, `slice-route-5`; `slice-eco-3` |
+| slice timing, routed | setup and hold met at SS and FF in both modes | 143e1d1: global route setup +10.0 ps, hold +3.1 ps at FF with 1,922 hold buffers; detailed route 0 violations; extracted before the route ECO setup -30.8 ps on 292 endpoints, hold -3.5 ps on 4, 301 slew pins, loop +47.9 ps; final stage and sign-off timing not yet run. RTL 60fffda after the route ECO: setup -83.3 ps on 1,262 write buffer line registers | `slice-grt-17`, `slice-route-5`, `slice-eco-4` (flow report); `slice-eco-3` |
 | slice outline and utilization | about 1:2, 52% with spares | 151.2 x 302.4 um (1:2); 56.1% placed (own check's band 48 to 56%) | `slice-place-16` |
 | SLVT share | at most 28% of cells | 3.1% in the slice placed, 0.6% in the top placed, 15.2% in the top after its global-route repair | `slice-place-12`, `top-place-6`, `top-grt-6` |
 | spares | at least 3% of cell area, flops on clock leaves | 3.20% in the slice placed (28 of its groups with strong cells beside the credit loop) and 3.21% in the top placed; 2.56% in the top after global route, where its hold cells take 5.2% of the area | `slice-place-12`, `top-place-6`, `top-grt-6` |
@@ -98,10 +101,12 @@ landing tests, within the 20 minutes that CI should take.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The slice of 143e1d1 is routed (`slice-route-5`) but its final stage,
-  sign-off runs (timing, layout, logic, decks), `make slice-loop` and scan
-  shift have not run on it; the credit loop reads +70.0 ps at global route
-  against 100 ps.
+- The slice of 143e1d1 is routed (`slice-route-5`); extracted, setup
+  misses by 30.8 ps on 292 endpoints and hold by 3.5 ps on 4, with 301
+  slew pins, before the route ECO (`slice-eco-4`, running at this commit).
+  Its final stage, sign-off runs (timing, layout, logic, decks), `make
+  slice-loop` and scan shift have not run; the credit loop reads +47.9 ps
+  routed against 100 ps.
 - The aligned 60-byte burst of the interface's example: 21.2% of the edges
   at A0 and 10.7% at A1 against about 37% (review row 65), because the
   queues fall behind and every long cell reads the bank that the merges
