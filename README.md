@@ -208,6 +208,7 @@ testbench, the A1 bench runs, the bench at `QUEUES` = 96 for both
 steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
+It passed 26 of 26 in a clean clone at c3c38c8 in about 16 minutes, beside the slice's route ECO (mutants 845 s, the longest step); the commits after it change only the README, run records and `signoff/pending` text.
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
