@@ -1273,6 +1273,18 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 1 h 26 min, 8 threads, 45.7 GB
 
+   * - ``slice-eco-4``
+     - 143e1d1, routed database of ``slice-route-5``
+     - ``link_slice``
+     - route ECO: extraction, repair, whole-block route cut off by the session's end
+     - -30.8 before, about -27.9 after the repair (292 endpoints before)
+     - -3.04 before
+     - -3.5 (FF, 4 endpoints) before
+     - 
+     - 
+     - 301 slew pins before; repair added 109 cells and resized 347; loop +47.9 ps before
+     - extraction and repair about 25 min, 12 threads
+
 Records
 -------
 
