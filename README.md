@@ -97,7 +97,11 @@ passing on it (`slice-signoff-2`) and its LVS, DRC and gate-level bench
 (`slice-signoff-3`); the route ECO with a whole-block route that ends
 without router violations (`slice-eco-3`); the four-state reset and scan shift
 simulations; the layer XOR of A0 and A1 below M1 and its cases; the
-landing tests, within the 20 minutes that CI should take.
+landing tests, within the 20 minutes that CI should take; bench cases
+that fail on the RTL before the mends of review rows 62 to 66 and pass
+after four of them (`slice-faults-1`), the queues check, the write
+buffer's unit testbench, the loop margin's verdict, the top's scan shift
+on its global placement (`top-scan-1`) and hold at SS in the flat timing.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
@@ -136,8 +140,12 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   stages took 3.8 hours to the end of the detailed route at 8 threads
   (`slice-route-5`), and it now builds and judges A1 at both levels too.
 
-Next runs, in order: `make slice-final` on the routed slice (with the
-route ECO only if its extracted timing fails), `signoff run --only` timing,
+Next runs, in order (start in the first half hour): `make slice-final
+FLOW_THREADS=12` on the routed slice, which goes on from the saved detailed
+route if the build folder survived (the route ECO, on by default, repairs
+and routes the whole block again in about two hours, the router alone at
+about 45 GB) or builds the slice again from synthesis (about 3.8 hours to
+the detailed route at 8 threads); `signoff run --only` timing,
 layout, logic and decks with their own `--out` (layout not beside a
 detailed route), `make slice-loop`, `make scan-sim` and the targets check;
 then the A1 ECO on that database, and the top from its floorplan against
