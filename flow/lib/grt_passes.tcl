@@ -21,6 +21,7 @@ proc repair_in_passes {pass_proc} {
   set pass_gain [expr {[info exists ::env(GRT_PASS_GAIN)] ? $::env(GRT_PASS_GAIN) : 2.0}]
   set first_limit [expr {[info exists ::env(GRT_SETUP_ITERATIONS)] ? $::env(GRT_SETUP_ITERATIONS) : 0}]
   set later_limit [expr {[info exists ::env(GRT_LATER_SETUP_ITERATIONS)] ? $::env(GRT_LATER_SETUP_ITERATIONS) : 500}]
+  set target [expr {[info exists ::env(GRT_SETUP_SLACK_MARGIN)] ? $::env(GRT_SETUP_SLACK_MARGIN) : 0}]
   set last {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set figures [$pass_proc $pass [expr {$pass == 1 ? $first_limit : $later_limit}]]
@@ -29,7 +30,7 @@ proc repair_in_passes {pass_proc} {
     set left [expr {[dict get $figures slew_violations] + [dict get $figures capacitance_violations]}]
     utl::info FLW 954 [format "Repair pass %d at global route, after its route: setup %s ps (%s failing), hold %s ps at FF, %d slew and capacitance violations." \
       $pass $setup [dict get $figures setup_failing] $hold $left]
-    if {$setup >= 0 && $hold >= 0 && $left == 0} {
+    if {$setup >= $target && $hold >= 0 && $left == 0} {
       utl::info FLW 955 "Repair at global route met setup, hold, slew and capacitance in pass $pass."
       return
     }

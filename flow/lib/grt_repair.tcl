@@ -43,13 +43,30 @@ if {[info exists ::env(LOOP_REGISTERS)]} {
   set_max_delay -from $loop_registers -to $loop_registers $loop_limit
 }
 
+# Margins for the detailed route
+# Extraction of the routed slice of 143e1d1 read setup 40.8 ps worse than
+# its global route (+10.0 to -30.8 ps), hold 6.6 ps worse, and 301 slew
+# misses where global route had none (slice-eco-4). The passes repair to
+# margins that cover this, where the level sets them.
+set ::grt_setup_target 0
+if {[info exists ::env(GRT_SETUP_SLACK_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_SLACK_MARGIN)
+  set ::grt_setup_target $::env(GRT_SETUP_SLACK_MARGIN)
+}
+if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}
+if {[info exists ::env(GRT_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(GRT_SLEW_MARGIN)
+}
+
 # Each pass repairs slew and capacitance, setup in func mode and hold with
 # the test ports free, as after the tree, and routes its changes. During the
 # passes the loop's paths are timed against their margin.
 proc grt_repair_pass {pass limit} {
   repair_design_helper
   functional_mode on
-  repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled_$pass.txt $limit
+  repair_setup_bounded $::env(REPORTS_DIR)/5_repair_stalled_$pass.txt $limit $::grt_setup_target
   utl::info FLW 953 [format "Repair pass %d at global route: setup %.1f ps at the end of its repair." \
     $pass [sta::worst_slack -max]]
   functional_mode off

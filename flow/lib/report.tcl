@@ -95,13 +95,13 @@ proc report_placed {file} {
 # reach the optional limit. slice-cts-6 held -109.6 ps for 35 minutes and
 # top-cts-6 held -154.6 ps for an hour, so the worst path is written to
 # REPORT instead, to be read. The caller sets the mode.
-proc repair_setup_bounded {report {limit 0}} {
+proc repair_setup_bounded {report {limit 0} {target 0}} {
   set round_iterations [expr {[info exists ::env(REPAIR_ROUND_ITERATIONS)] ? $::env(REPAIR_ROUND_ITERATIONS) : 50}]
   set stall [expr {[info exists ::env(REPAIR_STALL_PS)] ? $::env(REPAIR_STALL_PS) : 1.0}]
   set before [sta::worst_slack -max]
   set done 0
   set round 0
-  while {$before < 0} {
+  while {$before < $target} {
     incr round
     repair_timing_helper -setup -max_iterations $round_iterations
     incr done $round_iterations
@@ -109,7 +109,7 @@ proc repair_setup_bounded {report {limit 0}} {
     set failing [sta::endpoint_violation_count max]
     utl::info FLW 950 [format "Setup repair round %d: worst slack %.1f ps (was %.1f), %d endpoints failing." \
       $round $after $before $failing]
-    if {$after >= 0} break
+    if {$after >= $target} break
     if {$after - $before < $stall} {
       utl::info FLW 951 [format "Setup repair ended: the worst slack moved %.1f ps in round %d; worst path in %s." \
         [expr {$after - $before}] $round $report]
