@@ -600,7 +600,7 @@ its answer is sampled.
      - L+12 at the earliest, later while its lines wait in the write
        buffers
    * - a page that the head has passed is free
-     - B+b-6, or one edge later for the second of two pages
+     - B+b-6, for one page or two
 
 Free pages in ``STATUS`` are the pages that are neither held by a queue nor
 reserved for a packet being written. A page that the head of a queue has
