@@ -1285,6 +1285,42 @@ estimates. The records beside this file give the cause and the fix.
      - 301 slew pins before; repair added 109 cells and resized 347; loop +47.9 ps before
      - extraction and repair about 25 min, 12 threads
 
+   * - ``slice-place-17``
+     - 143e1d1 (RTL), b36d440 (flow)
+     - ``link_slice``
+     - placement with repair, on a new machine from synthesis
+     - +0.3 (0 failing)
+     - 0
+     - -8.3 (FF, before the tree)
+     - 
+     - 
+     - 140,097 cells, 56.1%, SLVT 1.7%, spares 3.21%; equal to ``slice-place-16`` in every figure
+     - 95 min with synthesis, 8 threads, 2.0 GB
+
+   * - ``slice-cts-15``
+     - 143e1d1 (RTL), b36d440 (flow)
+     - ``link_slice``
+     - clock tree with repair
+     - -13.4 (3 endpoints)
+     - -0.023
+     - +3.2 (FF), +7.9 (SS), 1,655 hold buffers
+     - 
+     - 
+     - loop +71.4 ps; skew 80.9 / 43.1 ps on placement parasitics; SRAMs 24.3 to 52.7 ps ahead at SS; equal to ``slice-cts-14``
+     - 39 min, 8 threads, 3.3 GB
+
+   * - ``top-place-8``
+     - 143e1d1 (RTL), b36d440 (flow), views of ``slice-place-17``
+     - ``fabric_ingress``
+     - synthesis to placement with repair
+     - +0.3 (0 failing)
+     - 0
+     - -8.8 (FF, before the tree)
+     - 
+     - 
+     - 48,698 cells, 9,369 flops, 6.3%, SLVT 2.4%, spares 3.20%
+     - 59 min with the slice's placed views, 4 threads, 2.3 GB
+
 Records
 -------
 
