@@ -1321,6 +1321,18 @@ estimates. The records beside this file give the cause and the fix.
      - 48,698 cells, 9,369 flops, 6.3%, SLVT 2.4%, spares 3.20%
      - 59 min with the slice's placed views, 4 threads, 2.3 GB
 
+   * - ``slice-grt-18``
+     - 143e1d1 (RTL), b36d440 (flow), tree of ``slice-cts-15``
+     - ``link_slice``
+     - global route with three repair passes aimed at 40 ps setup, 10 ps hold, 20% slew
+     - +6.2 (0 failing)
+     - 0
+     - +4.0 (FF), 2,713 hold buffers
+     - 0
+     - 
+     - loop +55.4 ps; spread 90.0 / 56.7 ps
+     - 108 min, 8 threads, 5.8 GB
+
 Records
 -------
 
@@ -1420,3 +1432,4 @@ Records
    top_scan_1
    slice_faults_1
    slice_route_5
+   slice_grt_18
