@@ -1,6 +1,6 @@
 --- a/rtl/slice_decision.sv
 +++ b/rtl/slice_decision.sv
-@@ -114,7 +114,8 @@
+@@ -117,7 +117,8 @@
  
    // cap of a byte count
    // Every load of cand_queued loads cand_cap with the cap of the same value, so the loop reads
@@ -10,7 +10,7 @@
    function automatic logic [3:0] cap_of(input logic [15:0] queued);
      logic [10:0] lines;
      lines = queued[15:5];
-@@ -123,7 +124,7 @@
+@@ -126,7 +127,7 @@
      end else if (lines == '0) begin
        cap_of = 4'd1;
      end else begin
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -268,8 +269,12 @@
+@@ -314,8 +315,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -27,13 +27,13 @@
 +  // only the bytes that complete in this cycle. A cell whose cap was rounded up also carries
 +  // all of Q and ends in padding. A packet that completes in the cycle of the charge moves the
 +  // end of Q, so the rounded cell is then a plain one and carries the packet's first bytes in
-+  // place of padding. A cap that the known pages cut short makes a plain cell.
++  // place of padding. A cap that the room cut below its whole lines makes a plain cell.
    logic [10:0] lines_queued;
 +  logic        rounded;
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -280,7 +285,8 @@
+@@ -326,7 +331,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
@@ -43,9 +43,9 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -467,11 +473,17 @@
-   logic [8:0] cap_added;
-   logic [3:0] load_cap;
+@@ -549,12 +555,18 @@
+   logic [3:0] load_room;
+   logic [3:0] load_limit;
  
 +  // The A1 cap is the A0 cap of Q + 31, whose lines are ceil(Q/32). So the completion's part
 +  // is 31 bytes more, and 31 bytes when nothing completes.
@@ -56,14 +56,15 @@
    always_ff @(posedge clk) begin
 -    cap_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
 +    cap_bytes <= (arriving_total[14:8] != '0) ? 9'd256 : 9'(arriving_total[7:0]);
+     line_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
    end
  
 -  assign cap_added = load_completing ? cap_bytes : 9'd0;
 +  assign cap_added = load_completing ? cap_bytes : 9'd31;
+   assign line_added = load_completing ? line_bytes : 9'd0;
  
    slice_cap_count u_cap_count (
-     .queued(snapshot_queued),
-@@ -645,7 +657,7 @@
+@@ -740,7 +752,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

@@ -530,9 +530,12 @@ module link_slice #(
   logic [QUEUES-1:0]   backpressure;
   logic [QUEUES-1:0]   unaligned;
   logic [2*QUEUES-1:0] first_bank;
+  logic [QUEUES-1:0]   unlinked;
   logic [QW-1:0]       select_queue;
   logic                select_valid;
   logic                take;
+  logic                parked_valid;
+  logic [QW-1:0]       parked_queue;
   logic [15:0]         snapshot_queued;
   logic [7:0]          snapshot_head_page;
   logic [7:0]          snapshot_head_offset;
@@ -633,7 +636,8 @@ module link_slice #(
     .nonempty            (nonempty),
     .backpressure        (backpressure),
     .unaligned           (unaligned),
-    .first_bank          (first_bank)
+    .first_bank          (first_bank),
+    .unlinked            (unlinked)
   );
 
   // selector and decision
@@ -644,6 +648,9 @@ module link_slice #(
     .backpressure(backpressure),
     .unaligned   (unaligned),
     .first_bank  (first_bank),
+    .unlinked    (unlinked),
+    .parked_valid(parked_valid),
+    .parked_queue(parked_queue),
     .bank_busy   (bank_busy),
     .take        (take),
     .select_valid(select_valid),
@@ -656,6 +663,8 @@ module link_slice #(
     .select_valid        (select_valid),
     .select_queue        (select_queue),
     .take                (take),
+    .parked_valid        (parked_valid),
+    .parked_queue        (parked_queue),
     .snapshot_queued     (snapshot_queued),
     .snapshot_head_page  (snapshot_head_page),
     .snapshot_head_offset(snapshot_head_offset),

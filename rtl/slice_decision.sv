@@ -1,7 +1,8 @@
 // Decision loop: the candidate queue, the cell length and the link credit.
 // The candidate register mirrors the table entry of the queue that the selector chose, so it
 // follows completions and link fills while it waits, and it keeps the cap of its byte count in
-// a register of its own. In the cycle that a cell can start, the length is min(cap, C) and the
+// a register of its own. The cap already stops at the known pages and at the first bank whose
+// write buffer is full. In the cycle that a cell can start, the length is min(cap, C) and the
 // credit is charged in the same cycle. Everything that depends on the length, the next cap
 // included, is computed for every length in parallel and only picked by the credit compare.
 module slice_decision #(
@@ -15,6 +16,8 @@ module slice_decision #(
   input  logic          select_valid,
   input  logic [QW-1:0] select_queue,
   output logic          take,
+  output logic          parked_valid,
+  output logic [QW-1:0] parked_queue,
   input  logic [15:0]   snapshot_queued,
   input  logic [7:0]    snapshot_head_page,
   input  logic [7:0]    snapshot_head_offset,
@@ -148,9 +151,15 @@ module slice_decision #(
     end
   endfunction
 
+  function automatic logic [3:0] lines_of(input logic [15:0] queued);
+    if (queued[15:8] != '0) begin
+      lines_of = 4'd8;
+    end else begin
+      lines_of = {1'b0, queued[7:5]};
+    end
+  endfunction
+
   // beats that fit in the pages whose links are known
-  // The cap never reaches past them, so a queue whose bytes grow into pages that are still
-  // being fetched sends what fits instead of holding the slot.
   function automatic logic [3:0] room_of(input logic [7:0] head_offset, input logic next_known,
                                          input logic after_known);
     logic [9:0] room;
@@ -162,13 +171,49 @@ module slice_decision #(
     end
   endfunction
 
-  function automatic logic [3:0] limit_of(input logic [3:0] cap, input logic [3:0] room);
-    if (room == '0) begin
-      limit_of = 4'd1;
-    end else if (room < cap) begin
-      limit_of = room;
+  // beats that read no bank with a full write buffer
+  // A beat that starts inside a line also reads the next one. With no full buffer the banks
+  // set no bound.
+  function automatic logic [3:0] open_of(input logic [7:0] head_offset, input logic [3:0] filled);
+    logic [1:0] bank;
+    logic [2:0] lines;
+    bank = head_offset[6:5];
+    lines = 3'd4;
+    for (int k = 3; k >= 0; k--) begin
+      if (filled[bank + 2'(k)]) begin
+        lines = 3'(k);
+      end
+    end
+    if (lines == 3'd4) begin
+      open_of = 4'd8;
+    end else if (head_offset[4:0] != '0 && lines != '0) begin
+      open_of = 4'(lines) - 4'd1;
     end else begin
-      limit_of = cap;
+      open_of = 4'(lines);
+    end
+  endfunction
+
+  function automatic logic [3:0] room_and_open(input logic [7:0] head_offset, input logic next_known,
+                                               input logic after_known, input logic [3:0] filled);
+    logic [3:0] pages;
+    logic [3:0] banks;
+    pages = room_of(head_offset, next_known, after_known);
+    banks = open_of(head_offset, filled);
+    room_and_open = (banks < pages) ? banks : pages;
+  endfunction
+
+  // cap within a room
+  // The room bounds the whole lines, and a cap whose lines fit is kept as it is. A0 then has
+  // min(cap, room), and the A1 cap, rounded up, still takes its partial line, which the cell's
+  // own page check judges by its real bytes. A room of 0 leaves a cap of 1 that cannot go
+  // until the room grows.
+  function automatic logic [3:0] limit_of(input logic [15:0] queued, input logic [3:0] room);
+    if (lines_of(queued) <= room) begin
+      limit_of = cap_of(queued);
+    end else if (room == '0) begin
+      limit_of = 4'd1;
+    end else begin
+      limit_of = room;
     end
   endfunction
 
@@ -261,8 +306,9 @@ module slice_decision #(
       advance_for[k] = advance_of(end_offset);
       offset_for[k] = offset_of(end_offset);
       remaining_for[k] = {queued_total[15:5] - 11'(k), queued_total[4:0]};
-      cap_for[k] = limit_of(cap_of(remaining_for[k]),
-                            room_of(offset_for[k], known_after[advance_for[k]][0], known_after[advance_for[k]][1]));
+      cap_for[k] = limit_of(remaining_for[k],
+                            room_and_open(offset_for[k], known_after[advance_for[k]][0],
+                                          known_after[advance_for[k]][1], bank_filled));
     end
   end
 
@@ -287,8 +333,9 @@ module slice_decision #(
   assign whole_advance = advance_of(whole_end);
   assign whole_offset = offset_of(whole_end);
   assign whole_remaining = 16'(added);
-  assign whole_cap = limit_of(cap_of(whole_remaining),
-                              room_of(whole_offset, known_after[whole_advance][0], known_after[whole_advance][1]));
+  assign whole_cap = limit_of(whole_remaining,
+                              room_and_open(whole_offset, known_after[whole_advance][0],
+                                            known_after[whole_advance][1], bank_filled));
 
   // pick by cap, by C, then by their compare
   // The cap side comes from registers and the completion alone, so the credit compare is the
@@ -323,7 +370,9 @@ module slice_decision #(
 
   // banks that the cell can read
   // The cap bounds the length, so the cell reads at most cap lines, one more when the first
-  // beat takes two. A full buffer holds back only the cells that read its bank.
+  // beat takes two. A full buffer holds back only the cells that read its bank. The cap stops
+  // in front of such a bank already, so this holds a cell only when a buffer filled after its
+  // cap was made, or when the A1 cell's partial line reads that bank.
   logic [3:0] reach;
   logic [3:0] reach_lines;
   logic       reach_full;
@@ -342,14 +391,40 @@ module slice_decision #(
   assign reach_full = (reach & bank_filled) != '0;
 
   // charge
+  // A candidate whose cell needs a page whose link is not known yet, or reads a bank whose
+  // buffer is full, gives up its place when the selector holds a pick, so that another queue
+  // takes the slot meanwhile. With no pick it waits, and it goes in the cycle that the link
+  // arrives or the buffer drains.
   logic ready;
+  logic pages_wait;
   logic drop;
 
   assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !cand_blocked && !bank_conflict
                  && !reach_full && !completion_full;
   assign fire = ready && pages_ok;
-  assign drop = cand_valid && (cand_queued == '0 || cand_blocked || bank_conflict);
+  assign pages_wait = !pages_ok && select_valid;
+  assign drop = cand_valid && (cand_queued == '0 || cand_blocked || bank_conflict || pages_wait
+                               || (reach_full && select_valid));
   assign take = !cand_valid || fire || drop;
+
+  // queue that gave up its place for a link
+  // The selector passes it over until a link of that queue arrives, so two queues do not
+  // take turns at the slot while neither can go.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      parked_valid <= 1'b0;
+    end else if (cand_valid && pages_wait) begin
+      parked_valid <= 1'b1;
+    end else if (fill_valid && fill_queue == parked_queue) begin
+      parked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cand_valid && pages_wait) begin
+      parked_queue <= cand_queue;
+    end
+  end
 
   // new queue state
   always_comb begin
@@ -463,21 +538,41 @@ module slice_decision #(
   // The completion's part is registered beside the table's own register of the completion.
   // A1 changes only the logic in front of that register and the part's select, which settle
   // long before the snapshot.
+  // A second count of the same form gives the whole lines that the room is compared with. It
+  // equals the cap in A0 and keeps the lines in A1, whose cap counts 31 bytes more.
   logic [8:0] cap_bytes;
   logic [8:0] cap_added;
   logic [3:0] load_cap;
+  logic [8:0] line_bytes;
+  logic [8:0] line_added;
+  logic [3:0] load_lines;
+  logic [3:0] load_room;
+  logic [3:0] load_limit;
 
   always_ff @(posedge clk) begin
     cap_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
+    line_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
   end
 
   assign cap_added = load_completing ? cap_bytes : 9'd0;
+  assign line_added = load_completing ? line_bytes : 9'd0;
 
   slice_cap_count u_cap_count (
     .queued(snapshot_queued),
     .added (cap_added),
     .cap   (load_cap)
   );
+
+  slice_cap_count u_line_count (
+    .queued(snapshot_queued),
+    .added (line_added),
+    .cap   (load_lines)
+  );
+
+  // The room of a loaded queue comes from the snapshot's head and pages, which settle before
+  // its byte count, so only the compare and the select follow the counts.
+  assign load_room = room_and_open(snapshot_head_offset, load_valid[1], load_valid[2], bank_filled);
+  assign load_limit = (load_lines <= load_room) ? load_cap : (load_room == '0) ? 4'd1 : load_room;
 
   // The table compares the filled page with its own entry of the fill's queue, which is the
   // snapshot when the two queues are the same, so the snapshot's pages are not compared here.
@@ -546,7 +641,7 @@ module slice_decision #(
         cand_valid <= select_valid;
         cand_queue <= select_queue;
         cand_queued <= load_queued;
-        cand_cap <= load_cap;
+        cand_cap <= load_limit;
         cand_head_page <= snapshot_head_page;
         cand_head_offset <= snapshot_head_offset;
         cand_next_page <= load_page[1];
@@ -558,7 +653,7 @@ module slice_decision #(
       end
     end else begin
       cand_queued <= queued_total;
-      cand_cap <= limit_of(cap_of(queued_total), room_of(cand_head_offset, slot_valid[1], slot_valid[2]));
+      cand_cap <= limit_of(queued_total, room_and_open(cand_head_offset, slot_valid[1], slot_valid[2], bank_filled));
       cand_next_page <= slot_page[1];
       cand_next_valid <= slot_valid[1];
       cand_after_page <= slot_page[2];

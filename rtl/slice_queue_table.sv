@@ -102,7 +102,8 @@ module slice_queue_table #(
   output logic [QUEUES-1:0]   nonempty,
   output logic [QUEUES-1:0]   backpressure,
   output logic [QUEUES-1:0]   unaligned,
-  output logic [2*QUEUES-1:0] first_bank
+  output logic [2*QUEUES-1:0] first_bank,
+  output logic [QUEUES-1:0]   unlinked
 );
 
   logic [15:0] queued       [QUEUES];
@@ -402,12 +403,26 @@ module slice_queue_table #(
   assign check_backpressure = blocked[check_queue];
 
   // selector view
+  // A queue is unlinked when the first beat of its next cell reaches into a page whose link
+  // is not known yet: the head lies in the last line of its page, past the line's start or at
+  // the page end, and the queued bytes go past the page.
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
+      logic [15:0] view_queued;
+      logic [7:0]  view_offset;
+      logic        view_next_valid;
+      logic [5:0]  first_end;
+      view_queued = update_hit[q] ? update_queued : queued[q];
+      view_offset = update_hit[q] ? update_head_offset : head_offset[q];
+      view_next_valid = update_hit[q] ? update_next_valid : next_valid[q];
+      first_end = 6'(view_offset[4:0]) + 6'(view_queued[4:0]);
       nonempty[q] = update_hit[q] ? update_nonempty : queued[q] != '0;
       backpressure[q] = blocked[q];
-      unaligned[q] = update_hit[q] ? update_head_offset[4:0] != '0 : head_offset[q][4:0] != '0;
-      first_bank[2*q +: 2] = update_hit[q] ? update_head_offset[6:5] : head_offset[q][6:5];
+      unaligned[q] = view_offset[4:0] != '0;
+      first_bank[2*q +: 2] = view_offset[6:5];
+      unlinked[q] = !view_next_valid && view_queued != '0
+                    && (view_offset[7] || (view_offset[6:5] == 2'd3 && view_offset[4:0] != '0
+                                          && (view_queued[15:5] != '0 || first_end > 6'd32)));
     end
   end
 

@@ -9,6 +9,9 @@ module slice_selector #(
   input  logic [QUEUES-1:0]   backpressure,
   input  logic [QUEUES-1:0]   unaligned,
   input  logic [2*QUEUES-1:0] first_bank,
+  input  logic [QUEUES-1:0]   unlinked,
+  input  logic                parked_valid,
+  input  logic [QW-1:0]       parked_queue,
   input  logic [3:0]          bank_busy,
   input  logic                take,
   output logic                select_valid,
@@ -16,52 +19,79 @@ module slice_selector #(
 );
 
   // eligibility
+  // A queue whose first beat waits for a link, and the queue that gave up its place for a
+  // link, are picked only when no other queue can be, so that the slot goes to a queue that
+  // can send while the link is fetched.
   logic [QUEUES-1:0] eligible;
+  logic [QUEUES-1:0] linked;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       logic [1:0] bank;
       logic       conflict;
+      logic       parked;
       bank = first_bank[2*q +: 2];
       conflict = bank_busy[bank] || (unaligned[q] && bank_busy[bank + 2'd1]);
+      parked = parked_valid && parked_queue == QW'(q);
       eligible[q] = nonempty[q] && !backpressure[q] && !conflict;
+      linked[q] = eligible[q] && !unlinked[q] && !parked;
     end
   end
 
   // rotating priority
   // The last pick is kept rather than the queue after it, so that no increment and wrap sit
   // behind the pick. After reset it is the highest queue, so the search starts at queue 0.
-  logic [QW-1:0]     last;
-  logic [QUEUES-1:0] upper;
-  logic              found_upper;
-  logic [QW-1:0]     index_upper;
-  logic              found_any;
-  logic [QW-1:0]     index_any;
+  // Linked queues and all eligible queues are searched side by side.
+  logic [QW-1:0] last;
+  logic          found_linked;
+  logic [QW-1:0] index_linked;
+  logic          found_any;
+  logic [QW-1:0] index_any;
 
   always_comb begin
-    for (int q = 0; q < QUEUES; q++) begin
-      upper[q] = eligible[q] && QW'(q) > last;
-    end
-    found_upper = 1'b0;
-    index_upper = '0;
+    logic          linked_upper;
+    logic [QW-1:0] linked_upper_index;
+    logic          linked_any;
+    logic [QW-1:0] linked_any_index;
+    logic          eligible_upper;
+    logic [QW-1:0] eligible_upper_index;
+    linked_upper = 1'b0;
+    linked_upper_index = '0;
+    linked_any = 1'b0;
+    linked_any_index = '0;
+    eligible_upper = 1'b0;
+    eligible_upper_index = '0;
     found_any = 1'b0;
     index_any = '0;
     for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (upper[q]) begin
-        found_upper = 1'b1;
-        index_upper = QW'(q);
+      if (linked[q] && QW'(q) > last) begin
+        linked_upper = 1'b1;
+        linked_upper_index = QW'(q);
+      end
+      if (linked[q]) begin
+        linked_any = 1'b1;
+        linked_any_index = QW'(q);
+      end
+      if (eligible[q] && QW'(q) > last) begin
+        eligible_upper = 1'b1;
+        eligible_upper_index = QW'(q);
       end
       if (eligible[q]) begin
         found_any = 1'b1;
         index_any = QW'(q);
       end
     end
+    found_linked = linked_any;
+    index_linked = linked_upper ? linked_upper_index : linked_any_index;
+    if (eligible_upper) begin
+      index_any = eligible_upper_index;
+    end
   end
 
   logic [QW-1:0] pick;
   logic [QW-1:0] last_next;
 
-  assign pick = found_upper ? index_upper : index_any;
+  assign pick = found_linked ? index_linked : index_any;
   assign last_next = found_any ? pick : last;
 
   // next or kept state
