@@ -40,6 +40,11 @@ module fabric_ingress_tb #(
   localparam int OP_BURST = 17;
   localparam int OP_CREDIT_TIMED = 18;
   localparam int OP_SHARE = 19;
+  localparam int OP_XOFF_START = 20;
+
+  // Faults that a check names in its error message
+  localparam int FAULT_ROUNDED_CELL = 1;
+  localparam int FAULT_HELD_SLOT = 2;
 
   localparam int MODE_MANUAL = 0;
   localparam int MODE_RATE = 1;
@@ -277,6 +282,7 @@ module fabric_ingress_tb #(
   int minimum_rounded = 0;
   int cells_left [DESTS];
   int cells_next [DESTS];
+  int cells_fault [DESTS];
 
   // Stream parser, per destination
   int parse_state [DESTS];
@@ -306,6 +312,14 @@ module fabric_ingress_tb #(
   int burst_left [LINKS];
   int burst_return_edge [LINKS];
   bit burst_started [LINKS];
+  int burst_fault [LINKS];
+
+  // First beat a fixed number of edges after an xoff off, per link (queue -1 for none,
+  // edge -1 until the off is sampled)
+  int start_queue [LINKS];
+  int start_edges [LINKS];
+  int start_fault [LINKS];
+  int start_edge [LINKS];
 
   // Share of edges with a beat during a burst of short packets. The window opens 40 edges
   // after the pipe takes the burst's first beat and closes with its last beat.
@@ -370,6 +384,14 @@ module fabric_ingress_tb #(
   function automatic int command_count(int id);
     if (!packet_config[id] || packet_length[id] < 8 || packet_length[id] > 9216) return 0;
     return packet_length[id] / 8;
+  endfunction
+
+  function automatic string fault_text(int fault);
+    case (fault)
+      FAULT_ROUNDED_CELL: return ": the known pages cut the A1 rounded cell";
+      FAULT_HELD_SLOT: return ": a queue waiting for the link of its new page held the free slot";
+      default: return "";
+    endcase
   endfunction
 
   task automatic fail(string message);
@@ -505,6 +527,7 @@ module fabric_ingress_tb #(
       adapter_chunk[link] = 15;
       manual_credit[link] = 0;
       burst_left[link] = 0;
+      start_queue[link] = -1;
       share_packets[link] = 0;
       manual_xoff_queue[link] = -1;
       manual_xoff_on[link] = 0;
@@ -513,6 +536,7 @@ module fabric_ingress_tb #(
     for (int dest = 0; dest < DESTS; dest++) begin
       cells_left[dest] = 0;
       cells_next[dest] = 0;
+      cells_fault[dest] = 0;
     end
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       pipe_position[pipe] = 0;
@@ -599,10 +623,17 @@ module fabric_ingress_tb #(
     for (int id = 0; id < packet_count; id++) packet_owed[id] = 1'b0;
     measuring = 1'b0;
     for (int link = 0; link < LINKS; link++) begin
-      if (burst_left[link] != 0) fail($sformatf("link %0d: burst cut by a reset", link));
+      if (burst_left[link] != 0) begin
+        fail($sformatf("link %0d: burst cut by a reset%s", link, fault_text(burst_fault[link])));
+      end
       if (share_packets[link] != 0) fail($sformatf("link %0d: short-packet burst cut by a reset", link));
+      if (start_queue[link] >= 0) begin
+        fail($sformatf("link %0d: xoff off of queue %0d cut by a reset%s", link, start_queue[link],
+                       fault_text(start_fault[link])));
+      end
       burst_left[link] = 0;
       share_packets[link] = 0;
+      start_queue[link] = -1;
     end
   endtask
 
@@ -822,6 +853,7 @@ module fabric_ingress_tb #(
         if (queue < QUEUES && xoff_state[link][queue] != adapter_xoff_on[link]) begin
           xoff_state[link][queue] = adapter_xoff_on[link];
           xoff_edge[link][queue] = edge_number;
+          if (!adapter_xoff_on[link] && queue == start_queue[link]) start_edge[link] = edge_number;
           if (adapter_xoff_on[link]) begin
             latency_armed[link] = 1'b0;
             xoff_on_edge[link] = edge_number;
@@ -1057,11 +1089,19 @@ module fabric_ingress_tb #(
           if (cells_left[dest] > 0) begin
             expected = int'(case_words[cells_base + cells_next[dest]]);
             if (beats != expected) begin
-              fail($sformatf("dest %0d.%0d: cell of %0d beats, expected %0d", link,
-                             dest % QUEUES, beats, expected));
+              fail($sformatf("dest %0d.%0d: cell of %0d beats, expected %0d%s", link,
+                             dest % QUEUES, beats, expected, fault_text(cells_fault[dest])));
             end
             cells_next[dest]++;
             cells_left[dest]--;
+          end
+          if (start_queue[link] == dest % QUEUES && start_edge[link] >= 0) begin
+            if (edge_number - start_edge[link] != start_edges[link]) begin
+              fail($sformatf("link %0d: queue %0d's first beat at E+%0d after its xoff off at E, the interface gives E+%0d%s",
+                             link, dest % QUEUES, edge_number - start_edge[link], start_edges[link],
+                             fault_text(start_fault[link])));
+            end
+            start_queue[link] = -1;
           end
           if (latency_armed[link]) begin
             latency_armed[link] = 1'b0;
@@ -1120,6 +1160,11 @@ module fabric_ingress_tb #(
         fail($sformatf("link %0d: no cell within 64 edges of a credit return", link));
         latency_armed[link] = 1'b0;
       end
+      if (start_queue[link] >= 0 && start_edge[link] >= 0 && edge_number - start_edge[link] > 64) begin
+        fail($sformatf("link %0d: no cell of queue %0d within 64 edges of its xoff off%s", link,
+                       start_queue[link], fault_text(start_fault[link])));
+        start_queue[link] = -1;
+      end
     end
   endtask
 
@@ -1130,32 +1175,33 @@ module fabric_ingress_tb #(
     if (!burst_started[link]) begin
       if (adapter_valid[link]) begin
         if (!adapter_first[link]) begin
-          fail($sformatf("link %0d: burst starts inside a cell", link));
+          fail($sformatf("link %0d: burst starts inside a cell%s", link, fault_text(burst_fault[link])));
         end else if (burst_return_edge[link] < 0) begin
-          fail($sformatf("link %0d: burst beat before its credit return", link));
+          fail($sformatf("link %0d: burst beat before its credit return%s", link,
+                         fault_text(burst_fault[link])));
         end else if (edge_number - burst_return_edge[link] > LATENCY_LIMIT) begin
-          fail($sformatf("link %0d: burst starts %0d edges after its credit return", link,
-                         edge_number - burst_return_edge[link]));
+          fail($sformatf("link %0d: burst starts %0d edges after its credit return%s", link,
+                         edge_number - burst_return_edge[link], fault_text(burst_fault[link])));
         end
         burst_started[link] = 1'b1;
       end else if (burst_return_edge[link] >= 0
                    && edge_number - burst_return_edge[link] > LATENCY_LIMIT) begin
-        fail($sformatf("link %0d: no burst beat within %0d edges of the credit return", link,
-                       LATENCY_LIMIT));
+        fail($sformatf("link %0d: no burst beat within %0d edges of the credit return%s", link,
+                       LATENCY_LIMIT, fault_text(burst_fault[link])));
         burst_left[link] = 0;
         return;
       end
     end
     if (!burst_started[link]) return;
     if (!adapter_valid[link]) begin
-      fail($sformatf("link %0d: idle edge inside a burst, %0d beats still due", link,
-                     burst_left[link]));
+      fail($sformatf("link %0d: idle edge inside a burst, %0d beats still due%s", link,
+                     burst_left[link], fault_text(burst_fault[link])));
       burst_left[link] = 0;
       return;
     end
     burst_left[link]--;
     if (burst_left[link] == 0 && cell_left[link] != 0) begin
-      fail($sformatf("link %0d: burst ends inside a cell", link));
+      fail($sformatf("link %0d: burst ends inside a cell%s", link, fault_text(burst_fault[link])));
     end
   endtask
 
@@ -1465,6 +1511,7 @@ module fabric_ingress_tb #(
         OP_CELLS: begin
           cells_left[argument_link * QUEUES + int'(word[9:3])] = int'(word[25:10]);
           cells_next[argument_link * QUEUES + int'(word[9:3])] = int'(word[49:26]);
+          cells_fault[argument_link * QUEUES + int'(word[9:3])] = int'(word[53:50]);
         end
         OP_PASS: begin
           pass_enable = word[0];
@@ -1472,8 +1519,15 @@ module fabric_ingress_tb #(
         end
         OP_BURST: begin
           burst_left[argument_link] = int'(word[26:3]);
+          burst_fault[argument_link] = int'(word[30:27]);
           burst_return_edge[argument_link] = -1;
           burst_started[argument_link] = 1'b0;
+        end
+        OP_XOFF_START: begin
+          start_queue[argument_link] = int'(word[9:3]);
+          start_edges[argument_link] = int'(word[17:10]);
+          start_fault[argument_link] = int'(word[21:18]);
+          start_edge[argument_link] = -1;
         end
         OP_CHECKS: begin
           check_idle = word[0];
@@ -1537,8 +1591,12 @@ module fabric_ingress_tb #(
     end
     if (answer_head != answer_tail) fail("commands without an answer");
     for (int link = 0; link < LINKS; link++) begin
-      if (burst_left[link] != 0) fail($sformatf("link %0d: %0d burst beats never came", link,
-                                                burst_left[link]));
+      if (burst_left[link] != 0) fail($sformatf("link %0d: %0d burst beats never came%s", link,
+                                                burst_left[link], fault_text(burst_fault[link])));
+      if (start_queue[link] >= 0) begin
+        fail($sformatf("link %0d: no cell of queue %0d after its xoff off%s", link, start_queue[link],
+                       fault_text(start_fault[link])));
+      end
       if (share_packets[link] != 0) fail($sformatf("link %0d: the short-packet burst never ended", link));
     end
     if (print_latency) begin

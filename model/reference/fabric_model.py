@@ -73,12 +73,27 @@ def cell_cap(queued, stepping="A0"):
     return max(1, min(8, queued // LINE_BYTES))
 
 
-def cell_sequence(stream_bytes, stepping="A0"):
-    """Cell lengths in beats for a queue holding `stream_bytes`, with credit to spare."""
+def cell_length(queued, credit, stepping="A0"):
+    """Beats of a cell charged with Q bytes queued and a credit of C. A1 takes the next
+    length up when the A0 length would leave 1 to 31 bytes queued and C covers it."""
+    beats = min(cell_cap(queued), credit)
+    left = queued - LINE_BYTES * beats
+    if stepping == "A1" and 1 <= left < LINE_BYTES and beats < 8 and credit > beats:
+        beats += 1
+    return beats
+
+
+def cell_sequence(stream_bytes, stepping="A0", credit=None):
+    """Cell lengths in beats for a queue holding `stream_bytes`, with credit to spare, or
+    with `credit` beats returned once to an idle link, until the credit or the bytes run out."""
     cells = []
     queued = stream_bytes
-    while queued > 0:
-        beats = cell_cap(queued, stepping)
+    while queued > 0 and credit != 0:
+        if credit is None:
+            beats = cell_cap(queued, stepping)
+        else:
+            beats = cell_length(queued, credit, stepping)
+            credit -= beats
         cells.append(beats)
         queued -= min(queued, LINE_BYTES * beats)
     return cells

@@ -40,6 +40,12 @@ OP_WAIT_RECEIVED = 16
 OP_BURST = 17
 OP_CREDIT_TIMED = 18
 OP_SHARE = 19
+OP_XOFF_START = 20
+
+# Faults that a check names in its error message, shared with the testbench
+FAULT_NONE = 0
+FAULT_ROUNDED_CELL = 1
+FAULT_HELD_SLOT = 2
 
 MANUAL = 0
 RATE = 1
@@ -93,9 +99,9 @@ class Run:
     def op(self, code, argument=0, same_cycle=False):
         self.program.append((code, argument, same_cycle))
 
-    def new_phase(self):
+    def new_phase(self, same_cycle=False):
         self.phase += 1
-        self.op(OP_PHASE, self.phase)
+        self.op(OP_PHASE, self.phase, same_cycle)
         return self.phase
 
     def wait(self, cycles):
@@ -149,14 +155,21 @@ class Run:
     def measure(self, start, figure=0):
         self.op(OP_MEASURE, int(start) | figure << 1)
 
-    def expect_cells(self, link, queue, cells):
-        self.op(OP_CELLS, link | queue << 3 | len(cells) << 10 | len(self.cells) << 26)
+    def expect_cells(self, link, queue, cells, fault=FAULT_NONE):
+        self.op(OP_CELLS, link | queue << 3 | len(cells) << 10 | len(self.cells) << 26
+                | fault << 50)
         self.cells += cells
 
-    def burst(self, link, beats):
+    def burst(self, link, beats, fault=FAULT_NONE):
         """The link's next `beats` beats must leave back to back, the first within the
         latency bound of the next credit return."""
-        self.op(OP_BURST, link | beats << 3)
+        self.op(OP_BURST, link | beats << 3 | fault << 27)
+
+    def xoff_start(self, link, queue, edges, fault=FAULT_NONE):
+        """Clears the xoff of the queue. The first beat of its next cell must be sampled
+        exactly `edges` edges after the edge that samples the xoff off."""
+        self.op(OP_XOFF_START, link | queue << 3 | edges << 10 | fault << 18, True)
+        self.xoff(link, queue, False)
 
     def share(self, link, first, packets, minimum):
         """Packets first to first + packets - 1 are one burst to `link`. From 40 edges after
