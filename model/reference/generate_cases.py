@@ -1608,6 +1608,159 @@ def burst_run(stepping="A0"):
     return run
 
 
+def fetch_run(stepping="A0"):
+    """Cells of queues whose new pages' links are still being fetched. An A1 cell must keep
+    the length of the A1 rule, and such a queue must not hold a free slot while another
+    queue can go. Like burst, the run stands apart from the signoff command's twelve, and
+    make fetch-check judges it against its pending rows."""
+    run = Run("fetch", 15, watchdog=60000, stepping=stepping)
+    run.checks()
+    run.passthrough(True)
+    run.adapter(range(LINKS), MANUAL)
+    run.wait(8)
+    rounded_in_page(run)
+    rounded_past_page(run)
+    held_slot(run)
+    xoff_behind_fetch(run)
+    run.finish_checks()
+    return run
+
+
+def returns_cells(stream, returns, stepping):
+    """Cells of a queue holding `stream` bytes on an idle link, when the credit comes as
+    these returns, each after the cells of the one before have left."""
+    cells = []
+    credit = 0
+    for count in returns:
+        credit += count
+        for beats in cell_sequence(stream, stepping, credit):
+            cells.append(beats)
+            credit -= beats
+            stream -= min(stream, 32 * beats)
+    return cells
+
+
+def rounded_in_page(run, link=0, queue=20):
+    """Queue 20 holds the last 54 bytes of its page from offset 74, and nothing after them,
+    when a credit of 3 comes. One beat would leave 22 bytes, so A1 sends all 54 in 2 beats,
+    whose last 10 bytes of padding lie past the page end. No page follows, so no link
+    is known there."""
+    fault = FAULT_ROUNDED_CELL if run.stepping == "A1" else FAULT_NONE
+    fresh_slices(run)
+
+    # Stream bytes 0 to 137 sent, the rest of the credit taken away
+    run.new_phase()
+    packet = run.packet(1, link, queue, 136)
+    run.wait_pipes()
+    run.wait(40)
+    run.expect_cells(link, queue, returns_cells(138, [15], run.stepping), fault)
+    run.credit(link, 15)
+    run.wait_received(packet)
+    run.wait_silent(20)
+    zero_credit(run)
+
+    # Bytes 138 to 255, a 2-beat cell of 138 to 201, then the 54 bytes left
+    run.new_phase()
+    packet = run.packet(1, link, queue, 116)
+    run.wait_pipes()
+    run.wait(40)
+    run.expect_cells(link, queue, returns_cells(118, [2, 3], run.stepping), fault)
+    run.credit(link, 2)
+    run.wait(40)
+    run.credit(link, 3)
+    run.wait_received(packet)
+    run.wait_silent(20)
+
+
+def rounded_past_page(run, link=0):
+    """An empty queue takes a 127-byte packet, 129 stream bytes from page offset 0, while a
+    credit of 9 waits. Four beats would leave 1 byte, in the next page, whose link is
+    fetched only once the packet completes, so A1 sends one 5-beat cell. Packets of 133,
+    143 and 157 bytes leave 7, 17 and 31 bytes past four beats."""
+    fault = FAULT_ROUNDED_CELL if run.stepping == "A1" else FAULT_NONE
+    fresh_slices(run)
+    for queue, length in zip(range(21, 25), (127, 133, 143, 157)):
+        zero_credit(run)
+        run.credit(link, 9)
+        run.wait(20)
+        run.new_phase()
+        packet = run.packet(1, link, queue, length)
+        run.expect_cells(link, queue, returns_cells(length + 2, [9], run.stepping), fault)
+        run.wait_received(packet)
+        run.wait_silent(20)
+
+
+def held_slot(run, heads=(100, 97, 120, 126, 127, 128), link=0):
+    """Queue 1 is empty with its head at the given page offset, and queue 0 holds three
+    1,500-byte packets. One credit per edge sends one-beat cells of queue 0 back to back,
+    and 60 edges in, a 100-byte packet to queue 1 completes into a new page, whose link
+    takes a few cycles to fetch. Queue 0 can go meanwhile, so the 100 beats that the
+    returns pay for must leave back to back. A head of 97 or more leaves no whole beat in
+    the head page."""
+    busy, waiting = 0, 1
+    returns, late = 100, 60
+    for head in heads:
+        fresh_slices(run)
+        run.new_phase()
+        packet = run.packet(1, link, waiting, head - 2)
+        run.wait_pipes()
+        run.wait(40)
+        run.credit(link, 15)
+        run.wait_received(packet)
+        run.wait_silent(20)
+        zero_credit(run)
+        run.new_phase()
+        for _ in range(3):
+            run.packet(2, link, busy, 1500)
+        run.wait_pipes()
+        run.wait(100)
+
+        # The burst check judges every edge of the returns.
+        run.checks(idle=False)
+        run.burst(link, returns, FAULT_HELD_SLOT)
+        for index in range(returns):
+            if index == late:
+                run.new_phase(same_cycle=True)
+                run.packet(3, link, waiting, 100)
+            run.credit(link, 1)
+        run.wait(20)
+        drain(run)
+
+
+def xoff_behind_fetch(run, link=0):
+    """Queues 5 and 6 have their heads at page offset 118 and are under xoff, and a 100-byte
+    packet to each completes into a new page, whose link is fetched once the packet is in
+    Q. The xoff is cleared so that the design samples the off 11 and 12 edges after the
+    pipe takes the packet's last beat, on an idle link with credit, and the first beat must
+    come at E+10. Queue 7, empty and with its packet inside its first page, shows that the
+    packet is in Q by then, and queue 8, whose packet came long before the off, is the case
+    with its links known."""
+    fresh_slices(run)
+    trials = ((5, 118, 11, FAULT_HELD_SLOT), (6, 118, 12, FAULT_HELD_SLOT),
+              (7, 0, 11, FAULT_NONE), (8, 118, 200, FAULT_NONE))
+    for queue, head, delay, fault in trials:
+        if head:
+            run.new_phase()
+            packet = run.packet(1, link, queue, head - 2)
+            run.wait_pipes()
+            run.wait(40)
+            run.credit(link, 15)
+            run.wait_received(packet)
+            run.wait_silent(20)
+        run.credit(link, 8)
+        run.xoff(link, queue, True)
+        run.wait(20)
+        run.new_phase()
+        packet = run.packet(1, link, queue, 100)
+        run.wait_pipes()
+        # wait_pipes ends one edge after the last beat, and the design samples the xoff
+        # one edge after the step
+        run.wait(delay - 2)
+        run.xoff_start(link, queue, 10, fault)
+        run.wait_received(packet)
+        run.wait_silent(20)
+
+
 def completion_overflow(run):
     """Link 0 holds 126 stream bytes in queue 0 and 64 in each other queue, every head at
     line 0 of its page, with no credit. One credit per cycle then sends one-beat cells that
@@ -1982,6 +2135,7 @@ def all_runs():
         refill_run(),
         queues96_run(),
         burst_run(),
+        fetch_run(),
     ]
 
 
@@ -1993,6 +2147,7 @@ def a1_runs():
         credit_run("A1"),
         cells_run("A1"),
         burst_run("A1"),
+        fetch_run("A1"),
         sticky_run("A1"),
         sticky_run("A0"),
         queues96_run("A1"),
