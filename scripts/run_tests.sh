@@ -49,6 +49,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step eco-a1-sticky-a0 make eco-a1-sticky-a0
   step burst-check make burst-check
   step burst-check-test make burst-check-test
+  step fetch-check make fetch-check
+  step fetch-check-test make fetch-check-test
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
   step bench-queues96 make bench-queues96

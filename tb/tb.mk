@@ -91,3 +91,12 @@ burst-check:
 
 burst-check-test:
 	bash tests/cases/burst_check/run.sh
+
+# The fetch run at both steppings, against its rows in signoff/pending
+.PHONY: fetch-check fetch-check-test
+
+fetch-check:
+	bash scripts/fetch_check.sh
+
+fetch-check-test:
+	bash tests/cases/fetch_check/run.sh
