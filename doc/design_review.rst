@@ -992,3 +992,33 @@ from our own work.
      - low
      - 14da1d6: admission takes the headroom from min(``PAGE_LIMIT``, 256).
      - the faults' bench case
+   * - 67
+     - A1 rounded cell cut by the known pages. The cap stops at the whole
+       beats that fit in the pages whose links are known, and the A1 cell
+       takes all of Q only when its cap is above Q's whole lines. Queue 20
+       holds the last 54 bytes of its page from offset 74 and gets a credit
+       of 3: it sends a 1-beat cell that leaves 22 bytes, where A1 change 1
+       of the requirements takes one 2-beat cell. A 127-byte packet to an
+       empty queue with a credit of 9 leaves in 4 beats, because its last
+       byte lies in the page whose link is still being fetched, where the
+       rule takes 5 (also 133, 143 and 157 bytes).
+     - high
+     - open
+     - bench run ``fetch`` at A1, cases ``rounded_in_page`` and
+       ``rounded_past_page`` (``make fetch-check``, fails, in
+       ``signoff/pending``)
+   * - 68
+     - A queue whose new page's link is being fetched holds the free slot.
+       Queue 0 holds about 2,000 bytes and one credit comes each cycle. A
+       100-byte packet completes into a new page of queue 1, whose head
+       sits in the last 31 bytes of its page (offset 97 to 128), so no
+       whole beat fits in the known page. Queue 1 is chosen and waits for
+       the link with the slot free, and the link idles for two cycles with
+       credit and queued bytes. A queue with its head at offset 118 whose
+       xoff is cleared 11 or 12 cycles after its packet's last beat sends
+       its first beat at E+12 or E+11 instead of E+10.
+     - medium
+     - open
+     - bench run ``fetch`` at both steppings, cases ``held_slot`` and
+       ``xoff_behind_fetch`` (``make fetch-check``, fails, in
+       ``signoff/pending``)
