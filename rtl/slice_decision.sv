@@ -391,10 +391,11 @@ module slice_decision #(
   assign reach_full = (reach & bank_filled) != '0;
 
   // charge
-  // A candidate whose cell needs a page whose link is not known yet, or reads a bank whose
-  // buffer is full, gives up its place when the selector holds a pick, so that another queue
-  // takes the slot meanwhile. With no pick it waits, and it goes in the cycle that the link
-  // arrives or the buffer drains.
+  // A candidate whose cell of cap beats needs a page whose link is not known yet, or reads a
+  // bank whose buffer is full, gives up its place when the selector holds a pick, so that
+  // another queue takes the slot meanwhile. With no pick it waits, and it goes in the cycle
+  // that the link arrives or the buffer drains. The drop is judged at the cap, so it does not
+  // wait for the credit compare. A shorter cell that the credit allows still goes.
   logic ready;
   logic pages_wait;
   logic drop;
@@ -402,7 +403,7 @@ module slice_decision #(
   assign ready = cand_valid && slot_free && credit != '0 && cand_queued != '0 && !cand_blocked && !bank_conflict
                  && !reach_full && !completion_full;
   assign fire = ready && pages_ok;
-  assign pages_wait = !pages_ok && select_valid;
+  assign pages_wait = !pages_by_cap && select_valid;
   assign drop = cand_valid && (cand_queued == '0 || cand_blocked || bank_conflict || pages_wait
                                || (reach_full && select_valid));
   assign take = !cand_valid || fire || drop;
@@ -413,7 +414,7 @@ module slice_decision #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       parked_valid <= 1'b0;
-    end else if (cand_valid && pages_wait) begin
+    end else if (cand_valid && pages_wait && !fire) begin
       parked_valid <= 1'b1;
     end else if (fill_valid && fill_queue == parked_queue) begin
       parked_valid <= 1'b0;
@@ -421,7 +422,7 @@ module slice_decision #(
   end
 
   always_ff @(posedge clk) begin
-    if (cand_valid && pages_wait) begin
+    if (cand_valid && pages_wait && !fire) begin
       parked_queue <= cand_queue;
     end
   end
