@@ -978,12 +978,14 @@ from our own work.
        carried 22% of its beats (11% at A1) against the interface's 37%.
      - medium
      - 14da1d6: a full buffer holds back only a cell whose lines, bounded
-       by its cap, reach that bank. The search of one bank's buffer covers
-       the rule. Open: the burst still carries 21.2% (A0) and 10.7% (A1),
-       because the queues fall behind, their cells grow to three lines and
-       more and read the full bank too.
-     - bench run ``burst`` (``make burst-check``, fails, in
-       ``signoff/pending``), ``make model``
+       by its cap, reach that bank. Then every cap stops in front of the
+       first full bank wherever it is made, and a candidate that would
+       still read one gives up its turn to the next pick, so a cell reads
+       the banks that are not full instead of waiting whole. The burst
+       carries 74.6% at A0 and 59.6% at A1, where a rounded cell whose
+       partial line lies in the full bank must wait. The search of one
+       bank's buffer covers the rule.
+     - bench run ``burst`` (``make burst-check``), ``make model``
    * - 66
      - ``PAGE_LIMIT`` above 256. Admission took its headroom from the
        written 9-bit value, so a limit of 300 dropped the fourth
@@ -1003,10 +1005,13 @@ from our own work.
        byte lies in the page whose link is still being fetched, where the
        rule takes 5 (also 133, 143 and 157 bytes).
      - high
-     - open
+     - The room (known pages and open banks) limits only the whole lines
+       of a cap, so an A1 cap whose lines fit keeps its partial line, and
+       the rounded cell's own page check judges its real bytes. A rounded
+       cell whose last bytes need a page being fetched waits for the link
+       or gives up its turn, and is never sent a line shorter.
      - bench run ``fetch`` at A1, cases ``rounded_in_page`` and
-       ``rounded_past_page`` (``make fetch-check``, fails, in
-       ``signoff/pending``)
+       ``rounded_past_page`` (``make fetch-check``)
    * - 68
      - A queue whose new page's link is being fetched holds the free slot.
        Queue 0 holds about 2,000 bytes and one credit comes each cycle. A
@@ -1018,7 +1023,14 @@ from our own work.
        xoff is cleared 11 or 12 cycles after its packet's last beat sends
        its first beat at E+12 or E+11 instead of E+10.
      - medium
-     - open
-     - bench run ``fetch`` at both steppings, cases ``held_slot`` and
-       ``xoff_behind_fetch`` (``make fetch-check``, fails, in
+     - The selector picks a queue whose first beat needs an unknown page,
+       and a queue that gave up its turn for a link, only when no other
+       queue is eligible. A candidate whose cell needs such a page gives up
+       its turn while the selector holds a pick, and every cap, the loaded
+       queue's too, stops at the known pages, so the six heads pass. Open:
+       with no other queue to send, the xoff cases wait for the link and
+       give E+12 and E+11, since the link is read only about four cycles
+       after the packet joins Q; meeting E+10 needs an earlier fetch.
+     - bench run ``fetch`` at both steppings, cases ``held_slot`` (passes)
+       and ``xoff_behind_fetch`` (``make fetch-check``, open, in
        ``signoff/pending``)

@@ -240,37 +240,58 @@ the first carries ``adapter_first``, ``adapter_dest`` and
 ``adapter_length``. ``adapter_dest`` and ``adapter_length`` are zero on other
 beats. A cell of another destination may follow in the next cycle.
 
-The size of each cell is chosen when it is charged, from the link credit C
-and the destination's queued bytes Q (bytes of packets fully written and not
-yet sent):
+The size of each cell is chosen when it is charged, from the link credit C,
+the destination's queued bytes Q (bytes of packets fully written and not
+yet sent) and a room P in beats:
 
 .. code-block:: text
 
    cap   = max(1, min(8, floor(Q / 32), P))
    beats = min(cap, C)
 
-P is the number of whole beats that fit in the pages whose links the slice
-has read, counted from the destination's next byte (8 once two pages past
-the current one are known). It only falls below floor(Q / 32) for a few
-cycles after a packet completes into new pages, so a cell can then be
-shorter than Q and C allow. So a cell never has padding while 32 or more bytes are queued. When fewer
-than 32 bytes are queued, a one-beat cell carries them and is filled with
-zero bytes. Padding only ever ends a cell, and the next cell of that
-destination continues the stream where the last real byte left off.
+P is the smaller of two counts, both taken from the destination's next
+byte. Let o be the bytes of its current page already sent (0 to 128).
 
-The A1 stepping rounds the cap up:
+- The pages: 8 when the links of both pages after the current one are
+  known, and otherwise floor((E - o) / 32) beats, where E is 256 when the
+  next page's link is known and 128 when it is not.
+- The banks: the lines of a page lie in banks 0 to 3 in turn. Counting from
+  the bank of the next byte's line, L banks come before the first whose
+  write buffer is full (four or more lines waiting). The count is L beats
+  when o is a multiple of 32 and L - 1 otherwise, since such a beat reads
+  two lines, and 8 when no buffer is full.
+
+P, like Q, is taken one cycle before the charge. It falls below
+floor(Q / 32) for a few cycles after a packet completes into pages whose
+links are still being fetched, after a cell moves the head into such
+pages, and while a write buffer is full, so a cell can then be shorter
+than Q and C allow. A cell never has padding while 32 or more bytes are
+queued. When fewer than 32 bytes are queued, a one-beat cell carries them
+and is filled with zero bytes. Padding only ever ends a cell, and the next
+cell of that destination continues the stream where the last real byte
+left off.
+
+The A1 stepping takes the next length up when the A0 length would leave 1
+to 31 bytes queued and the credit covers it. Its cap is:
 
 .. code-block:: text
 
-   cap   = max(1, min(8, ceil(Q / 32), P))
+   cap   = max(1, min(8, ceil(Q / 32)))   when floor(Q / 32) <= P
+   cap   = max(1, P)                      otherwise
    beats = min(cap, C)
 
-An A1 cell whose cap P does not cut short can then carry all of Q in 2 to 8 beats and end in 1 to 31
-bytes of padding, always within its last beat. When a packet of that
-destination completes at the edge of the charge, such a cell carries the
-packet's first bytes in place of the padding, while its length still comes
-from Q without the packet. A
-packet becomes part of Q a few cycles after its last line is written to
+An A1 cell whose cap was rounded up carries all of Q in 2 to 8 beats and
+ends in 1 to 31 bytes of padding, always within its last beat. P bounds
+only the whole lines of such a cell. Its last bytes can lie in a page whose
+link is not known yet, or in a bank whose buffer is full, and the cell then
+waits as described under Credit and backpressure instead of going out
+shorter. For example, 129 queued bytes from page offset 0 with a credit of
+9 leave in one 5-beat cell once the next page's link is known. When a
+packet of that destination completes at the edge of the charge, a rounded
+cell carries the packet's first bytes in place of the padding, while its
+length still comes from Q without the packet.
+
+A packet becomes part of Q a few cycles after its last line is written to
 memory. That time has no fixed bound, because lines wait in the slice's
 write buffers for cycles in which no cell reads their bank.
 
@@ -330,7 +351,8 @@ guaranteed bound. The design as built never goes past E+7, but a
 testbench must accept E+8. Cells already started finish. After an xoff off
 for queue q is sampled at edge E, on a link with credit and no other cell in
 progress, the first beat of q's next cell is sampled at E+10. Behind other
-cells it comes later.
+cells it comes later, and so it does when that cell needs a page whose link
+is still being fetched (see below).
 
 With credit available and bytes queued for a destination that is not under
 backpressure, the link sends one beat per cycle without idle cycles, apart
@@ -340,27 +362,46 @@ cell, is at most nine cycles (``credit_to_beat_cycles``, the edge that
 samples the first beat minus the edge that samples the credit return). The
 design gives eight.
 
-Both rules have exceptions. When the feed writes into one memory bank
-faster than the cells leave it free, the slice holds back new cells for a
-while so that the bank's write buffer can drain, and the link can then idle
-with credit and bytes queued. It takes a sustained stream of short packets
-whose first lines all fall in one bank. For example, 60-byte packets sent
-back to back to 48 queues in turn put every queue's tail at the same offset
-after the first round, and the link is meant to carry about 37% of its
-beats during the burst. As built it carries 21% at A0 and 11% at A1, so
-this example is an open miss of the design. With 127-byte packets to 16 queues whose heads all sit in
-one bank it carries about 67%. Bursts of one random length from 60 to 300
-bytes, with every queue's tail at the same offset, keep the link 97% busy
-on average and never below 81% in our runs.
+Both rules have exceptions, all of which leave the link idle with credit
+and bytes queued.
 
-Two rarer cases also leave the link idle with credit and bytes queued. The
-slice holds back new cells while 16 packets are written but not yet part
-of their queues' Q, or while the oldest of them has waited 16 cycles for
-its lines to reach memory, until that packet is added. It takes cell reads
-that keep one bank from its writes, such as one-beat cells of many queues
-whose heads all sit in one bank. And a destination that is chosen for the
-next cell within about four cycles of a packet completing into its new
-pages can wait one cycle for their links.
+When the feed writes into one memory bank faster than the cells leave it
+free, the slice holds back cells that read that bank so that its write
+buffer can drain. A destination whose first line lies in a bank with three
+or more lines waiting is not chosen, and a cell stops in front of a bank
+whose buffer is full, which P counts. It takes a sustained stream of short
+packets whose first lines all fall in one bank. For example, 60-byte
+packets sent back to back to 48 queues in turn put every queue's tail at
+the same offset after the first round, and the link then carries about
+75% of its beats during the burst at A0 and 60% at A1, where a rounded
+cell whose partial line lies in the full bank waits for it. With 127-byte
+packets to 16 queues whose heads all sit in one bank it carries about 65%.
+Bursts of one random length from 60 to 300 bytes, with every queue's tail
+at the same offset, kept the link 94% busy on average at A0 and 97% at A1
+in twelve of our runs, and never below 71% and 60%. The low figures come
+from lengths under 128 bytes.
+
+A cell needs the links of all the pages that its bytes reach. The link of
+a page that a completed packet adds to a queue is read about four cycles
+after the packet becomes part of Q, and a cell that moves the head into a
+new page starts the read of the next one. A destination whose first beat
+needs such a page is not chosen while another destination can go, and a
+chosen destination whose cell needs one (at A1 also for the last bytes of
+a rounded cell) gives up its turn to the next one chosen. Only when no
+other destination can go does the cell wait for the page's link, and it
+then goes in the cycle that the link arrives. For example, a queue whose head
+sits 10 bytes before the end of its page and whose 100-byte packet
+completes into a new page just as its xoff is cleared, on an otherwise
+idle link, sends its first beat at E+11 or E+12 instead of E+10. A
+destination that gives up its turn in a cycle in which the link could
+take a cell leaves that cycle empty. This happens when a packet completes
+into unfetched pages, or a buffer fills, just as its destination is chosen.
+
+The slice also holds back new cells while 16 packets are written but not
+yet part of their queues' Q, or while the oldest of them has waited 16
+cycles for its lines to reach memory, until that packet is added. It takes
+cell reads that keep one bank from its writes, such as one-beat cells of
+many queues whose heads all sit in one bank.
 
 Configuration
 -------------

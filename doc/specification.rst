@@ -318,17 +318,22 @@ line takes the idle cycle, and the packet costs bank 0 three bank cycles.
 A bank rule keeps the buffers from filling while cells read the banks. A
 bank is busy when its buffer holds three or more entries. The selector then
 skips destinations whose first beat reads that bank, and the decision drops
-such a candidate. When a buffer holds four or more entries, no cell that
-can read its bank is charged until it drains. The decision takes those banks
-from the candidate's cap, which bounds the cell's length, and counts one
-more line when the first beat takes two, so a cell that reads only other
-banks still goes out. In the aligned bursts of the interface's example this
-gains nothing yet. The merges keep one bank at its full level for most of
-the burst, the queues fall behind, and their caps grow to three lines and
-more, so every cell reads that bank. The bench run ``burst`` measures a
-beat on 21.2% of the burst's edges at A0 and 10.7% at A1, against the
-interface's aim of about 37%, and the same burst gave 21.8% when a full
-buffer held back every cell.
+such a candidate. When a buffer holds four or more entries (full), no cell
+reads its bank until it drains. The cap already stops in front of the first
+full bank: counted from the bank of the head's line, the banks before the
+first full one give the lines that a cell may read, one line less when the
+first beat starts inside a line, and every cap is limited to that many
+beats where it is made (see Decision). The charge still checks the banks
+that the cap can reach, one more line when the first beat takes two, since
+a buffer can fill after the cap was made, and a candidate held there gives
+up its turn when the selector holds another pick. In the aligned bursts of
+the interface's example the merges keep one bank full for most of the
+burst, and the cells now read up to that bank instead of waiting for it.
+The bench run ``burst`` measures a beat on 74.6% of the burst's edges at A0
+and 59.6% at A1, against the interface's aim of about 37% (21.2% and 10.7%
+when a full bank held back the whole cell). A1 stays lower because a
+rounded cell whose partial line lies in the full bank must wait for it: the
+A1 rule does not allow it to go out a line shorter.
 
 The depth of eight rests on two results. First, we counted the work that a
 packet puts on each bank (one bank cycle for a plain line, two for a merge,
@@ -497,12 +502,14 @@ link, from the end of its queued bytes and the pages the charge passes, and
 a queue whose link has just been filled is judged again in that cycle. A
 completion can leave a need flag low for one cycle, which only delays that
 fetch by a cycle. A cell is charged only when the pages of all its bytes are
-known, and the cap of the waiting candidate stops at the beats that fit in
-those pages. A completion can add bytes that reach past the known pages of
-the queue that waits for the slot, and their link arrives about four cycles
-later. The candidate then sends the beats that fit when the slot frees, and
-the slot goes to the next pick, instead of the candidate holding the free
-slot for the link.
+known, and every cap stops at the whole beats that fit in those pages. A
+completion can add bytes that reach past the known pages, and their link
+arrives about four cycles later. The candidate then sends the beats that
+fit. A queue whose first beat already needs the unknown page (its head in
+the last 31 bytes of a page, or at the page end) is picked only when no
+other queue can be, and a candidate whose cell needs such a page gives up
+its turn (see Decision), so the slot goes to a queue that can send while
+the link is read.
 
 The link RAM has one port. Each cycle it serves the first of these that
 wants it:
@@ -524,7 +531,14 @@ Decision
 
 Selection runs two cycles ahead of the charge. The selector register picks,
 round robin, a destination that has queued bytes, is not under backpressure
-and whose first beat reads no busy bank. The candidate register then holds
+and whose first beat reads no busy bank. Among those it prefers the queues
+that can send now: a queue whose first beat reaches into a page whose link
+is unknown (``unlinked``, judged in the table's selector view) and the queue
+that last gave up its turn for a link (``parked_queue``, until a link fill of
+that queue) are picked only when no other queue is eligible. Both searches
+run side by side and a final select takes the first that finds one, so
+that a lone queue still becomes the candidate and goes in the cycle that
+its link arrives. The candidate register then holds
 a copy of that queue's table entry and applies the queue's completions and
 link fills while it waits, so its Q is at most one cycle old at the charge.
 The decision loop sets the cell length and charges the credit in one cycle:
@@ -536,12 +550,25 @@ The decision loop sets the cell length and charges the credit in one cycle:
    C_next   = min(C + returned, CREDIT_MAX) - beats
    overflow = credit valid and C + returned > CREDIT_MAX
 
-Here P is the number of whole beats from the head offset to the end of the
-last page whose link is known (8 when the two pages after the head are
-known). A newly loaded queue takes its cap without P, because P would
-follow the table's queue select on the loop's slowest path. It waits one
-cycle when its pages fall short, and the waiting candidate's cap then
-includes P.
+Here P, the room, is the smaller of the whole beats from the head offset to
+the end of the last page whose link is known (8 when the two pages after
+the head are known, ``room_of``) and the whole beats before the first bank
+whose buffer is full, counted from the bank of the head's line with one
+line less when the head is inside a line (8 when no buffer is full,
+``open_of``). Every cap is limited where it is made: the loaded queue's
+cap from the snapshot's head, pages and the fill of that cycle, the kept
+cap of the waiting candidate, the cap after a cell of each length from the
+head and pages that the cell leaves, and the cap after the whole cell. The
+full flags are the write buffers' registered ``filled`` bits of the cycle
+in which the cap is made, one cycle before it is used.
+
+The room limits the whole lines only (``limit_of``): a cap whose lines fit
+is kept as it is, and otherwise the cap is the room, 1 at least. At A0 this
+is min(cap, P). At A1 the cap of a count with a partial line is one more
+than its lines, so a rounded cap survives a room equal to the lines, and
+the rounded cell, which carries all of Q, is judged by its own page and
+bank checks. For the loaded queue the lines come from a second count of
+the same form (``u_line_count``), because A1 changes the first one.
 
 The loop is built so that the length picks among values that are ready
 early. The clamped credit after the return is computed for every possible
@@ -561,11 +588,30 @@ The candidate is charged when the previous cell has issued its last read,
 C is at least 1, no bank that the cell can read has a full buffer, the
 completion queue has not stopped new cells and its pages are known. The page
 check uses the link fill of the same cycle, so a next page that arrives
-just as the slot frees is used at once. The candidate's backpressure bit
-and bank are checked again at the charge, and it is dropped for a new one
-when the bit is set, its first bank is busy or Q is 0. A
-packet that completes in the cycle of the charge is not counted in that
-cell's ``cap``.
+just as the slot frees is used at once. A plain cell's pages are judged by
+its 32 bytes per beat and a whole cell's by its real bytes. The candidate's
+backpressure bit and bank are checked again at the charge, and it is
+dropped for a new one when the bit is set, its first bank is busy or Q is
+0. It is also dropped, while the selector holds a pick, when the cell of
+its cap needs a page whose link is unknown or a bank that the cap can reach
+is full. Such a candidate cannot go at its cap before the link arrives or
+the buffer drains, and the drop gives the slot to a queue that can. The page
+term is judged at the cap and not at the length, so that the drop does not
+wait for the credit compare. When the credit allows a shorter cell whose
+pages are known, that cell is charged in the same cycle. A candidate
+dropped for a link is kept in ``parked_queue`` until a link of that queue
+arrives, so that two queues do not take turns at the slot while neither
+can go. With no pick waiting the candidate holds, and a cell whose link
+arrives in that cycle goes at once. A packet that completes in the cycle of
+the charge is not counted in that cell's ``cap``.
+
+A drop in a cycle in which the slot is free leaves that slot empty, since
+the next candidate is loaded at the following edge. The selector keeps
+unlinked and parked queues from being loaded, so this happens only where
+the cap was made before the cause: a completion or a full buffer in the
+cycle in which the queue was loaded, a completion that takes a waiting
+candidate's first beat into an unfetched page, and at A1 the first time a
+rounded cell's last bytes are found to lie in such a page.
 
 The loop reads the cap from a register. The candidate keeps ``cand_cap``
 beside ``cand_queued``, and every load of one loads the other with the cap
@@ -606,7 +652,11 @@ same edge, so it is ready at the start of the cycle. A queue never holds
 more than the 32,768 bytes of the banks, so the carry out of bit 15 that
 ``load_queued`` drops never makes the two counts differ. For example, with
 100 bytes in the snapshot and a packet of 70 bytes completing, the sum is
-170 and the cap 5 (design review row 46).
+170 and the cap 5 (design review row 46). The second count,
+``u_line_count``, is the same block on its own register ``line_bytes``.
+The loaded queue's room comes from the snapshot's head offset and pages,
+which settle before its byte count, so only a 4-bit compare of the lines
+with the room and a select follow the two counts.
 
 The A1 stepping takes ``cap`` from ceil(Q/32) instead of floor(Q/32), which
 is the same loop. It changes the logic in front of ``cand_cap`` and the
@@ -1003,6 +1053,14 @@ differs from A0 in 54,467 of them. Take Q = 100 and C = 8. A0 sends a 3-beat
 cell, and later a one-beat cell with the last 4 bytes and 28 bytes of
 padding. A1 sends one 4-beat cell whose last beat holds the 4 bytes and the
 padding. With C = 3 both send 3 beats.
+
+With the room P of the Decision section, the A1 cap is the rounded cap when
+floor(Q/32) <= P and max(1, P) otherwise, so a room never takes a rounded
+cell down to its whole lines, which would leave 1 to 31 bytes with the
+credit for the next length. A rounded cell whose last bytes need a page
+that is still being fetched, or a full bank, waits or gives up its turn as
+any candidate does. The A1 patch does not touch the room: ``limit_of``
+compares the room with the whole lines in A0 already.
 
 In A1, ``cap_of`` rounds up, which changes only the logic in front of
 ``cand_cap``: the cap decodes of the load, of the kept value and of every

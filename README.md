@@ -28,10 +28,16 @@ cells at 16 packets or after its oldest has waited 16 cycles (143e1d1, the
 depth derived in the specification), a candidate's cap stops at the pages
 whose links are known, and a full write buffer holds back only the cells
 that read its bank. Each fault has a bench case that fails on the earlier
-RTL, and four of them pass now at both steppings. The fifth, the aligned
-60-byte burst of the interface's example, still carries 21.2% of the
-burst's edges at A0 and 10.7% at A1 against about 37%, an open miss
-(`make burst-check`, `signoff/pending`). The slice of 143e1d1 was built
+RTL and passes at both steppings. After them every cap stops at the known
+pages and in front of the first full bank wherever it is made, and a queue
+that waits for a link or a full bank gives up its turn to another (review
+rows 65, 67 and 68): the aligned 60-byte burst of the interface's example
+carries 74.6% of the burst's edges at A0 and 59.6% at A1 against about
+37% (`make burst-check`), the A1 rounded cell keeps the length of the A1
+rule, and a queue whose new page's link is being fetched no longer holds
+a free slot (`make fetch-check`). The fetch run's two xoff cases stay open
+(E+12 and E+11 against E+10, with no other queue to send). That decision
+RTL has not been laid out; the layout figures below are of 143e1d1. The slice of 143e1d1 was built
 from synthesis and routed without a violation (`slice-route-5`): placed at
 56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
 with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
@@ -111,10 +117,18 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   Its final stage, sign-off runs (timing, layout, logic, decks), `make
   slice-loop` and scan shift have not run; the credit loop reads +47.9 ps
   routed against 100 ps.
-- The aligned 60-byte burst of the interface's example: 21.2% of the edges
-  at A0 and 10.7% at A1 against about 37% (review row 65), because the
-  queues fall behind and every long cell reads the bank that the merges
-  keep full.
+- The decision RTL after 143e1d1 (room-limited caps, give-up for a link or
+  a full bank, unlinked and parked queues in the selector) is not laid out.
+  Synthesized at SS without wires, the decision alone keeps 13 to 18 ps
+  less into the credit register and up to 15 ps less into `cand_cap`, and
+  with the queue table and selector around it the worst path into
+  `cand_cap` (from the selector's queue through the loaded cap, which now
+  also compares the snapshot's room) keeps 64 to 97 ps less, beyond the
+  spread of the two ABC scripts tried. The loop margin has to be judged
+  again by `make slice-loop` on its placed slice.
+- An xoff off for a queue whose first beat needs a page whose link is
+  still being read gives its first beat at E+12 or E+11 instead of E+10
+  when no other queue can send (review row 68, `signoff/pending`).
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
