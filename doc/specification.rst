@@ -534,8 +534,8 @@ round robin, a destination that has queued bytes, is not under backpressure
 and whose first beat reads no busy bank. Among those it prefers the queues
 that can send now: a queue whose first beat reaches into a page whose link
 is unknown (``unlinked``, judged in the table's selector view) and the queue
-that last gave up its turn for a link (``parked_queue``, until a link fill of
-that queue) are picked only when no other queue is eligible. Both searches
+that last gave up its turn for a link (``parked_queue``, until a link fill
+or a cell of that queue) are picked only when no other queue is eligible. Both searches
 run side by side and a final select takes the first that finds one, so
 that a lone queue still becomes the candidate and goes in the cycle that
 its link arrives. The candidate register then holds
@@ -600,8 +600,8 @@ term is judged at the cap and not at the length, so that the drop does not
 wait for the credit compare. When the credit allows a shorter cell whose
 pages are known, that cell is charged in the same cycle. A candidate
 dropped for a link is kept in ``parked_queue`` until a link of that queue
-arrives, so that two queues do not take turns at the slot while neither
-can go. With no pick waiting the candidate holds, and a cell whose link
+arrives or a cell of it is charged, so that two queues do not take turns
+at the slot while neither can go. With no pick waiting the candidate holds, and a cell whose link
 arrives in that cycle goes at once. A packet that completes in the cycle of
 the charge is not counted in that cell's ``cap``.
 

@@ -43,7 +43,7 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -550,12 +556,18 @@
+@@ -552,12 +558,18 @@
    logic [3:0] load_room;
    logic [3:0] load_limit;
  
@@ -64,7 +64,7 @@
    assign line_added = load_completing ? line_bytes : 9'd0;
  
    slice_cap_count u_cap_count (
-@@ -741,7 +753,7 @@
+@@ -743,7 +755,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

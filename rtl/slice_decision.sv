@@ -410,13 +410,15 @@ module slice_decision #(
 
   // queue that gave up its place for a link
   // The selector passes it over until a link of that queue arrives, so two queues do not
-  // take turns at the slot while neither can go.
+  // take turns at the slot while neither can go. A cell of that queue, sent when no other
+  // queue could go, also ends it, so that a queue that needs no more links is not passed
+  // over for good.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       parked_valid <= 1'b0;
     end else if (cand_valid && pages_wait && !fire) begin
       parked_valid <= 1'b1;
-    end else if (fill_valid && fill_queue == parked_queue) begin
+    end else if ((fill_valid && fill_queue == parked_queue) || (fire && cand_queue == parked_queue)) begin
       parked_valid <= 1'b0;
     end
   end
