@@ -128,7 +128,10 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   again by `make slice-loop` on its placed slice.
 - An xoff off for a queue whose first beat needs a page whose link is
   still being read gives its first beat at E+12 or E+11 instead of E+10
-  when no other queue can send (review row 68, `signoff/pending`).
+  when no other queue can send (review row 68, bench run `fetch`, `make
+  fetch-check`).
+- The top's mutants: 25 of 30 caught at 829d098 against 85%, two
+  survivors in the decision change's own logic (`signoff/pending`).
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
@@ -212,6 +215,7 @@ the target). `build/` holds every output and is not committed.
 | `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database for both of these) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
 | `make slice-views-a1` | the same views of the routed A1 slice, for the A1 top's sign-off |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
+| `make burst-check`, `make fetch-check` | the runs `burst` and `fetch` at both steppings, whose open faults must each have their row in `signoff/pending` (`-test` targets show each check failing without its rows) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
 | `make slice-a1-nets`, `make slice-a1-eco`, `make slice-a1-check` | the A1 script on any slice database (`ECO_A1_START`): the A0 nets matched by simulation, the ECO database, and the random next-state check against the A1 RTL |
 | `make slice-a1-spares` | the spare groups of a placed slice taken out and placed again with the level's settings, to try the A1 script on them |
@@ -226,11 +230,11 @@ the target). `build/` holds every output and is not committed.
 placement with its floorplan and scan check, the scan shift simulation of
 that database and the loop margin's cases on it, `signoff run --early` at
 both levels, the four-state reset simulation, the write buffer's unit
-testbench, the A1 bench runs, the bench at `QUEUES` = 96 for both
-steppings, the layer XOR cases, and the tests of the project's own checks
+testbench, the A1 bench runs, the `burst` and `fetch` runs against their
+pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 26 of 26 in a clean clone at c3c38c8 in about 16 minutes, beside the slice's route ECO (mutants 845 s, the longest step); the commits after it change only the README, run records and `signoff/pending` text.
+It passed 26 of 26 in a clean clone at c3c38c8 in about 16 minutes, beside the slice's route ECO (mutants 845 s, the longest step). With the fetch check's two steps it passed 28 of 28 on the RTL of 622d628 in a clone held to three cores, in 50 minutes (mutants 2,979 s). At 829d098, run one step at a time on three cores in 72 minutes, 27 of 28 passed and the top's mutants failed (25 of 30), before their pending row.
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
