@@ -1333,6 +1333,42 @@ estimates. The records beside this file give the cause and the fix.
      - loop +55.4 ps; spread 90.0 / 56.7 ps
      - 108 min, 8 threads, 5.8 GB
 
+   * - ``slice-route-6``
+     - 143e1d1 (RTL), b36d440 (flow), global route of ``slice-grt-18``
+     - ``link_slice``
+     - detailed route, stopped in its third optimization pass
+     - 
+     - 
+     - 
+     - 
+     - 37,045 after the first pass, 6,397 and 4,709 after the next two
+     - 
+     - stopped after about 3 h, 8 threads, 44.7 GB
+
+   * - ``top-cts-12``
+     - b36d440 (flow), placement of ``top-place-8``, views of ``slice-cts-15``
+     - ``fabric_ingress``
+     - clock tree with repair
+     - +1.0 (0 failing)
+     - 0
+     - +3.3 (FF), +18.4 (SS), 6,611 hold buffers
+     - not routed
+     - not routed
+     - spread 43.7 / 29.5 ps; slice clock pins at 390.9 to 392.2 ps at SS
+     - 15 min, 4 threads, 2.8 GB
+
+   * - ``top-grt-13``
+     - b36d440 (flow), tree of ``top-cts-12``
+     - ``fabric_ingress``
+     - global route, stopped in pass 1 to free memory for ``slice-route-6``
+     - -2.8 (end of pass 1's setup repair, 2 endpoints)
+     - 
+     - 
+     - 0
+     - not routed
+     - 
+     - 76 min to the stop, 4 threads, 6.3 GB
+
 Records
 -------
 
@@ -1433,3 +1469,4 @@ Records
    slice_faults_1
    slice_route_5
    slice_grt_18
+   slice_route_6

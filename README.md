@@ -41,13 +41,17 @@ RTL has not been laid out; the layout figures below are of 143e1d1. The slice of
 from synthesis and routed without a violation (`slice-route-5`): placed at
 56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
 with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
-of 100 ps. Extracted after the detailed route (before the route ECO of
-`slice-eco-4`, which was still running at this commit), setup misses by
-30.8 ps on 292 endpoints (-3.0 ns in all), hold by 3.5 ps on 4, 301 pins
-exceed the slew limit and the loop keeps +47.9 ps, against -79.6 ps of
-setup on 1,801 endpoints for the routed slice of 60fffda
-(`slice-signoff-2`). Its final stage and its sign-off runs come next. The top has not been built against
-it. `make signoff` now also builds and judges the A1 stepping of both
+of 100 ps. Extracted after that route, before its route ECO (`slice-eco-4`, cut off
+by the session's end), setup missed by 30.8 ps on 292 endpoints (-3.0 ns
+in all), hold by 3.5 ps on 4, 301 pins exceeded the slew limit and the
+loop kept +47.9 ps. Built again with repair margins at global route
+(`slice-grt-18`: setup +6.2 ps, hold +4.0 ps, 2,713 hold buffers, loop
++55.4 ps), its detailed route still had 4,709 violations after the
+second of its optimization passes at 3 hours and was stopped
+(`slice-route-6`), so the margins are not yet judged after extraction. No final stage or sign-off run exists for it. The top was placed and
+given its tree against its views (`top-place-8`, `top-cts-12`: setup
++1.0 ps, hold +3.3 ps, 6,611 hold buffers); its global route was stopped
+to free memory for the slice's route. `make signoff` now also builds and judges the A1 stepping of both
 levels, gives the credit loop a verdict, simulates the top's scan chains
 and the slices' chains through its ports (`top-scan-1`), and checks hold at
 SS in the flat timing; pending rows are keyed by their items. The figures below come from the runs named in the
@@ -111,12 +115,11 @@ on its global placement (`top-scan-1`) and hold at SS in the flat timing.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The slice of 143e1d1 is routed (`slice-route-5`); extracted, setup
-  misses by 30.8 ps on 292 endpoints and hold by 3.5 ps on 4, with 301
-  slew pins, before the route ECO (`slice-eco-4`, running at this commit).
-  Its final stage, sign-off runs (timing, layout, logic, decks), `make
-  slice-loop` and scan shift have not run; the credit loop reads +47.9 ps
-  routed against 100 ps.
+- No routed slice has a final stage or sign-off run. The slice of 143e1d1
+  routed clean once (`slice-route-5`) and missed setup by 30.8 ps on 292
+  endpoints extracted; with repair margins at global route
+  (`slice-grt-18`) its detailed route did not converge within 3 hours
+  (4,709 violations after two optimization passes, `slice-route-6`).
 - The decision RTL after 143e1d1 (room-limited caps, give-up for a link or
   a full bank, unlinked and parked queues in the selector) is not laid out.
   Synthesized at SS without wires, the decision alone keeps 13 to 18 ps
@@ -157,16 +160,18 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   stages took 3.8 hours to the end of the detailed route at 8 threads
   (`slice-route-5`), and it now builds and judges A1 at both levels too.
 
-Next runs, in order (start in the first half hour): `make slice-final
-FLOW_THREADS=12` on the routed slice, which goes on from the saved detailed
-route if the build folder survived (the route ECO, on by default, repairs
-and routes the whole block again in about two hours, the router alone at
-about 45 GB) or builds the slice again from synthesis (about 3.8 hours to
-the detailed route at 8 threads); `signoff run --only` timing,
-layout, logic and decks with their own `--out` (layout not beside a
-detailed route), `make slice-loop`, `make scan-sim` and the targets check;
-then the A1 ECO on that database, and the top from its floorplan against
-the slice's final views.
+Next runs, in order (start in the first half hour): `make slice-place
+FLOW_THREADS=8` on main (the new decision RTL), judged at placement by
+`make slice-loop SLICE_LOOP_ODB=<placed database> SLICE_LOOP_IDEAL=1`
+before the tree; with the loop near its margin, the tree and a global
+route without the setup and hold margins of b36d440 (`slice-grt-17` met
+setup at +10.0 ps in 47 minutes, `slice-grt-18` took 108 minutes and a
+detailed route that did not converge); the detailed route alone (about
+45 GB), the final stage with `SLICE_ROUTE_ECO=0`, and `signoff run
+--only` timing, logic, layout and decks with their own `--out`, `make
+slice-loop` and `make scan-sim`. The top's tree and global route follow
+the slice's tree (`top-cts-12` took 15 minutes at 4 threads), and its
+detailed route waits for the slice's.
 
 ## Layout of the repository
 
