@@ -239,7 +239,7 @@ testbench, the A1 bench runs, the `burst` and `fetch` runs against their
 pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 26 of 26 in a clean clone at c3c38c8 in about 16 minutes, beside the slice's route ECO (mutants 845 s, the longest step). With the fetch check's two steps it passed 28 of 28 on the RTL of 622d628 in a clone held to three cores, in 50 minutes (mutants 2,979 s). At 829d098, run one step at a time on three cores in 72 minutes, 27 of 28 passed and the top's mutants failed (25 of 30), before their pending row.
+It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step; the top's mutants are open at 25 of 30 in `signoff/pending`).
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
