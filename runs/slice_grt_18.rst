@@ -71,3 +71,10 @@ after the moves).
 
 Not run: a route of the same tree with hold margin alone, which would tell
 the two margins apart.
+
+.. figure:: link_slice_grt18.png
+   :width: 200
+
+   The slice after this global route: SRAM columns in grey, cells in
+   blue, spare cells in green, pins in red (``flow/lib/picture.tcl`` and
+   ``picture.py`` on ``5_1_grt.odb``).
