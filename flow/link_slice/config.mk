@@ -151,12 +151,12 @@ export POST_GLOBAL_ROUTE_TCL = $(REPO)/flow/lib/grt_repair.tcl
 # In slice-grt-7 the setup repair at global route reached its worst slack
 # within 600 iterations and then ran 75 minutes on one thread for TNS alone.
 export GRT_SETUP_ITERATIONS = 1500
-# Repair margins at global route for what the detailed route costs. On the
-# slice of 143e1d1, extraction read setup 40.8 ps and hold 6.6 ps worse
-# than global route, and 301 pins over their slew limit (slice-eco-4).
-export GRT_SETUP_SLACK_MARGIN = 40
-export GRT_HOLD_SLACK_MARGIN = 10
-export GRT_SLEW_MARGIN = 20
+# No repair margins at global route. With 40 ps of setup, 10 ps of hold
+# and 20% of slew margin the repair added 791 hold buffers, and the
+# detailed route of that slice still had 4,709 violations after three
+# hours (slice-grt-18, slice-route-6), where the same slice without them
+# routed clean in 86 minutes (slice-route-5). What extraction reads worse
+# is left to the route ECO.
 # Late clock groups move to earlier taps on the first global route's
 # parasitics, within the tree stage's target.
 export GRT_SKEW_TARGET = $(CLOCK_SKEW_TARGET)
