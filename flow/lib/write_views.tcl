@@ -1,5 +1,10 @@
 # Views of a hardened level for its parent: the abstract LEF, and the Liberty of one corner a session.
 # With several corners loaded, every view would get the slow clock to output.
+# A routed level's views come from its parasitics, never from estimated wires.
+if {[info exists ::env(VIEW_SPEF)] && ![file readable $::env(VIEW_SPEF)]} {
+  error "views: no parasitics $::env(VIEW_SPEF)"
+}
+
 set libraries [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
 set corner $::env(VIEW_CORNER)
 foreach library [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
@@ -14,7 +19,7 @@ if {[info exists ::env(VIEW_TREE_BUILT)]} {
 }
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(VIEW_SPEF)] && [file exists $::env(VIEW_SPEF)]} {
+if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
