@@ -127,8 +127,12 @@ export SCAN_ARRIVAL_BIN = 6
 # selector's queue, the configuration registers of the credit and the
 # credit count start the loop's worst routed paths, +25.6 ps into the
 # credit register and -7.6 ps into cand_queued on slice-final-1, since only
-# paths within the set are held (review row 54).
-export LOOP_REGISTERS = ^u_decision\.|^u_read_scheduler\.(end_offset|bytes_left)|^u_selector\.select_queue\[|^u_registers\.(credit_max|command_data)\[|^credit_count\[
+# paths within the set are held (review row 54). Since the caps stop at
+# the pages whose links are known, the link fill's queue and page and the
+# table's registered update reach cand_cap and cand_queued as well: placed
+# with an ideal clock they started paths at -6.4, +11.8 and +41.6 ps, and
+# the credit's valid one at +63.8 ps into the credit (slice-place-18).
+export LOOP_REGISTERS = ^u_decision\.|^u_read_scheduler\.(end_offset|bytes_left)|^u_selector\.select_queue\[|^u_registers\.(credit_max|command_data)\[|^credit_count\[|^credit_valid|^u_allocator\.fill_(queue|page)\[|^u_queue_table\.update_queued\[
 export LOOP_MARGIN = 100
 # Hold is repaired 5 ps beyond the SDC's 8 ps uncertainty, to cover the few
 # ps by which a slice's hold reads worse in flat timing of the top.
