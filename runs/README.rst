@@ -1369,6 +1369,18 @@ estimates. The records beside this file give the cause and the fix.
      - 
      - 76 min to the stop, 4 threads, 6.3 GB
 
+   * - ``slice-place-18``
+     - 766cade (RTL and flow)
+     - ``link_slice``
+     - placement with repair, from synthesis
+     - -6.4 (3 failing)
+     - -0.008
+     - -7.1 (FF, before the tree)
+     - 
+     - 
+     - 145,969 cells, 57.7%, SLVT 2.7%, spares 3.20%; loop placed +6.9 / +55.4 / -6.4 / +11.8 ps (into credit, out of it, into ``cand_cap``, into ``cand_queued``)
+     - 82 min with synthesis, 8 threads, 2.6 GB
+
 Records
 -------
 
@@ -1470,3 +1482,4 @@ Records
    slice_route_5
    slice_grt_18
    slice_route_6
+   slice_place_18
