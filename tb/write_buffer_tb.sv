@@ -15,18 +15,24 @@ module write_buffer_tb;
   // 1. At most one push per cycle. Pushes come from packets of 60 to 600 bytes at one feed
   //    beat per cycle, with idle cycles between packets, and a line is pushed at the beat that
   //    completes it. The buffer stands for bank 0, so a packet's line n is pushed here when
-  //    its tail line in the page plus n is a multiple of four.
+  //    its tail line in the page plus n is a multiple of four. A packet can end with an abort
+  //    at any beat after its first: the abort beat pushes nothing, and the beats before it
+  //    push their lines as usual.
   // 2. Only a packet's first line can be a merge, when its tail is not on a line boundary.
   //    The merge offset is the tail's byte within the line (1 to 31), and the merge's row
   //    holds a line that was written or pushed before.
   // 3. Rows are pages. A queue keeps its tail page until the page is full, and a new page is
-  //    never one that a queue still writes or one that an entry still holds.
+  //    never one that a queue still writes or one that an entry still holds, except a page
+  //    that an abort gave back. An abort puts its queue's tail back, so the next packet of
+  //    the queue merges into the same row again, and the pages that the aborted packet took
+  //    can be taken again a few cycles later while its lines still wait here.
   // 4. A cell reads on consecutive cycles from the cycle after it is charged: one or two
   //    lines in its first beat, one line in each later beat, banks in turn. The next cell is
   //    charged at the earliest in the cycle of the last beat of the one before.
-  // 5. No cell is charged while the buffer holds FULL entries or more, and no cell whose
-  //    first beat reads this bank while it holds BUSY or more.
+  // 5. No cell whose first beat reads this bank is charged while the buffer holds BUSY
+  //    entries or more, and no cell that reads this bank while it holds FULL or more.
   // 6. A cell reads only rows that no entry of the buffer holds.
+  // The run row_rule alone breaks assumption 3 (see there).
 
   // Clock and ports
   logic clk = 1'b0;
@@ -155,6 +161,11 @@ module write_buffer_tb;
 
   capture_t captures[$];
 
+  // Run and its options
+  string test_name;
+  int seed;
+  int random_cycles;
+
   // Errors and figures
   int cycle = 0;
   int errors = 0;
@@ -167,6 +178,11 @@ module write_buffer_tb;
   int kept_merges = 0;
   int double_pops = 0;
   int cell_reads = 0;
+  int aborts = 0;
+  int row_holds = 0;
+  int plain_row_holds = 0;
+  int held_page_takes = 0;
+  int fill_rounds = 0;
   int fill_cycles [DEPTH + 1];
 
   function automatic void fail(string text);
@@ -318,6 +334,13 @@ module write_buffer_tb;
     if (!gap && !wait_next) begin
       fail("bank idle while an entry waits");
     end
+    if (gap && entries.size() >= 2 && entries[1].row == entries[0].row) begin
+      if (entries[1].merge) begin
+        row_holds++;
+      end else begin
+        plain_row_holds++;
+      end
+    end
   endfunction
 
   function automatic void check_port();
@@ -345,8 +368,12 @@ module write_buffer_tb;
 
     if (push_valid) begin
       entry_t entry;
+      // The entries behind an overflow are lost, so nothing after it can be judged.
       if (entries.size() == DEPTH) begin
         fail("push into a full buffer");
+        report_figures();
+        $display("TEST FAIL (write buffer overflow)");
+        $finish;
       end
       entry.row = push_row;
       entry.merge = push_merge;
@@ -364,6 +391,9 @@ module write_buffer_tb;
     end
     if (entries.size() > highest_fill) begin
       highest_fill = entries.size();
+    end
+    if (entries.size() > round_highest) begin
+      round_highest = entries.size();
     end
     if (entries.size() <= DEPTH) begin
       fill_cycles[entries.size()]++;
@@ -386,7 +416,19 @@ module write_buffer_tb;
   logic [7:0] queue_page [QUEUES];
   int queue_offset [QUEUES];
 
+  // Pages given back by aborts, and the cycle from which each can be taken again. The slice
+  // splices them onto the free list a few cycles after the abort beat, so RETURN_DELAY stays
+  // on the late side of that.
+  localparam int RETURN_DELAY = 4;
+
+  int page_free_at [256];
+  logic [7:0] returned_pages[$];
+  logic [7:0] packet_pages[$];
+
   function automatic bit page_in_use(int page);
+    if (page_free_at[page] > cycle) begin
+      return 1'b1;
+    end
     foreach (queue_page[q]) begin
       if (queue_offset[q] != 0 && int'(queue_page[q]) == page) begin
         return 1'b1;
@@ -395,7 +437,29 @@ module write_buffer_tb;
     return row_held(8'(page));
   endfunction
 
+  function automatic bit queue_tail_page(logic [7:0] page);
+    foreach (queue_page[q]) begin
+      if (queue_offset[q] != 0 && queue_page[q] == page) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A page that an abort gave back is taken first once it is free again, even while the
+  // aborted packet's line still waits in the buffer.
   function automatic logic [7:0] take_page();
+    foreach (returned_pages[i]) begin
+      if (page_free_at[returned_pages[i]] <= cycle && !queue_tail_page(returned_pages[i])) begin
+        take_page = returned_pages[i];
+        returned_pages.delete(i);
+        if (row_held(take_page)) begin
+          held_page_takes++;
+        end
+        packet_pages.push_back(take_page);
+        return take_page;
+      end
+    end
     for (int tries = 0; tries < 256 && page_in_use(next_page); tries++) begin
       next_page = (next_page + 1) % 256;
     end
@@ -404,16 +468,65 @@ module write_buffer_tb;
     end
     take_page = 8'(next_page);
     next_page = (next_page + 1) % 256;
+    foreach (returned_pages[i]) begin
+      if (returned_pages[i] == take_page) begin
+        returned_pages.delete(i);
+        break;
+      end
+    end
+    packet_pages.push_back(take_page);
+  endfunction
+
+  // Pages of the packet being started go back at its abort beat
+  function automatic void give_back_pages(int abort_beat);
+    foreach (packet_pages[i]) begin
+      page_free_at[packet_pages[i]] = cycle + abort_beat + RETURN_DELAY;
+      returned_pages.push_back(packet_pages[i]);
+    end
+    packet_pages.delete();
+  endfunction
+
+  // Bank 0 lines of a packet laid out from its tail (page byte 0 to 127), by beat: 0 none,
+  // 1 a plain line, 2 a merge
+  function automatic string bank_pattern(int length, int offset);
+    int stream;
+    int inner;
+    int first_line;
+    int beats;
+    int beat;
+    int last_byte;
+    string pattern;
+    stream = length + 2;
+    inner = offset % 32;
+    first_line = offset / 32;
+    beats = (length + 31) / 32;
+    pattern = "";
+    for (int beat_index = 0; beat_index < beats; beat_index++) begin
+      pattern = {pattern, "0"};
+    end
+    for (int line = 0; line < (inner + stream + 31) / 32; line++) begin
+      if ((first_line + line) % 4 == 0) begin
+        last_byte = 32 * (line + 1) - inner - 1;
+        beat = (last_byte <= 33) ? 0 : (last_byte - 2) / 32;
+        if (last_byte >= stream - 1 || beat > beats - 1) begin
+          beat = beats - 1;
+        end
+        pattern.putc(beat, (line == 0 && inner != 0) ? "2" : "1");
+      end
+    end
+    return pattern;
   endfunction
 
   // Lays out a packet from its tail (page and byte 0 to 127 in it), as the write path
-  // does, and returns the end of its stream in the last page.
-  function automatic int start_packet(int length, logic [7:0] page, int offset, output logic [7:0] last_page);
+  // does, and returns the end of its stream in the last page. A packet with abort_beat
+  // above 0 ends at that beat, which pushes nothing.
+  function automatic int start_packet(int length, logic [7:0] page, int offset, int abort_beat, output logic [7:0] last_page);
     int stream;
     int inner;
     int first_line;
     int lines;
     int pages;
+    int beats;
     logic [7:0] page_of [8];
     if (packet_active) begin
       fail("packet started while another is in flight");
@@ -423,11 +536,15 @@ module write_buffer_tb;
     first_line = offset / 32;
     lines = (inner + stream + 31) / 32;
     pages = (offset + stream + 127) / 128;
+    beats = (length + 31) / 32;
+    if (abort_beat < 0 || abort_beat >= beats) begin
+      fail($sformatf("abort at beat %0d of a packet of %0d beats", abort_beat, beats));
+    end
     page_of[0] = page;
     for (int k = 1; k < pages; k++) begin
       page_of[k] = take_page();
     end
-    packet_beats = (length + 31) / 32;
+    packet_beats = (abort_beat > 0) ? abort_beat + 1 : beats;
     packet_beat = 0;
     packet_active = 1'b1;
     for (int line = 0; line < lines; line++) begin
@@ -436,23 +553,33 @@ module write_buffer_tb;
         int last_byte;
         last_byte = 32 * (line + 1) - inner - 1;
         arrival.beat = (last_byte <= 33) ? 0 : (last_byte - 2) / 32;
-        if (last_byte >= stream - 1 || arrival.beat > packet_beats - 1) begin
-          arrival.beat = packet_beats - 1;
+        if (last_byte >= stream - 1 || arrival.beat > beats - 1) begin
+          arrival.beat = beats - 1;
         end
         arrival.row = page_of[(first_line + line) / 4];
         arrival.merge = line == 0 && inner != 0;
         arrival.offset = 5'(inner);
-        arrivals.push_back(arrival);
+        if (abort_beat == 0 || arrival.beat < abort_beat) begin
+          arrivals.push_back(arrival);
+        end
       end
     end
+    if (abort_beat > 0) begin
+      aborts++;
+      give_back_pages(abort_beat);
+    end
+    packet_pages.delete();
     last_page = page_of[pages - 1];
     return offset + stream - 128 * (pages - 1);
   endfunction
 
-  function automatic void queue_packet(int queue, int length);
+  // An aborted packet leaves its queue's tail where it was
+  function automatic void queue_packet(int queue, int length, int abort_beat);
     logic [7:0] page;
     int offset;
+    int tail;
     logic [7:0] last_page;
+    packet_pages.delete();
     if (queue_offset[queue] == 0 || queue_offset[queue] == 128) begin
       page = take_page();
       offset = 0;
@@ -460,8 +587,11 @@ module write_buffer_tb;
       page = queue_page[queue];
       offset = queue_offset[queue];
     end
-    queue_offset[queue] = start_packet(length, page, offset, last_page);
-    queue_page[queue] = last_page;
+    tail = start_packet(length, page, offset, abort_beat, last_page);
+    if (abort_beat == 0) begin
+      queue_offset[queue] = tail;
+      queue_page[queue] = last_page;
+    end
   endfunction
 
   function automatic void drive_feed();
@@ -509,8 +639,13 @@ module write_buffer_tb;
 
   function automatic bit cell_allowed(int beats, bit two_lines, int bank);
     int held;
+    bit reads_here;
     held = entries.size();
-    if (!slot_free() || held >= FULL) begin
+    reads_here = 1'b0;
+    for (int b = 0; b < beats; b++) begin
+      reads_here |= cell_hits(two_lines, bank, b);
+    end
+    if (!slot_free() || (reads_here && held >= FULL)) begin
       return 1'b0;
     end
     return !(cell_hits(two_lines, bank, 0) && held >= BUSY);
@@ -551,44 +686,237 @@ module write_buffer_tb;
   // or a merge in the run full_push_merge.
   bit last_merge = 1'b0;
 
-  function automatic void directed_step(int step);
+  function automatic void full_push_step(int step);
     logic [7:0] last_page;
     case (step)
       0: begin
-        void'(start_packet(60, 8'd20, 1, last_page));
+        void'(start_packet(60, 8'd20, 1, 0, last_page));
         charge_cell(1, 1'b0, 0);
       end
       1: charge_cell(1, 1'b0, 0);
       2: begin
-        void'(start_packet(60, 8'd21, 1, last_page));
+        void'(start_packet(60, 8'd21, 1, 0, last_page));
         charge_cell(1, 1'b0, 0);
       end
       3: charge_cell(1, 1'b0, 0);
       4: begin
-        void'(start_packet(60, 8'd22, 1, last_page));
+        void'(start_packet(60, 8'd22, 1, 0, last_page));
         charge_cell(2, 1'b0, 3);
       end
       6: begin
-        void'(start_packet(96, 8'd23, 31, last_page));
+        void'(start_packet(96, 8'd23, 31, 0, last_page));
         charge_cell(2, 1'b0, 3);
       end
       8: charge_cell(7, 1'b0, 2);
-      9: void'(start_packet(96, 8'd24, 31, last_page));
-      12: void'(start_packet(96, 8'd25, 31, last_page));
-      15: void'(start_packet(96, 8'd26, 31, last_page));
-      18: void'(start_packet(60, 8'd27, last_merge ? 1 : 0, last_page));
+      9: void'(start_packet(96, 8'd24, 31, 0, last_page));
+      12: void'(start_packet(96, 8'd25, 31, 0, last_page));
+      15: void'(start_packet(96, 8'd26, 31, 0, last_page));
+      18: void'(start_packet(60, 8'd27, last_merge ? 1 : 0, 0, last_page));
       default: ;
     endcase
   endfunction
 
+  // Directed run abort_row: packets cut by an abort at their second beat, each followed by the
+  // next packet of its queue, which merges into the same row at the same offset. One-beat
+  // cells on bank 0 hold the first merge back until the second is behind it, so the row
+  // compare must keep the second merge's read out of the first one's idle cycle (pages 40 and
+  // 43). Pages 41 and 42 give the same order with two rows, where the second read goes
+  // ahead. Page 44 takes an aborted packet of 200 bytes whose line in the next page is
+  // still held here when a new packet takes that page again.
+  function automatic void abort_row_step(int step);
+    logic [7:0] last_page;
+    case (step)
+      0: void'(start_packet(100, 8'd40, 5, 1, last_page));
+      2: void'(start_packet(60, 8'd40, 5, 0, last_page));
+      12: void'(start_packet(100, 8'd41, 7, 1, last_page));
+      14: void'(start_packet(60, 8'd42, 9, 0, last_page));
+      24: void'(start_packet(65, 8'd43, 11, 1, last_page));
+      26: void'(start_packet(100, 8'd43, 11, 1, last_page));
+      28: void'(start_packet(62, 8'd43, 11, 0, last_page));
+      44: void'(start_packet(200, 8'd44, 100, 3, last_page));
+      52: void'(start_packet(60, take_page(), 0, 0, last_page));
+      default: ;
+    endcase
+    if ((step <= 2) || (step >= 12 && step <= 14) || (step >= 24 && step <= 28) || (step >= 44 && step <= 55)) begin
+      charge_cell(1, 1'b0, 0);
+    end
+  endfunction
+
+  // Directed run abort_stream: packets of 100 bytes cut by an abort at their second beat, back
+  // to back to one queue whose tail is at byte 5 of a line in this bank, with no cell traffic.
+  // Every packet pushes a merge into the same row, and each merge takes a read, an idle cycle
+  // in which the next merge of its row may not go ahead, and a write.
+  localparam int STREAM_PACKETS = 30;
+
+  function automatic void abort_stream_step(int step);
+    logic [7:0] last_page;
+    if (step % 2 == 0 && step < 2 * STREAM_PACKETS) begin
+      void'(start_packet(100, 8'd50, 5, 1, last_page));
+    end
+  endfunction
+
+  // Directed run row_rule: a merge of row 60 with a plain line of the same row pushed right
+  // behind it, then the same with rows 61 and 62. The slice never pushes the first pair,
+  // because a plain line of a row follows a merge of that row only once its page has been
+  // freed and taken again, which waits for the merge to be written. The run breaks
+  // assumption 3 on purpose and tests the row rule of the buffer alone: the plain line of
+  // row 60 must wait for the merge, and the one of row 62 is written early.
+  function automatic void row_rule_step(int step);
+    logic [7:0] last_page;
+    case (step)
+      0: void'(start_packet(60, 8'd60, 5, 0, last_page));
+      2: void'(start_packet(60, 8'd60, 0, 0, last_page));
+      12: void'(start_packet(60, 8'd61, 5, 0, last_page));
+      14: void'(start_packet(60, 8'd62, 0, 0, last_page));
+      default: ;
+    endcase
+    if (step <= 2 || (step >= 12 && step <= 14)) begin
+      charge_cell(1, 1'b0, 0);
+    end
+  endfunction
+
+  function automatic void directed_step(int step);
+    if (test_name == "abort_row") begin
+      abort_row_step(step);
+    end else if (test_name == "abort_stream") begin
+      abort_stream_step(step);
+    end else if (test_name == "row_rule") begin
+      row_rule_step(step);
+    end else begin
+      full_push_step(step);
+    end
+  endfunction
+
+  // Fill rounds
+  // Shortest ways to fill the buffer from empty (16 cycles), taken from the states of the
+  // write buffer search. There is one token a cycle: the bank 0 lines of the packet started
+  // in that cycle by beat ("20" is a merge at beat 0 of a two-beat packet), then the bank 0
+  // reads of the cell charged in it by beat ("x" reads bank 0), and "-" for none. Each round
+  // draws a packet and page for every line pattern and a cell for every read pattern.
+  localparam int FILL_PLANS = 7;
+
+  string fill_plans [FILL_PLANS] = '{
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/.x...x 201/- -/- -/- 201/- -/- -/. 100/.",
+    "20/x -/x 20/x -/x 20/.x -/- 20/.x -/- 201/..x...x -/- -/- 201/- -/- -/- 201/- -/- -/- 10/-",
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/..x...x 10/- -/- 201/- -/- -/- 201/- -/.. -/- 1000/-",
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/..x...x 201/- -/- -/- 01/- -/- 201/- -/- -/- 1001/-",
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/..x...x. 201/- -/- -/- 20/- -/- 201/- -/- -/- 200/.",
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/..x...x 201/- -/- -/- 10/- -/- 201/- -/... -/- 200100/-",
+    "20/x -/x 20/x -/x 20/.x -/- 201/.x -/- -/..x...x. 201/- -/- -/- 201/- -/- -/- 20/- -/- 20/..."
+  };
+
+  string fill_tokens[$];
+  int round_highest = 0;
+
+  function automatic bit quiet();
+    return entries.size() == 0 && !packet_active && arrivals.size() == 0 && cell_plan.size() == 0;
+  endfunction
+
+  function automatic void start_fill_round(int plan);
+    string text;
+    int from;
+    text = fill_plans[plan];
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        fill_tokens.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    round_highest = 0;
+    fill_rounds++;
+  endfunction
+
+  // One packet drawn from every length and tail with these bank 0 lines
+  function automatic void start_pattern_packet(string pattern);
+    int beats;
+    int shortest;
+    int found;
+    int length;
+    int offset;
+    logic [7:0] last_page;
+    beats = pattern.len();
+    shortest = (32 * (beats - 1) + 1 < 60) ? 60 : 32 * (beats - 1) + 1;
+    found = 0;
+    for (int candidate = shortest; candidate <= 32 * beats; candidate++) begin
+      for (int tail = 0; tail < 128; tail++) begin
+        if (bank_pattern(candidate, tail) == pattern) begin
+          found++;
+          if (random_below(found) == 0) begin
+            length = candidate;
+            offset = tail;
+          end
+        end
+      end
+    end
+    if (found == 0) begin
+      fail($sformatf("no packet has the bank 0 lines %s", pattern));
+      return;
+    end
+    packet_pages.delete();
+    void'(start_packet(length, take_page(), offset, 0, last_page));
+  endfunction
+
+  function automatic void charge_pattern_cell(string reads);
+    int beats;
+    int choices;
+    int chosen_two [8];
+    int chosen_bank [8];
+    int pick;
+    bit same;
+    beats = reads.len();
+    choices = 0;
+    for (int two = 0; two < 2; two++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        same = 1'b1;
+        for (int b = 0; b < beats; b++) begin
+          same &= cell_hits(two == 1, bank, b) == (reads[b] == "x");
+        end
+        if (same) begin
+          chosen_two[choices] = two;
+          chosen_bank[choices] = bank;
+          choices++;
+        end
+      end
+    end
+    if (choices == 0) begin
+      fail($sformatf("no cell has the bank 0 reads %s", reads));
+      return;
+    end
+    pick = random_below(choices);
+    charge_cell(beats, chosen_two[pick] == 1, chosen_bank[pick]);
+  endfunction
+
+  function automatic void fill_step();
+    string token;
+    int slash;
+    token = fill_tokens.pop_front();
+    slash = 0;
+    while (slash < token.len() && token[slash] != "/") begin
+      slash++;
+    end
+    if (token.substr(0, slash - 1) != "-") begin
+      start_pattern_packet(token.substr(0, slash - 1));
+    end
+    if (token.substr(slash + 1, token.len() - 1) != "-") begin
+      charge_pattern_cell(token.substr(slash + 1, token.len() - 1));
+    end
+  endfunction
+
   // Random run
-  // In phases of 400 cycles the feed's idle share, the cell rate and the aim change. An
-  // aimed packet goes to a queue whose tail lies inside a line of this bank, so it starts
-  // with a merge here, and it is short, or long enough to leave its own tail inside such a
-  // line. This loads the bank much harder than traffic spread evenly over the banks.
+  // In phases of 400 cycles the feed's idle share, the cell rate, the aim and the share of
+  // aborted packets change. An aimed packet goes to a queue whose tail lies inside a line of
+  // this bank, so it starts with a merge here, and it is short, or long enough to leave its
+  // own tail inside such a line. This loads the bank much harder than traffic spread evenly
+  // over the banks. After an abort the next packet goes to the same queue half of the time,
+  // as a source that sends the packet again. One phase in three begins with a fill round,
+  // which waits until the buffer is empty and quiet.
   int feed_idle_percent = 30;
   int cell_percent = 50;
   int aim_percent = 50;
+  int abort_percent = 0;
+  int retry_queue = -1;
+  bit fill_wanted = 1'b0;
 
   function automatic bit tail_here(int queue);
     return queue_offset[queue] % 128 != 0 && queue_offset[queue] < 32;
@@ -640,12 +968,32 @@ module write_buffer_tb;
     bit two_lines;
     int bank;
     int queue;
+    int length;
+    int abort_beat;
     bit aim;
     if (cycle % 400 == 0) begin
       feed_idle_percent = random_below(4) * 15;
       cell_percent = 30 + random_below(71);
       aim_percent = random_below(101);
+      abort_percent = random_below(3) * 10;
+      fill_wanted = random_below(3) == 0;
     end
+
+    // fill round
+    if (fill_tokens.size() != 0) begin
+      fill_step();
+      return;
+    end
+    if (fill_wanted) begin
+      if (quiet()) begin
+        fill_wanted = 1'b0;
+        start_fill_round(random_below(FILL_PLANS));
+        fill_step();
+      end
+      return;
+    end
+
+    // cells
     if (random_below(100) < cell_percent) begin
       beats = 1 + random_below(8);
       two_lines = random_below(2) == 1;
@@ -657,13 +1005,26 @@ module write_buffer_tb;
         charge_cell(beats, two_lines, bank);
       end
     end
+
+    // packets
     if (!packet_active && random_below(100) >= feed_idle_percent) begin
-      queue = random_below(QUEUES);
-      aim = random_below(100) < aim_percent;
-      for (int tries = 0; aim && tries < QUEUES && !tail_here(queue); tries++) begin
-        queue = (queue + 1) % QUEUES;
+      if (retry_queue >= 0 && random_below(2) == 0) begin
+        queue = retry_queue;
+        aim = 1'b0;
+      end else begin
+        queue = random_below(QUEUES);
+        aim = random_below(100) < aim_percent;
+        for (int tries = 0; aim && tries < QUEUES && !tail_here(queue); tries++) begin
+          queue = (queue + 1) % QUEUES;
+        end
       end
-      queue_packet(queue, packet_length(queue, aim));
+      length = packet_length(queue, aim);
+      abort_beat = 0;
+      if (random_below(100) < abort_percent) begin
+        abort_beat = (random_below(2) == 0) ? 1 : 1 + random_below((length + 31) / 32 - 1);
+      end
+      queue_packet(queue, length, abort_beat);
+      retry_queue = (abort_beat > 0) ? queue : -1;
     end
   endfunction
 
@@ -681,6 +1042,7 @@ module write_buffer_tb;
   localparam int PRELOAD = 1;
   localparam int DIRECTED = 2;
   localparam int RANDOM = 3;
+  localparam int FILL = 4;
 
   task automatic run_cycle(int mode, int step);
     @(negedge clk);
@@ -690,6 +1052,7 @@ module write_buffer_tb;
       PRELOAD: preload_step();
       DIRECTED: directed_step(step);
       RANDOM: random_step();
+      FILL: if (fill_tokens.size() != 0) fill_step();
       default: ;
     endcase
     drive_feed();
@@ -706,17 +1069,17 @@ module write_buffer_tb;
   function automatic void preload_step();
     logic [7:0] last_page;
     if (!packet_active && preload_row < 256) begin
-      void'(start_packet(126, 8'(preload_row), 0, last_page));
+      void'(start_packet(126, 8'(preload_row), 0, 0, last_page));
       preload_row++;
     end
   endfunction
 
   task automatic drain();
-    int quiet;
-    quiet = 0;
-    while ((entries.size() != 0 || cell_plan.size() > 1 || packet_active) && quiet < 100) begin
+    int waited;
+    waited = 0;
+    while ((entries.size() != 0 || cell_plan.size() > 1 || packet_active) && waited < 100) begin
       run_cycle(IDLE, 0);
-      quiet++;
+      waited++;
     end
     if (entries.size() != 0 || packet_active) begin
       fail("buffer does not drain");
@@ -748,9 +1111,27 @@ module write_buffer_tb;
     end
   endtask
 
-  string test_name;
-  int seed;
-  int random_cycles;
+  function automatic void report_figures();
+    $display("FIGURE highest_fill %0d", highest_fill);
+    $display("FIGURE full_push_merges %0d", full_push_merges);
+    $display("FIGURE head_push_merges %0d", head_push_merges);
+    $display("FIGURE merge_writes %0d", merge_writes);
+    $display("FIGURE early_writes %0d", early_writes);
+    $display("FIGURE next_reads %0d", next_reads);
+    $display("FIGURE kept_merges %0d", kept_merges);
+    $display("FIGURE double_pops %0d", double_pops);
+    $display("FIGURE cell_reads %0d", cell_reads);
+    $display("FIGURE pushes %0d", pushes);
+    $display("FIGURE aborts %0d", aborts);
+    $display("FIGURE row_holds %0d", row_holds);
+    $display("FIGURE plain_row_holds %0d", plain_row_holds);
+    $display("FIGURE held_page_takes %0d", held_page_takes);
+    $display("FIGURE fill_rounds %0d", fill_rounds);
+    $display("FIGURE cycles %0d", cycle);
+    for (int fill = 4; fill <= DEPTH; fill++) begin
+      $display("FIGURE cycles_at_fill_%0d %0d", fill, fill_cycles[fill]);
+    end
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -766,6 +1147,9 @@ module write_buffer_tb;
     foreach (queue_offset[q]) begin
       queue_offset[q] = 0;
       queue_page[q] = '0;
+    end
+    foreach (page_free_at[page]) begin
+      page_free_at[page] = 0;
     end
 
     // reset
@@ -783,6 +1167,27 @@ module write_buffer_tb;
         run_cycle(DIRECTED, step);
       end
       drain();
+    end else if (test_name == "abort_row" || test_name == "row_rule") begin
+      for (int step = 0; step < 60; step++) begin
+        run_cycle(DIRECTED, step);
+      end
+      drain();
+    end else if (test_name == "abort_stream") begin
+      for (int step = 0; step < 2 * STREAM_PACKETS; step++) begin
+        run_cycle(DIRECTED, step);
+      end
+      drain();
+    end else if (test_name == "fill_plans") begin
+      for (int plan = 0; plan < FILL_PLANS; plan++) begin
+        start_fill_round(plan);
+        while (fill_tokens.size() != 0) begin
+          run_cycle(FILL, 0);
+        end
+        drain();
+        if (round_highest != DEPTH) begin
+          fail($sformatf("fill plan %0d reached %0d entries", plan, round_highest));
+        end
+      end
     end else if (test_name == "random") begin
       for (int step = 0; step < random_cycles; step++) begin
         run_cycle(RANDOM, 0);
@@ -792,23 +1197,25 @@ module write_buffer_tb;
       fail($sformatf("unknown test %s", test_name));
     end
     read_back();
+    report_figures();
 
-    $display("FIGURE highest_fill %0d", highest_fill);
-    $display("FIGURE full_push_merges %0d", full_push_merges);
-    $display("FIGURE head_push_merges %0d", head_push_merges);
-    $display("FIGURE merge_writes %0d", merge_writes);
-    $display("FIGURE early_writes %0d", early_writes);
-    $display("FIGURE next_reads %0d", next_reads);
-    $display("FIGURE kept_merges %0d", kept_merges);
-    $display("FIGURE double_pops %0d", double_pops);
-    $display("FIGURE cell_reads %0d", cell_reads);
-    $display("FIGURE pushes %0d", pushes);
-    $display("FIGURE cycles %0d", cycle);
-    for (int fill = 4; fill <= DEPTH; fill++) begin
-      $display("FIGURE cycles_at_fill_%0d %0d", fill, fill_cycles[fill]);
-    end
-    if (test_name != "random" && full_push_merges == 0) begin
-      fail("the full buffer's head merge was never written in a push cycle");
+    // what each run must reach
+    if (test_name == "full_push" || test_name == "full_push_merge") begin
+      if (full_push_merges == 0) begin
+        fail("the full buffer's head merge was never written in a push cycle");
+      end
+    end else if (test_name == "abort_row") begin
+      if (aborts < 5 || row_holds < 3 || next_reads == 0 || held_page_takes == 0) begin
+        fail("the run missed one of its aborts, row holds, next reads or held page takes");
+      end
+    end else if (test_name == "row_rule") begin
+      if (plain_row_holds == 0 || early_writes == 0) begin
+        fail("the plain line of the head merge's row was never held, or no line was written early");
+      end
+    end else if (test_name == "random") begin
+      if (highest_fill != DEPTH || aborts == 0 || row_holds == 0) begin
+        fail($sformatf("the run reached %0d entries with %0d aborts and %0d row holds", highest_fill, aborts, row_holds));
+      end
     end
     if (errors == 0) begin
       $display("TEST PASS");
