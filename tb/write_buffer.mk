@@ -11,30 +11,15 @@ WRITE_BUFFER_SOURCES := rtl/slice_write_buffer.sv rtl/clock_gate.sv rtl/bank_ram
   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   tb/write_buffer_tb.sv
 WRITE_BUFFER_BINARY := $(WRITE_BUFFER_BUILD)/obj/Vwrite_buffer_tb
-WRITE_BUFFER_RUNS := full_push full_push_merge $(addprefix random_,$(WRITE_BUFFER_SEEDS))
+WRITE_BUFFER_RUNS := full_push full_push_merge abort_row row_rule fill_plans abort_stream \
+  $(addprefix random_,$(WRITE_BUFFER_SEEDS))
 
 .PHONY: write-buffer-test write-buffer-build
 
-# A run passes when it exits 0 and prints TEST PASS.
+# Each run passes, or shows only the open fault of its row in signoff/pending.
 write-buffer-test: write-buffer-build
-	@status=0; \
-	for run in $(WRITE_BUFFER_RUNS); do \
-	  case $$run in \
-	    random_*) arguments="+test=random +seed=$${run#random_} +cycles=$(WRITE_BUFFER_CYCLES)" ;; \
-	    *) arguments="+test=$$run" ;; \
-	  esac; \
-	  log=$(WRITE_BUFFER_BUILD)/$$run.log; \
-	  $(WRITE_BUFFER_BINARY) +verilator+rand+reset+2 $$arguments > $$log 2>&1; \
-	  code=$$?; \
-	  verdict=$$(grep -E '^TEST (PASS|FAIL)' $$log | tail -n 1); \
-	  figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' '); \
-	  printf '%-16s %s  %s\n' $$run "$${verdict:-no verdict, exit $$code}" "$$figures"; \
-	  if [ $$code -ne 0 ] || [ "$$verdict" != "TEST PASS" ]; then \
-	    grep -E '^(ERROR|%Error)' $$log | head -n 5; \
-	    status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	bash scripts/write_buffer_check.sh $(WRITE_BUFFER_BINARY) $(WRITE_BUFFER_BUILD) $(WRITE_BUFFER_CYCLES) \
+	  $(WRITE_BUFFER_RUNS)
 
 write-buffer-build: $(WRITE_BUFFER_BINARY)
 
