@@ -353,6 +353,15 @@ bank as well as the older rule of all four. With busy at 3 and full at 4 a
 buffer reaches at most 8 entries, which is the depth, with no spare. The same search at a
 depth of 7 fails, and ``make model`` requires that failure.
 
+The search takes the rows of two entries side by side to differ. An aborted
+packet breaks that. Its queue's tail goes back, so the next packet of the
+queue merges into the same line again, and that merge may not go ahead in
+the idle cycle of the one in front of it. A stream of packets aborted at
+their second beat to one queue then costs a bank three cycles in every two,
+and the buffer overflows with no cell traffic at all. This is an open fault
+(``signoff/pending``, run ``abort_stream`` of the write buffer's unit
+testbench).
+
 The buffer has one read port on its entries. A plain write, an early write
 and the merge all read through it, which is possible because merge data only
 arrives for the head or the entry behind it, and never in the cycle of an
