@@ -903,6 +903,30 @@ module write_buffer_tb;
     end
   endfunction
 
+  // Run fill_plans: every plan in turn, each from a quiet buffer, and each must fill it
+  int next_plan = 0;
+  bit round_open = 1'b0;
+
+  function automatic void fill_plans_step();
+    if (fill_tokens.size() != 0) begin
+      fill_step();
+      return;
+    end
+    if (!quiet()) begin
+      return;
+    end
+    if (round_open && round_highest != DEPTH) begin
+      fail($sformatf("fill plan %0d reached %0d entries", next_plan - 1, round_highest));
+    end
+    round_open = 1'b0;
+    if (next_plan < FILL_PLANS) begin
+      start_fill_round(next_plan);
+      next_plan++;
+      round_open = 1'b1;
+      fill_step();
+    end
+  endfunction
+
   // Random run
   // In phases of 400 cycles the feed's idle share, the cell rate, the aim and the share of
   // aborted packets change. An aimed packet goes to a queue whose tail lies inside a line of
@@ -1052,7 +1076,7 @@ module write_buffer_tb;
       PRELOAD: preload_step();
       DIRECTED: directed_step(step);
       RANDOM: random_step();
-      FILL: if (fill_tokens.size() != 0) fill_step();
+      FILL: fill_plans_step();
       default: ;
     endcase
     drive_feed();
@@ -1074,17 +1098,9 @@ module write_buffer_tb;
     end
   endfunction
 
-  task automatic drain();
-    int waited;
-    waited = 0;
-    while ((entries.size() != 0 || cell_plan.size() > 1 || packet_active) && waited < 100) begin
-      run_cycle(IDLE, 0);
-      waited++;
-    end
-    if (entries.size() != 0 || packet_active) begin
-      fail("buffer does not drain");
-    end
-  endtask
+  function automatic bit drained();
+    return entries.size() == 0 && cell_plan.size() <= 1 && !packet_active;
+  endfunction
 
   // Reads every row as one-line cells and compares the bank with the entries in push order
   task automatic read_back();
@@ -1133,6 +1149,18 @@ module write_buffer_tb;
     end
   endfunction
 
+  localparam int PRELOAD_STAGE = 0;
+  localparam int SETTLE_STAGE = 1;
+  localparam int RUN_STAGE = 2;
+  localparam int DRAIN_STAGE = 3;
+  localparam int DONE_STAGE = 4;
+
+  int stage;
+  int step;
+  int mode;
+  int run_mode;
+  int run_steps;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "full_push";
@@ -1156,45 +1184,63 @@ module write_buffer_tb;
     repeat (4) @(negedge clk);
     reset_n = 1'b1;
 
-    while (preload_row < 256) begin
-      run_cycle(PRELOAD, 0);
-    end
-    drain();
-
+    // The run's own steps
+    last_merge = test_name == "full_push_merge";
     if (test_name == "full_push" || test_name == "full_push_merge") begin
-      last_merge = test_name == "full_push_merge";
-      for (int step = 0; step < 19; step++) begin
-        run_cycle(DIRECTED, step);
-      end
-      drain();
+      run_mode = DIRECTED;
+      run_steps = 19;
     end else if (test_name == "abort_row" || test_name == "row_rule") begin
-      for (int step = 0; step < 60; step++) begin
-        run_cycle(DIRECTED, step);
-      end
-      drain();
+      run_mode = DIRECTED;
+      run_steps = 60;
     end else if (test_name == "abort_stream") begin
-      for (int step = 0; step < 2 * STREAM_PACKETS; step++) begin
-        run_cycle(DIRECTED, step);
-      end
-      drain();
+      run_mode = DIRECTED;
+      run_steps = 2 * STREAM_PACKETS;
     end else if (test_name == "fill_plans") begin
-      for (int plan = 0; plan < FILL_PLANS; plan++) begin
-        start_fill_round(plan);
-        while (fill_tokens.size() != 0) begin
-          run_cycle(FILL, 0);
-        end
-        drain();
-        if (round_highest != DEPTH) begin
-          fail($sformatf("fill plan %0d reached %0d entries", plan, round_highest));
-        end
-      end
+      run_mode = FILL;
+      run_steps = 100 * FILL_PLANS;
     end else if (test_name == "random") begin
-      for (int step = 0; step < random_cycles; step++) begin
-        run_cycle(RANDOM, 0);
-      end
-      drain();
+      run_mode = RANDOM;
+      run_steps = random_cycles;
     end else begin
       fail($sformatf("unknown test %s", test_name));
+      run_mode = IDLE;
+      run_steps = 0;
+    end
+
+    // Preload, drain, the run's steps and drain again, all through one call of run_cycle,
+    // because Verilator copies the whole cycle into every place that calls it.
+    stage = PRELOAD_STAGE;
+    step = 0;
+    while (stage != DONE_STAGE) begin
+      if (stage == PRELOAD_STAGE) begin
+        mode = PRELOAD;
+      end else if (stage == RUN_STAGE) begin
+        mode = run_mode;
+      end else begin
+        mode = IDLE;
+      end
+      run_cycle(mode, step);
+      step++;
+      case (stage)
+        PRELOAD_STAGE: if (preload_row == 256) begin
+          stage = SETTLE_STAGE;
+          step = 0;
+        end
+        RUN_STAGE: if (step >= run_steps || (run_mode == FILL && next_plan == FILL_PLANS && !round_open)) begin
+          if (run_mode == FILL && (next_plan != FILL_PLANS || round_open)) begin
+            fail("fill rounds did not finish");
+          end
+          stage = DRAIN_STAGE;
+          step = 0;
+        end
+        default: if (drained() || step >= 100) begin
+          if (!drained()) begin
+            fail("buffer does not drain");
+          end
+          stage = (stage == SETTLE_STAGE) ? RUN_STAGE : DONE_STAGE;
+          step = 0;
+        end
+      endcase
     end
     read_back();
     report_figures();
