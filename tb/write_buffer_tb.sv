@@ -756,11 +756,12 @@ module write_buffer_tb;
   endfunction
 
   // Directed run row_rule: a merge of row 60 with a plain line of the same row pushed right
-  // behind it, then the same with rows 61 and 62. The slice never pushes the first pair,
-  // because a plain line of a row follows a merge of that row only once its page has been
-  // freed and taken again, which waits for the merge to be written. The run breaks
-  // assumption 3 on purpose and tests the row rule of the buffer alone: the plain line of
-  // row 60 must wait for the merge, and the one of row 62 is written early.
+  // behind it, then the same with rows 61 and 62. The slice never pushes the first pair.
+  // A plain line of a row follows a merge of that row only once its page has been freed and
+  // taken again, which waits for the merge to be written, and after an abort the queue's
+  // next line there is a merge again. The run breaks assumption 3 on purpose and tests the
+  // row rule of the buffer alone: the plain line of row 60 must wait for the merge, and the
+  // one of row 62 is written early.
   function automatic void row_rule_step(int step);
     logic [7:0] last_page;
     case (step)
