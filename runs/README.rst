@@ -1381,6 +1381,30 @@ estimates. The records beside this file give the cause and the fix.
      - 145,969 cells, 57.7%, SLVT 2.7%, spares 3.20%; loop placed +6.9 / +55.4 / -6.4 / +11.8 ps (into credit, out of it, into ``cand_cap``, into ``cand_queued``)
      - 82 min with synthesis, 8 threads, 2.6 GB
 
+   * - ``slice-cts-16``
+     - e10e00c (flow), placement of ``slice-place-18``
+     - ``link_slice``
+     - clock tree with repair, 182 loop registers held to 841 ps
+     - -67.3 (157 failing)
+     - -2.655
+     - +4.3 (FF), +13.4 (SS), 1,447 hold buffers
+     - 
+     - 
+     - spread 59.8 / 34.0 ps; loop -24.9 ps after repair (stalled), into ``cand_cap`` -29.0 ps from ``u_allocator.fill_queue``
+     - 35 min, 8 threads
+
+   * - ``slice-grt-19``
+     - e10e00c (flow), tree of ``slice-cts-16``
+     - ``link_slice``
+     - global route, stopped at its start, since the loop cannot be met on this RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped after about 10 min
+
 Records
 -------
 
@@ -1483,3 +1507,4 @@ Records
    slice_grt_18
    slice_route_6
    slice_place_18
+   slice_cts_16
