@@ -1459,8 +1459,8 @@ runs, and then runs ``sticky_a0`` on the frozen RTL.
      - A0 RTL
    * - ``cells``
      - cell lengths from the A1 model, and at least 4 cells of two or more
-       beats that end in padding
-     - pass, 488 such cells, 2.9 s
+       beats that end in padding by the end of the run
+     - pass, 632 such cells, 4.3 s
      - fail, ``cell of 4 beats, expected 5``
    * - ``credit``
      - ``STATUS`` bit 8 after overflows

@@ -94,6 +94,10 @@ class Run:
         self.cells = []
         self.phase = 0
         self.tag = 1
+        self.print_latency = False
+        self.minimum_samples = 0
+        self.minimum_rounded = 0
+        self.minimum_edge_clears = 0
 
     # Program
     def op(self, code, argument=0, same_cycle=False):
@@ -180,12 +184,24 @@ class Run:
     def passthrough(self, enable, probability=128):
         self.op(OP_PASS, int(enable) | probability << 1)
 
-    def checks(self, idle=True, latency=True, print_latency=False, minimum_samples=0,
-               minimum_rounded=0, minimum_edge_clears=0):
-        """The run fails with fewer than minimum_rounded padded cells of two or more beats,
-        or fewer than minimum_edge_clears clearing writes that meet an overflow."""
-        self.op(OP_CHECKS, int(idle) | int(latency) << 1 | int(print_latency) << 2
-                | minimum_samples << 16 | minimum_rounded << 32 | minimum_edge_clears << 48)
+    def checks(self, idle=True, latency=True, print_latency=None, minimum_samples=None,
+               minimum_rounded=None, minimum_edge_clears=None):
+        """The run fails with fewer than minimum_samples latency samples, fewer than
+        minimum_rounded padded cells of two or more beats, or fewer than
+        minimum_edge_clears clearing writes that meet an overflow. These minimums and
+        print_latency belong to the whole run and are judged at its end, so a later call
+        that leaves them out keeps them. The bench takes every field from the last step."""
+        if print_latency is not None:
+            self.print_latency = print_latency
+        if minimum_samples is not None:
+            self.minimum_samples = minimum_samples
+        if minimum_rounded is not None:
+            self.minimum_rounded = minimum_rounded
+        if minimum_edge_clears is not None:
+            self.minimum_edge_clears = minimum_edge_clears
+        self.op(OP_CHECKS, int(idle) | int(latency) << 1 | int(self.print_latency) << 2
+                | self.minimum_samples << 16 | self.minimum_rounded << 32
+                | self.minimum_edge_clears << 48)
 
     # Packets
     def packet(self, pipe, link, queue, length, **shape):
