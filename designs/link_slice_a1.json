@@ -57,6 +57,7 @@
    "+test=a1/cells",
    "+test=a1/credit",
    "+test=a1/workload",
+   "+test=a1/latency",
    "+test=a1/sticky"
   ]
  },

@@ -36,9 +36,9 @@ from our own work.
      - high
      - The reads of a cell win their banks, so its read schedule is fixed
        when it is charged. Writes that lose wait in a buffer per bank.
-     - ``latency`` (feed aimed at the head's banks, worst
-       ``credit_to_beat_cycles``); RTL assertions of no gap inside a cell
-       and no write buffer overflow; slice pipeline model
+     - ``latency`` at both steppings (feed aimed at the head's banks,
+       worst ``credit_to_beat_cycles``); RTL assertions of no gap inside a
+       cell and no write buffer overflow; slice pipeline model
    * - 3
      - SRAMs clocked after their input registers miss their 50 ps hold on
        every one of the slice's macro inputs, which would need about

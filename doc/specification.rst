@@ -1460,30 +1460,36 @@ runs, and then runs ``sticky_a0`` on the frozen RTL.
    * - ``cells``
      - cell lengths from the A1 model, and at least 4 cells of two or more
        beats that end in padding by the end of the run
-     - pass, 632 such cells, 4.3 s
+     - pass, 632 such cells, 5.1 s
      - fail, ``cell of 4 beats, expected 5``
    * - ``credit``
      - ``STATUS`` bit 8 after overflows
-     - pass, 1.8 s
+     - pass, 2.4 s
      - fail, bit 8 reads 0
    * - ``workload``
      - the workload over a 3,000-cycle window, and at least 20 padded
        cells of two or more beats
-     - pass, 835.1 Gb/s, 747 such cells, 2.4 s
+     - pass, 835.1 Gb/s, 792 such cells, 2.6 s
      - fail, no such cell
+   * - ``latency``
+     - the first beat at most nine cycles after a credit return
+       (``credit_to_beat_cycles``), every cell of the run from the A1
+       model, and a padded 5-beat cell of queue 1 on every link
+     - pass, 8 cycles, 8 such cells, 1.4 s
+     - fail, ``cell of 4 beats, expected 5``
    * - ``sticky``
      - the flag set by an overflow, kept by reads and by writes without bit
        8, cleared by a write with bit 8, and clearing writes with an
        overflowing return sampled 2 to 9 edges after pipe 0 takes their
        beat
-     - pass, 0.8 s
+     - pass, 0.9 s
      - fail, 9 reads of bit 8 give 0
    * - ``sticky_a0``
      - the same run judged as A0, where bit 8 reads 0
      - 
      - pass, 0.8 s
 
-The A1 runs take 9 s together. ``make eco-a1-bench-a0`` runs them on the
+The runs of this table take 13 s together. ``make eco-a1-bench-a0`` runs them on the
 frozen RTL and passes only when each one ends in the bench's own failure,
 as in the last column. The sweep of ``sticky`` puts exactly one overflow at
 the edge of its clearing write, and the run fails unless at least one does.

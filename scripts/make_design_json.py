@@ -43,7 +43,7 @@ link_slice.update({
 
 # A1: the slice from the patched copy that make eco-a1-rtl writes, with the
 # bench runs of the A1 cases
-A1_RUNS = "cells credit workload sticky".split()
+A1_RUNS = "cells credit workload latency sticky".split()
 slice_a1_files = ["build/eco/a1/" + name for name in slice_files]
 a1_plusargs = ["+test=a1/%s" % run for run in A1_RUNS]
 

@@ -381,25 +381,36 @@ def workload_run(name, lengths, figure, window, seed, stepping="A0"):
     return run
 
 
-def latency_run():
-    run = Run("latency", 3, watchdog=60000)
-    run.checks(idle=True, latency=True, print_latency=True, minimum_samples=200)
+def latency_run(stepping="A0"):
+    """Credit returns at slices with queued data and no cell in progress, with the feed
+    aimed at the bank that the head reads. Every cell of the run is known in advance,
+    and at A1 queue 1 of every link ends in one rounded cell."""
+    run = Run("latency", 3, watchdog=60000, stepping=stepping)
+    run.checks(idle=True, latency=True, print_latency=True, minimum_samples=200,
+               minimum_rounded=LINKS if stepping == "A1" else 0)
     run.passthrough(True)
     run.adapter(range(LINKS), MANUAL)
     run.wait(8)
 
     # Queue 1 of every link holds a long packet, and four other queues take the feed
-    # under xoff so that only queue 1 can be chosen.
+    # under xoff so that only queue 1 can be chosen. The samples send 40 lines of it, and
+    # the 142 bytes that the last full cell leaves are one 5-beat cell at A1 and a 4-beat
+    # and a one-beat cell at A0.
     head = 1
+    length = 9100
+    samples = 40
     background = [2, 3, 4, 5]
     for queue in background:
         for link in range(LINKS):
             run.xoff(link, queue, True, same_cycle=link < LINKS - 1)
     run.new_phase()
     for link in range(LINKS):
-        run.packet(link % PIPES, link, head, 9216)
+        run.packet(link % PIPES, link, head, length)
     run.wait_pipes()
     run.wait(1300)
+    for link in range(LINKS):
+        run.expect_cells(link, head, [1] * samples
+                         + cell_sequence(length + 2 - 32 * samples, stepping))
 
     # One credit per sample gives a one-beat cell of queue 1, whose head moves on by
     # one line, so the cell of sample k reads bank k mod 4. Each background queue is
@@ -407,7 +418,7 @@ def latency_run():
     # in the bank that the head reads at that sample. The credit comes at a different
     # delay after the feed packet in each sample.
     tails = {(link, queue): 0 for link in range(LINKS) for queue in background}
-    for sample in range(40):
+    for sample in range(samples):
         run.new_phase()
         for link in range(LINKS):
             queue = background[(sample + link) % len(background)]
@@ -422,10 +433,14 @@ def latency_run():
             run.credit(link, 1, same_cycle=link < LINKS - 1)
         run.wait_silent(16)
 
+    # Every queue is sent with credit to spare, so its cells follow from its bytes alone
+    for queue in background:
+        for link in range(LINKS):
+            run.expect_cells(link, queue, cell_sequence(tails[(link, queue)], stepping))
     for queue in background:
         for link in range(LINKS):
             run.xoff(link, queue, False, same_cycle=link < LINKS - 1)
-    run.adapter(range(LINKS), RATE)
+    run.adapter(range(LINKS), RATE, buffer=200, rate=(1, 1))
     run.finish_checks()
     return run
 
@@ -2160,6 +2175,7 @@ def a1_runs():
     shorter workload, and the flag run, which is also judged as A0."""
     return [
         workload_run("workload", uniform_length(60, 1518), 0, 3000, 1, "A1"),
+        latency_run("A1"),
         credit_run("A1"),
         cells_run("A1"),
         burst_run("A1"),

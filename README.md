@@ -63,7 +63,7 @@ derate) or on placement or global-route parasitics are estimates.
 |---|---|---|---|
 | throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c to 143e1d1 |
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 |
-| credit return to first beat | at most 9 cycles | 8 | bench `latency`, 44f500c and 60fffda |
+| credit return to first beat | at most 9 cycles | 8 at A0 and at A1 | bench `latency` (44f500c and 60fffda) and its A1 run `a1/latency` |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 55 s together at a load of 16; over the 40 s aim | `make -f tb/tb.mk bench`, 44f500c |
 | mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 and 16 of 20 | `signoff --only mutants` at 60fffda and f63eb67 (CI runs in clean clones) |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
@@ -154,7 +154,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - A1: its ECO waits for the final database of the rebuilt A0; the loop at
   A1 was +37.0 ps into `cand_queued` and +47.8 ps into credit on the older
   tree database (`slice-eco-a1-10`), and `make signoff` now judges it
-  against 100 ps. No A1 bench run prints `credit_to_beat_cycles`.
+  against 100 ps.
 - The signoff design check counts the top's pass-down of `QUEUES` as a
   bench override (a 'tool:' row; `make queues-check` stands in).
 - Utilization 56.1% placed against 52%. Bench time 55 s against 40 s. The
