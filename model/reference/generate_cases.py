@@ -1106,8 +1106,51 @@ def backpressure_run():
     run.wait_pipes()
     run.wait_quiet()
     xoff_rounds(run)
+    completion_at_load(run)
     run.finish_checks()
     return run
+
+
+def completion_at_load(run, delays=range(3, 13)):
+    """A fresh queue of every link holds 63 stream bytes under xoff, and a 95-byte packet
+    takes it to 160 bytes, into a new page whose link is fetched only once the packet is
+    in Q. The xoff is cleared at a different delay after that packet in each round, so that
+    in one of them the packet completes in the cycle in which the queue is loaded as the
+    candidate. The loaded cap must then stop at the 4 beats of the head page, and whenever
+    the packet completes, the first beat comes at E+10. A maximum of 8 lets a return of 8
+    fill the credit before every round, whatever the cells of the last round took."""
+    run.wait_pipes()
+    run.wait_quiet()
+    fresh_slices(run)
+    run.new_phase()
+    run.config([run.command(link, SLICE_CREDIT_MAX, True, 8) for link in range(LINKS)])
+    run.wait_pipes()
+    run.wait(40)
+    for queue, delay in enumerate(delays):
+        for link in range(LINKS):
+            run.xoff(link, queue, True, same_cycle=True)
+            run.credit(link, 8, same_cycle=link < LINKS - 1)
+        run.new_phase()
+        for link in range(LINKS):
+            run.packet(link % PIPES, link, queue, 61)
+        run.wait_pipes()
+        run.wait(100)
+
+        # one link per pipe, so that every packet of a group ends in the same cycle
+        for group in (range(PIPES), range(PIPES, LINKS)):
+            run.new_phase()
+            for link in group:
+                run.packet(link % PIPES, link, queue, 95)
+            run.wait_pipes()
+            run.wait(delay)
+            for link in group:
+                run.op(OP_XOFF_START, link | queue << 3 | 10 << 10, True)
+            for link in group:
+                run.xoff(link, queue, False, same_cycle=link < group[-1])
+            run.wait(40)
+    run.new_phase()
+    run.config([run.command(link, SLICE_CREDIT_MAX, True, 255) for link in range(LINKS)])
+    run.wait_pipes()
 
 
 def xoff_rounds(run, held=False):
