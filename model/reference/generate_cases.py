@@ -1111,7 +1111,7 @@ def backpressure_run():
     return run
 
 
-def completion_at_load(run, delays=range(3, 13)):
+def completion_at_load(run, delays=range(3, 11)):
     """A fresh queue of every link holds 63 stream bytes under xoff, and a 95-byte packet
     takes it to 160 bytes, into a new page whose link is fetched only once the packet is
     in Q. The xoff is cleared at a different delay after that packet in each round, so that
@@ -1261,8 +1261,64 @@ def cells_run(stepping="A0"):
     shared_bursts(run, position)
     grown_candidate(run)
     completion_overflow(run)
+    rounded_at_completion(run)
     run.finish_checks()
     return run
+
+
+def rounded_at_completion(run, delays=range(3, 11)):
+    """A fresh queue of every link has its head at page offset 20 and 230 bytes queued under
+    xoff, which reach 6 bytes short of the end of the next page. At A1 that is one 8-beat
+    cell of all 230 bytes, within the two known pages. A 100-byte packet completes into the
+    page after them, whose link is fetched only once the packet is in Q, and the xoff is
+    cleared at a different delay after it in each round. When the packet completes in the
+    cycle of the charge, the cell is a plain 8-beat cell whose last 20 bytes lie in that
+    page, so it must wait for the link. The packets must arrive whole and in order, and
+    the idle rule, which such a wait is exempt from, is left out."""
+    drain(run)
+    fresh_slices(run)
+    run.checks(idle=False)
+    run.new_phase()
+    run.config([run.command(link, SLICE_CREDIT_MAX, True, 8) for link in range(LINKS)])
+    run.wait_pipes()
+    run.wait(40)
+    for queue, delay in enumerate(delays):
+        # head at offset 20 of the queue's second page
+        for link in range(LINKS):
+            run.credit(link, 8, same_cycle=link < LINKS - 1)
+        run.new_phase()
+        for link in range(LINKS):
+            run.packet(link % PIPES, link, queue, 146)
+        run.wait_pipes()
+        run.wait(80)
+        for link in range(LINKS):
+            run.xoff(link, queue, True, same_cycle=True)
+            run.credit(link, 8, same_cycle=link < LINKS - 1)
+        run.new_phase()
+        for link in range(LINKS):
+            run.packet(link % PIPES, link, queue, 228)
+        run.wait_pipes()
+        run.wait(100)
+
+        # one link per pipe, so that every packet of a group ends in the same cycle
+        for group in (range(PIPES), range(PIPES, LINKS)):
+            run.new_phase()
+            for link in group:
+                run.packet(link % PIPES, link, queue, 100)
+            run.wait_pipes()
+            run.wait(delay)
+            for link in group:
+                run.xoff(link, queue, False, same_cycle=link < group[-1])
+            run.wait(40)
+            # the 3 beats of the round that the first 8 left
+            for link in group:
+                run.credit(link, 8, same_cycle=link < group[-1])
+            run.wait(20)
+    run.new_phase()
+    run.config([run.command(link, SLICE_CREDIT_MAX, True, 255) for link in range(LINKS)])
+    run.wait_pipes()
+    run.wait(100)
+    drain(run)
 
 
 def fetch_ahead(run):
