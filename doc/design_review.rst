@@ -1034,3 +1034,42 @@ from our own work.
      - bench run ``fetch`` at both steppings, cases ``held_slot`` (passes)
        and ``xoff_behind_fetch`` (``make fetch-check``, open, in
        ``signoff/pending``)
+   * - 69
+     - Surviving mutants of the top's draw on the decision RTL after
+       143e1d1 (25 of 30 at 829d098). 17 inverts bit 0 of the snapshot's
+       count at the loaded line count (``u_line_count``). A queue loaded
+       in the cycle in which its packet completes, with an odd count
+       before and a multiple of 32 after, then takes a cap one beat above
+       its room, and a cell that fits its head page waits for the new
+       page's link. 29 holds the after-page term of the 8-beat page check
+       true. 2 sets bit 4 of the selector's queue during reset. 26 writes
+       the link RAM on every access of slice 7. 27 keeps the old chain
+       flag of queue 45 for the cycle after its charge.
+     - low
+     - New cases. ``backpressure`` ends with a fresh queue of every link
+       whose packet completes into a new page around the cycle in which
+       the queue is loaded, over eight xoff delays, with the first beat due
+       at E+10 (kills 17). ``cells`` ends with 230 bytes from page offset
+       20 and a packet that completes around the charge, over eight
+       delays; at A1 the rounded 8-beat cell then becomes a plain one that
+       needs the page after next, and a copy of the A1 RTL with 29's term
+       fails on the bytes of all eight links. At A0 no input reaches that
+       term, because a cap of 8 beats is only made with the page after next
+       known or the head at offset 0, and neither changes before the next
+       cap is made. 2 changes a register that has no reset and is read only
+       behind ``select_valid``, which reset clears, and it is loaded at the
+       first edge after reset. 26 only matters for a link word read twice
+       without a write between, which the fetch rules (one fetch per page,
+       none while one is in flight) and the free list (each pop reads the
+       word that its push wrote) never do. 27 changes the fetch only when
+       queue 45's fetch is picked in the second cycle after its charge,
+       and then the page after next is learned one fetch later, within
+       the interface's room P, so no port check drawn from the interface
+       can see it.
+     - ``signoff --only mutants`` at 9f2066c: 26 of 30 and 16 of 20. Hand
+       copies of the RTL run on every bench run: 17 fails ``backpressure``
+       (E+11 on all eight links), 29 passes every A0 run and fails
+       ``a1/cells``, 2, 26 and 27 (on every queue of every slice) pass
+       every run (``fetch`` fails as on the RTL). In a copy that reports
+       each case, no run reads a link word twice after reset, and 27's case
+       comes up twice in ``mix``

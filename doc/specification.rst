@@ -734,9 +734,10 @@ registers the beat at the port.
      - first beat sampled by the adapter
      - 
 
-That is 8 cycles against the budget of 9, and the bench measures 8. An
-xoff sampled at edge E sets the queue's bit at E+1, and every charge from
-E+2 on sees it, so the last first beat for that queue is sampled at E+7.
+That is 8 cycles against the budget of 9, and the bench measures 8 at both
+steppings. An xoff sampled at edge E sets the queue's bit at E+1, and every
+charge from E+2 on sees it, so the last first beat for that queue is
+sampled at E+7.
 
 Top level
 ---------
@@ -1489,8 +1490,8 @@ runs, and then runs ``sticky_a0`` on the frozen RTL.
      - 
      - pass, 0.8 s
 
-The runs of this table take 13 s together. ``make eco-a1-bench-a0`` runs them on the
-frozen RTL and passes only when each one ends in the bench's own failure,
+The runs of this table take 13 s together. ``make eco-a1-bench-a0`` runs
+them on the frozen RTL and passes only when each one ends in the bench's own failure,
 as in the last column. The sweep of ``sticky`` puts exactly one overflow at
 the edge of its clearing write, and the run fails unless at least one does.
 A copy of the patched RTL in which the clear wins over that overflow fails
