@@ -1269,12 +1269,13 @@ def cells_run(stepping="A0"):
 def rounded_at_completion(run, delays=range(3, 11)):
     """A fresh queue of every link has its head at page offset 20 and 230 bytes queued under
     xoff, which reach 6 bytes short of the end of the next page. At A1 that is one 8-beat
-    cell of all 230 bytes, within the two known pages. A 100-byte packet completes into the
-    page after them, whose link is fetched only once the packet is in Q, and the xoff is
-    cleared at a different delay after it in each round. When the packet completes in the
-    cycle of the charge, the cell is a plain 8-beat cell whose last 20 bytes lie in that
-    page, so it must wait for the link. The packets must arrive whole and in order, and
-    the idle rule, which such a wait is exempt from, is left out."""
+    cell of all 230 bytes, within the two known pages, where A0 stops at 7 beats. A
+    100-byte packet completes into the page after them, whose link is fetched only once
+    the packet is in Q, and the xoff is cleared at a different delay after it in each
+    round. When the packet completes in the cycle of the charge, the cell is a plain
+    8-beat cell whose last 20 bytes lie in that page, so it must wait for the link. The
+    packets must arrive whole and in order, and the idle rule, which such a wait is
+    exempt from, is left out."""
     drain(run)
     fresh_slices(run)
     run.checks(idle=False)
@@ -1310,7 +1311,7 @@ def rounded_at_completion(run, delays=range(3, 11)):
             for link in group:
                 run.xoff(link, queue, False, same_cycle=link < group[-1])
             run.wait(40)
-            # the 3 beats of the round that the first 8 left
+            # credit for the cells after the first 8 beats
             for link in group:
                 run.credit(link, 8, same_cycle=link < group[-1])
             run.wait(20)
