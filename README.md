@@ -240,7 +240,7 @@ testbench, the A1 bench runs, the `burst` and `fetch` runs against their
 pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step; the top's mutants are open at 25 of 30 in `signoff/pending`).
+It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step), and 28 of 28 at b67196e in 47 minutes held to three cores (mutants 2,806 s).
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
