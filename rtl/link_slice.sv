@@ -560,6 +560,11 @@ module link_slice #(
   logic                new_third_valid;
   logic                new_want;
   logic                new_chain;
+  logic                taken_valid;
+  logic [QW-1:0]       taken_queue;
+  logic [7:0]          taken_page;
+  logic [2:0]          taken_to;
+  logic [2:0]          taken_keep;
 
   slice_queue_table #(.QUEUES(QUEUES)) u_queue_table (
     .clk                 (clk),
@@ -613,6 +618,15 @@ module link_slice #(
     .page_queue          (page_queue),
     .page_number         (page_number),
     .page_first          (page_first),
+    .link_push           (link_push),
+    .link_splice         (link_splice),
+    .link_address        (link_address),
+    .link_data           (link_data),
+    .taken_valid         (taken_valid),
+    .taken_queue         (taken_queue),
+    .taken_page          (taken_page),
+    .taken_to            (taken_to),
+    .taken_keep          (taken_keep),
     .release_valid       (release_valid),
     .release_queue       (release_queue),
     .release_count       (release_count),
@@ -687,6 +701,11 @@ module link_slice #(
     .fill_to_next        (fill_to_next),
     .fill_to_after       (fill_to_after),
     .fill_to_third       (fill_to_third),
+    .taken_valid         (taken_valid),
+    .taken_queue         (taken_queue),
+    .taken_page          (taken_page),
+    .taken_to            (taken_to),
+    .taken_keep          (taken_keep),
     .xoff_valid          (xoff_valid),
     .xoff_queue          (xoff_queue),
     .xoff_on             (xoff_on),

@@ -41,6 +41,11 @@ module slice_decision #(
   input  logic          fill_to_next,
   input  logic          fill_to_after,
   input  logic          fill_to_third,
+  input  logic          taken_valid,
+  input  logic [QW-1:0] taken_queue,
+  input  logic [7:0]    taken_page,
+  input  logic [2:0]    taken_to,
+  input  logic [2:0]    taken_keep,
 
   // completion that the table registers at this edge
   input  logic [13:0]   arriving_bytes,
@@ -277,6 +282,25 @@ module slice_decision #(
     end
   end
 
+  // pages kept after this cycle
+  // A link taken from the writer, or taken back by an abort, concerns only pages that the queued
+  // bytes do not reach. It enters the kept pages but not the page check or the caps of this
+  // cycle, so the loop does not wait for its queue compare.
+  logic       taken_here;
+  logic [7:0] kept_page  [4];
+  logic       kept_valid [4];
+
+  assign taken_here = taken_valid && taken_queue == cand_queue;
+
+  always_comb begin
+    kept_page[0] = slot_page[0];
+    kept_valid[0] = 1'b1;
+    for (int k = 1; k < 4; k++) begin
+      kept_page[k] = (taken_here && taken_to[k-1]) ? taken_page : slot_page[k];
+      kept_valid[k] = taken_here ? (slot_valid[k] && taken_keep[k-1]) || taken_to[k-1] : slot_valid[k];
+    end
+  end
+
   // outcome for every length
   // A plain cell of k beats carries 32k bytes. The queue keeps the rest, and its cap after the
   // charge is decoded here, ahead of the length.
@@ -434,24 +458,24 @@ module slice_decision #(
     new_queued = remaining;
     new_head_offset = offset;
     new_head_page = slot_page[advance];
-    new_next_page = slot_page[3];
-    new_next_valid = slot_valid[3];
-    new_after_page = slot_page[3];
+    new_next_page = kept_page[3];
+    new_next_valid = kept_valid[3];
+    new_after_page = kept_page[3];
     new_after_valid = 1'b0;
-    new_third_page = slot_page[3];
+    new_third_page = kept_page[3];
     new_third_valid = 1'b0;
     case (advance)
       2'd0: begin
-        new_next_page = slot_page[1];
-        new_next_valid = slot_valid[1];
-        new_after_page = slot_page[2];
-        new_after_valid = slot_valid[2];
-        new_third_valid = slot_valid[3];
+        new_next_page = kept_page[1];
+        new_next_valid = kept_valid[1];
+        new_after_page = kept_page[2];
+        new_after_valid = kept_valid[2];
+        new_third_valid = kept_valid[3];
       end
       2'd1: begin
-        new_next_page = slot_page[2];
-        new_next_valid = slot_valid[2];
-        new_after_valid = slot_valid[3];
+        new_next_page = kept_page[2];
+        new_next_valid = kept_valid[2];
+        new_after_valid = kept_valid[3];
       end
       default: begin
       end
@@ -604,6 +628,23 @@ module slice_decision #(
     end
   end
 
+  // A link taken in the cycle of the load goes into the loaded pages only, like the kept pages
+  // of a waiting candidate.
+  logic       taken_loaded;
+  logic [7:0] loaded_page  [4];
+  logic       loaded_valid [4];
+
+  assign taken_loaded = taken_valid && taken_queue == select_queue;
+
+  always_comb begin
+    loaded_page[0] = load_page[0];
+    loaded_valid[0] = 1'b1;
+    for (int k = 1; k < 4; k++) begin
+      loaded_page[k] = (taken_loaded && taken_to[k-1]) ? taken_page : load_page[k];
+      loaded_valid[k] = taken_loaded ? (load_valid[k] && taken_keep[k-1]) || taken_to[k-1] : load_valid[k];
+    end
+  end
+
   // backpressure bit of the candidate
   // The candidate keeps its own copy of its queue's bit, set and cleared by the same xoff
   // events as the table, so the charge does not wait for a read of the table.
@@ -647,22 +688,22 @@ module slice_decision #(
         cand_cap <= load_limit;
         cand_head_page <= snapshot_head_page;
         cand_head_offset <= snapshot_head_offset;
-        cand_next_page <= load_page[1];
-        cand_next_valid <= load_valid[1];
-        cand_after_page <= load_page[2];
-        cand_after_valid <= load_valid[2];
-        cand_third_page <= load_page[3];
-        cand_third_valid <= load_valid[3];
+        cand_next_page <= loaded_page[1];
+        cand_next_valid <= loaded_valid[1];
+        cand_after_page <= loaded_page[2];
+        cand_after_valid <= loaded_valid[2];
+        cand_third_page <= loaded_page[3];
+        cand_third_valid <= loaded_valid[3];
       end
     end else begin
       cand_queued <= queued_total;
       cand_cap <= limit_of(queued_total, room_and_open(cand_head_offset, slot_valid[1], slot_valid[2], bank_filled));
-      cand_next_page <= slot_page[1];
-      cand_next_valid <= slot_valid[1];
-      cand_after_page <= slot_page[2];
-      cand_after_valid <= slot_valid[2];
-      cand_third_page <= slot_page[3];
-      cand_third_valid <= slot_valid[3];
+      cand_next_page <= kept_page[1];
+      cand_next_valid <= kept_valid[1];
+      cand_after_page <= kept_page[2];
+      cand_after_valid <= kept_valid[2];
+      cand_third_page <= kept_page[3];
+      cand_third_valid <= kept_valid[3];
     end
   end
 
@@ -731,12 +772,20 @@ module slice_decision #(
     end
   end
 
+  // the first unknown page of the candidate, where the table may place a taken link
+  logic [2:0] taken_check;
+
+  assign taken_check[0] = !cand_next_valid;
+  assign taken_check[1] = cand_next_valid && !cand_after_valid;
+  assign taken_check[2] = cand_next_valid && cand_after_valid && !cand_third_valid;
+
   // invariants
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n && cand_valid) begin
       assert (cand_blocked == check_backpressure) else $error("candidate backpressure copy differs from the table");
       assert (cand_cap != '0 && cand_cap <= cap_of(cand_queued)) else $error("candidate cap above the cap of its byte count");
       assert (!(ready && pages_ok != ((enough && whole) ? whole_pages_ok : pages_ok_for[beats]))) else $error("pages checked for another length");
+      assert (!(taken_here && (taken_to & ~taken_check) != '0)) else $error("table and candidate disagree on where a taken link goes");
     end
   end
 

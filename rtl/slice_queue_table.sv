@@ -1,9 +1,10 @@
 // Queue state of the slice, one set of flops per destination queue.
 // Each event writes its own queue. A decision is registered here and written one cycle later, on
 // top of any completion or link fill of its queue in that cycle, and until then the snapshot,
-// completion, fill and selector views of that queue take the registered values. The table also
-// asks for the next link of any queue whose queued bytes reach past its known pages, up to the
-// third page after the head page.
+// completion, fill and selector views of that queue take the registered values. The link of a
+// new page is taken from the writer's link write when the queue's known pages reach its tail
+// page, so a packet joins its queue with its pages known. Other links are fetched for any queue
+// whose queued bytes reach past its known pages, up to the third page after the head page.
 module slice_queue_table #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -71,6 +72,17 @@ module slice_queue_table #(
   input  logic [QW-1:0]       page_queue,
   input  logic [7:0]          page_number,
   input  logic                page_first,
+
+  // link writes of the writer
+  input  logic                link_push,
+  input  logic                link_splice,
+  input  logic [7:0]          link_address,
+  input  logic [7:0]          link_data,
+  output logic                taken_valid,
+  output logic [QW-1:0]       taken_queue,
+  output logic [7:0]          taken_page,
+  output logic [2:0]          taken_to,
+  output logic [2:0]          taken_keep,
 
   // pages given back by the reader
   input  logic                release_valid,
@@ -205,6 +217,72 @@ module slice_queue_table #(
   assign fill_to_after = fill_next_valid && !fill_after_valid && fill_next_page == fill_page;
   assign fill_to_third = fill_next_valid && fill_after_valid && !fill_third_valid && fill_after_page == fill_page;
 
+  // links taken from the writer
+  // A page that the writer opens behind the tail page is linked at once, and the link is taken
+  // here one cycle later when the tail page is the last known page of its queue. The packet
+  // joins its queue at least two cycles after that, since its completion waits for this link
+  // write to reach the link RAM. An aborted packet's pages go back to the free list, so its
+  // splice takes back every link known beyond the tail page that the packet started from.
+  // Queued bytes never reach these pages, so no fetch is in flight for them.
+  logic              taken_cut;
+  logic [7:0]        taken_from;
+  logic [QUEUES-1:0] taken_hit;
+  logic              taken_write;
+
+  assign taken_write = link_push && (!link_splice || page_write);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      taken_valid <= 1'b0;
+      taken_hit <= '0;
+    end else begin
+      taken_valid <= taken_write;
+      for (int q = 0; q < QUEUES; q++) begin
+        taken_hit[q] <= taken_write && page_queue == QW'(q);
+      end
+    end
+    taken_cut <= link_splice;
+    taken_queue <= page_queue;
+    taken_from <= link_splice ? page_number : link_address;
+    taken_page <= link_data;
+  end
+
+  logic       taken_pending;
+  logic [7:0] taken_head_page;
+  logic [7:0] taken_next_page;
+  logic       taken_next_valid;
+  logic [7:0] taken_after_page;
+  logic       taken_after_valid;
+  logic       taken_third_valid;
+  logic       taken_at_head;
+  logic       taken_at_next;
+  logic       taken_at_after;
+
+  assign taken_pending = update_valid && update_queue == taken_queue;
+  assign taken_head_page = taken_pending ? update_head_page : head_page[taken_queue];
+  assign taken_next_page = taken_pending ? update_next_page : next_page[taken_queue];
+  assign taken_next_valid = taken_pending ? update_next_valid : next_valid[taken_queue];
+  assign taken_after_page = taken_pending ? update_after_page : after_page[taken_queue];
+  assign taken_after_valid = taken_pending ? update_after_valid : after_valid[taken_queue];
+  assign taken_third_valid = taken_pending ? update_third_valid : third_valid[taken_queue];
+  assign taken_at_head = taken_head_page == taken_from;
+  assign taken_at_next = taken_next_valid && taken_next_page == taken_from;
+  assign taken_at_after = taken_next_valid && taken_after_valid && taken_after_page == taken_from;
+
+  always_comb begin
+    if (taken_cut) begin
+      taken_to = '0;
+      taken_keep[0] = !taken_at_head;
+      taken_keep[1] = !taken_at_head && !taken_at_next;
+      taken_keep[2] = !taken_at_head && !taken_at_next && !taken_at_after;
+    end else begin
+      taken_to[0] = taken_at_head && !taken_next_valid;
+      taken_to[1] = taken_at_next && !taken_after_valid;
+      taken_to[2] = taken_at_after && !taken_third_valid;
+      taken_keep = '1;
+    end
+  end
+
   // per-queue state
   logic [2:0] fill_fits [QUEUES];
 
@@ -216,6 +294,7 @@ module slice_queue_table #(
     logic tailed;
     logic release_hit;
     logic page_hit;
+    logic taken;
 
     assign decision_hit = update_hit[q];
     assign completed = added_hit[q];
@@ -224,12 +303,17 @@ module slice_queue_table #(
     assign tailed = tail_hit[q];
     assign release_hit = release_valid && release_queue == QW'(q);
     assign page_hit = page_write && page_queue == QW'(q);
+    assign taken = taken_hit[q];
 
     logic [15:0] queued_base;
     logic [8:0]  held_step;
     logic        fill_next;
     logic        fill_after;
     logic        fill_third;
+    logic        taken_next;
+    logic        taken_after;
+    logic        taken_third;
+    logic [7:0]  link_in;
     logic        next_valid_q;
     logic        after_valid_q;
     logic        third_valid_q;
@@ -265,6 +349,15 @@ module slice_queue_table #(
 
     assign fill_fits[q] = {fill_next, fill_after, fill_third};
 
+    assign taken_next = taken && taken_to[0];
+    assign taken_after = taken && taken_to[1];
+    assign taken_third = taken && taken_to[2];
+
+    // A fill and a taken link never go into one queue in one cycle: a fill carries the link of a
+    // page that queued bytes pass, and a taken link follows the tail page, which they do not pass.
+    // So the two share one input.
+    assign link_in = (fill_hit && (fill_next || fill_after || fill_third)) ? fill_link : taken_page;
+
     // read side
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -279,14 +372,14 @@ module slice_queue_table #(
         head_page_q <= decision_hit ? update_head_page : page_number;
         head_offset_q <= decision_hit ? update_head_offset : 8'd0;
       end
-      if (decision_hit || (fill_hit && fill_next)) begin
-        next_page_q <= (fill_hit && fill_next) ? fill_link : update_next_page;
+      if (decision_hit || (fill_hit && fill_next) || taken_next) begin
+        next_page_q <= ((fill_hit && fill_next) || taken_next) ? link_in : update_next_page;
       end
-      if (decision_hit || (fill_hit && fill_after)) begin
-        after_page_q <= (fill_hit && fill_after) ? fill_link : update_after_page;
+      if (decision_hit || (fill_hit && fill_after) || taken_after) begin
+        after_page_q <= ((fill_hit && fill_after) || taken_after) ? link_in : update_after_page;
       end
-      if (decision_hit || (fill_hit && fill_third)) begin
-        third_page_q <= (fill_hit && fill_third) ? fill_link : update_third_page;
+      if (decision_hit || (fill_hit && fill_third) || taken_third) begin
+        third_page_q <= ((fill_hit && fill_third) || taken_third) ? link_in : update_third_page;
       end
     end
 
@@ -326,23 +419,17 @@ module slice_queue_table #(
         after_valid_q <= 1'b0;
         third_valid_q <= 1'b0;
       end else if (decision_hit) begin
-        next_valid_q <= update_next_valid || (fill_hit && fill_next);
-        after_valid_q <= update_after_valid || (fill_hit && fill_after);
-        third_valid_q <= update_third_valid || (fill_hit && fill_third);
+        next_valid_q <= (update_next_valid && (!taken || taken_keep[0])) || (fill_hit && fill_next) || taken_next;
+        after_valid_q <= (update_after_valid && (!taken || taken_keep[1])) || (fill_hit && fill_after) || taken_after;
+        third_valid_q <= (update_third_valid && (!taken || taken_keep[2])) || (fill_hit && fill_third) || taken_third;
       end else if (first_hit) begin
         next_valid_q <= 1'b0;
         after_valid_q <= 1'b0;
         third_valid_q <= 1'b0;
-      end else if (fill_hit) begin
-        if (fill_next) begin
-          next_valid_q <= 1'b1;
-        end
-        if (fill_after) begin
-          after_valid_q <= 1'b1;
-        end
-        if (fill_third) begin
-          third_valid_q <= 1'b1;
-        end
+      end else if (fill_hit || taken) begin
+        next_valid_q <= (next_valid_q && (!taken || taken_keep[0])) || (fill_hit && fill_next) || taken_next;
+        after_valid_q <= (after_valid_q && (!taken || taken_keep[1])) || (fill_hit && fill_after) || taken_after;
+        third_valid_q <= (third_valid_q && (!taken || taken_keep[2])) || (fill_hit && fill_third) || taken_third;
       end
     end
 
@@ -618,9 +705,29 @@ module slice_queue_table #(
     update_chain_check = !update_next_valid && past_next;
   end
 
+  // pages that the queued bytes of the taken link's queue pass, with a completion of this cycle
+  logic taken_past_head;
+  logic taken_past_next;
+  logic taken_past_after;
+
+  always_comb begin
+    logic [16:0] end_total;
+    end_total = taken_pending ? 17'(update_head_offset) + 17'(update_queued)
+                              : 17'(head_offset[taken_queue]) + 17'(queued[taken_queue]);
+    if (added_valid && added_queue == taken_queue) begin
+      end_total = end_total + 17'(added_bytes);
+    end
+    taken_past_head = end_total > 17'd128;
+    taken_past_next = end_total > 17'd256;
+    taken_past_after = end_total > 17'd384;
+  end
+
   // invariants
   always_ff @(posedge clk) begin
     if (reset_seen && reset_n) begin
+      assert (!(taken_valid && !taken_cut && ((taken_to[0] && taken_past_head) || (taken_to[1] && taken_past_next) || (taken_to[2] && taken_past_after)))) else $error("link taken from the writer after queued bytes reached its page");
+      assert (!(taken_valid && !taken_cut && ((taken_at_head && taken_next_valid) || (taken_at_next && taken_after_valid) || (taken_at_after && taken_third_valid)))) else $error("link written for a page whose link is known");
+      assert (!(taken_valid && taken_cut && ((!taken_keep[0] && taken_past_head) || (!taken_keep[1] && taken_past_next) || (!taken_keep[2] && taken_past_after)))) else $error("abort takes back a link that queued bytes need");
       assert (!(update_valid && page_write && page_first && update_queue == page_queue)) else $error("head set by the writer while its queue is decided");
       assert (!(page_write && page_first && queued[page_queue] != '0)) else $error("first page for a queue with queued bytes");
       assert (!(update_valid && update_want != update_want_check)) else $error("decision and table disagree on a link fetch");
