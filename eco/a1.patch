@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -338,8 +339,12 @@
+@@ -353,8 +354,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -33,7 +33,7 @@
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -350,7 +355,8 @@
+@@ -365,7 +370,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
@@ -43,7 +43,7 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -576,12 +582,18 @@
+@@ -591,12 +597,18 @@
    logic [3:0] load_room;
    logic [3:0] load_limit;
  
@@ -64,7 +64,7 @@
    assign line_added = load_completing ? line_bytes : 9'd0;
  
    slice_cap_count u_cap_count (
-@@ -792,7 +804,7 @@
+@@ -803,7 +815,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

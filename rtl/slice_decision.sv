@@ -285,19 +285,34 @@ module slice_decision #(
   // pages kept after this cycle
   // A link taken from the writer, or taken back by an abort, concerns only pages that the queued
   // bytes do not reach. It enters the kept pages but not the page check or the caps of this
-  // cycle, so the loop does not wait for its queue compare.
-  logic       taken_here;
-  logic [7:0] kept_page  [4];
-  logic       kept_valid [4];
+  // cycle, so the loop does not wait for its queue compare. A link taken in the cycle of a load
+  // reaches the loaded candidate one cycle later, from a copy of that cycle's event, so the load
+  // from the selector's queue takes no compare either.
+  logic          late_valid;
+  logic [QW-1:0] late_queue;
+  logic [7:0]    late_page;
+  logic [2:0]    late_to;
+  logic [2:0]    late_keep;
+  logic          late_here;
+  logic          taken_here;
+  logic [7:0]    loaded_page [4];
+  logic          loaded_valid [4];
+  logic [7:0]    kept_page  [4];
+  logic          kept_valid [4];
 
+  assign late_here = late_valid && late_queue == cand_queue;
   assign taken_here = taken_valid && taken_queue == cand_queue;
 
   always_comb begin
+    loaded_page[0] = slot_page[0];
+    loaded_valid[0] = 1'b1;
     kept_page[0] = slot_page[0];
     kept_valid[0] = 1'b1;
     for (int k = 1; k < 4; k++) begin
-      kept_page[k] = (taken_here && taken_to[k-1]) ? taken_page : slot_page[k];
-      kept_valid[k] = taken_here ? (slot_valid[k] && taken_keep[k-1]) || taken_to[k-1] : slot_valid[k];
+      loaded_page[k] = (late_here && late_to[k-1]) ? late_page : slot_page[k];
+      loaded_valid[k] = late_here ? (slot_valid[k] && late_keep[k-1]) || late_to[k-1] : slot_valid[k];
+      kept_page[k] = (taken_here && taken_to[k-1]) ? taken_page : loaded_page[k];
+      kept_valid[k] = taken_here ? (loaded_valid[k] && taken_keep[k-1]) || taken_to[k-1] : loaded_valid[k];
     end
   end
 
@@ -628,23 +643,6 @@ module slice_decision #(
     end
   end
 
-  // A link taken in the cycle of the load goes into the loaded pages only, like the kept pages
-  // of a waiting candidate.
-  logic       taken_loaded;
-  logic [7:0] loaded_page  [4];
-  logic       loaded_valid [4];
-
-  assign taken_loaded = taken_valid && taken_queue == select_queue;
-
-  always_comb begin
-    loaded_page[0] = load_page[0];
-    loaded_valid[0] = 1'b1;
-    for (int k = 1; k < 4; k++) begin
-      loaded_page[k] = (taken_loaded && taken_to[k-1]) ? taken_page : load_page[k];
-      loaded_valid[k] = taken_loaded ? (load_valid[k] && taken_keep[k-1]) || taken_to[k-1] : load_valid[k];
-    end
-  end
-
   // backpressure bit of the candidate
   // The candidate keeps its own copy of its queue's bit, set and cleared by the same xoff
   // events as the table, so the charge does not wait for a read of the table.
@@ -653,6 +651,19 @@ module slice_decision #(
   logic xoff_kept;
 
   assign load = take && !same_queue;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= taken_valid && load;
+    end
+    late_queue <= taken_queue;
+    late_page <= taken_page;
+    late_to <= taken_to;
+    late_keep <= taken_keep;
+  end
+
   assign xoff_selected = xoff_valid && xoff_queue == select_queue;
   assign xoff_kept = xoff_valid && xoff_queue == cand_queue;
 
@@ -688,12 +699,12 @@ module slice_decision #(
         cand_cap <= load_limit;
         cand_head_page <= snapshot_head_page;
         cand_head_offset <= snapshot_head_offset;
-        cand_next_page <= loaded_page[1];
-        cand_next_valid <= loaded_valid[1];
-        cand_after_page <= loaded_page[2];
-        cand_after_valid <= loaded_valid[2];
-        cand_third_page <= loaded_page[3];
-        cand_third_valid <= loaded_valid[3];
+        cand_next_page <= load_page[1];
+        cand_next_valid <= load_valid[1];
+        cand_after_page <= load_page[2];
+        cand_after_valid <= load_valid[2];
+        cand_third_page <= load_page[3];
+        cand_third_valid <= load_valid[3];
       end
     end else begin
       cand_queued <= queued_total;
@@ -775,9 +786,9 @@ module slice_decision #(
   // the first unknown page of the candidate, where the table may place a taken link
   logic [2:0] taken_check;
 
-  assign taken_check[0] = !cand_next_valid;
-  assign taken_check[1] = cand_next_valid && !cand_after_valid;
-  assign taken_check[2] = cand_next_valid && cand_after_valid && !cand_third_valid;
+  assign taken_check[0] = !loaded_valid[1];
+  assign taken_check[1] = loaded_valid[1] && !loaded_valid[2];
+  assign taken_check[2] = loaded_valid[1] && loaded_valid[2] && !loaded_valid[3];
 
   // invariants
   always_ff @(posedge clk) begin
