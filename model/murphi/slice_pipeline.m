@@ -321,6 +321,38 @@ begin
   endfor;
 end;
 
+-- Look-ahead. The next page and the page after it are known to the queue
+-- table. A new page joins them when the writer links it behind the tail
+-- page and the tail page ends the look-ahead. The rest are read from the
+-- link RAM whenever the chain of added packets goes on beyond them.
+function lookahead_end(q : queue_t) : page_t;
+begin
+  if queue[q].after_valid then return queue[q].after_page; endif;
+  if queue[q].next_valid then return queue[q].next_page; endif;
+  return queue[q].head_page;
+end;
+
+function lookahead_has(q : queue_t; p : page_t) : boolean;
+begin
+  return queue[q].head_valid
+         & (queue[q].head_page = p
+            | (queue[q].next_valid & queue[q].next_page = p)
+            | (queue[q].after_valid & queue[q].after_page = p));
+end;
+
+procedure take_link(q : queue_t; tail : page_t; page : page_t);
+begin
+  if queue[q].head_valid & !queue[q].after_valid & lookahead_end(q) = tail then
+    if queue[q].next_valid then
+      queue[q].after_valid := true;
+      queue[q].after_page := page;
+    else
+      queue[q].next_valid := true;
+      queue[q].next_page := page;
+    endif;
+  endif;
+end;
+
 -- Writer: put the lines of stream units first..last of the packet in
 -- progress into the bank buffers. A line that starts a page takes the
 -- packet's new page and links it behind the tail page.
@@ -356,6 +388,7 @@ begin
         writer.reserve := 0;
         if queue[q].tail_valid then
           queue_link(queue[q].tail_page, page);
+          take_link(q, queue[q].tail_page, page);
         endif;
       endif;
       queue[q].tail_valid := true;
@@ -425,6 +458,18 @@ begin
   queue[q].tail_position := writer.start;
   reserved := reserved - writer.reserve;
   if writer.new_valid then
+    -- the table gives back the link that it took for the page
+    if writer.old_tail_valid & queue[q].head_valid then
+      if queue[q].head_page = writer.old_tail_page then
+        queue[q].next_valid := false;
+        undefine queue[q].next_page;
+        queue[q].after_valid := false;
+        undefine queue[q].after_page;
+      elsif queue[q].next_valid & queue[q].next_page = writer.old_tail_page then
+        queue[q].after_valid := false;
+        undefine queue[q].after_page;
+      endif;
+    endif;
     release_page(writer.new_page);
   endif;
 end;
@@ -444,19 +489,10 @@ begin
   queue[q].held := 0;
 end;
 
--- Look-ahead. The next page and the page after it are read from the link
--- RAM whenever the chain of added packets goes on beyond them.
-function lookahead_end(q : queue_t) : page_t;
-begin
-  if queue[q].after_valid then return queue[q].after_page; endif;
-  if queue[q].next_valid then return queue[q].next_page; endif;
-  return queue[q].head_page;
-end;
-
 function needs_fetch(q : queue_t) : boolean;
 begin
   return queue[q].head_valid & !queue[q].after_valid
-         & lookahead_end(q) != queue[q].done_tail
+         & !lookahead_has(q, queue[q].done_tail)
          & !(link_read.active & !link_read.pop & link_read.queue = q);
 end;
 
@@ -469,16 +505,6 @@ begin
     queue[q].head_valid := true;
     queue[q].head_page := done[1].page;
     queue[q].head_offset := 0;
-  elsif done[1].page_valid & lookahead_end(q) = queue[q].done_tail
-        & !queue[q].after_valid then
-    -- the new page joins the look-ahead without a link RAM read
-    if queue[q].next_valid then
-      queue[q].after_valid := true;
-      queue[q].after_page := done[1].page;
-    else
-      queue[q].next_valid := true;
-      queue[q].next_page := done[1].page;
-    endif;
   endif;
   if done[1].page_valid then
     queue[q].done_tail := done[1].page;
