@@ -982,7 +982,7 @@ from our own work.
        first full bank wherever it is made, and a candidate that would
        still read one gives up its turn to the next pick, so a cell reads
        the banks that are not full instead of waiting whole. The burst
-       carries 74.6% at A0 and 59.6% at A1, where a rounded cell whose
+       carries 76.1% at A0 and 59.5% at A1, where a rounded cell whose
        partial line lies in the full bank must wait. The search of one
        bank's buffer covers the rule.
      - bench run ``burst`` (``make burst-check``), ``make model``
@@ -1027,13 +1027,16 @@ from our own work.
        and a queue that gave up its turn for a link, only when no other
        queue is eligible. A candidate whose cell needs such a page gives up
        its turn while the selector holds a pick, and every cap, the loaded
-       queue's too, stops at the known pages, so the six heads pass. Open:
-       with no other queue to send, the xoff cases wait for the link and
-       give E+12 and E+11, since the link is read only about four cycles
-       after the packet joins Q; meeting E+10 needs an earlier fetch.
-     - bench run ``fetch`` at both steppings, cases ``held_slot`` (passes)
-       and ``xoff_behind_fetch`` (``make fetch-check``, open, in
-       ``signoff/pending``)
+       queue's too, stops at the known pages, so the six heads pass. The
+       queue table takes a new page's link from the writer's link write
+       one cycle later, when the tail page is the head page or the last
+       known page, and the packet joins Q at least two cycles after that,
+       so the xoff cases send at E+10 with no fetch. An abort's splice
+       takes back the links of its pages. Links of pages opened while the
+       known pages ended short of the tail page are still fetched.
+     - bench run ``fetch`` at both steppings, cases ``held_slot`` and
+       ``xoff_behind_fetch`` (``make fetch-check``); RTL assertions of the
+       taken links in ``slice_queue_table`` and ``slice_decision``
    * - 69
      - Surviving mutants of the top's draw on the decision RTL after
        143e1d1 (25 of 30 at 829d098). 17 inverts bit 0 of the snapshot's

@@ -262,14 +262,13 @@ byte. Let o be the bytes of its current page already sent (0 to 128).
   two lines, and 8 when no buffer is full.
 
 P, like Q, is taken one cycle before the charge. It falls below
-floor(Q / 32) for a few cycles after a packet completes into pages whose
-links are still being fetched, after a cell moves the head into such
-pages, and while a write buffer is full, so a cell can then be shorter
-than Q and C allow. A cell never has padding while 32 or more bytes are
-queued. When fewer than 32 bytes are queued, a one-beat cell carries them
-and is filled with zero bytes. Padding only ever ends a cell, and the next
-cell of that destination continues the stream where the last real byte
-left off.
+floor(Q / 32) for a few cycles after a cell moves the head into pages
+whose links are still being fetched, and while a write buffer is full, so
+a cell can then be shorter than Q and C allow. A cell never has padding
+while 32 or more bytes are queued. When fewer than 32 bytes are queued, a
+one-beat cell carries them and is filled with zero bytes. Padding only
+ever ends a cell, and the next cell of that destination continues the
+stream where the last real byte left off.
 
 The A1 stepping takes the next length up when the A0 length would leave 1
 to 31 bytes queued and the credit covers it. Its cap is:
@@ -381,21 +380,26 @@ at the same offset, kept the link 94% busy on average at A0 and 97% at A1
 in twelve of our runs, and never below 71% and 60%. The low figures come
 from lengths under 128 bytes.
 
-A cell needs the links of all the pages that its bytes reach. The link of
-a page that a completed packet adds to a queue is read about four cycles
-after the packet becomes part of Q, and a cell that moves the head into a
-new page starts the read of the next one. A destination whose first beat
-needs such a page is not chosen while another destination can go, and a
-chosen destination whose cell needs one (at A1 also for the last bytes of
-a rounded cell) gives up its turn to the next one chosen. Only when no
-other destination can go does the cell wait for the page's link, and it
-then goes in the cycle that the link arrives. For example, a queue whose head
-sits 10 bytes before the end of its page and whose 100-byte packet
-completes into a new page just as its xoff is cleared, on an otherwise
-idle link, sends its first beat at E+11 or E+12 instead of E+10. A
-destination that gives up its turn in a cycle in which the link could
-take a cell leaves that cycle empty. This happens when a packet completes
-into unfetched pages, or a buffer fills, just as its destination is chosen.
+A cell needs the links of all the pages that its bytes reach. When the
+pages whose links a destination knows reach the page that its next packet
+is written into, the links of the packet's new pages, up to the third page
+after the current one, are known before the packet becomes part of Q. For
+example, a queue whose head sits 10 bytes before the end of its page and
+whose 100-byte packet completes into a new page just as its xoff is
+cleared, on an otherwise idle link, sends its first beat at E+10. Other
+links are read from memory in about four cycles once the queued bytes
+reach past their page. So a cell that moves the head by two pages, or into
+pages that were written while the known pages ended short of the
+destination's last page, can find the link of a page it needs still being
+read. A destination whose first beat needs such a page is not chosen while
+another destination can go, and a chosen destination whose cell needs one
+(at A1 also for the last bytes of a rounded cell) gives up its turn to the
+next one chosen. Only when no other destination can go does the cell wait
+for the page's link, and it then goes in the cycle that the link arrives.
+A destination that gives up its turn in a cycle in which the link could
+take a cell leaves that cycle empty. This happens when a buffer fills just
+as its destination is chosen, and at A1 when the last bytes of a rounded
+cell are first found in a page whose link is still being read.
 
 The slice also holds back new cells while 16 packets are written but not
 yet part of their queues' Q, or while the oldest of them has waited 16

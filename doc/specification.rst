@@ -168,22 +168,24 @@ Each queue has, in flops:
      - a link RAM read for this queue is in flight
 
 That is 87 bits per queue, held in flops with enables, plus the fetch need
-flags. Queued bytes and pages held are added in each queue's own adder from
-one-hot selects, so no update waits for a 48-way read. Each event that
-writes the table (a charge, a completion, a link fill, an admission, a page
-taken by the writer, a release) enables the fields of its own queue. We
-tried a clock gate per field group, seven per queue, which saved about
-3,700 cells, but it made the slice about five times slower to simulate.
+flags and the one-hot queue of a taken link (see Pages and the link RAM).
+Queued bytes and pages held are added in each queue's own adder from one-hot
+selects, so no update waits for a 48-way read. Each event that writes the
+table (a charge, a completion, a link fill, a link taken from the writer, an
+admission, a page taken by the writer, a release) enables the fields of its
+own queue. We tried a clock gate per field group, seven per queue, which
+saved about 3,700 cells, but it made the slice about five times slower to
+simulate.
 
 A charge is not written into the table in its own cycle. The decision's new
 values for the queue are registered in the table and written one cycle
-later, together with any completion or link fill of that queue in that
-cycle. Until then the snapshot read, the completion and fill updates, the
-selector's view of the queue and the link fetch scan all take the
-registered values for that queue, so no reader sees the state before the
-charge. This keeps the per-queue write decode out of the charge cycle. A second
-cell of the same queue is not affected, because it starts from the
-candidate register (see Decision).
+later, together with any completion, link fill or taken link of that queue
+in that cycle. Until then the snapshot read, the completion, fill and taken
+link updates, the selector's view of the queue and the link fetch scan all
+take the registered values for that queue, so no reader sees the state
+before the charge. This keeps the per-queue write decode out of the charge
+cycle. A second cell of the same queue is not affected, because it starts
+from the candidate register (see Decision).
 
 A queue that has carried traffic keeps its last page when it runs empty,
 because the next packet continues in it. A page is freed only when the head
@@ -329,8 +331,8 @@ a buffer can fill after the cap was made, and a candidate held there gives
 up its turn when the selector holds another pick. In the aligned bursts of
 the interface's example the merges keep one bank full for most of the
 burst, and the cells now read up to that bank instead of waiting for it.
-The bench run ``burst`` measures a beat on 74.6% of the burst's edges at A0
-and 59.6% at A1, against the interface's aim of about 37% (21.2% and 10.7%
+The bench run ``burst`` measures a beat on 76.1% of the burst's edges at A0
+and 59.5% at A1, against the interface's aim of about 37% (21.2% and 10.7%
 when a full bank held back the whole cell). A1 stays lower because a
 rounded cell whose partial line lies in the full bank must wait for it: the
 A1 rule does not allow it to go out a line shorter.
@@ -489,8 +491,34 @@ eight entries and are written in order, so a list read never overtakes a
 link write.
 
 Each queue keeps the next three pages after its head page, so the first
-beats of a cell never wait for the link RAM. A queue asks for the link of its
-head page when its queued bytes reach past the head page and the next page is
+beats of a cell never wait for the link RAM. When the writer opens a page
+behind the tail page, the queue table takes the new link from that link
+write one cycle later, as the next page, the page after next or the third
+page, when the tail page is the head page or the last page whose link is
+known. The packet is added to its queue at least two cycles after that,
+because its completion waits for this link write to reach the link RAM. So
+when a queue's known pages reach its tail page, the pages of a new packet
+are known by the time its bytes are added. For example, with the head 10
+bytes before the end of its page, a 100-byte packet that completes into a
+new page is sent without a read of the link RAM.
+
+A taken link can belong to a packet that is later aborted, whose pages go
+back to the free list. The abort's splice therefore takes back every link
+that the table knows beyond the tail page from which the packet started.
+No queued byte reaches those pages, so no fetch is in flight for them, and
+the next packet's link write is taken in their place. The candidate
+register applies taken links and their removal to the pages it keeps, like
+fills, but leaves them out of the page check and the caps of that cycle.
+No cell needs them yet, and this keeps the queue compare off the loop. For
+the same reason a link taken in the cycle of a load reaches the new
+candidate one cycle later, from a copy that the decision keeps, so that
+the load from the selector's queue takes no compare either.
+
+The other links are read from the link RAM. These are the links of pages
+opened while the queue's known pages did not reach its tail page, for
+example in a queue that holds more pages than the table keeps, whose links
+come in as its head moves on. A queue asks for the link of its head page
+when its queued bytes reach past the head page and the next page is
 unknown, for the link of its next page when they reach past the next page,
 and for the link of the page after next when they reach past that page. A
 cell needs at most the head page and the two after it. The third page is
@@ -502,8 +530,9 @@ cycles with credit and bytes queued (review row 20). With three pages the
 move only takes the third page into the page after next, and its own
 successor is fetched while the head crosses the new page. A read of the
 next page's link is followed at once by a second read for the page after
-it. Because the rule uses the bytes of completed packets,
-a fetched link always exists, and an abort cannot leave a stale one behind.
+it. Because the rule uses the bytes of completed packets, a fetched link
+always exists.
+
 When several queues need a fetch, the lowest queue number goes first. The
 need of every queue is kept in a flag register, so the scan starts from
 flops. The decision works out whether the queue it has just charged needs a
@@ -511,14 +540,14 @@ link, from the end of its queued bytes and the pages the charge passes, and
 a queue whose link has just been filled is judged again in that cycle. A
 completion can leave a need flag low for one cycle, which only delays that
 fetch by a cycle. A cell is charged only when the pages of all its bytes are
-known, and every cap stops at the whole beats that fit in those pages. A
-completion can add bytes that reach past the known pages, and their link
-arrives about four cycles later. The candidate then sends the beats that
-fit. A queue whose first beat already needs the unknown page (its head in
-the last 31 bytes of a page, or at the page end) is picked only when no
-other queue can be, and a candidate whose cell needs such a page gives up
-its turn (see Decision), so the slot goes to a queue that can send while
-the link is read.
+known, and every cap stops at the whole beats that fit in those pages. After
+a cell that moves the head by two pages, the queued bytes can reach past
+the known pages until the fetched link arrives about four cycles later.
+The candidate then sends the beats that fit. A queue whose first beat
+already needs an unknown page (its head in the last 31 bytes of a page, or
+at the page end) is picked only when no other queue can be, and a
+candidate whose cell needs such a page gives up its turn (see Decision),
+so the slot goes to a queue that can send while the link is read.
 
 The link RAM has one port. Each cycle it serves the first of these that
 wants it:
@@ -618,9 +647,9 @@ A drop in a cycle in which the slot is free leaves that slot empty, since
 the next candidate is loaded at the following edge. The selector keeps
 unlinked and parked queues from being loaded, so this happens only where
 the cap was made before the cause: a completion or a full buffer in the
-cycle in which the queue was loaded, a completion that takes a waiting
-candidate's first beat into an unfetched page, and at A1 the first time a
-rounded cell's last bytes are found to lie in such a page.
+cycle in which the queue was loaded, and at A1 the first time a rounded
+cell's last bytes are found to lie in a page whose link is still being
+fetched.
 
 The loop reads the cap from a register. The candidate keeps ``cand_cap``
 beside ``cand_queued``, and every load of one loads the other with the cap
@@ -1513,7 +1542,7 @@ cells per slice, and allowed 48 to 96 once trial synthesis gave the area.
 Trial synthesis came out far above the estimate. Most of the slice is in
 three units:
 
-* the queue table, whose state, seven read ports and link fetch scan grow
+* the queue table, whose state, eight read ports and link fetch scan grow
   with ``QUEUES``
 * the four bank write buffers, each with eight 256-bit entries, three line
   muxes and a merge mux
@@ -1521,7 +1550,7 @@ three units:
 
 Of these only the queue table scales with ``QUEUES``, so we took the
 allowed value nearest the estimate, which is the smallest. At 48 queues the
-flow's synthesis of the slice gives about 139,000 cells and 18,100 flops,
+flow's synthesis of the slice gives about 144,500 cells and 20,100 flops,
 of which the early writes and the depth of eight take about 20,000 cells
 and 3,300 flops. So 23,000 cells cannot be reached with this architecture,
 and the floorplan follows the placed cell count.

@@ -32,12 +32,14 @@ RTL and passes at both steppings. After them every cap stops at the known
 pages and in front of the first full bank wherever it is made, and a queue
 that waits for a link or a full bank gives up its turn to another (review
 rows 65, 67 and 68): the aligned 60-byte burst of the interface's example
-carries 74.6% of the burst's edges at A0 and 59.6% at A1 against about
+carries 76.1% of the burst's edges at A0 and 59.5% at A1 against about
 37% (`make burst-check`), the A1 rounded cell keeps the length of the A1
 rule, and a queue whose new page's link is being fetched no longer holds
-a free slot (`make fetch-check`). The fetch run's two xoff cases stay open
-(E+12 and E+11 against E+10, with no other queue to send). That decision
-RTL has not been laid out; the layout figures below are of 143e1d1. The slice of 143e1d1 was built
+a free slot. The queue table takes the link of a new page from the
+writer's link write, so a queue whose known pages reach its tail page gets
+a new packet's pages before its bytes, and the fetch run's xoff cases send
+at E+10 at both steppings (`make fetch-check`). That decision RTL has not
+been laid out; the layout figures below are of 143e1d1. The slice of 143e1d1 was built
 from synthesis and routed without a violation (`slice-route-5`): placed at
 56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
 with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
@@ -133,12 +135,16 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   with the queue table and selector around it the worst path into
   `cand_cap` (from the selector's queue through the loaded cap, which now
   also compares the snapshot's room) keeps 64 to 97 ps less, beyond the
-  spread of the two ABC scripts tried. The loop margin has to be judged
-  again by `make slice-loop` on its placed slice.
-- An xoff off for a queue whose first beat needs a page whose link is
-  still being read gives its first beat at E+12 or E+11 instead of E+10
-  when no other queue can send (review row 68, bench run `fetch`, `make
-  fetch-check`).
+  spread of the two ABC scripts tried. The taken links (4e96ca9) add no
+  gate to the paths into the credit register, `cand_cap` and
+  `cand_queued`, only data inputs ahead of the existing selects of the
+  candidate's pages. With the flow's synthesis, timed at SS without
+  wires, the worst paths read +79.2 ps into the credit register, -157.1 ps
+  into `cand_cap` and +91.7 ps into `cand_queued`, against +82.9, -189.0
+  and +68.3 ps at 29605cd, where a change of the queue table alone moved
+  them by up to 16 ps. They add 3,816 synthesized cells (144,491, 1.4% of
+  the cell area). The loop margin has to be judged again by `make
+  slice-loop` on its placed slice.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
