@@ -227,7 +227,7 @@ the target). `build/` holds every output and is not committed.
 | `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database for both of these) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
 | `make slice-views-a1` | the same views of the routed A1 slice, for the A1 top's sign-off |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
-| `make burst-check`, `make fetch-check` | the runs `burst` and `fetch` at both steppings, whose open faults must each have their row in `signoff/pending` (`-test` targets show each check failing without its rows) |
+| `make burst-check`, `make fetch-check` | the runs `burst` and `fetch` at both steppings, whose open faults must each have their row in `signoff/pending` (`-test` targets show each check failing on a wrong pending list) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
 | `make slice-a1-nets`, `make slice-a1-eco`, `make slice-a1-check` | the A1 script on any slice database (`ECO_A1_START`): the A0 nets matched by simulation, the ECO database, and the random next-state check against the A1 RTL |
 | `make slice-a1-spares` | the spare groups of a placed slice taken out and placed again with the level's settings, to try the A1 script on them |
