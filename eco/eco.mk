@@ -3,7 +3,7 @@
 ECO_A1_BUILD := build/eco/a1
 ECO_A1_PATCH := eco/a1.patch
 ECO_A1_THREADS ?= 2
-ECO_A1_RUNS ?= cells credit workload latency sticky burst fetch
+ECO_A1_RUNS ?= cells credit workload latency sticky burst fetch aborts
 
 ECO_A1_BINARY := $(ECO_A1_BUILD)/obj/Vfabric_ingress_tb
 ECO_A1_CASES := $(addprefix tests/cases/a1/,$(addsuffix .memh,$(ECO_A1_RUNS) sticky_a0))

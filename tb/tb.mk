@@ -8,7 +8,7 @@ TB_SEED ?= 1
 
 # Start state of flops and memories: 2 random, 0 zero
 TB_INIT ?= 2
-TB_RUNS ?= workload mix latency config resets errors credit backpressure cells stress merges refill burst fetch
+TB_RUNS ?= workload mix latency config resets errors credit backpressure cells stress merges refill burst fetch aborts
 
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_SOURCES := $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard tb/models/*.sv)) $(TB_CELLS) \

@@ -1757,6 +1757,102 @@ def fetch_run(stepping="A0"):
     return run
 
 
+def aborts_run(stepping="A0"):
+    """Aborted packets back to back to queues whose tails lie inside a line, first alone
+    and with no credit, then mixed with good packets while cells read the banks. Like
+    burst, the run stands apart from the signoff command's twelve, and make abort-check
+    judges it against its pending rows."""
+    run = Run("aborts", 16, watchdog=30000, stepping=stepping)
+    run.checks()
+    run.passthrough(True)
+    run.adapter(range(LINKS), MANUAL)
+    run.wait(8)
+    abort_stream(run)
+    abort_mix(run)
+    run.finish_checks()
+    return run
+
+
+def abort_stream(run, link=2, queue=9, pipe=1, packets=48):
+    """Queue 9 of link 2 ends its stream at byte 5 of line 2 of its page. Packets of 100
+    bytes, each cut by an early eop on its second beat, then follow back to back on one
+    pipe, with no credit. Every first beat merges into that same line of bank 2, and the
+    aborts put the tail back each time. A good packet closes the stream. The counters and
+    free pages are read before the credit comes, and the cells must carry the two good
+    packets alone."""
+    fresh_slices(run)
+    run.new_phase()
+    run.packet(pipe, link, queue, 67)
+    run.wait_pipes()
+    run.wait(40)
+
+    run.new_phase()
+    for _ in range(packets):
+        run.packet(pipe, link, queue, 100, eop_beat=1, driven_beats=2)
+    closing = run.packet(pipe, link, queue, 100)
+    run.wait_pipes()
+    run.wait(200)
+
+    run.new_phase()
+    commands = [run.command(link, address) for address in (SLICE_STATUS, 0x03, 0x04, 0x05, 0x07)]
+    commands += [run.command(TOP_TARGET, address) for address in (0x04, 0x06)]
+    run.config(commands)
+    run.wait_pipes()
+    run.wait(100)
+
+    run.expect_cells(link, queue, returns_cells(69 + 102, [15], run.stepping))
+    run.credit(link, 15)
+    run.wait_received(closing)
+    run.wait_silent(20)
+
+
+def abort_mix(run, link=2, queues=(9, 10, 11), pipe=1, rounds=40):
+    """Rounds on one pipe to three queues of link 2 while the link drains at its full
+    rate. Each round sends aborts at the second beat to queue 9 or 10 (24 of them in
+    every eighth round), one abort by a start of packet or at beat 0, 2 or 3, then a good
+    packet to the same queue that moves its tail to the next of a list of line offsets
+    (1, 30 and 31 among them), and a good or aborted packet to the queue after it. Cells
+    then read the lines that the merges wait for. The bank rule may idle the link while
+    the merges fill a buffer, so the idle rule waits for the drain."""
+    run.checks(idle=False, latency=False)
+    run.adapter([link], RATE, buffer=64, rate=(1, 1))
+    run.new_phase()
+    tail = {queue: 0 for queue in queues}
+    tail[queues[0]] = 69 + 102
+    offsets = (1, 30, 31, 5, 16, 29, 2, 17)
+    for round_number in range(rounds):
+        queue = queues[round_number % 2]
+        other = queues[round_number % 2 + 1]
+        aborts = 24 if round_number % 8 == 7 else run.random.randint(1, 6)
+        for _ in range(aborts):
+            run.packet(pipe, link, queue, 100, eop_beat=1, driven_beats=2)
+        kind = round_number % 4
+        if kind == 0:
+            run.packet(pipe, link, queue, 100, eop_beat=None, driven_beats=1)
+        elif kind == 1:
+            run.packet(pipe, link, queue, 300, eop_beat=2, driven_beats=3)
+        elif kind == 2:
+            run.packet(pipe, link, queue, 300, eop_beat=3, driven_beats=4)
+        else:
+            run.packet(pipe, link, queue, 200, eop_beat=0, driven_beats=1)
+
+        offset = offsets[round_number // 2 % len(offsets)]
+        length = (offset - tail[queue] - 2) % 32 + 32 * run.random.randint(2, 8)
+        run.packet(pipe, link, queue, length)
+        tail[queue] += length + 2
+
+        length = run.random.randint(60, 300)
+        if (tail[other] + length + 2) % 32 == 0:
+            length += 1
+        if run.random.randrange(3) == 0:
+            run.packet(pipe, link, other, length, eop_beat=1, driven_beats=2)
+        else:
+            run.packet(pipe, link, other, length)
+            tail[other] += length + 2
+    run.wait_pipes()
+    drain(run)
+
+
 def returns_cells(stream, returns, stepping):
     """Cells of a queue holding `stream` bytes on an idle link, when the credit comes as
     these returns, each after the cells of the one before have left."""
@@ -2267,6 +2363,7 @@ def all_runs():
         queues96_run(),
         burst_run(),
         fetch_run(),
+        aborts_run(),
     ]
 
 
@@ -2280,6 +2377,7 @@ def a1_runs():
         cells_run("A1"),
         burst_run("A1"),
         fetch_run("A1"),
+        aborts_run("A1"),
         sticky_run("A1"),
         sticky_run("A0"),
         queues96_run("A1"),
