@@ -51,6 +51,8 @@ step top-mutants signoff run signoff/fabric_ingress.toml --only mutants --out "$
   step burst-check-test make burst-check-test
   step fetch-check make fetch-check
   step fetch-check-test make fetch-check-test
+  step abort-check make abort-check
+  step abort-check-test make abort-check-test
   step eco-xor-test make eco-xor-test
   step ir-total-test make ir-total-test
   step bench-queues96 make bench-queues96

@@ -100,3 +100,12 @@ fetch-check:
 
 fetch-check-test:
 	bash tests/cases/fetch_check/run.sh
+
+# The aborts run at both steppings, against its rows in signoff/pending
+.PHONY: abort-check abort-check-test
+
+abort-check:
+	bash scripts/abort_check.sh
+
+abort-check-test:
+	bash tests/cases/abort_check/run.sh
