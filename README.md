@@ -128,6 +128,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   may not use the first one's idle cycle, and the 23rd such packet pushes
   into a full buffer with no cell traffic (run `abort_stream` of `make
   write-buffer-test`). The overflow overwrites the buffer's head entry.
+  From the pipes of the top, the bench run `aborts` stops on the buffer's
+  assertion at both steppings (`make abort-check`), and with the assertion
+  let through, the packet that closes the stream never reaches its queue.
 - The decision RTL after 143e1d1 (room-limited caps, give-up for a link or
   a full bank, unlinked and parked queues in the selector) is not laid out.
   Synthesized at SS without wires, the decision alone keeps 13 to 18 ps
@@ -227,7 +230,7 @@ the target). `build/` holds every output and is not committed.
 | `make slice-views-placed`, `make slice-views`, `make slice-views-final` | LEF and Liberty of the slice for the top, one corner a session, from the placed slice (top synthesis and placement), the slice's tree (top tree and routing; `SLICE_VIEW_ODB=` names another database for both of these) and the routed slice with SPEF (top final stage, sign-off, hand-off) |
 | `make slice-views-a1` | the same views of the routed A1 slice, for the A1 top's sign-off |
 | `make top-cts`, `make top-route`, `make top-final` | clock tree, routing, final database and GDS of `fabric_ingress` (`TOP_TAKE_PLACE=1` starts from the placed database as it is) |
-| `make burst-check`, `make fetch-check` | the runs `burst` and `fetch` at both steppings, whose open faults must each have their row in `signoff/pending` (`-test` targets show each check failing on a wrong pending list) |
+| `make burst-check`, `make fetch-check`, `make abort-check` | the runs `burst`, `fetch` and `aborts` at both steppings, whose open faults must each have their row in `signoff/pending` (`-test` targets show each check failing on a wrong pending list) |
 | `make eco-a1-bench`, `make eco-a1-rule` | the A1 stepping's bench runs on a patched copy of the RTL, and the check of its length rule |
 | `make slice-a1-nets`, `make slice-a1-eco`, `make slice-a1-check` | the A1 script on any slice database (`ECO_A1_START`): the A0 nets matched by simulation, the ECO database, and the random next-state check against the A1 RTL |
 | `make slice-a1-spares` | the spare groups of a placed slice taken out and placed again with the level's settings, to try the A1 script on them |
@@ -242,8 +245,8 @@ the target). `build/` holds every output and is not committed.
 placement with its floorplan and scan check, the scan shift simulation of
 that database and the loop margin's cases on it, `signoff run --early` at
 both levels, the four-state reset simulation, the write buffer's unit
-testbench, the A1 bench runs, the `burst` and `fetch` runs against their
-pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
+testbench, the A1 bench runs, the `burst`, `fetch` and `aborts` runs against
+their pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
 It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step), and 28 of 28 at b67196e in 47 minutes held to three cores (mutants 2,806 s).
