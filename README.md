@@ -138,7 +138,7 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   with the queue table and selector around it the worst path into
   `cand_cap` (from the selector's queue through the loaded cap, which now
   also compares the snapshot's room) keeps 64 to 97 ps less, beyond the
-  spread of the two ABC scripts tried. The taken links (4e96ca9) add no
+  spread of the two ABC scripts tried. The taken links (710eab8, 1b8ff3e) add no
   gate to the paths into the credit register, `cand_cap` and
   `cand_queued`, only data inputs ahead of the existing selects of the
   candidate's pages. With the flow's synthesis, timed at SS without
@@ -249,7 +249,7 @@ testbench, the A1 bench runs, the `burst`, `fetch` and `aborts` runs against
 their pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step), and 28 of 28 at b67196e in 47 minutes held to three cores (mutants 2,806 s).
+It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step). At 602be71 its 30 steps took 20 minutes and only the mutants step failed, at 25 of 30 caught (83.3% against 85%), which is now a pending row.
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
