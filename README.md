@@ -67,7 +67,7 @@ derate) or on placement or global-route parasitics are estimates.
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 |
 | credit return to first beat | at most 9 cycles | 8 at A0 and at A1 | bench `latency` (44f500c and 60fffda) and its A1 run `a1/latency` |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 42.0 s together at a load of 8 to 11 (55 s at a load of 16); over the 40 s aim | `make -f tb/tb.mk bench`, 3c85ab6 (44f500c) |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (86.7%) and 16 of 20; the four survivors are worked through in review row 69 | `signoff --only mutants` at 9f2066c |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 25 of 30 (83.3%), below the bar (pending row); 26 of 30 at 81c0286 before the writer's links; survivors in review row 69 | `signoff --only mutants`, landing tests of 602be71 |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 140,097 placed with spares, 20,601 flops | `slice-place-16`, RTL 143e1d1 |
 | slice setup at SS, placed | WNS within about -47 ps | +0.3 ps, no failing endpoint | `slice-place-16`, RTL 143e1d1 |
