@@ -64,22 +64,47 @@ place_pins_along [slice_scan_ports {2 3}] east [expr {$middle + 56}] [expr {$mid
 
 # Adapter pins stand on the die edge straight out from the slice's own pins,
 # unless that puts them on or beside one of the top's M5 straps, whose ends
-# stop just inside the die edge. Then they move to the nearer side of the
-# strap pair, clear of its end-of-line spacing.
+# stop just inside the die edge. Then they move to the nearest free M5 track
+# beside the strap pair, clear of its end-of-line spacing. Pins keep at least
+# two tracks between their centres, since two pins moved off one strap pair
+# shorted or broke the end-of-line keep-out on M5 when placed off the grid.
 lassign $::env(TOP_M5_STRAPS) width spacing pitch offset
 set margin 0.25
-proc clear_of_straps {x} {
-  upvar width width spacing spacing pitch pitch offset offset margin margin x0 x0
-  set first [expr {$x0 + $offset - $width / 2}]
-  set pair [expr {floor(($x - $first + $margin) / $pitch)}]
-  set low [expr {$first + $pair * $pitch - $margin}]
-  set high [expr {$first + $pair * $pitch + 2 * $width + $spacing + $margin}]
-  if {$x <= $low || $x >= $high} {
-    return $x
+set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step [microns $track_step]
+
+# M5 tracks that lie on or beside a strap pair, whose ends stop just inside the die edge
+set first_strap [expr {$x0 + $offset - $width / 2}]
+set strap_tracks [dict create]
+for {set track 0} {$track < $track_count} {incr track} {
+  set x [expr {$track_origin + $track * $track_step}]
+  set pair [expr {floor(($x - $first_strap + $margin) / $pitch)}]
+  set low [expr {$first_strap + $pair * $pitch - $margin}]
+  set high [expr {$first_strap + $pair * $pitch + 2 * $width + $spacing + $margin}]
+  if {$x > $low && $x < $high} {
+    dict set strap_tracks $track 1
   }
-  return [expr {$x - $low < $high - $x ? $low - 0.1 : $high + 0.1}]
 }
 
+proc free_track {wanted taken strap_tracks track_count} {
+  for {set step 0} {$step < $track_count} {incr step} {
+    foreach track [list [expr {$wanted - $step}] [expr {$wanted + $step}]] {
+      if {$track < 0 || $track >= $track_count || [dict exists $strap_tracks $track]} {
+        continue
+      }
+      if {[dict exists $taken [expr {$track - 1}]] || [dict exists $taken $track] || [dict exists $taken [expr {$track + 1}]]} {
+        continue
+      }
+      return $track
+    }
+  }
+  error "no free M5 track near track $wanted"
+}
+
+# wanted track of each pin, by edge
+set wanted [dict create north {} south {}]
 foreach name [ports_named adapter_*] {
   set bterm [[ord::get_db_block] findBTerm $name]
   set slice_pin ""
@@ -92,11 +117,21 @@ foreach name [ports_named adapter_*] {
     error "$name reaches no slice"
   }
   set box [$slice_pin getBBox]
-  set x [clear_of_straps [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
-  if {[microns [$box yMin]] > $middle} {
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$y1 - 0.096}]] -pin_size {0.024 0.192}
-  } else {
-    place_pin -pin_name $name -layer M5 -location [list $x [expr {$y0 + 0.096}]] -pin_size {0.024 0.192}
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set track [expr {round(($x - $track_origin) / $track_step)}]
+  set edge [expr {[microns [$box yMin]] > $middle ? "north" : "south"}]
+  dict lappend wanted $edge [list $track $name]
+}
+
+foreach edge {north south} {
+  set y [expr {$edge eq "north" ? $y1 - 0.096 : $y0 + 0.096}]
+  set taken [dict create]
+  foreach pin [lsort -integer -index 0 [dict get $wanted $edge]] {
+    lassign $pin track name
+    set track [free_track $track $taken $strap_tracks $track_count]
+    dict set taken $track $name
+    set x [expr {$track_origin + $track * $track_step}]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192}
   }
 }
 
