@@ -1,7 +1,7 @@
 top-route-4: the top routed with its edge pins clear of the supply grid
 =======================================================================
 
-``make top-global-route`` and ``make top-route`` at main 602be71's flow
+``make top-global-route`` and ``make top-route`` with the flow of e10e00c
 (floorplan of decd55f), from the tree of ``top-cts-13`` against the slice
 views of ``slice-cts-16``, 6 threads for the global route (``top-grt-14``)
 and 8 for the detailed route.
