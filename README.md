@@ -249,7 +249,7 @@ testbench, the A1 bench runs, the `burst`, `fetch` and `aborts` runs against
 their pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step). At 602be71 its 30 steps took 20 minutes and only the mutants step failed, at 25 of 30 caught (83.3% against 85%), which is now a pending row.
+It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step). At 3a4417d it passed 30 of 30 in a clean clone with an empty HOME in 22 minutes, beside a top placement of 4 threads (mutants 1,141 s, 25 of 30 caught against the bar of 85%, a pending row).
 minutes and is not part of it; it was seen to fail on its broken chain.
 
 ## Hand-off
