@@ -2,8 +2,8 @@
 // A cell read always takes the bank, and in any other cycle the oldest entry is served. A merge
 // reads its line, and two cycles later keeps the old bytes below its offset and writes the line
 // back, or keeps the merged line in the entry if a cell takes the bank. In the cycle between, the
-// next entry goes ahead if it is in another row: its merge read is issued, or its plain line is
-// written and the entry is retired together with the merge, so the written count stays in order.
+// next entry goes ahead: a merge issues its read, and a plain line in another row is written and
+// retired together with the merge, so the written count stays in order.
 module slice_write_buffer #(
   parameter  int DEPTH = 8,
   parameter  int BUSY  = 3,
@@ -124,7 +124,11 @@ module slice_write_buffer #(
   assign write_merged = !read_valid && merging_head;
   assign write_plain = !read_valid && !write_merged && occupied && !merge[head] && !next_merging;
   assign read_head = !read_valid && !write_merged && occupied && merge[head] && !asked[head];
-  assign waiting = !read_valid && !write_merged && occupied && merge[head] && asked[head] && count >= CW'(2) && fresh[next];
+  assign waiting = !read_valid && !write_merged && occupied && merge[head] && asked[head] && count >= CW'(2);
+
+  // A merge behind a merge of its own row reads before that merge is written. Both come from one
+  // queue whose tail an abort put back, so they have the same offset, and the bytes below it are
+  // the queue's own, which the first merge writes back unchanged.
   assign read_next = waiting && merge[next] && !asked[next];
   assign write_next = !read_valid && early_ready;
   assign merge_read = read_head || read_next;
@@ -350,6 +354,7 @@ module slice_write_buffer #(
       assert (!(second_valid && second_entry != head && second_entry != next)) else $error("merge data for an entry that is neither head nor next");
       assert (!(write_next && second_valid)) else $error("early write in a cycle with merge data");
       assert (!(occupied && count >= CW'(2) && fresh[next] != (row[next] != row[head]))) else $error("fresh flag differs from the row compare");
+      assert (!(read_next && !fresh[next] && offset[next] != offset[head])) else $error("merge read ahead of a merge of its row at another offset");
       assert (busy == (count >= CW'(BUSY)) && filled == (count >= CW'(FULL))) else $error("bank rule flags differ from the count");
       // An offset stays unknown in four-state simulation until its entry is first pushed, in the
       // register as in the select, so the offset is compared with ===.

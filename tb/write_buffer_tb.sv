@@ -179,7 +179,7 @@ module write_buffer_tb;
   int double_pops = 0;
   int cell_reads = 0;
   int aborts = 0;
-  int row_holds = 0;
+  int row_reads = 0;
   int plain_row_holds = 0;
   int held_page_takes = 0;
   int fill_rounds = 0;
@@ -241,14 +241,16 @@ module write_buffer_tb;
   endfunction
 
   // Macro port of one cycle
+  // In the head merge's idle cycle a merge behind it reads in any row, and a plain line is
+  // written early only in another row.
   function automatic bit next_may_go();
-    if (entries.size() < 2 || entries[1].row == entries[0].row) begin
+    if (entries.size() < 2) begin
       return 1'b0;
     end
     if (entries[1].merge) begin
       return entries[1].read_at < 0;
     end
-    return !entries[1].early;
+    return entries[1].row != entries[0].row && !entries[1].early;
   endfunction
 
   function automatic void check_write();
@@ -317,6 +319,9 @@ module write_buffer_tb;
     if (target == 1) begin
       next_reads++;
     end
+    if (target == 1 && entries[1].row == entries[0].row) begin
+      row_reads++;
+    end
     expect_capture(macro_address);
   endfunction
 
@@ -334,12 +339,8 @@ module write_buffer_tb;
     if (!gap && !wait_next) begin
       fail("bank idle while an entry waits");
     end
-    if (gap && entries.size() >= 2 && entries[1].row == entries[0].row) begin
-      if (entries[1].merge) begin
-        row_holds++;
-      end else begin
-        plain_row_holds++;
-      end
+    if (gap && entries.size() >= 2 && entries[1].row == entries[0].row && !entries[1].merge) begin
+      plain_row_holds++;
     end
   endfunction
 
@@ -718,11 +719,12 @@ module write_buffer_tb;
 
   // Directed run abort_row: packets cut by an abort at their second beat, each followed by the
   // next packet of its queue, which merges into the same row at the same offset. One-beat
-  // cells on bank 0 hold the first merge back until the second is behind it, so the row
-  // compare must keep the second merge's read out of the first one's idle cycle (pages 40 and
-  // 43). Pages 41 and 42 give the same order with two rows, where the second read goes
-  // ahead. Page 44 takes an aborted packet of 200 bytes whose line in the next page is
-  // still held here when a new packet takes that page again.
+  // cells on bank 0 hold the first merge back until the second is behind it, so the second
+  // merge reads in the first one's idle cycle, before the first is written, and must still
+  // keep the queue's bytes below its offset (pages 40 and 43, where the third merge follows a
+  // second that has no idle cycle). Pages 41 and 42 give the same order with two rows. Page
+  // 44 takes an aborted packet of 200 bytes whose line in the next page is still held here
+  // when a new packet takes that page again.
   function automatic void abort_row_step(int step);
     logic [7:0] last_page;
     case (step)
@@ -744,8 +746,8 @@ module write_buffer_tb;
 
   // Directed run abort_stream: packets of 100 bytes cut by an abort at their second beat, back
   // to back to one queue whose tail is at byte 5 of a line in this bank, with no cell traffic.
-  // Every packet pushes a merge into the same row, and each merge takes a read, an idle cycle
-  // in which the next merge of its row may not go ahead, and a write.
+  // Every packet pushes a merge into the same row, and each merge behind another reads in that
+  // one's idle cycle, so the bank takes a merge every two cycles, as fast as they come.
   localparam int STREAM_PACKETS = 30;
 
   function automatic void abort_stream_step(int step);
@@ -1140,7 +1142,7 @@ module write_buffer_tb;
     $display("FIGURE cell_reads %0d", cell_reads);
     $display("FIGURE pushes %0d", pushes);
     $display("FIGURE aborts %0d", aborts);
-    $display("FIGURE row_holds %0d", row_holds);
+    $display("FIGURE row_reads %0d", row_reads);
     $display("FIGURE plain_row_holds %0d", plain_row_holds);
     $display("FIGURE held_page_takes %0d", held_page_takes);
     $display("FIGURE fill_rounds %0d", fill_rounds);
@@ -1252,16 +1254,16 @@ module write_buffer_tb;
         fail("the full buffer's head merge was never written in a push cycle");
       end
     end else if (test_name == "abort_row") begin
-      if (aborts < 5 || row_holds < 3 || next_reads == 0 || held_page_takes == 0) begin
-        fail("the run missed one of its aborts, row holds, next reads or held page takes");
+      if (aborts < 5 || row_reads < 2 || next_reads == 0 || held_page_takes == 0) begin
+        fail("the run missed one of its aborts, same-row merge reads, next reads or held page takes");
       end
     end else if (test_name == "row_rule") begin
       if (plain_row_holds == 0 || early_writes == 0) begin
         fail("the plain line of the head merge's row was never held, or no line was written early");
       end
     end else if (test_name == "random") begin
-      if (highest_fill != DEPTH || aborts == 0 || row_holds == 0) begin
-        fail($sformatf("the run reached %0d entries with %0d aborts and %0d row holds", highest_fill, aborts, row_holds));
+      if (highest_fill != DEPTH || aborts == 0 || row_reads == 0) begin
+        fail($sformatf("the run reached %0d entries with %0d aborts and %0d same-row merge reads", highest_fill, aborts, row_reads));
       end
     end
     if (errors == 0) begin
