@@ -14,13 +14,20 @@ MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_NAM
 model: $(MODEL_RUNS) model-write-buffer
 
 # The bank write buffers hold 8 entries (rtl/link_slice.sv). A search at a
-# depth of 7 must fail, which shows that the search can fail at all.
+# depth of 7 must find the overflow, which shows that the search can fail at
+# all, and so must a search in which a merge behind a merge of its own row
+# waits for its write, which shows that the search meets such pairs. A crash
+# is no such failure.
 model-write-buffer:
 	$(PYTHON) model/write_buffer/search.py --depth 8
-	@if $(PYTHON) model/write_buffer/search.py --depth 7 >/dev/null; then \
-	  echo "write buffer search: a depth of 7 passed, expected a failure"; exit 1; \
-	fi
-	@echo "write buffer search: a depth of 7 fails as expected"
+	@for options in "--depth 7" "--depth 8 --row-wait"; do \
+	  out=$$($(PYTHON) model/write_buffer/search.py $$options); \
+	  echo "$$out" | head -n 1; \
+	  if ! echo "$$out" | grep -q "^write buffer search: FAIL, the buffer can overflow$$"; then \
+	    echo "write buffer search: $$options did not find the overflow it must find"; exit 1; \
+	  fi; \
+	  echo "write buffer search: $$options overflows as expected"; \
+	done
 
 model-checker:
 	@command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }

@@ -30,16 +30,20 @@ parser.add_argument("--full", type=int, default=4)
 parser.add_argument("--longest", type=int, default=600)
 parser.add_argument("--depth", type=int, required=True)
 parser.add_argument("--in-order", action="store_true")
+parser.add_argument("--row-wait", action="store_true")
 args = parser.parse_args()
-limit = 2 * args.depth + 2
 
 # arrival patterns of one bank: 0 none, 1 plain line, 2 merge
+# A packet aborted at beat k pushes the lines of its beats before k and nothing at beat k.
 patterns = set()
 for length in range(60, args.longest + 1):
     for tail in range(128):
         beats, units, entries = packet(length, tail)
         for bank in range(4):
-            patterns.add(tuple(units[bank][b] if entries[bank][b] else 0 for b in range(beats)))
+            whole = tuple(units[bank][b] if entries[bank][b] else 0 for b in range(beats))
+            patterns.add(whole)
+            for abort in range(1, beats):
+                patterns.add(whole[:abort] + (0,))
 patterns = sorted(patterns)
 
 # cell reads of one bank: the beats that read it, with one or two lines in beat 0
@@ -53,16 +57,20 @@ cells = sorted(cells)
 
 
 # One cycle of the buffer, as in the RTL. Entries: P plain, E plain written early, M merge not
-# read, M1 read last cycle, M2 data this cycle.
+# read, R merge not read in the row of the entry in front, M1 read last cycle, M2 data this
+# cycle. Any merge can be pushed in the row of the entry in front, since after an abort the
+# queue's next packet merges into the same line again. A plain line never follows a merge of
+# its own row, so plain lines are pushed in another row. With --row-wait an R instead waits
+# for the write of the merge in front.
 def step(entries, read, push):
     count = len(entries)
     head = entries[0] if count else None
     following = entries[1] if count >= 2 else None
     write_merged = not read and head == "M2"
     write_plain = not read and not write_merged and head == "P" and following != "M2"
-    read_head = not read and not write_merged and head == "M"
+    read_head = not read and not write_merged and head in ("M", "R")
     waiting = not read and not write_merged and head == "M1" and count >= 2
-    read_next = waiting and following == "M"
+    read_next = waiting and (following == "M" or (following == "R" and not args.row_wait))
     write_next = waiting and following == "P" and not args.in_order
     pop = write_plain or write_merged
     pop_two = pop and following == "E"
@@ -86,19 +94,24 @@ def step(entries, read, push):
     elif pop:
         new = new[1:]
     if push:
-        new.append("M" if push == 2 else "P")
+        new.append(push)
     return tuple(new)
 
 
 # breadth-first search over (entries, rest of the packet, reads ahead, cycles to the next charge)
+# The search stops at the first fill above the depth, where the buffer overflows.
 start = ((), (), (), 0)
 seen = {start}
 frontier = [start]
 highest = 0
-cut = False
-while frontier:
+cycles = 0
+overflow = False
+while frontier and not overflow:
     following_states = []
+    cycles += 1
     for entries, arrival, reads, free in frontier:
+        if overflow:
+            break
         count = len(entries)
         read = reads[0] if reads else False
         rest = reads[1:]
@@ -116,12 +129,18 @@ while frontier:
                     continue
                 combined = tuple((rest[i] if i < len(rest) else False) or hits[i] for i in range(len(hits)))
                 charges.append((combined, len(hits) - 1))
-        for push, arrival_next in feeds:
+        pushes = []
+        for unit, arrival_next in feeds:
+            if unit == 2:
+                pushes += [("M", arrival_next), ("R", arrival_next)]
+            else:
+                pushes.append(("P" if unit else None, arrival_next))
+        for push, arrival_next in pushes:
             entries_next = step(entries, read, push)
             highest = max(highest, len(entries_next))
-            if len(entries_next) > limit:
-                cut = True
-                continue
+            if len(entries_next) > args.depth:
+                overflow = True
+                break
             for reads_next, free_next in charges:
                 state = (entries_next, arrival_next, reads_next, free_next)
                 if state not in seen:
@@ -130,10 +149,11 @@ while frontier:
     frontier = following_states
 
 order = "in order, " if args.in_order else ""
+order += "same-row merges wait, " if args.row_wait else ""
 print(f"{order}busy {args.busy}, full {args.full}, lengths 60 to {args.longest}: "
       f"{len(patterns)} feed patterns, {len(cells)} cell patterns, {len(seen)} states, "
-      f"highest fill {highest}{' or more' if cut else ''}, depth {args.depth}")
-if cut or highest > args.depth:
+      f"highest fill {highest}{f' after {cycles} cycles' if overflow else ''}, depth {args.depth}")
+if overflow:
     print("write buffer search: FAIL, the buffer can overflow")
     sys.exit(1)
 print("write buffer search: PASS")
