@@ -1076,3 +1076,20 @@ from our own work.
        every run (``fetch`` fails as on the RTL). In a copy that reports
        each case, no run reads a link word twice after reset, and 27's case
        comes up twice in ``mix``
+   * - 70
+     - Packets aborted at their second beat (an early ``pipe_eop``), back
+       to back to one queue whose tail lies inside a line. Each pushes a
+       merge of that line into one bank every two cycles, and the next
+       merge of the row waited through the idle cycle of the one in front,
+       so each cost three bank cycles. The buffer gained an entry every
+       six cycles with no cell traffic, and the 23rd packet pushed into
+       the full buffer and overwrote its head entry, which holds a line of
+       another queue.
+     - high
+     - A merge behind a merge of its own row reads in that merge's idle
+       cycle. Both merge one line at the same offset, and the bytes below
+       it are the queue's own, which the first merge writes back
+       unchanged. The write buffer search covers aborted packets and
+       merges of one row side by side, and still needs 8 entries.
+     - unit testbench runs ``abort_stream`` and ``abort_row`` and the
+       random seeds (``make write-buffer-test``), ``make model``

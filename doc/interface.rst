@@ -698,6 +698,10 @@ free.
      - the pages of the aborted packet become free at the edges given
        under Registers, so a packet admitted in between can be dropped
        with ``DROP_FULL`` although the pages return soon after
+   * - an aborted packet and the next packet of its queue
+     - the next packet starts where the aborted one started, at any beat
+       of the abort and after any number of aborts in a row, and the feed
+       is taken at full rate throughout
    * - a write of ``PAGE_LIMIT`` during traffic
      - applies to packets admitted after it, pages already held are kept
    * - a counter write and a counted event at one edge (top registers)

@@ -300,13 +300,14 @@ a merge. The buffer serves its oldest entry in any cycle in which no cell
 reads that bank, and entries of one bank are written in order, so the
 previous packet's last line is always written before the next packet's
 merge reads it. The exception is the idle cycle between the oldest merge's
-read and its write. In that cycle the next entry goes ahead if it is in
-another row: a merge issues its read, and a plain line is written early. An
-early entry stays in the buffer's count and is retired together with the
-merge in front of it, so the count of written entries that completion
-watches still moves in order. Only the next entry can go ahead, and a cell
-never reads a packet's lines before the packet completes, so nothing reads
-a line out of order.
+read and its write. In that cycle the next entry goes ahead: a merge issues
+its read, and a plain line in another row is written early. An early entry
+stays in the buffer's count and is retired together with the merge in front
+of it, so the count of written entries that completion watches still moves
+in order. Only the next entry can go ahead, and a cell never reads a
+packet's lines before the packet completes. A merge that reads ahead in its
+own row is the one case in which a line is read before an older write to it,
+and it is safe, as described below.
 
 Early writes are what make the buffer safe. Take a 96-byte packet whose
 tail sits at byte 31 of a line in bank 0. Its first beat puts a merge into
@@ -337,32 +338,64 @@ when a full bank held back the whole cell). A1 stays lower because a
 rounded cell whose partial line lies in the full bank must wait for it: the
 A1 rule does not allow it to go out a line shorter.
 
+Two merges of one row can sit side by side in a buffer only after an
+abort. An aborted packet puts its queue's tail back, so the queue's next
+packet merges into the same line again, at the same offset. For example, a
+queue's tail is at byte 5 of a line in bank 0, and a 100-byte packet to it
+is cut by an abort at its second beat. Its first beat has pushed a merge
+that keeps bytes 0 to 4 and writes its own bytes from byte 5 on, and the
+next packet of the queue pushes a merge of the same line at byte 5 again.
+Bytes 0 to 4 hold the queue's earlier packets. They were written before
+either merge, because every older entry of the bank has been written, and
+the first merge writes them back unchanged. So the second merge may read in
+the idle cycle of the first. It takes bytes 0 to 4 from that read, its
+write follows the first one's, and the line ends as the two merges in push
+order leave it, whether or not the second packet is aborted too. When a
+cell takes the bank in the first merge's write cycle, both merged lines
+stay in their entries and are written in order. An assertion holds the
+offsets of the two merges equal whenever the second reads ahead.
+
+A plain line, in contrast, never follows a merge of its own row in one
+bank. A queue's tail only moves forward, or back to where it was before an
+aborted packet, so once a packet has merged into a line, no later packet of
+the queue starts at or before the line's first byte, and the queue writes
+no plain line there. Another queue can take the page only after the head
+has passed it, which needs the merges to be written. The pages that an aborted packet took hold only its plain
+lines. They go back to the free list through the link write queue, and
+another queue can take one of them while those lines still wait, but its
+own lines are pushed behind them and written in order. Only an early write
+therefore needs the row compare. If a merge in the row of the merge in
+front of it had to wait for that merge's write, packets aborted at their
+second beat and sent back to back to one queue would cost the bank three
+cycles in every two, and the buffer would overflow with no cell traffic at
+all (run ``abort_stream`` of the write buffer's unit testbench). With the
+read ahead, such a pair costs the bank four cycles, as any pair of merges
+does.
+
 The depth of eight rests on two results. First, we counted the work that a
 packet puts on each bank (one bank cycle for a plain line, two for a merge,
 at the beat that pushes it) for every length from 60 to 9,216 bytes, every
 tail offset and every bank. No packet puts more than one bank cycle per
 beat on any bank, apart from one extra cycle for a merge on its first beat,
-so back-to-back packets bring at most n+1 bank cycles in any n cycles.
-Second, with early writes a buffer of two or more entries does one unit of
-work in every cycle that no cell takes. We then searched the states of a
-cycle model of one bank's buffer, written from the RTL
-(``model/write_buffer/search.py``, run by ``make model``), against every
-feed pattern (lengths 60 to 600 bytes at any tail, with idle cycles) and
-every cell (1 to 8 beats, one or two lines in its first beat, charged at any
-cycle the rules allow). A cell that reads no line of the searched bank
-changes nothing in its buffer, so the search covers the full rule of one
-bank as well as the older rule of all four. With busy at 3 and full at 4 a
-buffer reaches at most 8 entries, which is the depth, with no spare. The same search at a
-depth of 7 fails, and ``make model`` requires that failure.
-
-The search takes the rows of two entries side by side to differ. An aborted
-packet breaks that. Its queue's tail goes back, so the next packet of the
-queue merges into the same line again, and that merge may not go ahead in
-the idle cycle of the one in front of it. A stream of packets aborted at
-their second beat to one queue then costs a bank three cycles in every two,
-and the buffer overflows with no cell traffic at all. This is an open fault
-(``signoff/pending``, run ``abort_stream`` of the write buffer's unit
-testbench).
+so back-to-back packets bring at most n+1 bank cycles in any n cycles. A
+packet aborted at beat k pushes the lines of its beats before k and nothing
+at beat k, so it brings no more. Second, with early writes and merges read
+ahead, a buffer of two or more entries does one unit of work in every cycle
+that no cell takes. We then searched the states of a cycle model of one
+bank's buffer, written from the RTL (``model/write_buffer/search.py``, run
+by ``make model``), against every feed pattern (lengths 60 to 600 bytes at
+any tail, whole or aborted at any beat after the first, with idle cycles)
+and every cell (1 to 8 beats, one or two lines in its first beat, charged
+at any cycle the rules allow). Any merge may be pushed in the row of the
+entry in front of it, and plain lines are pushed in another row. A cell
+that reads no line of the searched bank changes nothing in its buffer, so
+the search covers the full rule of one bank as well as the older rule of
+all four. With busy at 3 and full at 4 a buffer reaches at most 8 entries,
+which is the depth, with no spare (1,765,695 states, about 70 s). The
+search must find an overflow at a depth of 7 (8 entries after 16 cycles),
+and at a depth of 8 when a merge in the row of the merge in front waits for
+its write (9 entries after 19 cycles). ``make model`` requires both
+failures.
 
 The buffer has one read port on its entries. A plain write, an early write
 and the merge all read through it, which is possible because merge data only
@@ -397,9 +430,9 @@ of ``slice-grt-9`` and bank 3's write data missed by 100.7 ps (design
 review row 42). This wait raised the searched
 fill from 7 to 8 entries, and it cut the four buffers from about 72,000 to
 about 30,000 generic gates. The earlier two-port buffer was also searched
-with entries written strictly in order, and then passed 16 entries, the
-search's limit. Busy at 2 and full at 3 needed seven entries in that
-search, and hold the link back much more.
+with entries written strictly in order, and then filled past 16 entries.
+Busy at 2 and full at 3 needed seven entries in that search, and hold the
+link back much more.
 
 An entry's line register takes a pushed line ahead of merge data. The two
 meet only in a full buffer, whose tail is its head: when the head's merge

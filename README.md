@@ -112,7 +112,9 @@ simulations; the layer XOR of A0 and A1 below M1 and its cases; the
 landing tests, within the 20 minutes that CI should take; bench cases
 that fail on the RTL before the mends of review rows 62 to 66 and pass
 after four of them (`slice-faults-1`), the queues check, the write
-buffer's unit testbench, the loop margin's verdict, the top's scan shift
+buffer's unit testbench and its overflow under packets aborted back to
+back to one queue (review row 70, covered by that testbench and the
+search, not yet by a top-level bench run), the loop margin's verdict, the top's scan shift
 on its global placement (`top-scan-1`) and hold at SS in the flat timing.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
@@ -122,17 +124,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   endpoints extracted; with repair margins at global route
   (`slice-grt-18`) its detailed route did not converge within 3 hours
   (4,709 violations after two optimization passes, `slice-route-6`).
-- A bank write buffer overflows under packets cut by an abort at their
-  second beat and sent back to back to one queue whose tail lies inside a
-  line. Each leaves a merge into the same row, the next merge of that row
-  may not use the first one's idle cycle, and the 23rd such packet pushes
-  into a full buffer with no cell traffic (run `abort_stream` of `make
-  write-buffer-test`). The overflow overwrites the buffer's head entry.
-  From the pipes of the top, the bench run `aborts` stops on the buffer's
-  assertion at both steppings (`make abort-check`), and with the assertion
-  let through, the packet that closes the stream never reaches its queue.
 - The decision RTL after 143e1d1 (room-limited caps, give-up for a link or
-  a full bank, unlinked and parked queues in the selector) is not laid out.
+  a full bank, unlinked and parked queues in the selector) is not laid out,
+  nor is the write buffer's read ahead of review row 70.
   Synthesized at SS without wires, the decision alone keeps 13 to 18 ps
   less into the credit register and up to 15 ps less into `cand_cap`, and
   with the queue table and selector around it the worst path into
@@ -218,7 +212,7 @@ the target). `build/` holds every output and is not committed.
 | `make bench-queues96`, `make eco-a1-bench-queues96` | the `queues96` run on a bench built with `QUEUES` = 96 (a copy of the RTL with that default), for A0 and for the patched A1 copy |
 | `make model` | runs both Murphi models and the write buffer search (outside CI) |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
-| `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank, judged against `signoff/pending`: directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write (`full_push`, `full_push_merge`), play seven shortest fill plans taken from the write buffer search (`fill_plans`), put two merges of one row side by side through aborted packets and take an aborted packet's page again while its line waits (`abort_row`), hold a plain line behind a merge of its own row, which the slice never pushes (`row_rule`), and send a stream of aborted packets to one queue (`abort_stream`, an open fault); and six seeds of random legal traffic with aborts and fill rounds, each of which must fill the buffer |
+| `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank, judged against `signoff/pending`: directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write (`full_push`, `full_push_merge`), play seven shortest fill plans taken from the write buffer search (`fill_plans`), put two merges of one row side by side through aborted packets and take an aborted packet's page again while its line waits (`abort_row`), hold a plain line behind a merge of its own row, which the slice never pushes (`row_rule`), and send a stream of aborted packets to one queue (`abort_stream`); and six seeds of random legal traffic with aborts and fill rounds, each of which must fill the buffer |
 | `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
 | `make scan-sim-top`, `make scan-sim-top-test` | scan shift of the top's netlist with each slice as the netlist of a slice database (`SCAN_SIM_TOP_ODB`, `SCAN_SIM_SLICE_ODB`): the top's four chains and the 32 slice chains through its ports, and its cases on stand-in databases |
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
