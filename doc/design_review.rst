@@ -1078,13 +1078,14 @@ from our own work.
        comes up twice in ``mix``
    * - 70
      - Packets aborted at their second beat (an early ``pipe_eop``), back
-       to back to one queue whose tail lies inside a line. Each pushes a
-       merge of that line into one bank every two cycles, and the next
+       to back to one queue whose tail lies inside a line. The stream pushes
+       a merge of that line into one bank every two cycles, and the next
        merge of the row waited through the idle cycle of the one in front,
        so each cost three bank cycles. The buffer gained an entry every
        six cycles with no cell traffic, and the 23rd packet pushed into
-       the full buffer and overwrote its head entry, which holds a line of
-       another queue.
+       the full buffer and overwrote its head entry. From the pipes of the
+       top the same stream stopped the bench run ``aborts`` on the buffer's
+       assertion at both steppings.
      - high
      - A merge behind a merge of its own row reads in that merge's idle
        cycle. Both merge one line at the same offset, and the bytes below
@@ -1092,4 +1093,5 @@ from our own work.
        unchanged. The write buffer search covers aborted packets and
        merges of one row side by side, and still needs 8 entries.
      - unit testbench runs ``abort_stream`` and ``abort_row`` and the
-       random seeds (``make write-buffer-test``), ``make model``
+       random seeds (``make write-buffer-test``), bench run ``aborts`` at
+       both steppings (``make abort-check``), ``make model``

@@ -113,9 +113,9 @@ landing tests, within the 20 minutes that CI should take; bench cases
 that fail on the RTL before the mends of review rows 62 to 66 and pass
 after four of them (`slice-faults-1`), the queues check, the write
 buffer's unit testbench and its overflow under packets aborted back to
-back to one queue (review row 70, covered by that testbench and the
-search, not yet by a top-level bench run), the loop margin's verdict, the top's scan shift
-on its global placement (`top-scan-1`) and hold at SS in the flat timing.
+back to one queue (review row 70, covered by that testbench, the search
+and the bench run `aborts` at both steppings), the loop margin's verdict,
+the top's scan shift on its global placement (`top-scan-1`) and hold at SS in the flat timing.
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
