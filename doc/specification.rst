@@ -392,7 +392,7 @@ entry in front of it, and plain lines are pushed in another row. A cell
 that reads no line of the searched bank changes nothing in its buffer, so
 the search covers the full rule of one bank as well as the older rule of
 all four. With busy at 3 and full at 4 a buffer reaches at most 8 entries,
-which is the depth, with no spare (1,765,695 states, about 70 s). The
+which is the depth, with no spare (1,765,695 states, about a minute). The
 search must find an overflow at a depth of 7 (8 entries after 16 cycles),
 and at a depth of 8 when a merge in the row of the merge in front waits for
 its write (9 entries after 19 cycles). ``make model`` requires both

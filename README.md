@@ -140,7 +140,11 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   into `cand_cap` and +91.7 ps into `cand_queued`, against +82.9, -189.0
   and +68.3 ps at 29605cd, where a change of the queue table alone moved
   them by up to 16 ps. They add 3,816 synthesized cells (144,491, 1.4% of
-  the cell area). The loop margin has to be judged again by `make
+  the cell area). The write buffer's read ahead adds no gate to those
+  paths, yet with it the same synthesis reads +83.3, -207.5 and +82.1 ps,
+  and the area script of ABC moves `cand_cap` the other way, from -186.9
+  to -128.6 ps (`slice-synth-4`), so ABC's own spread on these paths is
+  about 60 ps. The loop margin has to be judged again by `make
   slice-loop` on its placed slice.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
