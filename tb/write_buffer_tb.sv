@@ -1253,6 +1253,10 @@ module write_buffer_tb;
       if (full_push_merges == 0) begin
         fail("the full buffer's head merge was never written in a push cycle");
       end
+    end else if (test_name == "abort_stream") begin
+      if (aborts != STREAM_PACKETS || row_reads == 0) begin
+        fail($sformatf("the stream gave %0d aborts and %0d same-row merge reads", aborts, row_reads));
+      end
     end else if (test_name == "abort_row") begin
       if (aborts < 5 || row_reads < 2 || next_reads == 0 || held_page_takes == 0) begin
         fail("the run missed one of its aborts, same-row merge reads, next reads or held page takes");
