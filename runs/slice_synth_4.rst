@@ -4,7 +4,7 @@ slice-synth-4: the write buffer's read ahead at synthesis
 A merge behind a merge of its own row now reads in that merge's idle cycle
 (design review row 70). In the RTL this takes the row compare (``fresh``
 of the next entry) out of ``waiting``, and nothing else changes. We ran
-``make slice-synth`` on the RTL before (7a5cffc) and after (4e389a1), with
+``make slice-synth`` on the RTL before (7a5cffc) and after (1a5a0ad), with
 the speed script of ABC and with the area script of the ``ci`` variant,
 and timed each netlist in OpenSTA at SS with an ideal clock, no wires,
 30 ps of setup uncertainty and 5% OCV (10% on the SRAMs). The write
