@@ -161,7 +161,8 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   tree database (`slice-eco-a1-10`), and `make signoff` now judges it
   against 100 ps.
 - The signoff design check counts the top's pass-down of `QUEUES` as a
-  bench override (a 'tool:' row; `make queues-check` stands in).
+  bench override (a 'tool:' row; `make queues-check` stands in). Run
+  again with signoff 1.6d at f9facf8, it still fails the same way.
 - Utilization 56.1% placed against 52%. Bench time 42.0 s against 40 s. The
   spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end. The slice's
@@ -247,8 +248,12 @@ testbench, the A1 bench runs, the `burst`, `fetch` and `aborts` runs against
 their pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-It passed 28 of 28 in a clean clone at 30af959 in 18 minutes, with an empty HOME (mutants 1,081 s, the longest step). At 3a4417d it passed 30 of 30 in a clean clone with an empty HOME in 22 minutes, beside a top placement of 4 threads (mutants 1,141 s, 25 of 30 caught against the bar of 85%, a pending row).
-minutes and is not part of it; it was seen to fail on its broken chain.
+At f9facf8 it passed 30 of 30 in a clean clone with an empty HOME in 18
+minutes, beside a slice placement of 8 threads (mutants 1,091 s, the
+longest step, 25 of 30 caught against the bar of 85%, a pending row; the
+chain of own checks ends after about 15 minutes). `make scan-sim-test`
+takes about 7 minutes and is not part of it; it was seen to fail on its
+broken chain.
 
 ## Hand-off
 
