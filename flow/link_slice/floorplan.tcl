@@ -47,3 +47,14 @@ dict for {bank place} $banks {
 set link_ram [find_macro fakeram7_256x32 {u_link_ram}]
 set top_of_band [lindex [macro_box [find_macro fakeram_256x128 {u_bank3[./].*u_low}]] 3]
 place_macro_on_track $link_ram [expr {$x1 - 8.36}] [expr {$top_of_band + 0.5}] R0
+
+# The east channel's mouth stays free of logic in global placement. Its top
+# 10 um carry the wires of banks 2 and 3 and of the link RAM's neighbours
+# into the north band. The global route of the slice of f9facf8 (59.4%
+# placed) failed with 159 overflowing cells, 142 of them in the last 8 um
+# below the band's top and 84 of those inside this channel (slice-grt-19).
+# Repair may still put buffers there.
+set mouth_bottom [expr {$top_of_band - 10.0}]
+set mouth [odb::dbBlockage_create [ord::get_db_block] [dbu [expr {$middle + $width}]] [dbu $mouth_bottom] \
+  [dbu [expr {$x1 - $width}]] [dbu $top_of_band]]
+$mouth setSoft
