@@ -1095,3 +1095,32 @@ from our own work.
      - unit testbench runs ``abort_stream`` and ``abort_row`` and the
        random seeds (``make write-buffer-test``), bench run ``aborts`` at
        both steppings (``make abort-check``), ``make model``
+   * - 71
+     - Mutant 17 of row 69 survives again since the queue table takes the
+       links of new pages from the writer (710eab8). The packet of the
+       ``backpressure`` case of row 69 now completes into a page whose
+       link is known, so no room holds the loaded cap and the inverted bit
+       changes nothing. When a packet is added, the link of one of its
+       pages is unknown only if that page was opened while it lay beyond
+       the third known page and the head then moved two pages on before
+       the packet completed. Between the packet's link write and its
+       completion there are about three cycles, one too few for a 5-beat
+       cell to move the head and free the slot in the cycle after the
+       load.
+     - low
+     - New case ``completion_behind_move`` at the end of
+       ``backpressure``. Queue 2k holds 259 stream bytes from byte 127 of
+       its page and takes a 155-byte packet that opens the fifth page, and
+       queue 2k+1 holds a stream of five pages from the same offset. A
+       2-beat cell of queue 2k+1 starts a link fetch, which holds the
+       packet's link write for a cycle, and a 5-beat cell of queue 2k
+       moves its head two pages on. Queue 2k+1 is picked next and gives up
+       its turn under xoff one cycle later in each of five rounds, so that
+       in the middle round queue 2k is loaded in the cycle in which its
+       packet completes. Its cap must stop at the 7 beats of its known
+       pages, and all 15 beats must leave back to back.
+     - The sign-off's mutated netlist with mutant 17 on, and a hand copy
+       of the RTL with bit 0 of the count inverted at ``u_line_count`` in
+       every slice, fail ``backpressure`` with an idle edge inside the
+       burst (link 7, and all eight links); the RTL passes from zero and
+       random starts

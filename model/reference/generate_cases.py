@@ -1107,8 +1107,81 @@ def backpressure_run():
     run.wait_quiet()
     xoff_rounds(run)
     completion_at_load(run)
+    completion_behind_move(run)
     run.finish_checks()
     return run
+
+
+def completion_behind_move(run, starts=range(6, 11)):
+    """Round k uses queues 2k and 2k+1 of every link, both with their heads at byte 127 of a
+    page. Queue 2k holds 259 stream bytes, and a 155-byte packet to it then opens the page
+    after them while that page lies beyond the third known page, so its link is not taken
+    from the writer. Queue 2k+1 holds a stream of five pages. Returns of 2, 5 and 8 credits
+    send a 2-beat cell of queue 2k+1, whose fetch of its new third link delays the link write
+    that the packet's completion waits for, and a 5-beat cell of queue 2k, which takes its
+    head two pages on to byte 31 with the page after next unknown. Queue 2k+1 is picked
+    next and gives up its turn under xoff a cycle later in each round, so that in one round
+    queue 2k is loaded in the cycle in which its packet completes. Its cap must then stop
+    at the 7 beats that its known pages hold, and all 15 beats must leave back to back."""
+    rounds = [(2 * index, 2 * index + 1) for index in range(len(starts))]
+    head = 127
+    held = 259
+    deep = 420
+    late = 155
+
+    def hold(queues, on):
+        for queue in queues:
+            for link in range(LINKS):
+                run.xoff(link, queue, on, same_cycle=link < LINKS - 1)
+
+    # Heads at byte 127 of their first page
+    fresh_slices(run)
+    every = [queue for pair in rounds for queue in pair]
+    hold(every, True)
+    run.new_phase()
+    for link in range(LINKS):
+        for queue in every:
+            run.packet(link % PIPES, link, queue, head - 2)
+    run.wait_pipes()
+    run.wait(100)
+    hold(every, False)
+    drain(run)
+    zero_credit(run)
+    hold(every, True)
+
+    # Streams queued without credit
+    run.new_phase()
+    for link in range(LINKS):
+        for short, long in rounds:
+            run.packet(link % PIPES, link, short, held - 2)
+            run.packet(link % PIPES, link, long, deep - 2)
+    run.wait_pipes()
+    run.wait(100)
+
+    # One link per pipe, so that every packet of a group ends in the same cycle
+    for (short, long), start in zip(rounds, starts):
+        hold([long, short], False)
+        run.wait(20)
+        for group in (range(PIPES), range(PIPES, LINKS)):
+            for link in group:
+                run.burst(link, 2 + 5 + 8)
+            run.new_phase()
+            for link in group:
+                run.packet(link % PIPES, link, short, late)
+            steps = [(start, 2), (start + 2, 5), (start + 3, 8), (start + 6, 0)]
+            now = 0
+            for when, count in steps:
+                for _ in range(when - now):
+                    run.wait(0)
+                now = when
+                for link in group:
+                    if count:
+                        run.credit(link, count, same_cycle=True)
+                    else:
+                        run.xoff(link, long, True, same_cycle=True)
+            run.wait(40)
+    hold([long for _, long in rounds], False)
+    drain(run)
 
 
 def completion_at_load(run, delays=range(3, 11)):
