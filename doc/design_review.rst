@@ -1123,4 +1123,5 @@ from our own work.
        of the RTL with bit 0 of the count inverted at ``u_line_count`` in
        every slice, fail ``backpressure`` with an idle edge inside the
        burst (link 7, and all eight links); the RTL passes from zero and
-       random starts
+       random starts. ``signoff --only mutants`` at eb90588: 26 of 30 and
+       14 of 20, with 2, 26, 27 and 29 left as in row 69

@@ -790,12 +790,14 @@ and of the project's status, each with its latest figure.
        bits 17:0 alone and has not been placed yet.
      - early check with the views of ``slice-cts-2``
    * - bench time
-     - 12 runs in 51 s against the 40 s of the specification
-     - ``make -f tb/tb.mk bench`` at 13226b6
+     - 12 runs in 42.3 s against the 40 s of the specification, and up
+       to 48 s on a loaded machine
+     - ``make -f tb/tb.mk bench`` at f9facf8 and eb90588
    * - mutants
-     - 28 of 30 and 15 of 20 against bars of 85% and 70%. Seven
-       survivors (2, 24, 93, 99, 100, 104, 107) remain.
-     - ``signoff --only mutants`` at 13226b6
+     - 26 of 30 and 14 of 20 against bars of 85% and 70%. Four survivors
+       of the first draw (2, 26, 27, 29) and six of the control draw
+       remain (design review rows 69 and 71).
+     - ``signoff --only mutants`` at eb90588
    * - spare flops outside scan
      - 614 spare flops per slice and 306 in the top join no chain, so the
        A1 overflow flag is not scanned
