@@ -1106,7 +1106,10 @@ from our own work.
        the packet completed. Between the packet's link write and its
        completion there are about three cycles, one too few for a 5-beat
        cell to move the head and free the slot in the cycle after the
-       load.
+       load. For the same reason the A1 rounds of ``cells`` no longer
+       reach 29's term: their packet completes into a page whose link is
+       known, and a hand copy of the A1 RTL with the term held true passes
+       every A1 run.
      - low
      - New case ``completion_behind_move`` at the end of
        ``backpressure``. Queue 2k holds 259 stream bytes from byte 127 of
@@ -1118,10 +1121,17 @@ from our own work.
        its turn under xoff one cycle later in each of five rounds, so that
        in the middle round queue 2k is loaded in the cycle in which its
        packet completes. Its cap must stop at the 7 beats of its known
-       pages, and all 15 beats must leave back to back.
+       pages, and all 15 beats must leave back to back. At A1 ``cells``
+       ends with the same rounds and 385 bytes in queue 2k, so that the
+       225 bytes left after the move make a rounded 8-beat cell. A packet
+       that completes at its charge turns it into a plain cell whose last
+       beat lies in the unknown page, and that cell must wait for the
+       link.
      - The sign-off's mutated netlist with mutant 17 on, and a hand copy
        of the RTL with bit 0 of the count inverted at ``u_line_count`` in
        every slice, fail ``backpressure`` with an idle edge inside the
        burst (link 7, and all eight links); the RTL passes from zero and
        random starts. ``signoff --only mutants`` at eb90588: 26 of 30 and
-       14 of 20, with 2, 26, 27 and 29 left as in row 69
+       14 of 20, with 2, 26, 27 and 29 left as in row 69. A hand copy of
+       the A1 RTL with 29's term held true fails ``a1/cells`` on the bytes
+       of all eight links, and the A1 RTL passes

@@ -1112,20 +1112,26 @@ def backpressure_run():
     return run
 
 
-def completion_behind_move(run, starts=range(6, 11)):
+def completion_behind_move(run, starts=(8, 7, 9, 6, 10), held=259, burst=True):
     """Round k uses queues 2k and 2k+1 of every link, both with their heads at byte 127 of a
-    page. Queue 2k holds 259 stream bytes, and a 155-byte packet to it then opens the page
+    page. Queue 2k holds `held` stream bytes, and a 155-byte packet to it then opens the page
     after them while that page lies beyond the third known page, so its link is not taken
     from the writer. Queue 2k+1 holds a stream of five pages. Returns of 2, 5 and 8 credits
     send a 2-beat cell of queue 2k+1, whose fetch of its new third link delays the link write
     that the packet's completion waits for, and a 5-beat cell of queue 2k, which takes its
     head two pages on to byte 31 with the page after next unknown. Queue 2k+1 is picked
-    next and gives up its turn under xoff a cycle later in each round, so that in one round
-    queue 2k is loaded in the cycle in which its packet completes. Its cap must then stop
-    at the 7 beats that its known pages hold, and all 15 beats must leave back to back."""
+    next and gives up its turn under xoff at a different cycle in each round, so that in one
+    round the packet completes in the cycle in which queue 2k is loaded. With 259
+    bytes its cap must then stop at the 7 beats that its known pages hold, and all 15 beats
+    must leave back to back.
+
+    At A1, with 385 bytes, the 225 bytes left after the move make a rounded 8-beat cell, and
+    a packet that completes at its charge makes it a plain cell whose last beat lies in the
+    unknown page. That cell must wait for the link, so the burst and the idle rule are left
+    out and the packets' bytes are the check. The starts nearest the hit come first, because
+    each round leaves the slice's pages and fetches a little differently for the next."""
     rounds = [(2 * index, 2 * index + 1) for index in range(len(starts))]
     head = 127
-    held = 259
     deep = 420
     late = 155
 
@@ -1159,12 +1165,14 @@ def completion_behind_move(run, starts=range(6, 11)):
     run.wait(100)
 
     # One link per pipe, so that every packet of a group ends in the same cycle
+    run.checks(idle=burst)
     for (short, long), start in zip(rounds, starts):
         hold([long, short], False)
         run.wait(20)
         for group in (range(PIPES), range(PIPES, LINKS)):
             for link in group:
-                run.burst(link, 2 + 5 + 8)
+                if burst:
+                    run.burst(link, 2 + 5 + 8)
             run.new_phase()
             for link in group:
                 run.packet(link % PIPES, link, short, late)
@@ -1335,6 +1343,8 @@ def cells_run(stepping="A0"):
     grown_candidate(run)
     completion_overflow(run)
     rounded_at_completion(run)
+    if run.stepping == "A1":
+        completion_behind_move(run, starts=(6, 7, 5, 8, 4, 9), held=385, burst=False)
     run.finish_checks()
     return run
 
