@@ -1131,7 +1131,7 @@ from our own work.
        of the RTL with bit 0 of the count inverted at ``u_line_count`` in
        every slice, fail ``backpressure`` with an idle edge inside the
        burst (link 7, and all eight links); the RTL passes from zero and
-       random starts. ``signoff --only mutants`` at eb90588: 26 of 30 and
-       14 of 20, with 2, 26, 27 and 29 left as in row 69. A hand copy of
-       the A1 RTL with 29's term held true fails ``a1/cells`` on the bytes
-       of all eight links, and the A1 RTL passes
+       random starts. ``signoff --only mutants`` at eb90588 and 2ab63ef:
+       26 of 30 and 14 of 20, with 2, 26, 27 and 29 left as in row 69. A
+       hand copy of the A1 RTL with 29's term held true fails
+       ``a1/cells`` on the bytes of all eight links, and the A1 RTL passes

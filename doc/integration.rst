@@ -797,7 +797,7 @@ and of the project's status, each with its latest figure.
      - 26 of 30 and 14 of 20 against bars of 85% and 70%. Four survivors
        of the first draw (2, 26, 27, 29) and six of the control draw
        remain (design review rows 69 and 71).
-     - ``signoff --only mutants`` at eb90588
+     - ``signoff --only mutants`` at eb90588 and 2ab63ef
    * - spare flops outside scan
      - 614 spare flops per slice and 306 in the top join no chain, so the
        A1 overflow flag is not scanned
