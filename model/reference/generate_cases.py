@@ -1140,6 +1140,10 @@ def completion_behind_move(run, starts=(8, 7, 9, 6, 10), held=259, burst=True):
             for link in range(LINKS):
                 run.xoff(link, queue, on, same_cycle=link < LINKS - 1)
 
+    def edges(count):
+        for _ in range(count):
+            run.wait(0)
+
     # Heads at byte 127 of their first page
     fresh_slices(run)
     every = [queue for pair in rounds for queue in pair]
@@ -1164,29 +1168,26 @@ def completion_behind_move(run, starts=(8, 7, 9, 6, 10), held=259, burst=True):
     run.wait_pipes()
     run.wait(100)
 
-    # One link per pipe, so that every packet of a group ends in the same cycle
+    # One link per pipe, so that every packet of a group ends in the same cycle. The returns
+    # and the xoff of a group share the edge that the next wait ends.
     run.checks(idle=burst)
     for (short, long), start in zip(rounds, starts):
         hold([long, short], False)
         run.wait(20)
         for group in (range(PIPES), range(PIPES, LINKS)):
-            for link in group:
-                if burst:
+            if burst:
+                for link in group:
                     run.burst(link, 2 + 5 + 8)
             run.new_phase()
             for link in group:
                 run.packet(link % PIPES, link, short, late)
-            steps = [(start, 2), (start + 2, 5), (start + 3, 8), (start + 6, 0)]
-            now = 0
-            for when, count in steps:
-                for _ in range(when - now):
-                    run.wait(0)
-                now = when
+            edges(start)
+            for count, gap in ((2, 2), (5, 1), (8, 3)):
                 for link in group:
-                    if count:
-                        run.credit(link, count, same_cycle=True)
-                    else:
-                        run.xoff(link, long, True, same_cycle=True)
+                    run.credit(link, count, same_cycle=True)
+                edges(gap)
+            for link in group:
+                run.xoff(link, long, True, same_cycle=True)
             run.wait(40)
     hold([long for _, long in rounds], False)
     drain(run)
