@@ -15,6 +15,7 @@
   "rtl/slice_rotator.sv",
   "rtl/slice_select_hold.sv",
   "rtl/slice_selector.sv",
+  "rtl/slice_take.sv",
   "rtl/slice_write_buffer.sv",
   "rtl/slice_writer.sv",
   "rtl/link_slice.sv",

@@ -15,6 +15,7 @@
   "build/eco/a1/rtl/slice_rotator.sv",
   "build/eco/a1/rtl/slice_select_hold.sv",
   "build/eco/a1/rtl/slice_selector.sv",
+  "build/eco/a1/rtl/slice_take.sv",
   "build/eco/a1/rtl/slice_write_buffer.sv",
   "build/eco/a1/rtl/slice_writer.sv",
   "build/eco/a1/rtl/link_slice.sv",

@@ -1135,3 +1135,35 @@ from our own work.
        26 of 30 and 14 of 20, with 2, 26, 27 and 29 left as in row 69. A
        hand copy of the A1 RTL with 29's term held true fails
        ``a1/cells`` on the bytes of all eight links, and the A1 RTL passes
+   * - 72
+     - The slice after its clock tree (``slice-cts-17``) misses setup by
+       69.1 ps on 1,046 endpoints (-11.9 ns), and its loop keeps +24.6 ps
+       into the credit register, +83.7 ps out of it, -51.1 ps into
+       ``cand_cap`` and -32.9 ps into ``cand_queued`` against the
+       specification's 100 ps. The worst paths start at the queue table's
+       byte counts (``g_queue[*].queued_q``, 273 ps of slew) or at the
+       selector's pick, cross the table's 48-way queue select, the
+       completion's sum, the cap count and the room compare, and end in the
+       candidate in the same cycle. ``cand_next_page``, ``cand_after_page``
+       and the read scheduler's ``read_row`` and ``read_line`` fail from
+       the same counts by 47 to 69 ps. Synthesized and timed without wires,
+       the path into ``cand_cap`` already reads -207.5 ps.
+     - high
+     - A stage register between the selector and the candidate takes the
+       table entry of the pick, and the candidate loads only from the
+       stage. The stage follows its queue's events as the candidate does,
+       takes a queue charged at its own load from the table's registered
+       decision, and moves on when it holds the candidate's queue or an
+       empty one. The selector passes over the queues that it, the stage
+       and the candidate hold while another is eligible. The candidate's
+       next state, the credit and ``take`` are worked out for the cell at
+       the cap and for the cell of C beats, so the credit compare is the
+       last select. Completion compares, the caps' parts and the flags for
+       an empty queue, a two-line first beat and the whole cell's end are
+       registered. An xoff off now gives the first beat at E+11 instead of
+       E+10 (interface, Credit and backpressure); the credit latency stays
+       8. The slice has not been placed with it.
+     - ``slice-synth-5`` (the four ends and the worst other paths without
+       wires), every bench run at both steppings (``backpressure`` and
+       ``fetch`` with their xoff cases at E+11), and RTL assertions of the
+       stage's and the candidate's flags and compares

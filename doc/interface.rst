@@ -349,7 +349,7 @@ E, no cell for q has its first beat sampled later than edge E+8. This is the
 guaranteed bound. The design as built never goes past E+7, but a
 testbench must accept E+8. Cells already started finish. After an xoff off
 for queue q is sampled at edge E, on a link with credit and no other cell in
-progress, the first beat of q's next cell is sampled at E+10. Behind other
+progress, the first beat of q's next cell is sampled at E+11. Behind other
 cells it comes later, and so it does when that cell needs a page whose link
 is still being fetched (see below).
 
@@ -386,7 +386,7 @@ is written into, the links of the packet's new pages, up to the third page
 after the current one, are known before the packet becomes part of Q. For
 example, a queue whose head sits 10 bytes before the end of its page and
 whose 100-byte packet completes into a new page just as its xoff is
-cleared, on an otherwise idle link, sends its first beat at E+10. Other
+cleared, on an otherwise idle link, sends its first beat at E+11. Other
 links are read from memory in about four cycles once the queued bytes
 reach past their page. So a cell that moves the head by two pages, or into
 pages that were written while the known pages ended short of the

@@ -147,6 +147,9 @@ Each queue has, in flops:
    * - ``queued``
      - 16
      - bytes of complete packets not yet charged to a cell (Q)
+   * - nonempty
+     - 1
+     - Q is not 0, loaded with ``queued`` for the selector
    * - head page, head offset
      - 8, 8
      - position of the next byte to send (offset 0 to 128 in the page)
@@ -167,7 +170,7 @@ Each queue has, in flops:
      - 1
      - a link RAM read for this queue is in flight
 
-That is 87 bits per queue, held in flops with enables, plus the fetch need
+That is 88 bits per queue, held in flops with enables, plus the fetch need
 flags and the one-hot queue of a taken link (see Pages and the link RAM).
 Queued bytes and pages held are added in each queue's own adder from one-hot
 selects, so no update waits for a 48-way read. Each event that writes the
@@ -601,19 +604,30 @@ cycles.
 Decision
 ~~~~~~~~
 
-Selection runs two cycles ahead of the charge. The selector register picks,
-round robin, a destination that has queued bytes, is not under backpressure
-and whose first beat reads no busy bank. Among those it prefers the queues
-that can send now: a queue whose first beat reaches into a page whose link
-is unknown (``unlinked``, judged in the table's selector view) and the queue
-that last gave up its turn for a link (``parked_queue``, until a link fill
-or a cell of that queue) are picked only when no other queue is eligible. Both searches
-run side by side and a final select takes the first that finds one, so
-that a lone queue still becomes the candidate and goes in the cycle that
-its link arrives. The candidate register then holds
-a copy of that queue's table entry and applies the queue's completions and
-link fills while it waits, so its Q is at most one cycle old at the charge.
-The decision loop sets the cell length and charges the credit in one cycle:
+A destination passes three registers on its way to a cell: the selector,
+the stage and the candidate. The selector register picks, round robin, a
+destination that has queued bytes, is not under backpressure and whose
+first beat reads no busy bank. Among those it prefers the queues that can
+send now. A queue whose first beat reaches into a page whose link is
+unknown (``unlinked``, judged in the table's selector view), the queue that
+last gave up its turn for a link (``parked_queue``, until a link fill or a
+cell of that queue), and the queues that the selector, the stage and the
+candidate already hold are picked only when no other queue is eligible.
+Both searches run side by side and a final select takes the first that
+finds one, so that a lone queue still becomes the candidate and goes in the
+cycle that its link arrives.
+
+The stage register (``stage_*`` in ``slice_decision``) takes the table
+entry of the selector's pick through the table's queue select, with the
+table's bypass of the decision it writes in that cycle, and with the
+completion, link fill and xoff of that cycle. The candidate register loads
+from the stage, never from the table, so the 48-way read of the table and
+the selector's pick end in the stage's flops and no path runs from them
+into the loop. Stage and candidate both apply their queue's completions,
+link fills, taken links and xoff while they wait, each with its own compare
+of the event's queue, so the candidate's Q is at most one cycle old at the
+charge. The decision loop sets the cell length and charges the credit in
+one cycle:
 
 .. code-block:: text
 
@@ -628,7 +642,7 @@ the head are known, ``room_of``) and the whole beats before the first bank
 whose buffer is full, counted from the bank of the head's line with one
 line less when the head is inside a line (8 when no buffer is full,
 ``open_of``). Every cap is limited where it is made: the loaded queue's
-cap from the snapshot's head, pages and the fill of that cycle, the kept
+cap from the stage's head, pages and the fill of that cycle, the kept
 cap of the waiting candidate, the cap after a cell of each length from the
 head and pages that the cell leaves, and the cap after the whole cell. The
 full flags are the write buffers' registered ``filled`` bits of the cycle
@@ -644,10 +658,17 @@ the same form (``u_line_count``), because A1 changes the first one.
 
 The loop is built so that the length picks among values that are ready
 early. The clamped credit after the return is computed for every possible
-cell length from registers alone, and ``beats`` only selects one of them at
-the end. The candidate keeps its own copy of its queue's backpressure bit,
-updated by the same xoff register as the table, so the charge does not
-wait for a 48-way read of the bit.
+cell length from registers alone, once below the maximum and once at it,
+and ``beats`` only selects one of them at the end. Whether the cell can go
+is also worked out twice, for the cell at the cap and for the cell of C
+beats (``fire_by``), and so is everything that follows from it: the
+credit after the cell or after none, the candidate's next state and
+``take``. C picks among the cells below the cap, the overflow compare picks
+the clamped or the plain credit, and the credit compare (``enough``) is the
+last select in front of the credit register and of every candidate
+register. The candidate keeps its own copy of its queue's backpressure
+bit, updated by the same xoff register as the table, so the charge does
+not wait for a 48-way read of the bit.
 
 A write of ``CREDIT_MAX`` clamps C_next to the new value in the same cycle.
 The adapter is not told of a clamp, so credit that a clamp removes is lost
@@ -664,7 +685,7 @@ just as the slot frees is used at once. A plain cell's pages are judged by
 its 32 bytes per beat and a whole cell's by its real bytes. The candidate's
 backpressure bit and bank are checked again at the charge, and it is
 dropped for a new one when the bit is set, its first bank is busy or Q is
-0. It is also dropped, while the selector holds a pick, when the cell of
+0. It is also dropped, while the stage holds a pick, when the cell of
 its cap needs a page whose link is unknown or a bank that the cap can reach
 is full. Such a candidate cannot go at its cap before the link arrives or
 the buffer drains, and the drop gives the slot to a queue that can. The page
@@ -673,7 +694,7 @@ wait for the credit compare. When the credit allows a shorter cell whose
 pages are known, that cell is charged in the same cycle. A candidate
 dropped for a link is kept in ``parked_queue`` until a link of that queue
 arrives or a cell of it is charged, so that two queues do not take turns
-at the slot while neither can go. With no pick waiting the candidate holds, and a cell whose link
+at the slot while neither can go. With no pick in the stage the candidate holds, and a cell whose link
 arrives in that cycle goes at once. A packet that completes in the cycle of
 the charge is not counted in that cell's ``cap``.
 
@@ -692,16 +713,15 @@ new head, byte count, pages and next cap of the queue are computed for all
 eight lengths in parallel and picked like the credit: by the cap, by C, and
 last by their compare, so nothing after the compare decodes Q. The one-beat
 cell of fewer than 32 bytes takes every queued byte and has its own
-outcome, which enters at the pick by cap. When the selector has picked
-the same queue as the cell being charged, the candidate takes these values
-after the cell, so back-to-back cells of one destination have no gap. The
-charged queue also stays the candidate when the selector holds nothing, or
-holds a queue that is empty with no completion in that cycle. The selector
-loads from the table as it was before the charge, so it can pick the queue
-that this charge empties, and loading it would lose the next slot to a drop.
-A pick that goes stale while the candidate waits can still cost one slot.
+outcome, which enters at the pick by cap. When the stage holds the same
+queue as the cell being charged, the candidate takes these values after
+the cell, so back-to-back cells of one destination have no gap. The
+charged queue also stays the candidate when the stage holds nothing, or
+holds a queue that is empty with no completion in that cycle. A pick that
+goes stale while the candidate waits can still cost one slot.
 
-The selector moves on when the candidate is taken. ``take`` follows the
+The stage moves on when the candidate is taken, and the selector moves on
+when the stage does. ``take`` follows the
 page check of the cell and settles late in the cycle, so each selector
 register picks between its next and its kept value in a one-bit block that
 synthesis keeps whole (``slice_select_hold``), and ``take`` is the last
@@ -712,23 +732,27 @@ database of ``slice-cts-11`` (``slice-eco-a1-10``). Synthesized alone and
 timed at SS without wires, the selector now takes ``take`` to the D pin of
 ``last`` in 152 ps instead of 485 ps.
 
-The cap of a newly loaded queue is counted apart from ``load_queued``.
-The snapshot comes through the table's queue select, and the high bits of
-``load_queued`` settle last, so a decode behind them leaves no room. The
-cap needs the lines only up to 8, so the completion counts at most 256
-bytes here (``cap_bytes``) and is added to the low byte of the snapshot's
-count, in a block that synthesis keeps whole (``slice_cap_count``). Lines
-8 and up are the snapshot's bits 15:8 and bit 8 of that sum.
-``cap_bytes`` is registered from the bytes that the table registers at the
-same edge, so it is ready at the start of the cycle. A queue never holds
-more than the 32,768 bytes of the banks, so the carry out of bit 15 that
-``load_queued`` drops never makes the two counts differ. For example, with
-100 bytes in the snapshot and a packet of 70 bytes completing, the sum is
-170 and the cap 5 (design review row 46). The second count,
-``u_line_count``, is the same block on its own register ``line_bytes``.
-The loaded queue's room comes from the snapshot's head offset and pages,
-which settle before its byte count, so only a 4-bit compare of the lines
-with the room and a select follow the two counts.
+The cap of a newly loaded queue is counted apart from ``load_queued``,
+whose high bits settle last, so that no decode follows them. The cap needs
+the lines only up to 8, so the completion counts at most 256 bytes here
+and is added to the low byte of the stage's count, in a block that
+synthesis keeps whole (``slice_cap_count``). Lines 8 and up are the
+count's bits 15:8 and bit 8 of that sum. The completion's part
+(``cap_added``) is registered from the bytes that the table registers at
+the same edge, already selected by the compare of the completion's queue
+with the queue that the stage holds after that edge, so the count starts
+at flops. A queue never holds more than the 32,768 bytes of the banks, so
+the carry out of bit 15 that ``load_queued`` drops never makes the two
+counts differ. For example, with 100 bytes in the stage and a packet of 70
+bytes completing, the sum is 170 and the cap 5 (design review row 46). The
+second count, ``u_line_count``, is the same block on its own part
+``line_added``. The loaded queue's room comes from the stage's head offset
+and pages, so only a 4-bit compare of the lines with the room and a select
+follow the two counts. The waiting candidate's kept cap uses the same two
+counts on its own byte count (``u_kept_cap_count``, ``u_kept_line_count``),
+and the caps after a cell of each length take the lines of Q up to 16 from
+a sum of 10 bits (``line_sum``), so that no cap waits for the 16-bit sum
+of ``queued_total``.
 
 The A1 stepping takes ``cap`` from ceil(Q/32) instead of floor(Q/32), which
 is the same loop. It changes the logic in front of ``cand_cap`` and the
@@ -742,6 +766,88 @@ gates inside the loop, the layout flow repairs every path among the
 decision unit's registers to 100 ps of setup slack at SS beyond the SDC at
 A0. The margin is a repair setting only, and the sign-off constraints do
 not carry it.
+
+The stage can hold a stale copy in two cases, and neither needs a second
+read of the table. A queue that the candidate charges at the edge that
+loads it into the stage was read before that cell. The stage marks such a
+load (``stage_charged``) and takes the queue's entry in the next cycle from
+the registered decision (``update_*``), which holds the queue after the
+cell. The decision keeps its own copy of these registers beside the
+table's, because the table's drive all 48 queues. The stage's late copy of
+a link taken in the load cycle is then not applied, because the registered
+decision has it already. For example, with queues 1 and 37 of a link
+sending one-beat cells in turn on one credit per cycle, the stage loads
+queue 1 at the edge that charges it, and the candidate loads queue 1 from
+the stage one cycle later with the byte count after that cell.
+
+The stage can also hold the candidate's own queue (``stage_same``). That
+copy is never loaded after a charge, because a charge of the queue keeps it
+as the candidate with its values after the cell. A stage that holds the
+candidate's queue or an empty queue moves on at the next edge even when
+the candidate is not taken, so that it does not keep another queue out.
+The selector's view of the table does not show the charge of the last edge
+yet, so the selector passes over the queues that it, the stage and the
+candidate hold while another queue is eligible. Without these rules a
+second copy of a queue in the stage cost the slot after that queue's last
+cell, and the bench runs ``workload``, ``mix``, ``cells``, ``merges`` and
+``refill`` stopped on single idle edges with credit and queued bytes.
+
+The stage adds one cycle between the selector and the candidate. An xoff
+off sampled at edge E clears the table's bit at E+1, the selector picks
+the queue at E+2, the stage loads it at E+3 and the candidate at E+4. The
+cell is charged at E+5, and its first beat is sampled six edges later, at
+E+11 (E+10 without the stage). An xoff on reaches the stage's and the
+candidate's copies of the bit at E+1 as before, so the last first beat for
+the queue is still sampled at E+7. The latency from a credit return stays
+at 8 edges, because at an idle slice with queued data the candidate is
+already loaded and waits for credit. A queue that gets its first packet at
+an idle slice reaches the candidate one cycle later than before, which Q's
+own lag after the last line's write already leaves open at the ports.
+
+The other registers of the decision that exist for the loop's timing are
+loaded with the candidate from the same entry as ``cand_queued``, that is
+the kept entry, the stage's entry or the entry after the cell:
+``cand_nonempty`` (bytes queued), ``cand_two_lines`` (the first beat reads
+two lines) and ``cand_end_head`` and ``cand_end_next`` (the queued bytes
+end in the head page, or in it or the next one, which is where the whole
+cell ends). After a cell the end of the queued bytes is where it was, one
+page nearer the head for every page that the cell passes, so the two end
+flags follow from the fetch terms ``past``. The compares of a completion's
+queue with the candidate's and the stage's queue are made one edge ahead,
+against the queues that they hold after that edge (``completing``,
+``load_completing``), and the parts that the cap counts add are registered
+already selected. The table keeps a flag of its own per queue beside the
+count (``nonempty_q``) and registers the decision's flag with the update,
+so that the selector's search starts at flops. Assertions hold every such
+flag equal to what its register's value gives.
+
+Synthesized with the flow's own synthesis and timed at SS with an ideal
+clock and no wires (``slice-synth-5``), the loop's four ends read as below
+against the RTL before the stage. The database after the floorplan stage
+cannot be judged this way, because the floorplan removes synthesis's
+buffers (``REMOVE_ABC_BUFFERS``) and its unbuffered nets read microseconds.
+
+.. list-table:: Loop ends at SS without wires (ps)
+   :header-rows: 1
+
+   * - End
+     - f9facf8
+     - with the stage
+   * - into the credit register
+     - +83.3
+     - CREDIT_AFTER
+   * - out of the credit register
+     - +158.1
+     - FROM_AFTER
+   * - into ``cand_cap``
+     - -207.5
+     - CAP_AFTER
+   * - into ``cand_queued``
+     - +82.1
+     - QUEUED_AFTER
+   * - worst path elsewhere in the slice
+     - +15.6 (``u_selector.last``)
+     - OTHER_AFTER
 
 Read path
 ~~~~~~~~~

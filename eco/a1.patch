@@ -1,6 +1,6 @@
 --- a/rtl/slice_decision.sv
 +++ b/rtl/slice_decision.sv
-@@ -122,7 +122,8 @@
+@@ -145,7 +145,8 @@
  
    // cap of a byte count
    // Every load of cand_queued loads cand_cap with the cap of the same value, so the loop reads
@@ -10,7 +10,7 @@
    function automatic logic [3:0] cap_of(input logic [15:0] queued);
      logic [10:0] lines;
      lines = queued[15:5];
-@@ -131,7 +132,7 @@
+@@ -154,7 +155,7 @@
      end else if (lines == '0) begin
        cap_of = 4'd1;
      end else begin
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -353,8 +354,12 @@
+@@ -379,8 +380,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -33,7 +33,7 @@
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -365,7 +370,8 @@
+@@ -391,7 +396,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
@@ -42,36 +42,41 @@
 +  assign whole = lines_queued == '0 || (rounded && !completing && cand_cap > 4'(lines_queued));
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
-   assign whole_pages_ok = (whole_end <= 10'd128 || slot_valid[1]) && (whole_end <= 10'd256 || slot_valid[2]);
-@@ -591,12 +597,18 @@
+   // The whole cell ends where the queued bytes end, and the candidate keeps that end against
+@@ -822,7 +828,12 @@
    logic [3:0] load_room;
    logic [3:0] load_limit;
  
+-  assign cap_bytes = (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
 +  // The A1 cap is the A0 cap of Q + 31, whose lines are ceil(Q/32). So the completion's part
 +  // is 31 bytes more, and 31 bytes when nothing completes.
 +  logic [14:0] arriving_total;
 +
 +  assign arriving_total = 15'(arriving_bytes) + 15'd31;
-+
-   always_ff @(posedge clk) begin
--    cap_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
-+    cap_bytes <= (arriving_total[14:8] != '0) ? 9'd256 : 9'(arriving_total[7:0]);
-     line_bytes <= (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
-   end
- 
--  assign cap_added = load_completing ? cap_bytes : 9'd0;
-+  assign cap_added = load_completing ? cap_bytes : 9'd31;
-   assign line_added = load_completing ? line_bytes : 9'd0;
++  assign cap_bytes = (arriving_total[14:8] != '0) ? 9'd256 : 9'(arriving_total[7:0]);
+   assign line_bytes = (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
  
    slice_cap_count u_cap_count (
-@@ -803,7 +815,7 @@
+@@ -1064,9 +1075,9 @@
+   end
+ 
+   always_ff @(posedge clk) begin
+-    cap_added <= stage_hit ? cap_bytes : 9'd0;
++    cap_added <= stage_hit ? cap_bytes : 9'd31;
+     line_added <= stage_hit ? line_bytes : 9'd0;
+-    kept_cap_added <= cand_hit ? cap_bytes : 9'd0;
++    kept_cap_added <= cand_hit ? cap_bytes : 9'd31;
+     kept_line_added <= cand_hit ? line_bytes : 9'd0;
+     sum_added <= !cand_hit ? 10'd0 : (arriving_bytes[13:9] != '0) ? 10'd512 : 10'(arriving_bytes[8:0]);
+   end
+@@ -1217,7 +1228,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");
 -      assert (9'(bytes) <= 9'(cand_queued) || cand_queued > 16'd256) else $error("queued below zero");
 +      assert (9'(bytes) <= 9'(queued_total) || queued_total > 16'd256) else $error("queued below zero");
        assert (beats != '0) else $error("cell without beats");
-       assert (credit_charged == charged_for[beats]) else $error("credit charged for another length");
+       assert (credit_next == charged_for[beats]) else $error("credit charged for another length");
        assert (remaining == ((enough && whole) ? whole_remaining : remaining_for[beats])) else $error("queue charged for another length");
 --- a/rtl/slice_registers.sv
 +++ b/rtl/slice_registers.sv

@@ -536,6 +536,10 @@ module link_slice #(
   logic                take;
   logic                parked_valid;
   logic [QW-1:0]       parked_queue;
+  logic                stage_valid;
+  logic [QW-1:0]       stage_queue;
+  logic                cand_valid;
+  logic [QW-1:0]       cand_queue;
   logic [15:0]         snapshot_queued;
   logic [7:0]          snapshot_head_page;
   logic [7:0]          snapshot_head_offset;
@@ -546,7 +550,6 @@ module link_slice #(
   logic [7:0]          snapshot_third_page;
   logic                snapshot_third_valid;
   logic                snapshot_blocked;
-  logic                snapshot_nonempty;
   logic [QW-1:0]       check_queue;
   logic                check_backpressure;
   logic [15:0]         new_queued;
@@ -560,6 +563,7 @@ module link_slice #(
   logic                new_third_valid;
   logic                new_want;
   logic                new_chain;
+  logic                new_nonempty;
   logic                taken_valid;
   logic [QW-1:0]       taken_queue;
   logic [7:0]          taken_page;
@@ -583,6 +587,7 @@ module link_slice #(
     .decision_third_valid(new_third_valid),
     .decision_want       (new_want),
     .decision_chain      (new_chain),
+    .decision_nonempty   (new_nonempty),
     .complete_valid      (complete_valid),
     .complete_queue      (complete_queue),
     .complete_hit        (complete_hit),
@@ -644,7 +649,6 @@ module link_slice #(
     .snapshot_third_page (snapshot_third_page),
     .snapshot_third_valid(snapshot_third_valid),
     .snapshot_blocked    (snapshot_blocked),
-    .snapshot_nonempty   (snapshot_nonempty),
     .check_queue         (check_queue),
     .check_backpressure  (check_backpressure),
     .nonempty            (nonempty),
@@ -665,6 +669,10 @@ module link_slice #(
     .unlinked    (unlinked),
     .parked_valid(parked_valid),
     .parked_queue(parked_queue),
+    .stage_valid (stage_valid),
+    .stage_queue (stage_queue),
+    .cand_valid  (cand_valid),
+    .cand_queue  (cand_queue),
     .bank_busy   (bank_busy),
     .take        (take),
     .select_valid(select_valid),
@@ -679,6 +687,10 @@ module link_slice #(
     .take                (take),
     .parked_valid        (parked_valid),
     .parked_queue        (parked_queue),
+    .stage_valid         (stage_valid),
+    .stage_queue         (stage_queue),
+    .cand_valid          (cand_valid),
+    .cand_queue          (cand_queue),
     .snapshot_queued     (snapshot_queued),
     .snapshot_head_page  (snapshot_head_page),
     .snapshot_head_offset(snapshot_head_offset),
@@ -689,10 +701,11 @@ module link_slice #(
     .snapshot_third_page (snapshot_third_page),
     .snapshot_third_valid(snapshot_third_valid),
     .snapshot_blocked    (snapshot_blocked),
-    .snapshot_nonempty   (snapshot_nonempty),
     .complete_valid      (added_valid),
     .complete_queue      (added_queue),
     .complete_bytes      (added_bytes),
+    .arriving_valid      (complete_valid),
+    .arriving_queue      (complete_queue),
     .arriving_bytes      (complete_bytes),
     .fill_valid          (fill_valid),
     .fill_queue          (fill_queue),
@@ -735,6 +748,7 @@ module link_slice #(
     .new_third_valid     (new_third_valid),
     .new_want            (new_want),
     .new_chain           (new_chain),
+    .new_nonempty        (new_nonempty),
     .cell_beats          (cell_beats),
     .cell_bytes          (cell_bytes),
     .cell_first_bytes    (cell_first_bytes),

@@ -27,6 +27,7 @@ module slice_queue_table #(
   input  logic                decision_third_valid,
   input  logic                decision_want,
   input  logic                decision_chain,
+  input  logic                decision_nonempty,
 
   // completion
   input  logic                complete_valid,
@@ -106,7 +107,6 @@ module slice_queue_table #(
   output logic [7:0]          snapshot_third_page,
   output logic                snapshot_third_valid,
   output logic                snapshot_blocked,
-  output logic                snapshot_nonempty,
   input  logic [QW-1:0]       check_queue,
   output logic                check_backpressure,
 
@@ -133,6 +133,7 @@ module slice_queue_table #(
   logic [8:0]  held         [QUEUES];
   logic        blocked      [QUEUES];
   logic        pending      [QUEUES];
+  logic        filled_queue [QUEUES];
 
   // registered decision
   logic              update_valid;
@@ -173,9 +174,8 @@ module slice_queue_table #(
     update_third_valid <= decision_third_valid;
     update_want <= decision_want;
     update_chain <= decision_chain;
+    update_nonempty <= decision_nonempty;
   end
-
-  assign update_nonempty = update_queued != '0;
 
   // registered completion
   // A completion is taken into a register here and only then added, by the table and by the
@@ -194,6 +194,10 @@ module slice_queue_table #(
     added_queue <= complete_queue;
     added_bytes <= complete_bytes;
   end
+
+  logic added_some;
+
+  assign added_some = added_bytes != '0;
 
   // update values of the one queue that changes
   // Byte counts and pages held are added in each queue's own adder, so no update waits for a
@@ -319,6 +323,7 @@ module slice_queue_table #(
     logic        third_valid_q;
     logic        tail_valid_q;
     logic        pending_q;
+    logic        nonempty_q;
     logic        blocked_q;
     logic [15:0] queued_q;
     logic [7:0]  head_page_q;
@@ -359,11 +364,15 @@ module slice_queue_table #(
     assign link_in = (fill_hit && (fill_next || fill_after || fill_third)) ? fill_link : taken_page;
 
     // read side
+    // The selector reads whether the queue holds bytes from a flop of its own, loaded beside
+    // the count, so that the zero test of 16 bits is not in front of its search.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         queued_q <= '0;
+        nonempty_q <= 1'b0;
       end else if (decision_hit || completed) begin
         queued_q <= queued_base + (completed ? 16'(added_bytes) : 16'd0);
+        nonempty_q <= (completed && added_some) || (decision_hit ? update_nonempty : nonempty_q);
       end
     end
 
@@ -402,6 +411,7 @@ module slice_queue_table #(
     end
 
     assign queued[q] = queued_q;
+    assign filled_queue[q] = nonempty_q;
     assign head_page[q] = head_page_q;
     assign head_offset[q] = head_offset_q;
     assign next_page[q] = next_page_q;
@@ -486,7 +496,6 @@ module slice_queue_table #(
   assign snapshot_third_page = snapshot_pending ? update_third_page : third_page[snapshot_queue];
   assign snapshot_third_valid = snapshot_pending ? update_third_valid : third_valid[snapshot_queue];
   assign snapshot_blocked = blocked[snapshot_queue];
-  assign snapshot_nonempty = nonempty[snapshot_queue];
   assign check_backpressure = blocked[check_queue];
 
   // selector view
@@ -503,7 +512,7 @@ module slice_queue_table #(
       view_offset = update_hit[q] ? update_head_offset : head_offset[q];
       view_next_valid = update_hit[q] ? update_next_valid : next_valid[q];
       first_end = 6'(view_offset[4:0]) + 6'(view_queued[4:0]);
-      nonempty[q] = update_hit[q] ? update_nonempty : queued[q] != '0;
+      nonempty[q] = update_hit[q] ? update_nonempty : filled_queue[q];
       backpressure[q] = blocked[q];
       unaligned[q] = view_offset[4:0] != '0;
       first_bank[2*q +: 2] = view_offset[6:5];
@@ -678,6 +687,14 @@ module slice_queue_table #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        assert (filled_queue[q] == (queued[q] != '0)) else $error("queue's nonempty flag differs from its count");
+      end
+    end
+  end
+
   // the table's own judgement of the registered decision and of every queue now, for the checks
   logic              update_want_check;
   logic              update_chain_check;
@@ -731,6 +748,7 @@ module slice_queue_table #(
       assert (!(update_valid && page_write && page_first && update_queue == page_queue)) else $error("head set by the writer while its queue is decided");
       assert (!(page_write && page_first && queued[page_queue] != '0)) else $error("first page for a queue with queued bytes");
       assert (!(update_valid && update_want != update_want_check)) else $error("decision and table disagree on a link fetch");
+      assert (!(update_valid && update_nonempty != (update_queued != '0))) else $error("decision and table disagree on an empty queue");
       assert (!(fill_valid && fill_queue < QW'(QUEUES) && fill_fits[fill_queue] != {fill_to_next, fill_to_after, fill_to_third})) else $error("fill placed differently by the queue and by the table");
       assert (!(found && (!fetch_valid || fetch_grant) && (grant & ~want_now) != '0)) else $error("link fetch picked for a queue that needs none");
       assert (!(update_valid && update_want && update_chain != update_chain_check)) else $error("decision and table disagree on a chained fetch");

@@ -1,4 +1,4 @@
-// Round-robin choice of the next destination, two cycles ahead of its decision
+// Round-robin choice of the next destination, three cycles ahead of its decision
 module slice_selector #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -12,6 +12,10 @@ module slice_selector #(
   input  logic [QUEUES-1:0]   unlinked,
   input  logic                parked_valid,
   input  logic [QW-1:0]       parked_queue,
+  input  logic                stage_valid,
+  input  logic [QW-1:0]       stage_queue,
+  input  logic                cand_valid,
+  input  logic [QW-1:0]       cand_queue,
   input  logic [3:0]          bank_busy,
   input  logic                take,
   output logic                select_valid,
@@ -21,7 +25,10 @@ module slice_selector #(
   // eligibility
   // A queue whose first beat waits for a link, and the queue that gave up its place for a
   // link, are picked only when no other queue can be, so that the slot goes to a queue that
-  // can send while the link is fetched.
+  // can send while the link is fetched. So are the queue of the last pick and the queues that
+  // the decision's stage and candidate hold. The table's view does not show the charge of the
+  // last edge yet, and a second pick of such a queue would take the stage with bytes that are
+  // already sent.
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] linked;
 
@@ -30,11 +37,14 @@ module slice_selector #(
       logic [1:0] bank;
       logic       conflict;
       logic       parked;
+      logic       held;
       bank = first_bank[2*q +: 2];
       conflict = bank_busy[bank] || (unaligned[q] && bank_busy[bank + 2'd1]);
       parked = parked_valid && parked_queue == QW'(q);
+      held = (select_valid && select_queue == QW'(q)) || (stage_valid && stage_queue == QW'(q))
+             || (cand_valid && cand_queue == QW'(q));
       eligible[q] = nonempty[q] && !backpressure[q] && !conflict;
-      linked[q] = eligible[q] && !unlinked[q] && !parked;
+      linked[q] = eligible[q] && !unlinked[q] && !parked && !held;
     end
   end
 

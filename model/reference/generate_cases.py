@@ -47,6 +47,9 @@ FAULT_NONE = 0
 FAULT_ROUNDED_CELL = 1
 FAULT_HELD_SLOT = 2
 
+# Edges from an xoff off to the first beat of the queue's next cell on an idle link
+XOFF_START_EDGES = 11
+
 MANUAL = 0
 RATE = 1
 
@@ -1193,13 +1196,13 @@ def completion_behind_move(run, starts=(8, 7, 9, 6, 10), held=259, burst=True):
     drain(run)
 
 
-def completion_at_load(run, delays=range(3, 11)):
+def completion_at_load(run, delays=range(3, 12)):
     """A fresh queue of every link holds 63 stream bytes under xoff, and a 95-byte packet
     takes it to 160 bytes, into a new page whose link is fetched only once the packet is
     in Q. The xoff is cleared at a different delay after that packet in each round, so that
     in one of them the packet completes in the cycle in which the queue is loaded as the
     candidate. The loaded cap must then stop at the 4 beats of the head page, and whenever
-    the packet completes, the first beat comes at E+10. A maximum of 8 lets a return of 8
+    the packet completes, the first beat comes at E+11. A maximum of 8 lets a return of 8
     fill the credit before every round, whatever the cells of the last round took."""
     run.wait_pipes()
     run.wait_quiet()
@@ -1226,7 +1229,7 @@ def completion_at_load(run, delays=range(3, 11)):
             run.wait_pipes()
             run.wait(delay)
             for link in group:
-                run.op(OP_XOFF_START, link | queue << 3 | 10 << 10, True)
+                run.op(OP_XOFF_START, link | queue << 3 | XOFF_START_EDGES << 10, True)
             for link in group:
                 run.xoff(link, queue, False, same_cycle=link < group[-1])
             run.wait(40)
@@ -1644,6 +1647,9 @@ def queue_bursts(run, position):
                 run.burst(link, sum(cells))
             for index, link in enumerate(active):
                 run.xoff(link, queues[link][step], False, same_cycle=index < len(active) - 1)
+            # The returns follow the off by two steps, so that the one credit reaches the
+            # counter alone before the candidate, loaded through the stage, can charge.
+            run.wait(0)
             run.wait(0)
             for count in cells:
                 for index, link in enumerate(active):
@@ -2043,7 +2049,7 @@ def xoff_behind_fetch(run, link=0):
     packet to each completes into a new page, whose link is fetched once the packet is in
     Q. The xoff is cleared so that the design samples the off 11 and 12 edges after the
     pipe takes the packet's last beat, on an idle link with credit, and the first beat must
-    come at E+10. Queue 7, empty and with its packet inside its first page, shows that the
+    come at E+11. Queue 7, empty and with its packet inside its first page, shows that the
     packet is in Q by then, and queue 8, whose packet came long before the off, is the case
     with its links known."""
     fresh_slices(run)
@@ -2067,7 +2073,7 @@ def xoff_behind_fetch(run, link=0):
         # wait_pipes ends one edge after the last beat, and the design samples the xoff
         # one edge after the step
         run.wait(delay - 2)
-        run.xoff_start(link, queue, 10, fault)
+        run.xoff_start(link, queue, XOFF_START_EDGES, fault)
         run.wait_received(packet)
         run.wait_silent(20)
 
