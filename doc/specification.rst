@@ -822,8 +822,10 @@ so that the selector's search starts at flops. Assertions hold every such
 flag equal to what its register's value gives.
 
 Synthesized with the flow's own synthesis and timed at SS with an ideal
-clock and no wires (``slice-synth-5``), the loop's four ends read as below
-against the RTL before the stage. The database after the floorplan stage
+clock and no wires (``slice-synth-5``, ``make slice-loop`` on the
+synthesized database), the loop's four ends read as below against the RTL
+before the stage. Placement and the tree take about 60 to 120 ps of these
+margins on the loop's paths, so they are not yet the placed figures. The database after the floorplan stage
 cannot be judged this way, because the floorplan removes synthesis's
 buffers (``REMOVE_ABC_BUFFERS``) and its unbuffered nets read microseconds.
 
@@ -835,19 +837,19 @@ buffers (``REMOVE_ABC_BUFFERS``) and its unbuffered nets read microseconds.
      - with the stage
    * - into the credit register
      - +83.3
-     - CREDIT_AFTER
+     - +104.9
    * - out of the credit register
      - +158.1
-     - FROM_AFTER
+     - +144.3
    * - into ``cand_cap``
      - -207.5
-     - CAP_AFTER
+     - +107.0
    * - into ``cand_queued``
      - +82.1
-     - QUEUED_AFTER
+     - +145.1
    * - worst path elsewhere in the slice
      - +15.6 (``u_selector.last``)
-     - OTHER_AFTER
+     - +34.8 (``u_selector.last``)
 
 Read path
 ~~~~~~~~~
