@@ -38,8 +38,25 @@ rule, and a queue whose new page's link is being fetched no longer holds
 a free slot. The queue table takes the link of a new page from the
 writer's link write, so a queue whose known pages reach its tail page gets
 a new packet's pages before its bytes, and the fetch run's xoff cases send
-at E+11 at both steppings (`make fetch-check`). That decision RTL has not
-been laid out; the layout figures below are of 143e1d1. The slice of 143e1d1 was built
+at E+11 at both steppings (`make fetch-check`).
+
+The decision now has a stage register between the selector and the
+candidate (review row 72). The stage takes the table entry of the
+selector's pick, the candidate loads only from it, and the credit compare
+is the last select of the credit, the cap and the candidate's next state.
+An xoff off gives the first beat at E+11 instead of E+10, and the credit
+latency stays 8. Synthesized and timed without wires, the loop's four
+ends keep +104.9, +144.3, +107.0 and +145.1 ps against the specification's
+100 ps (`slice-synth-5`), where the RTL before it read -207.5 ps into
+`cand_cap`. This RTL has no placement yet. The RTL before it (f9facf8)
+was placed at 59.4% and given its tree (`slice-place-20`, `slice-cts-18`:
+setup -22.1 ps on 173 endpoints, loop -37.4 ps into `cand_cap`), and its
+global route failed with 159 overflowing cells at the mouth of the east
+channel (`slice-grt-19`). A soft placement blockage there (b56912a) took
+the same RTL through global routing without overflow (`slice-grt-20`),
+while its tree read setup -44.1 ps from the fill's queue compares that the
+stage removes (`slice-cts-19`). The layout figures below are of 143e1d1
+unless a row names another run. The slice of 143e1d1 was built
 from synthesis and routed without a violation (`slice-route-5`): placed at
 56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
 with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
@@ -50,10 +67,13 @@ loop kept +47.9 ps. Built again with repair margins at global route
 (`slice-grt-18`: setup +6.2 ps, hold +4.0 ps, 2,713 hold buffers, loop
 +55.4 ps), its detailed route still had 4,709 violations after the
 second of its optimization passes at 3 hours and was stopped
-(`slice-route-6`), so the margins are not yet judged after extraction. No final stage or sign-off run exists for it. The top was placed and
-given its tree against its views (`top-place-8`, `top-cts-12`: setup
-+1.0 ps, hold +3.3 ps, 6,611 hold buffers); its global route was stopped
-to free memory for the slice's route. `make signoff` now also builds and judges the A1 stepping of both
+(`slice-route-6`), so the margins are not yet judged after extraction. No final stage or sign-off run exists for it. The top, with the
+adapter pins on M5 tracks clear of the straps (74c0e75), was placed, given
+its tree and routed globally against the tree views of `slice-cts-18`
+(`top-place-11`, `top-cts-15`, `top-grt-15`: setup -3.6 ps on one
+endpoint, hold +4.6 ps, 7,367 hold buffers, no overflow); its detailed
+route, which judges the pin fix, had not ended when this README was
+written. `make signoff` now also builds and judges the A1 stepping of both
 levels, gives the credit loop a verdict, simulates the top's scan chains
 and the slices' chains through its ports (`top-scan-1`), and checks hold at
 SS in the flat timing; pending rows are keyed by their items. The figures below come from the runs named in the
@@ -124,36 +144,21 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   endpoints extracted; with repair margins at global route
   (`slice-grt-18`) its detailed route did not converge within 3 hours
   (4,709 violations after two optimization passes, `slice-route-6`).
-- The decision RTL after 143e1d1 (room-limited caps, give-up for a link or
-  a full bank, unlinked and parked queues in the selector) is not laid out,
-  nor is the write buffer's read ahead of review row 70.
-  Synthesized at SS without wires, the decision alone keeps 13 to 18 ps
-  less into the credit register and up to 15 ps less into `cand_cap`, and
-  with the queue table and selector around it the worst path into
-  `cand_cap` (from the selector's queue through the loaded cap, which now
-  also compares the snapshot's room) keeps 64 to 97 ps less, beyond the
-  spread of the two ABC scripts tried. The taken links (710eab8, 1b8ff3e) add no
-  gate to the paths into the credit register, `cand_cap` and
-  `cand_queued`, only data inputs ahead of the existing selects of the
-  candidate's pages. With the flow's synthesis, timed at SS without
-  wires, the worst paths read +79.2 ps into the credit register, -157.1 ps
-  into `cand_cap` and +91.7 ps into `cand_queued`, against +82.9, -189.0
-  and +68.3 ps at 29605cd, where a change of the queue table alone moved
-  them by up to 16 ps. They add 3,816 synthesized cells (144,491, 1.4% of
-  the cell area). The write buffer's read ahead adds no gate to those
-  paths, yet with it the same synthesis reads +83.3, -207.5 and +82.1 ps,
-  and the area script of ABC moves `cand_cap` the other way, from -186.9
-  to -128.6 ps (`slice-synth-4`), so ABC's own spread on these paths is
-  about 60 ps. The loop margin has to be judged again by `make
-  slice-loop` on its placed slice.
+- The slice with the stage of review row 72 has to be placed, given its
+  tree and routed, and its loop judged by `make slice-loop` against
+  100 ps; placement and the tree took 60 to 120 ps on these paths before.
+  The Murphi pipeline model does not model the stage, and the A1 netlist
+  script must be redone on its routed A0 (pending rows).
+- The control mutants fall to 13 of 20 with the draw that the stage's RTL
+  gives (pending row); the new survivors are the queue table's fill
+  compares and chain terms, which move only when a link becomes known.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
-- The top: it must be built again against the slice of 143e1d1, from its
-  floorplan of decd55f, which keeps the edge pins clear of its power grid
-  (review row 61), then routed, given its route ECO (setup -29.1 ps on the
-  east pass-through outputs at `top-grt-12`) and final stage, signed off and
-  timed flat with eight routed slices. The top's cells (63,445 against
+- The top: its detailed route (`top-route-5`, against the views of
+  `slice-cts-18`) judges the pin fix of 74c0e75; then it must be built again
+  against the routed slice with the stage, given its route ECO and final
+  stage, signed off and timed flat with eight routed slices. The top's cells (63,445 against
   36,000) and spares follow from 7,423 hold buffers, 6,774 of them at the
   input ports.
 - A1: its ECO waits for the final database of the rebuilt A0; the loop at
@@ -163,24 +168,23 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - The signoff design check counts the top's pass-down of `QUEUES` as a
   bench override (a 'tool:' row; `make queues-check` stands in). Run
   again with signoff 1.6d at f9facf8, it still fails the same way.
-- Utilization 56.1% placed against 52%. Bench time over the 40 s aim (42.3 s at f9facf8). The
+- Utilization 59.3% placed (`slice-place-21`) against 52%. Bench time over the 40 s aim (42.3 s at f9facf8). The
   spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end. The slice's
   stages took 3.8 hours to the end of the detailed route at 8 threads
   (`slice-route-5`), and it now builds and judges A1 at both levels too.
 
 Next runs, in order (start in the first half hour): `make slice-place
-FLOW_THREADS=8` on main (the new decision RTL), judged at placement by
-`make slice-loop SLICE_LOOP_ODB=<placed database> SLICE_LOOP_IDEAL=1`
-before the tree; with the loop near its margin, the tree and a global
-route without the setup and hold margins of b36d440 (`slice-grt-17` met
-setup at +10.0 ps in 47 minutes, `slice-grt-18` took 108 minutes and a
-detailed route that did not converge); the detailed route alone (about
-45 GB), the final stage with `SLICE_ROUTE_ECO=0`, and `signoff run
---only` timing, logic, layout and decks with their own `--out`, `make
-slice-loop` and `make scan-sim`. The top's tree and global route follow
-the slice's tree (`top-cts-12` took 15 minutes at 4 threads), and its
-detailed route waits for the slice's.
+FLOW_THREADS=8` on main (the stage of review row 72 and the soft blockage
+at the east channel's mouth), judged at placement by `make slice-loop
+SLICE_LOOP_ODB=<placed database> SLICE_LOOP_IDEAL=1`; then the tree, the
+global route (the blockage cleared the overflow of `slice-grt-19`), the
+detailed route alone (about 45 GB), the final stage with
+`SLICE_ROUTE_ECO=0`, and `signoff run --only` timing, logic, layout and
+decks with their own `--out`, `make slice-loop` and `make scan-sim`. Beside
+the slice's placement, the top's detailed route against the views of the
+last slice tree (`make top-route` with `SLICE_VIEW_ODB`, about 3 hours at
+8 threads and 21 GB) if `top-route-5` did not end.
 
 ## Layout of the repository
 
