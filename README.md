@@ -48,7 +48,12 @@ An xoff off gives the first beat at E+11 instead of E+10, and the credit
 latency stays 8. Synthesized and timed without wires, the loop's four
 ends keep +104.9, +144.3, +107.0 and +145.1 ps against the specification's
 100 ps (`slice-synth-5`), where the RTL before it read -207.5 ps into
-`cand_cap`. This RTL has no placement yet. The RTL before it (f9facf8)
+`cand_cap`. Placed (`slice-place-22`, without the blockage below), it
+reads +6.3, +121.7, +5.1 and +43.4 ps with an ideal clock, where the
+placement's repair aims only at zero slack; the worst paths now start at
+the credit maximum's configuration write and at a link fill into the
+loaded entry, and the tree stage, which holds the loop's registers to the
+margin, has to judge them. The RTL before it (f9facf8)
 was placed at 59.4% and given its tree (`slice-place-20`, `slice-cts-18`:
 setup -22.1 ps on 173 endpoints, loop -37.4 ps into `cand_cap`), and its
 global route failed with 159 overflowing cells at the mouth of the east
@@ -144,9 +149,11 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   endpoints extracted; with repair margins at global route
   (`slice-grt-18`) its detailed route did not converge within 3 hours
   (4,709 violations after two optimization passes, `slice-route-6`).
-- The slice with the stage of review row 72 has to be placed, given its
-  tree and routed, and its loop judged by `make slice-loop` against
-  100 ps; placement and the tree took 60 to 120 ps on these paths before.
+- The slice with the stage of review row 72 is placed (`slice-place-22`:
+  loop +6.3 / +121.7 / +5.1 / +43.4 ps with an ideal clock, against
+  100 ps); it has to be given its tree and routed, and the paths from the
+  credit maximum's write and from a link fill into the loaded entry are
+  the next to shorten if the tree stage cannot hold them.
   The Murphi pipeline model does not model the stage, and the A1 netlist
   script must be redone on its routed A0 (pending rows).
 - The control mutants fall to 13 of 20 with the draw that the stage's RTL
@@ -252,8 +259,11 @@ testbench, the A1 bench runs, the `burst`, `fetch` and `aborts` runs against
 their pending rows, the bench at `QUEUES` = 96 for both steppings, the layer XOR cases, and the tests of the project's own checks
 (queues, flat timing, the top's scan shift on stand-in databases, IR sum).
 It prints one line per step and a closing `tests: N passed, M failed`.
-At f9facf8 it passed 30 of 30 in a clean clone with an empty HOME in 18
-minutes, beside a slice placement of 8 threads (mutants 1,091 s, the
+At 880c7a6 it passed 30 of 30 in a clean clone with an empty HOME in 19
+minutes, beside a slice placement and the top's detailed route of 8
+threads each (the control mutants judged against their pending row). At
+f9facf8 it passed 30 of 30 in 18 minutes, beside a slice placement of 8
+threads (mutants 1,091 s, the
 longest step, 25 of 30 caught against the bar of 85%, a pending row; the
 chain of own checks ends after about 15 minutes). `make scan-sim-test`
 takes about 7 minutes and is not part of it; it was seen to fail on its
