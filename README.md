@@ -92,7 +92,7 @@ derate) or on placement or global-route parasitics are estimates.
 | throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 |
 | credit return to first beat | at most 9 cycles | 8 at A0 and at A1 | bench `latency` (44f500c and 60fffda) and its A1 run `a1/latency` |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 42.3 s together at f9facf8 and 42.6 to 48.2 s at eb90588 at a load of 5 to 8, where the older cases took 47.9 and 48.2 s in the same passes (`backpressure` grew by 1,550 edges); over the 40 s aim | `make -f tb/tb.mk bench`, f9facf8 and eb90588 |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90.0%) and 13 of 20 (65.0%, below the bar, pending row) with the stage register of review row 72, which moved the control draw; 26 of 30 and 14 of 20 before it at 2ab63ef, where `backpressure` catches 17 again (review row 71) | `signoff --only mutants` at 2ab63ef, and on this commit's RTL before landing |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90.0%) and 13 of 20 (65.0%, below the bar, pending row) with the stage register of review row 72, which moved the control draw; 26 of 30 and 14 of 20 before it at 2ab63ef, where `backpressure` catches 17 again (review row 71) | `signoff --only mutants` at 2ab63ef, and in the landing tests of 880c7a6 |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 140,097 placed with spares, 20,601 flops | `slice-place-16`, RTL 143e1d1 |
 | slice setup at SS, placed | WNS within about -47 ps | +0.3 ps, no failing endpoint | `slice-place-16`, RTL 143e1d1 |
