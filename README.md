@@ -52,8 +52,11 @@ ends keep +104.9, +144.3, +107.0 and +145.1 ps against the specification's
 reads +6.3, +121.7, +5.1 and +43.4 ps with an ideal clock, where the
 placement's repair aims only at zero slack; the worst paths now start at
 the credit maximum's configuration write and at a link fill into the
-loaded entry, and the tree stage, which holds the loop's registers to the
-margin, has to judge them. The RTL before it (f9facf8)
+loaded entry. After the tree, which holds the loop's registers to the
+margin, the slice misses setup by 8.1 ps on 64 endpoints and the loop
+keeps +63.5, +104.7, +87.2 and +102.3 ps (`slice-cts-20`), against
++47.2, +55.9, -37.4 and +10.4 ps for the RTL before the stage
+(`slice-cts-18`), so two ends remain under the 100 ps margin. The RTL before it (f9facf8)
 was placed at 59.4% and given its tree (`slice-place-20`, `slice-cts-18`:
 setup -22.1 ps on 173 endpoints, loop -37.4 ps into `cand_cap`), and its
 global route failed with 159 overflowing cells at the mouth of the east
@@ -149,11 +152,12 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   endpoints extracted; with repair margins at global route
   (`slice-grt-18`) its detailed route did not converge within 3 hours
   (4,709 violations after two optimization passes, `slice-route-6`).
-- The slice with the stage of review row 72 is placed (`slice-place-22`:
-  loop +6.3 / +121.7 / +5.1 / +43.4 ps with an ideal clock, against
-  100 ps); it has to be given its tree and routed, and the paths from the
-  credit maximum's write and from a link fill into the loaded entry are
-  the next to shorten if the tree stage cannot hold them.
+- The slice with the stage of review row 72 has its tree
+  (`slice-cts-20`: setup -8.1 ps on 64 endpoints, loop +63.5 / +104.7 /
+  +87.2 / +102.3 ps against 100 ps). The paths into the credit register
+  from the configuration registers and into `cand_cap` from a link fill
+  into the loaded entry are the next to shorten; then the global and
+  detailed route with the blockage of b56912a.
   The Murphi pipeline model does not model the stage, and the A1 netlist
   script must be redone on its routed A0 (pending rows).
 - The control mutants fall to 13 of 20 with the draw that the stage's RTL
