@@ -39,11 +39,17 @@ module slice_registers (
   logic [7:0]  command_address;
   logic [31:0] command_data;
 
+  // The credit maximum's write is decoded ahead of the register, because it selects the
+  // clamp of the credit loop in the next cycle.
+  logic command_credit_max;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       command_valid <= 1'b0;
+      command_credit_max <= 1'b0;
     end else begin
       command_valid <= cfg_valid;
+      command_credit_max <= cfg_valid && cfg_write && cfg_address == CREDIT_MAX;
     end
     command_write <= cfg_write;
     command_address <= cfg_address;
@@ -53,7 +59,7 @@ module slice_registers (
   logic write_now;
 
   assign write_now = command_valid && command_write;
-  assign credit_max_write = write_now && command_address == CREDIT_MAX;
+  assign credit_max_write = command_credit_max;
   assign credit_max_value = command_data[7:0];
 
   // limits
