@@ -41,10 +41,13 @@ module fabric_ingress_tb #(
   localparam int OP_CREDIT_TIMED = 18;
   localparam int OP_SHARE = 19;
   localparam int OP_XOFF_START = 20;
+  localparam int OP_FEED = 21;
 
   // Faults that a check names in its error message
   localparam int FAULT_ROUNDED_CELL = 1;
   localparam int FAULT_HELD_SLOT = 2;
+  localparam int FAULT_LINK_WAIT = 3;
+  localparam int FAULT_EMPTIED_TURN = 4;
 
   localparam int MODE_MANUAL = 0;
   localparam int MODE_RATE = 1;
@@ -165,6 +168,7 @@ module fabric_ingress_tb #(
   int packet_driven [MAX_PACKETS];
   int packet_eop_beat [MAX_PACKETS];
   int packet_stray [MAX_PACKETS];
+  int packet_pause [MAX_PACKETS];
   int packet_gap [MAX_PACKETS];
   int packet_delay [MAX_PACKETS];
   int packet_commands [MAX_PACKETS];
@@ -217,9 +221,16 @@ module fabric_ingress_tb #(
   int pipe_beat [PIPES];
   int pipe_stray_left [PIPES];
   int pipe_delay_left [PIPES];
+  int pipe_pause_left [PIPES];
   bit pipe_loaded [PIPES];
   bit pipe_stray_beat [PIPES];
   int pipe_hold_until = 0;
+
+  // Packets that a pipe must hand over at one beat per edge: the first and last id,
+  // and whether the first beat has been taken (first -1 for none)
+  int feed_first [PIPES];
+  int feed_last [PIPES];
+  bit feed_started [PIPES];
 
   // Throughput
   bit measuring = 1'b0;
@@ -284,6 +295,23 @@ module fabric_ingress_tb #(
   int cells_next [DESTS];
   int cells_fault [DESTS];
 
+  // A1 length rule, per destination. Stream positions count real bytes only. The last
+  // cell without padding (x_*) is kept until the next cell shows whether it left a short
+  // tail, and a one-beat cell that ends in a lone 00 waits for the next cell (y_*).
+  int cell_credit [LINKS];
+  int cell_base [DESTS];
+  int padding_from [DESTS];
+  int word_begin [DESTS];
+  int packet_begin [DESTS];
+  bit x_valid [DESTS];
+  int x_beats [DESTS];
+  int x_base [DESTS];
+  int x_credit [DESTS];
+  bit y_pending [DESTS];
+  int y_beats [DESTS];
+  int y_base [DESTS];
+  int y_credit [DESTS];
+
   // Stream parser, per destination
   int parse_state [DESTS];
   int parse_high [DESTS];
@@ -313,6 +341,7 @@ module fabric_ingress_tb #(
   int burst_return_edge [LINKS];
   bit burst_started [LINKS];
   int burst_fault [LINKS];
+  bit burst_first_only [LINKS];
 
   // First beat a fixed number of edges after an xoff off, per link (queue -1 for none,
   // edge -1 until the off is sampled)
@@ -390,6 +419,8 @@ module fabric_ingress_tb #(
     case (fault)
       FAULT_ROUNDED_CELL: return ": the known pages cut the A1 rounded cell";
       FAULT_HELD_SLOT: return ": a queue waiting for the link of its new page held the free slot";
+      FAULT_LINK_WAIT: return ": a cell waited for the link of a page with credit and bytes queued";
+      FAULT_EMPTIED_TURN: return ": a slot stayed empty after queues emptied in turn";
       default: return "";
     endcase
   endfunction
@@ -449,7 +480,8 @@ module fabric_ingress_tb #(
       word = case_words[packet_base + 3 * id + 1];
       packet_driven[id] = int'(word[15:0]);
       packet_eop_beat[id] = word[31:16] == 16'hFFFF ? -1 : int'(word[31:16]);
-      packet_stray[id] = int'(word[47:32]);
+      packet_stray[id] = int'(word[39:32]);
+      packet_pause[id] = int'(word[47:40]);
       packet_gap[id] = int'(word[55:48]);
       packet_delay[id] = int'(word[63:56]);
       word = case_words[packet_base + 3 * id + 2];
@@ -506,6 +538,10 @@ module fabric_ingress_tb #(
       parse_state[dest] = PARSE_HIGH;
       known_count[dest] = 0;
       last_cell_beats[dest] = 0;
+      cell_base[dest] = 0;
+      packet_begin[dest] = 0;
+      x_valid[dest] = 1'b0;
+      y_pending[dest] = 1'b0;
     end
     known_head = 0;
     known_tail = 0;
@@ -545,6 +581,7 @@ module fabric_ingress_tb #(
       pipe_delay_left[pipe] = 0;
       pipe_loaded[pipe] = 1'b0;
       pipe_stray_beat[pipe] = 1'b0;
+      feed_first[pipe] = -1;
     end
     for (int slot = 0; slot < 2; slot++) begin
       pass_history_valid[slot] = 1'b0;
@@ -617,6 +654,8 @@ module fabric_ingress_tb #(
       pipe_beat[pipe] = 0;
       pipe_loaded[pipe] = 1'b0;
       pipe_stray_beat[pipe] = 1'b0;
+      if (feed_first[pipe] >= 0) fail($sformatf("pipe %0d: full-rate stream cut by a reset", pipe));
+      feed_first[pipe] = -1;
     end
     pipe_hold_until = edge_number + RESET_SETTLE;
     current_phase++;
@@ -658,6 +697,11 @@ module fabric_ingress_tb #(
     int id;
     int bytes;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (feed_first[pipe] >= 0 && feed_started[pipe] && !(pipe_valid[pipe] && pipe_ready[pipe])) begin
+        fail($sformatf("pipe %0d took no beat inside packets %0d to %0d, which the slice must take at full rate",
+                       pipe, feed_first[pipe], feed_last[pipe]));
+        feed_first[pipe] = -1;
+      end
       if (!(pipe_valid[pipe] && pipe_ready[pipe])) continue;
       if (reset_sampled_low || edge_number < release_edge + 4) begin
         fail($sformatf("pipe %0d took a beat in reset", pipe));
@@ -667,6 +711,7 @@ module fabric_ingress_tb #(
         continue;
       end
       id = pipe_ids[pipe][pipe_position[pipe]];
+      if (pipe_beat[pipe] == 0 && id == feed_first[pipe]) feed_started[pipe] = 1'b1;
       if (pipe_beat[pipe] == 0) begin
         packet_epoch[id] = epoch;
         for (int link = 0; link < LINKS; link++) begin
@@ -693,6 +738,7 @@ module fabric_ingress_tb #(
       pipe_beat[pipe]++;
       if (pipe_beat[pipe] == packet_driven[id]) begin
         packet_sent[id] = 1'b1;
+        if (id == feed_last[pipe] && feed_started[pipe]) feed_first[pipe] = -1;
         for (int link = 0; link < LINKS; link++) begin
           if (share_packets[link] != 0 && id == share_first[link] + share_packets[link] - 1) begin
             share_end[link] = edge_number;
@@ -739,9 +785,17 @@ module fabric_ingress_tb #(
         pipe_loaded[pipe] = 1'b1;
         pipe_stray_left[pipe] = packet_stray[id];
         pipe_delay_left[pipe] = packet_delay[id];
+        pipe_pause_left[pipe] = packet_pause[id];
       end
       if (pipe_delay_left[pipe] > 0) begin
         pipe_delay_left[pipe]--;
+        continue;
+      end
+
+      // pause in front of the last beat
+      if (pipe_stray_left[pipe] == 0 && pipe_beat[pipe] > 0 && pipe_beat[pipe] == packet_driven[id] - 1
+          && pipe_pause_left[pipe] > 0) begin
+        pipe_pause_left[pipe]--;
         continue;
       end
       if (packet_gap[id] != 0 && (next_random() & 255) < packet_gap[id]) continue;
@@ -901,6 +955,7 @@ module fabric_ingress_tb #(
         end else begin
           parse_high[dest] = value;
           parse_state[dest] = PARSE_LOW;
+          word_begin[dest] = cell_base[dest] + position;
         end
         parse_start[dest] = cell_start[link];
       end
@@ -912,10 +967,15 @@ module fabric_ingress_tb #(
                            last_cell_beats[dest]));
           end
           if (last_cell_beats[dest] > 1) rounded_cells++;
+          cell_base[dest]--;
+          lone_resolved(link, dest, 1'b1);
           parse_high[dest] = value;
           parse_state[dest] = PARSE_LOW;
           parse_start[dest] = cell_start[link];
+          word_begin[dest] = cell_base[dest];
         end else begin
+          lone_resolved(link, dest, 1'b0);
+          packet_begin[dest] = cell_base[dest] - 1;
           start_packet(link, dest, int'(value));
         end
       end
@@ -933,8 +993,10 @@ module fabric_ingress_tb #(
                            dest % QUEUES, position - 1, cell_beats[link]));
           end
           if (cell_beats[link] > 1) rounded_cells++;
+          padding_from[dest] = position - 1;
           parse_state[dest] = cell_end ? PARSE_HIGH : PARSE_PAD;
         end else begin
+          packet_begin[dest] = word_begin[dest];
           start_packet(link, dest, length);
         end
       end
@@ -1040,6 +1102,60 @@ module fabric_ingress_tb #(
     share_packets[link] = 0;
   endtask
 
+  // A1 length rule. Cell X without padding, of b beats, is followed by a one-beat cell of
+  // `tail` bytes and padding. Every packet is at least 62 stream bytes and padding ends a
+  // cell only when Q is sent, so X was charged with exactly 32b + tail bytes queued, unless
+  // the tail's packet completed at X's charge and filled the padding of a rounded X. That
+  // packet then starts in X's last beat.
+  task automatic judge_short_tail(int link, int dest, int tail);
+    if (!stepping_a1 || !x_valid[dest] || x_beats[dest] >= 8) return;
+    if (packet_begin[dest] > x_base[dest] + 32 * (x_beats[dest] - 1)) return;
+    if (x_credit[dest] > x_beats[dest]) begin
+      fail($sformatf("dest %0d.%0d: a %0d-beat cell left %0d bytes with credit %0d, where the A1 rule takes %0d beats",
+                     link, dest % QUEUES, x_beats[dest], tail, x_credit[dest], x_beats[dest] + 1));
+    end
+  endtask
+
+  // A lone 00 that ended the last cell turns out padding or the high byte of a length
+  task automatic lone_resolved(int link, int dest, bit padding);
+    if (!y_pending[dest]) return;
+    y_pending[dest] = 1'b0;
+    if (padding) begin
+      if (y_beats[dest] == 1) judge_short_tail(link, dest, 31);
+      x_valid[dest] = 1'b0;
+    end else begin
+      x_valid[dest] = 1'b1;
+      x_beats[dest] = y_beats[dest];
+      x_base[dest] = y_base[dest];
+      x_credit[dest] = y_credit[dest];
+    end
+  endtask
+
+  // End of a cell: padding, an open lone 00, or a full cell
+  task automatic end_cell(int link, int dest);
+    int beats;
+    int base;
+    beats = cell_beats[link];
+    base = cell_base[dest];
+    if (padding_from[dest] >= 0) begin
+      if (beats == 1) judge_short_tail(link, dest, padding_from[dest]);
+      x_valid[dest] = 1'b0;
+      cell_base[dest] = base + padding_from[dest];
+    end else if (parse_state[dest] == PARSE_LONE) begin
+      y_pending[dest] = 1'b1;
+      y_beats[dest] = beats;
+      y_base[dest] = base;
+      y_credit[dest] = cell_credit[link];
+      cell_base[dest] = base + 32 * beats;
+    end else begin
+      x_valid[dest] = 1'b1;
+      x_beats[dest] = beats;
+      x_base[dest] = base;
+      x_credit[dest] = cell_credit[link];
+      cell_base[dest] = base + 32 * beats;
+    end
+  endtask
+
   task automatic monitor_cells();
     int dest;
     int beats;
@@ -1074,6 +1190,8 @@ module fabric_ingress_tb #(
           cell_left[link] = beats;
           cell_dest[link] = dest;
           cell_start[link] = edge_number;
+          cell_credit[link] = credit_exact[link];
+          padding_from[dest] = -1;
           beats_sent[link] += beats;
           if (beats_sent[link] > credit_returned[link]) begin
             fail($sformatf("link %0d: %0d beats sent against %0d credits returned", link,
@@ -1128,7 +1246,10 @@ module fabric_ingress_tb #(
                        cell_left[link] == 1 && part == 31);
           end
           cell_left[link]--;
-          if (cell_left[link] == 0) last_cell_beats[dest] = cell_beats[link];
+          if (cell_left[link] == 0) begin
+            last_cell_beats[dest] = cell_beats[link];
+            end_cell(link, dest);
+          end
         end
       end
       step_credit(link, first && adapter_valid[link] ? beats : 0);
@@ -1200,7 +1321,7 @@ module fabric_ingress_tb #(
       return;
     end
     burst_left[link]--;
-    if (burst_left[link] == 0 && cell_left[link] != 0) begin
+    if (burst_left[link] == 0 && cell_left[link] != 0 && !burst_first_only[link]) begin
       fail($sformatf("link %0d: burst ends inside a cell%s", link, fault_text(burst_fault[link])));
     end
   endtask
@@ -1518,7 +1639,9 @@ module fabric_ingress_tb #(
           pass_probability = int'(word[8:1]);
         end
         OP_BURST: begin
-          burst_left[argument_link] = int'(word[26:3]);
+          // a count of 0 judges the first beat alone
+          burst_left[argument_link] = word[26:3] == '0 ? 1 : int'(word[26:3]);
+          burst_first_only[argument_link] = word[26:3] == '0;
           burst_fault[argument_link] = int'(word[30:27]);
           burst_return_edge[argument_link] = -1;
           burst_started[argument_link] = 1'b0;
@@ -1528,6 +1651,11 @@ module fabric_ingress_tb #(
           start_edges[argument_link] = int'(word[17:10]);
           start_fault[argument_link] = int'(word[21:18]);
           start_edge[argument_link] = -1;
+        end
+        OP_FEED: begin
+          feed_first[int'(word[1:0])] = int'(word[17:2]);
+          feed_last[int'(word[1:0])] = int'(word[33:18]);
+          feed_started[int'(word[1:0])] = 1'b0;
         end
         OP_CHECKS: begin
           check_idle = word[0];
@@ -1581,6 +1709,7 @@ module fabric_ingress_tb #(
       report_owed();
     end
     for (int dest = 0; dest < DESTS; dest++) begin
+      if (parse_state[dest] == PARSE_LONE) lone_resolved(dest / QUEUES, dest, 1'b1);
       if (parse_state[dest] != PARSE_HIGH && parse_state[dest] != PARSE_LONE) begin
         fail($sformatf("dest %0d.%0d ends inside a packet", dest / QUEUES, dest % QUEUES));
       end
@@ -1598,6 +1727,10 @@ module fabric_ingress_tb #(
                        fault_text(start_fault[link])));
       end
       if (share_packets[link] != 0) fail($sformatf("link %0d: the short-packet burst never ended", link));
+    end
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      if (feed_first[pipe] >= 0) fail($sformatf("pipe %0d: packets %0d to %0d never all taken", pipe,
+                                                feed_first[pipe], feed_last[pipe]));
     end
     if (print_latency) begin
       $display("BENCH %0d latency samples", latency_samples);

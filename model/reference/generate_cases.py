@@ -41,11 +41,14 @@ OP_BURST = 17
 OP_CREDIT_TIMED = 18
 OP_SHARE = 19
 OP_XOFF_START = 20
+OP_FEED = 21
 
 # Faults that a check names in its error message, shared with the testbench
 FAULT_NONE = 0
 FAULT_ROUNDED_CELL = 1
 FAULT_HELD_SLOT = 2
+FAULT_LINK_WAIT = 3
+FAULT_EMPTIED_TURN = 4
 
 # Edges from an xoff off to the first beat of the queue's next cell on an idle link
 XOFF_START_EDGES = 11
@@ -69,6 +72,7 @@ class Packet:
         self.driven_beats = beats_of(length) if length else 1
         self.eop_beat = self.driven_beats - 1
         self.stray_before = 0
+        self.pause = 0
         self.gap = 0
         self.delay = 0
         self.after = None
@@ -167,16 +171,23 @@ class Run:
                 | fault << 50)
         self.cells += cells
 
-    def burst(self, link, beats, fault=FAULT_NONE):
+    def burst(self, link, beats, fault=FAULT_NONE, same_cycle=False):
         """The link's next `beats` beats must leave back to back, the first within the
-        latency bound of the next credit return."""
-        self.op(OP_BURST, link | beats << 3 | fault << 27)
+        latency bound of the next credit return. With no beats, only that first beat is
+        judged."""
+        self.op(OP_BURST, link | beats << 3 | fault << 27, same_cycle)
 
     def xoff_start(self, link, queue, edges, fault=FAULT_NONE):
         """Clears the xoff of the queue. The first beat of its next cell must be sampled
         exactly `edges` edges after the edge that samples the xoff off."""
         self.op(OP_XOFF_START, link | queue << 3 | edges << 10 | fault << 18, True)
         self.xoff(link, queue, False)
+
+    def feed(self, first, last, same_cycle=False):
+        """Packets `first` to `last`, all on one pipe, must be taken at one beat per edge,
+        from the first beat of `first` to the last beat of `last`."""
+        assert first.pipe == last.pipe
+        self.op(OP_FEED, first.pipe | first.id << 2 | last.id << 18, same_cycle)
 
     def share(self, link, first, packets, minimum):
         """Packets first to first + packets - 1 are one burst to `link`. From 40 edges after
@@ -312,8 +323,9 @@ class Run:
             table.append(packet.length | packet.link << 14 | packet.queue << 17
                          | packet.pipe << 24 | int(packet.config) << 26
                          | packet.outcome << 27 | previous << 32 | packet.phase << 48)
+            assert packet.stray_before < 256 and packet.pause < 256
             table.append(packet.driven_beats | eop << 16 | packet.stray_before << 32
-                         | packet.gap << 48 | packet.delay << 56)
+                         | packet.pause << 40 | packet.gap << 48 | packet.delay << 56)
             table.append(packet.command_base | packet.answer_base << 24
                          | len(packet.answers) << 48)
         program = [code << 56 | int(same) << 55 | argument
