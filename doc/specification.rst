@@ -372,7 +372,7 @@ front of it had to wait for that merge's write, packets aborted at their
 second beat and sent back to back to one queue would cost the bank three
 cycles in every two, and the buffer would overflow with no cell traffic at
 all (run ``abort_stream`` of the write buffer's unit testbench, and the
-stream that opens the bench run ``aborts``). With the
+case ``abort_stream`` of the bench run ``aborts``). With the
 read ahead, such a pair costs the bank four cycles, as any pair of merges
 does.
 

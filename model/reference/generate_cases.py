@@ -1361,6 +1361,7 @@ def cells_run(stepping="A0"):
     rounded_at_completion(run)
     if run.stepping == "A1":
         completion_behind_move(run, starts=(6, 7, 5, 8, 4, 9), held=385, burst=False)
+    emptied_in_turn(run)
     run.finish_checks()
     return run
 
@@ -1843,9 +1844,10 @@ def burst_run(stepping="A0"):
 
 def fetch_run(stepping="A0"):
     """Cells of queues whose new pages' links are still being fetched. An A1 cell must keep
-    the length of the A1 rule, and such a queue must not hold a free slot while another
-    queue can go. Like burst, the run stands apart from the signoff command's twelve, and
-    make fetch-check judges it against its pending rows."""
+    the length of the A1 rule, such a queue must not hold a free slot while another queue
+    can go, and a lone queue must not leave the link idle while it waits for a link. Like
+    burst, the run stands apart from the signoff command's twelve, and make fetch-check
+    judges it against its pending rows."""
     run = Run("fetch", 15, watchdog=60000, stepping=stepping)
     run.checks()
     run.passthrough(True)
@@ -1855,22 +1857,36 @@ def fetch_run(stepping="A0"):
     rounded_past_page(run)
     held_slot(run)
     xoff_behind_fetch(run)
+    for groups in LINK_BEHIND_WRITE_ROUNDS:
+        link_behind_write(run, groups)
+    rounded_behind_fetches(run, BEHIND_FETCHES_GROUPS)
+    for heads in ROOM_ROUNDS:
+        rounded_at_room(run, heads)
     run.finish_checks()
     return run
 
 
+# Links, pipes and first packets of aborts_at_page_end, one group at a time
+PAGE_END_GROUPS = [[(1, 1, 124), (3, 2, 125), (5, 3, 126)],
+                   [(7, 1, 252), (0, 2, 254), (2, 3, 123)]]
+
+
 def aborts_run(stepping="A0"):
-    """Aborted packets back to back to queues whose tails lie inside a line, first alone
-    and with no credit, then mixed with good packets while cells read the banks. Like
-    burst, the run stands apart from the signoff command's twelve, and make abort-check
-    judges it against its pending rows."""
+    """Aborted packets back to back to queues whose tails lie just before a page end or
+    inside a line, first alone and with no credit, then mixed with good packets while cells
+    read the banks, and at the page end once more on a slice whose pages have been round
+    the free list. Like burst, the run stands apart from the signoff command's twelve, and
+    make abort-check judges it against its pending rows."""
     run = Run("aborts", 16, watchdog=30000, stepping=stepping)
     run.checks()
     run.passthrough(True)
     run.adapter(range(LINKS), MANUAL)
     run.wait(8)
+    fresh_slices(run)
+    aborts_at_page_end(run, PAGE_END_GROUPS)
     abort_stream(run)
     abort_mix(run)
+    aborts_at_page_end(run, [[(2, 1, 124)]])
     run.finish_checks()
     return run
 
@@ -1906,6 +1922,65 @@ def abort_stream(run, link=2, queue=9, pipe=1, packets=48):
     run.credit(link, 15)
     run.wait_received(closing)
     run.wait_silent(20)
+
+
+def aborts_at_page_end(run, groups, queue=3, aborts=40):
+    """Queue 3 of each link in a group holds one packet whose stream ends 0 to 3 bytes
+    before a page end (124 bytes end at stream byte 126, 254 at 256). On the same pipe and
+    with no credit, forty packets follow back to back that the crossbar aborts at their
+    second beat, and a 100-byte packet closes the stream. Each first beat fills the first
+    line of a new page, and each abort hands that page back. The pipe must take every beat
+    as it comes, and STATUS must show the free pages of the model before the credit comes
+    and after every byte is sent. groups holds (link, pipe, first length) per link."""
+    for group in groups:
+        zero_credit(run)
+        links = [link for link, _, _ in group]
+        run.new_phase(same_cycle=True)
+        for index, (link, pipe, length) in enumerate(group):
+            first = run.packet(pipe, link, queue, length)
+            for _ in range(aborts):
+                run.packet(pipe, link, queue, 300, eop_beat=1, driven_beats=2)
+            closing = run.packet(pipe, link, queue, 100)
+            run.feed(first, closing, same_cycle=index < len(group) - 1)
+        run.wait_pipes()
+        run.wait(200)
+        run.new_phase()
+        run.config([run.command(link, address) for link in links
+                    for address in (SLICE_STATUS, 0x05, 0x07)])
+        run.wait_pipes()
+        run.wait(100)
+        drain(run)
+        run.new_phase()
+        run.config([run.command(link, SLICE_STATUS) for link in links])
+        run.wait_pipes()
+        run.wait(60)
+
+
+def emptied_in_turn(run, lengths=((100, 1000, 80), (200, 1000, 190), (130, 1000, 120),
+                                  (290, 1000, 280)),
+                    queues=((0, 1, 2), (10, 21, 32))):
+    """Three queues of every link hold one packet each and take turns in one-beat cells on
+    one credit per edge, and the first and the third run empty a few cells apart. The
+    slot after the third queue's last cell belongs to the second queue, so every returned
+    credit must give a beat on consecutive edges. Links 0 to 3 use queues 0 to 2 and links
+    4 to 7 queues 10, 21 and 32, each link with its own set of lengths, all from a reset."""
+    fresh_slices(run)
+    run.new_phase()
+    owed = {}
+    for link in range(LINKS):
+        sizes = lengths[link % len(lengths)]
+        for pipe, queue, length in zip((1, 2, 3), queues[link * len(queues) // LINKS], sizes):
+            run.packet(pipe, link, queue, length)
+        owed[link] = sum(beats_of(length + 2) for length in sizes)
+        run.burst(link, owed[link], FAULT_EMPTIED_TURN)
+    run.wait_pipes()
+    run.wait(100)
+    for step in range(max(owed.values())):
+        links = [link for link in range(LINKS) if owed[link] > step]
+        for index, link in enumerate(links):
+            run.credit(link, 1, same_cycle=index < len(links) - 1)
+    run.wait(20)
+    drain(run)
 
 
 def abort_mix(run, link=2, queues=(9, 10, 11), pipe=1, rounds=40):
@@ -2088,6 +2163,166 @@ def xoff_behind_fetch(run, link=0):
         run.xoff_start(link, queue, XOFF_START_EDGES, fault)
         run.wait_received(packet)
         run.wait_silent(20)
+
+
+def place_head(run, links, queue, offset):
+    """Sends one packet to the queue of each link, from a fresh slice, so that its head
+    sits at the page offset, and leaves the links without credit."""
+    run.new_phase()
+    for link in links:
+        run.packet(link % PIPES, link, queue, offset - 2)
+        run.credit(link, 15)
+    run.wait_pipes()
+    run.wait_silent(20)
+    zero_credit(run)
+
+
+def link_behind_write(run, groups, queue=1, late=1524):
+    """Queue 1 of every link has its head at page offset 66 and 816 bytes queued, which end
+    at byte 114 of its seventh page, with no credit. A 1,524-byte packet then starts on the
+    link's pipe together with returns of exactly the 25 beats that leave the last 16 bytes
+    queued. The packet opens the page after them while the head is still in the first
+    pages, so the queue table does not take that page's link from the writer, and it
+    completes once the head sits at byte 98 of the seventh page, where the next cell
+    crosses into that page. A return of 15 comes a few edges after the pipe takes the
+    packet's last beat, so that on some links the packet completes just before it. The
+    first beat must follow within nine edges of the return all the same. groups holds
+    (link, delay) for the links whose packets share their last edge, on pipes 1 to 3."""
+    fresh_slices(run)
+    place_head(run, range(LINKS), queue, 66)
+    run.new_phase()
+    for link in range(LINKS):
+        run.packet(link % PIPES, link, queue, 814)
+    run.wait_pipes()
+    run.wait(100)
+
+    # one link per pipe, pipes 1 to 3, so that the packets of a group end in one cycle
+    for group in groups:
+        run.new_phase(same_cycle=True)
+        for index, (link, _) in enumerate(group):
+            run.packet(1 + index, link, queue, late)
+            run.credit(link, 15, same_cycle=index < len(group) - 1)
+        for index, (link, _) in enumerate(group):
+            run.credit(link, 10, same_cycle=index < len(group) - 1)
+        run.wait_pipes()
+        waited = 0
+        for link, delay in sorted(group, key=lambda entry: entry[1]):
+            if delay > waited:
+                run.wait(delay - waited)
+                waited = delay
+            run.burst(link, 0, FAULT_LINK_WAIT, same_cycle=True)
+            run.credit(link, 15)
+        run.wait(60)
+    drain(run)
+
+
+# Groups of link_behind_write: (link, edges from the packet's last beat to the return).
+# The delays straddle the few edges in which the packet is queued and its page's link is
+# still read, which fall a little earlier on pipes 2 and 3 than on pipe 1.
+LINK_BEHIND_WRITE_ROUNDS = [
+    [[(1, 10), (2, 8), (3, 7)], [(5, 11), (6, 9), (7, 8)], [(0, 10), (4, 10)]],
+    [[(1, 9), (2, 7), (3, 6)], [(5, 12), (6, 10), (7, 9)], [(0, 11), (4, 11)]],
+]
+
+
+# Groups of rounded_behind_fetches: (link, edges from the packet's last beat to the first
+# return, bytes past the last page end). The delays fall at the end of the window of
+# link_behind_write, so that the cells start while the link of the page after next is read.
+BEHIND_FETCHES_GROUPS = [[(1, 12, 12), (2, 11, 15), (3, 10, 18)],
+                         [(5, 13, 21), (6, 12, 24), (7, 11, 27)],
+                         [(0, 11, 30), (4, 13, 31)]]
+
+
+def rounded_behind_fetches(run, groups, queue=3):
+    """Queue 3 of every link has its head at page offset 86 and 810 bytes queued, which end
+    at the end of its seventh page, with no credit. A packet of about 1,520 bytes then
+    starts on the link's pipe together with returns of exactly the 25 beats that leave the
+    last 10 bytes queued, at byte 118 of that page. The packet's pages are opened while the
+    head is in the first pages, so their links are read from memory as the head moves on.
+    A few edges after the packet's last beat, returns of 15 per edge pay for every byte,
+    and the link must carry them all back to back. Cells that start at byte 118 while the
+    link of the page after next is read take four beats and move the head one page, and
+    the stream ends 12 to 31 bytes past a page end, so that the last cell at A1 is a
+    rounded 5-beat cell whose last bytes lie two pages past its head. groups holds
+    (link, delay, tail) for the links whose packets share their last edge, on pipes 1
+    to 3."""
+    fresh_slices(run)
+    place_head(run, range(LINKS), queue, 86)
+    run.new_phase()
+    for link in range(LINKS):
+        run.packet(link % PIPES, link, queue, 808)
+    run.wait_pipes()
+    run.wait(100)
+    for group in groups:
+        run.new_phase(same_cycle=True)
+        owed = {}
+        for index, (link, _, tail) in enumerate(group):
+            stream = 12 * 128 + tail - 10
+            run.packet(1 + index, link, queue, stream - 2)
+            owed[link] = beats_of(10 + stream)
+            run.credit(link, 15, same_cycle=index < len(group) - 1)
+        for index, (link, _, _) in enumerate(group):
+            run.credit(link, 10, same_cycle=index < len(group) - 1)
+        run.wait_pipes()
+        waited = 0
+        for link, delay, _ in sorted(group, key=lambda entry: entry[1]):
+            if delay > waited:
+                run.wait(delay - waited)
+                waited = delay
+            run.burst(link, owed[link], FAULT_LINK_WAIT, same_cycle=True)
+            run.credit(link, 15)
+            owed[link] -= 15
+        while any(count > 0 for count in owed.values()):
+            returns = [(link, min(count, 15)) for link, count in owed.items() if count > 0]
+            for index, (link, count) in enumerate(returns):
+                run.credit(link, count, same_cycle=index < len(returns) - 1)
+                owed[link] -= count
+        run.wait(80)
+    drain(run)
+
+
+def rounded_at_room(run, heads, queue=2, pause=60):
+    """Queue 2 of link k has its head at page offset 66 and a stream that ends at byte
+    heads[k][0] of its fifth page, with no credit. A packet of heads[k][1] bytes then
+    starts, whose first beat opens the sixth page while the head is still in the first
+    page, so the queue table does not take that page's link from the writer. Its last beat
+    waits 60 edges, while returns of exactly the queued stream's beats send it. When the
+    packet completes, its 62 or 63 bytes are all that is queued, they cross into the sixth
+    page, whose link is read only then, and the credit covers two beats. A1 must send them
+    in one 2-beat cell and A0 in two one-beat cells."""
+    fresh_slices(run)
+    place_head(run, range(LINKS), queue, 66)
+    run.new_phase()
+    streams = {}
+    for link in range(LINKS):
+        streams[link] = 4 * 128 + heads[link][0] - 66
+        run.packet(link % PIPES, link, queue, streams[link] - 2)
+    run.wait_pipes()
+    run.wait(100)
+
+    # one link per pipe, so that the packets of a group start and end together
+    for group in (range(PIPES), range(PIPES, LINKS)):
+        run.new_phase()
+        for link in group:
+            run.packet(link % PIPES, link, queue, heads[link][1], pause=pause)
+        run.wait(8)
+        for link in group:
+            owed = beats_of(streams[link])
+            while owed:
+                run.credit(link, min(owed, 15))
+                owed -= min(owed, 15)
+        run.wait(30)
+        for link in group:
+            run.expect_cells(link, queue, cell_sequence(heads[link][1] + 2, run.stepping))
+            run.credit(link, 15)
+        run.wait_pipes()
+        run.wait(60)
+    drain(run)
+
+
+# Head offsets and packet lengths of rounded_at_room, one round at a time
+ROOM_ROUNDS = [[(120 + link, 60) for link in range(LINKS)],
+               [(120 + link, 61) for link in range(LINKS)]]
 
 
 def completion_overflow(run):
@@ -2331,7 +2566,9 @@ def refill_run():
 def queues96_run(stepping="A0"):
     """The top built with QUEUES = 96, where queue numbers take seven bits. Cells of queues
     64 to 95 must carry their own number, queues 48 to 63 must be sent, xoff must act on
-    its own queue, and queues 96 to 127 are bad queues whose xoff is ignored."""
+    its own queue, and queues 96 to 127 are bad queues whose xoff is ignored. The run ends
+    with the page-end aborts, the queues emptied in turn (three of them above 63) and the
+    cells behind link fetches of the cells, aborts and fetch runs."""
     run = Run("queues96", 14, watchdog=120000, stepping=stepping, queues=96)
     run.checks()
     run.passthrough(True)
@@ -2392,6 +2629,13 @@ def queues96_run(stepping="A0"):
     run.adapter(range(LINKS), RATE)
     run.wait_pipes()
     run.wait_quiet()
+    emptied_in_turn(run, queues=((0, 1, 2), (70, 81, 95)))
+    fresh_slices(run)
+    aborts_at_page_end(run, PAGE_END_GROUPS[:1])
+    link_behind_write(run, LINK_BEHIND_WRITE_ROUNDS[0])
+    rounded_behind_fetches(run, BEHIND_FETCHES_GROUPS)
+    for heads in ROOM_ROUNDS:
+        rounded_at_room(run, heads)
     run.finish_checks()
     return run
 
