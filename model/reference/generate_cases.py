@@ -1142,9 +1142,9 @@ def completion_behind_move(run, starts=(8, 7, 9, 6, 10), held=259, burst=True):
 
     At A1, with 385 bytes, the 225 bytes left after the move make a rounded 8-beat cell, and
     a packet that completes at its charge makes it a plain cell whose last beat lies in the
-    unknown page. That cell must wait for the link, so the burst and the idle rule are left
-    out and the packets' bytes are the check. The starts nearest the hit come first, because
-    each round leaves the slice's pages and fetches a little differently for the next."""
+    unknown page. The 15 beats must still leave back to back. The starts nearest the hit
+    come first, because each round leaves the slice's pages and fetches a little differently
+    for the next."""
     rounds = [(2 * index, 2 * index + 1) for index in range(len(starts))]
     head = 127
     deep = 420
@@ -1360,7 +1360,7 @@ def cells_run(stepping="A0"):
     completion_overflow(run)
     rounded_at_completion(run)
     if run.stepping == "A1":
-        completion_behind_move(run, starts=(6, 7, 5, 8, 4, 9), held=385, burst=False)
+        completion_behind_move(run, starts=(6, 7, 5, 8, 4, 9), held=385)
     emptied_in_turn(run)
     run.finish_checks()
     return run
@@ -1373,12 +1373,10 @@ def rounded_at_completion(run, delays=range(3, 11)):
     100-byte packet completes into the page after them, whose link is fetched only once
     the packet is in Q, and the xoff is cleared at a different delay after it in each
     round. When the packet completes in the cycle of the charge, the cell is a plain
-    8-beat cell whose last 20 bytes lie in that page, so it must wait for the link. The
-    packets must arrive whole and in order, and the idle rule, which such a wait is
-    exempt from, is left out."""
+    8-beat cell whose last 20 bytes lie in that page. The first beat must still come at
+    E+11 after the xoff off, and the idle rule holds throughout."""
     drain(run)
     fresh_slices(run)
-    run.checks(idle=False)
     run.new_phase()
     run.config([run.command(link, SLICE_CREDIT_MAX, True, 8) for link in range(LINKS)])
     run.wait_pipes()
@@ -1408,6 +1406,9 @@ def rounded_at_completion(run, delays=range(3, 11)):
                 run.packet(link % PIPES, link, queue, 100)
             run.wait_pipes()
             run.wait(delay)
+            for link in group:
+                run.op(OP_XOFF_START, link | queue << 3 | XOFF_START_EDGES << 10
+                       | FAULT_LINK_WAIT << 18, True)
             for link in group:
                 run.xoff(link, queue, False, same_cycle=link < group[-1])
             run.wait(40)
@@ -2444,9 +2445,7 @@ def page_crossings(run, position):
         for link in range(LINKS):
             run.credit(link, 1, same_cycle=link < LINKS - 1)
     run.wait(20)
-    # A long cell right after one-beat cells of its queue can idle the link for a
-    # cycle (row 20 of the design review), so the idle rule is left out of this drain.
-    drain(run, idle=False)
+    drain(run)
 
 
 def page_after_next(run, position):
