@@ -1208,6 +1208,99 @@ rest stand on an even grid over the rows outside the macros. In the top the
 clustered half rings the configuration unit. An A1 change then takes a
 group that is within a few um of the logic that it joins.
 
+Testbench
+---------
+
+The testbench ``tb/fabric_ingress_tb.sv`` plays the runs that the reference
+model writes to ``tests/cases`` and judges the ports by the interface. It
+keeps its own copy of the credit formula, parses every destination's
+stream and holds each packet to its id, length, queue and order. The rules
+below are judged wherever a run asks for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - idle
+     - no free slot while the credit before and after the slot's decision
+       is at least 1 and a packet of a destination not under backpressure
+       is known to be queued (64 edges after its last beat, or 1,200 when a
+       younger packet to the same link was still being taken)
+   * - burst
+     - the link's next N beats leave back to back, the first within nine
+       edges of the next credit return. With N = 0 only that first beat is
+       judged, which is the latency bound at a slice with bytes queued
+   * - feed
+     - a pipe takes every beat of the packets named, from the first beat of
+       the first to the last beat of the last, one per edge
+   * - A1 length
+     - at A1, a cell of b beats (b < 8) that ends without padding and is
+       followed in its stream by a one-beat cell of r real bytes and
+       padding was charged with 32b + r bytes queued, so a credit above b
+       before its charge is an error. The check stands aside when the short
+       cell's packet starts in the last beat of the longer one, because that
+       packet may have completed at its charge
+
+The A1 length check needs no expected cells, so it also judges the
+workload runs. A lone 00 at the end of a one-beat cell is judged once the
+next cell of that destination shows it to be padding, or at the end of the
+run.
+
+The cases below follow rules that the interface's table of requests that
+meet, its credit and backpressure section and the A1 length rule give. Each
+one runs at both steppings, and ``queues96`` repeats them at the end with
+``QUEUES`` = 96.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Input
+     - Judged by
+   * - ``aborts_at_page_end``
+     - ``aborts``
+     - after one packet whose stream ends 0 to 3 bytes before a page end,
+       forty packets aborted at their second beat and a good one, back to
+       back on one pipe with no credit, on six links from a reset and once
+       more on a slice whose pages have been round the free list
+     - feed, no RTL assertion, and ``STATUS`` free pages from the model
+       before the credit and after every byte is sent
+   * - ``emptied_in_turn``
+     - ``cells``
+     - three queues of one packet each (100, 1,000 and 80 bytes, and three
+       other sets) sent in one-beat cells on one credit per edge, the
+       first and third running empty a few cells apart
+     - burst over every beat
+   * - ``link_behind_write``
+     - ``fetch``
+     - a 1,524-byte packet that opens its pages while the head is several
+       pages back and completes once the head sits 16 bytes before the
+       packet's start, with a return of 15 a few edges after its last beat
+       (16 delays in all)
+     - burst of the first beat
+   * - ``rounded_behind_fetches``
+     - ``fetch``
+     - the same with the head at byte 118, so that cells move the head one
+       page while the link of the page after next is read, and a stream
+       that ends 12 to 31 bytes past a page end
+     - burst over every beat
+   * - ``rounded_at_room``
+     - ``fetch``
+     - a 60- or 61-byte packet whose first beat opens a page while the head
+       is four pages back and whose last beat waits 60 edges, so that it
+       completes into that page with the head at byte 120 to 127 and no
+       other bytes queued
+     - expected cells (one 2-beat cell at A1) and A1 length
+
+``rounded_at_completion`` (``cells``) judges the first beat at E+11 after
+the xoff off and keeps the idle rule, the A1 rounds of
+``completion_behind_move`` (``cells``) keep their bursts, and the drain
+after ``page_crossings`` (``merges``) keeps the idle rule, because a cell
+that waits for the link of a page while its destination has bytes queued
+leaves the link idle with credit, which the requirements do not allow.
+
 A1 stepping
 -----------
 
