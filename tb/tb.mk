@@ -92,6 +92,13 @@ burst-check:
 burst-check-test:
 	bash tests/cases/burst_check/run.sh
 
+# Burst share of the aligned burst from 60 to 300 bytes at both steppings, two runs at a
+# time. Not part of CI, it takes about six minutes.
+.PHONY: burst-sweep
+
+burst-sweep:
+	python3 scripts/burst_sweep.py
+
 # The fetch run at both steppings, against its rows in signoff/pending
 .PHONY: fetch-check fetch-check-test
 
