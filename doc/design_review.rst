@@ -1167,3 +1167,28 @@ from our own work.
        wires), every bench run at both steppings (``backpressure`` and
        ``fetch`` with their xoff cases at E+11), and RTL assertions of the
        stage's and the candidate's flags and compares
+   * - 73
+     - Packets aborted at their second beat, back to back to one queue
+       whose tail lies in the last two bytes of a page (or at its end, or
+       at stream byte 254 or 256). Each first beat takes a page and queues
+       its link write, and each abort queued the splice that gave the page
+       back, so two entries came every two cycles. The allocations emptied
+       the page cache, and its urgent refills went ahead of the queue, so
+       the port drained about two entries in three cycles. On link 1, 40
+       such packets of 300 bytes behind a 124-byte packet put a ninth entry
+       into the link write queue. Without its assertion 8 pages were lost
+       and the closing packet never joined its queue. The bound of row 70
+       covers the write buffers, not the link RAM's port.
+     - high
+     - An aborted packet's one or two pages go straight back into the page
+       cache at its abort beat. Released pages enter the cache only below
+       14 entries and refills stop at 12, so those pages always fit. Three
+       or more pages are still spliced. The free list takes pages at its
+       tail, so a list write never waits for the head that a refill is
+       reading, and an urgent refill can no longer hold a list write at
+       the front of the queue. The depth of 8 and the level of 6 stay, and
+       a search of the port derives them. The pages of a short abort are
+       free at A+8 (interface, Registers).
+     - ``make model`` (the link port search and the five rules it must
+       reject), RTL assertions of the link write queue and the page cache,
+       every bench run at both steppings and ``queues96``

@@ -639,8 +639,8 @@ its answer is sampled.
    * - the reserved pages that an aborted packet had not taken are free
      - A+8
    * - the pages that an aborted packet had taken are free
-     - A+9 at the earliest, later while the link write queue holds earlier
-       writes
+     - A+8 for one or two pages, and for more A+9 at the earliest, later
+       while the link write queue holds earlier writes
    * - a packet counts in ``PACKETS``
      - L+12 at the earliest, later while its lines wait in the write
        buffers

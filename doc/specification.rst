@@ -364,8 +364,8 @@ aborted packet, so once a packet has merged into a line, no later packet of
 the queue starts at or before the line's first byte, and the queue writes
 no plain line there. Another queue can take the page only after the head
 has passed it, which needs the merges to be written. The pages that an aborted packet took hold only its plain
-lines. They go back to the free list through the link write queue, and
-another queue can take one of them while those lines still wait, but its
+lines. They go back to the free-page cache or the free list at once, and
+the next packet can take one of them while those lines still wait, but its
 own lines are pushed behind them and written in order. Only an early write
 therefore needs the row compare. If a merge in the row of the merge in
 front of it had to wait for that merge's write, packets aborted at their
@@ -499,9 +499,10 @@ queue back as they were before it. The queue is the one saved at the
 packet's first beat, because ``feed_queue`` is only valid with
 ``feed_sop``. The part of its reservation that it had not allocated is
 returned when the abort beat reaches the writer. The pages it had already
-taken are spliced onto the free list through the link write queue and count
-as free when that splice is written, a few cycles later. A packet admitted
-in between does not see those pages yet. The abort is safe because the
+taken go back too (see Pages and the link RAM). One or two pages count as
+free at the same edge as the returned reservation. Three or more count as
+free when their splice is written, a few cycles later, and a packet
+admitted in between does not see them yet. The abort is safe because the
 packet's bytes were never added to ``queued``. An abort on the first beat is
 never admitted.
 
@@ -515,17 +516,54 @@ empty, and only pages freed since the reset go on the free list, so no link
 left from before the reset is followed. Pages that the head passes are
 released one cycle after the cell's last read request, so a freed page
 cannot be written before its reads reach the macro. They pass a four-entry
-staging register to the cache, or onto the free list when the cache is
-full. The cache is refilled from the list whenever the list holds pages,
-so the counter only serves an allocation that finds the cache empty. (An
-earlier rule refilled only once the counter was used up. The cache could
-then be empty in the cycle that the counter ran out, and the next
-allocation took page 0 a second time; see the review table.)
+staging register to the cache, or onto the free list when the cache holds
+14 pages or more. The cache is refilled from the list whenever the list
+holds pages, so the counter only serves an allocation that finds the cache
+empty. (An earlier rule refilled only once the counter was used up. The
+cache could then be empty in the cycle that the counter ran out, and the
+next allocation took page 0 a second time; see the review table.)
 
 A new page is linked behind the tail page by a link RAM write. Link writes,
 list pushes and the splices of aborted packets wait in a link write queue of
 eight entries and are written in order, so a list read never overtakes a
 link write.
+
+The free list runs from a head page to a tail page, both in flops, and a
+page's link names the page after it. A refill reads the link of the head
+page. A list push writes the pushed page into the link of the tail page, and
+a splice writes the first page of its chain there, so no list write needs
+the head, which is not known in the cycle after a refill. A list write to an
+empty list only sets the head and the tail, and a refill that takes the last
+page drops its read.
+
+An aborted packet that took one or two pages puts them straight back into
+the cache at its abort beat, which takes no page. The cache gave out those
+pages, and released pages and refills fill it only to 14 and 12 entries, so
+the cache always has room for them. Such a packet costs the port only the
+link write of each page it took, and no refill. For example, packets
+aborted at their second beat to a queue whose tail lies in the last two
+bytes of a page take a page at each first beat and give it back at the
+abort beat, so they bring one link write every two cycles. A packet needs
+nine beats to take three pages. Those pages are spliced onto the list
+through the queue, behind the link writes that chain them.
+
+We searched the fill of the queue with a cycle model of the port, written
+from the RTL (``model/link_port/search.py``, run by ``make model``). The
+feed is every packet of 60 to 600 bytes at every tail offset, whole or
+aborted at any beat after the first, with idle cycles, and every page it
+takes is linked by a write. A fetch with or without its second read, the
+completion's stop, a refill when the queue is empty and a released page can
+come in any cycle, and the list is never empty, so that a refill can always
+take the port. From an empty queue and any cache level the queue holds at
+most 8 entries, which is the depth, with no spare. It goes ahead of fetches
+from six entries, and the two entries above that come in while the second
+reads of the last fetches take the port. The cache never holds more than
+16 pages, and once it has held 4 an allocation never finds it empty
+(244,676 states, about half a minute).
+``make model`` requires the search to fail with 7 entries, with list writes
+that wait in the cycle after a refill, with every aborted packet spliced
+through the queue, with released pages taken into the cache up to 16, and
+with the urgent refill below 2 pages.
 
 Each queue keeps the next three pages after its head page, so the first
 beats of a cell never wait for the link RAM. When the writer opens a page
@@ -1737,19 +1775,21 @@ and the floorplan follows the placed cell count.
      - 32 entries, new cells stop at 16 or after a wait of 16 cycles
      - at most 27 entries, see the write path
    * - link write queue
-     - 8 entries
-     - highest seen 6 (xoff run), and from six entries on it is served
-       ahead of fetches
+     - 8 entries, served ahead of fetches from 6
+     - at most 8 entries reachable in the search of the link port, see
+       Pages and the link RAM
    * - release staging
      - 4 entries
      - a cell releases at most two pages, on average one per four cycles at
        full link rate, and the stage passes up to one page per cycle to the
        cache or the write queue
    * - free-page cache
-     - 16 entries, urgent refill below 4, refill below 12
+     - 16 entries, urgent refill below 4, refill below 12, released pages
+       below 14
      - the fastest allocation is one page per two cycles (60-byte packets
-       that each start a page), which refills of one per two cycles match,
-       and the entries cover the cycles in which the port serves others
+       that each start a page), which refills of one per two cycles match.
+       The two entries above 14 take an aborted packet's pages, and the
+       search of the link port finds neither an overflow nor an empty cache
    * - credit to first beat
      - 8 cycles
      - the stage table, one cycle under the budget of 9

@@ -9,9 +9,9 @@ MODEL_RUNS := $(addprefix model-,$(MODEL_NAMES))
 MODEL_SOURCES := $(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(MODEL_NAMES)))
 MODEL_VERIFIERS := $(addprefix $(MODEL_BUILD)/,$(addsuffix .verifier,$(MODEL_NAMES)))
 
-.PHONY: model model-checker model-write-buffer $(MODEL_RUNS)
+.PHONY: model model-checker model-write-buffer model-link-port $(MODEL_RUNS)
 
-model: $(MODEL_RUNS) model-write-buffer
+model: $(MODEL_RUNS) model-write-buffer model-link-port
 
 # The bank write buffers hold 8 entries (rtl/link_slice.sv). A search at a
 # depth of 7 must find the overflow, which shows that the search can fail at
@@ -27,6 +27,29 @@ model-write-buffer:
 	    echo "write buffer search: $$options did not find the overflow it must find"; exit 1; \
 	  fi; \
 	  echo "write buffer search: $$options overflows as expected"; \
+	done
+
+# The link write queue holds 8 entries and the free-page cache 16 (rtl/slice_allocator.sv).
+# Each of the other rules must fail, and for its own reason: one entry less, list writes
+# that wait in the cycle after a refill as they did with the list taken at its head, every
+# aborted packet spliced through the queue, released pages that fill the cache to 16, and
+# an urgent refill below 2 pages. A crash is no such failure.
+LINK_PORT_FAILS := "--depth 7:the link write queue can overflow" \
+  "--depth 8 --list-wait:the link write queue can overflow" \
+  "--depth 8 --splice-all:the link write queue can overflow" \
+  "--depth 8 --stage-below 16:the free-page cache can overflow" \
+  "--depth 8 --urgent-below 2:an allocation finds the cache empty"
+
+model-link-port:
+	$(PYTHON) model/link_port/search.py --depth 8
+	@for pair in $(LINK_PORT_FAILS); do \
+	  options=$${pair%%:*}; reason=$${pair#*:}; \
+	  out=$$($(PYTHON) model/link_port/search.py $$options); \
+	  echo "$$out" | head -n 1; \
+	  if ! echo "$$out" | grep -qx "link port search: FAIL, $$reason"; then \
+	    echo "link port search: $$options did not find that $$reason"; exit 1; \
+	  fi; \
+	  echo "link port search: $$options fails as expected"; \
 	done
 
 model-checker:

@@ -1,8 +1,10 @@
 // Free pages and the link memory port.
 // Pages come from a 16-entry cache, which refills from the free list in the link memory, and
-// when the cache is empty after reset from a counter of pages never used. The list takes
-// released pages when the cache is full. Link writes, list pushes and the splice of an aborted
-// packet's pages pass one queue in order, so a list read never overtakes a link write.
+// when the cache is empty after reset from a counter of pages never used. Released pages go to
+// the cache below 14 entries and to the list above, and an aborted packet's one or two pages go
+// straight back to the cache. Link writes, list writes and the splice of a longer aborted
+// packet pass one queue in order, so a list read never overtakes a link write. The list takes
+// pages at its tail, so a list write never needs the head that a refill is reading.
 module slice_allocator #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -88,7 +90,11 @@ module slice_allocator #(
 
   // free list
   logic [7:0] list_head;
+  logic [7:0] list_tail;
   logic [8:0] list_count;
+  logic       list_empty;
+
+  assign list_empty = list_count == '0;
 
   // operations in flight
   operation_t first_op;
@@ -102,9 +108,13 @@ module slice_allocator #(
   logic [7:0] read_data;
 
   // list head as known now
+  // A refill that took the last page of the list reads a link that no list write has set, so
+  // that read is dropped.
+  logic       first_emptied;
+  logic       second_emptied;
   logic [7:0] head_now;
 
-  assign head_now = (second_op == OP_POP) ? read_data : list_head;
+  assign head_now = (second_op == OP_POP && !second_emptied) ? read_data : list_head;
 
   // fill events
   assign fill_valid = second_op == OP_FETCH;
@@ -127,10 +137,10 @@ module slice_allocator #(
   // The list refills the cache while the counter still has pages too. Left
   // until the counter ran out, the cache could be empty in that cycle, and the
   // allocation then took the counter's wrapped value, page 0, a second time.
-  assign pop_allowed = list_count != '0 && first_op != OP_POP;
+  assign pop_allowed = !list_empty && first_op != OP_POP;
   assign pop_urgent = pop_allowed && cache_count < 5'd4;
   assign pop_wanted = pop_allowed && 5'(cache_count) + 5'(stage_count) < 5'd12;
-  assign queue_ready = queue_used != '0 && (!queue_list[queue_head] || first_op != OP_POP);
+  assign queue_ready = queue_used != '0;
 
   always_comb begin
     do_pop = 1'b0;
@@ -152,11 +162,16 @@ module slice_allocator #(
 
   assign fetch_grant = do_fetch;
 
+  // A list write into an empty list only sets the head and tail, and leaves the RAM alone.
+  logic queue_to_ram;
+
+  assign queue_to_ram = do_queue && !(queue_list[queue_head] && list_empty);
+
   always_comb begin
-    macro_enable = chain_read || do_pop || do_fetch || do_queue;
-    macro_write = do_queue;
-    macro_address = queue_address[queue_head];
-    macro_write_data = queue_list[queue_head] ? head_now : queue_data[queue_head];
+    macro_enable = chain_read || do_pop || do_fetch || queue_to_ram;
+    macro_write = queue_to_ram;
+    macro_address = queue_list[queue_head] ? list_tail : queue_address[queue_head];
+    macro_write_data = queue_data[queue_head];
     if (chain_read) begin
       macro_address = read_data;
     end else if (do_pop) begin
@@ -170,6 +185,8 @@ module slice_allocator #(
     if (!reset_n) begin
       first_op <= OP_NONE;
       second_op <= OP_NONE;
+      first_emptied <= 1'b0;
+      second_emptied <= 1'b0;
     end else begin
       if (chain_read || do_fetch) begin
         first_op <= OP_FETCH;
@@ -179,6 +196,8 @@ module slice_allocator #(
         first_op <= OP_NONE;
       end
       second_op <= first_op;
+      first_emptied <= do_pop && list_count == 9'd1;
+      second_emptied <= first_emptied;
     end
     first_queue <= chain_read ? second_queue : fetch_queue;
     first_page <= chain_read ? read_data : fetch_page;
@@ -189,6 +208,24 @@ module slice_allocator #(
     read_data <= macro_read_data;
   end
 
+  // pages of a short aborted packet
+  logic       abort_return;
+  logic [1:0] abort_pages;
+  logic       link_queued;
+
+  assign abort_return = link_splice && link_count <= 7'd2;
+  assign abort_pages = abort_return ? 2'(link_count) : 2'd0;
+  assign link_queued = link_push && !abort_return;
+
+  // cache after this cycle's allocation
+  // Released pages enter the cache only below 14 entries, and a refill stops at 12. With the
+  // aborted packet's pages, which the cache gave out, it then never holds more than 16.
+  logic       cache_remove;
+  logic [4:0] cache_left;
+
+  assign cache_remove = allocate && from_cache;
+  assign cache_left = cache_count - 5'(cache_remove);
+
   // staging output
   logic       stage_out;
   logic       stage_to_cache;
@@ -197,31 +234,37 @@ module slice_allocator #(
 
   assign stage_page = staged[stage_head];
   assign stage_out = stage_count != '0;
-  assign stage_to_cache = stage_out && !do_pop && (cache_count != 5'd16 || (allocate && from_cache));
-  assign stage_to_list = stage_out && !stage_to_cache && !link_push && queue_used != 4'd8 && !do_pop;
+  assign stage_to_cache = stage_out && !do_pop && cache_left < 5'd14;
+  assign stage_to_list = stage_out && !stage_to_cache && !link_queued && queue_used != 4'd8 && !do_pop;
 
   // cache update
+  // An abort beat takes no page, so the aborted pages go above the insert of that cycle, and
+  // their slot is worked out without the late allocate.
   logic       cache_insert;
   logic [7:0] insert_page;
-  logic       cache_remove;
+  logic [4:0] return_slot;
+  logic [4:0] cache_next;
 
   assign cache_insert = do_pop || stage_to_cache;
   assign insert_page = do_pop ? head_now : stage_page;
-  assign cache_remove = allocate && from_cache;
+  assign return_slot = cache_count + 5'(do_pop || (stage_out && cache_count < 5'd14));
+  assign cache_next = cache_left + 5'(cache_insert) + 5'(abort_pages);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cache_count <= '0;
       unused <= '0;
     end else begin
-      if (cache_insert && cache_remove) begin
-        cache[4'(cache_count - 5'd1)] <= insert_page;
-      end else if (cache_insert) begin
-        cache[cache_count[3:0]] <= insert_page;
-        cache_count <= cache_count + 5'd1;
-      end else if (cache_remove) begin
-        cache_count <= cache_count - 5'd1;
+      if (cache_insert) begin
+        cache[cache_left[3:0]] <= insert_page;
       end
+      if (abort_return) begin
+        cache[return_slot[3:0]] <= link_data;
+      end
+      if (abort_pages == 2'd2) begin
+        cache[4'(return_slot + 5'd1)] <= link_address;
+      end
+      cache_count <= cache_next;
       if (allocate && !from_cache) begin
         unused <= unused + 9'd1;
       end
@@ -252,23 +295,26 @@ module slice_allocator #(
   // write queue and list
   logic queue_in;
 
-  assign queue_in = link_push || stage_to_list;
+  assign queue_in = link_queued || stage_to_list;
 
   always_ff @(posedge clk) begin
     if (queue_in) begin
-      queue_address[queue_tail] <= link_push ? link_address : stage_page;
-      queue_data[queue_tail] <= link_data;
+      queue_address[queue_tail] <= link_queued ? link_address : stage_page;
+      queue_data[queue_tail] <= link_queued ? link_data : stage_page;
       queue_count[queue_tail] <= link_count;
-      queue_splice[queue_tail] <= link_push && link_splice;
-      queue_list[queue_tail] <= !link_push || link_splice;
+      queue_splice[queue_tail] <= link_queued && link_splice;
+      queue_list[queue_tail] <= !link_queued || link_splice;
     end
   end
 
+  // list writes at the tail
   logic list_push;
   logic list_splice;
+  logic list_write;
 
   assign list_push = do_queue && queue_list[queue_head] && !queue_splice[queue_head];
   assign list_splice = do_queue && queue_splice[queue_head];
+  assign list_write = list_push || list_splice;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -290,12 +336,13 @@ module slice_allocator #(
       queue_used <= queue_used + 4'(queue_in) - 4'(do_queue);
       list_count <= list_count + (list_push ? 9'd1 : 9'd0) + (list_splice ? 9'(queue_count[queue_head]) : 9'd0) - (do_pop ? 9'd1 : 9'd0);
     end
-    if (list_push) begin
-      list_head <= queue_address[queue_head];
-    end else if (list_splice) begin
+    if (list_write && list_empty) begin
       list_head <= queue_data[queue_head];
     end else begin
       list_head <= head_now;
+    end
+    if (list_write) begin
+      list_tail <= queue_address[queue_head];
     end
   end
 
@@ -315,6 +362,9 @@ module slice_allocator #(
     end
     if (list_splice) begin
       free_next = free_next + 10'(queue_count[queue_head]);
+    end
+    if (abort_return) begin
+      free_next = free_next + 10'(abort_pages);
     end
   end
 
@@ -347,8 +397,10 @@ module slice_allocator #(
       assert (!(allocate && !from_cache && unused[8])) else $error("no page in the cache when one is needed");
       assert (!(release_valid && 4'(stage_count) + 4'(release_count) - 4'(stage_to_cache || stage_to_list) > 4'd4)) else $error("release staging overflow");
       assert (!(queue_in && queue_used == 4'd8 && !do_queue)) else $error("link write queue overflow");
-      assert (!(link_push && stage_to_list)) else $error("two link writes queued in one cycle");
+      assert (!(link_queued && stage_to_list)) else $error("two link writes queued in one cycle");
       assert (free_next <= 10'd256) else $error("free page count out of range");
+      assert (!(abort_return && allocate)) else $error("aborted pages returned in a cycle that takes a page");
+      assert (cache_next <= 5'd16) else $error("free-page cache overflow");
     end
   end
 

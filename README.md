@@ -124,10 +124,11 @@ same with a 7:4:1 mix of 64, 594 and 1,518 bytes and a window of 8,000
 cycles.
 
 Closed: the specification, the interface and the review table; both
-Murphi models and the write buffer search (`make model`); the full-size RTL
-of both levels (QUEUES = 48, eight slices, 72 SRAMs), frozen, with review
-row 20 fixed; the top-level testbench written from the specification,
-passing from zero and random starts and meeting both mutant bars; the
+Murphi models and the searches of the write buffer and the link port
+(`make model`); the full-size RTL of both levels (QUEUES = 48, eight
+slices, 72 SRAMs), frozen, with review row 20 fixed; the top-level
+testbench written from the specification, passing from zero and random
+starts and meeting both mutant bars; the
 constraints of both levels and modes; placement of both levels within the
 specification's placed bound, with spares; the slice's clock tree aims on
 placement parasitics; the repair at global route in passes that each
@@ -203,7 +204,7 @@ last slice tree (`make top-route` with `SLICE_VIEW_ODB`, about 3 hours at
 |---|---|
 | `rtl/` | SystemVerilog of `fabric_ingress` (top) and `link_slice` (hardened partition) |
 | `tb/` | top-level testbench, the write buffer's unit testbench and SRAM simulation models |
-| `model/` | Python reference model and case generator, Murphi protocol models, write buffer search |
+| `model/` | Python reference model and case generator, Murphi protocol models, searches of the write buffer and the link port |
 | `eco/` | the A1 stepping's RTL patch, ECO script, make targets, the check of its length rule and the layer XOR |
 | `tests/cases/` | generated bench inputs and the bad inputs of the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`), in ps and fF |
@@ -230,7 +231,7 @@ the target). `build/` holds every output and is not committed.
 | `make -f tb/tb.mk bench` | builds the testbench with Verilator and runs every run |
 | `make -f tb/tb.mk cases` | regenerates `tests/cases/*.memh` from the reference model |
 | `make bench-queues96`, `make eco-a1-bench-queues96` | the `queues96` run on a bench built with `QUEUES` = 96 (a copy of the RTL with that default), for A0 and for the patched A1 copy |
-| `make model` | runs both Murphi models and the write buffer search (outside CI) |
+| `make model` | runs both Murphi models and the searches of the write buffer and the link port (outside CI) |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
 | `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank, judged against `signoff/pending`: directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write (`full_push`, `full_push_merge`), play seven shortest fill plans taken from the write buffer search (`fill_plans`), put two merges of one row side by side through aborted packets and take an aborted packet's page again while its line waits (`abort_row`), hold a plain line behind a merge of its own row, which the slice never pushes (`row_rule`), and send a stream of aborted packets to one queue (`abort_stream`); and six seeds of random legal traffic with aborts and fill rounds, each of which must fill the buffer |
 | `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
