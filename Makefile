@@ -10,6 +10,7 @@ all: test
 
 -include tb/tb.mk
 -include tb/write_buffer.mk
+-include tb/allocator.mk
 -include eco/eco.mk
 -include flow/flow.mk
 -include flow/handoff.mk

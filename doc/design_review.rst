@@ -1190,5 +1190,7 @@ from our own work.
        a search of the port derives them. The pages of a short abort are
        free at A+8 (interface, Registers).
      - ``make model`` (the link port search and the five rules it must
-       reject), RTL assertions of the link write queue and the page cache,
+       reject), ``make allocator-test`` (the allocator's unit testbench,
+       whose seeds write the list in the cycle after a refill took its last
+       page), RTL assertions of the link write queue and the page cache,
        every bench run at both steppings and ``queues96``

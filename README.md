@@ -203,7 +203,7 @@ last slice tree (`make top-route` with `SLICE_VIEW_ODB`, about 3 hours at
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of `fabric_ingress` (top) and `link_slice` (hardened partition) |
-| `tb/` | top-level testbench, the write buffer's unit testbench and SRAM simulation models |
+| `tb/` | top-level testbench, the unit testbenches of the write buffer and the page allocator, and SRAM simulation models |
 | `model/` | Python reference model and case generator, Murphi protocol models, searches of the write buffer and the link port |
 | `eco/` | the A1 stepping's RTL patch, ECO script, make targets, the check of its length rule and the layer XOR |
 | `tests/cases/` | generated bench inputs and the bad inputs of the project's own checks |
@@ -234,6 +234,7 @@ the target). `build/` holds every output and is not committed.
 | `make model` | runs both Murphi models and the searches of the write buffer and the link port (outside CI) |
 | `make xcheck`, `make xcheck-test` | four-state reset simulation in Icarus, and its bad-input cases |
 | `make write-buffer-test` | unit testbench of one bank's write buffer against a reference bank, judged against `signoff/pending`: directed runs that fill it to eight entries and push into its head in the cycle of the head's merge write (`full_push`, `full_push_merge`), play seven shortest fill plans taken from the write buffer search (`fill_plans`), put two merges of one row side by side through aborted packets and take an aborted packet's page again while its line waits (`abort_row`), hold a plain line behind a merge of its own row, which the slice never pushes (`row_rule`), and send a stream of aborted packets to one queue (`abort_stream`); and six seeds of random legal traffic with aborts and fill rounds, each of which must fill the buffer |
+| `make allocator-test` | unit testbench of the page allocator with its link RAM: six seeds of random packets, aborts of up to four pages, releases and fetches, with most pages held so that the free list often runs empty. Every page given out must be free, and after each round every free page must be found exactly once in the cache, the staging register, the list or the counter's range, with the free count to match. Each seed must also write the list in the cycle after a refill took its last page, and return an aborted packet's pages into a cache of 15 or 16 |
 | `make scan-sim`, `make scan-sim-test` | scan shift simulation of a stitched slice database, and its bad-input case |
 | `make scan-sim-top`, `make scan-sim-top-test` | scan shift of the top's netlist with each slice as the netlist of a slice database (`SCAN_SIM_TOP_ODB`, `SCAN_SIM_SLICE_ODB`): the top's four chains and the 32 slice chains through its ports, and its cases on stand-in databases |
 | `make slice-place` | synthesis, floorplan and placement of `link_slice` |
