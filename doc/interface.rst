@@ -275,7 +275,7 @@ to 31 bytes queued and the credit covers it. Its cap is:
 
 .. code-block:: text
 
-   cap   = max(1, min(8, ceil(Q / 32)))   when floor(Q / 32) <= P
+   cap   = max(1, min(8, ceil(Q / 32)))   when floor(Q / 32) <= max(1, P)
    cap   = max(1, P)                      otherwise
    beats = min(cap, C)
 

@@ -649,12 +649,18 @@ full flags are the write buffers' registered ``filled`` bits of the cycle
 in which the cap is made, one cycle before it is used.
 
 The room limits the whole lines only (``limit_of``): a cap whose lines fit
-is kept as it is, and otherwise the cap is the room, 1 at least. At A0 this
-is min(cap, P). At A1 the cap of a count with a partial line is one more
-than its lines, so a rounded cap survives a room equal to the lines, and
-the rounded cell, which carries all of Q, is judged by its own page and
-bank checks. For the loaded queue the lines come from a second count of
-the same form (``u_line_count``), because A1 changes the first one.
+is kept as it is, and otherwise the cap is the room. A room of 0 counts as
+1 (``room_and_open``). Such a cell cannot go yet, and the page and bank
+checks of the charge hold it, but it goes at its cap in the cycle that the
+link arrives or the buffer drains, so the room must not have shortened that
+cap. At A0 this is min(cap, max(1, P)). At A1 the cap of a count with a
+partial line is one more than its lines, so a rounded cap survives a room
+equal to the lines, and the rounded cell, which carries all of Q, is judged
+by its own page and bank checks. For example, 63 queued bytes at page
+offset 107, with the next page's link not yet known, have a room of 0 and
+an A1 cap of 2, and the cell leaves as one 2-beat cell once the link is
+there. For the loaded queue the lines come from a second count of the same
+form (``u_line_count``), because A1 changes the first one.
 
 The loop is built so that the length picks among values that are ready
 early. The clamped credit after the return is computed for every possible
@@ -677,26 +683,32 @@ For example, a ``CREDIT_MAX`` of 0 written before the adapter returns its
 whole buffer leaves C at 0 with nothing left to return, and the link sends
 nothing until the next reset.
 
-The candidate is charged when the previous cell has issued its last read,
-C is at least 1, no bank that the cell can read has a full buffer, the
-completion queue has not stopped new cells and its pages are known. The page
-check uses the link fill of the same cycle, so a next page that arrives
-just as the slot frees is used at once. A plain cell's pages are judged by
-its 32 bytes per beat and a whole cell's by its real bytes. The candidate's
-backpressure bit and bank are checked again at the charge, and it is
-dropped for a new one when the bit is set, its first bank is busy or Q is
-0. It is also dropped, while the stage holds a pick, when the cell of
+The candidate is charged when the previous cell has issued its last read, C
+is at least 1, no bank that the cell can read has a full buffer, the
+completion queue has not stopped new cells and its pages are known. The
+banks that the cell can read are counted from the head's bank over the
+lines of the cap, with one line more when the head is inside a line. A cell
+that ends where Q ends reads that extra line only when its last bytes run
+past the end of a line, which the candidate keeps in ``cand_extra_line``,
+so a rounded or one-beat cell is not held by a bank that it does not read.
+The page check uses the link fill of the same cycle, so a next page that
+arrives just as the slot frees is used at once. A plain cell's pages are
+judged by its 32 bytes per beat and a whole cell's by its real bytes. The
+candidate's backpressure bit and bank are checked again at the charge, and
+it is dropped for a new one when the bit is set, its first bank is busy or
+Q is 0. It is also dropped, while the stage holds a pick, when the cell of
 its cap needs a page whose link is unknown or a bank that the cap can reach
 is full. Such a candidate cannot go at its cap before the link arrives or
-the buffer drains, and the drop gives the slot to a queue that can. The page
-term is judged at the cap and not at the length, so that the drop does not
-wait for the credit compare. When the credit allows a shorter cell whose
-pages are known, that cell is charged in the same cycle. A candidate
+the buffer drains, and the drop gives the slot to a queue that can. The
+page term is judged at the cap and not at the length, so that the drop does
+not wait for the credit compare. When the credit allows a shorter cell
+whose pages are known, that cell is charged in the same cycle. A candidate
 dropped for a link is kept in ``parked_queue`` until a link of that queue
-arrives or a cell of it is charged, so that two queues do not take turns
-at the slot while neither can go. With no pick in the stage the candidate holds, and a cell whose link
-arrives in that cycle goes at once. A packet that completes in the cycle of
-the charge is not counted in that cell's ``cap``.
+arrives or a cell of it is charged, so that two queues do not take turns at
+the slot while neither can go. With no pick in the stage the candidate
+holds, and a cell whose link arrives in that cycle goes at once. A packet
+that completes in the cycle of the charge is not counted in that cell's
+``cap``.
 
 A drop in a cycle in which the slot is free leaves that slot empty, since
 the next candidate is loaded at the following edge. The selector keeps
@@ -1212,9 +1224,11 @@ A1 stepping
 -----------
 
 A1 is the metal-only stepping of A0. The A0 RTL stays frozen, and A1 is the
-patch ``eco/a1.patch``, which ``make eco-a1-rtl`` applies to a fresh copy in
-``build/eco/a1/rtl``. It changes two files of the slice,
-``slice_decision.sv`` and ``slice_registers.sv``, and nothing in the top.
+patch ``eco/a1.patch``, which ``make eco-a1-rtl`` applies to a fresh copy
+in ``build/eco/a1/rtl``. The patch is generated: an A1 change is made in
+that copy, and ``make eco-a1-patch`` writes the patch again from it. It
+changes two files of the slice, ``slice_decision.sv`` and
+``slice_registers.sv``, and nothing in the top.
 
 Length rule
 ~~~~~~~~~~~
@@ -1236,12 +1250,15 @@ padding. A1 sends one 4-beat cell whose last beat holds the 4 bytes and the
 padding. With C = 3 both send 3 beats.
 
 With the room P of the Decision section, the A1 cap is the rounded cap when
-floor(Q/32) <= P and max(1, P) otherwise, so a room never takes a rounded
-cell down to its whole lines, which would leave 1 to 31 bytes with the
-credit for the next length. A rounded cell whose last bytes need a page
-that is still being fetched, or a full bank, waits or gives up its turn as
-any candidate does. The A1 patch does not touch the room: ``limit_of``
-compares the room with the whole lines in A0 already.
+floor(Q/32) <= max(1, P) and max(1, P) otherwise, so a room never takes a
+rounded cell down to its whole lines, which would leave 1 to 31 bytes with
+the credit for the next length. ``make eco-a1-rule`` also checks this form
+for every room from 0 to 8 beats, Q up to 320 bytes and C up to 9, beyond
+which nothing changes, and the A1 copy of the decision asserts the rule at
+every charge. A rounded cell whose last bytes need a page that is still
+being fetched, or a full bank, waits or gives up its turn as any candidate
+does. The A1 patch does not touch the room: ``limit_of`` compares the room
+with the whole lines in A0 already.
 
 In A1, ``cap_of`` rounds up, which changes only the logic in front of
 ``cand_cap``: the cap decodes of the load, of the kept value and of every

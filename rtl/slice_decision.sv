@@ -122,6 +122,7 @@ module slice_decision #(
   logic          cand_blocked;
   logic [3:0]    cand_cap;
   logic          cand_two_lines;
+  logic          cand_extra_line;
   logic          cand_nonempty;
   logic          cand_end_head;
   logic          cand_end_next;
@@ -229,28 +230,36 @@ module slice_decision #(
     end
   endfunction
 
+  // A room of 0 counts as 1. Such a cell is held by the page and bank checks of the charge,
+  // and its cap must not shrink, since the cell can go in the cycle that the room grows.
   function automatic logic [3:0] room_and_open(input logic [7:0] head_offset, input logic next_known,
                                                input logic after_known, input logic [3:0] filled);
     logic [3:0] pages;
     logic [3:0] banks;
+    logic [3:0] room;
     pages = room_of(head_offset, next_known, after_known);
     banks = open_of(head_offset, filled);
-    room_and_open = (banks < pages) ? banks : pages;
+    room = (banks < pages) ? banks : pages;
+    room_and_open = (room == '0) ? 4'd1 : room;
   endfunction
 
   // cap within a room
   // The room bounds the whole lines, and a cap whose lines fit is kept as it is. A0 then has
   // min(cap, room), and the A1 cap, rounded up, still takes its partial line, which the cell's
-  // own page check judges by its real bytes. A room of 0 leaves a cap of 1 that cannot go
-  // until the room grows.
+  // own page check judges by its real bytes.
   function automatic logic [3:0] limit_of(input logic [15:0] queued, input logic [3:0] room);
     if (lines_of(queued) <= room) begin
       limit_of = cap_of(queued);
-    end else if (room == '0) begin
-      limit_of = 4'd1;
     end else begin
       limit_of = room;
     end
+  endfunction
+
+  // extra line of a cell that ends where the queued bytes end
+  // Such a cell reads one line more than its beats only when its last bytes spill past the end
+  // of a line, not whenever the head is inside one.
+  function automatic logic extra_line_of(input logic [15:0] queued, input logic [7:0] head_offset);
+    extra_line_of = 6'(head_offset[4:0]) + 6'(queued[4:0]) > 6'd32;
   endfunction
 
   // length
@@ -520,17 +529,21 @@ module slice_decision #(
     end
   end
 
-  // two-line first beat after each cell
-  logic two_for [9];
+  // two-line first beat and extra line after each cell
+  logic two_for   [9];
+  logic extra_for [9];
   logic whole_two;
+  logic whole_extra;
 
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
       two_for[k] = two_lines_of(remaining_for[k], offset_for[k]);
+      extra_for[k] = extra_line_of(remaining_for[k], offset_for[k]);
     end
   end
 
   assign whole_two = two_lines_of(whole_remaining, whole_offset);
+  assign whole_extra = extra_line_of(whole_remaining, whole_offset);
 
   // pick by cap, by C, then by their compare
   // Entry 0 is the cell at the cap and entry 1 the cell of C beats below it. The cap side
@@ -543,6 +556,7 @@ module slice_decision #(
   logic [15:0] remaining_by [2];
   logic [3:0]  cap_by       [2];
   logic        two_by       [2];
+  logic        extra_by     [2];
 
   assign bytes_by[0] = whole ? whole_bytes : bytes_for[cand_cap];
   assign pages_by[0] = whole ? whole_pages_ok : pages_ok_for[cand_cap];
@@ -551,6 +565,7 @@ module slice_decision #(
   assign remaining_by[0] = whole ? whole_remaining : remaining_for[cand_cap];
   assign cap_by[0] = whole ? whole_cap : cap_for[cand_cap];
   assign two_by[0] = whole ? whole_two : two_for[cand_cap];
+  assign extra_by[0] = whole ? whole_extra : extra_for[cand_cap];
 
   assign bytes_by[1] = bytes_for[credit[2:0]];
   assign pages_by[1] = pages_ok_for[credit[2:0]];
@@ -559,6 +574,7 @@ module slice_decision #(
   assign remaining_by[1] = remaining_for[credit[2:0]];
   assign cap_by[1] = cap_for[credit[2:0]];
   assign two_by[1] = two_for[credit[2:0]];
+  assign extra_by[1] = extra_for[credit[2:0]];
 
   logic [8:0]  bytes;
   logic        pages_ok;
@@ -573,15 +589,16 @@ module slice_decision #(
   assign remaining = enough ? remaining_by[0] : remaining_by[1];
 
   // banks that the cell can read
-  // The cap bounds the length, so the cell reads at most cap lines, one more when the first
-  // beat takes two. A full buffer holds back only the cells that read its bank. The cap stops
-  // in front of such a bank already, so this holds a cell only when a buffer filled after its
-  // cap was made, or when the A1 cell's partial line reads that bank.
+  // The cap bounds the length, so the cell reads at most cap lines, and one more when the head
+  // is inside a line. A cell that ends where Q ends takes the extra line only when its last
+  // bytes spill into it (cand_extra_line). A full buffer holds back only the cells that read its
+  // bank. The cap stops in front of such a bank already, so this holds a cell only when a
+  // buffer filled after its cap was made, or when the A1 cell's partial line reads that bank.
   logic [3:0] reach;
   logic [3:0] reach_lines;
   logic       reach_full;
 
-  assign reach_lines = cand_cap + 4'(shift != '0);
+  assign reach_lines = cand_cap + 4'(whole ? cand_extra_line : shift != '0);
 
   always_comb begin
     reach = '0;
@@ -860,7 +877,7 @@ module slice_decision #(
   );
 
   assign load_room = room_and_open(held_head_offset, stage_slot_valid[1], stage_slot_valid[2], bank_filled);
-  assign load_limit = (load_lines <= load_room) ? load_cap : (load_room == '0) ? 4'd1 : load_room;
+  assign load_limit = (load_lines <= load_room) ? load_cap : load_room;
 
   // cap of the waiting candidate
   // The same two counts on the candidate's own byte count, so that its cap does not wait for
@@ -885,7 +902,7 @@ module slice_decision #(
   );
 
   assign kept_room = room_and_open(cand_head_offset, slot_valid[1], slot_valid[2], bank_filled);
-  assign kept_limit = (kept_lines <= kept_room) ? kept_cap : (kept_room == '0) ? 4'd1 : kept_room;
+  assign kept_limit = (kept_lines <= kept_room) ? kept_cap : kept_room;
 
   // stage register
   // A charge of the stage's queue at the edge that loads it marks the load as charged, and the
@@ -966,6 +983,7 @@ module slice_decision #(
     logic [7:0]  third_page;
     logic        third_valid;
     logic        two_lines;
+    logic        extra_line;
     logic        nonempty;
     logic        end_head;
     logic        end_next;
@@ -983,6 +1001,7 @@ module slice_decision #(
     kept_entry.queued = queued_total;
     kept_entry.cap = kept_limit;
     kept_entry.two_lines = two_lines_of(queued_total, cand_head_offset);
+    kept_entry.extra_line = extra_line_of(queued_total, cand_head_offset);
     kept_entry.nonempty = cand_nonempty || (completing && complete_bytes != '0);
     kept_entry.end_head = !past[1];
     kept_entry.end_next = !past[2];
@@ -998,6 +1017,7 @@ module slice_decision #(
     load_entry.queued = load_queued;
     load_entry.cap = load_limit;
     load_entry.two_lines = two_lines_of(load_queued, held_head_offset);
+    load_entry.extra_line = extra_line_of(load_queued, held_head_offset);
     load_entry.nonempty = load_queued != '0;
     load_entry.end_head = 17'(held_head_offset) + 17'(load_queued) <= 17'd128;
     load_entry.end_next = 17'(held_head_offset) + 17'(load_queued) <= 17'd256;
@@ -1015,6 +1035,7 @@ module slice_decision #(
       charged.queued = remaining_by[b];
       charged.cap = cap_by[b];
       charged.two_lines = two_by[b];
+      charged.extra_line = extra_by[b];
       charged.nonempty = remaining_by[b] != '0;
       charged.end_head = !past[3'(advance_by[b]) + 3'd1];
       charged.end_next = !past[3'(advance_by[b]) + 3'd2];
@@ -1066,6 +1087,7 @@ module slice_decision #(
     cand_third_page <= cand_next.third_page;
     cand_third_valid <= cand_next.third_valid;
     cand_two_lines <= cand_next.two_lines;
+    cand_extra_line <= cand_next.extra_line;
     cand_nonempty <= cand_next.nonempty;
     cand_end_head <= cand_next.end_head;
     cand_end_next <= cand_next.end_next;
@@ -1226,6 +1248,7 @@ module slice_decision #(
       assert (cand_blocked == check_backpressure) else $error("candidate backpressure copy differs from the table");
       assert (cand_cap != '0 && cand_cap <= cap_of(cand_queued)) else $error("candidate cap above the cap of its byte count");
       assert (cand_two_lines == two_lines_of(cand_queued, cand_head_offset)) else $error("candidate's two-line flag differs from its head");
+      assert (cand_extra_line == extra_line_of(cand_queued, cand_head_offset)) else $error("candidate's extra-line flag differs from its bytes");
       assert (cand_nonempty == (cand_queued != '0)) else $error("candidate's nonempty flag differs from its count");
       assert (cand_end_head == (17'(cand_head_offset) + 17'(cand_queued) <= 17'd128)) else $error("candidate's end flag differs from its bytes");
       assert (cand_end_next == (17'(cand_head_offset) + 17'(cand_queued) <= 17'd256)) else $error("candidate's end flag differs from its bytes");
