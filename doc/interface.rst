@@ -281,11 +281,11 @@ to 31 bytes queued and the credit covers it. Its cap is:
 
 An A1 cell whose cap was rounded up carries all of Q in 2 to 8 beats and
 ends in 1 to 31 bytes of padding, always within its last beat. P bounds
-only the whole lines of such a cell. Its last bytes can lie in a page whose
-link is not known yet, or in a bank whose buffer is full, and the cell then
-waits as described under Credit and backpressure instead of going out
+only the whole lines of such a cell. Its pages are judged like those of any
+cell (see Credit and backpressure), and when its last bytes lie in a bank
+whose buffer is full, the cell waits for the buffer instead of going out
 shorter. For example, 129 queued bytes from page offset 0 with a credit of
-9 leave in one 5-beat cell once the next page's link is known. When a
+9 leave in one 5-beat cell whose last byte lies in the next page. When a
 packet of that destination completes at the edge of the charge, a rounded
 cell carries the packet's first bytes in place of the padding, while its
 length still comes from Q without the packet.
@@ -351,7 +351,7 @@ testbench must accept E+8. Cells already started finish. After an xoff off
 for queue q is sampled at edge E, on a link with credit and no other cell in
 progress, the first beat of q's next cell is sampled at E+11. Behind other
 cells it comes later, and so it does when that cell needs a page whose link
-is still being fetched (see below).
+is not known in time (see below).
 
 With credit available and bytes queued for a destination that is not under
 backpressure, the link sends one beat per cycle without idle cycles, apart
@@ -380,26 +380,29 @@ at the same offset, kept the link 94% busy on average at A0 and 97% at A1
 in twelve of our runs, and never below 71% and 60%. The low figures come
 from lengths under 128 bytes.
 
-A cell needs the links of all the pages that its bytes reach. When the
-pages whose links a destination knows reach the page that its next packet
-is written into, the links of the packet's new pages, up to the third page
-after the current one, are known before the packet becomes part of Q. For
-example, a queue whose head sits 10 bytes before the end of its page and
-whose 100-byte packet completes into a new page just as its xoff is
-cleared, on an otherwise idle link, sends its first beat at E+11. Other
-links are read from memory in about four cycles once the queued bytes
-reach past their page. So a cell that moves the head by two pages, or into
-pages that were written while the known pages ended short of the
-destination's last page, can find the link of a page it needs still being
-read. A destination whose first beat needs such a page is not chosen while
-another destination can go, and a chosen destination whose cell needs one
-(at A1 also for the last bytes of a rounded cell) gives up its turn to the
-next one chosen. Only when no other destination can go does the cell wait
-for the page's link, and it then goes in the cycle that the link arrives.
-A destination that gives up its turn in a cycle in which the link could
-take a cell leaves that cycle empty. This happens when a buffer fills just
-as its destination is chosen, and at A1 when the last bytes of a rounded
-cell are first found in a page whose link is still being read.
+A destination's bytes lie in a chain of pages, and the slice keeps the
+links of up to three pages after the current one. The link of a new page is
+taken from the writer when it opens the page behind the last page whose
+link the destination knows. Any other link is read from the link memory
+once the writer has moved past its page or the queued bytes reach past it,
+so the links of a packet's pages are known by the time the packet becomes
+part of Q. A cell needs the link of a page by the cycle in which it reads
+the page's first line. For the pages of its first beat that is the charge.
+A page whose first line is read two or more cycles after the charge may
+also have its link read from the link memory in the cycle before the
+charge, which covers the page after next of every cell. For example, a
+destination whose head sits 10 bytes before the end of its page and whose
+100-byte packet completes into a new page just as its xoff is cleared, on
+an otherwise idle link, sends its first beat at E+11. A destination whose
+4-beat cells each move its head by one page sends its last 150 bytes at A1
+as one 5-beat cell right behind them, and a 1,524-byte packet that
+completes long after it was written finds the links of its pages known.
+
+The link memory also serves page refills and link writes, so a link read
+can start late. A cell whose page's link is then neither known nor read in
+the cycle before the charge is not charged. While another destination is
+chosen it gives up its turn, and that cycle stays empty. A destination also
+gives up its turn when a buffer fills just as it is chosen.
 
 The slice also holds back new cells while 16 packets are written but not
 yet part of their queues' Q, or while the oldest of them has waited 16

@@ -169,8 +169,11 @@ Each queue has, in flops:
    * - fetch pending
      - 1
      - a link RAM read for this queue is in flight
+   * - behind
+     - 1
+     - the writer has moved past the last page whose link is known
 
-That is 88 bits per queue, held in flops with enables, plus the fetch need
+That is 89 bits per queue, held in flops with enables, plus the fetch need
 flags and the one-hot queue of a taken link (see Pages and the link RAM).
 Queued bytes and pages held are added in each queue's own adder from one-hot
 selects, so no update waits for a 48-way read. Each event that writes the
@@ -188,7 +191,11 @@ link updates, the selector's view of the queue and the link fetch scan all
 take the registered values for that queue, so no reader sees the state
 before the charge. This keeps the per-queue write decode out of the charge
 cycle. A second cell of the same queue is not affected, because it starts
-from the candidate register (see Decision).
+from the candidate register (see Decision). A cell that ends in a page whose
+link arrives at the next edge gives the page before it as the head page,
+marked awaiting (``update_awaiting``), and the registered head page is then
+the link fill of the cycle in which it is written. The fill comes in that
+cycle by construction (see Decision), and an assertion holds it to it.
 
 A queue that has carried traffic keeps its last page when it runs empty,
 because the next packet continues in it. A page is freed only when the head
@@ -541,15 +548,19 @@ new page is sent without a read of the link RAM.
 
 A taken link can belong to a packet that is later aborted, whose pages go
 back to the free list. The abort's splice therefore takes back every link
-that the table knows beyond the tail page from which the packet started.
-No queued byte reaches those pages, so no fetch is in flight for them, and
-the next packet's link write is taken in their place. The candidate
-register applies taken links and their removal to the pages it keeps, like
-fills, but leaves them out of the page check and the caps of that cycle.
-No cell needs them yet, and this keeps the queue compare off the loop. For
-the same reason a link taken in the cycle of a load reaches the new
-candidate one cycle later, from a copy that the decision keeps, so that
-the load from the selector's queue takes no compare either.
+that the table knows beyond the tail page from which the packet started,
+and the next packet's link write is taken in their place. A link read ahead
+of the queued bytes (see below) can reach those pages too. In the cycle of
+the cut the table also takes back a fill that lands beyond the start page,
+starts no fetch for that queue and drops its fetch request, and the
+allocator gives no fill for a read of the start page's link that is already
+under way, because the start page's link then names a freed page. The
+candidate register applies taken links and their removal to the pages it
+keeps, like fills, but leaves them out of the page check and the caps of
+that cycle. No cell needs them yet, and this keeps the queue compare off
+the loop. For the same reason a link taken in the cycle of a load reaches
+the new candidate one cycle later, from a copy that the decision keeps, so
+that the load from the selector's queue takes no compare either.
 
 The other links are read from the link RAM. These are the links of pages
 opened while the queue's known pages did not reach its tail page, for
@@ -557,18 +568,32 @@ example in a queue that holds more pages than the table keeps, whose links
 come in as its head moves on. A queue asks for the link of its head page
 when its queued bytes reach past the head page and the next page is
 unknown, for the link of its next page when they reach past the next page,
-and for the link of the page after next when they reach past that page. A
-cell needs at most the head page and the two after it. The third page is
+and for the link of the page after next when they reach past that page.
+A queue that misses two of these links and whose bytes reach past both
+reads them in one request, the second read following the first at once,
+so that a queue that fell one page behind its cells catches up. A cell
+needs at most the head page and the two after it. The third page is
 there because a link arrives four cycles after the charge that asks for it.
 With two pages kept, a one-beat cell that moved the head into a new page
 left the new page after next unknown, and an 8-beat cell of that queue in
 the next three cycles waited for it, so the link idled for one to three
 cycles with credit and bytes queued (review row 20). With three pages the
 move only takes the third page into the page after next, and its own
-successor is fetched while the head crosses the new page. A read of the
-next page's link is followed at once by a second read for the page after
-it. Because the rule uses the bytes of completed packets, a fetched link
-always exists.
+successor is fetched while the head crosses the new page. Because the rule
+uses the bytes of completed packets, a link fetched by it always exists.
+
+A queue also asks for links ahead of its queued bytes, so that a packet
+written while the queue's known pages ended short of its tail page finds
+its links known when it completes. A link write that no slot of the table
+takes sets the queue's ``behind`` bit. While the bit is set, a queue with
+bytes queued and an unknown third page asks for the link of its last known
+page, which the writer has moved past, with no second read, since the page
+after it need not be linked yet. A fill that brings the queue's tail page
+clears the bit, and so do the queue's first page and an abort's cut, after
+which the next link write of the queue sets it again if the known pages
+still end short. Such a link can still wait in the link write queue, so a
+fetch does not start while an entry of the write queue writes to the
+fetch's page.
 
 When several queues need a fetch, the lowest queue number goes first. The
 need of every queue is kept in a flag register, so the scan starts from
@@ -576,15 +601,13 @@ flops. The decision works out whether the queue it has just charged needs a
 link, from the end of its queued bytes and the pages the charge passes, and
 a queue whose link has just been filled is judged again in that cycle. A
 completion can leave a need flag low for one cycle, which only delays that
-fetch by a cycle. A cell is charged only when the pages of all its bytes are
-known, and every cap stops at the whole beats that fit in those pages. After
-a cell that moves the head by two pages, the queued bytes can reach past
-the known pages until the fetched link arrives about four cycles later.
-The candidate then sends the beats that fit. A queue whose first beat
-already needs an unknown page (its head in the last 31 bytes of a page, or
-at the page end) is picked only when no other queue can be, and a
-candidate whose cell needs such a page gives up its turn (see Decision),
-so the slot goes to a queue that can send while the link is read.
+fetch by a cycle. Every cap stops at the whole beats that fit in the known
+pages, and a cell is charged when the pages of its lines are known by the
+cycles that read them (see Decision). A queue whose first beat needs an
+unknown page (its head in the last 31 bytes of a page, or at the page end)
+is picked only when no other queue can be, and a candidate whose cell
+needs a page that is neither known nor on its way gives up its turn, so
+the slot goes to a queue that can send while the link is read.
 
 The link RAM has one port. Each cycle it serves the first of these that
 wants it:
@@ -593,7 +616,8 @@ wants it:
 #. a refill, when the cache holds fewer than four pages
 #. the write queue, when it holds six or more entries or the completion
    queue has stopped new cells
-#. a fetch
+#. a fetch, unless the write queue holds a write to its page or its queue
+   is cut in that cycle
 #. the write queue
 #. a refill, when the cache and the staging register hold fewer than 12
    pages together
@@ -693,30 +717,53 @@ past the end of a line, which the candidate keeps in ``cand_extra_line``,
 so a rounded or one-beat cell is not held by a bank that it does not read.
 The page check uses the link fill of the same cycle, so a next page that
 arrives just as the slot frees is used at once. A plain cell's pages are
-judged by its 32 bytes per beat and a whole cell's by its real bytes. The
-candidate's backpressure bit and bank are checked again at the charge, and
-it is dropped for a new one when the bit is set, its first bank is busy or
-Q is 0. It is also dropped, while the stage holds a pick, when the cell of
-its cap needs a page whose link is unknown or a bank that the cap can reach
-is full. Such a candidate cannot go at its cap before the link arrives or
-the buffer drains, and the drop gives the slot to a queue that can. The
-page term is judged at the cap and not at the length, so that the drop does
-not wait for the credit compare. When the credit allows a shorter cell
-whose pages are known, that cell is charged in the same cycle. A candidate
-dropped for a link is kept in ``parked_queue`` until a link of that queue
-arrives or a cell of it is charged, so that two queues do not take turns at
-the slot while neither can go. With no pick in the stage the candidate
-holds, and a cell whose link arrives in that cycle goes at once. A packet
-that completes in the cycle of the charge is not counted in that cell's
-``cap``.
+judged by its 32 bytes per beat and a whole cell's by its real bytes.
+
+The page check asks for the link of each page by the cycle that reads the
+page's first line, not all at the charge. The read scheduler reads the
+first beat's one or two lines at the charge and one line per cycle after
+it, so the page after next is read four or more cycles after the charge,
+and the next page two or more cycles after it when the head lies in line 0
+or 1, or at the start of line 2. A link whose read the allocator starts in
+the cycle before the charge is filled at the edge after it, so such a page
+counts as known. The candidate keeps that as ``cand_coming``, registered
+from the allocator's ``read_grant`` compared with the queue and last known
+page of each entry that the candidate can load. The read scheduler takes
+the fill into its page register before the page's first line (an assertion
+checks every read against its page's valid bit). A cell that ends in such
+a page moves the head into it before its link is there. The decision then
+gives the page before it as the new head page, marked awaiting, and the
+candidate, the decision's registered copy and the queue table all take the
+head page from the fill at the next edge. No second cell of the queue can
+be charged in that cycle, because a cell that reads a line two cycles
+after its charge has three or more beats. For example, a queue whose
+4-beat cells from page offset 118 each move its head by one page, while the
+link of the page after next is read, sends its last 150 bytes at A1 as one
+5-beat cell with no idle edge, since its fifth line is read four cycles
+after the charge.
+
+The candidate's backpressure bit and bank are checked again at the charge,
+and it is dropped for a new one when the bit is set, its first bank is busy
+or Q is 0. It is also dropped, while the stage holds a pick, when the cell
+of its cap needs a page whose link is neither known nor on its way, or a
+bank that the cap can reach is full. Such a candidate cannot go at its cap
+before the link arrives or the buffer drains, and the drop gives the slot
+to a queue that can. The page term is judged at the cap and not at the
+length, so that the drop does not wait for the credit compare. When the
+credit allows a shorter cell whose pages are known, that cell is charged in
+the same cycle. A candidate dropped for a link is kept in ``parked_queue``
+until a link of that queue arrives or a cell of it is charged, so that two
+queues do not take turns at the slot while neither can go. With no pick in
+the stage the candidate holds, and a cell whose link arrives in that cycle
+goes at once. A packet that completes in the cycle of the charge is not
+counted in that cell's ``cap``.
 
 A drop in a cycle in which the slot is free leaves that slot empty, since
 the next candidate is loaded at the following edge. The selector keeps
 unlinked and parked queues from being loaded, so this happens only where
 the cap was made before the cause: a completion or a full buffer in the
-cycle in which the queue was loaded, and at A1 the first time a rounded
-cell's last bytes are found to lie in a page whose link is still being
-fetched.
+cycle in which the queue was loaded, and a link read that the link RAM's
+port started too late for the cell (see Pages and the link RAM).
 
 The loop reads the cap from a register. The candidate keeps ``cand_cap``
 beside ``cand_queued``, and every load of one loads the other with the cap
@@ -874,7 +921,9 @@ its first cycle and one in each later one, and lines in one cycle are in
 different banks. Lines beyond the queued bytes are not read, and those bytes
 go out as zero. The reads of a cell always win their banks, so the read
 schedule is fixed at the charge. The head advances by min(Q, 32b) at the
-charge.
+charge. The scheduler keeps the cell's three pages with a valid bit each,
+and a page whose link is filled after the charge is taken from that fill
+before its first line is read (see Decision).
 
 The rotator registers a low and a high line for each beat. Within a cell the
 high line of one beat is the low line of the next, so it is carried. It
@@ -1255,10 +1304,11 @@ rounded cell down to its whole lines, which would leave 1 to 31 bytes with
 the credit for the next length. ``make eco-a1-rule`` also checks this form
 for every room from 0 to 8 beats, Q up to 320 bytes and C up to 9, beyond
 which nothing changes, and the A1 copy of the decision asserts the rule at
-every charge. A rounded cell whose last bytes need a page that is still
-being fetched, or a full bank, waits or gives up its turn as any candidate
-does. The A1 patch does not touch the room: ``limit_of`` compares the room
-with the whole lines in A0 already.
+every charge. A rounded cell's pages and banks are checked as those of any
+cell (see Decision), so its partial last line may lie in a page whose link
+arrives after the charge, and a full bank under it holds the cell. The A1
+patch does not touch the room: ``limit_of`` compares the room with the
+whole lines in A0 already.
 
 In A1, ``cap_of`` rounds up, which changes only the logic in front of
 ``cand_cap``: the cap decodes of the load, of the kept value and of every

@@ -288,7 +288,9 @@ module link_slice #(
   logic             cell_two_lines;
   logic [7:0]       cell_head_page;
   logic [7:0]       cell_next_page;
+  logic             cell_next_valid;
   logic [7:0]       cell_after_page;
+  logic             cell_after_valid;
   logic [1:0]       cell_release_count;
   logic [7:0]       cell_release_first;
   logic [7:0]       cell_release_second;
@@ -307,6 +309,10 @@ module link_slice #(
   logic [2:0]       beat_length;
   logic [7:0]       release_first;
   logic [7:0]       release_second;
+  logic             fill_valid;
+  logic [QW-1:0]    fill_queue;
+  logic [7:0]       fill_page;
+  logic [7:0]       fill_link;
 
   slice_read_scheduler #(.QUEUES(QUEUES)) u_read_scheduler (
     .clk                (clk),
@@ -321,11 +327,17 @@ module link_slice #(
     .cell_two_lines     (cell_two_lines),
     .cell_head_page     (cell_head_page),
     .cell_next_page     (cell_next_page),
+    .cell_next_valid    (cell_next_valid),
     .cell_after_page    (cell_after_page),
+    .cell_after_valid   (cell_after_valid),
     .cell_release_count (cell_release_count),
     .cell_release_first (cell_release_first),
     .cell_release_second(cell_release_second),
     .slot_free          (slot_free),
+    .fill_valid         (fill_valid),
+    .fill_queue         (fill_queue),
+    .fill_page          (fill_page),
+    .fill_link          (fill_link),
     .read_valid         (read_valid),
     .read_row           (read_row),
     .beat_valid         (beat_valid),
@@ -463,11 +475,13 @@ module link_slice #(
   logic [7:0]    fetch_page;
   logic          fetch_chain;
   logic          fetch_grant;
-  logic          fill_valid;
-  logic [QW-1:0] fill_queue;
-  logic [7:0]    fill_page;
-  logic [7:0]    fill_link;
-  logic          fill_last;
+  logic          fetch_done;
+  logic          read_grant;
+  logic [QW-1:0] read_queue;
+  logic [7:0]    read_page;
+  logic          cut_valid;
+  logic [QW-1:0] cut_queue;
+  logic [7:0]    cut_page;
   logic          fill_to_next;
   logic          fill_to_after;
   logic          fill_to_third;
@@ -508,7 +522,13 @@ module link_slice #(
     .fill_queue      (fill_queue),
     .fill_page       (fill_page),
     .fill_link       (fill_link),
-    .fill_last       (fill_last),
+    .fetch_done      (fetch_done),
+    .read_grant      (read_grant),
+    .read_queue      (read_queue),
+    .read_page       (read_page),
+    .cut_valid       (cut_valid),
+    .cut_queue       (cut_queue),
+    .cut_page        (cut_page),
     .macro_enable    (link_enable),
     .macro_write     (link_write),
     .macro_address   (link_macro_address),
@@ -554,6 +574,7 @@ module link_slice #(
   logic                check_backpressure;
   logic [15:0]         new_queued;
   logic [7:0]          new_head_page;
+  logic                new_head_awaiting;
   logic [7:0]          new_head_offset;
   logic [7:0]          new_next_page;
   logic                new_next_valid;
@@ -578,6 +599,7 @@ module link_slice #(
     .decision_queue      (cell_queue),
     .decision_queued     (new_queued),
     .decision_head_page  (new_head_page),
+    .decision_head_awaiting(new_head_awaiting),
     .decision_head_offset(new_head_offset),
     .decision_next_page  (new_next_page),
     .decision_next_valid (new_next_valid),
@@ -599,7 +621,7 @@ module link_slice #(
     .fill_queue          (fill_queue),
     .fill_page           (fill_page),
     .fill_link           (fill_link),
-    .fill_last           (fill_last),
+    .fetch_done          (fetch_done),
     .fill_to_next        (fill_to_next),
     .fill_to_after       (fill_to_after),
     .fill_to_third       (fill_to_third),
@@ -632,6 +654,9 @@ module link_slice #(
     .taken_page          (taken_page),
     .taken_to            (taken_to),
     .taken_keep          (taken_keep),
+    .cut_valid           (cut_valid),
+    .cut_queue           (cut_queue),
+    .cut_page            (cut_page),
     .release_valid       (release_valid),
     .release_queue       (release_queue),
     .release_count       (release_count),
@@ -719,6 +744,9 @@ module link_slice #(
     .taken_page          (taken_page),
     .taken_to            (taken_to),
     .taken_keep          (taken_keep),
+    .read_grant          (read_grant),
+    .read_queue          (read_queue),
+    .read_page           (read_page),
     .xoff_valid          (xoff_valid),
     .xoff_queue          (xoff_queue),
     .xoff_on             (xoff_on),
@@ -739,6 +767,7 @@ module link_slice #(
     .cell_queue          (cell_queue),
     .new_queued          (new_queued),
     .new_head_page       (new_head_page),
+    .new_head_awaiting   (new_head_awaiting),
     .new_head_offset     (new_head_offset),
     .new_next_page       (new_next_page),
     .new_next_valid      (new_next_valid),
@@ -757,7 +786,9 @@ module link_slice #(
     .cell_two_lines      (cell_two_lines),
     .cell_head_page      (cell_head_page),
     .cell_next_page      (cell_next_page),
+    .cell_next_valid     (cell_next_valid),
     .cell_after_page     (cell_after_page),
+    .cell_after_valid    (cell_after_valid),
     .cell_release_count  (cell_release_count),
     .cell_release_first  (cell_release_first),
     .cell_release_second (cell_release_second)

@@ -45,7 +45,15 @@ module slice_allocator #(
   output logic [QW-1:0] fill_queue,
   output logic [7:0]    fill_page,
   output logic [7:0]    fill_link,
-  output logic          fill_last,
+  output logic          fetch_done,
+  output logic          read_grant,
+  output logic [QW-1:0] read_queue,
+  output logic [7:0]    read_page,
+
+  // abort of a packet that started in page cut_page of queue cut_queue
+  input  logic          cut_valid,
+  input  logic [QW-1:0] cut_queue,
+  input  logic [7:0]    cut_page,
 
   // link memory
   output logic          macro_enable,
@@ -99,6 +107,7 @@ module slice_allocator #(
   logic [QW-1:0] second_queue;
   logic [7:0] second_page;
   logic       second_chain;
+  logic       second_killed;
   logic [7:0] read_data;
 
   // list head as known now
@@ -107,11 +116,12 @@ module slice_allocator #(
   assign head_now = (second_op == OP_POP) ? read_data : list_head;
 
   // fill events
-  assign fill_valid = second_op == OP_FETCH;
+  // A read killed by an abort gives no fill, but it still ends its fetch.
+  assign fill_valid = second_op == OP_FETCH && !second_killed;
   assign fill_queue = second_queue;
   assign fill_page = second_page;
   assign fill_link = read_data;
-  assign fill_last = !second_chain;
+  assign fetch_done = second_op == OP_FETCH && (!second_chain || second_killed);
 
   // port choice
   logic chain_read;
@@ -123,7 +133,7 @@ module slice_allocator #(
   logic do_fetch;
   logic do_queue;
 
-  assign chain_read = second_op == OP_FETCH && second_chain;
+  assign chain_read = second_op == OP_FETCH && second_chain && !second_killed;
   // The list refills the cache while the counter still has pages too. Left
   // until the counter ran out, the cache could be empty in that cycle, and the
   // allocation then took the counter's wrapped value, page 0, a second time.
@@ -131,6 +141,29 @@ module slice_allocator #(
   assign pop_urgent = pop_allowed && cache_count < 5'd4;
   assign pop_wanted = pop_allowed && 5'(cache_count) + 5'(stage_count) < 5'd12;
   assign queue_ready = queue_used != '0 && (!queue_list[queue_head] || first_op != OP_POP);
+
+  // fetch hold
+  // A link read ahead of the queued bytes can ask for a link whose write still waits in the
+  // write queue, so a fetch waits while an entry holds its page. In the cycle that an abort
+  // takes back the links beyond its start page, the fetch of that queue is not started, and
+  // the table drops it, because its page can be the start page, whose link is then stale.
+  logic       write_waiting;
+  logic       fetch_cut;
+  logic       fetch_ready;
+
+  always_comb begin
+    write_waiting = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] position;
+      position = 3'(k) - queue_head;
+      if (4'(position) < queue_used && queue_address[k] == fetch_page) begin
+        write_waiting = 1'b1;
+      end
+    end
+  end
+
+  assign fetch_cut = cut_valid && cut_queue == fetch_queue;
+  assign fetch_ready = fetch_valid && !write_waiting && !fetch_cut;
 
   always_comb begin
     do_pop = 1'b0;
@@ -141,7 +174,7 @@ module slice_allocator #(
       do_pop = 1'b1;
     end else if (queue_ready && (queue_used >= 4'd6 || link_drain)) begin
       do_queue = 1'b1;
-    end else if (fetch_valid) begin
+    end else if (fetch_ready) begin
       do_fetch = 1'b1;
     end else if (queue_ready) begin
       do_queue = 1'b1;
@@ -151,6 +184,11 @@ module slice_allocator #(
   end
 
   assign fetch_grant = do_fetch;
+
+  // read that enters the first stage, whose fill comes two edges later
+  assign read_grant = chain_read || do_fetch;
+  assign read_queue = chain_read ? second_queue : fetch_queue;
+  assign read_page = chain_read ? read_data : fetch_page;
 
   always_comb begin
     macro_enable = chain_read || do_pop || do_fetch || do_queue;
@@ -170,7 +208,9 @@ module slice_allocator #(
     if (!reset_n) begin
       first_op <= OP_NONE;
       second_op <= OP_NONE;
+      second_killed <= 1'b0;
     end else begin
+      second_killed <= first_op == OP_FETCH && cut_valid && first_queue == cut_queue && first_page == cut_page;
       if (chain_read || do_fetch) begin
         first_op <= OP_FETCH;
       end else if (do_pop) begin

@@ -51,6 +51,11 @@ module slice_decision #(
   input  logic [2:0]    taken_to,
   input  logic [2:0]    taken_keep,
 
+  // link read that the allocator starts in this cycle, whose fill comes two edges later
+  input  logic          read_grant,
+  input  logic [QW-1:0] read_queue,
+  input  logic [7:0]    read_page,
+
   // completion that the table registers at this edge
   input  logic          arriving_valid,
   input  logic [QW-1:0] arriving_queue,
@@ -83,6 +88,7 @@ module slice_decision #(
   output logic [QW-1:0] cell_queue,
   output logic [15:0]   new_queued,
   output logic [7:0]    new_head_page,
+  output logic          new_head_awaiting,
   output logic [7:0]    new_head_offset,
   output logic [7:0]    new_next_page,
   output logic          new_next_valid,
@@ -103,7 +109,9 @@ module slice_decision #(
   output logic          cell_two_lines,
   output logic [7:0]    cell_head_page,
   output logic [7:0]    cell_next_page,
+  output logic          cell_next_valid,
   output logic [7:0]    cell_after_page,
+  output logic          cell_after_valid,
   output logic [1:0]    cell_release_count,
   output logic [7:0]    cell_release_first,
   output logic [7:0]    cell_release_second
@@ -123,6 +131,8 @@ module slice_decision #(
   logic [3:0]    cand_cap;
   logic          cand_two_lines;
   logic          cand_extra_line;
+  logic          cand_coming;
+  logic          cand_awaiting;
   logic          cand_nonempty;
   logic          cand_end_head;
   logic          cand_end_next;
@@ -296,8 +306,10 @@ module slice_decision #(
   assign added = completing ? complete_bytes : '0;
   assign queued_total = completing ? cand_queued + 16'(complete_bytes) : cand_queued;
 
+  // A candidate whose head is awaiting takes its head page from the fill of this cycle (see the
+  // charge below), and that fill is not a next page.
   always_comb begin
-    slot_page[0] = cand_head_page;
+    slot_page[0] = cand_awaiting ? fill_link : cand_head_page;
     slot_valid[0] = 1'b1;
     slot_page[1] = cand_next_page;
     slot_valid[1] = cand_next_valid;
@@ -306,7 +318,7 @@ module slice_decision #(
     slot_page[3] = cand_third_page;
     slot_valid[3] = cand_third_valid;
     if (fill_valid && fill_queue == cand_queue) begin
-      if (!cand_next_valid && cand_head_page == fill_page) begin
+      if (!cand_awaiting && !cand_next_valid && cand_head_page == fill_page) begin
         slot_page[1] = fill_link;
         slot_valid[1] = 1'b1;
       end
@@ -371,12 +383,26 @@ module slice_decision #(
   assign line_sum = 10'(cand_queued[8:0]) + sum_added;
   assign lines_total = (cand_queued[15:9] != '0 || line_sum[9]) ? 5'd16 : {1'b0, line_sum[8:5]};
 
+  // pages whose link arrives at the next edge
+  // A page counts as known when its link read started in the cycle before (cand_coming) and the
+  // cell reads its first line two or more cycles after the charge, because the read scheduler
+  // takes the fill by then. The page after next is read four or more cycles after the charge,
+  // the next page only from a head in line 0 or 1, or at the start of line 2.
+  logic next_late;
+  logic next_coming;
+  logic after_coming;
+
+  assign next_late = 4'(line) + 4'(two_lines) <= 4'd2;
+  assign next_coming = cand_coming && !cand_next_valid && next_late;
+  assign after_coming = cand_coming && cand_next_valid && !cand_after_valid;
+
   always_comb begin
     for (int k = 0; k <= 8; k++) begin
       logic [9:0] end_offset;
       bytes_for[k] = 9'(32 * k);
       end_offset = 10'(cand_head_offset) + 10'(32 * k);
-      pages_ok_for[k] = (end_offset <= 10'd128 || slot_valid[1]) && (end_offset <= 10'd256 || slot_valid[2]);
+      pages_ok_for[k] = (end_offset <= 10'd128 || slot_valid[1] || next_coming)
+                        && (end_offset <= 10'd256 || slot_valid[2] || after_coming);
       advance_for[k] = advance_of(end_offset);
       offset_for[k] = offset_of(end_offset);
       remaining_for[k] = {queued_total[15:5] - 11'(k), queued_total[4:0]};
@@ -406,7 +432,7 @@ module slice_decision #(
   assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
   // The whole cell ends where the queued bytes end, and the candidate keeps that end against
   // its head page and the next one in two flags, so the check takes no sum.
-  assign whole_pages_ok = (cand_end_head || slot_valid[1]) && (cand_end_next || slot_valid[2]);
+  assign whole_pages_ok = (cand_end_head || slot_valid[1] || next_coming) && (cand_end_next || slot_valid[2] || after_coming);
   assign whole_advance = advance_of(whole_end);
   assign whole_offset = offset_of(whole_end);
   assign whole_remaining = 16'(added);
@@ -419,6 +445,8 @@ module slice_decision #(
   // copy here has only the stage's loads, where the table's drives every queue.
   logic [15:0] update_queued;
   logic [7:0]  update_head_page;
+  logic [7:0]  update_head_stored;
+  logic        update_awaiting;
   logic [7:0]  update_head_offset;
   logic [7:0]  update_next_page;
   logic        update_next_valid;
@@ -429,7 +457,8 @@ module slice_decision #(
 
   always_ff @(posedge clk) begin
     update_queued <= new_queued;
-    update_head_page <= new_head_page;
+    update_head_stored <= new_head_page;
+    update_awaiting <= fire && new_head_awaiting;
     update_head_offset <= new_head_offset;
     update_next_page <= new_next_page;
     update_next_valid <= new_next_valid;
@@ -438,6 +467,8 @@ module slice_decision #(
     update_third_page <= new_third_page;
     update_third_valid <= new_third_valid;
   end
+
+  assign update_head_page = update_awaiting ? fill_link : update_head_stored;
 
   // stage entry in this cycle
   // A queue that the candidate charged at the edge that loaded it into the stage was read from
@@ -701,7 +732,11 @@ module slice_decision #(
   end
 
   // new queue state after either cell
+  // A cell that reads its last lines from a page whose link is still arriving leaves its head in
+  // that page. The head is then given as the page before it, marked awaiting, and whoever holds
+  // the queue in the next cycle takes the head page from that cycle's fill.
   logic [7:0] charged_head_page   [2];
+  logic       awaiting_by         [2];
   logic [7:0] charged_next_page   [2];
   logic       charged_next_valid  [2];
   logic [7:0] charged_after_page  [2];
@@ -711,7 +746,8 @@ module slice_decision #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      charged_head_page[b] = slot_page[advance_by[b]];
+      awaiting_by[b] = !slot_valid[advance_by[b]];
+      charged_head_page[b] = awaiting_by[b] ? slot_page[2'(advance_by[b] - 2'd1)] : slot_page[advance_by[b]];
       charged_next_page[b] = kept_page[3];
       charged_next_valid[b] = kept_valid[3];
       charged_after_page[b] = kept_page[3];
@@ -741,6 +777,7 @@ module slice_decision #(
   assign new_nonempty = enough ? remaining_by[0] != '0 : remaining_by[1] != '0;
   assign new_head_offset = offset;
   assign new_head_page = enough ? charged_head_page[0] : charged_head_page[1];
+  assign new_head_awaiting = enough ? awaiting_by[0] : awaiting_by[1];
   assign new_next_page = enough ? charged_next_page[0] : charged_next_page[1];
   assign new_next_valid = enough ? charged_next_valid[0] : charged_next_valid[1];
   assign new_after_page = enough ? charged_after_page[0] : charged_after_page[1];
@@ -754,12 +791,12 @@ module slice_decision #(
   // from the end and the advance. The table takes it from here instead of adding the new head
   // and byte count again behind the decision.
   logic [16:0] end_total;
-  logic [4:0]  past;
+  logic [5:0]  past;
 
   assign end_total = 17'(cand_head_offset) + 17'(queued_total);
 
   always_comb begin
-    for (int m = 0; m <= 4; m++) begin
+    for (int m = 0; m <= 5; m++) begin
       past[m] = end_total > 17'(128 * m);
     end
   end
@@ -771,7 +808,6 @@ module slice_decision #(
     past_head = past[1];
     past_next = past[2];
     past_after = past[3];
-    // After a move of two pages the page after next is unknown, so past_after is not used there.
     case (advance)
       2'd1: begin
         past_head = past[2];
@@ -781,13 +817,14 @@ module slice_decision #(
       2'd2: begin
         past_head = past[3];
         past_next = past[4];
+        past_after = past[5];
       end
       default: begin
       end
     endcase
     new_want = (!new_next_valid && past_head) || (new_next_valid && !new_after_valid && past_next)
                || (new_next_valid && new_after_valid && !new_third_valid && past_after);
-    new_chain = !new_next_valid && past_next;
+    new_chain = (!new_next_valid && past_next) || (new_next_valid && !new_after_valid && past_after);
   end
 
   // cell
@@ -799,7 +836,9 @@ module slice_decision #(
   assign cell_two_lines = two_lines;
   assign cell_head_page = cand_head_page;
   assign cell_next_page = slot_page[1];
+  assign cell_next_valid = slot_valid[1];
   assign cell_after_page = slot_page[2];
+  assign cell_after_valid = slot_valid[2];
   assign cell_release_count = advance;
   assign cell_release_first = cand_head_page;
   assign cell_release_second = slot_page[1];
@@ -984,10 +1023,23 @@ module slice_decision #(
     logic        third_valid;
     logic        two_lines;
     logic        extra_line;
+    logic        coming;
+    logic        awaiting;
     logic        nonempty;
     logic        end_head;
     logic        end_next;
   } entry_t;
+
+  // link reads under way for the next candidate
+  // The read that starts now brings the link of the queue's last known page up to the next
+  // page, which is the first unknown page of the kept, the charged or the loaded entry.
+  logic kept_coming;
+  logic load_coming;
+
+  assign kept_coming = read_grant && read_queue == cand_queue
+                       && read_page == (kept_valid[1] ? kept_page[1] : kept_page[0]);
+  assign load_coming = read_grant && read_queue == stage_queue
+                       && read_page == (stage_kept_valid[1] ? stage_kept_page[1] : stage_kept_page[0]);
 
   entry_t kept_entry;
   entry_t load_entry;
@@ -1002,10 +1054,12 @@ module slice_decision #(
     kept_entry.cap = kept_limit;
     kept_entry.two_lines = two_lines_of(queued_total, cand_head_offset);
     kept_entry.extra_line = extra_line_of(queued_total, cand_head_offset);
+    kept_entry.coming = kept_coming;
+    kept_entry.awaiting = 1'b0;
     kept_entry.nonempty = cand_nonempty || (completing && complete_bytes != '0);
     kept_entry.end_head = !past[1];
     kept_entry.end_next = !past[2];
-    kept_entry.head_page = cand_head_page;
+    kept_entry.head_page = slot_page[0];
     kept_entry.head_offset = cand_head_offset;
     kept_entry.next_page = kept_page[1];
     kept_entry.next_valid = kept_valid[1];
@@ -1018,6 +1072,8 @@ module slice_decision #(
     load_entry.cap = load_limit;
     load_entry.two_lines = two_lines_of(load_queued, held_head_offset);
     load_entry.extra_line = extra_line_of(load_queued, held_head_offset);
+    load_entry.coming = load_coming;
+    load_entry.awaiting = 1'b0;
     load_entry.nonempty = load_queued != '0;
     load_entry.end_head = 17'(held_head_offset) + 17'(load_queued) <= 17'd128;
     load_entry.end_next = 17'(held_head_offset) + 17'(load_queued) <= 17'd256;
@@ -1036,6 +1092,8 @@ module slice_decision #(
       charged.cap = cap_by[b];
       charged.two_lines = two_by[b];
       charged.extra_line = extra_by[b];
+      charged.coming = kept_coming;
+      charged.awaiting = awaiting_by[b];
       charged.nonempty = remaining_by[b] != '0;
       charged.end_head = !past[3'(advance_by[b]) + 3'd1];
       charged.end_next = !past[3'(advance_by[b]) + 3'd2];
@@ -1088,6 +1146,8 @@ module slice_decision #(
     cand_third_valid <= cand_next.third_valid;
     cand_two_lines <= cand_next.two_lines;
     cand_extra_line <= cand_next.extra_line;
+    cand_coming <= cand_next.coming;
+    cand_awaiting <= cand_next.awaiting;
     cand_nonempty <= cand_next.nonempty;
     cand_end_head <= cand_next.end_head;
     cand_end_next <= cand_next.end_next;
@@ -1249,6 +1309,8 @@ module slice_decision #(
       assert (cand_cap != '0 && cand_cap <= cap_of(cand_queued)) else $error("candidate cap above the cap of its byte count");
       assert (cand_two_lines == two_lines_of(cand_queued, cand_head_offset)) else $error("candidate's two-line flag differs from its head");
       assert (cand_extra_line == extra_line_of(cand_queued, cand_head_offset)) else $error("candidate's extra-line flag differs from its bytes");
+      assert (!(cand_awaiting && !(fill_valid && fill_queue == cand_queue && fill_page == cand_head_page))) else $error("candidate's awaited head page not filled");
+      assert (!(cand_coming && fill_valid && fill_queue == cand_queue)) else $error("two link reads of the candidate's queue under way");
       assert (cand_nonempty == (cand_queued != '0)) else $error("candidate's nonempty flag differs from its count");
       assert (cand_end_head == (17'(cand_head_offset) + 17'(cand_queued) <= 17'd128)) else $error("candidate's end flag differs from its bytes");
       assert (cand_end_next == (17'(cand_head_offset) + 17'(cand_queued) <= 17'd256)) else $error("candidate's end flag differs from its bytes");
@@ -1272,6 +1334,7 @@ module slice_decision #(
       assert (8'(beats) <= credit) else $error("credit below zero");
       assert (9'(bytes) <= 9'(cand_queued) || cand_queued > 16'd256) else $error("queued below zero");
       assert (beats != '0) else $error("cell without beats");
+      assert (!cand_awaiting) else $error("cell charged while its head page is awaited");
       assert (credit_next == charged_for[beats]) else $error("credit charged for another length");
       assert (remaining == ((enough && whole) ? whole_remaining : remaining_for[beats])) else $error("queue charged for another length");
       assert ((enough && whole) || cap_for[beats] == limit_of(remaining_for[beats],

@@ -3,8 +3,9 @@
 // top of any completion or link fill of its queue in that cycle, and until then the snapshot,
 // completion, fill and selector views of that queue take the registered values. The link of a
 // new page is taken from the writer's link write when the queue's known pages reach its tail
-// page, so a packet joins its queue with its pages known. Other links are fetched for any queue
-// whose queued bytes reach past its known pages, up to the third page after the head page.
+// page, so a packet joins its queue with its pages known. Other links are fetched, up to the third
+// page after the head page, for a queue whose queued bytes reach past its known pages or whose
+// writer has moved past them.
 module slice_queue_table #(
   parameter  int QUEUES = 48,
   localparam int QW     = $clog2(QUEUES)
@@ -25,6 +26,7 @@ module slice_queue_table #(
   input  logic                decision_after_valid,
   input  logic [7:0]          decision_third_page,
   input  logic                decision_third_valid,
+  input  logic                decision_head_awaiting,
   input  logic                decision_want,
   input  logic                decision_chain,
   input  logic                decision_nonempty,
@@ -43,7 +45,7 @@ module slice_queue_table #(
   input  logic [QW-1:0]       fill_queue,
   input  logic [7:0]          fill_page,
   input  logic [7:0]          fill_link,
-  input  logic                fill_last,
+  input  logic                fetch_done,
   output logic                fill_to_next,
   output logic                fill_to_after,
   output logic                fill_to_third,
@@ -84,6 +86,9 @@ module slice_queue_table #(
   output logic [7:0]          taken_page,
   output logic [2:0]          taken_to,
   output logic [2:0]          taken_keep,
+  output logic                cut_valid,
+  output logic [QW-1:0]       cut_queue,
+  output logic [7:0]          cut_page,
 
   // pages given back by the reader
   input  logic                release_valid,
@@ -133,6 +138,7 @@ module slice_queue_table #(
   logic [8:0]  held         [QUEUES];
   logic        blocked      [QUEUES];
   logic        pending      [QUEUES];
+  logic        behind       [QUEUES];
   logic        filled_queue [QUEUES];
 
   // registered decision
@@ -141,6 +147,8 @@ module slice_queue_table #(
   logic [QUEUES-1:0] update_hit;
   logic [15:0]       update_queued;
   logic [7:0]        update_head_page;
+  logic [7:0]        update_head_stored;
+  logic              update_awaiting;
   logic [7:0]        update_head_offset;
   logic [7:0]        update_next_page;
   logic              update_next_valid;
@@ -164,7 +172,8 @@ module slice_queue_table #(
     end
     update_queue <= decision_queue;
     update_queued <= decision_queued;
-    update_head_page <= decision_head_page;
+    update_head_stored <= decision_head_page;
+    update_awaiting <= decision_valid && decision_head_awaiting;
     update_head_offset <= decision_head_offset;
     update_next_page <= decision_next_page;
     update_next_valid <= decision_next_valid;
@@ -176,6 +185,11 @@ module slice_queue_table #(
     update_chain <= decision_chain;
     update_nonempty <= decision_nonempty;
   end
+
+  // A cell that reads its last lines from a page whose link arrives at the next edge leaves its
+  // head in that page. The decision then gives the page before it, and the new head page is the
+  // fill of that link, which comes in the cycle that the decision is written.
+  assign update_head_page = update_awaiting ? fill_link : update_head_stored;
 
   // registered completion
   // A completion is taken into a register here and only then added, by the table and by the
@@ -287,6 +301,27 @@ module slice_queue_table #(
     end
   end
 
+  // The allocator does not start a fetch of the cut queue in this cycle and gives no fill for
+  // a read of the start page's link already under way.
+  assign cut_valid = taken_valid && taken_cut;
+  assign cut_queue = taken_queue;
+  assign cut_page = taken_from;
+
+  // writer ahead of the known pages
+  // A link write that no slot takes leaves the queue behind its writer: the link of its last
+  // known page is in the link RAM, or in the write queue on its way there, and can be fetched
+  // before any queued byte needs it. The queue is level with its writer again once a fill
+  // brings its tail page. An abort takes the tail page back to the packet's start page, and
+  // its cut clears the mark, which the next link write of the queue sets again when the known
+  // pages still end short of that page.
+  logic       taken_missed;
+  logic [7:0] fill_tail_page;
+  logic       fill_closes;
+
+  assign taken_missed = !taken_cut && taken_to == '0;
+  assign fill_tail_page = tail_page[fill_queue];
+  assign fill_closes = fill_link == fill_tail_page;
+
   // per-queue state
   logic [2:0] fill_fits [QUEUES];
 
@@ -322,6 +357,7 @@ module slice_queue_table #(
     logic        after_valid_q;
     logic        third_valid_q;
     logic        tail_valid_q;
+    logic        behind_q;
     logic        pending_q;
     logic        nonempty_q;
     logic        blocked_q;
@@ -422,24 +458,39 @@ module slice_queue_table #(
     assign tail_page[q] = tail_page_q;
 
     // flags
-
+    // An abort's cut also takes back a fill of its cycle that lies beyond the start page, since
+    // a link read ahead of the queued bytes can arrive just then.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         next_valid_q <= 1'b0;
         after_valid_q <= 1'b0;
         third_valid_q <= 1'b0;
       end else if (decision_hit) begin
-        next_valid_q <= (update_next_valid && (!taken || taken_keep[0])) || (fill_hit && fill_next) || taken_next;
-        after_valid_q <= (update_after_valid && (!taken || taken_keep[1])) || (fill_hit && fill_after) || taken_after;
-        third_valid_q <= (update_third_valid && (!taken || taken_keep[2])) || (fill_hit && fill_third) || taken_third;
+        next_valid_q <= ((update_next_valid || (fill_hit && fill_next)) && (!taken || taken_keep[0])) || taken_next;
+        after_valid_q <= ((update_after_valid || (fill_hit && fill_after)) && (!taken || taken_keep[1])) || taken_after;
+        third_valid_q <= ((update_third_valid || (fill_hit && fill_third)) && (!taken || taken_keep[2])) || taken_third;
       end else if (first_hit) begin
         next_valid_q <= 1'b0;
         after_valid_q <= 1'b0;
         third_valid_q <= 1'b0;
       end else if (fill_hit || taken) begin
-        next_valid_q <= (next_valid_q && (!taken || taken_keep[0])) || (fill_hit && fill_next) || taken_next;
-        after_valid_q <= (after_valid_q && (!taken || taken_keep[1])) || (fill_hit && fill_after) || taken_after;
-        third_valid_q <= (third_valid_q && (!taken || taken_keep[2])) || (fill_hit && fill_third) || taken_third;
+        next_valid_q <= ((next_valid_q || (fill_hit && fill_next)) && (!taken || taken_keep[0])) || taken_next;
+        after_valid_q <= ((after_valid_q || (fill_hit && fill_after)) && (!taken || taken_keep[1])) || taken_after;
+        third_valid_q <= ((third_valid_q || (fill_hit && fill_third)) && (!taken || taken_keep[2])) || taken_third;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        behind_q <= 1'b0;
+      end else if (first_hit) begin
+        behind_q <= 1'b0;
+      end else if (taken && taken_cut) begin
+        behind_q <= 1'b0;
+      end else if (taken || fill_hit) begin
+        behind_q <= (behind_q || (taken && taken_missed))
+                    && !(fill_hit && (fill_next || fill_after || fill_third || (decision_hit && update_awaiting))
+                         && fill_closes);
       end
     end
 
@@ -448,7 +499,7 @@ module slice_queue_table #(
         pending_q <= 1'b0;
       end else if (fetch_valid && fetch_grant && fetch_queue == QW'(q)) begin
         pending_q <= 1'b1;
-      end else if (fill_valid && fill_last && fill_queue == QW'(q)) begin
+      end else if (fetch_done && fill_queue == QW'(q)) begin
         pending_q <= 1'b0;
       end
     end
@@ -473,6 +524,7 @@ module slice_queue_table #(
     assign after_valid[q] = after_valid_q;
     assign third_valid[q] = third_valid_q;
     assign tail_valids[q] = tail_valid_q;
+    assign behind[q] = behind_q;
     assign pending[q] = pending_q;
     assign blocked[q] = blocked_q;
   end
@@ -533,7 +585,8 @@ module slice_queue_table #(
   // within the cycle. A charge and a fill are the only events that can clear a need.
   // The link of the page after next is fetched as soon as the queued bytes reach past that page,
   // so it is known as the third page before the head moves into the next page. A cell that
-  // then follows at once finds all its pages known.
+  // then follows at once finds all its pages known. A queue that misses two links reads both
+  // in one request, so that a queue that fell behind its cells catches up.
   logic [QUEUES-1:0] want;
   logic [QUEUES-1:0] chain;
   logic [9:0]        end_low [QUEUES];
@@ -553,7 +606,7 @@ module slice_queue_table #(
       // a random offset above 128 would start a fetch after reset.
       want[q] = queued[q] != '0 && ((!next_valid[q] && past_head) || (next_valid[q] && !after_valid[q] && past_next)
                                     || (next_valid[q] && after_valid[q] && !third_valid[q] && past_after));
-      chain[q] = queued[q] != '0 && !next_valid[q] && past_next;
+      chain[q] = queued[q] != '0 && ((!next_valid[q] && past_next) || (next_valid[q] && !after_valid[q] && past_after));
     end
   end
 
@@ -606,7 +659,24 @@ module slice_queue_table #(
     end
     refill_want <= (!refill_next_valid && refill_past_head) || (refill_next_valid && !refill_after_valid && refill_past_next)
                    || (refill_next_valid && refill_after_valid && !refill_third_valid && refill_past_after);
-    refill_chain <= !refill_next_valid && refill_past_next;
+    refill_chain <= (!refill_next_valid && refill_past_next) || (refill_next_valid && !refill_after_valid && refill_past_after);
+  end
+
+  // links ahead of the queued bytes
+  // A queue behind its writer fetches the link of its last known page while it has bytes
+  // queued and a free slot, with no chained read, because a page past it need not be linked
+  // yet. These flags are judged from flops in the cycle of the pick. In the cycle of an abort's
+  // cut they still show the links beyond the start page, so a cut queue fetches none then.
+  logic [QUEUES-1:0] ahead;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      logic view_nonempty;
+      logic view_third_valid;
+      view_nonempty = update_hit[q] ? update_nonempty : filled_queue[q];
+      view_third_valid = update_hit[q] ? update_third_valid : third_valid[q];
+      ahead[q] = behind[q] && view_nonempty && !view_third_valid && !(taken_hit[q] && taken_cut);
+    end
   end
 
   // pick
@@ -628,7 +698,7 @@ module slice_queue_table #(
         wanted = want_seen[q];
         chain_now[q] = chain_seen[q];
       end
-      need[q] = !pending[q] && !(fetch_valid && fetch_queue == QW'(q)) && wanted;
+      need[q] = !pending[q] && !(fetch_valid && fetch_queue == QW'(q)) && (wanted || ahead[q]);
     end
     lower[0] = 1'b0;
     for (int q = 1; q < QUEUES; q++) begin
@@ -664,7 +734,7 @@ module slice_queue_table #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fetch_valid <= 1'b0;
-    end else if (!fetch_valid || fetch_grant) begin
+    end else if (!fetch_valid || fetch_grant || (cut_valid && cut_queue == fetch_queue)) begin
       fetch_valid <= found;
       fetch_queue <= found_queue;
       fetch_page <= found_page;
@@ -702,7 +772,7 @@ module slice_queue_table #(
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      want_now[q] = update_hit[q] ? update_want : want[q];
+      want_now[q] = (update_hit[q] ? update_want : want[q]) || ahead[q];
     end
   end
 
@@ -719,7 +789,7 @@ module slice_queue_table #(
     past_after = beyond_low_bits || end_low > 10'd384;
     update_want_check = (!update_next_valid && past_head) || (update_next_valid && !update_after_valid && past_next)
                         || (update_next_valid && update_after_valid && !update_third_valid && past_after);
-    update_chain_check = !update_next_valid && past_next;
+    update_chain_check = (!update_next_valid && past_next) || (update_next_valid && !update_after_valid && past_after);
   end
 
   // pages that the queued bytes of the taken link's queue pass, with a completion of this cycle
@@ -752,6 +822,20 @@ module slice_queue_table #(
       assert (!(fill_valid && fill_queue < QW'(QUEUES) && fill_fits[fill_queue] != {fill_to_next, fill_to_after, fill_to_third})) else $error("fill placed differently by the queue and by the table");
       assert (!(found && (!fetch_valid || fetch_grant) && (grant & ~want_now) != '0)) else $error("link fetch picked for a queue that needs none");
       assert (!(update_valid && update_want && update_chain != update_chain_check)) else $error("decision and table disagree on a chained fetch");
+      assert (!(update_awaiting && !(fill_valid && fill_queue == update_queue && fill_page == update_head_stored))) else $error("head page of a decision not filled when it is written");
+    end
+  end
+
+  // A queue behind its writer never has its tail page as its last known page, whose link would
+  // then not be written yet. An abort moves the tail back one cycle before its cut clears the mark.
+  always_ff @(posedge clk) begin
+    if (reset_seen && reset_n) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        logic [7:0] last_page;
+        last_page = third_valid[q] ? third_page[q] : after_valid[q] ? after_page[q] : next_valid[q] ? next_page[q] : head_page[q];
+        assert (!(behind[q] && filled_queue[q] && tail_valids[q] && !update_hit[q] && !(taken_hit[q] && taken_cut)
+                  && last_page == tail_page[q])) else $error("queue behind its writer at its tail page");
+      end
     end
   end
 

@@ -20,11 +20,19 @@ module slice_read_scheduler #(
   input  logic            cell_two_lines,
   input  logic [7:0]      cell_head_page,
   input  logic [7:0]      cell_next_page,
+  input  logic            cell_next_valid,
   input  logic [7:0]      cell_after_page,
+  input  logic            cell_after_valid,
   input  logic [1:0]      cell_release_count,
   input  logic [7:0]      cell_release_first,
   input  logic [7:0]      cell_release_second,
   output logic            slot_free,
+
+  // link fill
+  input  logic            fill_valid,
+  input  logic [QW-1:0]   fill_queue,
+  input  logic [7:0]      fill_page,
+  input  logic [7:0]      fill_link,
 
   // bank reads, one per bank
   output logic [3:0]      read_valid,
@@ -59,6 +67,7 @@ module slice_read_scheduler #(
   logic [4:0]    shift;
   logic [QW-1:0] queue;
   logic [7:0]    page [3];
+  logic          page_valid [3];
   logic [1:0]    free_count;
   logic [7:0]    free_first;
   logic [7:0]    free_second;
@@ -84,6 +93,13 @@ module slice_read_scheduler #(
 
   assign issue = left != '0;
   assign line_needed = 10'({line, 5'd0}) < end_offset;
+
+  // link of a page that arrives after the charge
+  // The decision charges a cell whose page's link is filled in the next cycle only when the
+  // page's first line is read two or more cycles after the charge, so the fill is kept by then.
+  logic fill_here;
+
+  assign fill_here = fill_valid && fill_queue == queue;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -133,6 +149,9 @@ module slice_read_scheduler #(
         page[0] <= cell_head_page;
         page[1] <= cell_next_page;
         page[2] <= cell_after_page;
+        page_valid[0] <= 1'b1;
+        page_valid[1] <= cell_next_valid;
+        page_valid[2] <= cell_after_valid;
         free_count <= cell_release_count;
         free_first <= cell_release_first;
         free_second <= cell_release_second;
@@ -144,6 +163,14 @@ module slice_read_scheduler #(
           release_second <= cell_release_second;
         end
       end else if (issue) begin
+        if (fill_here && !page_valid[1] && fill_page == page[0]) begin
+          page[1] <= fill_link;
+          page_valid[1] <= 1'b1;
+        end
+        if (fill_here && page_valid[1] && !page_valid[2] && fill_page == page[1]) begin
+          page[2] <= fill_link;
+          page_valid[2] <= 1'b1;
+        end
         if (line_needed) begin
           read_valid[line[1:0]] <= 1'b1;
           for (int b = 0; b < 4; b++) begin
@@ -196,6 +223,8 @@ module slice_read_scheduler #(
     if (reset_seen && reset_n) begin
       assert (!(fire && issue)) else $error("cell decided while another cell is still reading");
       assert (!(issue && line_needed && line > 4'd11)) else $error("read past the page after next");
+      assert (!(issue && line_needed && !page_valid[line[3:2]])) else $error("read of a line whose page is unknown");
+      assert (!(fire && !cell_next_valid && (cell_line[2] || (cell_two_lines && second_line[2])))) else $error("first beat reads a page whose link is unknown");
     end
   end
 
