@@ -1189,8 +1189,64 @@ from our own work.
        the front of the queue. The depth of 8 and the level of 6 stay, and
        a search of the port derives them. The pages of a short abort are
        free at A+8 (interface, Registers).
-     - ``make model`` (the link port search and the five rules it must
+     - The bench case ``aborts_at_page_end`` of ``aborts`` (six tails 0 to
+       3 bytes before a page end and a slice whose pages went round the
+       free list, judged on the feed, the assertions and STATUS), which
+       fails on the earlier RTL at both steppings and at ``QUEUES`` = 96,
+       ``make model`` (the link port search and the five rules it must
        reject), ``make allocator-test`` (the allocator's unit testbench,
        whose seeds write the list in the cycle after a refill took its last
        page), RTL assertions of the link write queue and the page cache,
        every bench run at both steppings and ``queues96``
+   * - 75
+     - A1, short packets from all four pipes to two queues of every link.
+       A queue holds 63 bytes (one 61-byte packet) at page offset 107,
+       just after a cell moved its head into the page, and the room P was
+       0 when the candidate's cap was made, so the cap was 1. The cell waits
+       while the room is 0 and goes in the cycle in which the link arrives,
+       because the page check counts a link that arrives at the charge,
+       while the cap is still the one made before. It sends one beat and
+       leaves 31 bytes, where the A1 rule asks for one 2-beat cell. At
+       ``QUEUES`` = 96 the same came from a full write buffer with 34 bytes
+       queued.
+     - medium
+     - A room of 0 counts as 1 in the caps (``room_and_open``), so it holds
+       the cell but never cuts the A1 rounded cap. A cell that ends where Q
+       ends counts the extra bank only when its last bytes run past a line
+       end. The A1 patch asserts that no cell leaves 1 to 31 bytes while
+       the credit covers the next length. The interface's A1 cap reads
+       floor(Q/32) <= max(1, P).
+     - The bench case ``rounded_at_room`` of ``fetch`` and the bench's A1
+       length check on every cell, which fail on the earlier RTL at A1 and
+       at ``QUEUES`` = 96, ``make eco-a1-rule`` with rooms of 0 to 8 beats,
+       and the A1 patch's assertion
+   * - 76
+     - A cell needs the links of every page that its bytes reach. On a
+       link whose only queue sends 4-beat cells from page offset 118, the
+       head moves a page each cell while the link of the page after next is
+       still being read, and at A1 a 5-beat rounded cell whose last bytes
+       lie there waits one or two edges with a credit of 56. At A0 a
+       1,524-byte packet written while the queue's known pages ended short
+       of its tail completes, and the next 32-byte cell crosses into a page
+       whose link is read only then: four idle edges. The page check asked
+       for the links of every line of the cap, and a link was fetched one
+       at a time, only once completed bytes reached past its page.
+     - high
+     - A queue whose link write found no free slot in its known pages is
+       marked behind and reads the link of its last known page ahead of
+       its bytes; a queue missing two links reads both in one request. A
+       fetch waits while the link write queue holds a write to its page,
+       and an abort drops a read of its start page's link. The charge's
+       page check asks for a page's link by the cycle that reads the
+       page's first line, so a link whose read started in the cycle before
+       the charge counts when that line is read two or more cycles later.
+       A cell that ends in such a page takes its head page from the next
+       cycle's fill, and the read scheduler keeps a valid bit per page.
+       One idle case stays in the interface: the link memory's one port
+       also serves refills and link writes, so a read can start too late
+       for the charge. No run has shown it, and no bound on it is derived
+       (``link_slice_link_wait`` in ``signoff/pending``).
+     - The bench cases ``link_behind_write`` and ``rounded_behind_fetches``
+       of ``fetch``, which fail on the earlier RTL at both steppings and at
+       ``QUEUES`` = 96, ``make fetch-check``, and RTL assertions of a line
+       read from an unknown page and of the awaited head page
