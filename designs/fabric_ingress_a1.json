@@ -9,6 +9,7 @@
   "build/eco/a1/rtl/slice_cap_count.sv",
   "build/eco/a1/rtl/slice_completion.sv",
   "build/eco/a1/rtl/slice_decision.sv",
+  "build/eco/a1/rtl/slice_last_cell.sv",
   "build/eco/a1/rtl/slice_queue_table.sv",
   "build/eco/a1/rtl/slice_read_scheduler.sv",
   "build/eco/a1/rtl/slice_registers.sv",

@@ -9,6 +9,7 @@
   "rtl/slice_cap_count.sv",
   "rtl/slice_completion.sv",
   "rtl/slice_decision.sv",
+  "rtl/slice_last_cell.sv",
   "rtl/slice_queue_table.sv",
   "rtl/slice_read_scheduler.sv",
   "rtl/slice_registers.sv",

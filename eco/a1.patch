@@ -1,6 +1,6 @@
 --- a/rtl/slice_decision.sv
 +++ b/rtl/slice_decision.sv
-@@ -145,7 +145,8 @@
+@@ -148,7 +148,8 @@
  
    // cap of a byte count
    // Every load of cand_queued loads cand_cap with the cap of the same value, so the loop reads
@@ -10,7 +10,7 @@
    function automatic logic [3:0] cap_of(input logic [15:0] queued);
      logic [10:0] lines;
      lines = queued[15:5];
-@@ -154,7 +155,7 @@
+@@ -157,7 +158,7 @@
      end else if (lines == '0) begin
        cap_of = 4'd1;
      end else begin
@@ -19,7 +19,7 @@
      end
    endfunction
  
-@@ -379,8 +380,12 @@
+@@ -382,8 +383,12 @@
  
    // cell that takes all of Q
    // Fewer than 32 queued bytes make a one-beat cell of exactly those bytes, and the queue keeps
@@ -33,7 +33,7 @@
    logic        whole;
    logic [8:0]  whole_bytes;
    logic [9:0]  whole_end;
-@@ -391,7 +396,8 @@
+@@ -394,7 +399,8 @@
    logic [3:0]  whole_cap;
  
    assign lines_queued = cand_queued[15:5];
@@ -43,7 +43,7 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    // The whole cell ends where the queued bytes end, and the candidate keeps that end against
-@@ -822,7 +828,12 @@
+@@ -872,7 +878,12 @@
    logic [3:0] load_room;
    logic [3:0] load_limit;
  
@@ -57,7 +57,7 @@
    assign line_bytes = (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
  
    slice_cap_count u_cap_count (
-@@ -1064,9 +1075,9 @@
+@@ -1121,9 +1132,9 @@
    end
  
    always_ff @(posedge clk) begin
@@ -69,7 +69,7 @@
      kept_line_added <= cand_hit ? line_bytes : 9'd0;
      sum_added <= !cand_hit ? 10'd0 : (arriving_bytes[13:9] != '0) ? 10'd512 : 10'(arriving_bytes[8:0]);
    end
-@@ -1217,7 +1228,7 @@
+@@ -1275,7 +1286,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");
@@ -80,7 +80,7 @@
        assert (remaining == ((enough && whole) ? whole_remaining : remaining_for[beats])) else $error("queue charged for another length");
 --- a/rtl/slice_registers.sv
 +++ b/rtl/slice_registers.sv
-@@ -106,10 +106,24 @@
+@@ -112,10 +112,24 @@
  
    // status
    logic        credit_overflow_term;

@@ -540,6 +540,8 @@ module link_slice #(
   logic [QW-1:0]       stage_queue;
   logic                cand_valid;
   logic [QW-1:0]       cand_queue;
+  logic                cand_last;
+  logic                stage_last;
   logic [15:0]         snapshot_queued;
   logic [7:0]          snapshot_head_page;
   logic [7:0]          snapshot_head_offset;
@@ -673,6 +675,8 @@ module link_slice #(
     .stage_queue (stage_queue),
     .cand_valid  (cand_valid),
     .cand_queue  (cand_queue),
+    .cand_last   (cand_last),
+    .stage_last  (stage_last),
     .bank_busy   (bank_busy),
     .take        (take),
     .select_valid(select_valid),
@@ -691,6 +695,8 @@ module link_slice #(
     .stage_queue         (stage_queue),
     .cand_valid          (cand_valid),
     .cand_queue          (cand_queue),
+    .cand_last           (cand_last),
+    .stage_last          (stage_last),
     .snapshot_queued     (snapshot_queued),
     .snapshot_head_page  (snapshot_head_page),
     .snapshot_head_offset(snapshot_head_offset),

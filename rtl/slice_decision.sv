@@ -23,6 +23,8 @@ module slice_decision #(
   output logic [QW-1:0] stage_queue,
   output logic          cand_valid,
   output logic [QW-1:0] cand_queue,
+  output logic          cand_last,
+  output logic          stage_last,
   input  logic [15:0]   snapshot_queued,
   input  logic [7:0]    snapshot_head_page,
   input  logic [7:0]    snapshot_head_offset,
@@ -660,6 +662,32 @@ module slice_decision #(
     .at_cap   (take_by[0]),
     .below_cap(take_by[1]),
     .take     (stage_advance)
+  );
+
+  // last cells
+  // The selector passes over a queue whose next cell takes all of its bytes, because a pick of
+  // it would reach the stage after that cell as an empty queue. The candidate's cell goes at
+  // cand_cap if the credit covers it, and a shorter cell never empties the queue. The stage's
+  // term leaves out the room, which only makes the selector pass over its queue for a cycle.
+  // Both terms read registers only.
+  logic [3:0] stage_cap;
+
+  assign stage_cap = cap_of(held_queued);
+
+  slice_last_cell u_cand_last (
+    .queued    (cand_queued),
+    .cap       (cand_cap),
+    .credit    (credit),
+    .completing(completing),
+    .last      (cand_last)
+  );
+
+  slice_last_cell u_stage_last (
+    .queued    (held_queued),
+    .cap       (stage_cap),
+    .credit    (credit),
+    .completing(load_completing),
+    .last      (stage_last)
   );
 
   // queue that gave up its place for a link

@@ -16,6 +16,8 @@ module slice_selector #(
   input  logic [QW-1:0]       stage_queue,
   input  logic                cand_valid,
   input  logic [QW-1:0]       cand_queue,
+  input  logic                cand_last,
+  input  logic                stage_last,
   input  logic [3:0]          bank_busy,
   input  logic                take,
   output logic                select_valid,
@@ -31,6 +33,8 @@ module slice_selector #(
   // already sent.
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] linked;
+  logic [QUEUES-1:0] cand_mask;
+  logic [QUEUES-1:0] stage_mask;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -41,8 +45,9 @@ module slice_selector #(
       bank = first_bank[2*q +: 2];
       conflict = bank_busy[bank] || (unaligned[q] && bank_busy[bank + 2'd1]);
       parked = parked_valid && parked_queue == QW'(q);
-      held = (select_valid && select_queue == QW'(q)) || (stage_valid && stage_queue == QW'(q))
-             || (cand_valid && cand_queue == QW'(q));
+      cand_mask[q] = cand_valid && cand_queue == QW'(q);
+      stage_mask[q] = stage_valid && stage_queue == QW'(q);
+      held = (select_valid && select_queue == QW'(q)) || stage_mask[q] || cand_mask[q];
       eligible[q] = nonempty[q] && !backpressure[q] && !conflict;
       linked[q] = eligible[q] && !unlinked[q] && !parked && !held;
     end
@@ -53,50 +58,48 @@ module slice_selector #(
   // behind the pick. After reset it is the highest queue, so the search starts at queue 0.
   // Linked queues and all eligible queues are searched side by side.
   logic [QW-1:0] last;
+
+  function automatic logic [QW:0] search(input logic [QUEUES-1:0] mask, input logic [QW-1:0] from);
+    logic          upper;
+    logic [QW-1:0] upper_index;
+    logic          found;
+    logic [QW-1:0] index;
+    upper = 1'b0;
+    upper_index = '0;
+    found = 1'b0;
+    index = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (mask[q] && QW'(q) > from) begin
+        upper = 1'b1;
+        upper_index = QW'(q);
+      end
+      if (mask[q]) begin
+        found = 1'b1;
+        index = QW'(q);
+      end
+    end
+    search = {found, upper ? upper_index : index};
+  endfunction
+
+  // last cells
+  // A queue whose next cell in the decision takes all of its bytes (cand_last, stage_last) is
+  // not picked at all, because the pick would reach the stage after that cell as an empty
+  // queue and cost the slot after the next queue's last cell. Only the search of all eligible
+  // queues can find the candidate's and the stage's queues, since they are held. The two terms
+  // settle late, behind the credit register's fanout, so that search is made for each of them
+  // and they pick one at its end.
   logic          found_linked;
   logic [QW-1:0] index_linked;
+  logic [QW:0]   any_by [4];
   logic          found_any;
   logic [QW-1:0] index_any;
 
-  always_comb begin
-    logic          linked_upper;
-    logic [QW-1:0] linked_upper_index;
-    logic          linked_any;
-    logic [QW-1:0] linked_any_index;
-    logic          eligible_upper;
-    logic [QW-1:0] eligible_upper_index;
-    linked_upper = 1'b0;
-    linked_upper_index = '0;
-    linked_any = 1'b0;
-    linked_any_index = '0;
-    eligible_upper = 1'b0;
-    eligible_upper_index = '0;
-    found_any = 1'b0;
-    index_any = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
-      if (linked[q] && QW'(q) > last) begin
-        linked_upper = 1'b1;
-        linked_upper_index = QW'(q);
-      end
-      if (linked[q]) begin
-        linked_any = 1'b1;
-        linked_any_index = QW'(q);
-      end
-      if (eligible[q] && QW'(q) > last) begin
-        eligible_upper = 1'b1;
-        eligible_upper_index = QW'(q);
-      end
-      if (eligible[q]) begin
-        found_any = 1'b1;
-        index_any = QW'(q);
-      end
-    end
-    found_linked = linked_any;
-    index_linked = linked_upper ? linked_upper_index : linked_any_index;
-    if (eligible_upper) begin
-      index_any = eligible_upper_index;
-    end
-  end
+  assign {found_linked, index_linked} = search(linked, last);
+  assign any_by[0] = search(eligible, last);
+  assign any_by[1] = search(eligible & ~cand_mask, last);
+  assign any_by[2] = search(eligible & ~stage_mask, last);
+  assign any_by[3] = search(eligible & ~cand_mask & ~stage_mask, last);
+  assign {found_any, index_any} = any_by[{stage_last, cand_last}];
 
   logic [QW-1:0] pick;
   logic [QW-1:0] last_next;
