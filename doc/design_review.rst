@@ -1198,6 +1198,30 @@ from our own work.
        whose seeds write the list in the cycle after a refill took its last
        page), RTL assertions of the link write queue and the page cache,
        every bench run at both steppings and ``queues96``
+   * - 74
+     - Link 0 after reset with no credit: packets of 100, 1,000 and 80
+       bytes to queues 0, 1 and 2, then one credit on every edge. One-beat
+       cells of the three queues go in turn, and the edge after queue 2's
+       last cell carries no beat, with 906 bytes of queue 1 queued. The
+       selector, whose view of the queue table lags the charge, picked
+       queue 0 again in the cycle that its last cell was charged. One edge
+       later the stage held that empty queue while the candidate charged
+       the last bytes of queue 2, and since the stage's queue was empty the
+       candidate stayed on its own, now empty, queue, and was dropped only
+       at the next edge. Random drains showed it in about three runs in
+       seven at A0.
+     - medium
+     - The decision tells the selector when the candidate's cell at its cap
+       takes every queued byte with no completion adding to it and C
+       covering the cap (``cand_last``), and the same for the stage's queue
+       (``stage_last``). The selector does not pick those queues, in its
+       fallback either. Each term is a ``slice_last_cell`` block kept whole
+       in synthesis, and the fallback search is made for each combination
+       of the two terms, which select the result at the end, to keep the
+       credit register off the selector's paths.
+     - The bench case ``emptied_in_turn`` of ``cells`` (four sets of
+       lengths, one burst over every beat), which fails on the earlier RTL
+       at both steppings and at ``QUEUES`` = 96, and the bench's idle check
    * - 75
      - A1, short packets from all four pipes to two queues of every link.
        A queue holds 63 bytes (one 61-byte packet) at page offset 107,
