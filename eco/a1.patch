@@ -43,7 +43,7 @@
    assign whole_bytes = cand_queued[8:0];
    assign whole_end = 10'(cand_head_offset) + 10'(whole_bytes);
    // The whole cell ends where the queued bytes end, and the candidate keeps that end against
-@@ -872,7 +878,12 @@
+@@ -873,7 +879,12 @@
    logic [3:0] load_room;
    logic [3:0] load_limit;
  
@@ -57,7 +57,7 @@
    assign line_bytes = (arriving_bytes[13:8] != '0) ? 9'd256 : 9'(arriving_bytes[7:0]);
  
    slice_cap_count u_cap_count (
-@@ -1121,9 +1132,9 @@
+@@ -1122,9 +1133,9 @@
    end
  
    always_ff @(posedge clk) begin
@@ -69,7 +69,7 @@
      kept_line_added <= cand_hit ? line_bytes : 9'd0;
      sum_added <= !cand_hit ? 10'd0 : (arriving_bytes[13:9] != '0) ? 10'd512 : 10'(arriving_bytes[8:0]);
    end
-@@ -1275,7 +1286,7 @@
+@@ -1276,7 +1287,7 @@
    always_ff @(posedge clk) begin
      if (reset_seen && reset_n && fire) begin
        assert (8'(beats) <= credit) else $error("credit below zero");

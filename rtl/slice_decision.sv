@@ -597,11 +597,12 @@ module slice_decision #(
   assign reach_full = (reach & bank_filled) != '0;
 
   // charge
-  // A candidate whose cell of cap beats needs a page whose link is not known yet, or reads a
-  // bank whose buffer is full, gives up its place when the stage holds a pick, so that
-  // another queue takes the slot meanwhile. With no pick it waits, and it goes in the cycle
-  // that the link arrives or the buffer drains. The drop is judged at the cap, so it does not
-  // wait for the credit compare. A shorter cell that the credit allows still goes.
+  // A candidate whose first bank is busy, or whose cell of cap beats needs a page whose link is
+  // not known yet or reads a bank whose buffer is full, gives up its place when the stage holds
+  // a pick, so that another queue takes the slot meanwhile. With no pick it waits, and it goes
+  // in the cycle that the bank frees, the link arrives or the buffer drains. The drop is
+  // judged at the cap, so it does not wait for the credit compare. A shorter cell that the
+  // credit allows still goes.
   logic ready;
   logic pages_wait;
   logic drop;
@@ -613,7 +614,7 @@ module slice_decision #(
   assign ready = cand_valid && slot_free && credit != '0 && cand_nonempty && !cand_blocked && !bank_conflict
                  && !reach_full && !completion_full;
   assign pages_wait = !pages_by[0] && stage_valid;
-  assign drop = cand_valid && (!cand_nonempty || cand_blocked || bank_conflict || pages_wait
+  assign drop = cand_valid && (!cand_nonempty || cand_blocked || (bank_conflict && stage_valid) || pages_wait
                                || (reach_full && stage_valid));
 
   // The charged queue stays the candidate when the stage holds nothing, the same queue or a

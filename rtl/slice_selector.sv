@@ -25,12 +25,12 @@ module slice_selector #(
 );
 
   // eligibility
-  // A queue whose first beat waits for a link, and the queue that gave up its place for a
-  // link, are picked only when no other queue can be, so that the slot goes to a queue that
-  // can send while the link is fetched. So are the queue of the last pick and the queues that
-  // the decision's stage and candidate hold. The table's view does not show the charge of the
-  // last edge yet, and a second pick of such a queue would take the stage with bytes that are
-  // already sent.
+  // A queue whose first beat waits for a link, the queue that gave up its place for a link and
+  // a queue whose first beat reads a busy bank are picked only when no other queue can be, so
+  // that the slot goes to a queue that can send meanwhile. So are the queue of the last pick
+  // and the queues that the decision's stage and candidate hold. The table's view does not
+  // show the charge of the last edge yet, and a second pick of such a queue would take the
+  // stage with bytes that are already sent.
   logic [QUEUES-1:0] eligible;
   logic [QUEUES-1:0] linked;
   logic [QUEUES-1:0] cand_mask;
@@ -48,8 +48,8 @@ module slice_selector #(
       cand_mask[q] = cand_valid && cand_queue == QW'(q);
       stage_mask[q] = stage_valid && stage_queue == QW'(q);
       held = (select_valid && select_queue == QW'(q)) || stage_mask[q] || cand_mask[q];
-      eligible[q] = nonempty[q] && !backpressure[q] && !conflict;
-      linked[q] = eligible[q] && !unlinked[q] && !parked && !held;
+      eligible[q] = nonempty[q] && !backpressure[q];
+      linked[q] = eligible[q] && !unlinked[q] && !parked && !held && !conflict;
     end
   end
 
