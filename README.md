@@ -21,73 +21,56 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Nothing is signed off yet. Five RTL faults were mended on main (review
-rows 62 to 66): the top passes `QUEUES` to its slices (14da1d6), `PAGE_LIMIT`
-above 256 acts as 256, the completion queue has 32 entries and stops new
-cells at 16 packets or after its oldest has waited 16 cycles (143e1d1, the
-depth derived in the specification), a candidate's cap stops at the pages
-whose links are known, and a full write buffer holds back only the cells
-that read its bank. Each fault has a bench case that fails on the earlier
-RTL and passes at both steppings. After them every cap stops at the known
-pages and in front of the first full bank wherever it is made, and a queue
-that waits for a link or a full bank gives up its turn to another (review
-rows 65, 67 and 68): the aligned 60-byte burst of the interface's example
-carries 76.1% of the burst's edges at A0 and 59.5% at A1 against about
-37% (`make burst-check`), the A1 rounded cell keeps the length of the A1
-rule, and a queue whose new page's link is being fetched no longer holds
-a free slot. The queue table takes the link of a new page from the
-writer's link write, so a queue whose known pages reach its tail page gets
-a new packet's pages before its bytes, and the fetch run's xoff cases send
-at E+11 at both steppings (`make fetch-check`).
+Nothing is signed off yet. The RTL of this commit carries the mends of
+four slice faults (review rows 73 to 76), each with a bench case that
+fails on the RTL before it at both steppings and at `QUEUES` = 96 and
+passes after it (`slice-faults-2`). Packets aborted back to back to one
+queue no longer overflow the link write queue and lose their pages: the
+pages of a one- or two-page abort go straight back to the page cache, and
+the free list takes pages at its tail. The selector no longer picks a queue
+whose next cell in the decision empties it, so no slot is lost when queues
+empty in turn, and a candidate whose first bank is busy waits while the
+stage is empty. At A1 a room of 0 holds a rounded cell without cutting it
+to one beat. A queue whose known pages end short of its tail reads its
+links ahead of its bytes, and a cell needs a page's link only by the cycle
+that reads the page's first line. One idle case stays in the interface, a
+link read that the link memory's port starts too late
+(`link_slice_link_wait` in `signoff/pending`). Before these mends the RTL
+already had those since 143e1d1 (caps that stop at the known pages and in
+front of a full bank, the give-up of a turn, links taken from the writer,
+the write buffer's bound under aborts), the decision's stage register
+(review row 72) and the credit maximum's write in its own flop (bc53f39).
 
-The decision now has a stage register between the selector and the
-candidate (review row 72). The stage takes the table entry of the
-selector's pick, the candidate loads only from it, and the credit compare
-is the last select of the credit, the cap and the candidate's next state.
-An xoff off gives the first beat at E+11 instead of E+10, and the credit
-latency stays 8. Synthesized and timed without wires, the loop's four
-ends keep +104.9, +144.3, +107.0 and +145.1 ps against the specification's
-100 ps (`slice-synth-5`), where the RTL before it read -207.5 ps into
-`cand_cap`. Placed (`slice-place-22`, without the blockage below), it
-reads +6.3, +121.7, +5.1 and +43.4 ps with an ideal clock, where the
-placement's repair aims only at zero slack; the worst paths now start at
-the credit maximum's configuration write and at a link fill into the
-loaded entry. After the tree, which holds the loop's registers to the
-margin, the slice misses setup by 8.1 ps on 64 endpoints and the loop
-keeps +63.5, +104.7, +87.2 and +102.3 ps (`slice-cts-20`), against
-+47.2, +55.9, -37.4 and +10.4 ps for the RTL before the stage
-(`slice-cts-18`), so two ends remain under the 100 ps margin. The RTL before it (f9facf8)
-was placed at 59.4% and given its tree (`slice-place-20`, `slice-cts-18`:
-setup -22.1 ps on 173 endpoints, loop -37.4 ps into `cand_cap`), and its
-global route failed with 159 overflowing cells at the mouth of the east
-channel (`slice-grt-19`). A soft placement blockage there (b56912a) took
-the same RTL through global routing without overflow (`slice-grt-20`),
-while its tree read setup -44.1 ps from the fill's queue compares that the
-stage removes (`slice-cts-19`). The layout figures below are of 143e1d1
-unless a row names another run. The slice of 143e1d1 was built
-from synthesis and routed without a violation (`slice-route-5`): placed at
-56.1% with setup +0.3 ps, setup +10.0 ps and hold +3.1 ps at global route
-with 1,922 hold buffers, and the credit loop at +70.0 ps against its margin
-of 100 ps. Extracted after that route, before its route ECO (`slice-eco-4`, cut off
-by the session's end), setup missed by 30.8 ps on 292 endpoints (-3.0 ns
-in all), hold by 3.5 ps on 4, 301 pins exceeded the slew limit and the
-loop kept +47.9 ps. Built again with repair margins at global route
-(`slice-grt-18`: setup +6.2 ps, hold +4.0 ps, 2,713 hold buffers, loop
-+55.4 ps), its detailed route still had 4,709 violations after the
-second of its optimization passes at 3 hours and was stopped
-(`slice-route-6`), so the margins are not yet judged after extraction. No final stage or sign-off run exists for it. The top, with the
-adapter pins on M5 tracks clear of the straps (74c0e75), was placed, given
-its tree and routed globally against the tree views of `slice-cts-18`
-(`top-place-11`, `top-cts-15`, `top-grt-15`: setup -3.6 ps on one
-endpoint, hold +4.6 ps, 7,367 hold buffers, no overflow); its detailed
-route, which judges the pin fix, had not ended when this README was
-written. `make signoff` now also builds and judges the A1 stepping of both
-levels, gives the credit loop a verdict, simulates the top's scan chains
-and the slices' chains through its ports (`top-scan-1`), and checks hold at
-SS in the flat timing; pending rows are keyed by their items. The figures below come from the runs named in the
-table, at the commits given there; the runs table in `runs/` has the rest.
-Figures that rest on the SRAMs' typical-only timing views (with a 10%
-derate) or on placement or global-route parasitics are estimates.
+None of these mends has reached a routed layout. The last slice with a
+clean detailed route is of 143e1d1 (`slice-route-5`), before the cap
+mends and the stage: extracted before its route ECO it missed setup by
+30.8 ps on 292 endpoints and hold by 3.5 ps on 4, and it has no final
+stage or sign-off run. The RTL of bc53f39 (the stage, without the four
+mends) was placed at 59.8% (`slice-place-24`) and given its tree
+(`slice-cts-22`: setup -27.7 ps on 345 endpoints, the loop at +49.1,
++42.4, +19.0 and +72.8 ps against 100 ps). Its global route cleared the
+east channel's congestion only by detours and read setup -482.9 ps before
+repair, and the route after the first repair pass read -1,002.3 ps, so it
+was stopped (`slice-grt-21`). The queue table's cells spread over the
+slice's whole height, and its broadcast nets cross the channels, so the
+queue table's placement and those nets are the next layout work.
+MENDED_PLACE_SENTENCE The top's last finished detailed route is
+`top-route-4` (46 violations). Against the views of the slice of bc53f39
+it was placed and given its tree (`top-place-12`, `top-cts-16`: setup
++4.4 ps, hold +2.3 ps with 6,718 hold buffers)TOP_GRT_SENTENCE, and no
+detailed route against newer views has finished. A1 exists only on the
+older routed slice (`slice-eco-a1-3`); `eco/a1.patch` follows the mended
+A0 and the A1 bench passes on it, but the A1 netlist ECO script must be
+redone for the stage and the four mends (pending row).
+
+`make signoff` builds and judges the A1 stepping of both levels, gives the
+credit loop a verdict, simulates the top's scan chains and the slices'
+chains through its ports, and checks hold at SS in the flat timing;
+pending rows are keyed by their items. The figures below come from the
+runs named in the table, at the commits given there; the runs table in
+`runs/` has the rest. Figures that rest on the SRAMs' typical-only timing
+views (with a 10% derate) or on placement or global-route parasitics are
+estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -144,59 +127,50 @@ after four of them (`slice-faults-1`), the queues check, the write
 buffer's unit testbench and its overflow under packets aborted back to
 back to one queue (review row 70, covered by that testbench, the search
 and the bench run `aborts` at both steppings), the loop margin's verdict,
-the top's scan shift on its global placement (`top-scan-1`) and hold at SS in the flat timing.
+the top's scan shift on its global placement (`top-scan-1`) and hold at SS in the flat timing; the mends of review rows 73 to 76 in RTL, each with its bench case at both steppings and at `QUEUES` = 96, the allocator's unit testbench and the link port's search (`make allocator-test`, `make model`), and the burst sweep behind the interface's bank paragraph (`make burst-sweep`).
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- No routed slice has a final stage or sign-off run. The slice of 143e1d1
+- The mended slice must be laid out again. Its global route needs the
+  queue table kept beside the decision, or a register stage on its
+  broadcast nets, before a detailed route is worth starting
+  (`slice-grt-21`); then the tree, routes, route ECO, final stage and
+  sign-off of the slice, the top against its views, and A1 on both.
+- The credit loop keeps 19.0 to 72.8 ps against its 100 ps margin after
+  the tree (`slice-cts-22`), into the credit register from the
+  configuration data and into `cand_cap` from the stage.
+- The last idle case of the interface (a link read started late by the
+  link memory's port) has no bound, and the mends' new paths have not been
+  timed in a layout.
+- No routed slice has a final stage or sign-off run; the slice of 143e1d1
   routed clean once (`slice-route-5`) and missed setup by 30.8 ps on 292
-  endpoints extracted; with repair margins at global route
-  (`slice-grt-18`) its detailed route did not converge within 3 hours
-  (4,709 violations after two optimization passes, `slice-route-6`).
-- The slice with the stage of review row 72 has its tree
-  (`slice-cts-20`: setup -8.1 ps on 64 endpoints, loop +63.5 / +104.7 /
-  +87.2 / +102.3 ps against 100 ps). The paths into the credit register
-  from the configuration registers and into `cand_cap` from a link fill
-  into the loaded entry are the next to shorten; then the global and
-  detailed route with the blockage of b56912a.
-  The Murphi pipeline model does not model the stage, and the A1 netlist
-  script must be redone on its routed A0 (pending rows).
+  endpoints extracted.
 - The control mutants fall to 13 of 20 with the draw that the stage's RTL
-  gives (pending row); the new survivors are the queue table's fill
-  compares and chain terms, which move only when a link becomes known.
+  gives (pending row); the Murphi pipeline model does not model the stage.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
-- The top: its detailed route (`top-route-5`, against the views of
-  `slice-cts-18`) judges the pin fix of 74c0e75; then it must be built again
-  against the routed slice with the stage, given its route ECO and final
-  stage, signed off and timed flat with eight routed slices. The top's cells (63,445 against
-  36,000) and spares follow from 7,423 hold buffers, 6,774 of them at the
-  input ports.
-- A1: its ECO waits for the final database of the rebuilt A0; the loop at
-  A1 was +37.0 ps into `cand_queued` and +47.8 ps into credit on the older
-  tree database (`slice-eco-a1-10`), and `make signoff` now judges it
-  against 100 ps.
+- The top must be routed against the routed mended slice, given its route
+  ECO and final stage, signed off and timed flat with eight routed slices.
+  Its cells (63,445 against 36,000 at `top-grt-6`) and spares follow from
+  its hold buffers at the input ports.
+- A1: its ECO waits for the final database of the rebuilt A0, and the
+  netlist ECO script must follow the stage and the four mends.
 - The signoff design check counts the top's pass-down of `QUEUES` as a
-  bench override (a 'tool:' row; `make queues-check` stands in). Run
-  again with signoff 1.6d at f9facf8, it still fails the same way.
-- Utilization 59.3% placed (`slice-place-21`) against 52%. Bench time over the 40 s aim (42.3 s at f9facf8). The
-  spare flops, and at A1 the flag, join no scan chain.
-- `make signoff` from a clean clone has not run end to end. The slice's
-  stages took 3.8 hours to the end of the detailed route at 8 threads
-  (`slice-route-5`), and it now builds and judges A1 at both levels too.
+  bench override (a 'tool:' row; `make queues-check` stands in).
+- Utilization 59.8% placed (`slice-place-24`) against 52%. Bench time over
+  the 40 s aim. The spare flops, and at A1 the flag, join no scan chain.
+- `make signoff` from a clean clone has not run end to end.
 
-Next runs, in order (start in the first half hour): `make slice-place
-FLOW_THREADS=8` on main (the stage of review row 72 and the soft blockage
-at the east channel's mouth), judged at placement by `make slice-loop
-SLICE_LOOP_ODB=<placed database> SLICE_LOOP_IDEAL=1`; then the tree, the
-global route (the blockage cleared the overflow of `slice-grt-19`), the
-detailed route alone (about 45 GB), the final stage with
+Next runs, in order (start in the first half hour): the placement of the
+mended RTL as it stands (`make slice-place FLOW_THREADS=8`, judged with
+`make slice-loop SLICE_LOOP_IDEAL=1` on the placed database) if
+`slice-place-25` did not end; a floorplan change that keeps the queue
+table in the north band, judged at global route against `slice-grt-21`;
+then the tree, the global and detailed routes, the final stage with
 `SLICE_ROUTE_ECO=0`, and `signoff run --only` timing, logic, layout and
-decks with their own `--out`, `make slice-loop` and `make scan-sim`. Beside
-the slice's placement, the top's detailed route against the views of the
-last slice tree (`make top-route` with `SLICE_VIEW_ODB`, about 3 hours at
-8 threads and 21 GB) if `top-route-5` did not end.
+decks with their own `--out`. Beside them, the top's detailed route
+against the last slice tree (`make top-route` with `SLICE_VIEW_ODB`).
 
 ## Layout of the repository
 
