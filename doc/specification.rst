@@ -322,21 +322,24 @@ overflows the buffer with no link traffic at all. With the early write the
 line takes the idle cycle, and the packet costs bank 0 three bank cycles.
 
 A bank rule keeps the buffers from filling while cells read the banks. A
-bank is busy when its buffer holds three or more entries. The selector then
-skips destinations whose first beat reads that bank, and the decision drops
-such a candidate. When a buffer holds four or more entries (full), no cell
-reads its bank until it drains. The cap already stops in front of the first
+bank is busy when its buffer holds three or more entries. No cell whose
+first beat reads that bank is then charged. The selector picks such a
+destination only when no other destination is eligible, and the decision
+drops such a candidate when the stage holds another pick and otherwise
+keeps it until the bank is no longer busy (see Decision). When a buffer
+holds four or more entries (full), no cell reads its bank until it drains.
+The cap already stops in front of the first
 full bank: counted from the bank of the head's line, the banks before the
 first full one give the lines that a cell may read, one line less when the
 first beat starts inside a line, and every cap is limited to that many
 beats where it is made (see Decision). The charge still checks the banks
 that the cap can reach, one more line when the first beat takes two, since
 a buffer can fill after the cap was made, and a candidate held there gives
-up its turn when the selector holds another pick. In the aligned bursts of
+up its turn when the stage holds another pick. In the aligned bursts of
 the interface's example the merges keep one bank full for most of the
 burst, and the cells now read up to that bank instead of waiting for it.
-The bench run ``burst`` measures a beat on 76.1% of the burst's edges at A0
-and 59.5% at A1, against the interface's aim of about 37% (21.2% and 10.7%
+The bench run ``burst`` measures a beat on 74.1% of the burst's edges at A0
+and 60.9% at A1, against the interface's aim of about 37% (21.2% and 10.7%
 when a full bank held back the whole cell). A1 stays lower because a
 rounded cell whose partial line lies in the full bank must wait for it: the
 A1 rule does not allow it to go out a line shorter.
@@ -606,16 +609,21 @@ Decision
 
 A destination passes three registers on its way to a cell: the selector,
 the stage and the candidate. The selector register picks, round robin, a
-destination that has queued bytes, is not under backpressure and whose
-first beat reads no busy bank. Among those it prefers the queues that can
-send now. A queue whose first beat reaches into a page whose link is
-unknown (``unlinked``, judged in the table's selector view), the queue that
-last gave up its turn for a link (``parked_queue``, until a link fill or a
-cell of that queue), and the queues that the selector, the stage and the
-candidate already hold are picked only when no other queue is eligible.
-Both searches run side by side and a final select takes the first that
-finds one, so that a lone queue still becomes the candidate and goes in the
-cycle that its link arrives.
+destination that has queued bytes and is not under backpressure. Among
+those it prefers the queues that can send now. A queue whose first beat
+reads a busy bank, a queue whose first beat reaches into a page whose link
+is unknown (``unlinked``, judged in the table's selector view), the queue
+that last gave up its turn for a link (``parked_queue``, until a link fill
+or a cell of that queue), and the queues that the selector, the stage and
+the candidate already hold are picked only when no other queue is
+eligible. Both searches run side by side and a final select takes the
+first that finds one, so that a lone queue still becomes the candidate and
+goes in the cycle that its link arrives. In the same way a queue whose
+first bank is busy waits in the candidate while the stage holds no other
+pick, and goes in the first cycle in which that bank is free. When every
+queued destination starts in one busy bank, as in the aligned bursts of
+the interface, a pick made only once the bank is free would reach the
+candidate three cycles later.
 
 The stage register (``stage_*`` in ``slice_decision``) takes the table
 entry of the selector's pick through the table's queue select, with the
@@ -684,19 +692,21 @@ check uses the link fill of the same cycle, so a next page that arrives
 just as the slot frees is used at once. A plain cell's pages are judged by
 its 32 bytes per beat and a whole cell's by its real bytes. The candidate's
 backpressure bit and bank are checked again at the charge, and it is
-dropped for a new one when the bit is set, its first bank is busy or Q is
-0. It is also dropped, while the stage holds a pick, when the cell of
-its cap needs a page whose link is unknown or a bank that the cap can reach
-is full. Such a candidate cannot go at its cap before the link arrives or
-the buffer drains, and the drop gives the slot to a queue that can. The page
+dropped for a new one when the bit is set or Q is 0. It is also dropped,
+while the stage holds a pick, when its first bank is busy, or when the cell
+of its cap needs a page whose link is unknown or a bank that the cap can
+reach is full. Such a candidate cannot go at its cap before the bank frees,
+the link arrives or the buffer drains, and the drop gives the slot to a
+queue that can. The page
 term is judged at the cap and not at the length, so that the drop does not
 wait for the credit compare. When the credit allows a shorter cell whose
 pages are known, that cell is charged in the same cycle. A candidate
 dropped for a link is kept in ``parked_queue`` until a link of that queue
 arrives or a cell of it is charged, so that two queues do not take turns
-at the slot while neither can go. With no pick in the stage the candidate holds, and a cell whose link
-arrives in that cycle goes at once. A packet that completes in the cycle of
-the charge is not counted in that cell's ``cap``.
+at the slot while neither can go. With no pick in the stage the candidate
+holds, and a cell whose link arrives, or whose bank is no longer busy, in
+that cycle goes at once. A packet that completes in the cycle of the
+charge is not counted in that cell's ``cap``.
 
 A drop in a cycle in which the slot is free leaves that slot empty, since
 the next candidate is loaded at the following edge. The selector keeps
@@ -717,8 +727,7 @@ outcome, which enters at the pick by cap. When the stage holds the same
 queue as the cell being charged, the candidate takes these values after
 the cell, so back-to-back cells of one destination have no gap. The
 charged queue also stays the candidate when the stage holds nothing, or
-holds a queue that is empty with no completion in that cycle. A pick that
-goes stale while the candidate waits can still cost one slot.
+holds a queue that is empty with no completion in that cycle.
 
 The stage moves on when the candidate is taken, and the selector moves on
 when the stage does. ``take`` follows the
@@ -791,6 +800,35 @@ candidate hold while another queue is eligible. Without these rules a
 second copy of a queue in the stage cost the slot after that queue's last
 cell, and the bench runs ``workload``, ``mix``, ``cells``, ``merges`` and
 ``refill`` stopped on single idle edges with credit and queued bytes.
+
+A queue whose next cell takes all of its bytes is not picked at all, even
+when no other queue is eligible. That is the candidate's queue when the
+cell at ``cand_cap`` takes every queued byte, no completion adds to it and
+C covers the cap (``cand_last``), and the stage's queue when the same holds
+for the cap of its byte count and the present C (``stage_last``). Such a
+pick would reach the stage after that cell as an empty queue. If the
+candidate's next cell then empties its own queue as well, it stays the
+candidate with nothing queued and the following slot is lost. For example,
+with packets of 100, 1,000 and 80 bytes queued for queues 0, 1 and 2 of
+one link and one credit returned per cycle, the three queues send one-beat
+cells in turn, and every pick is a fallback among the three queues that
+the selector, the stage and the candidate hold. Without the rule the
+selector picks queue 0 again in the cycle that queue 0's last cell is
+charged. Two cycles later the stage holds the empty queue 0 while queue
+2's last cell is charged, and the link is idle for one cycle with 906
+bytes of queue 1 queued.
+
+Both terms come from registers, each in a block that synthesis keeps whole
+(``slice_last_cell``), so that the candidate's compare of C with
+``cand_cap`` is not merged with the loop's. They settle late, behind the
+fanout of the credit register, so the selector's search of all eligible
+queues is made four times, with and without each of the two queues, and
+the two terms pick one of the four results at its end. The stage's term
+leaves the room out and takes C one cycle before the cell, and neither
+term looks past the present cycle. A pick can therefore still go stale
+when C rises between the pick and the cell, and it then costs one slot.
+Where the room or a fall of C cuts the stage's cell, its queue is only
+passed over for that cycle.
 
 The stage adds one cycle between the selector and the candidate. An xoff
 off sampled at edge E clears the table's bit at E+1, the selector picks
