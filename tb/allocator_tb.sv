@@ -48,7 +48,15 @@ module allocator_tb;
   logic [5:0] fill_queue;
   logic [7:0] fill_page;
   logic [7:0] fill_link;
-  logic       fill_last;
+  logic       fetch_done;
+  logic       read_grant;
+  logic [5:0] read_queue;
+  logic [7:0] read_page;
+
+  // no abort cuts a fetch here
+  logic       cut_valid = 1'b0;
+  logic [5:0] cut_queue = '0;
+  logic [7:0] cut_page = '0;
 
   logic       macro_enable;
   logic       macro_write;
@@ -87,7 +95,13 @@ module allocator_tb;
     .fill_queue      (fill_queue),
     .fill_page       (fill_page),
     .fill_link       (fill_link),
-    .fill_last       (fill_last),
+    .fetch_done      (fetch_done),
+    .read_grant      (read_grant),
+    .read_queue      (read_queue),
+    .read_page       (read_page),
+    .cut_valid       (cut_valid),
+    .cut_queue       (cut_queue),
+    .cut_page        (cut_page),
     .macro_enable    (macro_enable),
     .macro_write     (macro_write),
     .macro_address   (macro_address),
