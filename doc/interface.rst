@@ -372,13 +372,15 @@ whose buffer is full, which P counts. It takes a sustained stream of short
 packets whose first lines all fall in one bank. For example, 60-byte
 packets sent back to back to 48 queues in turn put every queue's tail at
 the same offset after the first round, and the link then carries about
-75% of its beats during the burst at A0 and 60% at A1, where a rounded
-cell whose partial line lies in the full bank waits for it. With 127-byte
-packets to 16 queues whose heads all sit in one bank it carries about 65%.
-Bursts of one random length from 60 to 300 bytes, with every queue's tail
-at the same offset, kept the link 94% busy on average at A0 and 97% at A1
-in twelve of our runs, and never below 71% and 60%. The low figures come
-from lengths under 128 bytes.
+74% of its beats during the burst at A0 and 61% at A1, where a rounded
+cell whose partial line lies in the full bank waits for it (``make
+burst-check``). With 127-byte packets to 16 queues whose heads all sit in
+one bank it carries about 63% at A0 and 65% at A1. Bursts of each length
+from 60 to 300 bytes to 48 queues, one packet to each queue and then 400
+back to back from three pipes with credit near 200, keep the link 94% busy
+on average at A0 and 97% at A1, and never below 60% at A1, while 127- and
+128-byte bursts carry only about 59% at A0 (``make burst-sweep``). The low
+figures come from lengths under 128 bytes.
 
 A destination's bytes lie in a chain of pages, and the slice keeps the
 links of up to three pages after the current one. The link of a new page is
