@@ -74,11 +74,11 @@ estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c to 143e1d1 |
-| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 |
-| credit return to first beat | at most 9 cycles | 8 at A0 and at A1 | bench `latency` (44f500c and 60fffda) and its A1 run `a1/latency` |
+| throughput, uniform 60 to 1,518 bytes | `fabric_gbps` at least 800 | 841.9 | bench `workload`, 44f500c to 143e1d1 and edff433 (the four slice mends) |
+| throughput, 7:4:1 mix of 64, 594, 1,518 bytes | reported (known limit) | 740.1 | bench `mix`, 44f500c to 143e1d1 and edff433 |
+| credit return to first beat | at most 9 cycles | 8 at A0 and at A1 | bench `latency` (44f500c, 60fffda and edff433) and its A1 run `a1/latency` |
 | bench runs | all pass, under 40 s together | 12 of 12 pass (the row-20 bursts are rounds of `refill`), 42.3 s together at f9facf8 and 42.6 to 48.2 s at eb90588 at a load of 5 to 8, where the older cases took 47.9 and 48.2 s in the same passes (`backpressure` grew by 1,550 edges); over the 40 s aim | `make -f tb/tb.mk bench`, f9facf8 and eb90588 |
-| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 27 of 30 (90.0%) and 13 of 20 (65.0%, below the bar, pending row) with the stage register of review row 72, which moved the control draw; 26 of 30 and 14 of 20 before it at 2ab63ef, where `backpressure` catches 17 again (review row 71) | `signoff --only mutants` at 2ab63ef, and in the landing tests of 880c7a6 |
+| mutants (top) | at least 85% of 30 drawn, 70% of 20 in control logic | 26 of 30 (86.7%) and 14 of 20 (70.0%) with the four slice mends; survivors 3, 7, 19 and 29 of the whole draw and 91, 97, 98, 103, 104 and 107 of the control draw (queue table fill and chain terms, the read scheduler's reset of `free_count`, the framer's `in_config_packet`) have no bench run aimed at them yet; 27 of 30 and 13 of 20 with the stage alone | `signoff --only mutants` in the landing tests of 5f56f52 (RTL of edff433) and 880c7a6 |
 | coverage (top) | 90% of lines and branches | 99.93% lines, 99.41% branches | `signoff --only coverage` at 60fffda and f63eb67 |
 | slice cells | 266,000 in the limits (1.5 times that at most, synthesized) | 140,097 placed with spares, 20,601 flops | `slice-place-16`, RTL 143e1d1 |
 | slice setup at SS, placed | WNS within about -47 ps | +0.3 ps, no failing endpoint | `slice-place-16`, RTL 143e1d1 |
@@ -145,8 +145,9 @@ Open, in order of weight (each with its figure in `signoff/pending`):
 - No routed slice has a final stage or sign-off run; the slice of 143e1d1
   routed clean once (`slice-route-5`) and missed setup by 30.8 ps on 292
   endpoints extracted.
-- The control mutants fall to 13 of 20 with the draw that the stage's RTL
-  gives (pending row); the Murphi pipeline model does not model the stage.
+- Ten mutants survive while both bars are met (26 of 30, 14 of 20); none
+  has a bench run aimed at it yet. The Murphi pipeline model does not
+  model the stage.
 - The RTL match: 493 next states still differ on the synthesized slice,
   from Yosys's 21 read-port copies, their index registers and their
   readers (`slice-names-2`).
