@@ -54,10 +54,11 @@ repair, and the route after the first repair pass read -1,002.3 ps, so it
 was stopped (`slice-grt-21`). The queue table's cells spread over the
 slice's whole height, and its broadcast nets cross the channels, so the
 queue table's placement and those nets are the next layout work.
-MENDED_PLACE_SENTENCE The top's last finished detailed route is
+The placement of the mended RTL (`slice-place-25`) had not ended when
+this README was written. The top's last finished detailed route is
 `top-route-4` (46 violations). Against the views of the slice of bc53f39
-it was placed and given its tree (`top-place-12`, `top-cts-16`: setup
-+4.4 ps, hold +2.3 ps with 6,718 hold buffers)TOP_GRT_SENTENCE, and no
+the top was placed and given its tree (`top-place-12`, `top-cts-16`: setup
++4.4 ps, hold +2.3 ps with 6,718 hold buffers), and no
 detailed route against newer views has finished. A1 exists only on the
 older routed slice (`slice-eco-a1-3`); `eco/a1.patch` follows the mended
 A0 and the A1 bench passes on it, but the A1 netlist ECO script must be
