@@ -57,8 +57,9 @@ queue table's placement and those nets are the next layout work.
 The placement of the mended RTL (`slice-place-25`) had not ended when
 this README was written. The top's last finished detailed route is
 `top-route-4` (46 violations). Against the views of the slice of bc53f39
-the top was placed and given its tree (`top-place-12`, `top-cts-16`: setup
-+4.4 ps, hold +2.3 ps with 6,718 hold buffers), and no
+the top was placed, given its tree and routed globally (`top-place-12`,
+`top-cts-16`, `top-grt-16`: no overflow, setup -16.8 ps on 19 endpoints,
+hold +5.0 ps with 7,699 hold buffers), and no
 detailed route against newer views has finished. A1 exists only on the
 older routed slice (`slice-eco-a1-3`); `eco/a1.patch` follows the mended
 A0 and the A1 bench passes on it, but the A1 netlist ECO script must be
