@@ -56,7 +56,7 @@ slice's whole height, and its broadcast nets cross the channels, so the
 queue table's placement and those nets are the next layout work.
 The placement of the mended RTL (`slice-place-25`) had not ended when
 this README was written. The top's last finished detailed route is
-`top-route-4` (46 violations). Against the views of the slice of bc53f39
+`top-route-4` (flow of e10e00c, 46 violations, without the stage and the four mends in its slices). Against the views of the slice of bc53f39
 the top was placed, given its tree and routed globally (`top-place-12`,
 `top-cts-16`, `top-grt-16`: no overflow, setup -16.8 ps on 19 endpoints,
 hold +5.0 ps with 7,699 hold buffers), and no
