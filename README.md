@@ -54,8 +54,13 @@ repair, and the route after the first repair pass read -1,002.3 ps, so it
 was stopped (`slice-grt-21`). The queue table's cells spread over the
 slice's whole height, and its broadcast nets cross the channels, so the
 queue table's placement and those nets are the next layout work.
-The placement of the mended RTL (`slice-place-25`) had not ended when
-this README was written. The top's last finished detailed route is
+The mended RTL of edff433 was placed at 61.7% with 158,387 cells
+(`slice-place-25`), and misses setup there by 66.7 ps on 921 endpoints,
+most of them the new `behind_q` flag of every queue, fed from
+`u_allocator.fill_queue`; with an ideal clock the loop reads -31.0,
++83.1, -31.2 and +10.5 ps. So the fill's broadcast to the queue table
+needs a register stage near its loads before the mended slice is worth
+routing. The top's last finished detailed route is
 `top-route-4` (flow of e10e00c, 46 violations, without the stage and the four mends in its slices). Against the views of the slice of bc53f39
 the top was placed, given its tree and routed globally (`top-place-12`,
 `top-cts-16`, `top-grt-16`: no overflow, setup -16.8 ps on 19 endpoints,
@@ -133,10 +138,11 @@ the top's scan shift on its global placement (`top-scan-1`) and hold at SS in th
 
 Open, in order of weight (each with its figure in `signoff/pending`):
 
-- The mended slice must be laid out again. Its global route needs the
-  queue table kept beside the decision, or a register stage on its
-  broadcast nets, before a detailed route is worth starting
-  (`slice-grt-21`); then the tree, routes, route ECO, final stage and
+- The mended slice must be laid out again. Its placement misses setup by
+  66.7 ps from the allocator's fill into every queue (`slice-place-25`),
+  and its global route needs the queue table kept beside the decision, or
+  a register stage on its broadcast nets, before a detailed route is
+  worth starting (`slice-grt-21`); then the tree, routes, route ECO, final stage and
   sign-off of the slice, the top against its views, and A1 on both.
 - The credit loop keeps 19.0 to 72.8 ps against its 100 ps margin after
   the tree (`slice-cts-22`), into the credit register from the
@@ -165,11 +171,12 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   the 40 s aim. The spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end.
 
-Next runs, in order (start in the first half hour): the placement of the
-mended RTL as it stands (`make slice-place FLOW_THREADS=8`, judged with
-`make slice-loop SLICE_LOOP_IDEAL=1` on the placed database) if
-`slice-place-25` did not end; a floorplan change that keeps the queue
-table in the north band, judged at global route against `slice-grt-21`;
+Next runs, in order (start in the first half hour): the mended RTL with
+the allocator's fill registered once more beside the queue table, placed
+with `make slice-place FLOW_THREADS=8` and judged with `make slice-loop
+SLICE_LOOP_IDEAL=1` against `slice-place-25`; a floorplan change that keeps
+the queue table in the north band, judged at global route against
+`slice-grt-21`;
 then the tree, the global and detailed routes, the final stage with
 `SLICE_ROUTE_ECO=0`, and `signoff run --only` timing, logic, layout and
 decks with their own `--out`. Beside them, the top's detailed route
