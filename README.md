@@ -58,7 +58,10 @@ The mended RTL of edff433 was placed at 61.7% with 158,387 cells
 (`slice-place-25`), and misses setup there by 66.7 ps on 921 endpoints,
 most of them the new `behind_q` flag of every queue, fed from
 `u_allocator.fill_queue`; with an ideal clock the loop reads -31.0,
-+83.1, -31.2 and +10.5 ps. So the fill's broadcast to the queue table
++83.1, -31.2 and +10.5 ps. After the tree (`slice-cts-23`) setup misses
+by 83.7 ps on 1,466 endpoints, the worst from the same fill into the read
+scheduler's row, and three loop ends start there too (+33.2, +61.9, +4.6
+and +41.8 ps). So the fill's broadcast to the queue table
 needs a register stage near its loads before the mended slice is worth
 routing. The top's last finished detailed route is
 `top-route-4` (flow of e10e00c, 46 violations, without the stage and the four mends in its slices). Against the views of the slice of bc53f39
