@@ -54,6 +54,13 @@ stopped in its second pass:
    [INFO FLW-0954] Repair pass 1 at global route, after its route: setup -1002.3 ps (3667 failing), hold -9.8 ps at FF, 344 slew and capacitance violations.
    [INFO FLW-0950] Setup repair round 1: worst slack -146.1 ps (was -253.0), 3202 endpoints failing.
 
+.. image:: link_slice_place24.png
+   :width: 150
+
+The placement of this run (``link_slice_place24.png``) shows the channels
+between the macro columns full of logic, the blockage at the east
+channel's mouth kept clear.
+
 Next
 ----
 

@@ -174,7 +174,10 @@ Open, in order of weight (each with its figure in `signoff/pending`):
   the 40 s aim. The spare flops, and at A1 the flag, join no scan chain.
 - `make signoff` from a clean clone has not run end to end.
 
-Next runs, in order (start in the first half hour): the mended RTL with
+Next runs, in order (start in the first half hour; the runs of this
+commit's session took 108 min to place, 46 min for the tree and over
+95 min for a global route at 8 threads, so chain them in one script
+that writes each stage's end to a progress file): the mended RTL with
 the allocator's fill registered once more beside the queue table, placed
 with `make slice-place FLOW_THREADS=8` and judged with `make slice-loop
 SLICE_LOOP_IDEAL=1` against `slice-place-25`; a floorplan change that keeps
